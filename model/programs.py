@@ -1,0 +1,646 @@
+# Test programs for the array
+
+import math
+import random
+
+import rda_model as rm
+
+TAPS = 32
+TAPS_PER_CLUSTER = 8
+PERIOD = 4
+OUT_SHIFT = 15
+ADC_ZERO_HEAD = 16
+IDLE_FIELD = 15
+
+
+# Context encoders
+def alu_ctx(op, src_a=0, src_b=0):
+    return op | src_a << 4 | src_b << 8
+
+
+def mac_ctx(op, src_a=0, src_b=0, tpair=0):
+    return op | src_a << 4 | src_b << 8 | tpair << 12
+
+
+def rf_ctx(rd0=0, rd1=0, wop=0, waddr=0, wsrc=0):
+    return rd0 | rd1 << 4 | wop << 8 | waddr << 12 | wsrc << 16
+
+
+def drv_ctx(selects):
+    value = 0
+    for track, sel in selects.items():
+        value |= sel << (2 * track)
+    return value
+
+
+def mw_ctx(op, src):
+    return op | src << 4
+
+
+def ram_ctx(rd0=0, rd1=0, st0=0, st1=0):
+    return rd0 | rd1 << 1 | st0 << 2 | st1 << 3
+
+
+def issue(ctx):
+    return 8 | ctx
+
+
+def control_word(fields):
+    word = 0
+    for field, value in fields.items():
+        word |= value << (4 * field)
+    return word
+
+
+def io_cfg(src=0, wait_en=0, out_mode=0, out_pair=0, out_shift=0, in_words=0, out_words=0):
+    return (src | wait_en << 1 | out_mode << 2 | out_pair << 3 | out_shift << 8
+            | in_words << 16 | out_words << 24)
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+class Setup:
+    """AHB write list of one case, in the order the testbench performs them."""
+
+    def __init__(self):
+        self.writes = []
+
+    def top(self, addr, data):
+        self.writes.append((addr, data & rm.MASK32))
+
+    def cluster(self, c, cfg_addr, data):
+        self.top(0x10000 + 0x1000 * c + 4 * cfg_addr, data)
+
+    def clusters(self, cfg_addr, data, which=range(rm.NUM_CLUSTERS)):
+        for c in which:
+            self.cluster(c, cfg_addr, data)
+
+    def field_a(self, alu, mac, which=range(rm.NUM_CLUSTERS)):
+        value = 0
+        for a, field in enumerate(alu):
+            value |= field << (4 * a)
+        for k, field in enumerate(mac[:4]):
+            value |= field << (16 + 4 * k)
+        self.clusters(0x02, value, which)
+
+    def field_b(self, rf0, rf1, drv, mw, which=range(rm.NUM_CLUSTERS)):
+        self.clusters(0x03, rf0 << 4 | rf1 << 8 | drv << 12 | mw << 16, which)
+
+    def alu(self, a, i, ctx, which=range(rm.NUM_CLUSTERS)):
+        self.clusters(0x10 + 8 * a + i, ctx, which)
+
+    def mac(self, k, i, ctx, which=range(rm.NUM_CLUSTERS)):
+        self.clusters(0x40 + 8 * k + i, ctx, which)
+
+    def rf(self, n, i, ctx, which=range(rm.NUM_CLUSTERS)):
+        self.clusters(0x70 + 8 * n + i, ctx, which)
+
+    def drv(self, i, ctx, which=range(rm.NUM_CLUSTERS)):
+        self.clusters(0x80 + i, ctx, which)
+
+    def mw(self, i, ctx, which=range(rm.NUM_CLUSTERS)):
+        self.clusters(0x88 + i, ctx, which)
+
+    def program(self, words):
+        for i, word in enumerate(words):
+            self.top(0x20000 + 8 * i, word & rm.MASK32)
+            self.top(0x20004 + 8 * i, word >> 32)
+        self.top(0x10, 0)
+        self.top(0x14, len(words) - 1)
+
+    def loop(self, k, start, end, count):
+        self.top(0x20 + 16 * k, start)
+        self.top(0x24 + 16 * k, end)
+        self.top(0x28 + 16 * k, count)
+
+    def ram_word(self, r, j, data):
+        self.top(0x30000 + 0x1000 * r + 4 * j, data)
+
+    def ram_ctx(self, r, contexts):
+        value = 0
+        for i, ctx in enumerate(contexts):
+            value |= ctx << (4 * i)
+        self.top(0x100 + 64 * r, value)
+
+    def ag(self, r, g, base, s0=0, s1=0, s2=0, mod=0):
+        offset = 0x110 + 64 * r + 16 * g
+        self.top(offset, base)
+        self.top(offset + 4, s0 | s1 << 16)
+        self.top(offset + 8, s2)
+        self.top(offset + 12, mod)
+
+    def field_top(self, ram_fields, io_field):
+        value = io_field << 16
+        for r, field in enumerate(ram_fields):
+            value |= field << (4 * r)
+        self.top(0x54, value)
+
+    def io_ctx(self, contexts):
+        value = 0
+        for i, ctx in enumerate(contexts):
+            value |= ctx << (2 * i)
+        self.top(0x58, value)
+
+
+class Case:
+    def __init__(self, name):
+        self.name = name
+        self.setup = Setup()
+        self.sin = []
+        self.adc = []
+        self.sout = []
+        self.mem = {}
+        self.start = True
+        self.adc_aligned = False
+        self.load_wait = False
+        self.lead_words = 0
+        self.flags = 0
+        self.io_cfg = 0
+        self.model_cycles = 0
+        self.macs_per_word = 0
+        self.cycles_per_word = 0
+        self.adc_zero_head = 0
+        self.notes = {}
+
+
+def build_model(case, supply=None, drain=None):
+    model = rm.ArrayModel()
+    model.adc_samples = list(case.adc)
+    model.fabric = rm.Fabric(case.sin, supply, drain)
+    for addr, data in case.setup.writes:
+        model.write(addr, data)
+    return model
+
+
+def run_case(case, supply=None, drain=None, stop_cycle=None):
+    model = build_model(case, supply, drain)
+    if case.start:
+        cycles = model.run(stop_cycle=stop_cycle)
+    else:
+        cycles = model.run_load()
+    return model, cycles
+
+
+# Direct-form reference filter
+def fir_reference(taps_a, taps_b, samples_a, samples_b, shift=OUT_SHIFT):
+    words = []
+    for n in range(len(samples_a)):
+        sum_a = 0
+        sum_b = 0
+        for j in range(TAPS):
+            if n - j >= 0:
+                sum_a += taps_a[j] * samples_a[n - j]
+                sum_b += taps_b[j] * samples_b[n - j]
+        slice_a = ((sum_a & rm.MASK32) >> shift) & rm.MASK16
+        slice_b = ((sum_b & rm.MASK32) >> shift) & rm.MASK16
+        words.append(slice_b << 16 | slice_a)
+    return words
+
+
+def align_to_reference(outputs, reference):
+    """Return (lag, mismatches): outputs[i] must equal reference[i - lag] and be 0 before."""
+    first_out = next((i for i, w in enumerate(outputs) if w), None)
+    first_ref = next((i for i, w in enumerate(reference) if w), None)
+    if first_out is None or first_ref is None:
+        return None, [("no data", first_out, first_ref)]
+    lag = first_out - first_ref
+    mismatches = []
+    for i, word in enumerate(outputs):
+        expected = reference[i - lag] if 0 <= i - lag < len(reference) else 0
+        if i - lag >= len(reference):
+            continue
+        if word != expected:
+            mismatches.append((i, word, expected))
+    return lag, mismatches
+
+
+def random_taps(rng):
+    return [rng.randint(-32768, 32767) for _ in range(TAPS)]
+
+
+def adc_codes(rng, count):
+    codes = []
+    for n in range(count):
+        pair = []
+        for freq_1, freq_2, phase in ((0.031, 0.173, 0.0), (0.057, 0.211, 1.1)):
+            value = 900 * math.sin(2 * math.pi * freq_1 * n + phase)
+            value += 600 * math.sin(2 * math.pi * freq_2 * n + 2 * phase)
+            value += rng.gauss(0, 40)
+            pair.append(min(4095, max(0, 2048 + int(round(value)))))
+        codes.append(tuple(pair))
+    return codes
+
+
+# Filter configuration shared by both filter cases
+def filter_setup(setup, taps_a, taps_b, adc_mode, iterations):
+    f_mac, f_rf, f_alu, f_drv, f_ram, f_io = range(6)
+
+    # Switches and field map
+    setup.clusters(0x00, 0)
+    setup.clusters(0x01, 0xFF)
+    setup.field_a([f_alu, f_alu, IDLE_FIELD, IDLE_FIELD], [f_mac] * 4)
+    setup.field_b(f_rf, f_rf, f_drv, IDLE_FIELD)
+
+    # MAC contexts: coefficient from memory, sample from the window
+    for k in range(4):
+        coefficient = 12 + k
+        sample = 8 + k
+        first = rm.MAC_MULT
+        setup.mac(k, 0, mac_ctx(first, coefficient, sample, k), range(1, 4))
+        setup.mac(k, 0, mac_ctx(rm.MAC_MUL, coefficient, sample, k), [0])
+        setup.mac(k, 1, mac_ctx(rm.MAC_MAC, coefficient, sample, k))
+
+    # Window reads and the sample shift
+    for phase in range(PERIOD):
+        shift = rm.RF_SHIFT if phase == PERIOD - 1 else rm.RF_NONE
+        setup.rf(0, phase, rf_ctx(2 * phase, 2 * phase + 1, shift, 0, 0))
+        setup.rf(1, phase, rf_ctx(2 * phase, 2 * phase + 1, shift, 0, 1))
+
+    # Sample hop and chain drive
+    setup.alu(0, 0, alu_ctx(rm.ALU_PASS, 0))
+    setup.alu(1, 0, alu_ctx(rm.ALU_PASS, 1))
+    setup.drv(0, drv_ctx({t: 1 for t in range(8)}))
+    setup.drv(1, drv_ctx({0: 3, 1: 3}))
+
+    # Coefficients: word j holds the pair used in the phase after j
+    for c in range(rm.NUM_CLUSTERS):
+        for j in range(PERIOD):
+            phase = (j + 1) % PERIOD
+            tap = TAPS_PER_CLUSTER * c + 2 * phase
+            setup.ram_word(c, j, (taps_a[tap + 1] & rm.MASK16) << 16 | taps_a[tap] & rm.MASK16)
+            setup.ram_word(c, PERIOD + j, (taps_b[tap + 1] & rm.MASK16) << 16 | taps_b[tap] & rm.MASK16)
+        setup.ram_ctx(c, [ram_ctx(1, 1, 1, 1)])
+        setup.ag(c, 0, 0, s0=1, mod=PERIOD)
+        setup.ag(c, 1, PERIOD, s0=1, mod=PERIOD)
+    setup.field_top([f_ram] * 4, f_io)
+    setup.io_ctx([0b10, 0b01])
+
+    # Control words, one period
+    words = []
+    for phase in range(PERIOD):
+        fields = {
+            f_mac: issue(0 if phase == 0 else 1),
+            f_rf: issue(phase),
+            f_ram: issue(0),
+        }
+        if phase == 3:
+            fields[f_alu] = issue(0)
+            fields[f_drv] = issue(1)
+            if not adc_mode:
+                fields[f_io] = issue(1)
+        if phase == 2:
+            fields[f_drv] = issue(0)
+            fields[f_io] = issue(0)
+        words.append(control_word(fields))
+    setup.program(words)
+
+    # Three nested loops over the same period
+    counts = loop_counts(iterations)
+    for k, count in enumerate(counts):
+        setup.loop(k, 0, PERIOD - 1, count)
+    return counts
+
+
+def loop_counts(iterations):
+    for inner in (25, 20, 15, 10, 5):
+        if iterations % inner == 0:
+            rest = iterations // inner
+            for middle in (6, 5, 4, 3, 2):
+                if rest % middle == 0:
+                    return inner, middle, rest // middle
+            return inner, rest, 1
+    return iterations, 1, 1
+
+
+def fir_adc(outputs=600):
+    case = Case("fir_adc")
+    rng = random.Random(0x5EED_0A)
+    taps_a = random_taps(rng)
+    taps_b = random_taps(rng)
+    counts = filter_setup(case.setup, taps_a, taps_b, True, outputs)
+    case.io_cfg = io_cfg(src=1, out_mode=1, out_shift=OUT_SHIFT)
+    case.setup.top(0x50, case.io_cfg)
+    case.setup.top(0x60, 1)
+    case.adc = [(2048, 2048)] * ADC_ZERO_HEAD + adc_codes(rng, PERIOD * outputs)
+    case.adc_aligned = True
+    case.adc_zero_head = ADC_ZERO_HEAD
+    case.macs_per_word = 2 * TAPS
+    case.cycles_per_word = PERIOD
+    case.notes.update(taps_a=taps_a, taps_b=taps_b, counts=counts)
+    return case
+
+
+def fir_fifo(outputs=150):
+    case = Case("fir_fifo")
+    rng = random.Random(0x5EED_0F)
+    taps_a = random_taps(rng)
+    taps_b = random_taps(rng)
+    counts = filter_setup(case.setup, taps_a, taps_b, False, outputs)
+    case.io_cfg = io_cfg(src=0, wait_en=1, out_mode=1, out_shift=OUT_SHIFT, in_words=1, out_words=1)
+    case.setup.top(0x50, case.io_cfg)
+    case.sin = [rng.getrandbits(32) for _ in range(outputs)]
+    case.macs_per_word = 2 * TAPS
+    case.cycles_per_word = PERIOD
+    case.notes.update(taps_a=taps_a, taps_b=taps_b, counts=counts)
+    return case
+
+
+def filter_samples(case):
+    if case.adc:
+        return ([signed(a - 2048, 16) for a, _ in case.adc],
+                [signed(b - 2048, 16) for _, b in case.adc])
+    return ([signed(w, 16) for w in case.sin], [signed(w >> 16, 16) for w in case.sin])
+
+
+# Copy: one word in, one word out per iteration
+COPY_LATENCY = rm.NUM_CLUSTERS
+COPY_CONST_ADDR = 0x1A5
+
+
+def copy(words=200):
+    case = Case("copy")
+    rng = random.Random(0x5EED_0C)
+    setup = case.setup
+    f_alu, f_drv, f_ram, f_io = range(4)
+
+    # Each cluster XORs the low half and adds to the high half, then drives both east
+    setup.clusters(0x00, 0)
+    setup.clusters(0x01, 0xFF)
+    setup.field_a([f_alu, f_alu, IDLE_FIELD, IDLE_FIELD], [IDLE_FIELD] * 4)
+    setup.field_b(IDLE_FIELD, IDLE_FIELD, f_drv, IDLE_FIELD)
+    setup.alu(0, 0, alu_ctx(rm.ALU_XOR, 0, 13))
+    setup.alu(1, 0, alu_ctx(rm.ALU_ADD, 1, 12))
+    setup.drv(0, drv_ctx({0: 2, 1: 2}))
+
+    constants = [rng.getrandbits(32) for _ in range(rm.NUM_CLUSTERS)]
+    for c, constant in enumerate(constants):
+        setup.ram_word(c, COPY_CONST_ADDR, constant)
+        setup.ram_ctx(c, [ram_ctx(rd0=1)])
+        setup.ag(c, 0, COPY_CONST_ADDR)
+    setup.field_top([f_ram] * 4, f_io)
+    setup.io_ctx([0b11])
+
+    # Word 0 primes the memory read registers, word 1 is the loop body
+    prologue = control_word({f_ram: issue(0)})
+    body = control_word({f_alu: issue(0), f_drv: issue(0), f_ram: issue(0), f_io: issue(0)})
+    setup.program([prologue, body])
+    iterations = words + COPY_LATENCY
+    counts = (17, 4, 3) if iterations == 204 else (iterations, 1, 1)
+    for k, count in enumerate(counts):
+        setup.loop(k, 1, 1, count)
+
+    case.io_cfg = io_cfg(src=0, wait_en=1, out_mode=0, out_pair=0, in_words=1, out_words=1)
+    setup.top(0x50, case.io_cfg)
+    case.sin = [rng.getrandbits(32) for _ in range(iterations)]
+    case.lead_words = COPY_LATENCY
+    case.notes.update(constants=constants, counts=counts)
+    return case
+
+
+def copy_transform(word, constants):
+    low = word & rm.MASK16
+    high = word >> 16
+    for constant in constants:
+        low ^= constant >> 16
+        high = (high + constant) & rm.MASK16
+    return high << 16 | low
+
+
+# In-place update patterns
+SEED_ADDR = 0x40
+UPDATE_BASE = 0x41
+UPDATE_BURST = 128
+UPDATE_AG1 = (
+    dict(s0=1, mod=64),
+    dict(s0=1, mod=2),
+    dict(s0=1, mod=3),
+    dict(s0=0, mod=0),
+)
+
+
+def update():
+    case = Case("update")
+    rng = random.Random(0x5EED_0D)
+    setup = case.setup
+    f_count, f_show, f_rf, f_drv, f_mw, f_ram, f_io = range(7)
+
+    # ALU0 and ALU1 count through segments 4 and 5, ALU2 and ALU3 show read data
+    setup.clusters(0x00, 1 << 8 | 1 << 10)
+    setup.clusters(0x01, 0xFF)
+    setup.field_a([f_count, f_count, f_show, f_show], [IDLE_FIELD] * 4)
+    setup.field_b(f_rf, f_rf, f_drv, f_mw)
+    setup.alu(0, 0, alu_ctx(rm.ALU_ADD, 4, 8))
+    setup.alu(1, 0, alu_ctx(rm.ALU_ADD, 5, 10))
+    setup.alu(2, 0, alu_ctx(rm.ALU_PASS, 14))
+    setup.alu(3, 0, alu_ctx(rm.ALU_PASS, 15))
+    setup.alu(2, 1, alu_ctx(rm.ALU_PASS, 12))
+    setup.alu(3, 1, alu_ctx(rm.ALU_PASS, 13))
+    setup.rf(0, 0, rf_ctx(wop=rm.RF_WRITE, waddr=0, wsrc=12))
+    setup.rf(1, 0, rf_ctx(wop=rm.RF_WRITE, waddr=0, wsrc=13))
+    setup.drv(0, drv_ctx({2: 2, 3: 2}))
+    setup.mw(0, mw_ctx(rm.MW_UPDATE, 4))
+    setup.mw(1, mw_ctx(rm.MW_WRITE, 4))
+
+    # Memory images, address generators and RAM contexts
+    ram_contexts = [
+        ram_ctx(rd0=1, st0=1),
+        ram_ctx(rd1=1, st1=1),
+        ram_ctx(rd0=1, rd1=1, st1=1),
+        ram_ctx(rd0=1),
+    ]
+    for r in range(rm.NUM_CLUSTERS):
+        image = [rng.getrandbits(32) for _ in range(rm.RAM_WORDS)]
+        image[SEED_ADDR] = rng.getrandbits(16) << 16 | rng.getrandbits(16) | 0x00010001
+        case.notes.setdefault("images", []).append(image)
+        for j, data in enumerate(image):
+            setup.ram_word(r, j, data)
+        setup.ram_ctx(r, ram_contexts)
+        setup.ag(r, 0, SEED_ADDR, s0=1)
+        setup.ag(r, 1, UPDATE_BASE, **UPDATE_AG1[r])
+    setup.field_top([f_ram] * 4, f_io)
+    setup.io_ctx([0b10])
+
+    # Word list: seed, plain write, update burst, conflict read, plain read
+    steps = []
+    steps.append({"ram": 0})
+    steps.append({"rf": 0})
+    steps.append({"count": 0})
+    steps.append({"count": 0, "mw": 1})
+    first_update = len(steps)
+    for i in range(UPDATE_BURST):
+        step = {"count": 0, "show": 0, "mw": 0, "ram": 1}
+        if i == 0:
+            step["ram"] = 2
+        if i == 1:
+            step["show"] = 1
+        if i == 2 or i % 16 == 6:
+            step["push"] = 0
+        steps.append(step)
+    last_update = len(steps) - 1
+    steps.append({"count": 0})
+    steps.append({"count": 0, "ram": 3})
+    steps.append({"count": 0, "show": 1})
+    steps.append({"count": 0, "push": 0})
+    steps.append({"count": 0, "ram": 3})
+    steps.append({"count": 0, "show": 1})
+    steps.append({"count": 0, "push": 0})
+
+    field_of = {"count": f_count, "show": f_show, "rf": f_rf, "mw": f_mw, "ram": f_ram, "push": f_io}
+    words = []
+    for step in steps:
+        fields = {field_of[unit]: issue(ctx) for unit, ctx in step.items()}
+        if "show" in step or "push" in step:
+            fields[f_drv] = issue(0)
+        words.append(control_word(fields))
+    setup.program(words)
+
+    case.io_cfg = io_cfg(src=0, wait_en=0, out_mode=0, out_pair=1)
+    setup.top(0x50, case.io_cfg)
+    case.flags = rm.CONFLICT
+    case.notes.update(steps=steps, ram_contexts=ram_contexts, first_update=first_update,
+                      last_update=last_update)
+    return case
+
+
+def update_reference(case):
+    """Replay the update words one at a time, each seeing every earlier write."""
+    steps = case.notes["steps"]
+    contexts = case.notes["ram_contexts"]
+    images = [list(image) for image in case.notes["images"]]
+    outputs = []
+    flags = 0
+    for r in range(rm.NUM_CLUSTERS):
+        mem = images[r]
+        seed = mem[SEED_ADDR]
+        addr0 = SEED_ADDR
+        offset1 = 0
+        mod1 = UPDATE_AG1[r]["mod"] or rm.RAM_WORDS
+        read_data = {}
+        writes = {}
+        for w, step in enumerate(steps):
+            ctx = contexts[step["ram"]] if "ram" in step else 0
+            addr1 = UPDATE_BASE + offset1 % mod1
+            count = w - 2 if w >= 3 else 0
+            addend = (count * (seed >> 16) & rm.MASK16) << 16 | count * (seed & rm.MASK16) & rm.MASK16
+            data0 = 0
+            data1 = 0
+            if ctx & 1:
+                if w - 2 in writes:
+                    data0 = writes[w - 2]
+                    flags |= rm.CONFLICT
+                else:
+                    data0 = mem[addr0]
+            if ctx & 2:
+                data1 = mem[addr1]
+            read_data[w] = (data0, data1)
+            if step.get("mw") == 0:
+                mem[addr1] = (data1 + addend) & rm.MASK32
+                writes[w] = mem[addr1]
+            elif step.get("mw") == 1:
+                mem[addr0] = addend
+                writes[w] = addend
+            if ctx & 4:
+                addr0 = (addr0 + 1) % rm.RAM_WORDS
+            if ctx & 8:
+                offset1 = (offset1 + UPDATE_AG1[r]["s0"]) % mod1
+            if r == rm.NUM_CLUSTERS - 1 and "push" in step:
+                shown = steps[w - 1].get("show", None)
+                data0, data1 = read_data[w - 2]
+                outputs.append(data1 if shown == 0 else data0)
+    return images, outputs, flags
+
+
+# Load of RAM unit 2 from the input stream
+LOAD_UNIT = 2
+LOAD_ADDR = 0x1F0
+LOAD_WORDS = 40
+
+
+def load():
+    case = Case("load")
+    rng = random.Random(0x5EED_01)
+    setup = case.setup
+    image = [rng.getrandbits(32) for _ in range(rm.RAM_WORDS)]
+    for j, data in enumerate(image):
+        setup.ram_word(LOAD_UNIT, j, data)
+    base = 0x104 + 64 * LOAD_UNIT
+    setup.top(base, LOAD_ADDR)
+    setup.top(base + 4, LOAD_WORDS)
+    setup.top(0x70, 1 << LOAD_UNIT | 1 << 4)
+    case.sin = [rng.getrandbits(32) for _ in range(LOAD_WORDS)]
+    case.start = False
+    case.load_wait = True
+    case.notes.update(image=image)
+    return case
+
+
+def load_reference(case):
+    image = list(case.notes["image"])
+    for i, word in enumerate(case.sin):
+        image[(LOAD_ADDR + i) % rm.RAM_WORDS] = word
+    return image
+
+
+CASES = (fir_adc, fir_fifo, copy, update, load)
+
+
+# Model run with its independent checks
+def macs_per_cycle(model, first_push):
+    begin = model.push_cycles[first_push]
+    end = model.push_cycles[-1]
+    if end <= begin:
+        return 0.0
+    return (model.mac_trace[end] - model.mac_trace[begin]) / (end - begin)
+
+
+def check_filter(case, outputs, taps_a=None, taps_b=None):
+    samples_a, samples_b = filter_samples(case)
+    reference = fir_reference(taps_a or case.notes["taps_a"], taps_b or case.notes["taps_b"],
+                              samples_a, samples_b)
+    return align_to_reference(outputs, reference)
+
+
+def evaluate(case):
+    """Run the model on a case, fill in the expected results and return (report, problems)."""
+    model, cycles = run_case(case)
+    case.sout = list(model.output)
+    case.model_cycles = cycles
+    report = {"cycles": cycles, "outputs": len(model.output), "flags": model.flags}
+    problems = []
+
+    if case.name.startswith("fir"):
+        lag, mismatches = check_filter(case, model.output)
+        case.lead_words = next((i for i, w in enumerate(model.output) if w), len(model.output))
+        report.update(lag=lag, lead=case.lead_words)
+        report["macs_per_cycle"] = macs_per_cycle(model, case.lead_words)
+        if mismatches:
+            problems.append("filter output differs from the direct form at %d words" % len(mismatches))
+        if report["macs_per_cycle"] < 16:
+            problems.append("throughput %.2f MACs per cycle" % report["macs_per_cycle"])
+    elif case.name == "copy":
+        constants = case.notes["constants"]
+        wrong = [j for j in range(COPY_LATENCY, len(model.output))
+                 if model.output[j] != copy_transform(case.sin[j - COPY_LATENCY], constants)]
+        if wrong or len(model.output) != len(case.sin):
+            problems.append("copy stream wrong at %d words" % len(wrong))
+    elif case.name == "update":
+        images, outputs, flags = update_reference(case)
+        for r in range(rm.NUM_CLUSTERS):
+            case.mem[r] = list(model.rams[r].mem)
+            if images[r] != model.rams[r].mem:
+                problems.append("RAM unit %d image differs from the sequential replay" % r)
+        if outputs != model.output:
+            problems.append("forwarded read words differ from the sequential replay")
+        if flags != model.flags:
+            problems.append("FLAGS %#x, sequential replay gives %#x" % (model.flags, flags))
+    elif case.name == "load":
+        case.mem[LOAD_UNIT] = list(model.rams[LOAD_UNIT].mem)
+        if model.rams[LOAD_UNIT].mem != load_reference(case):
+            problems.append("RAM unit %d image differs after the load" % LOAD_UNIT)
+
+    if model.flags != case.flags:
+        problems.append("FLAGS %#x, expected %#x" % (model.flags, case.flags))
+    return report, problems
