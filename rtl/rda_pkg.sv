@@ -13,7 +13,7 @@ package rda_pkg;
 
   // Scan chains
   localparam int CLUSTER_SCAN_CHAINS = 4;
-  localparam int TOP_CORE_SCAN_CHAINS = 3;
+  localparam int TOP_CORE_SCAN_CHAINS = 4;
   localparam int TOP_FAB_SCAN_CHAINS = 2;
   localparam int SCAN_CHAINS = NUM_CLUSTERS * CLUSTER_SCAN_CHAINS + TOP_CORE_SCAN_CHAINS + TOP_FAB_SCAN_CHAINS;
 

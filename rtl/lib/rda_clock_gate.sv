@@ -1,0 +1,21 @@
+// Clock gate
+
+`default_nettype none
+
+module rda_clock_gate (
+  input  wire clk,
+  input  wire enable,
+  input  wire scan_en,
+  output wire gated_clk
+);
+
+  sky130_fd_sc_hd__sdlclkp_1 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (scan_en),
+    .GCLK (gated_clk)
+  );
+
+endmodule
+
+`default_nettype wire

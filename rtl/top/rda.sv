@@ -1,0 +1,675 @@
+// Reconfigurable DSP array top
+
+`default_nettype none
+
+module rda
+  import rda_pkg::*;
+(
+  input  wire                    core_clk,
+  input  wire                    fab_clk,
+  input  wire                    core_rst_n,
+  input  wire                    fab_rst_n,
+
+  // AHB-Lite slave
+  input  wire                    ahb_hsel,
+  input  wire [31:0]             ahb_haddr,
+  input  wire [1:0]              ahb_htrans,
+  input  wire                    ahb_hwrite,
+  input  wire [2:0]              ahb_hsize,
+  input  wire [2:0]              ahb_hburst,
+  input  wire [3:0]              ahb_hprot,
+  input  wire                    ahb_hmastlock,
+  input  wire [31:0]             ahb_hwdata,
+  input  wire                    ahb_hready,
+  output wire                    ahb_hreadyout,
+  output wire                    ahb_hresp,
+  output wire [31:0]             ahb_hrdata,
+  output wire                    irq,
+
+  // Streams
+  input  wire                    sin_valid,
+  output wire                    sin_ready,
+  input  wire [31:0]             sin_data,
+  output wire                    sout_valid,
+  input  wire                    sout_ready,
+  output wire [31:0]             sout_data,
+
+  // Crossing bus
+  input  wire [135:0]            xbus_in,
+  output wire [135:0]            xbus_out,
+
+  // ADC analog inputs
+  input  wire                    adc_ain0,
+  input  wire                    adc_ain1,
+
+  // Scan
+  input  wire                    scan_en,
+  input  wire                    scan_mode,
+  input  wire [SCAN_CHAINS-1:0]  scan_in,
+  output wire [SCAN_CHAINS-1:0]  scan_out
+);
+
+  localparam int ARRAY_W = NUM_TRACKS * TRACK_W;
+
+  // Resets
+  logic core_arst_n;
+  logic core_srst;
+  logic fab_arst_n;
+  logic core_clr_fab;
+  logic fab_clr_core;
+  logic cluster_rst_n;
+
+  // Core register bus
+  logic        rb_req;
+  logic        rb_write;
+  logic [19:2] rb_addr;
+  logic [31:0] rb_wdata;
+  logic        rb_ack;
+  logic [31:0] rb_rdata;
+  logic        rb_err;
+
+  // Stream FIFOs, core side
+  logic        in_fifo_valid;
+  logic        in_fifo_ready;
+  logic [31:0] in_fifo_data;
+  logic [4:0]  in_fifo_count;
+  logic [4:0]  in_fifo_free;
+  logic        out_fifo_valid;
+  logic        out_fifo_ready;
+  logic [31:0] out_fifo_data;
+  logic [4:0]  out_fifo_free;
+  logic [4:0]  out_fifo_count;
+
+  // Sequencer and program registers
+  logic             start;
+  logic             stop;
+  logic [2:0]       seq_state;
+  logic [7:0]       seq_pc;
+  logic             start_refused;
+  logic             config_refused;
+  logic [7:0]       prog_start;
+  logic [7:0]       prog_end;
+  logic [2:0][7:0]  loop_start;
+  logic [2:0][7:0]  loop_end;
+  logic [2:0][15:0] loop_count;
+  logic             src_adc;
+  logic             wait_en;
+  logic             out_mode;
+  logic [1:0]       out_pair;
+  logic [4:0]       out_shift;
+  logic [4:0]       in_words;
+  logic [4:0]       out_words;
+  logic [19:0]      field_top;
+  logic [15:0]      io_ctx;
+
+  // Control memory access
+  logic        cw_req;
+  logic        cw_write;
+  logic        cw_half;
+  logic [7:0]  cw_index;
+  logic [31:0] cw_wdata;
+  logic        cw_ack;
+  logic [31:0] cw_rdata;
+
+  // Distribution registers
+  logic [NUM_CLUSTERS-1:0][CW_W-1:0] cluster_cw;
+  logic [NUM_CLUSTERS-1:0]           cluster_cw_valid;
+  logic [NUM_CLUSTERS-1:0][3:0]      ram_field;
+  logic [NUM_CLUSTERS-1:0]           ram_valid;
+  logic [NUM_CLUSTERS-1:0][2:0]      ram_event;
+  logic [NUM_CLUSTERS-1:0]           ram_clear;
+  logic [3:0]                        io_field;
+  logic                              io_valid;
+
+  // Cluster configuration bus
+  logic [NUM_CLUSTERS-1:0]       cfg_we;
+  logic [7:0]                    cfg_addr;
+  logic [31:0]                   cfg_wdata;
+  logic [NUM_CLUSTERS-1:0][31:0] cfg_rdata;
+
+  // RAM-unit buses
+  logic [NUM_CLUSTERS-1:0]       unit_we;
+  logic [3:0]                    unit_addr;
+  logic [31:0]                   unit_wdata;
+  logic [NUM_CLUSTERS-1:0][31:0] unit_rdata;
+  logic [NUM_CLUSTERS-1:0]       direct_req;
+  logic                          direct_write;
+  logic [8:0]                    direct_addr;
+  logic [31:0]                   direct_wdata;
+  logic [NUM_CLUSTERS-1:0]       direct_ack;
+  logic [NUM_CLUSTERS-1:0][31:0] direct_rdata;
+  logic [NUM_CLUSTERS-1:0]       load_valid;
+  logic [31:0]                   load_data;
+  logic                          load_fifo_pop;
+  logic [NUM_CLUSTERS-1:0]       conflict;
+
+  // Cluster memory ports
+  logic [NUM_CLUSTERS-1:0][31:0] mem_rdata0;
+  logic [NUM_CLUSTERS-1:0][31:0] mem_rdata1;
+  logic [NUM_CLUSTERS-1:0][31:0] mem_wdata;
+  logic [NUM_CLUSTERS-1:0]       mem_wvalid;
+  logic [NUM_CLUSTERS-1:0]       mem_wacc;
+
+  // Track chain, west to east
+  logic [NUM_CLUSTERS:0][ARRAY_W-1:0] tracks;
+
+  // I/O unit
+  logic        io_pop;
+  logic        pop_done;
+  logic        push_done;
+  logic        underflow;
+  logic        overflow;
+
+  // ADC
+  logic        adc_cfg_we;
+  logic [31:0] adc_cfg_wdata;
+  logic [31:0] adc_cfg_rdata;
+  logic        adc_en;
+  logic        adc_strobe;
+  logic        adc_cal;
+  logic [1:0]  adc_gain;
+  logic [2:0]  adc_trim;
+  logic [11:0] adc_dout0;
+  logic [11:0] adc_dout1;
+  logic        adc_drdy;
+  logic        sample_ready;
+  logic [11:0] sample_a;
+  logic [11:0] sample_b;
+
+  // Interrupt and crossing bus
+  logic         irq_level;
+  logic [135:0] xbus_mid;
+  logic [NUM_CLUSTERS-1:0][CLUSTER_SCAN_CHAINS-1:0] cluster_scan_out;
+
+  // Reset control
+  rda_reset_ctrl u_reset_ctrl (
+    .core_clk     (core_clk),
+    .fab_clk      (fab_clk),
+    .core_rst_n   (core_rst_n),
+    .fab_rst_n    (fab_rst_n),
+    .scan_mode    (scan_mode),
+    .core_arst_n  (core_arst_n),
+    .core_srst    (core_srst),
+    .fab_arst_n   (fab_arst_n),
+    .core_clr_fab (core_clr_fab),
+    .fab_clr_core (fab_clr_core)
+  );
+
+  // AHB-Lite bridge
+  rda_ahb_bridge u_ahb_bridge (
+    .fab_clk       (fab_clk),
+    .fab_arst_n    (fab_arst_n),
+    .fab_clr_core  (fab_clr_core),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hmastlock (ahb_hmastlock),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .core_clk      (core_clk),
+    .core_arst_n   (core_arst_n),
+    .core_clr_fab  (core_clr_fab),
+    .rb_req        (rb_req),
+    .rb_write      (rb_write),
+    .rb_addr       (rb_addr),
+    .rb_wdata      (rb_wdata),
+    .rb_ack        (rb_ack),
+    .rb_rdata      (rb_rdata),
+    .rb_err        (rb_err)
+  );
+
+  // Interrupt into the fabric domain
+  rda_sync u_irq_sync (
+    .clk      (fab_clk),
+    .arst_n   (fab_arst_n),
+    .data_in  (irq_level),
+    .data_out (irq)
+  );
+
+  // Input stream FIFO
+  // Both FIFOs refuse transfers on their own while either side is in reset.
+  rda_async_fifo #(.WIDTH(FIFO_W), .DEPTH(FIFO_DEPTH)) u_in_fifo (
+    .wr_clk    (fab_clk),
+    .wr_arst_n (fab_arst_n),
+    .wr_clr    (fab_clr_core),
+    .wr_valid  (sin_valid),
+    .wr_ready  (sin_ready),
+    .wr_data   (sin_data),
+    .wr_free   (in_fifo_free),
+    .rd_clk    (core_clk),
+    .rd_arst_n (core_arst_n),
+    .rd_clr    (core_clr_fab),
+    .rd_valid  (in_fifo_valid),
+    .rd_ready  (in_fifo_ready),
+    .rd_data   (in_fifo_data),
+    .rd_count  (in_fifo_count)
+  );
+
+  assign in_fifo_ready = io_pop || load_fifo_pop;
+
+  // Output stream FIFO
+  rda_async_fifo #(.WIDTH(FIFO_W), .DEPTH(FIFO_DEPTH)) u_out_fifo (
+    .wr_clk    (core_clk),
+    .wr_arst_n (core_arst_n),
+    .wr_clr    (core_clr_fab),
+    .wr_valid  (out_fifo_valid),
+    .wr_ready  (out_fifo_ready),
+    .wr_data   (out_fifo_data),
+    .wr_free   (out_fifo_free),
+    .rd_clk    (fab_clk),
+    .rd_arst_n (fab_arst_n),
+    .rd_clr    (fab_clr_core),
+    .rd_valid  (sout_valid),
+    .rd_ready  (sout_ready),
+    .rd_data   (sout_data),
+    .rd_count  (out_fifo_count)
+  );
+
+  // Crossing bus, two stages
+  rda_xbus_stage u_xbus_west (
+    .fab_clk  (fab_clk),
+    .data_in  (xbus_in),
+    .data_out (xbus_mid)
+  );
+
+  rda_xbus_stage u_xbus_east (
+    .fab_clk  (fab_clk),
+    .data_in  (xbus_mid),
+    .data_out (xbus_out)
+  );
+
+  // Register bank
+  rda_regbank u_regbank (
+    .core_clk        (core_clk),
+    .core_arst_n     (core_arst_n),
+    .core_srst       (core_srst),
+    .scan_en         (scan_en),
+    .rb_req          (rb_req),
+    .rb_write        (rb_write),
+    .rb_addr         (rb_addr),
+    .rb_wdata        (rb_wdata),
+    .rb_ack          (rb_ack),
+    .rb_rdata        (rb_rdata),
+    .rb_err          (rb_err),
+    .start           (start),
+    .stop            (stop),
+    .seq_state       (seq_state),
+    .seq_pc          (seq_pc),
+    .start_refused   (start_refused),
+    .config_refused  (config_refused),
+    .prog_start      (prog_start),
+    .prog_end        (prog_end),
+    .loop_start      (loop_start),
+    .loop_end        (loop_end),
+    .loop_count      (loop_count),
+    .src_adc         (src_adc),
+    .wait_en         (wait_en),
+    .out_mode        (out_mode),
+    .out_pair        (out_pair),
+    .out_shift       (out_shift),
+    .in_words        (in_words),
+    .out_words       (out_words),
+    .field_top       (field_top),
+    .io_ctx          (io_ctx),
+    .cw_req          (cw_req),
+    .cw_write        (cw_write),
+    .cw_half         (cw_half),
+    .cw_index        (cw_index),
+    .cw_wdata        (cw_wdata),
+    .cw_ack          (cw_ack),
+    .cw_rdata        (cw_rdata),
+    .cfg_we          (cfg_we),
+    .cfg_addr        (cfg_addr),
+    .cfg_wdata       (cfg_wdata),
+    .cfg_rdata       (cfg_rdata),
+    .unit_we         (unit_we),
+    .unit_addr       (unit_addr),
+    .unit_wdata      (unit_wdata),
+    .unit_rdata      (unit_rdata),
+    .direct_req      (direct_req),
+    .direct_write    (direct_write),
+    .direct_addr     (direct_addr),
+    .direct_wdata    (direct_wdata),
+    .direct_ack      (direct_ack),
+    .direct_rdata    (direct_rdata),
+    .load_valid      (load_valid),
+    .load_data       (load_data),
+    .load_fifo_valid (in_fifo_valid),
+    .load_fifo_data  (in_fifo_data),
+    .load_fifo_pop   (load_fifo_pop),
+    .adc_cfg_we      (adc_cfg_we),
+    .adc_cfg_wdata   (adc_cfg_wdata),
+    .adc_cfg_rdata   (adc_cfg_rdata),
+    .overflow        (overflow),
+    .underflow       (underflow),
+    .conflict        (|conflict),
+    .irq_level       (irq_level)
+  );
+
+  // Sequencer
+  rda_sequencer u_seq (
+    .core_clk         (core_clk),
+    .core_arst_n      (core_arst_n),
+    .core_srst        (core_srst),
+    .core_clr_fab     (core_clr_fab),
+    .start            (start),
+    .stop             (stop),
+    .prog_start       (prog_start),
+    .prog_end         (prog_end),
+    .loop_start       (loop_start),
+    .loop_end         (loop_end),
+    .loop_count       (loop_count),
+    .src_adc          (src_adc),
+    .wait_en          (wait_en),
+    .in_words         (in_words),
+    .out_words        (out_words),
+    .field_top        (field_top),
+    .sample_ready     (sample_ready),
+    .in_count         (in_fifo_count),
+    .out_free         (out_fifo_free),
+    .pop_done         (pop_done),
+    .push_done        (push_done),
+    .state            (seq_state),
+    .pc               (seq_pc),
+    .start_refused    (start_refused),
+    .config_refused   (config_refused),
+    .cw_req           (cw_req),
+    .cw_write         (cw_write),
+    .cw_half          (cw_half),
+    .cw_index         (cw_index),
+    .cw_wdata         (cw_wdata),
+    .cw_ack           (cw_ack),
+    .cw_rdata         (cw_rdata),
+    .cluster_cw       (cluster_cw),
+    .cluster_cw_valid (cluster_cw_valid),
+    .ram_field        (ram_field),
+    .ram_valid        (ram_valid),
+    .ram_event        (ram_event),
+    .ram_clear        (ram_clear),
+    .io_field         (io_field),
+    .io_valid         (io_valid)
+  );
+
+  // Array input and output
+  rda_io_unit u_io (
+    .core_clk     (core_clk),
+    .core_arst_n  (core_arst_n),
+    .field_value  (io_field),
+    .word_valid   (io_valid),
+    .io_ctx       (io_ctx),
+    .src_adc      (src_adc),
+    .out_mode     (out_mode),
+    .out_pair     (out_pair),
+    .out_shift    (out_shift),
+    .in_valid     (in_fifo_valid),
+    .in_data      (in_fifo_data),
+    .in_ready     (io_pop),
+    .sample_ready (sample_ready),
+    .sample_a     (sample_a),
+    .sample_b     (sample_b),
+    .array_in     (tracks[0]),
+    .array_out    (tracks[NUM_CLUSTERS]),
+    .out_valid    (out_fifo_valid),
+    .out_data     (out_fifo_data),
+    .out_ready    (out_fifo_ready),
+    .pop_done     (pop_done),
+    .push_done    (push_done),
+    .underflow    (underflow),
+    .overflow     (overflow)
+  );
+
+  // ADC capture and macro
+  rda_adc_capture u_adc_capture (
+    .core_clk     (core_clk),
+    .core_srst    (core_srst),
+    .scan_mode    (scan_mode),
+    .cfg_we       (adc_cfg_we),
+    .cfg_wdata    (adc_cfg_wdata),
+    .cfg_rdata    (adc_cfg_rdata),
+    .adc_en       (adc_en),
+    .adc_strobe   (adc_strobe),
+    .adc_cal      (adc_cal),
+    .adc_gain     (adc_gain),
+    .adc_trim     (adc_trim),
+    .adc_dout0    (adc_dout0),
+    .adc_dout1    (adc_dout1),
+    .adc_drdy     (adc_drdy),
+    .sample_ready (sample_ready),
+    .sample_a     (sample_a),
+    .sample_b     (sample_b)
+  );
+
+  dual_adc12 u_adc (
+    .clk    (core_clk),
+    .en     (adc_en),
+    .strobe (adc_strobe),
+    .cal    (adc_cal),
+    .gain   (adc_gain),
+    .trim   (adc_trim),
+    .ain0   (adc_ain0),
+    .ain1   (adc_ain1),
+    .dout0  (adc_dout0),
+    .dout1  (adc_dout1),
+    .drdy   (adc_drdy)
+  );
+
+  // RAM units, one beside each cluster
+  rda_ram_unit u_ramunit0 (
+    .core_clk     (core_clk),
+    .core_srst    (core_srst),
+    .scan_en      (scan_en),
+    .field_value  (ram_field[0]),
+    .word_valid   (ram_valid[0]),
+    .loop_event   (ram_event[0]),
+    .prog_clear   (ram_clear[0]),
+    .mem_rdata0   (mem_rdata0[0]),
+    .mem_rdata1   (mem_rdata1[0]),
+    .mem_wdata    (mem_wdata[0]),
+    .mem_wvalid   (mem_wvalid[0]),
+    .mem_wacc     (mem_wacc[0]),
+    .reg_we       (unit_we[0]),
+    .reg_addr     (unit_addr),
+    .reg_wdata    (unit_wdata),
+    .reg_rdata    (unit_rdata[0]),
+    .direct_req   (direct_req[0]),
+    .direct_write (direct_write),
+    .direct_addr  (direct_addr),
+    .direct_wdata (direct_wdata),
+    .direct_ack   (direct_ack[0]),
+    .direct_rdata (direct_rdata[0]),
+    .load_valid   (load_valid[0]),
+    .load_data    (load_data),
+    .conflict     (conflict[0])
+  );
+
+  rda_ram_unit u_ramunit1 (
+    .core_clk     (core_clk),
+    .core_srst    (core_srst),
+    .scan_en      (scan_en),
+    .field_value  (ram_field[1]),
+    .word_valid   (ram_valid[1]),
+    .loop_event   (ram_event[1]),
+    .prog_clear   (ram_clear[1]),
+    .mem_rdata0   (mem_rdata0[1]),
+    .mem_rdata1   (mem_rdata1[1]),
+    .mem_wdata    (mem_wdata[1]),
+    .mem_wvalid   (mem_wvalid[1]),
+    .mem_wacc     (mem_wacc[1]),
+    .reg_we       (unit_we[1]),
+    .reg_addr     (unit_addr),
+    .reg_wdata    (unit_wdata),
+    .reg_rdata    (unit_rdata[1]),
+    .direct_req   (direct_req[1]),
+    .direct_write (direct_write),
+    .direct_addr  (direct_addr),
+    .direct_wdata (direct_wdata),
+    .direct_ack   (direct_ack[1]),
+    .direct_rdata (direct_rdata[1]),
+    .load_valid   (load_valid[1]),
+    .load_data    (load_data),
+    .conflict     (conflict[1])
+  );
+
+  rda_ram_unit u_ramunit2 (
+    .core_clk     (core_clk),
+    .core_srst    (core_srst),
+    .scan_en      (scan_en),
+    .field_value  (ram_field[2]),
+    .word_valid   (ram_valid[2]),
+    .loop_event   (ram_event[2]),
+    .prog_clear   (ram_clear[2]),
+    .mem_rdata0   (mem_rdata0[2]),
+    .mem_rdata1   (mem_rdata1[2]),
+    .mem_wdata    (mem_wdata[2]),
+    .mem_wvalid   (mem_wvalid[2]),
+    .mem_wacc     (mem_wacc[2]),
+    .reg_we       (unit_we[2]),
+    .reg_addr     (unit_addr),
+    .reg_wdata    (unit_wdata),
+    .reg_rdata    (unit_rdata[2]),
+    .direct_req   (direct_req[2]),
+    .direct_write (direct_write),
+    .direct_addr  (direct_addr),
+    .direct_wdata (direct_wdata),
+    .direct_ack   (direct_ack[2]),
+    .direct_rdata (direct_rdata[2]),
+    .load_valid   (load_valid[2]),
+    .load_data    (load_data),
+    .conflict     (conflict[2])
+  );
+
+  rda_ram_unit u_ramunit3 (
+    .core_clk     (core_clk),
+    .core_srst    (core_srst),
+    .scan_en      (scan_en),
+    .field_value  (ram_field[3]),
+    .word_valid   (ram_valid[3]),
+    .loop_event   (ram_event[3]),
+    .prog_clear   (ram_clear[3]),
+    .mem_rdata0   (mem_rdata0[3]),
+    .mem_rdata1   (mem_rdata1[3]),
+    .mem_wdata    (mem_wdata[3]),
+    .mem_wvalid   (mem_wvalid[3]),
+    .mem_wacc     (mem_wacc[3]),
+    .reg_we       (unit_we[3]),
+    .reg_addr     (unit_addr),
+    .reg_wdata    (unit_wdata),
+    .reg_rdata    (unit_rdata[3]),
+    .direct_req   (direct_req[3]),
+    .direct_write (direct_write),
+    .direct_addr  (direct_addr),
+    .direct_wdata (direct_wdata),
+    .direct_ack   (direct_ack[3]),
+    .direct_rdata (direct_rdata[3]),
+    .load_valid   (load_valid[3]),
+    .load_data    (load_data),
+    .conflict     (conflict[3])
+  );
+
+  // Register both reset edges for the clusters
+  // Each cluster's mem_wvalid drives an SRAM write enable, so its reset must never assert off a clock edge.
+  assign cluster_rst_n = ~core_srst;
+
+  // Clusters, west to east
+  rda_cluster u_cluster0 (
+    .core_clk   (core_clk),
+    .core_rst_n (cluster_rst_n),
+    .trk_in     (tracks[0]),
+    .trk_out    (tracks[1]),
+    .cw_in      (cluster_cw[0]),
+    .cw_valid   (cluster_cw_valid[0]),
+    .cfg_we     (cfg_we[0]),
+    .cfg_addr   (cfg_addr),
+    .cfg_wdata  (cfg_wdata),
+    .cfg_rdata  (cfg_rdata[0]),
+    .mem_rdata0 (mem_rdata0[0]),
+    .mem_rdata1 (mem_rdata1[0]),
+    .mem_wdata  (mem_wdata[0]),
+    .mem_wvalid (mem_wvalid[0]),
+    .mem_wacc   (mem_wacc[0]),
+    .scan_en    (scan_en),
+    .scan_mode  (scan_mode),
+    .scan_in    (scan_in[0*CLUSTER_SCAN_CHAINS +: CLUSTER_SCAN_CHAINS]),
+    .scan_out   (cluster_scan_out[0])
+  );
+
+  rda_cluster u_cluster1 (
+    .core_clk   (core_clk),
+    .core_rst_n (cluster_rst_n),
+    .trk_in     (tracks[1]),
+    .trk_out    (tracks[2]),
+    .cw_in      (cluster_cw[1]),
+    .cw_valid   (cluster_cw_valid[1]),
+    .cfg_we     (cfg_we[1]),
+    .cfg_addr   (cfg_addr),
+    .cfg_wdata  (cfg_wdata),
+    .cfg_rdata  (cfg_rdata[1]),
+    .mem_rdata0 (mem_rdata0[1]),
+    .mem_rdata1 (mem_rdata1[1]),
+    .mem_wdata  (mem_wdata[1]),
+    .mem_wvalid (mem_wvalid[1]),
+    .mem_wacc   (mem_wacc[1]),
+    .scan_en    (scan_en),
+    .scan_mode  (scan_mode),
+    .scan_in    (scan_in[1*CLUSTER_SCAN_CHAINS +: CLUSTER_SCAN_CHAINS]),
+    .scan_out   (cluster_scan_out[1])
+  );
+
+  rda_cluster u_cluster2 (
+    .core_clk   (core_clk),
+    .core_rst_n (cluster_rst_n),
+    .trk_in     (tracks[2]),
+    .trk_out    (tracks[3]),
+    .cw_in      (cluster_cw[2]),
+    .cw_valid   (cluster_cw_valid[2]),
+    .cfg_we     (cfg_we[2]),
+    .cfg_addr   (cfg_addr),
+    .cfg_wdata  (cfg_wdata),
+    .cfg_rdata  (cfg_rdata[2]),
+    .mem_rdata0 (mem_rdata0[2]),
+    .mem_rdata1 (mem_rdata1[2]),
+    .mem_wdata  (mem_wdata[2]),
+    .mem_wvalid (mem_wvalid[2]),
+    .mem_wacc   (mem_wacc[2]),
+    .scan_en    (scan_en),
+    .scan_mode  (scan_mode),
+    .scan_in    (scan_in[2*CLUSTER_SCAN_CHAINS +: CLUSTER_SCAN_CHAINS]),
+    .scan_out   (cluster_scan_out[2])
+  );
+
+  rda_cluster u_cluster3 (
+    .core_clk   (core_clk),
+    .core_rst_n (cluster_rst_n),
+    .trk_in     (tracks[3]),
+    .trk_out    (tracks[4]),
+    .cw_in      (cluster_cw[3]),
+    .cw_valid   (cluster_cw_valid[3]),
+    .cfg_we     (cfg_we[3]),
+    .cfg_addr   (cfg_addr),
+    .cfg_wdata  (cfg_wdata),
+    .cfg_rdata  (cfg_rdata[3]),
+    .mem_rdata0 (mem_rdata0[3]),
+    .mem_rdata1 (mem_rdata1[3]),
+    .mem_wdata  (mem_wdata[3]),
+    .mem_wvalid (mem_wvalid[3]),
+    .mem_wacc   (mem_wacc[3]),
+    .scan_en    (scan_en),
+    .scan_mode  (scan_mode),
+    .scan_in    (scan_in[3*CLUSTER_SCAN_CHAINS +: CLUSTER_SCAN_CHAINS]),
+    .scan_out   (cluster_scan_out[3])
+  );
+
+  // Route cluster chains to their ports and leave the top's own to stitching
+  assign scan_out[NUM_CLUSTERS*CLUSTER_SCAN_CHAINS-1:0] = cluster_scan_out;
+  assign scan_out[SCAN_CHAINS-1:NUM_CLUSTERS*CLUSTER_SCAN_CHAINS] = '0;
+
+endmodule
+
+`default_nettype wire

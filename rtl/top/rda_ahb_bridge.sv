@@ -1,0 +1,229 @@
+// AHB-Lite to core register bus bridge
+
+`default_nettype none
+
+module rda_ahb_bridge (
+  input  wire        fab_clk,
+  input  wire        fab_arst_n,
+  input  wire        fab_clr_core,
+  input  wire        ahb_hsel,
+  input  wire [31:0] ahb_haddr,
+  input  wire        ahb_hwrite,
+  input  wire [2:0]  ahb_hsize,
+  // Only htrans[1] is decoded, and burst, protection and lock do not change a register access.
+  // verilator lint_off UNUSEDSIGNAL
+  input  wire [1:0]  ahb_htrans,
+  input  wire [2:0]  ahb_hburst,
+  input  wire [3:0]  ahb_hprot,
+  input  wire        ahb_hmastlock,
+  // verilator lint_on UNUSEDSIGNAL
+  input  wire [31:0] ahb_hwdata,
+  input  wire        ahb_hready,
+  output wire        ahb_hreadyout,
+  output wire        ahb_hresp,
+  output wire [31:0] ahb_hrdata,
+  input  wire        core_clk,
+  input  wire        core_arst_n,
+  input  wire        core_clr_fab,
+  output logic       rb_req,
+  output logic       rb_write,
+  output logic [19:2] rb_addr,
+  output logic [31:0] rb_wdata,
+  input  wire        rb_ack,
+  input  wire [31:0] rb_rdata,
+  input  wire        rb_err
+);
+
+  typedef enum logic [2:0] {
+    FAB_IDLE,
+    FAB_DATA,
+    FAB_WAIT,
+    FAB_DONE,
+    FAB_ERROR1,
+    FAB_ERROR2
+  } fab_state_t;
+
+  typedef enum logic [1:0] {
+    CORE_IDLE,
+    CORE_BUSY,
+    CORE_ACK,
+    CORE_DROP
+  } core_state_t;
+
+  fab_state_t fab_state;
+  logic       fab_req;
+  logic       fab_write;
+  logic [19:2] fab_addr;
+  logic [31:0] fab_wdata;
+  logic [31:0] fab_rdata;
+  logic       ack_synced;
+  logic       transfer;
+  logic       bad_request;
+
+  core_state_t core_state;
+  logic       core_ack;
+  logic [31:0] core_rdata;
+  logic       core_err;
+  logic       req_synced;
+  logic       req_armed;
+  logic       core_start;
+  logic       core_abandon;
+
+  // Decode the address phase
+  assign transfer = ahb_hsel && ahb_hready && ahb_htrans[1];
+  assign bad_request = (ahb_hsize != 3'd2) || (ahb_haddr[1:0] != 2'd0) || (ahb_haddr[31:20] != 12'd0) || fab_clr_core;
+
+  // Run the AHB-Lite side
+  always_ff @(posedge fab_clk or negedge fab_arst_n) begin
+    if (!fab_arst_n) begin
+      fab_state <= FAB_IDLE;
+      fab_req <= 1'b0;
+      fab_rdata <= '0;
+    end else begin
+      case (fab_state)
+        FAB_DATA: begin
+          if (fab_clr_core) begin
+            fab_state <= FAB_ERROR1;
+          end else if (!ack_synced) begin
+            fab_req <= 1'b1;
+            fab_state <= FAB_WAIT;
+          end
+        end
+        FAB_WAIT: begin
+          if (ack_synced) begin
+            fab_req <= 1'b0;
+            fab_rdata <= core_rdata;
+            if (core_err) begin
+              fab_state <= FAB_ERROR1;
+            end else begin
+              fab_state <= FAB_DONE;
+            end
+          end else if (fab_clr_core) begin
+            fab_req <= 1'b0;
+            fab_state <= FAB_ERROR1;
+          end
+        end
+        FAB_ERROR1: begin
+          fab_state <= FAB_ERROR2;
+        end
+        default: begin
+          if (transfer && bad_request) begin
+            fab_state <= FAB_ERROR1;
+          end else if (transfer) begin
+            fab_state <= FAB_DATA;
+          end else begin
+            fab_state <= FAB_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Hold the request fields while the request is up
+  always_ff @(posedge fab_clk) begin
+    if (ahb_hreadyout && transfer) begin
+      fab_write <= ahb_hwrite;
+      fab_addr <= ahb_haddr[19:2];
+    end
+    if (fab_state == FAB_DATA && !fab_clr_core && !ack_synced) begin
+      fab_wdata <= ahb_hwdata;
+    end
+  end
+
+  // Drive the response
+  assign ahb_hreadyout = (fab_state == FAB_IDLE) || (fab_state == FAB_DONE) || (fab_state == FAB_ERROR2);
+  assign ahb_hresp = (fab_state == FAB_ERROR1) || (fab_state == FAB_ERROR2);
+  assign ahb_hrdata = fab_rdata;
+
+  // Cross the handshake
+  rda_sync u_req_sync (
+    .clk      (core_clk),
+    .arst_n   (core_arst_n),
+    .data_in  (fab_req),
+    .data_out (req_synced)
+  );
+
+  rda_sync u_ack_sync (
+    .clk      (fab_clk),
+    .arst_n   (fab_arst_n),
+    .data_in  (core_ack),
+    .data_out (ack_synced)
+  );
+
+  // Take a request only after seeing it low
+  // After a core reset the fabric side can still hold a request that it is about to end
+  // with ERROR, so the core side waits for the request to fall before it takes another.
+  assign core_start = (core_state == CORE_IDLE) && req_synced && req_armed && !core_clr_fab;
+
+  always_ff @(posedge core_clk or negedge core_arst_n) begin
+    if (!core_arst_n) begin
+      req_armed <= 1'b0;
+    end else if (!req_synced) begin
+      req_armed <= 1'b1;
+    end else if (core_start) begin
+      req_armed <= 1'b0;
+    end
+  end
+
+  // Drop the answer to an access that the fabric side has given up
+  // The request falls before the acknowledge only when the fabric side ended the access
+  // with ERROR, so the register bus access is finished without an acknowledge.
+  assign core_abandon = core_clr_fab || !req_synced;
+
+  // Run the register bus side
+  always_ff @(posedge core_clk or negedge core_arst_n) begin
+    if (!core_arst_n) begin
+      core_state <= CORE_IDLE;
+      core_ack <= 1'b0;
+      rb_req <= 1'b0;
+      rb_write <= 1'b0;
+      rb_addr <= '0;
+      rb_wdata <= '0;
+    end else begin
+      rb_req <= 1'b0;
+      case (core_state)
+        CORE_IDLE: begin
+          if (core_start) begin
+            rb_req <= 1'b1;
+            rb_write <= fab_write;
+            rb_addr <= fab_addr;
+            rb_wdata <= fab_wdata;
+            core_state <= CORE_BUSY;
+          end
+        end
+        CORE_BUSY: begin
+          if (rb_ack && !core_abandon) begin
+            core_ack <= 1'b1;
+            core_state <= CORE_ACK;
+          end else if (rb_ack) begin
+            core_state <= CORE_IDLE;
+          end else if (core_abandon) begin
+            core_state <= CORE_DROP;
+          end
+        end
+        CORE_ACK: begin
+          if (!req_synced || core_clr_fab) begin
+            core_ack <= 1'b0;
+            core_state <= CORE_IDLE;
+          end
+        end
+        default: begin
+          if (rb_ack) begin
+            core_state <= CORE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Hold the answer while the acknowledge is up
+  always_ff @(posedge core_clk) begin
+    if (core_state == CORE_BUSY && rb_ack) begin
+      core_rdata <= rb_rdata;
+      core_err <= rb_err;
+    end
+  end
+
+endmodule
+
+`default_nettype wire

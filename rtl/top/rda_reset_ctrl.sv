@@ -1,0 +1,69 @@
+// Reset control
+
+`default_nettype none
+
+module rda_reset_ctrl (
+  input  wire core_clk,
+  input  wire fab_clk,
+  // The core reset pin is also sampled as data for core_srst.
+  // verilator lint_off SYNCASYNCNET
+  input  wire core_rst_n,
+  // verilator lint_on SYNCASYNCNET
+  input  wire fab_rst_n,
+  input  wire scan_mode,
+  output wire core_arst_n,
+  output wire core_srst,
+  output wire fab_arst_n,
+  output wire core_clr_fab,
+  output wire fab_clr_core
+);
+
+  logic core_rst_n_synced;
+
+  // Release each domain on its own clock
+  rda_reset_sync u_core_reset_sync (
+    .clk       (core_clk),
+    .arst_n    (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (core_arst_n)
+  );
+
+  rda_reset_sync u_fab_reset_sync (
+    .clk       (fab_clk),
+    .arst_n    (fab_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (fab_arst_n)
+  );
+
+  // Register both edges of the core reset
+  // The flops have no reset so that SRAM and ADC inputs never change off a core_clk edge.
+  rda_sync u_core_srst_sync (
+    .clk      (core_clk),
+    .arst_n   (1'b1),
+    .data_in  (core_rst_n),
+    .data_out (core_rst_n_synced)
+  );
+
+  assign core_srst = scan_mode ? !core_rst_n : !core_rst_n_synced;
+
+  // Show each reset to the other domain
+  // Each reset pin must stay low for at least four fab_clk cycles. A shorter pulse still
+  // clears the other domain, but its own domain can leave reset before the other side of
+  // a FIFO or of the bridge has seen it.
+  rda_clear_sync u_core_clear_sync (
+    .clk           (core_clk),
+    .foreign_rst_n (fab_rst_n),
+    .scan_mode     (scan_mode),
+    .clear         (core_clr_fab)
+  );
+
+  rda_clear_sync u_fab_clear_sync (
+    .clk           (fab_clk),
+    .foreign_rst_n (core_rst_n),
+    .scan_mode     (scan_mode),
+    .clear         (fab_clr_core)
+  );
+
+endmodule
+
+`default_nettype wire
