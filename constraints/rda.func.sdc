@@ -1,0 +1,29 @@
+# Top constraints, functional mode
+
+source /opt/signoff/sdc.tcl
+
+# Core clock
+create_clock -name core_clk -period 12.5 [get_ports core_clk]
+set_clock_uncertainty -setup 0.4 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# Fabric clock
+create_clock -name fab_clk -period 20.0 [get_ports fab_clk]
+set_clock_uncertainty -setup 0.6 [get_clocks fab_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks fab_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+source [file join [file dirname [info script]] rda.common.sdc]
+
+# Functional mode keeps the scan flops, clock gates and reset synchronizers on their
+# functional inputs.
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+source [file join [file dirname [info script]] rda.budgets.sdc]
+
+# Scan enables
+set_input_delay {*}$core -max 10.0 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_en scan_mode}]
