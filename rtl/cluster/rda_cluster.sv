@@ -1,0 +1,267 @@
+// Array cluster
+
+module rda_cluster
+  import rda_pkg::*;
+(
+  input  logic                               core_clk,
+  input  logic                               core_rst_n,
+  input  logic [NUM_TRACKS*TRACK_W-1:0]      trk_in,
+  output logic [NUM_TRACKS*TRACK_W-1:0]      trk_out,
+  input  logic [CW_W-1:0]                    cw_in,
+  input  logic                               cw_valid,
+  input  logic                               cfg_we,
+  input  logic [7:0]                         cfg_addr,
+  input  logic [31:0]                        cfg_wdata,
+  output logic [31:0]                        cfg_rdata,
+  input  logic [31:0]                        mem_rdata0,
+  input  logic [31:0]                        mem_rdata1,
+  output logic [31:0]                        mem_wdata,
+  output logic                               mem_wvalid,
+  output logic                               mem_wacc,
+  input  logic                               scan_en,
+  // Scan chains are stitched by the flow after synthesis, so these two have no load here
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic                               scan_mode,
+  input  logic [CLUSTER_SCAN_CHAINS-1:0]     scan_in,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic [CLUSTER_SCAN_CHAINS-1:0]     scan_out
+);
+
+  localparam int M = MULTS_PER_CLUSTER;
+
+  // Configuration
+  logic [2*NUM_TRACKS-1:0]                  sw_west;
+  logic [NUM_TRACKS-1:0]                    sw_east;
+  logic [3:0][3:0]                          alu_field;
+  logic [M-1:0][3:0]                        mac_field;
+  logic [1:0][3:0]                          rf_field;
+  logic [3:0]                               drv_field;
+  logic [3:0]                               mw_field;
+  logic [3:0][NUM_CTX-1:0][11:0]            alu_context;
+  logic [M-1:0][NUM_CTX-1:0][12:0]          mac_context;
+  logic [1:0][NUM_CTX-1:0][14:0]            rf_context;
+  logic [NUM_CTX-1:0][2*NUM_TRACKS-1:0]     drv_context;
+  logic [NUM_CTX-1:0][4:0]                  mw_context;
+
+  // X-stage controls
+  logic                                     advance;
+  logic [3:0][ALU_MAX:ALU_PASS]             alu_op;
+  logic [3:0][15:0]                         alu_select_a;
+  logic [3:0][15:0]                         alu_select_b;
+  logic [M-1:0][2:0]                        mac_op;
+  logic [M-1:0][15:0]                       mac_select_a;
+  logic [M-1:0][15:0]                       mac_select_b;
+  logic [M-1:0][NUM_TRACKS/2-1:0]           mac_pair;
+  logic [1:0][7:0]                          rf_read_select0;
+  logic [1:0][7:0]                          rf_read_select1;
+  logic [1:0][7:0]                          rf_write_select;
+  logic [1:0]                               rf_shift;
+  logic [1:0][15:0]                         rf_source_select;
+  logic [NUM_TRACKS-1:0][3:0]               drive_select;
+  logic                                     mw_write;
+  logic                                     mw_update;
+  logic [7:0]                               mw_source_select;
+
+  // Datapath
+  logic [NUM_TRACKS-1:0][TRACK_W-1:0]       segments;
+  logic [3:0][TRACK_W-1:0]                  alu_result;
+  logic [M-1:0][2*TRACK_W-1:0]              mac_result;
+  logic [3:0][2*TRACK_W-1:0]                mac_visible;
+  logic [1:0][1:0][TRACK_W-1:0]             rf_read;
+  logic [31:0]                              read_word0;
+  logic [31:0]                              read_word1;
+  logic [15:0][TRACK_W-1:0]                 operand_sources;
+  logic [15:0][TRACK_W-1:0]                 rf_sources;
+  logic [7:0][31:0]                         mw_sources;
+
+  // Hold the configuration
+  rda_cluster_cfg u_cfg (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
+    .cfg_we     (cfg_we),
+    .cfg_addr   (cfg_addr),
+    .cfg_wdata  (cfg_wdata),
+    .cfg_rdata  (cfg_rdata),
+    .sw_west    (sw_west),
+    .sw_east    (sw_east),
+    .alu_field  (alu_field),
+    .mac_field  (mac_field),
+    .rf_field   (rf_field),
+    .drv_field  (drv_field),
+    .mw_field   (mw_field),
+    .alu_context(alu_context),
+    .mac_context(mac_context),
+    .rf_context (rf_context),
+    .drv_context(drv_context),
+    .mw_context (mw_context)
+  );
+
+  // Register and decode the control word
+  rda_cluster_decode u_decode (
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .cw_in           (cw_in),
+    .cw_valid        (cw_valid),
+    .alu_field       (alu_field),
+    .mac_field       (mac_field),
+    .rf_field        (rf_field),
+    .drv_field       (drv_field),
+    .mw_field        (mw_field),
+    .alu_context     (alu_context),
+    .mac_context     (mac_context),
+    .rf_context      (rf_context),
+    .drv_context     (drv_context),
+    .mw_context      (mw_context),
+    .advance         (advance),
+    .alu_op          (alu_op),
+    .alu_select_a    (alu_select_a),
+    .alu_select_b    (alu_select_b),
+    .mac_op          (mac_op),
+    .mac_select_a    (mac_select_a),
+    .mac_select_b    (mac_select_b),
+    .mac_pair        (mac_pair),
+    .rf_read_select0 (rf_read_select0),
+    .rf_read_select1 (rf_read_select1),
+    .rf_write_select (rf_write_select),
+    .rf_shift        (rf_shift),
+    .rf_source_select(rf_source_select),
+    .drive_select    (drive_select),
+    .mw_write        (mw_write),
+    .mw_update       (mw_update),
+    .mw_source_select(mw_source_select)
+  );
+
+  // Gather the operand sources in code order
+  assign operand_sources = {
+    read_word1[31:16],
+    read_word1[15:0],
+    read_word0[31:16],
+    read_word0[15:0],
+    rf_read[1][1],
+    rf_read[1][0],
+    rf_read[0][1],
+    rf_read[0][0],
+    segments
+  };
+
+  // Instantiate the ALUs
+  for (genvar a = 0; a < 4; a++) begin : g_alu
+    rda_alu u_alu (
+      .clk     (core_clk),
+      .rst_n   (core_rst_n),
+      .sources (operand_sources),
+      .select_a(alu_select_a[a]),
+      .select_b(alu_select_b[a]),
+      .op      (alu_op[a]),
+      .result  (alu_result[a])
+    );
+  end
+
+  // Instantiate the MAC units
+  for (genvar k = 0; k < M; k++) begin : g_mac
+    rda_mac u_mac (
+      .clk        (core_clk),
+      .rst_n      (core_rst_n),
+      .advance    (advance),
+      .sources    (operand_sources),
+      .select_a   (mac_select_a[k]),
+      .select_b   (mac_select_b[k]),
+      .op         (mac_op[k]),
+      .pair       (mac_pair[k]),
+      .segments   (segments),
+      .accumulator(mac_result[k])
+    );
+  end
+
+  // Read 0 for MAC units beyond the configured count
+  for (genvar k = 0; k < 4; k++) begin : g_mac_visible
+    if (k < M) begin : g_present
+      assign mac_visible[k] = mac_result[k];
+    end else begin : g_absent
+      assign mac_visible[k] = '0;
+    end
+  end
+
+  // Gather the register-file write sources in code order
+  assign rf_sources = {
+    read_word1[31:16],
+    read_word1[15:0],
+    read_word0[31:16],
+    read_word0[15:0],
+    segments,
+    alu_result
+  };
+
+  for (genvar r = 0; r < 2; r++) begin : g_rf
+    rda_regfile u_rf (
+      .clk          (core_clk),
+      .rst_n        (core_rst_n),
+      .read_select0 (rf_read_select0[r]),
+      .read_select1 (rf_read_select1[r]),
+      .write_select (rf_write_select[r]),
+      .shift        (rf_shift[r]),
+      .source_select(rf_source_select[r]),
+      .sources      (rf_sources),
+      .read_data0   (rf_read[r][0]),
+      .read_data1   (rf_read[r][1])
+    );
+  end
+
+  // Build the tracks
+  for (genvar t = 0; t < NUM_TRACKS; t++) begin : g_track
+    localparam int UNIT = t % 4;
+    localparam int RF_INDEX = t % 2;
+    localparam int RF_PORT = (UNIT < 2) ? 1 : 0;
+
+    rda_track u_track (
+      .clk         (core_clk),
+      .rst_n       (core_rst_n),
+      .advance     (advance),
+      .west_mode   (sw_west[2*t+:2]),
+      .east_pass   (sw_east[t]),
+      .drive_select(drive_select[t]),
+      .track_in    (trk_in[TRACK_W*t+:TRACK_W]),
+      .alu_result  (alu_result[UNIT]),
+      .mac_half    (mac_visible[t/2][TRACK_W*(t%2)+:TRACK_W]),
+      .rf_read     (rf_read[RF_INDEX][RF_PORT]),
+      .segment     (segments[t]),
+      .track_out   (trk_out[TRACK_W*t+:TRACK_W])
+    );
+  end
+
+  // Gather the memory-write sources in code order
+  assign mw_sources = {
+    segments[7],
+    segments[6],
+    segments[1],
+    segments[0],
+    alu_result[3],
+    alu_result[2],
+    alu_result[1],
+    alu_result[0],
+    mac_visible
+  };
+
+  // Register the memory reads and writes
+  rda_mem_port u_mem_port (
+    .clk           (core_clk),
+    .rst_n         (core_rst_n),
+    .advance       (advance),
+    .mem_rdata0    (mem_rdata0),
+    .mem_rdata1    (mem_rdata1),
+    .write_request (mw_write),
+    .update_request(mw_update),
+    .source_select (mw_source_select),
+    .sources       (mw_sources),
+    .read_word0    (read_word0),
+    .read_word1    (read_word1),
+    .mem_wdata     (mem_wdata),
+    .mem_wvalid    (mem_wvalid),
+    .mem_wacc      (mem_wacc)
+  );
+
+  // Tie off the scan outputs
+  assign scan_out = '0;
+
+endmodule
