@@ -1,0 +1,1351 @@
+// Reconfigurable DSP array testbench
+
+module rda_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import rda_tb_pkg::*;
+
+  localparam logic [1:0] HTRANS_IDLE = 2'd0;
+  localparam logic [1:0] HTRANS_NONSEQ = 2'd2;
+  localparam logic [1:0] HTRANS_SEQ = 2'd3;
+  localparam logic [2:0] HSIZE_WORD = 3'd2;
+  localparam logic [2:0] HBURST_SINGLE = 3'd0;
+  localparam logic [2:0] HBURST_INCR = 3'd1;
+  localparam int AHB_WAIT_LIMIT = 200;
+  localparam logic [63:0] NO_FILE = 64'hDEAD_F11E_DEAD_F11E;
+
+  // Clocks, resets and test controls
+  logic core_clk;
+  logic fab_clk;
+  logic core_rst_n;
+  logic fab_rst_n;
+  real core_period;
+  real fab_period;
+  longint core_cycles;
+  string test_name;
+
+  // AHB-Lite master
+  logic ahb_hsel;
+  logic [31:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [2:0] ahb_hburst;
+  logic [3:0] ahb_hprot;
+  logic ahb_hmastlock;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic [31:0] ahb_hrdata;
+  logic irq;
+
+  // Streams and crossing bus
+  logic sin_valid;
+  logic sin_ready;
+  logic [31:0] sin_data;
+  logic sout_valid;
+  logic sout_ready;
+  logic [31:0] sout_data;
+  logic [135:0] xbus_in;
+  logic [135:0] xbus_out;
+
+  // Source and sink controls
+  logic source_enable;
+  logic source_rewind;
+  int source_gap_percent;
+  int source_gap_max;
+  int source_limit;
+  int source_sent;
+  logic sink_clear;
+  logic sink_check;
+  int sink_base;
+  int sink_mode;
+  int sink_received;
+  int sink_errors;
+  int xbus_checked;
+  int xbus_errors;
+
+  // Monitors armed by the tests
+  logic guard_ports;
+  logic guard_irq;
+  logic guard_ahb;
+  logic sink_protocol;
+
+  // Case images
+  logic [63:0] ahb_image [0:MAX_AHB];
+  logic [31:0] word_image [0:MAX_WORDS];
+  logic [63:0] mem_image [0:RAM_WORDS];
+  logic [31:0] burst_data [0:15];
+  logic [31:0] case_info [0:10];
+  longint start_cycle;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  rda dut (
+    .core_clk      (core_clk),
+    .fab_clk       (fab_clk),
+    .core_rst_n    (core_rst_n),
+    .fab_rst_n     (fab_rst_n),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hmastlock (ahb_hmastlock),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .irq           (irq),
+    .sin_valid     (sin_valid),
+    .sin_ready     (sin_ready),
+    .sin_data      (sin_data),
+    .sout_valid    (sout_valid),
+    .sout_ready    (sout_ready),
+    .sout_data     (sout_data),
+    .xbus_in       (xbus_in),
+    .xbus_out      (xbus_out),
+    .adc_ain0      (1'b0),
+    .adc_ain1      (1'b0),
+    .scan_en       (1'b0),
+    .scan_mode     (1'b0),
+    .scan_in       ('0),
+    .scan_out      ()
+  );
+
+  rda_tb_source u_source (
+    .clk         (fab_clk),
+    .enable      (source_enable),
+    .rewind      (source_rewind),
+    .gap_percent (source_gap_percent),
+    .gap_max     (source_gap_max),
+    .limit       (source_limit),
+    .sin_ready   (sin_ready),
+    .sin_valid   (sin_valid),
+    .sin_data    (sin_data),
+    .sent        (source_sent)
+  );
+
+  rda_tb_sink u_sink (
+    .clk         (fab_clk),
+    .clear       (sink_clear),
+    .check       (sink_check),
+    .expect_base (sink_base),
+    .ready_mode  (sink_mode),
+    .protocol    (sink_protocol),
+    .stamp       (core_cycles),
+    .sout_valid  (sout_valid),
+    .sout_data   (sout_data),
+    .sout_ready  (sout_ready),
+    .received    (sink_received),
+    .errors      (sink_errors)
+  );
+
+  rda_tb_xbus u_xbus (
+    .clk      (fab_clk),
+    .xbus_out (xbus_out),
+    .xbus_in  (xbus_in),
+    .checked  (xbus_checked),
+    .errors   (xbus_errors)
+  );
+
+  // Stop the run with a reason
+  task automatic fail(input string reason);
+    $display("BENCH FAIL %s: %s (at %0t)", test_name, reason, $time);
+    $error("%s", reason);
+    $finish;
+  endtask
+
+  task automatic pass();
+    $display("%s: done at %0t, %0d core cycles, %0d crossing-bus words checked",
+             test_name, $time, core_cycles, xbus_checked);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Generate the clocks
+  // The fabric clock starts 3.7 ns late, so that no fabric edge meets a core edge.
+  initial begin
+    core_period = 12.5;
+    fab_period = 20.0;
+    void'($value$plusargs("period_ns=%f", core_period));
+    $display("bench: core clock %0.3f ns, fabric clock %0.3f ns", core_period, fab_period);
+    core_clk = 1'b0;
+    fab_clk = 1'b0;
+    fork
+      forever #(core_period / 2.0) core_clk = ~core_clk;
+      begin
+        #3.7;
+        forever #(fab_period / 2.0) fab_clk = ~fab_clk;
+      end
+    join
+  end
+
+  initial begin
+    core_cycles = 0;
+  end
+
+  always @(posedge core_clk) begin
+    core_cycles <= core_cycles + 1;
+  end
+
+  // Check the monitors every fabric cycle
+  always @(posedge fab_clk) begin
+    if (sink_errors != 0) begin
+      fail("output stream differs from the expected words");
+    end
+    if (xbus_errors != 0) begin
+      fail("crossing bus is not the input of two fabric edges earlier");
+    end
+    if (guard_ports && sin_ready) begin
+      fail("sin_ready is high while a domain is in reset");
+    end
+    if (guard_ports && sout_valid) begin
+      fail("sout_valid is high while a domain is in reset");
+    end
+    if (guard_irq && irq) begin
+      fail("irq is high where it must be low");
+    end
+    if (guard_ahb && (!ahb_hreadyout || ahb_hresp || ahb_hrdata !== 32'h0)) begin
+      fail("AHB-Lite outputs are not idle during the fabric reset");
+    end
+  end
+
+  // Drive one AHB-Lite transfer
+  // Drive and sample at falling edges, because Verilator resumes a task after the rising edge's
+  // register updates, so a value read there is already the next cycle's.
+  task automatic ahb_transfer(input logic write, input logic [31:0] addr, input logic [31:0] wdata,
+                              input logic [2:0] size, input logic select, input logic immediate,
+                              output logic [31:0] rdata, output logic error);
+    int waits;
+    logic first_error;
+    if (!immediate) @(negedge fab_clk);
+    ahb_hsel = select;
+    ahb_htrans = HTRANS_NONSEQ;
+    ahb_haddr = addr;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    ahb_hburst = HBURST_SINGLE;
+    if (immediate) @(negedge fab_clk);
+    waits = 0;
+    while (!ahb_hready) begin
+      @(negedge fab_clk);
+      waits++;
+      if (waits > AHB_WAIT_LIMIT) fail($sformatf("AHB address phase at %08h never accepted", addr));
+    end
+
+    @(negedge fab_clk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = HTRANS_IDLE;
+    ahb_hwdata = write ? wdata : 32'h0;
+    waits = 0;
+    first_error = 1'b0;
+    while (!ahb_hreadyout) begin
+      first_error = ahb_hresp;
+      @(negedge fab_clk);
+      waits++;
+      if (waits > AHB_WAIT_LIMIT) fail($sformatf("AHB data phase at %08h never ends", addr));
+    end
+    error = ahb_hresp;
+    rdata = ahb_hrdata;
+    if (error && !first_error) fail($sformatf("ERROR response at %08h lasts one cycle", addr));
+  endtask
+
+  task automatic ahb_access(input logic write, input logic [31:0] addr, input logic [31:0] wdata,
+                            input logic [2:0] size, input logic select,
+                            output logic [31:0] rdata, output logic error);
+    ahb_transfer(write, addr, wdata, size, select, 1'b0, rdata, error);
+  endtask
+
+  task automatic ahb_write(input logic [31:0] addr, input logic [31:0] data);
+    logic [31:0] rdata;
+    logic error;
+    ahb_access(1'b1, addr, data, HSIZE_WORD, 1'b1, rdata, error);
+    if (error) fail($sformatf("write of %08h to %08h got ERROR", data, addr));
+  endtask
+
+  task automatic ahb_read(input logic [31:0] addr, output logic [31:0] data);
+    logic error;
+    ahb_access(1'b0, addr, 32'h0, HSIZE_WORD, 1'b1, data, error);
+    if (error) fail($sformatf("read of %08h got ERROR", addr));
+  endtask
+
+  task automatic ahb_expect(input logic [31:0] addr, input logic [31:0] mask, input logic [31:0] value);
+    logic [31:0] data;
+    ahb_read(addr, data);
+    if ((data & mask) !== (value & mask)) begin
+      fail($sformatf("register %08h reads %08h, expected %08h (mask %08h)", addr, data, value, mask));
+    end
+  endtask
+
+  task automatic ahb_expect_error(input logic write, input logic [31:0] addr, input logic [2:0] size);
+    logic [31:0] data;
+    logic error;
+    ahb_access(write, addr, 32'hA5A5_5A5A, size, 1'b1, data, error);
+    if (!error) fail($sformatf("%s of %08h size %0d got OKAY, expected ERROR", write ? "write" : "read", addr, size));
+  endtask
+
+  // Drive a pipelined incrementing burst
+  task automatic ahb_burst(input logic write, input logic [31:0] addr, input int beats);
+    int waits;
+    @(negedge fab_clk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = HTRANS_NONSEQ;
+    ahb_haddr = addr;
+    ahb_hwrite = write;
+    ahb_hsize = HSIZE_WORD;
+    ahb_hburst = HBURST_INCR;
+    while (!ahb_hready) @(negedge fab_clk);
+    for (int beat = 0; beat < beats; beat++) begin
+      @(negedge fab_clk);
+      if (beat + 1 < beats) begin
+        ahb_htrans = HTRANS_SEQ;
+        ahb_haddr = addr + 32'(4 * (beat + 1));
+      end else begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = HTRANS_IDLE;
+      end
+      ahb_hwdata = write ? burst_data[beat] : 32'h0;
+      waits = 0;
+      while (!ahb_hreadyout) begin
+        @(negedge fab_clk);
+        waits++;
+        if (waits > AHB_WAIT_LIMIT) fail($sformatf("burst beat %0d at %08h never ends", beat, addr));
+      end
+      if (ahb_hresp) fail($sformatf("burst beat %0d at %08h got ERROR", beat, addr));
+      if (!write) burst_data[beat] = ahb_hrdata;
+    end
+  endtask
+
+  // Sequencer status
+  task automatic read_status(output logic [2:0] state, output logic busy, output logic [7:0] pc);
+    logic [31:0] data;
+    ahb_read(A_STATUS, data);
+    state = data[2:0];
+    busy = data[3];
+    pc = data[15:8];
+    if (state > S_DRAINING) fail($sformatf("STATUS reads %08h, an unknown state", data));
+    if (busy != (state != S_STOPPED)) fail($sformatf("STATUS reads %08h, busy does not match the state", data));
+    if (data[31:16] != 16'h0 || data[7:4] != 4'h0) fail($sformatf("STATUS reads %08h, unused bits set", data));
+  endtask
+
+  task automatic wait_stopped(input int limit_reads);
+    logic [2:0] state;
+    logic busy;
+    logic [7:0] pc;
+    for (int i = 0; i < limit_reads; i++) begin
+      read_status(state, busy, pc);
+      if (state == S_STOPPED && !busy) return;
+    end
+    fail($sformatf("sequencer not stopped after %0d status reads (state %0d, busy %0d, pc %0d)",
+                   limit_reads, state, busy, pc));
+  endtask
+
+  task automatic stop_sequencer();
+    ahb_write(A_CTRL, CTRL_STOP);
+    wait_stopped(100);
+  endtask
+
+  // Resets
+  task automatic reset_both();
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    repeat (8) @(posedge fab_clk);
+    #1.3;
+    core_rst_n = 1'b1;
+    fab_rst_n = 1'b1;
+    repeat (8) @(posedge fab_clk);
+  endtask
+
+  // Read a case file, whose first word is the count
+  task automatic read_words(input string path, input logic required, output int count);
+    word_image[0] = NO_FILE[31:0];
+    $readmemh(path, word_image);
+    if (word_image[0] === NO_FILE[31:0]) begin
+      if (required) fail($sformatf("cannot read %s", path));
+      count = 0;
+      return;
+    end
+    count = int'(word_image[0]);
+    if (count > MAX_WORDS) fail($sformatf("%s holds %0d words, more than the bench takes", path, count));
+  endtask
+
+  task automatic load_streams(input string name, input logic required);
+    int count;
+    read_words({"tests/cases/", name, "/sin.hex"}, 1'b0, count);
+    sin_count = count;
+    for (int i = 0; i < count; i++) sin_words[i] = word_image[i + 1];
+    read_words({"tests/cases/", name, "/sout.hex"}, required, count);
+    sout_count = count;
+    for (int i = 0; i < count; i++) sout_words[i] = word_image[i + 1];
+    $display("%s: case %s has %0d input and %0d expected output words", test_name, name, sin_count, sout_count);
+  endtask
+
+  // Apply the configuration writes of a case
+  task automatic load_config(input string name);
+    string path;
+    int count;
+    path = {"tests/cases/", name, "/ahb.hex"};
+    ahb_image[0] = NO_FILE;
+    $readmemh(path, ahb_image);
+    if (ahb_image[0] === NO_FILE) fail($sformatf("cannot read %s", path));
+    count = int'(ahb_image[0]);
+    if (count > MAX_AHB) fail($sformatf("%s holds %0d writes, more than the bench takes", path, count));
+    $display("%s: writing %0d configuration words of case %s", test_name, count, name);
+    for (int i = 1; i <= count; i++) begin
+      ahb_write(ahb_image[i][63:32], ahb_image[i][31:0]);
+    end
+  endtask
+
+  // Compare a RAM unit with its expected image
+  task automatic check_memory(input string name, input int unit);
+    string path;
+    int mismatches;
+    path = $sformatf("tests/cases/%s/mem%0d.hex", name, unit);
+    mem_image[0] = NO_FILE;
+    $readmemh(path, mem_image);
+    if (mem_image[0] === NO_FILE) fail($sformatf("cannot read %s", path));
+    if (int'(mem_image[0]) != RAM_WORDS) fail($sformatf("%s holds %0d words, not %0d", path, int'(mem_image[0]), RAM_WORDS));
+    $display("%s: reading back RAM unit %0d", test_name, unit);
+    mismatches = 0;
+    for (int word = 0; word < RAM_WORDS; word += 16) begin
+      ahb_burst(1'b0, ram_addr(unit, word), 16);
+      for (int i = 0; i < 16; i++) begin
+        if (burst_data[i] !== mem_image[word + i + 1][31:0]) begin
+          if (mismatches < 8) begin
+            $display("%s: RAM unit %0d word %0d expected %08h got %08h",
+                     test_name, unit, word + i, mem_image[word + i + 1][31:0], burst_data[i]);
+          end
+          mismatches++;
+        end
+      end
+    end
+    if (mismatches != 0) fail($sformatf("RAM unit %0d differs from %s in %0d words", unit, path, mismatches));
+  endtask
+
+  task automatic check_memories(input string name);
+    if (case_info[10][3:0] == 4'b0) fail($sformatf("case %s gives no memory image", name));
+    for (int unit = 0; unit < 4; unit++) begin
+      if (case_info[10][unit]) check_memory(name, unit);
+    end
+  endtask
+
+  // Wait for output words
+  task automatic wait_received(input int count, input int limit_cycles);
+    int cycles;
+    cycles = 0;
+    while (sink_received < count) begin
+      @(posedge fab_clk);
+      cycles++;
+      if (cycles % 5000 == 0) $display("%s: %0d of %0d output words", test_name, sink_received, count);
+      if (cycles > limit_cycles) fail($sformatf("only %0d of %0d output words arrived", sink_received, count));
+    end
+  endtask
+
+  task automatic expect_quiet(input int cycles);
+    int prior;
+    prior = sink_received;
+    repeat (cycles) @(posedge fab_clk);
+    if (sink_received != prior) fail($sformatf("%0d output words arrived when none were due", sink_received - prior));
+  endtask
+
+  // Pulse the sink and source controls across one rising edge
+  task automatic clear_sink(input logic check, input int base);
+    @(negedge fab_clk);
+    sink_clear = 1'b1;
+    @(negedge fab_clk);
+    sink_clear = 1'b0;
+    sink_check = check;
+    sink_base = base;
+  endtask
+
+  task automatic rewind_source(input int limit);
+    @(negedge fab_clk);
+    source_rewind = 1'b1;
+    @(negedge fab_clk);
+    source_rewind = 1'b0;
+    source_limit = limit;
+  endtask
+
+  task automatic expect_flags(input logic [31:0] mask, input logic [31:0] value, input string what);
+    logic [31:0] flags;
+    ahb_read(A_FLAGS, flags);
+    if ((flags & mask) !== (value & mask)) begin
+      fail($sformatf("FLAGS %02h after %s, expected %02h under mask %02h", flags, what, value, mask));
+    end
+  endtask
+
+  // Run the sustained ADC workload
+  task automatic test_fir_adc();
+    int first;
+    int last;
+    int shift;
+    longint cycles;
+    real macs;
+    reset_both();
+    read_case("fir_adc");
+    ahb_write(A_IRQ_EN, FLAGS_ALL);
+    clear_sink(1'b0, 0);
+    sink_mode = READY_ALWAYS;
+    guard_irq = 1'b1;
+    load_config("fir_adc");
+
+    $display("%s: starting the filter on the ADC strobe", test_name);
+    start_program();
+    wait_received(sout_count, 400 * sout_count + 5000);
+    check_adc_words(sink_received, shift);
+    $display("%s: %0d output words match the model, shifted by %0d", test_name, sink_received, shift);
+
+    // Measure over an even number of words after the pipeline has filled
+    if (sink_received < 8 * case_info[2]) fail("too few output words to measure throughput");
+    first = 2 * int'(case_info[2]);
+    last = sink_received - 1;
+    if ((last - first) % 2 != 0) first++;
+    cycles = u_sink.stamps[last] - u_sink.stamps[first];
+    if (cycles <= 0) fail("no core cycles in the measuring window");
+    macs = real'(case_info[7]) * real'(last - first) / real'(cycles);
+    $display("%s: %0d words in %0d core cycles, %0d MACs a word", test_name, last - first, cycles, case_info[7]);
+    $display("FIGURE macs_per_cycle %0.3f", macs);
+    $display("FIGURE cycles %0d", cycles);
+    $display("FIGURE workload_start_ns %0d", u_sink.times[first]);
+    $display("FIGURE workload_end_ns %0d", u_sink.times[last]);
+
+    wait_finished(1'b1);
+    guard_irq = 1'b0;
+    expect_flags(FLAGS_ALL, case_info[3], "the filter run");
+  endtask
+
+  // Run the filter from the input stream with gaps
+  task automatic test_fir_fifo();
+    reset_both();
+    read_case("fir_fifo");
+    load_config("fir_fifo");
+    ahb_write(A_IRQ_EN, FLAGS_ALL);
+    clear_sink(1'b1, 0);
+    rewind_source(MAX_WORDS);
+    source_gap_percent = 10;
+    source_gap_max = 6;
+    source_enable = 1'b1;
+    guard_irq = 1'b1;
+
+    $display("%s: starting the filter on the input stream", test_name);
+    start_program();
+    wait_received(sout_count, 400 * sout_count + 5000);
+    $display("%s: all %0d output words match, %0d input words taken", test_name, sout_count, source_sent);
+    wait_finished(1'b0);
+    expect_quiet(100);
+    guard_irq = 1'b0;
+    expect_flags(FLAGS_ALL, case_info[3], "the filter run");
+  endtask
+
+  // Check in-place updates by memory read-back
+  task automatic test_update();
+    reset_both();
+    read_case("update");
+    load_config("update");
+    ahb_write(A_IRQ_EN, 32'h1 << F_CONFLICT);
+    clear_sink(1'b1, 0);
+    rewind_source(MAX_WORDS);
+    source_enable = 1'b1;
+
+    $display("%s: running the update program", test_name);
+    start_program();
+    wait_finished(1'b1);
+    wait_received(sout_count, 2000);
+    expect_quiet(100);
+    $display("%s: all %0d output words match", test_name, sout_count);
+
+    check_memories("update");
+    $display("%s: the memory images match", test_name);
+
+    expect_flags(FLAGS_ALL, case_info[3], "the update program");
+    if (case_info[3][F_CONFLICT]) begin
+      if (!irq) fail("irq is low with CONFLICT set and enabled");
+      ahb_write(A_FLAGS, 32'h1 << F_CONFLICT);
+      expect_flags(32'h1 << F_CONFLICT, 32'h0, "clearing CONFLICT");
+      repeat (6) @(posedge fab_clk);
+      if (irq) fail("irq stays high after CONFLICT was cleared");
+    end
+  endtask
+
+  // Read back registers and load a RAM unit from the stream
+  task automatic test_load();
+    logic [31:0] data;
+    logic [31:0] last_value [logic [31:0]];
+    logic [31:0] load_addr [0:3];
+    logic [31:0] load_count [0:3];
+    logic [3:0] units;
+    int mults;
+    int taken;
+    int cycles;
+
+    reset_both();
+    $display("%s: cluster identity and register read-back", test_name);
+    mults = 0;
+    for (int cluster = 0; cluster < 4; cluster++) begin
+      ahb_read(cluster_addr(cluster, 'h04), data);
+      if (data[31:16] !== CLUSTER_ID_TAG || data[15:8] !== 8'(CLUSTER_CTX)) begin
+        fail($sformatf("cluster %0d ID reads %08h", cluster, data));
+      end
+      if (data[7:0] < 3 || data[7:0] > 5) fail($sformatf("cluster %0d reports %0d multipliers", cluster, data[7:0]));
+      if (cluster > 0 && int'(data[7:0]) != mults) fail("clusters report different multiplier counts");
+      mults = int'(data[7:0]);
+    end
+    check_register_pattern(mults);
+
+    // Check that reset clears what the pattern wrote
+    reset_both();
+    ahb_expect(A_PROG_END, 32'hFFFF_FFFF, 32'h0);
+    ahb_expect(A_IO_CFG, 32'hFFFF_FFFF, 32'h0);
+    ahb_expect(loop_addr(2, 8), 32'hFFFF_FFFF, 32'h0);
+    ahb_expect(ram_reg_addr(3, 'h2C), 32'hFFFF_FFFF, 32'h0);
+    for (int cluster = 0; cluster < 4; cluster++) begin
+      ahb_expect(cluster_addr(cluster, 'h00), 32'hFFFF_FFFF, 32'h0);
+      ahb_expect(cluster_addr(cluster, 'h01), 32'hFFFF_FFFF, 32'hFF);
+      ahb_expect(cluster_addr(cluster, 'h80), 32'hFFFF_FFFF, 32'h0);
+    end
+
+    // Apply the case and read back every register it wrote
+    read_case("load");
+    load_config("load");
+    for (int i = 1; i <= int'(ahb_image[0]); i++) begin
+      if (ahb_image[i][63:32] < A_CWMEM) last_value[ahb_image[i][63:32]] = ahb_image[i][31:0];
+    end
+    foreach (last_value[addr]) begin
+      ahb_read(addr, data);
+      if ((data & readback_mask(addr, mults)) !== (last_value[addr] & readback_mask(addr, mults))) begin
+        fail($sformatf("register %08h reads %08h after the case wrote %08h", addr, data, last_value[addr]));
+      end
+    end
+    $display("%s: %0d written registers read back", test_name, last_value.num());
+
+    ahb_read(A_LOAD_CTRL, data);
+    units = data[3:0];
+    if (!data[4]) fail("the load case does not load from the input stream");
+    for (int unit = 0; unit < 4; unit++) begin
+      ahb_read(ram_reg_addr(unit, 'h04), load_addr[unit]);
+      ahb_read(ram_reg_addr(unit, 'h08), load_count[unit]);
+    end
+
+    // Stream the words in and wait for the counts to run out
+    $display("%s: streaming %0d words into RAM units %04b", test_name, sin_count, units);
+    rewind_source(MAX_WORDS);
+    source_enable = 1'b1;
+    cycles = 0;
+    while (source_sent < sin_count) begin
+      @(posedge fab_clk);
+      cycles++;
+      if (cycles > int'(case_info[5])) fail($sformatf("only %0d of %0d load words taken", source_sent, sin_count));
+    end
+    for (int unit = 0; unit < 4; unit++) begin
+      if (units[unit]) begin
+        taken = sin_count < int'(load_count[unit]) ? sin_count : int'(load_count[unit]);
+        wait_register(ram_reg_addr(unit, 'h08), 32'h3FF, load_count[unit] - 32'(taken), 200);
+        ahb_expect(ram_reg_addr(unit, 'h04), 32'h1FF, (load_addr[unit] + 32'(taken)) % RAM_WORDS);
+      end
+    end
+    source_enable = 1'b0;
+
+    check_memories("load");
+
+    check_load_register();
+    expect_flags(FLAGS_ALL, case_info[3], "loading");
+  endtask
+
+  // Poll a register until it holds a value
+  task automatic wait_register(input logic [31:0] addr, input logic [31:0] mask, input logic [31:0] value, input int limit_reads);
+    logic [31:0] data;
+    for (int i = 0; i < limit_reads; i++) begin
+      ahb_read(addr, data);
+      if ((data & mask) == (value & mask)) return;
+    end
+    fail($sformatf("register %08h reads %08h, never %08h", addr, data & mask, value & mask));
+  endtask
+
+  // Mask the bits that read back what was written
+  function automatic logic [31:0] readback_mask(logic [31:0] addr, int mults);
+    if (addr >= A_CLUSTER && addr < A_CLUSTER + 32'h4000) begin
+      if ((addr & 32'hFFF) >= 32'h400) return 32'h0;
+      return cluster_mask(int'((addr & 32'h3FF) >> 2), mults);
+    end
+    if (addr >= A_CWMEM && addr < A_CWMEM + 32'h800) return 32'hFFFF_FFFF;
+    if (addr >= A_RAM && addr < A_RAM + 32'h4000 && (addr & 32'hFFF) < 32'h800) return 32'hFFFF_FFFF;
+    return top_mask(addr);
+  endfunction
+
+  // Write every configuration register with random bits, then read all back
+  task automatic check_register_pattern(input int mults);
+    logic [31:0] addrs [$];
+    logic [31:0] values [$];
+    logic [31:0] data;
+    logic [31:0] mask;
+    for (logic [31:0] addr = 32'h10; addr < 32'h200; addr += 4) begin
+      if (top_mask(addr) != 0) addrs.push_back(addr);
+    end
+    // Sweep one cluster fully and a different fifth of each other one
+    for (int cluster = 0; cluster < 4; cluster++) begin
+      for (int index = 0; index < 256; index++) begin
+        if (index != 'h04 && (cluster == 0 || index % 5 == cluster)) addrs.push_back(cluster_addr(cluster, index));
+      end
+    end
+    for (int word = 0; word < 8; word++) begin
+      addrs.push_back(cwmem_addr(word * 37 % CW_WORDS, word % 2));
+      for (int unit = 0; unit < 4; unit++) begin
+        addrs.push_back(ram_addr(unit, (word * 67 + unit * 5) % RAM_WORDS));
+      end
+    end
+    foreach (addrs[i]) begin
+      values.push_back($urandom);
+      ahb_write(addrs[i], values[i]);
+    end
+    foreach (addrs[i]) begin
+      mask = readback_mask(addrs[i], mults);
+      ahb_read(addrs[i], data);
+      if (mask == 0 && data !== 32'h0) fail($sformatf("unused register %08h reads %08h", addrs[i], data));
+      if ((data & mask) !== (values[i] & mask) || (data & ~mask) !== 32'h0) begin
+        fail($sformatf("register %08h reads %08h after %08h was written (mask %08h)", addrs[i], data, values[i], mask));
+      end
+    end
+    $display("%s: %0d registers and memory words read back", test_name, addrs.size());
+  endtask
+
+  // Load two RAM units from the register, past the end of one count and across the top of memory
+  task automatic check_load_register();
+    logic [31:0] words [0:3];
+    $display("%s: loading RAM units 0 and 3 from LOAD_DATA", test_name);
+    ahb_write(ram_addr(0, 1), 32'h5EED_0001);
+    ahb_write(ram_addr(3, 12), 32'h5EED_0312);
+    ahb_write(A_LOAD_CTRL, 32'b0_1001);
+    ahb_write(ram_reg_addr(0, 'h04), 510);
+    ahb_write(ram_reg_addr(0, 'h08), 3);
+    ahb_write(ram_reg_addr(3, 'h04), 10);
+    ahb_write(ram_reg_addr(3, 'h08), 2);
+    for (int i = 0; i < 4; i++) begin
+      words[i] = $urandom;
+      ahb_write(A_LOAD_DATA, words[i]);
+    end
+    ahb_expect(ram_addr(0, 510), 32'hFFFF_FFFF, words[0]);
+    ahb_expect(ram_addr(0, 511), 32'hFFFF_FFFF, words[1]);
+    ahb_expect(ram_addr(0, 0), 32'hFFFF_FFFF, words[2]);
+    ahb_expect(ram_addr(0, 1), 32'hFFFF_FFFF, 32'h5EED_0001);
+    ahb_expect(ram_addr(3, 10), 32'hFFFF_FFFF, words[0]);
+    ahb_expect(ram_addr(3, 11), 32'hFFFF_FFFF, words[1]);
+    ahb_expect(ram_addr(3, 12), 32'hFFFF_FFFF, 32'h5EED_0312);
+    ahb_expect(ram_reg_addr(0, 'h04), 32'h1FF, 32'h1);
+    ahb_expect(ram_reg_addr(0, 'h08), 32'h3FF, 32'h0);
+    ahb_expect(ram_reg_addr(3, 'h04), 32'h1FF, 32'd12);
+    ahb_expect(ram_reg_addr(3, 'h08), 32'h3FF, 32'h0);
+  endtask
+
+  // Copy with long sink stalls and input gaps
+  task automatic test_stall();
+    reset_both();
+    read_case("copy");
+    load_config("copy");
+    clear_sink(1'b1, 0);
+    sink_mode = READY_STALLS;
+    rewind_source(MAX_WORDS);
+    source_gap_percent = 30;
+    source_gap_max = 20;
+    source_enable = 1'b1;
+
+    $display("%s: copying with a stalled sink and gaps in the input", test_name);
+    start_program();
+    wait_received(sout_count, 1000 * sout_count + 5000);
+    $display("%s: all %0d words arrived in order", test_name, sout_count);
+    sink_mode = READY_ALWAYS;
+    wait_finished(1'b0);
+    expect_quiet(200);
+    expect_flags(FLAGS_ALL, case_info[3], "the stalled copy");
+  endtask
+
+  // Run the ADC filter into a sink that stops
+  task automatic test_overflow();
+    int cycles;
+    int kept;
+    int shift;
+    logic [2:0] state;
+    logic busy;
+    logic [7:0] pc;
+    reset_both();
+    read_case("fir_adc");
+    ahb_write(A_IRQ_EN, 32'h1 << F_OVERFLOW);
+    clear_sink(1'b0, 0);
+    sink_mode = READY_ALWAYS;
+    load_config("fir_adc");
+
+    $display("%s: starting the filter, then stopping the sink", test_name);
+    start_program();
+    wait_received(3 * int'(case_info[2]), 5000);
+    sink_mode = READY_NEVER;
+    cycles = 0;
+    while (!irq) begin
+      @(posedge fab_clk);
+      cycles++;
+      if (cycles > 5000) fail("irq never rose with the output FIFO full");
+    end
+    kept = sink_received;
+    $display("%s: irq rose %0d fabric cycles after the sink stopped at word %0d", test_name, cycles, kept);
+    expect_flags((32'h1 << F_OVERFLOW) | (32'h1 << F_OUT_REFUSED), (32'h1 << F_OVERFLOW) | (32'h1 << F_OUT_REFUSED),
+                 "a full output FIFO");
+    read_status(state, busy, pc);
+    if (state != S_RUNNING) fail($sformatf("sequencer state %0d while overflowing, expected RUNNING", state));
+
+    stop_sequencer();
+    ahb_write(A_FLAGS, FLAGS_ALL);
+    expect_flags(32'h1 << F_OVERFLOW, 32'h0, "clearing the flags");
+    repeat (6) @(posedge fab_clk);
+    if (irq) fail("irq stays high after OVERFLOW was cleared");
+
+    // Release the sink and check that the oldest words were kept
+    sink_mode = READY_ALWAYS;
+    wait_received(kept + FIFO_DEPTH, 2000);
+    repeat (200) @(posedge fab_clk);
+    if (sink_received > kept + FIFO_DEPTH + 2) fail($sformatf("%0d words held after an overflow, more than the FIFO and its output stage", sink_received - kept));
+    check_adc_words(sink_received, shift);
+    $display("%s: the %0d words held are the next ones in order", test_name, sink_received - kept);
+  endtask
+
+  // Core reset alone in mid-traffic
+  task automatic test_core_reset();
+    int prior;
+    int taken_edge;
+    logic [31:0] data;
+    logic error;
+    reset_both();
+    read_case("copy");
+    load_config("copy");
+    clear_sink(1'b1, 0);
+    rewind_source(MAX_WORDS);
+    source_enable = 1'b1;
+    start_program();
+    prior = sout_count / 3;
+    wait_received(prior, 200 * prior + 5000);
+    raise_access_error();
+
+    // Assert the reset in the data phase of a read
+    $display("%s: core reset after %0d output words", test_name, sink_received);
+    sink_protocol = 1'b0;
+    fork
+      ahb_access(1'b0, A_IRQ_EN, 32'h0, HSIZE_WORD, 1'b1, data, error);
+      begin
+        repeat (2) @(posedge fab_clk);
+        #7.3;
+        core_rst_n = 1'b0;
+      end
+    join
+    if (!error && data !== (32'h1 << F_ERR_ACCESS)) fail($sformatf("read in flight at the reset got OKAY with %08h", data));
+    $display("%s: the read in flight at the reset got %s", test_name, error ? "ERROR" : "OKAY");
+
+    // Watch the ports once the reset has reached the fabric side
+    repeat (2) @(posedge fab_clk);
+    guard_ports = 1'b1;
+    repeat (2) @(posedge fab_clk);
+    guard_irq = 1'b1;
+    clear_sink(1'b1, 0);
+    rewind_source(MAX_WORDS);
+
+    // Core-side registers refuse access during the reset
+    ahb_expect_error(1'b0, A_PROG_START, HSIZE_WORD);
+    ahb_expect_error(1'b1, A_IRQ_EN, HSIZE_WORD);
+    ahb_expect_error(1'b0, A_STATUS, HSIZE_WORD);
+    repeat (20) @(posedge fab_clk);
+    #(fab_period * 0.3);
+    guard_ports = 1'b0;
+    guard_irq = 1'b0;
+
+    // Access both ports in the first fabric cycle after the release
+    core_rst_n = 1'b1;
+    fork
+      watch_first_word(4, 5, taken_edge);
+      ahb_transfer(1'b1, A_IRQ_EN, 32'h5D, HSIZE_WORD, 1'b1, 1'b1, data, error);
+    join
+    $display("%s: after the release the write at the first edge got %s, the first input word went in at edge %0d",
+             test_name, error ? "ERROR" : "OKAY", taken_edge);
+    if (!error) fail("a transfer at the first edge after the core reset got OKAY");
+    wait_core_access();
+    check_first_write(error);
+    ahb_expect(A_PROG_END, 32'hFFFF_FFFF, 32'h0);
+    expect_flags(FLAGS_ALL, 32'h0, "the core reset");
+
+    // Run the case again from a fresh configuration
+    load_config("copy");
+    start_program();
+    sink_protocol = 1'b1;
+    wait_received(sout_count, 200 * sout_count + 5000);
+    $display("%s: all %0d words arrived after the reset", test_name, sout_count);
+    wait_finished(1'b0);
+    expect_quiet(100);
+    expect_flags(FLAGS_ALL, case_info[3], "the copy after the reset");
+  endtask
+
+  // Set ERR_ACCESS with a locked write while running, and enable only it
+  task automatic raise_access_error();
+    ahb_write(A_IRQ_EN, 32'h1 << F_ERR_ACCESS);
+    ahb_expect_error(1'b1, A_PROG_START, HSIZE_WORD);
+    repeat (4) @(posedge fab_clk);
+    if (!irq) fail("irq low with ERR_ACCESS set and enabled");
+  endtask
+
+  // Follow the first input word after a release edge by edge
+  task automatic watch_first_word(input int first, input int last, output int taken_edge);
+    taken_edge = 0;
+    for (int edge_count = 1; edge_count <= last && taken_edge == 0; edge_count++) begin
+      @(negedge fab_clk);
+      if (edge_count == 1 && !sin_valid) fail("the source offers no word in the first cycle");
+      if (edge_count == 1 && sout_valid) fail("sout_valid is high in the first cycle after the release");
+      if (sin_ready && edge_count < first) fail($sformatf("sin_ready is high for edge %0d after the release", edge_count));
+      if (sin_ready) taken_edge = edge_count;
+    end
+    if (taken_edge == 0) fail($sformatf("no input word taken by edge %0d after the release", last));
+  endtask
+
+  // A write answered ERROR in the first cycle must not have taken effect
+  task automatic check_first_write(input logic error);
+    logic [31:0] data;
+    ahb_read(A_IRQ_EN, data);
+    if (!error && data !== 32'h5D) fail($sformatf("the write answered OKAY in the first cycle was lost (IRQ_EN reads %02h, not 5D)", data));
+    if (error && data === 32'h5D) fail("the write answered ERROR in the first cycle took effect");
+  endtask
+
+  // Wait until a core-side access is answered OKAY
+  task automatic wait_core_access();
+    logic [31:0] data;
+    logic error;
+    for (int i = 0; i < 50; i++) begin
+      ahb_access(1'b0, A_STATUS, 32'h0, HSIZE_WORD, 1'b1, data, error);
+      if (!error) return;
+    end
+    fail("core side still refuses access after the reset");
+  endtask
+
+  // Fabric reset alone in mid-traffic
+  task automatic test_fab_reset();
+    int prior;
+    int stale;
+    int lead;
+    int skip;
+    int taken_edge;
+    logic first_seen;
+    logic [31:0] data;
+    logic error;
+    reset_both();
+    read_case("copy");
+    load_config("copy");
+    clear_sink(1'b1, 0);
+    rewind_source(MAX_WORDS);
+    source_enable = 1'b1;
+    start_program();
+    prior = sout_count / 3;
+    wait_received(prior, 200 * prior + 5000);
+    raise_access_error();
+
+    // Watch the ports from the first edge of the reset
+    $display("%s: fabric reset after %0d output words", test_name, sink_received);
+    sink_protocol = 1'b0;
+    #7.3;
+    fab_rst_n = 1'b0;
+    guard_ports = 1'b1;
+    guard_irq = 1'b1;
+    guard_ahb = 1'b1;
+    clear_sink(1'b0, 0);
+    rewind_source(1);
+    repeat (25) @(posedge fab_clk);
+    #(fab_period * 0.3);
+    guard_ports = 1'b0;
+    guard_irq = 1'b0;
+    guard_ahb = 1'b0;
+
+    // Access both ports in the first fabric cycle after the release
+    // The core keeps ERR_ACCESS and its enable through a fabric reset, so irq must return.
+    fab_rst_n = 1'b1;
+    fork
+      watch_first_word(3, 4, taken_edge);
+      ahb_transfer(1'b1, A_IRQ_EN, 32'h5D, HSIZE_WORD, 1'b1, 1'b1, data, error);
+      begin
+        repeat (5) @(posedge fab_clk);
+        @(negedge fab_clk);
+        if (!irq) fail("irq does not follow FLAGS again by the fifth edge after the release");
+      end
+    join
+    $display("%s: after the release the write at the first edge got %s, the first input word went in at edge %0d",
+             test_name, error ? "ERROR" : "OKAY", taken_edge);
+    if (!error) fail("a transfer at the first edge after the fabric reset got OKAY");
+    wait_core_access();
+    check_first_write(error);
+    ahb_write(A_IRQ_EN, 32'h0);
+
+    // Stop the core, which ran on through the reset, and drop what it still sends
+    stop_sequencer();
+    repeat (100) @(posedge fab_clk);
+    stale = sink_received;
+    $display("%s: %0d words from before the reset arrived after the release", test_name, stale);
+    ahb_write(A_FLAGS, FLAGS_ALL);
+    lead = int'(case_info[2]);
+    first_seen = 1'b0;
+    for (int i = 0; i < stale; i++) begin
+      if (u_sink.words[i] === sout_words[lead]) first_seen = 1'b1;
+    end
+
+    // Restart, taking the pipeline words and then the stream from its first or second word
+    clear_sink(1'b0, 0);
+    source_limit = MAX_WORDS;
+    start_program();
+    sink_protocol = 1'b1;
+    wait_received(lead + 1, 5000);
+    if (u_sink.words[lead] === sout_words[lead]) begin
+      skip = 0;
+    end else if (u_sink.words[lead] === sout_words[lead + 1]) begin
+      skip = 1;
+      for (int i = 0; i < lead; i++) begin
+        if (u_sink.words[i] === sout_words[lead]) first_seen = 1'b1;
+      end
+      if (!first_seen) fail("the first input word after the release was taken but never came out");
+    end else begin
+      fail($sformatf("word %0d after the restart is %08h, expected %08h", lead, u_sink.words[lead], sout_words[lead]));
+    end
+    wait_received(sout_count - skip, 200 * sout_count + 5000);
+    expect_quiet(200);
+    for (int i = lead; i < sout_count - skip; i++) begin
+      if (u_sink.words[i] !== sout_words[i + skip]) begin
+        fail($sformatf("word %0d after the restart expected %08h got %08h", i + skip, sout_words[i + skip], u_sink.words[i]));
+      end
+    end
+    $display("%s: all words from input %0d on arrived after the restart", test_name, skip);
+    stop_sequencer();
+    expect_flags((32'h1 << F_OVERFLOW) | (32'h1 << F_UNDERFLOW), 32'h0, "the copy after the restart");
+  endtask
+
+  // Stop while running and while waiting, then restart
+  task automatic test_stop_restart();
+    logic [2:0] state;
+    logic busy;
+    logic [7:0] pc;
+    int held;
+    int draining;
+    int reads;
+    reset_both();
+    read_case("copy");
+    load_config("copy");
+    clear_sink(1'b1, 0);
+    rewind_source(MAX_WORDS);
+    source_enable = 1'b1;
+    start_program();
+    wait_received(sout_count / 3, 200 * sout_count + 5000);
+
+    // Stop in mid-program with words flowing
+    $display("%s: stopping while running after %0d words", test_name, sink_received);
+    ahb_write(A_CTRL, CTRL_STOP);
+    draining = 0;
+    for (reads = 0; reads < 100; reads++) begin
+      read_status(state, busy, pc);
+      if (state == S_STOPPED) break;
+      if (state != S_DRAINING) fail($sformatf("state %0d after stop, expected DRAINING or STOPPED", state));
+      if (!busy) fail("busy is low while draining");
+      draining++;
+    end
+    if (state != S_STOPPED || busy) fail("sequencer does not stop");
+    $display("%s: stopped at pc %0d after %0d status reads in DRAINING", test_name, pc, draining);
+    repeat (20) @(posedge fab_clk);
+    held = sink_received;
+    expect_quiet(300);
+
+    // Restart, which continues the words because the array held its pipeline
+    $display("%s: restarting after %0d words", test_name, held);
+    start_program();
+    wait_received(held + 20, 5000);
+
+    // Starve the input so that the sequencer waits at the loop head, then stop there
+    source_limit = source_sent + 10;
+    reads = 0;
+    do begin
+      read_status(state, busy, pc);
+      reads++;
+      if (reads > 2000) fail("sequencer never waits for input");
+    end while (state != S_WAITING || source_sent < source_limit);
+    repeat (50) @(posedge fab_clk);
+    read_status(state, busy, pc);
+    if (state != S_WAITING) fail($sformatf("state %0d with the input empty, expected WAITING", state));
+    $display("%s: stopping while waiting at pc %0d after %0d words", test_name, pc, sink_received);
+    stop_sequencer();
+    expect_quiet(200);
+
+    source_limit = MAX_WORDS;
+    start_program();
+    wait_received(sout_count, 200 * sout_count + 5000);
+    expect_quiet(200);
+    $display("%s: all %0d words arrived across two stops", test_name, sout_count);
+    stop_sequencer();
+    expect_flags(FLAGS_ALL, case_info[3], "stop and restart");
+  endtask
+
+  // Case files and the checks that follow a case
+  task automatic read_case(input string name);
+    string path;
+    path = {"tests/cases/", name, "/info.hex"};
+    word_image[0] = NO_FILE[31:0];
+    $readmemh(path, word_image);
+    if (word_image[0] === NO_FILE[31:0] || word_image[0] < 11) fail($sformatf("cannot read %s", path));
+    for (int i = 0; i < 11; i++) case_info[i] = word_image[i + 1];
+    load_streams(name, 1'b1);
+    if (case_info[1] != 32'(sout_count)) fail($sformatf("%s gives %0d output words, sout.hex %0d", path, case_info[1], sout_count));
+  endtask
+
+  task automatic start_program();
+    ahb_write(A_CTRL, CTRL_START);
+    start_cycle = core_cycles;
+  endtask
+
+  // Wait for the program to end by itself within the cycles the model allows
+  task automatic wait_finished(input logic timed);
+    logic [2:0] state;
+    logic busy;
+    logic [7:0] pc;
+    longint limit;
+    limit = start_cycle + longint'(case_info[5]);
+    do begin
+      read_status(state, busy, pc);
+      if (timed && core_cycles > limit) fail($sformatf("still busy %0d core cycles after the start, limit %0d", core_cycles - start_cycle, case_info[5]));
+      if (core_cycles > start_cycle + 200000) fail("program never ends");
+    end while (state != S_STOPPED || busy);
+    $display("%s: program ended within %0d core cycles of the start", test_name, core_cycles - start_cycle);
+  endtask
+
+  // Compare ADC-fed output words
+  // The number of leading zero words gives the phase of the start against the ADC samples.
+  task automatic check_adc_words(input int count, output int shift);
+    int zeros;
+    zeros = 0;
+    while (zeros < count && u_sink.words[zeros] == 32'h0) zeros++;
+    if (zeros == count) fail("no output word other than zero");
+    shift = int'(case_info[2]) - zeros;
+    if (shift < -4 || shift > int'(case_info[6])) fail($sformatf("%0d leading zero words, outside the model's range", zeros));
+    for (int i = 0; i < count; i++) begin
+      if (i + shift >= 0 && i + shift < sout_count && u_sink.words[i] !== sout_words[i + shift]) begin
+        fail($sformatf("word %0d expected %08h got %08h (shift %0d)", i + shift, sout_words[i + shift], u_sink.words[i], shift));
+      end
+    end
+  endtask
+
+  // Check the crossing bus and the AHB-Lite response rules
+  task automatic test_bus();
+    logic [31:0] data;
+    logic error;
+    logic [2:0] state;
+    logic busy;
+    logic [7:0] pc;
+    logic [31:0] unmapped [$];
+    logic [31:0] expected [0:15];
+    reset_both();
+    ahb_write(A_IRQ_EN, 32'h0);
+
+    // Check IDLE and BUSY transfers and a deselected write
+    $display("%s: IDLE transfers and deselected writes", test_name);
+    @(negedge fab_clk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = HTRANS_IDLE;
+    ahb_haddr = A_IRQ_EN;
+    ahb_hwrite = 1'b1;
+    repeat (4) begin
+      @(negedge fab_clk);
+      if (!ahb_hreadyout || ahb_hresp) fail("IDLE transfer not answered OKAY with no wait");
+    end
+    ahb_htrans = 2'd1;
+    repeat (2) begin
+      @(negedge fab_clk);
+      if (!ahb_hreadyout || ahb_hresp) fail("BUSY transfer not answered OKAY with no wait");
+    end
+    ahb_hsel = 1'b0;
+    ahb_htrans = HTRANS_IDLE;
+    ahb_access(1'b1, A_IRQ_EN, 32'h7F, HSIZE_WORD, 1'b0, data, error);
+    ahb_expect(A_IRQ_EN, 32'hFFFF_FFFF, 32'h0);
+
+    // Check errors for size, alignment and address
+    $display("%s: ERROR responses", test_name);
+    ahb_expect_error(1'b1, A_IRQ_EN, 3'd0);
+    ahb_expect_error(1'b1, A_IRQ_EN, 3'd1);
+    ahb_expect_error(1'b0, A_IRQ_EN, 3'd0);
+    ahb_expect_error(1'b0, A_IRQ_EN, 3'd3);
+    ahb_expect_error(1'b1, A_IRQ_EN + 32'h2, HSIZE_WORD);
+    ahb_expect_error(1'b0, A_IRQ_EN + 32'h1, HSIZE_WORD);
+    ahb_expect_error(1'b1, 32'h0010_000C, HSIZE_WORD);
+    ahb_expect_error(1'b0, 32'h8000_000C, HSIZE_WORD);
+    ahb_expect_error(1'b1, A_STATUS, HSIZE_WORD);
+    ahb_expect(A_IRQ_EN, 32'hFFFF_FFFF, 32'h0);
+    unmapped = '{32'h18, 32'h1C, 32'h2C, 32'h5C, 32'h64, 32'h78, 32'hFC, 32'h10C, 32'h13C, 32'h200,
+                 32'hFFFC, 32'h1_0400, 32'h1_3FFC, 32'h1_4000, 32'h2_0800, 32'h3_0800, 32'h3_4000, 32'h4_0000,
+                 32'hF_FFFC};
+    foreach (unmapped[i]) begin
+      ahb_expect_error(1'b0, unmapped[i], HSIZE_WORD);
+      ahb_expect_error(1'b1, unmapped[i], HSIZE_WORD);
+    end
+    ahb_expect(cluster_addr(1, 'h05), 32'hFFFF_FFFF, 32'h0);
+    ahb_expect(A_CTRL, 32'hFFFF_FFFF, 32'h0);
+    ahb_expect(A_LOAD_DATA, 32'hFFFF_FFFF, 32'h0);
+    expect_flags(FLAGS_ALL, 32'h0, "errors outside the run-state rule");
+
+    // Check that the cluster ID ignores writes
+    ahb_read(cluster_addr(2, 'h04), data);
+    ahb_write(cluster_addr(2, 'h04), ~data);
+    ahb_expect(cluster_addr(2, 'h04), 32'hFFFF_FFFF, data);
+
+    // Burst into the control memory and a RAM unit
+    $display("%s: pipelined bursts", test_name);
+    for (int i = 0; i < 16; i++) begin
+      expected[i] = $urandom;
+      burst_data[i] = expected[i];
+    end
+    ahb_burst(1'b1, cwmem_addr(120, 0), 16);
+    ahb_burst(1'b0, cwmem_addr(120, 0), 16);
+    for (int i = 0; i < 16; i++) begin
+      if (burst_data[i] !== expected[i]) fail($sformatf("control memory burst beat %0d reads %08h", i, burst_data[i]));
+    end
+    for (int i = 0; i < 16; i++) begin
+      expected[i] = $urandom;
+      burst_data[i] = expected[i];
+    end
+    ahb_burst(1'b1, ram_addr(2, 300), 16);
+    ahb_burst(1'b0, ram_addr(2, 300), 16);
+    for (int i = 0; i < 16; i++) begin
+      if (burst_data[i] !== expected[i]) fail($sformatf("RAM burst beat %0d reads %08h", i, burst_data[i]));
+    end
+
+    // Start with too many words per iteration
+    ahb_write(A_IO_CFG, 32'h2 | (32'd17 << 16));
+    ahb_write(A_CTRL, CTRL_START);
+    read_status(state, busy, pc);
+    if (state != S_STOPPED) fail("start with 17 input words per iteration did not fail");
+    expect_flags(32'h1 << F_ERR_CONFIG, 32'h1 << F_ERR_CONFIG, "a start with a bad IO_CFG");
+    ahb_write(A_FLAGS, FLAGS_ALL);
+    expect_flags(FLAGS_ALL, 32'h0, "clearing the flags");
+
+    // Run an endless one-word program
+    $display("%s: access rules while running", test_name);
+    ahb_write(cwmem_addr(0, 0), 32'h0);
+    ahb_write(cwmem_addr(0, 1), 32'h0);
+    ahb_write(A_IO_CFG, 32'h0);
+    ahb_write(A_PROG_START, 32'h0);
+    ahb_write(A_PROG_END, 32'h0);
+    for (int level = 0; level < 2; level++) begin
+      ahb_write(loop_addr(level, 0), 32'h0);
+      ahb_write(loop_addr(level, 4), 32'h0);
+      ahb_write(loop_addr(level, 8), 32'hFFFF);
+    end
+    ahb_write(A_IRQ_EN, 32'h1 << F_ERR_ACCESS);
+    ahb_write(A_CTRL, CTRL_START);
+    read_status(state, busy, pc);
+    if (state != S_RUNNING || !busy) fail($sformatf("state %0d busy %0d after start, expected RUNNING", state, busy));
+    if (irq) fail("irq high prior any access error");
+
+    ahb_expect_error(1'b1, A_PROG_START, HSIZE_WORD);
+    expect_flags(FLAGS_ALL, 32'h1 << F_ERR_ACCESS, "a write while running");
+    repeat (6) @(posedge fab_clk);
+    if (!irq) fail("irq low with ERR_ACCESS set and enabled");
+    ahb_expect_error(1'b0, loop_addr(0, 8), HSIZE_WORD);
+    ahb_expect_error(1'b1, A_IO_CFG, HSIZE_WORD);
+    ahb_expect_error(1'b1, ram_reg_addr(1, 'h10), HSIZE_WORD);
+    ahb_expect_error(1'b0, cluster_addr(2, 'h10), HSIZE_WORD);
+    ahb_expect_error(1'b1, cluster_addr(3, 'h00), HSIZE_WORD);
+    ahb_expect_error(1'b0, cwmem_addr(0, 0), HSIZE_WORD);
+    ahb_expect_error(1'b1, ram_addr(0, 5), HSIZE_WORD);
+    ahb_expect_error(1'b1, A_ADC_CFG, HSIZE_WORD);
+    ahb_expect_error(1'b0, A_LOAD_CTRL, HSIZE_WORD);
+    ahb_expect_error(1'b1, A_LOAD_DATA, HSIZE_WORD);
+    ahb_expect_error(1'b0, A_FIELD_TOP, HSIZE_WORD);
+    ahb_expect_error(1'b1, A_IO_CTX, HSIZE_WORD);
+    ahb_expect_error(1'b0, ram_reg_addr(3, 'h04), HSIZE_WORD);
+    ahb_write(A_FLAGS, 32'h1 << F_ERR_ACCESS);
+    expect_flags(FLAGS_ALL, 32'h0, "clearing ERR_ACCESS");
+    repeat (6) @(posedge fab_clk);
+    if (irq) fail("irq stays high after ERR_ACCESS was cleared");
+    ahb_expect(A_IRQ_EN, 32'hFFFF_FFFF, 32'h1 << F_ERR_ACCESS);
+
+    // Start again while running
+    ahb_write(A_CTRL, CTRL_START);
+    read_status(state, busy, pc);
+    if (state != S_RUNNING) fail($sformatf("state %0d after a second start, expected RUNNING", state));
+    expect_flags(FLAGS_ALL, 32'h1 << F_ERR_ACCESS, "a start while running");
+    ahb_write(A_FLAGS, FLAGS_ALL);
+
+    // Write start and stop together, which stops while running and starts while stopped
+    ahb_write(A_CTRL, CTRL_START | CTRL_STOP);
+    wait_stopped(100);
+    expect_flags(FLAGS_ALL, 32'h1 << F_ERR_ACCESS, "start and stop while running");
+    ahb_write(A_FLAGS, FLAGS_ALL);
+    ahb_write(A_CTRL, CTRL_START | CTRL_STOP);
+    read_status(state, busy, pc);
+    if (state != S_RUNNING) fail($sformatf("state %0d after start and stop while stopped, expected RUNNING", state));
+    expect_flags(FLAGS_ALL, 32'h0, "start and stop while stopped");
+    stop_sequencer();
+    ahb_write(A_PROG_START, 32'h0);
+    ahb_expect(A_PROG_START, 32'hFFFF_FFFF, 32'h0);
+    expect_flags(FLAGS_ALL, 32'h0, "stopping");
+
+    repeat (20) @(posedge fab_clk);
+    if (xbus_checked < 1000) fail($sformatf("only %0d crossing-bus words checked", xbus_checked));
+  endtask
+
+  // Run the test named by +test
+  initial begin
+    int watchdog_us;
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = 32'h0;
+    ahb_htrans = HTRANS_IDLE;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = HSIZE_WORD;
+    ahb_hburst = HBURST_SINGLE;
+    ahb_hprot = 4'b0011;
+    ahb_hmastlock = 1'b0;
+    ahb_hwdata = 32'h0;
+    source_enable = 1'b0;
+    source_rewind = 1'b0;
+    source_gap_percent = 0;
+    source_gap_max = 0;
+    source_limit = MAX_WORDS;
+    sink_clear = 1'b0;
+    sink_check = 1'b1;
+    sink_base = 0;
+    sink_mode = READY_ALWAYS;
+    guard_ports = 1'b0;
+    guard_irq = 1'b0;
+    guard_ahb = 1'b0;
+    sink_protocol = 1'b1;
+    sin_count = 0;
+    sout_count = 0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "fir_adc";
+    watchdog_us = 2000;
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    $timeformat(-9, 1, " ns", 0);
+    $display("%s: starting", test_name);
+
+    fork
+      begin
+        #(watchdog_us * 1us);
+        fail($sformatf("watchdog expired after %0d us", watchdog_us));
+      end
+    join_none
+
+    case (test_name)
+      "fir_adc": test_fir_adc();
+      "fir_fifo": test_fir_fifo();
+      "update": test_update();
+      "load": test_load();
+      "stall": test_stall();
+      "overflow": test_overflow();
+      "core_reset": test_core_reset();
+      "fab_reset": test_fab_reset();
+      "stop_restart": test_stop_restart();
+      "bus": test_bus();
+      default: fail("unknown test");
+    endcase
+    pass();
+  end
+
+endmodule
