@@ -55,6 +55,7 @@ module rda
   logic core_arst_n;
   logic core_srst;
   logic fab_arst_n;
+  logic ahb_arst_n;
   logic core_clr_fab;
   logic fab_clr_core;
   logic cluster_rst_n;
@@ -79,6 +80,11 @@ module rda
   logic [31:0] out_fifo_data;
   logic [4:0]  out_fifo_free;
   logic [4:0]  out_fifo_count;
+
+  // Output FIFO, fabric side
+  logic        sout_fifo_valid;
+  logic        sout_fifo_ready;
+  logic [31:0] sout_fifo_data;
 
   // Sequencer and program registers
   logic             start;
@@ -191,6 +197,7 @@ module rda
     .core_arst_n  (core_arst_n),
     .core_srst    (core_srst),
     .fab_arst_n   (fab_arst_n),
+    .ahb_arst_n   (ahb_arst_n),
     .core_clr_fab (core_clr_fab),
     .fab_clr_core (fab_clr_core)
   );
@@ -199,6 +206,7 @@ module rda
   rda_ahb_bridge u_ahb_bridge (
     .fab_clk       (fab_clk),
     .fab_arst_n    (fab_arst_n),
+    .ahb_arst_n    (ahb_arst_n),
     .fab_clr_core  (fab_clr_core),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
@@ -266,10 +274,24 @@ module rda
     .rd_clk    (fab_clk),
     .rd_arst_n (fab_arst_n),
     .rd_clr    (fab_clr_core),
-    .rd_valid  (sout_valid),
-    .rd_ready  (sout_ready),
-    .rd_data   (sout_data),
+    .rd_valid  (sout_fifo_valid),
+    .rd_ready  (sout_fifo_ready),
+    .rd_data   (sout_fifo_data),
     .rd_count  (out_fifo_count)
+  );
+
+  // Output stream port registers
+  // The stage clears with the FIFO's read side, so sout_valid stays low while either domain is in reset.
+  rda_stream_out #(.WIDTH(FIFO_W)) u_sout_stage (
+    .clk       (fab_clk),
+    .arst_n    (fab_arst_n),
+    .clear     (fab_clr_core),
+    .in_valid  (sout_fifo_valid),
+    .in_ready  (sout_fifo_ready),
+    .in_data   (sout_fifo_data),
+    .out_valid (sout_valid),
+    .out_ready (sout_ready),
+    .out_data  (sout_data)
   );
 
   // Crossing bus, two stages

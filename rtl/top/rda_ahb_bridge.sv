@@ -5,6 +5,7 @@
 module rda_ahb_bridge (
   input  wire        fab_clk,
   input  wire        fab_arst_n,
+  input  wire        ahb_arst_n,
   input  wire        fab_clr_core,
   input  wire        ahb_hsel,
   input  wire [31:0] ahb_haddr,
@@ -59,6 +60,8 @@ module rda_ahb_bridge (
   logic       ack_synced;
   logic       transfer;
   logic       bad_request;
+  logic       release_transfer;
+  logic       release_error;
 
   core_state_t core_state;
   logic       core_ack;
@@ -71,11 +74,21 @@ module rda_ahb_bridge (
 
   // Decode the address phase
   assign transfer = ahb_hsel && ahb_hready && ahb_htrans[1];
-  assign bad_request = (ahb_hsize != 3'd2) || (ahb_haddr[1:0] != 2'd0) || (ahb_haddr[31:20] != 12'd0) || fab_clr_core;
+  assign bad_request = (ahb_hsize != 3'd2) || (ahb_haddr[1:0] != 2'd0) || (ahb_haddr[31:20] != 12'd0) || fab_clr_core || !fab_arst_n;
+
+  // Catch a transfer at the edge that releases the slave
+  // The response logic is still held at the first edge after fab_rst_n rises, and a
+  // master may start a transfer there. This flop has no reset so that it samples that
+  // edge, and its output counts only in the cycle that follows the release.
+  always_ff @(posedge fab_clk) begin
+    release_transfer <= transfer;
+  end
+
+  assign release_error = ahb_arst_n && !fab_arst_n && release_transfer && (fab_state == FAB_IDLE);
 
   // Run the AHB-Lite side
-  always_ff @(posedge fab_clk or negedge fab_arst_n) begin
-    if (!fab_arst_n) begin
+  always_ff @(posedge fab_clk or negedge ahb_arst_n) begin
+    if (!ahb_arst_n) begin
       fab_state <= FAB_IDLE;
       fab_req <= 1'b0;
       fab_rdata <= '0;
@@ -107,7 +120,9 @@ module rda_ahb_bridge (
           fab_state <= FAB_ERROR2;
         end
         default: begin
-          if (transfer && bad_request) begin
+          if (release_error) begin
+            fab_state <= FAB_ERROR2;
+          end else if (transfer && bad_request) begin
             fab_state <= FAB_ERROR1;
           end else if (transfer) begin
             fab_state <= FAB_DATA;
@@ -131,8 +146,9 @@ module rda_ahb_bridge (
   end
 
   // Drive the response
-  assign ahb_hreadyout = (fab_state == FAB_IDLE) || (fab_state == FAB_DONE) || (fab_state == FAB_ERROR2);
-  assign ahb_hresp = (fab_state == FAB_ERROR1) || (fab_state == FAB_ERROR2);
+  // A transfer caught at the release edge takes its first ERROR cycle from release_error.
+  assign ahb_hreadyout = ((fab_state == FAB_IDLE) && !release_error) || (fab_state == FAB_DONE) || (fab_state == FAB_ERROR2);
+  assign ahb_hresp = release_error || (fab_state == FAB_ERROR1) || (fab_state == FAB_ERROR2);
   assign ahb_hrdata = fab_rdata;
 
   // Cross the handshake

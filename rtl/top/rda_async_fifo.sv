@@ -48,9 +48,11 @@ module rda_async_fifo #(
   logic [WIDTH-1:0] storage [DEPTH];
 
   logic             wr_open;
+  logic             wr_ready_reg;
   logic [PTR_W-1:0] wr_bin;
   logic [PTR_W-1:0] wr_gray;
   logic [PTR_W-1:0] wr_bin_next;
+  logic [PTR_W-1:0] wr_bin_after;
   logic [PTR_W-1:0] rd_gray_synced;
   logic [PTR_W-1:0] rd_gray_late;
   logic [PTR_W-1:0] wr_used;
@@ -63,15 +65,6 @@ module rda_async_fifo #(
   logic [PTR_W-1:0] wr_gray_late;
   logic [PTR_W-1:0] rd_used;
   logic             rd_pop;
-
-  // Open the write side one cycle after its reset
-  always_ff @(posedge wr_clk or negedge wr_arst_n) begin
-    if (!wr_arst_n) begin
-      wr_open <= 1'b0;
-    end else begin
-      wr_open <= 1'b1;
-    end
-  end
 
   // Count free entries on the write side
   rda_sync_bus #(.WIDTH(PTR_W)) u_rd_gray_sync (
@@ -90,10 +83,27 @@ module rda_async_fifo #(
   end
 
   assign wr_used = wr_bin - gray_to_bin(rd_gray_late);
-  assign wr_ready = wr_open && !wr_clr && (wr_used != DEPTH_COUNT);
   assign wr_free = (wr_open && !wr_clr) ? DEPTH_COUNT - wr_used : '0;
   assign wr_push = wr_valid && wr_ready;
   assign wr_bin_next = wr_bin + 1'b1;
+  assign wr_bin_after = wr_push ? wr_bin_next : wr_bin;
+
+  // Register the write ready from next-cycle pointers
+  // The input FIFO's wr_ready is the sin_ready port, so it comes straight from a flop.
+  // It is high whenever wr_free is not zero, but it follows wr_clr one cycle late and so
+  // keeps one stage less margin to the clear than wr_free. A word taken in the first
+  // cycle of a clear is lost with the rest of the FIFO.
+  always_ff @(posedge wr_clk or negedge wr_arst_n) begin
+    if (!wr_arst_n) begin
+      wr_open <= 1'b0;
+      wr_ready_reg <= 1'b0;
+    end else begin
+      wr_open <= !wr_clr;
+      wr_ready_reg <= !wr_clr && ((wr_bin_after - gray_to_bin(rd_gray_synced)) != DEPTH_COUNT);
+    end
+  end
+
+  assign wr_ready = wr_ready_reg;
 
   // Advance the write pointer
   always_ff @(posedge wr_clk or negedge wr_arst_n) begin

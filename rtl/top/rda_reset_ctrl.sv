@@ -14,11 +14,13 @@ module rda_reset_ctrl (
   output wire core_arst_n,
   output wire core_srst,
   output wire fab_arst_n,
+  output wire ahb_arst_n,
   output wire core_clr_fab,
   output wire fab_clr_core
 );
 
   logic core_rst_n_synced;
+  logic ahb_released;
 
   // Release each domain on its own clock
   rda_reset_sync u_core_reset_sync (
@@ -34,6 +36,19 @@ module rda_reset_ctrl (
     .scan_mode (scan_mode),
     .rst_n_out (fab_arst_n)
   );
+
+  // Release the AHB-Lite response logic after one stage
+  // AHB-Lite deasserts HRESETn synchronously to HCLK, so one stage is enough to time the
+  // release, and the slave is already out of reset at the second edge after fab_rst_n rises.
+  always_ff @(posedge fab_clk or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      ahb_released <= 1'b0;
+    end else begin
+      ahb_released <= 1'b1;
+    end
+  end
+
+  assign ahb_arst_n = scan_mode ? fab_rst_n : ahb_released;
 
   // Register both edges of the core reset
   // The flops have no reset so that SRAM and ADC inputs never change off a core_clk edge.

@@ -76,8 +76,7 @@ module dual_adc12 (
     control_latest = control;
     changed_at = $realtime;
     if (seen_edge && $realtime > last_edge && $realtime - last_edge < HOLD_TIME)
-      $error("dual_adc12: control input changed %0.3f ns after the clk edge at %0.3f ns, inside the %0.1f ns hold time",
-             $realtime - last_edge, last_edge, HOLD_TIME);
+      $error("dual_adc12: control pin changed %0.3f ns after the clk edge at %0.3f ns, inside the %0.1f ns hold window", $realtime - last_edge, last_edge, HOLD_TIME);
   end
 
   // Check setup and convert
@@ -93,8 +92,7 @@ module dual_adc12 (
     end
 
     if (seen_edge && settled_at >= 0.0 && settled_at != last_edge && $realtime - settled_at < SETUP_TIME)
-      $error("dual_adc12: control input changed %0.3f ns before the clk edge at %0.3f ns, inside the %0.1f ns setup time",
-             $realtime - settled_at, $realtime, SETUP_TIME);
+      $error("dual_adc12: control pin changed %0.3f ns before the clk edge at %0.3f ns, inside the %0.1f ns setup window", $realtime - settled_at, $realtime, SETUP_TIME);
 
     last_edge = $realtime;
     seen_edge = 1'b1;
