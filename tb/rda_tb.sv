@@ -487,6 +487,9 @@ module rda_tb;
     int shift;
     longint cycles;
     real macs;
+    logic [2:0] state;
+    logic busy;
+    logic [7:0] pc;
     reset_both();
     read_case("fir_adc");
     ahb_write(A_IRQ_EN, FLAGS_ALL);
@@ -497,6 +500,8 @@ module rda_tb;
 
     $display("%s: starting the filter on the ADC strobe", test_name);
     start_program();
+    read_status(state, busy, pc);
+    if (state != S_ARMED && state != S_RUNNING) fail($sformatf("state %0d after an ADC start, expected ARMED or RUNNING", state));
     wait_received(sout_count, 400 * sout_count + 5000);
     check_adc_words(sink_received, shift);
     $display("%s: %0d output words match the model, shifted by %0d", test_name, sink_received, shift);
@@ -928,7 +933,7 @@ module rda_tb;
   task automatic test_fab_reset();
     int prior;
     int stale;
-    int lead;
+    int fill;
     int skip;
     int taken_edge;
     logic first_seen;
@@ -986,10 +991,10 @@ module rda_tb;
     stale = sink_received;
     $display("%s: %0d words from before the reset arrived after the release", test_name, stale);
     ahb_write(A_FLAGS, FLAGS_ALL);
-    lead = int'(case_info[2]);
+    fill = int'(case_info[2]);
     first_seen = 1'b0;
     for (int i = 0; i < stale; i++) begin
-      if (u_sink.words[i] === sout_words[lead]) first_seen = 1'b1;
+      if (u_sink.words[i] === sout_words[fill]) first_seen = 1'b1;
     end
 
     // Restart, taking the pipeline words and then the stream from its first or second word
@@ -997,21 +1002,21 @@ module rda_tb;
     source_limit = MAX_WORDS;
     start_program();
     sink_protocol = 1'b1;
-    wait_received(lead + 1, 5000);
-    if (u_sink.words[lead] === sout_words[lead]) begin
+    wait_received(fill + 1, 5000);
+    if (u_sink.words[fill] === sout_words[fill]) begin
       skip = 0;
-    end else if (u_sink.words[lead] === sout_words[lead + 1]) begin
+    end else if (u_sink.words[fill] === sout_words[fill + 1]) begin
       skip = 1;
-      for (int i = 0; i < lead; i++) begin
-        if (u_sink.words[i] === sout_words[lead]) first_seen = 1'b1;
+      for (int i = 0; i < fill; i++) begin
+        if (u_sink.words[i] === sout_words[fill]) first_seen = 1'b1;
       end
       if (!first_seen) fail("the first input word after the release was taken but never came out");
     end else begin
-      fail($sformatf("word %0d after the restart is %08h, expected %08h", lead, u_sink.words[lead], sout_words[lead]));
+      fail($sformatf("word %0d after the restart is %08h, expected %08h", fill, u_sink.words[fill], sout_words[fill]));
     end
     wait_received(sout_count - skip, 200 * sout_count + 5000);
     expect_quiet(200);
-    for (int i = lead; i < sout_count - skip; i++) begin
+    for (int i = fill; i < sout_count - skip; i++) begin
       if (u_sink.words[i] !== sout_words[i + skip]) begin
         fail($sformatf("word %0d after the restart expected %08h got %08h", i + skip, sout_words[i + skip], u_sink.words[i]));
       end

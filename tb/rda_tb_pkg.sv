@@ -47,6 +47,8 @@ package rda_tb_pkg;
   // Cluster identity
   localparam logic [15:0] CLUSTER_ID_TAG = 16'h0C17;
   localparam int CLUSTER_CTX = 8;
+
+  // Stream FIFO entries
   localparam int FIFO_DEPTH = 16;
 
   // Sink ready patterns
