@@ -30,15 +30,15 @@ set_output_delay {*}$fabric -max 8.0 [get_ports {xbus_out[*]}]
 set_output_delay {*}$fabric -min 0.0 [get_ports {xbus_out[*]}]
 
 # Scan data
-# Chains 19 and 20 hold fabric-clock flops and the others core-clock flops.
+# Chains 20 and 21 hold fabric-clock flops and the others core-clock flops.
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 19} {incr chain} {
+for {set chain 0} {$chain < 20} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set fabric_scan_in [get_ports {scan_in[19] scan_in[20]}]
-set fabric_scan_out [get_ports {scan_out[19] scan_out[20]}]
+set fabric_scan_in [get_ports {scan_in[20] scan_in[21]}]
+set fabric_scan_out [get_ports {scan_out[20] scan_out[21]}]
 set_input_delay {*}$core -max 10.0 $core_scan_in
 set_input_delay {*}$core -min 0.0 $core_scan_in
 set_output_delay {*}$core -max 10.0 $core_scan_out

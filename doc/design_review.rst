@@ -1,0 +1,149 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements alone, by working concrete cases through it. A
+first review found DR-1 to DR-10. The plan was then changed, and a second review of the changed
+pipeline, resets, FIFO wait and power plan found DR-11 to DR-16. Each fault below was shown by its
+failing case and is fixed in the plan. No covering test or run has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The dual 32-tap filter needs 16 coefficients and 16 window samples per cluster and sample
+       pair. With one memory word a cycle the cluster gets at most 30 operands in four cycles, so
+       the array makes 12 to 15 products a cycle instead of 16.
+     - serious
+     - Two memory read words into each cluster, one address generator for each SRAM port with
+       modulo addressing, and register-file reads onto tracks. The filter schedule is a table of
+       the plan.
+     - ``+test=fir_adc`` prints ``macs_per_cycle`` of at least 16, and the model runs the same
+       schedule. Not run yet.
+   * - DR-2
+     - Updates of A and B in consecutive cycles need port 0 to read B and write A in one cycle, so
+       every second update is lost. In A, B, A the second read of A comes before the first sum is
+       written. A port 1 read of the address port 0 writes is undefined.
+     - serious
+     - Old value read on port 1, sum written on port 0 two cycles later. Forwarding covers every
+       update between its read and its write, and the same-cycle port 1 read. Plain writes added,
+       loads only while stopped.
+     - ``+test=update``: A A, A B A, read of the address being written, one update a cycle.
+       Not run yet.
+   * - DR-3
+     - With ``sout_ready`` low for 1 us the array makes 40 results and the FIFO holds 16. Gaps in
+       ``sin_valid`` let the loop body read an empty FIFO. A start over AHB-Lite lands on any phase
+       of the ADC strobe.
+     - serious
+     - Loop-head wait with invalid words until the FIFOs allow an iteration. ADC programs start on
+       the strobe, and a lost result sets a sticky flag with ``irq``. Full and empty FIFOs refuse.
+     - ``+test=stall`` and ``+test=fir_fifo`` lose and repeat no word. ``+test=overflow`` sets
+       the flag. Not run yet.
+   * - DR-4
+     - ``core_rst_n`` alone in mid-stream clears the core read pointer. Its Gray code jumps by
+       several bits, the fabric side keeps ``sin_ready`` high and takes words into reset, and ten
+       words are read twice after release. A waiting AHB-Lite write stalls the bus for the whole
+       reset.
+     - serious
+     - Each reset synchronized into both domains. Both sides of each FIFO and of the bridge clear
+       on either reset, an access in flight ends with ERROR, and the ports refuse until both
+       domains are out of reset.
+     - ``+test=core_reset`` and ``+test=fab_reset``, in mid-traffic and with an access in the
+       first cycle after release. Clock-domain crossing check of ``signoff``. Not run yet.
+   * - DR-5
+     - A stopped sequencer repeats the word at its program counter, so a word that pushes or
+       updates repeats every cycle. A deselected control SRAM drives unknown data, which reach the
+       control outputs in four-state simulation.
+     - serious
+     - A valid bit in each control-word stage, clear after reset and while stopped or waiting.
+       Invalid words make every unit hold. The sequencer reports stopped after draining.
+     - Four-state simulation and ``+test=stop_restart``. Not run yet.
+   * - DR-6
+     - The launch half of a bus hop takes 3.1 to 3.9 ns in cells alone against 2.0 ns planned, and
+       OCV on the two unshared cluster trees is 0.77 ns, not 0.6 ns.
+     - serious
+     - Hop split as launch 4.2, channel 0.3, capture 6.8, uncertainty 0.4 and OCV 0.8 ns. Drive
+       multiplexers of four inputs, one-hot registered selects, a parallel-prefix ALU adder, port
+       registers within 0.1 ns of the mean arrival.
+     - Routed cluster timing at ss with scan, clock gates and OCV. Flat hop timing across the
+       channel at ss and ff. Not run yet.
+   * - DR-7
+     - A 70 um crossing-bus band holds 102 met3 tracks, fewer after power vias, so about 34 bits
+       spill into the RAM-unit band. A 3.35 mm met1 wire is 3.0 kohm and 0.58 pF.
+     - serious
+     - Band of 120 um (136 tracks at 80% use) and a fabric band of 50 um.
+     - Top global route without overflow in the band, and the floorplan check. Not run yet.
+   * - DR-8
+     - With the RAM units north of the SRAMs, 100 signals of each SRAM detour about 760 um through
+       the gaps between SRAMs.
+     - minor
+     - SRAMs in R0 with port 0 facing the cluster, the RAM-unit band between the SRAM and cluster
+       rows, port 1 through the gap east of each SRAM. Read words registered on entry to the
+       cluster.
+     - Top global route and the SRAM read paths in top timing. Not run yet.
+   * - DR-9
+     - 512 words streamed into one RAM unit have no address, because the address generators step
+       only with the loop counters.
+     - minor
+     - Each load port has address and count registers, and the address advances with each
+       accepted word.
+     - ``+test=load`` loads RAM unit 2 from the input stream and reads it back. Not run yet.
+   * - DR-10
+     - A reset asserted 1 ns after the strobe edge drops the strobe inside the ADC's 1.7 ns hold
+       window, unchecked by timing. In shift the ADC sees random control inputs.
+     - minor
+     - ADC control flops reset synchronously, inputs held idle while ``scan_mode`` is high.
+     - Hold assertion of the ADC model in all runs, and the scan shift simulation. Not run yet.
+   * - DR-11
+     - During invalid words the track, multiplier and memory-read registers go on capturing, so
+       data in flight between clusters are lost or read twice.
+     - serious
+     - The advance rule. Every array data register captures only on a valid word, so invalid
+       words leave the array state unchanged.
+     - ``+test=fir_fifo`` with gaps in ``sin_valid``, ``+test=stall``, ``+test=stop_restart``.
+       Not run yet.
+   * - DR-12
+     - An update's delayed port 0 write collides with a later port 0 operand read or plain write,
+       and a later plain write to the same address is overwritten by the older update.
+     - serious
+     - Plain writes take the same two-cycle path as updates, so writes reach the SRAM in issue
+       order, and forwarding covers them. A port 0 read in a write slot loses the port and sets
+       ``CONFLICT``.
+     - ``+test=update``: plain write then update, update then plain write, port 0 read in a write
+       slot. Not run yet.
+   * - DR-13
+     - A reset of one domain clears logic that the other, running domain samples at any time, so
+       ``sin_ready`` and ``sout_valid`` change off the clock edge and the AHB-Lite state machine
+       can be corrupted.
+     - serious
+     - The other domain's reset is captured asynchronously, then synchronized for assertion and
+       release, and used as a synchronous clear in the running domain.
+     - ``+test=core_reset``, ``+test=fab_reset`` and the clock-domain crossing check. Not run yet.
+   * - DR-14
+     - The loop-head FIFO check counts the same input words for two iterations and ignores the
+       results of the next iteration still in flight.
+     - serious
+     - Reservations taken at the loop head and released by each pop and push. ``in_words`` and
+       ``out_words`` are at most 16, otherwise start fails with ``ERR_CONFIG``.
+     - ``+test=stall`` and ``+test=fir_fifo``. Not run yet.
+   * - DR-15
+     - The top's IR-drop analysis draws no current for the four clusters, so it passes with the
+       largest loads of the die missing.
+     - serious
+     - The top's analysis carries each cluster's power, from the cluster-level workload run, at
+       its supply pins through a power entry for ``rda_cluster``.
+     - Top IR-drop check of ``signoff``. Open until the cluster layout exists. Not run yet.
+   * - DR-16
+     - A core reset during an SRAM write can corrupt an unrelated word, and the ADC control flops
+       can go metastable, because the reset is asserted off the clock edge.
+     - serious
+     - Logic that feeds the SRAMs and the ADC, the clusters included, uses the core reset with
+       assertion and release registered. The reset-to-macro paths are timed.
+     - ``+test=core_reset`` with the ADC model's hold assertion, and top timing of the reset paths
+       to the SRAM and ADC pins. Not run yet.
