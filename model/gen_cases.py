@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 # Testbench case generator
 
+import filecmp
 import os
 import sys
+import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -40,6 +42,10 @@ MODE_LOAD = 4
 #     8  core cycles per output word at full rate (0 when not a filter)
 #     9  core cycles from start to stopped in the model, without stalls
 #     10 bit r set when mem<r>.hex exists
+#     11 number of CTRL.start writes. Before start i (i > 0) the testbench
+#        waits until the sequencer has stopped and writes IO_CFG = info[4]
+#        with out_pair (bits 4:3) = i mod 4. sout.hex holds the words of all
+#        starts in order, and mem<r>.hex the images after the last one.
 #
 # ADC alignment. The ADC runs from the ADC_CFG write in ahb.hex, so the number
 # of sample pairs taken before the program leaves ARMED depends on the
@@ -84,6 +90,7 @@ def info_words(case):
         case.cycles_per_word,
         case.model_cycles,
         mem_mask,
+        case.starts,
     ]
 
 
@@ -102,8 +109,7 @@ def write_case(root, case):
     write_hex(os.path.join(folder, "info.hex"), info_words(case), 8)
 
 
-def main():
-    root = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+def generate(root):
     failed = 0
     for build in programs.CASES:
         case = build()
@@ -113,6 +119,8 @@ def main():
             case.name, report["cycles"], report["outputs"], report["flags"])
         if "macs_per_cycle" in report:
             line += ", %d lead zero words, %.2f MACs per cycle" % (report["lead"], report["macs_per_cycle"])
+        if "conflicts" in report:
+            line += ", %d port 0 reads in a write slot" % report["conflicts"]
         print(line, flush=True)
         if problems:
             failed += 1
@@ -121,6 +129,40 @@ def main():
             continue
         write_case(root, case)
         print("%-9s written, %d AHB writes" % (case.name, len(case.setup.writes)), flush=True)
+    return failed
+
+
+# Compare a fresh generation with the committed files
+def compare(fresh, committed):
+    differences = []
+    for folder in sorted(set(os.listdir(fresh)) | set(os.listdir(committed))):
+        names = set()
+        for root in (fresh, committed):
+            if os.path.isdir(os.path.join(root, folder)):
+                names |= set(os.listdir(os.path.join(root, folder)))
+        for name in sorted(names):
+            new = os.path.join(fresh, folder, name)
+            old = os.path.join(committed, folder, name)
+            if not (os.path.isfile(new) and os.path.isfile(old) and filecmp.cmp(new, old, shallow=False)):
+                differences.append(os.path.join(folder, name))
+    return differences
+
+
+def main():
+    root = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+    if "--check" in sys.argv[1:]:
+        with tempfile.TemporaryDirectory() as fresh:
+            failed = generate(fresh)
+            differences = compare(fresh, root)
+        for name in differences:
+            print("differs from a fresh generation: %s" % name)
+        if failed or differences:
+            print("check failed: %d case(s) failed, %d file(s) differ" % (failed, len(differences)))
+            return 1
+        print("all %d cases match %s" % (len(programs.CASES), os.path.relpath(root)))
+        return 0
+
+    failed = generate(root)
     if failed:
         print("%d case(s) failed, their files were not written" % failed)
         return 1

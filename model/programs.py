@@ -154,6 +154,7 @@ class Case:
         self.sout = []
         self.mem = {}
         self.start = True
+        self.starts = 1
         self.adc_aligned = False
         self.load_wait = False
         self.lead_words = 0
@@ -177,10 +178,14 @@ def build_model(case, supply=None, drain=None):
 
 def run_case(case, supply=None, drain=None, stop_cycle=None):
     model = build_model(case, supply, drain)
-    if case.start:
-        cycles = model.run(stop_cycle=stop_cycle)
-    else:
-        cycles = model.run_load()
+    if not case.start:
+        return model, model.run_load()
+    cycles = model.run(stop_cycle=stop_cycle)
+
+    # Start again for each further output pair
+    for index in range(1, case.starts):
+        model.write(0x50, case.io_cfg & ~0x18 | (index & 3) << 3)
+        cycles += model.run()
     return model, cycles
 
 
@@ -584,7 +589,221 @@ def load_reference(case):
     return image
 
 
-CASES = (fir_adc, fir_fifo, copy, update, load)
+# Random program over every unit
+RANDOM_SEED = 0x5EED_0E23
+RANDOM_PROLOGUE = 2
+RANDOM_BODY = 12
+RANDOM_EPILOGUE = 2
+RANDOM_COUNTS = (4, 3, 0)
+RANDOM_STARTS = 4
+RANDOM_SPREAD = 128
+F_MW = 13
+F_RAM = 14
+F_IO = 15
+CLUSTER_FIELDS = 13
+
+# Operation weights by code, low where a result tends to zero
+ALU_WEIGHTS = (2, 8, 12, 12, 5, 8, 12, 6, 6, 6, 6, 6, 1, 1, 1, 1)
+MAC_WEIGHTS = (2, 10, 10, 8, 6, 5, 3, 1)
+
+
+def weighted(rng, weights):
+    return rng.choices(range(len(weights)), weights)[0]
+
+
+def random_cluster(setup, rng, c):
+    """Write a random configuration into cluster c and return its MW contexts."""
+    which = [c]
+
+    # Switches: tracks 0 and 1 carry the input east, so they are mostly passed and never broken east
+    west = 0
+    for track in range(rm.NUM_TRACKS):
+        if track < 2:
+            mode = 0 if c == 0 else weighted(rng, (6, 1, 1, 1))
+        else:
+            mode = weighted(rng, (4, 2, 2, 2))
+        west |= mode << (2 * track)
+    east = 0xFF
+    if c < rm.NUM_CLUSTERS - 1 and rng.random() < 0.5:
+        east &= ~(1 << rng.randrange(2, rm.NUM_TRACKS))
+    setup.clusters(0x00, west, which)
+    setup.clusters(0x01, east, which)
+
+    # Field map, with MW on its own field
+    alu_fields = [rng.randrange(CLUSTER_FIELDS) for _ in range(4)]
+    mac_fields = [rng.randrange(CLUSTER_FIELDS) for _ in range(rm.MULTS_PER_CLUSTER)]
+    setup.field_a(alu_fields, mac_fields, which)
+    setup.field_b(rng.randrange(CLUSTER_FIELDS), rng.randrange(CLUSTER_FIELDS),
+                  rng.randrange(CLUSTER_FIELDS), F_MW, which)
+
+    # Contexts of every unit, with each memory write source in one MW context
+    mw_sources = rng.sample(range(8), 8)
+    mw_contexts = []
+    for i in range(rm.NUM_CTX):
+        for a in range(4):
+            op = weighted(rng, ALU_WEIGHTS)
+            setup.alu(a, i, alu_ctx(op, rng.randrange(16), rng.randrange(16)), which)
+        for k in range(rm.MULTS_PER_CLUSTER):
+            op = weighted(rng, MAC_WEIGHTS)
+            setup.mac(k, i, mac_ctx(op, rng.randrange(16), rng.randrange(16), rng.randrange(4)), which)
+        for n in range(2):
+            wop = weighted(rng, (2, 4, 3, 1))
+            setup.rf(n, i, rf_ctx(rng.randrange(8), rng.randrange(8), wop, rng.randrange(8),
+                                  rng.randrange(16)), which)
+        selects = {track: weighted(rng, (4, 2, 2, 2)) for track in range(rm.NUM_TRACKS)}
+        setup.drv(i, drv_ctx(selects), which)
+        mw_contexts.append(mw_ctx(weighted(rng, (1, 4, 4, 1)), mw_sources[i]))
+        setup.mw(i, mw_contexts[-1], which)
+    return mw_contexts
+
+
+def random_ag(rng):
+    # Strides stay below the modulo length and the length at or below 512
+    mod = rng.choice((0, 1, rng.randrange(2, 64), rng.randrange(64, 513)))
+    limit = mod or rm.RAM_WORDS
+    return dict(s0=rng.randrange(limit), s1=rng.randrange(limit), s2=rng.randrange(limit), mod=mod)
+
+
+def random_field(rng, probability):
+    return (8 if rng.random() < probability else 0) | rng.randrange(rm.NUM_CTX)
+
+
+class MemoryUse:
+    """Port 0 reads and memory writes of each RAM unit for a pair of field values."""
+
+    def __init__(self, ram_contexts, mw_contexts):
+        self.ram_contexts = ram_contexts
+        self.mw_contexts = mw_contexts
+
+    def unit(self, r, ram_value, mw_value):
+        ram = self.ram_contexts[r][ram_value & 7] if ram_value & 8 else 0
+        mw = self.mw_contexts[r][mw_value & 7] & 3 if mw_value & 8 else 0
+        return ram, mw
+
+    def legal(self, ram_value, mw_value):
+        # An update needs the port 1 read of its own word
+        for r in range(rm.NUM_CLUSTERS):
+            ram, mw = self.unit(r, ram_value, mw_value)
+            if mw == rm.MW_UPDATE and not ram & 2:
+                return False
+        return True
+
+    def reads0(self, r, word):
+        ram, _ = self.unit(r, rm.field_value(word, F_RAM), rm.field_value(word, F_MW))
+        return ram & 1
+
+    def writes(self, r, word):
+        _, mw = self.unit(r, rm.field_value(word, F_RAM), rm.field_value(word, F_MW))
+        return mw in (rm.MW_WRITE, rm.MW_UPDATE)
+
+
+def random_word(rng, use, io_value):
+    fields = {f: random_field(rng, 0.8) for f in range(CLUSTER_FIELDS)}
+    fields[F_IO] = io_value
+    while True:
+        fields[F_RAM] = random_field(rng, 0.8)
+        fields[F_MW] = random_field(rng, 0.4)
+        if use.legal(fields[F_RAM], fields[F_MW]):
+            return control_word(fields)
+
+
+def head_safe(use, words):
+    """True when no port 0 read near the loop head can meet a write across a wait."""
+    prologue = words[:RANDOM_PROLOGUE]
+    body = words[RANDOM_PROLOGUE:RANDOM_PROLOGUE + RANDOM_BODY]
+    for r in range(rm.NUM_CLUSTERS):
+        before = [prologue[-1], body[-1]]
+        two_before = [prologue[-2], body[-2]]
+        if use.reads0(r, body[0]) and any(use.writes(r, w) for w in before + two_before):
+            return False
+        if use.reads0(r, body[1]) and any(use.writes(r, w) for w in before):
+            return False
+    return True
+
+
+def random_iterations():
+    iterations = 1
+    for count in RANDOM_COUNTS:
+        iterations *= count or 1
+    return iterations
+
+
+def issue_order(words):
+    body = words[RANDOM_PROLOGUE:RANDOM_PROLOGUE + RANDOM_BODY]
+    return words[:RANDOM_PROLOGUE] + body * random_iterations() + words[RANDOM_PROLOGUE + RANDOM_BODY:]
+
+
+def random_case():
+    case = Case("random")
+    rng = random.Random(RANDOM_SEED)
+    setup = case.setup
+
+    # Memory images through the load port, one stream at a different offset in each unit
+    image = [rng.getrandbits(32) for _ in range(rm.RAM_WORDS)]
+    for r in range(rm.NUM_CLUSTERS):
+        setup.top(0x104 + 64 * r, RANDOM_SPREAD * r)
+        setup.top(0x108 + 64 * r, rm.RAM_WORDS)
+    setup.top(0x70, 0xF)
+    for data in image:
+        setup.top(0x74, data)
+    setup.top(0x70, 0)
+
+    mw_contexts = [random_cluster(setup, rng, c) for c in range(rm.NUM_CLUSTERS)]
+
+    # RAM units and the I/O unit
+    ram_contexts = [[rng.randrange(16) for _ in range(rm.NUM_CTX)] for _ in range(rm.NUM_CLUSTERS)]
+    for r in range(rm.NUM_CLUSTERS):
+        setup.ram_ctx(r, ram_contexts[r])
+        for g in range(2):
+            setup.ag(r, g, rng.randrange(rm.RAM_WORDS), **random_ag(rng))
+    setup.field_top([F_RAM] * rm.NUM_CLUSTERS, F_IO)
+    io_contexts = [0b00, 0b01, 0b10, 0b11] + [rng.randrange(4) for _ in range(rm.NUM_CTX - 4)]
+    setup.io_ctx(io_contexts)
+
+    # Pops and pushes of one iteration
+    while True:
+        io_values = [random_field(rng, 0.6) for _ in range(RANDOM_BODY)]
+        moves = [io_contexts[v & 7] if v & 8 else 0 for v in io_values]
+        pops = sum(m & 1 for m in moves)
+        pushes = sum(m >> 1 for m in moves)
+        if 1 <= pops <= 5 and 2 <= pushes <= 5:
+            break
+
+    # Control words, resampling the loop head until a wait there cannot move a read onto a write
+    use = MemoryUse(ram_contexts, mw_contexts)
+    quiet_io = [rng.randrange(rm.NUM_CTX) for _ in range(RANDOM_PROLOGUE + RANDOM_EPILOGUE)]
+    words = [random_word(rng, use, v) for v in quiet_io[:RANDOM_PROLOGUE]]
+    words += [random_word(rng, use, v) for v in io_values]
+    words += [random_word(rng, use, v) for v in quiet_io[RANDOM_PROLOGUE:]]
+    head = RANDOM_PROLOGUE
+    while not head_safe(use, words):
+        words[head] = random_word(rng, use, io_values[0])
+        words[head + 1] = random_word(rng, use, io_values[1])
+    setup.program(words)
+    for k, count in enumerate(RANDOM_COUNTS):
+        setup.loop(k, head, head + RANDOM_BODY - 1, count)
+
+    case.io_cfg = io_cfg(src=0, wait_en=1, out_mode=0, out_pair=0, in_words=pops, out_words=pushes)
+    setup.top(0x50, case.io_cfg)
+    case.starts = RANDOM_STARTS
+    case.sin = [rng.getrandbits(32) for _ in range(pops * random_iterations() * RANDOM_STARTS)]
+    case.notes.update(words=words, use=use)
+    return case
+
+
+def random_conflicts(case):
+    """Count the port 0 reads that meet a write two words earlier, in issue order."""
+    use = case.notes["use"]
+    order = issue_order(case.notes["words"])
+    count = 0
+    for w in range(len(order) - 2):
+        for r in range(rm.NUM_CLUSTERS):
+            if use.writes(r, order[w]) and use.reads0(r, order[w + 2]):
+                count += 1
+    return count * case.starts
+
+
+CASES = (fir_adc, fir_fifo, copy, update, load, random_case)
 
 
 # Model run with its independent checks
@@ -636,6 +855,13 @@ def evaluate(case):
             problems.append("forwarded read words differ from the sequential replay")
         if flags != model.flags:
             problems.append("FLAGS %#x, sequential replay gives %#x" % (model.flags, flags))
+    elif case.name == "random":
+        for r in range(rm.NUM_CLUSTERS):
+            case.mem[r] = list(model.rams[r].mem)
+        case.flags = rm.CONFLICT if random_conflicts(case) else 0
+        report["conflicts"] = random_conflicts(case)
+        if len(model.output) != len(case.sin) // (case.io_cfg >> 16 & 0x1F) * (case.io_cfg >> 24 & 0x1F):
+            problems.append("%d output words, not one per push" % len(model.output))
     elif case.name == "load":
         case.mem[LOAD_UNIT] = list(model.rams[LOAD_UNIT].mem)
         if model.rams[LOAD_UNIT].mem != load_reference(case):

@@ -301,6 +301,12 @@ class Cluster:
             else:
                 new_rf[i] = [data] + new_rf[i][:7]
 
+        # Memory write request, from the accumulators before this step's update
+        mw_op, mw_src = ctl.mw
+        self.mem_wdata = self.mw_source(mw_src, seg)
+        self.mem_wvalid = int(mw_op in (MW_WRITE, MW_UPDATE))
+        self.mem_wacc = int(mw_op == MW_UPDATE)
+
         # MAC accumulate, product and operand stages
         for k in range(self.mults):
             op, product, tpair = self.mac_stage2[k]
@@ -323,12 +329,6 @@ class Cluster:
             self.mac_stage1[k] = (op, self.operand(src_a, seg, reads), self.operand(src_b, seg, reads), tpair)
             if op in (MAC_MUL, MAC_MAC, MAC_MULT):
                 self.mac_ops += 1
-
-        # Memory write request
-        mw_op, mw_src = ctl.mw
-        self.mem_wdata = self.mw_source(mw_src, seg)
-        self.mem_wvalid = int(mw_op in (MW_WRITE, MW_UPDATE))
-        self.mem_wacc = int(mw_op == MW_UPDATE)
 
         self.alu_res = new_alu
         self.rf = new_rf

@@ -182,6 +182,22 @@ def check_load():
     print("    %d words loaded from %#x across the wrap" % (programs.LOAD_WORDS, programs.LOAD_ADDR))
 
 
+def check_random_stalls():
+    steady, cycles = programs.run_case(programs.random_case())
+    assert steady.flags == (rm.CONFLICT if programs.random_conflicts(programs.random_case()) else 0)
+    pairs = len(steady.output) // programs.RANDOM_STARTS
+    for seed in (21, 22, 23):
+        stalled, stall_cycles = programs.run_case(
+            programs.random_case(), random_pattern(seed, 0.3), random_pattern(seed + 10, 0.4))
+        assert stall_cycles > cycles, "no wait happened (seed %d)" % seed
+        assert stalled.output == steady.output, "stream changed with stalls (seed %d)" % seed
+        for r in range(rm.NUM_CLUSTERS):
+            assert stalled.rams[r].mem == steady.rams[r].mem, "RAM unit %d changed with stalls" % r
+        assert stalled.flags == steady.flags
+        print("    seed %d: %d cycles against %d, %d words per pair unchanged" % (
+            seed, stall_cycles, cycles, pairs))
+
+
 def check_alu():
     assert rm.alu_result(rm.ALU_SRA, 0x8000, 3) == 0xF000
     assert rm.alu_result(rm.ALU_SHR, 0x8000, 3) == 0x1000
@@ -203,6 +219,7 @@ CHECKS = [
     check_update_hazards,
     check_address_generators,
     check_load,
+    check_random_stalls,
     check_alu,
 ]
 
