@@ -31,7 +31,7 @@ module rda_cluster
 
   // Configuration
   logic [2*NUM_TRACKS-1:0]                  sw_west;
-  logic [NUM_TRACKS-1:0]                    sw_east;
+  logic [NUM_TRACKS-1:0]                    sw_east_next;
   logic [3:0][3:0]                          alu_field;
   logic [M-1:0][3:0]                        mac_field;
   logic [1:0][3:0]                          rf_field;
@@ -44,22 +44,26 @@ module rda_cluster
   logic [NUM_CTX-1:0][4:0]                  mw_context;
 
   // X-stage controls
-  logic                                     advance;
+  logic                                     array_advance;
   logic [3:0][ALU_MAX:ALU_PASS]             alu_op;
+  logic [3:0]                               alu_load;
   logic [3:0][15:0]                         alu_select_a;
   logic [3:0][15:0]                         alu_select_b;
+  logic [M-1:0]                             mac_advance;
+  logic                                     mac_advance_next;
   logic [M-1:0][2:0]                        mac_op;
+  logic [M-1:0]                             mac_operand_load;
   logic [M-1:0][15:0]                       mac_select_a;
   logic [M-1:0][15:0]                       mac_select_b;
   logic [M-1:0][NUM_TRACKS/2-1:0]           mac_pair;
   logic [1:0][7:0]                          rf_read_select0;
   logic [1:0][7:0]                          rf_read_select1;
-  logic [1:0][7:0]                          rf_write_select;
-  logic [1:0]                               rf_shift;
+  logic [1:0][7:0]                          rf_entry_load;
+  logic [1:0][7:1]                          rf_shift;
   logic [1:0][15:0]                         rf_source_select;
-  logic [NUM_TRACKS-1:0][3:0]               drive_select;
-  logic                                     mw_write;
+  logic [NUM_TRACKS-1:0][10:0]              drive_select;
   logic                                     mw_update;
+  logic                                     mw_load;
   logic [7:0]                               mw_source_select;
 
   // Datapath
@@ -67,34 +71,35 @@ module rda_cluster
   logic [3:0][TRACK_W-1:0]                  alu_result;
   logic [M-1:0][2*TRACK_W-1:0]              mac_result;
   logic [3:0][2*TRACK_W-1:0]                mac_visible;
+  logic [1:0][7:0][TRACK_W-1:0]             rf_entries;
   logic [1:0][1:0][TRACK_W-1:0]             rf_read;
   logic [31:0]                              read_word0;
   logic [31:0]                              read_word1;
-  logic [15:0][TRACK_W-1:0]                 operand_sources;
+  logic [7:0][TRACK_W-1:0]                  early_sources;
   logic [15:0][TRACK_W-1:0]                 rf_sources;
   logic [7:0][31:0]                         mw_sources;
 
   // Hold the configuration
   rda_cluster_cfg u_cfg (
-    .clk        (core_clk),
-    .rst_n      (core_rst_n),
-    .scan_en    (scan_en),
-    .cfg_we     (cfg_we),
-    .cfg_addr   (cfg_addr),
-    .cfg_wdata  (cfg_wdata),
-    .cfg_rdata  (cfg_rdata),
-    .sw_west    (sw_west),
-    .sw_east    (sw_east),
-    .alu_field  (alu_field),
-    .mac_field  (mac_field),
-    .rf_field   (rf_field),
-    .drv_field  (drv_field),
-    .mw_field   (mw_field),
-    .alu_context(alu_context),
-    .mac_context(mac_context),
-    .rf_context (rf_context),
-    .drv_context(drv_context),
-    .mw_context (mw_context)
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
+    .cfg_we      (cfg_we),
+    .cfg_addr    (cfg_addr),
+    .cfg_wdata   (cfg_wdata),
+    .cfg_rdata   (cfg_rdata),
+    .sw_west     (sw_west),
+    .sw_east_next(sw_east_next),
+    .alu_field   (alu_field),
+    .mac_field   (mac_field),
+    .rf_field    (rf_field),
+    .drv_field   (drv_field),
+    .mw_field    (mw_field),
+    .alu_context (alu_context),
+    .mac_context (mac_context),
+    .rf_context  (rf_context),
+    .drv_context (drv_context),
+    .mw_context  (mw_context)
   );
 
   // Register and decode the control word
@@ -103,6 +108,7 @@ module rda_cluster
     .rst_n           (core_rst_n),
     .cw_in           (cw_in),
     .cw_valid        (cw_valid),
+    .sw_east_next    (sw_east_next),
     .alu_field       (alu_field),
     .mac_field       (mac_field),
     .rf_field        (rf_field),
@@ -113,27 +119,31 @@ module rda_cluster
     .rf_context      (rf_context),
     .drv_context     (drv_context),
     .mw_context      (mw_context),
-    .advance         (advance),
+    .array_advance   (array_advance),
     .alu_op          (alu_op),
+    .alu_load        (alu_load),
     .alu_select_a    (alu_select_a),
     .alu_select_b    (alu_select_b),
+    .mac_advance     (mac_advance),
+    .mac_advance_next(mac_advance_next),
     .mac_op          (mac_op),
+    .mac_operand_load(mac_operand_load),
     .mac_select_a    (mac_select_a),
     .mac_select_b    (mac_select_b),
     .mac_pair        (mac_pair),
     .rf_read_select0 (rf_read_select0),
     .rf_read_select1 (rf_read_select1),
-    .rf_write_select (rf_write_select),
+    .rf_entry_load   (rf_entry_load),
     .rf_shift        (rf_shift),
     .rf_source_select(rf_source_select),
     .drive_select    (drive_select),
-    .mw_write        (mw_write),
     .mw_update       (mw_update),
+    .mw_load         (mw_load),
     .mw_source_select(mw_source_select)
   );
 
-  // Gather the operand sources in code order
-  assign operand_sources = {
+  // Gather the operand sources that do not come from tracks, codes 8 to 15
+  assign early_sources = {
     read_word1[31:16],
     read_word1[15:0],
     read_word0[31:16],
@@ -141,36 +151,41 @@ module rda_cluster
     rf_read[1][1],
     rf_read[1][0],
     rf_read[0][1],
-    rf_read[0][0],
-    segments
+    rf_read[0][0]
   };
 
   // Instantiate the ALUs
   for (genvar a = 0; a < 4; a++) begin : g_alu
     rda_alu u_alu (
-      .clk     (core_clk),
-      .rst_n   (core_rst_n),
-      .sources (operand_sources),
-      .select_a(alu_select_a[a]),
-      .select_b(alu_select_b[a]),
-      .op      (alu_op[a]),
-      .result  (alu_result[a])
+      .clk          (core_clk),
+      .rst_n        (core_rst_n),
+      .scan_en      (scan_en),
+      .segments     (segments),
+      .early_sources(early_sources),
+      .select_a     (alu_select_a[a]),
+      .select_b     (alu_select_b[a]),
+      .op           (alu_op[a]),
+      .load         (alu_load[a]),
+      .result       (alu_result[a])
     );
   end
 
   // Instantiate the MAC units
   for (genvar k = 0; k < M; k++) begin : g_mac
     rda_mac u_mac (
-      .clk        (core_clk),
-      .rst_n      (core_rst_n),
-      .advance    (advance),
-      .sources    (operand_sources),
-      .select_a   (mac_select_a[k]),
-      .select_b   (mac_select_b[k]),
-      .op         (mac_op[k]),
-      .pair       (mac_pair[k]),
-      .segments   (segments),
-      .accumulator(mac_result[k])
+      .clk          (core_clk),
+      .rst_n        (core_rst_n),
+      .scan_en      (scan_en),
+      .advance      (mac_advance[k]),
+      .advance_next (mac_advance_next),
+      .segments     (segments),
+      .early_sources(early_sources),
+      .select_a     (mac_select_a[k]),
+      .select_b     (mac_select_b[k]),
+      .op           (mac_op[k]),
+      .operand_load (mac_operand_load[k]),
+      .pair         (mac_pair[k]),
+      .accumulator  (mac_result[k])
     );
   end
 
@@ -197,12 +212,14 @@ module rda_cluster
     rda_regfile u_rf (
       .clk          (core_clk),
       .rst_n        (core_rst_n),
+      .scan_en      (scan_en),
       .read_select0 (rf_read_select0[r]),
       .read_select1 (rf_read_select1[r]),
-      .write_select (rf_write_select[r]),
+      .entry_load   (rf_entry_load[r]),
       .shift        (rf_shift[r]),
       .source_select(rf_source_select[r]),
       .sources      (rf_sources),
+      .entries      (rf_entries[r]),
       .read_data0   (rf_read[r][0]),
       .read_data1   (rf_read[r][1])
     );
@@ -217,14 +234,15 @@ module rda_cluster
     rda_track u_track (
       .clk         (core_clk),
       .rst_n       (core_rst_n),
-      .advance     (advance),
+      .scan_en     (scan_en),
+      .advance     (array_advance),
       .west_mode   (sw_west[2*t+:2]),
-      .east_pass   (sw_east[t]),
       .drive_select(drive_select[t]),
       .track_in    (trk_in[TRACK_W*t+:TRACK_W]),
       .alu_result  (alu_result[UNIT]),
       .mac_half    (mac_visible[t/2][TRACK_W*(t%2)+:TRACK_W]),
       .rf_read     (rf_read[RF_INDEX][RF_PORT]),
+      .rf_entries  (rf_entries[RF_INDEX]),
       .segment     (segments[t]),
       .track_out   (trk_out[TRACK_W*t+:TRACK_W])
     );
@@ -247,10 +265,11 @@ module rda_cluster
   rda_mem_port u_mem_port (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
-    .advance       (advance),
+    .scan_en       (scan_en),
+    .advance       (array_advance),
     .mem_rdata0    (mem_rdata0),
     .mem_rdata1    (mem_rdata1),
-    .write_request (mw_write),
+    .write_load    (mw_load),
     .update_request(mw_update),
     .source_select (mw_source_select),
     .sources       (mw_sources),

@@ -11,7 +11,7 @@ module rda_cluster_cfg
   input  logic [31:0]                                    cfg_wdata,
   output logic [31:0]                                    cfg_rdata,
   output logic [2*NUM_TRACKS-1:0]                        sw_west,
-  output logic [NUM_TRACKS-1:0]                          sw_east,
+  output logic [NUM_TRACKS-1:0]                          sw_east_next,
   output logic [3:0][3:0]                                alu_field,
   output logic [MULTS_PER_CLUSTER-1:0][3:0]              mac_field,
   output logic [1:0][3:0]                                rf_field,
@@ -66,6 +66,7 @@ module rda_cluster_cfg
   logic [WORDS-1:0]                word_select;
   logic [WORDS-1:0][31:0]          word;
   logic [31:0]                     read_value;
+  logic [NUM_TRACKS-1:0]           sw_east;
 
   // Decode the address once for writes and reads
   assign block = cfg_addr[7:3];
@@ -118,6 +119,9 @@ module rda_cluster_cfg
 
   assign sw_west = word[WORD_SW_WEST][2*NUM_TRACKS-1:0];
   assign sw_east = word[WORD_SW_EAST][NUM_TRACKS-1:0];
+
+  // Look ahead to the east switches after this edge
+  assign sw_east_next = (cfg_we & word_select[WORD_SW_EAST]) ? cfg_wdata[NUM_TRACKS-1:0] : sw_east;
 
   // Hold the field maps
   rda_cfg_reg #(

@@ -7,6 +7,7 @@ module rda_cluster_decode
   input  logic                                            rst_n,
   input  logic [CW_W-1:0]                                 cw_in,
   input  logic                                            cw_valid,
+  input  logic [NUM_TRACKS-1:0]                           sw_east_next,
   input  logic [3:0][3:0]                                 alu_field,
   input  logic [MULTS_PER_CLUSTER-1:0][3:0]               mac_field,
   input  logic [1:0][3:0]                                 rf_field,
@@ -17,22 +18,26 @@ module rda_cluster_decode
   input  logic [1:0][NUM_CTX-1:0][14:0]                   rf_context,
   input  logic [NUM_CTX-1:0][2*NUM_TRACKS-1:0]            drv_context,
   input  logic [NUM_CTX-1:0][4:0]                         mw_context,
-  output logic                                            advance,
+  output logic                                            array_advance,
   output logic [3:0][ALU_MAX:ALU_PASS]                    alu_op,
+  output logic [3:0]                                      alu_load,
   output logic [3:0][15:0]                                alu_select_a,
   output logic [3:0][15:0]                                alu_select_b,
+  output logic [MULTS_PER_CLUSTER-1:0]                    mac_advance,
+  output logic                                            mac_advance_next,
   output logic [MULTS_PER_CLUSTER-1:0][2:0]               mac_op,
+  output logic [MULTS_PER_CLUSTER-1:0]                    mac_operand_load,
   output logic [MULTS_PER_CLUSTER-1:0][15:0]              mac_select_a,
   output logic [MULTS_PER_CLUSTER-1:0][15:0]              mac_select_b,
   output logic [MULTS_PER_CLUSTER-1:0][NUM_TRACKS/2-1:0]  mac_pair,
   output logic [1:0][7:0]                                 rf_read_select0,
   output logic [1:0][7:0]                                 rf_read_select1,
-  output logic [1:0][7:0]                                 rf_write_select,
-  output logic [1:0]                                      rf_shift,
+  output logic [1:0][7:0]                                 rf_entry_load,
+  output logic [1:0][7:1]                                 rf_shift,
   output logic [1:0][15:0]                                rf_source_select,
-  output logic [NUM_TRACKS-1:0][3:0]                      drive_select,
-  output logic                                            mw_write,
+  output logic [NUM_TRACKS-1:0][10:0]                     drive_select,
   output logic                                            mw_update,
+  output logic                                            mw_load,
   output logic [7:0]                                      mw_source_select
 );
 
@@ -66,14 +71,30 @@ module rda_cluster_decode
     return {7'b0, enable} << code;
   endfunction
 
-  // Register the valid bit for step X
+  // Register the valid bit for step X, once for the tracks and once for each MAC unit
+  // Synthesis would merge these equal flops into one net with a deep buffer tree, so each
+  // copy is kept.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      advance <= 1'b0;
+      array_advance <= 1'b0;
     end else begin
-      advance <= cwv_q;
+      array_advance <= cwv_q;
     end
   end
+
+  for (genvar k = 0; k < M; k++) begin : g_advance
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        mac_advance[k] <= 1'b0;
+      end else begin
+        mac_advance[k] <= cwv_q;
+      end
+    end
+  end
+
+  assign mac_advance_next = cwv_q;
 
   // Decode the ALU operations and operand taps
   for (genvar a = 0; a < 4; a++) begin : g_alu
@@ -100,10 +121,12 @@ module rda_cluster_decode
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         alu_op[a] <= '0;
+        alu_load[a] <= 1'b0;
         alu_select_a[a] <= '0;
         alu_select_b[a] <= '0;
       end else begin
         alu_op[a] <= op_next;
+        alu_load[a] <= |op_next;
         alu_select_a[a] <= one_hot16(issue, code_a);
         alu_select_b[a] <= one_hot16(issue, code_b);
       end
@@ -120,21 +143,25 @@ module rda_cluster_decode
     logic [3:0]              code_b;
     logic [1:0]              pair_code;
     logic [NUM_TRACKS/2-1:0] pair_next;
+    logic                    product_next;
 
     assign value = field_value(cw_q, mac_field[k]);
     assign issue = cwv_q & value[3];
     assign context_index = value[2:0];
     assign {pair_code, code_b, code_a, op_code} = mac_context[k][context_index];
     assign pair_next = {{(NUM_TRACKS / 2 - 1){1'b0}}, issue} << pair_code;
+    assign product_next = issue & ((op_code == MAC_MUL) | (op_code == MAC_MAC) | (op_code == MAC_MULT));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         mac_op[k] <= MAC_NOP;
+        mac_operand_load[k] <= 1'b0;
         mac_select_a[k] <= '0;
         mac_select_b[k] <= '0;
         mac_pair[k] <= '0;
       end else begin
         mac_op[k] <= issue ? op_code : MAC_NOP;
+        mac_operand_load[k] <= product_next;
         mac_select_a[k] <= one_hot16(issue, code_a);
         mac_select_b[k] <= one_hot16(issue, code_b);
         mac_pair[k] <= pair_next;
@@ -143,6 +170,8 @@ module rda_cluster_decode
   end
 
   // Decode the register-file reads, writes and shifts
+  logic [1:0][1:0][2:0] read_address;
+
   for (genvar r = 0; r < 2; r++) begin : g_rf
     logic [3:0] value;
     logic       issue;
@@ -162,27 +191,41 @@ module rda_cluster_decode
     assign write = issue & (write_op == RF_WRITE);
     assign shift = issue & (write_op == RF_SHIFT);
 
-    // An idle register file reads entry 0 on both ports
+    // Read entry 0 on both ports while idle
+    assign read_address[r][0] = issue ? read_address0 : 3'd0;
+    assign read_address[r][1] = issue ? read_address1 : 3'd0;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         rf_read_select0[r] <= '0;
         rf_read_select1[r] <= '0;
-        rf_write_select[r] <= '0;
-        rf_shift[r] <= 1'b0;
+        rf_entry_load[r] <= '0;
         rf_source_select[r] <= '0;
       end else begin
-        rf_read_select0[r] <= one_hot8(1'b1, issue ? read_address0 : 3'd0);
-        rf_read_select1[r] <= one_hot8(1'b1, issue ? read_address1 : 3'd0);
-        rf_write_select[r] <= one_hot8(write, write_address);
-        rf_shift[r] <= shift;
+        rf_read_select0[r] <= one_hot8(1'b1, read_address[r][0]);
+        rf_read_select1[r] <= one_hot8(1'b1, read_address[r][1]);
+        rf_entry_load[r] <= one_hot8(write, write_address) | {8{shift}};
         rf_source_select[r] <= one_hot16(write | shift, source_code);
+      end
+    end
+
+    // Give every shifting entry its own copy of the shift bit
+    // Synthesis would merge the copies into one net of 112 loads, so each is kept.
+    for (genvar i = 1; i < 8; i++) begin : g_shift
+      (* keep *)
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          rf_shift[r][i] <= 1'b0;
+        end else begin
+          rf_shift[r][i] <= shift;
+        end
       end
     end
   end
 
   // Decode the drive selects, idle driving every track from its register
-  logic [3:0]            drv_value;
-  logic                  drv_issue;
+  logic [3:0]              drv_value;
+  logic                    drv_issue;
   logic [2*NUM_TRACKS-1:0] drv_codes;
 
   assign drv_value = field_value(cw_q, drv_field);
@@ -190,15 +233,25 @@ module rda_cluster_decode
   assign drv_codes = drv_context[drv_value[2:0]];
 
   for (genvar t = 0; t < NUM_TRACKS; t++) begin : g_drive
-    logic [1:0] code;
+    localparam int RF_INDEX = t % 2;
+    localparam int RF_PORT = (t % 4 < 2) ? 1 : 0;
+
+    logic [1:0]  code;
+    logic [3:0]  source;
+    logic [10:0] select_next;
 
     assign code = drv_issue ? drv_codes[2*t+:2] : 2'd0;
+    assign source = 4'b0001 << code;
 
+    // Select the register-file entry here, so the drive needs no read word
+    assign select_next = {one_hot8(source[3], read_address[RF_INDEX][RF_PORT]), source[2:0]};
+
+    // Fold the east switch in with the value it takes at this edge
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         drive_select[t] <= '0;
       end else begin
-        drive_select[t] <= 4'b0001 << code;
+        drive_select[t] <= select_next & {11{sw_east_next[t]}};
       end
     end
   end
@@ -210,22 +263,24 @@ module rda_cluster_decode
   logic [2:0] mw_source;
   logic       mw_write_next;
   logic       mw_update_next;
+  logic       mw_load_next;
 
   assign mw_value = field_value(cw_q, mw_field);
   assign mw_issue = cwv_q & mw_value[3];
   assign {mw_source, mw_op} = mw_context[mw_value[2:0]];
   assign mw_write_next = mw_issue & (mw_op == MW_WRITE);
   assign mw_update_next = mw_issue & (mw_op == MW_UPDATE);
+  assign mw_load_next = mw_write_next | mw_update_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mw_write <= 1'b0;
       mw_update <= 1'b0;
+      mw_load <= 1'b0;
       mw_source_select <= '0;
     end else begin
-      mw_write <= mw_write_next;
       mw_update <= mw_update_next;
-      mw_source_select <= one_hot8(mw_write_next | mw_update_next, mw_source);
+      mw_load <= mw_load_next;
+      mw_source_select <= one_hot8(mw_load_next, mw_source);
     end
   end
 

@@ -3,70 +3,77 @@
 module rda_mac
   import rda_pkg::*;
 (
-  input  logic                              clk,
-  input  logic                              rst_n,
-  input  logic                              advance,
-  input  logic [15:0][TRACK_W-1:0]          sources,
-  input  logic [15:0]                       select_a,
-  input  logic [15:0]                       select_b,
-  input  logic [2:0]                        op,
-  input  logic [NUM_TRACKS/2-1:0]           pair,
-  input  logic [NUM_TRACKS-1:0][TRACK_W-1:0] segments,
-  output logic [2*TRACK_W-1:0]              accumulator
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                scan_en,
+  input  logic                                advance,
+  input  logic                                advance_next,
+  input  logic [NUM_TRACKS-1:0][TRACK_W-1:0]  segments,
+  input  logic [15-NUM_TRACKS:0][TRACK_W-1:0] early_sources,
+  input  logic [15:0]                         select_a,
+  input  logic [15:0]                         select_b,
+  input  logic [2:0]                          op,
+  input  logic                                operand_load,
+  input  logic [NUM_TRACKS/2-1:0]             pair,
+  output logic [2*TRACK_W-1:0]                accumulator
 );
 
-  logic [TRACK_W-1:0]   tap_a;
-  logic [TRACK_W-1:0]   tap_b;
-  logic                 product_op;
-  logic [TRACK_W-1:0]   operand_a;
-  logic [TRACK_W-1:0]   operand_b;
-  logic [2:0]           op_x1;
-  logic [NUM_TRACKS/2-1:0] pair_x1;
-  logic [31:0]          row_sum;
-  logic [31:0]          row_carry;
-  logic [31:0]          row_sum_q;
-  logic [31:0]          row_carry_q;
-  logic                 product_x1;
-  logic                 use_product;
-  logic                 add_acc_first;
-  logic                 add_acc_third;
-  logic                 add_track;
-  logic                 write;
-  logic [NUM_TRACKS/2-1:0] pair_x2;
+  logic [TRACK_W-1:0]            tap_a;
+  logic [TRACK_W-1:0]            tap_b;
+  logic                          operand_clk;
+  logic [TRACK_W-1:0]            operand_a;
+  logic [TRACK_W-1:0]            operand_b;
+  logic [2:0]                    op_x1;
+  logic [NUM_TRACKS/2-1:0]       pair_x1;
+  logic                          product_x1;
+  logic                          product_x1_next;
+  logic                          product_load;
+  logic [31:0]                   row_sum;
+  logic [31:0]                   row_carry;
+  logic [31:0]                   product;
+  logic                          product_clk;
+  logic [31:0]                   product_q;
+  logic                          write_x1;
+  logic                          use_product;
+  logic                          add_acc_first;
+  logic                          add_acc_third;
+  logic                          write;
+  logic                          write_next;
+  logic                          accumulator_load;
+  logic [NUM_TRACKS/2-1:0]       track_select;
   logic [NUM_TRACKS/2-1:0][31:0] pair_values;
-  logic [31:0]          track_value;
-  logic [31:0]          term1;
-  logic [31:0]          term2;
-  logic [31:0]          term3;
-  logic [30:0]          majority;
-  logic [31:0]          accumulator_next;
+  logic [31:0]                   term_first;
+  logic [31:0]                   term_second;
+  logic [31:0]                   accumulator_next;
+  logic                          accumulator_clk;
 
   // Tap and register the operands in step X
-  rda_onehot_mux #(
-    .INPUTS(16),
-    .WIDTH (TRACK_W)
-  ) u_tap_a (
-    .select(select_a),
-    .data  (sources),
-    .out   (tap_a)
+  rda_operand_tap u_tap_a (
+    .select       (select_a),
+    .segments     (segments),
+    .early_sources(early_sources),
+    .operand      (tap_a)
   );
 
-  rda_onehot_mux #(
-    .INPUTS(16),
-    .WIDTH (TRACK_W)
-  ) u_tap_b (
-    .select(select_b),
-    .data  (sources),
-    .out   (tap_b)
+  rda_operand_tap u_tap_b (
+    .select       (select_b),
+    .segments     (segments),
+    .early_sources(early_sources),
+    .operand      (tap_b)
   );
 
-  assign product_op = (op == MAC_MUL) | (op == MAC_MAC) | (op == MAC_MULT);
+  rda_clock_gate u_operand_gate (
+    .clk      (clk),
+    .enable   (operand_load),
+    .scan_en  (scan_en),
+    .gated_clk(operand_clk)
+  );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge operand_clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_a <= '0;
       operand_b <= '0;
-    end else if (advance & product_op) begin
+    end else begin
       operand_a <= tap_a;
       operand_b <= tap_b;
     end
@@ -76,13 +83,15 @@ module rda_mac
     if (!rst_n) begin
       op_x1 <= MAC_NOP;
       pair_x1 <= '0;
+      product_x1 <= 1'b0;
     end else if (advance) begin
       op_x1 <= op;
       pair_x1 <= pair;
+      product_x1 <= operand_load;
     end
   end
 
-  // Reduce the partial products to two rows in step X+1
+  // Multiply in step X+1, carry-propagate add included
   rda_product_rows u_rows (
     .multiplicand(operand_a),
     .multiplier  (operand_b),
@@ -90,15 +99,42 @@ module rda_mac
     .row_carry   (row_carry)
   );
 
-  assign product_x1 = (op_x1 == MAC_MUL) | (op_x1 == MAC_MAC) | (op_x1 == MAC_MULT);
+  rda_prefix_adder #(
+    .WIDTH(32)
+  ) u_product_adder (
+    .a       (row_sum),
+    .b       (row_carry),
+    .carry_in(1'b0),
+    .sum     (product)
+  );
+
+  // Work out each gate enable a cycle ahead, so the gates see a flop output
+  assign product_x1_next = advance ? operand_load : product_x1;
+  assign write_x1 = (op_x1 != MAC_NOP) & (op_x1 <= MAC_CLR);
+  assign write_next = advance ? write_x1 : write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      row_sum_q <= '0;
-      row_carry_q <= '0;
-    end else if (advance & product_x1) begin
-      row_sum_q <= row_sum;
-      row_carry_q <= row_carry;
+      product_load <= 1'b0;
+      accumulator_load <= 1'b0;
+    end else begin
+      product_load <= advance_next & product_x1_next;
+      accumulator_load <= advance_next & write_next;
+    end
+  end
+
+  rda_clock_gate u_product_gate (
+    .clk      (clk),
+    .enable   (product_load),
+    .scan_en  (scan_en),
+    .gated_clk(product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_q <= '0;
+    end else begin
+      product_q <= product;
     end
   end
 
@@ -108,52 +144,54 @@ module rda_mac
       use_product <= 1'b0;
       add_acc_first <= 1'b0;
       add_acc_third <= 1'b0;
-      add_track <= 1'b0;
+      track_select <= '0;
       write <= 1'b0;
-      pair_x2 <= '0;
     end else if (advance) begin
       use_product <= product_x1;
       add_acc_first <= op_x1 == MAC_ADDT;
       add_acc_third <= op_x1 == MAC_MAC;
-      add_track <= (op_x1 == MAC_MULT) | (op_x1 == MAC_ADDT) | (op_x1 == MAC_LDT);
-      write <= (op_x1 != MAC_NOP) & (op_x1 <= MAC_CLR);
-      pair_x2 <= pair_x1;
+      track_select <= pair_x1 & {(NUM_TRACKS / 2){(op_x1 == MAC_MULT) | (op_x1 == MAC_ADDT) | (op_x1 == MAC_LDT)}};
+      write <= write_x1;
     end
   end
 
-  // Tap the track pair in step X+2
+  // Select the terms in step X+2, the track pair last
   for (genvar p = 0; p < NUM_TRACKS / 2; p++) begin : g_pair
     assign pair_values[p] = {segments[2*p+1], segments[2*p]};
   end
 
+  assign term_first = (product_q & {32{use_product}}) | (accumulator & {32{add_acc_first}});
+
   rda_onehot_mux #(
-    .INPUTS(NUM_TRACKS / 2),
+    .INPUTS(NUM_TRACKS / 2 + 1),
     .WIDTH (32)
-  ) u_track_tap (
-    .select(pair_x2),
-    .data  (pair_values),
-    .out   (track_value)
+  ) u_second_mux (
+    .select({track_select, add_acc_third}),
+    .data  ({pair_values, accumulator}),
+    .out   (term_second)
   );
 
-  // Select three terms and compress them to two
-  assign term1 = use_product ? row_sum_q : (accumulator & {32{add_acc_first}});
-  assign term2 = row_carry_q & {32{use_product}};
-  assign term3 = (accumulator & {32{add_acc_third}}) | (track_value & {32{add_track}});
-  assign majority = (term1[30:0] & term2[30:0]) | (term1[30:0] & term3[30:0]) | (term2[30:0] & term3[30:0]);
-
+  // Accumulate
   rda_prefix_adder #(
     .WIDTH(32)
   ) u_adder (
-    .a       (term1 ^ term2 ^ term3),
-    .b       ({majority, 1'b0}),
+    .a       (term_first),
+    .b       (term_second),
     .carry_in(1'b0),
     .sum     (accumulator_next)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rda_clock_gate u_accumulator_gate (
+    .clk      (clk),
+    .enable   (accumulator_load),
+    .scan_en  (scan_en),
+    .gated_clk(accumulator_clk)
+  );
+
+  always_ff @(posedge accumulator_clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulator <= '0;
-    end else if (advance & write) begin
+    end else begin
       accumulator <= accumulator_next;
     end
   end

@@ -1,30 +1,40 @@
 // Memory read and write registers
 
 module rda_mem_port (
-  input  logic                clk,
-  input  logic                rst_n,
-  input  logic                advance,
-  input  logic [31:0]         mem_rdata0,
-  input  logic [31:0]         mem_rdata1,
-  input  logic                write_request,
-  input  logic                update_request,
-  input  logic [7:0]          source_select,
-  input  logic [7:0][31:0]    sources,
-  output logic [31:0]         read_word0,
-  output logic [31:0]         read_word1,
-  output logic [31:0]         mem_wdata,
-  output logic                mem_wvalid,
-  output logic                mem_wacc
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             advance,
+  input  logic [31:0]      mem_rdata0,
+  input  logic [31:0]      mem_rdata1,
+  input  logic             write_load,
+  input  logic             update_request,
+  input  logic [7:0]       source_select,
+  input  logic [7:0][31:0] sources,
+  output logic [31:0]      read_word0,
+  output logic [31:0]      read_word1,
+  output logic [31:0]      mem_wdata,
+  output logic             mem_wvalid,
+  output logic             mem_wacc
 );
 
+  logic        read_clk;
+  logic        write_clk;
   logic [31:0] write_data;
 
   // Register the read words
-  always_ff @(posedge clk or negedge rst_n) begin
+  rda_clock_gate u_read_gate (
+    .clk      (clk),
+    .enable   (advance),
+    .scan_en  (scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_word0 <= '0;
       read_word1 <= '0;
-    end else if (advance) begin
+    end else begin
       read_word0 <= mem_rdata0;
       read_word1 <= mem_rdata1;
     end
@@ -40,10 +50,17 @@ module rda_mem_port (
     .out   (write_data)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rda_clock_gate u_write_gate (
+    .clk      (clk),
+    .enable   (write_load),
+    .scan_en  (scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_wdata <= '0;
-    end else if (write_request | update_request) begin
+    end else begin
       mem_wdata <= write_data;
     end
   end
@@ -54,7 +71,7 @@ module rda_mem_port (
       mem_wvalid <= 1'b0;
       mem_wacc <= 1'b0;
     end else begin
-      mem_wvalid <= write_request | update_request;
+      mem_wvalid <= write_load;
       mem_wacc <= update_request;
     end
   end

@@ -5,18 +5,19 @@ module rda_regfile
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic [7:0]               read_select0,
   input  logic [7:0]               read_select1,
-  input  logic [7:0]               write_select,
-  input  logic                     shift,
+  input  logic [7:0]               entry_load,
+  input  logic [7:1]               shift,
   input  logic [15:0]              source_select,
   input  logic [15:0][TRACK_W-1:0] sources,
+  output logic [7:0][TRACK_W-1:0]  entries,
   output logic [TRACK_W-1:0]       read_data0,
   output logic [TRACK_W-1:0]       read_data1
 );
 
-  logic [7:0][TRACK_W-1:0] entries;
-  logic [TRACK_W-1:0]      write_data;
+  logic [TRACK_W-1:0] write_data;
 
   // Select the write data
   rda_onehot_mux #(
@@ -31,23 +32,34 @@ module rda_regfile
   // Write one entry or shift all entries up by one
   for (genvar i = 0; i < 8; i++) begin : g_entry
     logic [TRACK_W-1:0] entry_next;
+    logic [TRACK_W-1:0] entry_q;
+    logic               gated_clk;
 
     if (i == 0) begin : g_first
       assign entry_next = write_data;
     end else begin : g_next
-      assign entry_next = shift ? entries[i-1] : write_data;
+      assign entry_next = shift[i] ? entries[i-1] : write_data;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    rda_clock_gate u_clock_gate (
+      .clk      (clk),
+      .enable   (entry_load[i]),
+      .scan_en  (scan_en),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
-        entries[i] <= '0;
-      end else if (write_select[i] | shift) begin
-        entries[i] <= entry_next;
+        entry_q <= '0;
+      end else begin
+        entry_q <= entry_next;
       end
     end
+
+    assign entries[i] = entry_q;
   end
 
-  // Read both ports
+  // Read both operand ports
   rda_onehot_mux #(
     .INPUTS(8),
     .WIDTH (TRACK_W)
