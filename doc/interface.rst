@@ -687,7 +687,9 @@ Address generators
 
 Each address generator has a base B, strides S0, S1 and S2, a modulo length M (0 means 512) and
 offsets o0, o1 and o2 that are cleared at start. Its address is (B + (o0 + o1 + o2) mod M) mod 512.
-Strides are taken modulo M. A word uses the address before its own update. After a valid word,
+M must lie between 1 and 512 and every stride must be below M, because the generator wraps each
+sum with one conditional subtraction. Other settings give addresses that no program may rely on.
+A word uses the address before its own update. After a valid word,
 the generator changes as follows, and a loop event takes priority over a step.
 
 .. list-table::
@@ -772,7 +774,7 @@ a word (edge 0).
    * - 7
      - The SRAM captures this word's memory write.
    * - end of step X+1
-     - MAC carry-save rows
+     - MAC product
    * - end of step X+2
      - MAC accumulator. T is taken during step X+2.
 

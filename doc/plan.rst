@@ -190,9 +190,9 @@ A word passes five registers between the program counter and the unit controls.
      - inside each cluster, SRAMs
 
 Step X is the cycle between edges 5 and 6. Results, register-file writes, track registers, MAC
-operands and the memory write request are captured at edge 6. A MAC unit reduces its partial
-products to two carry-save rows at the end of step X+1 and updates the accumulator at the end of
-step X+2. A memory write reaches the SRAM at edge 7, two cycles after the read of the same word.
+operands and the memory write request are captured at edge 6. A MAC unit registers the full
+32-bit product at the end of step X+1 and updates the accumulator at the end of step X+2, so the
+track pair T, which is taken in step X+2, passes through one prefix adder only. A memory write reaches the SRAM at edge 7, two cycles after the read of the same word.
 
 The control pipeline always flows, but the array advances only on valid words. Every array data
 register (tracks, ALU results, register-file entries, the MAC pipeline and accumulators, the memory
