@@ -1,0 +1,79 @@
+# Flow targets for the cluster and the top
+
+BUILD ?= build
+FLOW_WORK = $(abspath $(BUILD)/flow)
+FLOW_CORES = 4
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_CORES)
+
+# Cluster partition
+CLUSTER_WORK = $(FLOW_WORK)/rda_cluster
+CLUSTER_RESULTS = $(CLUSTER_WORK)/results/sky130hd/rda_cluster/base
+CLUSTER_VIEWS = $(CLUSTER_WORK)/views
+CLUSTER_PLACED_ODB = $(CLUSTER_RESULTS)/3_place.odb
+CLUSTER_FLOW = $(ORFS) DESIGN_CONFIG=$(abspath flow/rda_cluster/config.mk) WORK_HOME=$(CLUSTER_WORK) $(CLUSTER_FLOW_ARGS)
+
+# Top level
+TOP_WORK = $(FLOW_WORK)/rda
+TOP_RESULTS = $(TOP_WORK)/results/sky130hd/rda/base
+TOP_SYNTH_V = $(TOP_RESULTS)/1_2_yosys.v
+TOP_PLACED_ODB = $(TOP_RESULTS)/3_place.odb
+TOP_MACROS = $(TOP_WORK)/macros
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(abspath flow/rda/config.mk) WORK_HOME=$(TOP_WORK) \
+  CLUSTER_VIEWS=$(CLUSTER_VIEWS) MACRO_COPIES=$(TOP_MACROS) $(TOP_FLOW_ARGS)
+
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+
+VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+.PHONY: cluster-synth cluster-place cluster-abstract cluster-floorplan-check floorplan-check
+.PHONY: top-macros top-synth top-place top-floorplan-check
+
+cluster-synth:
+	$(CLUSTER_FLOW) synth
+
+cluster-place: cluster-synth
+	$(CLUSTER_FLOW) place
+
+cluster-floorplan-check: cluster-place
+	$(CLUSTER_FLOW) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) \
+	  CHECK_ODB=$(CLUSTER_PLACED_ODB) RUN_LOG_NAME_STEM=check_floorplan
+
+floorplan-check: cluster-floorplan-check
+
+# Write one corner a session, so that no view takes another corner's delays
+cluster-abstract: cluster-place
+	mkdir -p $(CLUSTER_VIEWS)
+	for corner in $(VIEW_CORNERS); do \
+	  $(CLUSTER_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/write_views.tcl) \
+	    VIEW_ODB=$(CLUSTER_PLACED_ODB) VIEW_CORNER=$$corner VIEW_DIR=$(CLUSTER_VIEWS) \
+	    VIEW_SDC=$(abspath constraints/rda_cluster.views.sdc) \
+	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+
+# Copy the SRAM views for the flow
+# The LEF copies give every input an antenna gate area, which the kit's LEF leaves out, so that the
+# flow protects the nets into the SRAMs. The Liberty copies drop the 0.04 ns transition limit on
+# address and mask pins, which no driver meets at the slow corner; the SDC bounds those pins instead.
+# The kit has a typical view only, which serves both corners under two library names.
+top-macros:
+	mkdir -p $(TOP_MACROS)
+	for sram in $(SRAMS); do \
+	  echo "Copying the views of $$sram"; \
+	  sed '/DIRECTION INPUT ;/a\    ANTENNAGATEAREA 0.06 ;' $(SRAM_DIR)/lef/$$sram.lef > $(TOP_MACROS)/$$sram.lef || exit 1; \
+	  for corner in slow fast; do \
+	    sed -e '/max_transition *: *0\.04 *;/d' -e "1s/^library *(\([^)]*\))/library (\1_$$corner)/" \
+	      $(SRAM_DIR)/lib/$${sram}_TT_1p8V_25C.lib > $(TOP_MACROS)/$${sram}_$$corner.lib || exit 1; \
+	  done; \
+	done
+
+top-synth: cluster-abstract top-macros
+	$(TOP_FLOW) synth
+
+top-place: top-synth
+	$(TOP_FLOW) place
+
+top-floorplan-check: top-place
+	$(TOP_FLOW) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) \
+	  CHECK_ODB=$(TOP_PLACED_ODB) RUN_LOG_NAME_STEM=check_floorplan

@@ -1,0 +1,78 @@
+# Top level
+
+export DESIGN_NAME = rda
+export DESIGN_NICKNAME = rda
+
+include $(dir $(DESIGN_CONFIG))../common.mk
+
+# Sources and constraints
+# The cluster enters as a hardened block through its Liberty view, so its RTL is not read here.
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/rda_pkg.sv \
+                       $(wildcard $(PROJECT_DIR)/rtl/lib/*.sv) \
+                       $(wildcard $(PROJECT_DIR)/rtl/top/*.sv)
+export SDC_FILE = $(PROJECT_DIR)/constraints/rda.flow.sdc
+
+# Macro views
+# The cluster comes from its own run, the SRAMs from run-time copies of the kit's views and the ADC
+# from its hand-written views. The SRAMs have a typical view only, so it serves both corners.
+CLUSTER_VIEWS ?= $(PROJECT_DIR)/build/flow/rda_cluster/views
+MACRO_COPIES ?= $(PROJECT_DIR)/build/flow/rda/macros
+ADC_VIEWS = $(PROJECT_DIR)/views/dual_adc12
+SRAMS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(MACRO_COPIES)/$(sram).lef) \
+                         $(CLUSTER_VIEWS)/rda_cluster.lef \
+                         $(ADC_VIEWS)/dual_adc12.lef
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(MACRO_COPIES)/$(sram)_slow.lib) \
+                         $(CLUSTER_VIEWS)/rda_cluster_tt_025C_1v80.lib \
+                         $(ADC_VIEWS)/dual_adc12_tt_025C_1v80.lib
+MACRO_SLOW_LIBS = $(foreach sram,$(SRAMS),$(MACRO_COPIES)/$(sram)_slow.lib) \
+                  $(CLUSTER_VIEWS)/rda_cluster_ss_100C_1v60.lib \
+                  $(ADC_VIEWS)/dual_adc12_ss_100C_1v60.lib
+MACRO_FAST_LIBS = $(foreach sram,$(SRAMS),$(MACRO_COPIES)/$(sram)_fast.lib) \
+                  $(CLUSTER_VIEWS)/rda_cluster_ff_n40C_1v95.lib \
+                  $(ADC_VIEWS)/dual_adc12_ff_n40C_1v95.lib
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds)
+
+# Floorplan bands, south to north, in um
+# The die follows the cluster's abstract: four clusters and three channels wide, and the
+# bands of the plan with the cluster's own height.
+export TOP_MARGIN = 10
+export TOP_SOUTH_BAND = 420
+export TOP_SOUTH_CHANNEL = 30
+export TOP_RAM_UNIT_BAND = 90
+export TOP_SRAM_BAND = 417
+export TOP_XBUS_BAND = 120
+export TOP_FABRIC_BAND = 50
+export TOP_CLUSTER_CHANNEL = 30
+export TOP_ARRAY_STRIP = 50
+export TOP_ADC_X = 200
+export TOP_ADC_KEEPOUT = 40
+CLUSTER_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(CLUSTER_VIEWS)/rda_cluster.lef 2>/dev/null)
+TOP_CORE_SIZE := $(shell echo $(CLUSTER_SIZE) | awk '{ \
+  printf "%.2f %.2f", 2 * $(TOP_ARRAY_STRIP) + 4 * $$1 + 3 * $(TOP_CLUSTER_CHANNEL), \
+    $(TOP_SOUTH_BAND) + $(TOP_SOUTH_CHANNEL) + $$2 + $(TOP_RAM_UNIT_BAND) + $(TOP_SRAM_BAND) + $(TOP_XBUS_BAND) + $(TOP_FABRIC_BAND) }')
+export CORE_AREA = $(TOP_MARGIN) $(TOP_MARGIN) \
+  $(shell echo $(TOP_CORE_SIZE) | awk '{ printf "%.2f %.2f", $$1 + $(TOP_MARGIN), $$2 + $(TOP_MARGIN) }')
+export DIE_AREA = 0 0 \
+  $(shell echo $(TOP_CORE_SIZE) | awk '{ printf "%.2f %.2f", $$1 + 2 * $(TOP_MARGIN), $$2 + 2 * $(TOP_MARGIN) }')
+export FOOTPRINT_TCL = $(HOOK_DIR)/top_pins.tcl
+export MACRO_PLACEMENT_TCL = $(HOOK_DIR)/top_macros.tcl
+export PDN_TCL = $(HOOK_DIR)/top_pdn.tcl
+export POST_PDN_TCL = $(HOOK_DIR)/top_supply_pins.tcl
+
+# Scan chains
+# The top's own chains follow the cluster chains on the scan ports, core clock chains first, with
+# their counts taken from the package.
+PACKAGE_FILE := $(PROJECT_DIR)/rtl/rda_pkg.sv
+CORE_CHAINS := $(shell sed -n 's/.*localparam int TOP_CORE_SCAN_CHAINS = \([0-9]*\);.*/\1/p' $(PACKAGE_FILE))
+FABRIC_CHAINS := $(shell sed -n 's/.*localparam int TOP_FAB_SCAN_CHAINS = \([0-9]*\);.*/\1/p' $(PACKAGE_FILE))
+export SCAN_CHAIN_CLOCKS := $(foreach chain,$(shell seq $(CORE_CHAINS)),core_clk) \
+                            $(foreach chain,$(shell seq $(FABRIC_CHAINS)),fab_clk)
+export SCAN_SYNC_FIRST = *stage1* *captured*
+
+# Placement
+export PLACE_DENSITY = 0.55
+
+# Routing
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met5
