@@ -1,0 +1,116 @@
+====
+Runs
+====
+
+Each row is one flow run. Slack is at ss_100C_1v60 with ideal clocks and placement parasitics unless the
+stage says otherwise, and area is the standard-cell area without taps. The records named in the last
+column give the tool's lines, the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 12 14 9 9 7 9 7 13 12
+
+   * - Run
+     - Level
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - cluster-r1
+     - cluster
+     - 1532a67
+     - synthesis
+     - not timed
+     -
+     -
+     -
+     -
+     - 297,700
+     - `cluster-synthesis`_
+   * - cluster-r2
+     - cluster
+     - 1532a67
+     - detailed placement
+     - -12.73
+     - -3,823
+     - not run
+     - not run
+     - not run
+     - 256,764 (synthesis)
+     - `cluster-synthesis`_
+   * - cluster-r3
+     - cluster
+     - 1532a67
+     - detailed placement
+     - -6.07
+     - -1,358
+     - not run
+     - not run
+     - not run
+     - 257,561 (synthesis)
+     - `cluster-placement`_
+   * - cluster-r4
+     - cluster
+     - 1532a67
+     - detailed placement
+     - -5.25
+     - -2,971
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - `cluster-placement`_
+   * - cluster-r5
+     - cluster
+     - 1532a67
+     - detailed placement
+     - -5.32
+     - -769
+     - not run
+     - not run
+     - not run
+     - 298,401
+     - `cluster-placement`_
+   * - cluster-r6
+     - cluster
+     - 71c3f86
+     - detailed placement
+     - -1.91
+     - -180
+     - not run
+     - not run
+     - not run
+     - 252,500 (synthesis)
+     - `cluster-hop`_
+   * - top-r1 to r4
+     - top
+     - 529af85
+     - floorplan to placement (stopped)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `top-placement`_
+   * - top-r5
+     - top
+     - 529af85
+     - detailed placement
+     - -5.75
+     - -1,359
+     - not run
+     - not run
+     - not run
+     - 332,900
+     - `top-placement`_
+
+.. _cluster-synthesis: 2026-12-21-cluster-synthesis.rst
+.. _cluster-placement: 2026-12-21-cluster-placement.rst
+.. _cluster-hop: 2026-12-21-cluster-hop.rst
+.. _top-placement: 2026-12-21-top-placement.rst
