@@ -7,12 +7,13 @@ CORES ?= 4
 
 export TMPDIR ?= /tmp
 
-.PHONY: all ci test cases model-check bench bench-cluster fourstate early lint signoff clean
+.PHONY: all ci test cases cases-check model-check bench bench-cluster fourstate early early-cluster early-top lint signoff clean
 
 all: top-place
 
 # Tests run by CI
-ci test: model-check cases-check lint bench bench-cluster fourstate cluster-place floorplan-check early
+ci test:
+	bash scripts/ci.sh
 
 # Reference model
 model-check:
@@ -39,11 +40,16 @@ fourstate:
 	bash scripts/fourstate.sh
 
 # Early constraint checks
-early: cluster-place top-synth
+early: early-cluster early-top
+
+early-cluster: cluster-place
 	signoff run signoff/rda_cluster.toml -j $(CORES) --early $(CLUSTER_PLACED_ODB) --out $(BUILD)/signoff/rda_cluster.early
+
+early-top: top-synth
 	signoff run signoff/rda.toml -j $(CORES) --early $(TOP_SYNTH_V) --out $(BUILD)/signoff/rda.early
 
 include flow/flow.mk
+include scripts/checks.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,0 +1,359 @@
+# Flat timing across the cluster and the top
+
+proc setting { name { default "" } } {
+  if { [info exists ::env($name)] && $::env($name) ne "" } {
+    return $::env($name)
+  }
+  return $default
+}
+
+set mode [setting FLAT_MODE func]
+set corner [setting FLAT_CORNER ss_100C_1v60]
+set cluster_netlist [setting FLAT_CLUSTER_NETLIST]
+set top_netlist [setting FLAT_TOP_NETLIST]
+set cluster_spef [setting FLAT_CLUSTER_SPEF]
+set top_spef [setting FLAT_TOP_SPEF]
+set parasitics [setting FLAT_PARASITICS none]
+set clocks [setting FLAT_CLOCKS ideal]
+set cluster_lib [setting FLAT_CLUSTER_LIB]
+set project [file normalize [file join [file dirname [info script]] ..]]
+set failures 0
+
+proc fail { message } {
+  global failures
+  incr failures
+  puts "flat_timing: FAIL $message"
+}
+
+proc note { message } {
+  puts "flat_timing: $message"
+}
+
+# Say plainly what the figures rest on
+set session "$mode $corner"
+switch $parasitics {
+  extracted {
+    note "$session with extracted parasitics of both levels"
+  }
+  estimated {
+    note "$session with ESTIMATED PARASITICS FROM PLACEMENT: these are no sign-off figures"
+  }
+  none {
+    note "$session WITHOUT PARASITICS: no wire delay at all, these are no sign-off figures"
+  }
+  default {
+    fail "unknown parasitics kind '$parasitics'"
+    exit 1
+  }
+}
+if { $clocks ne "propagated" } {
+  note "$session with IDEAL CLOCKS: no skew and no insertion delay"
+}
+
+foreach file [list $cluster_netlist $top_netlist $cluster_spef $top_spef $cluster_lib] {
+  if { $file ne "" && ![file readable $file] } {
+    fail "cannot read $file"
+    exit 1
+  }
+}
+if { $cluster_netlist eq "" || $top_netlist eq "" } {
+  fail "both netlists are needed (FLAT_CLUSTER_NETLIST, FLAT_TOP_NETLIST)"
+  exit 1
+}
+
+# Read the libraries of the corner
+# The kit's SRAM Liberty is typical only, and the SDC derates it by 10%.
+set kit $::env(PDK_ROOT)/sky130A/libs.ref
+read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+foreach sram {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8} {
+  read_liberty $kit/sky130_sram_macros/lib/${sram}_TT_1p8V_25C.lib
+}
+read_liberty $project/views/dual_adc12/dual_adc12_$corner.lib
+
+# Link the top with the cluster as a module
+read_verilog $cluster_netlist
+read_verilog $top_netlist
+link_design rda
+set clusters [lsort [lmap cell [get_cells -filter "ref_name == rda_cluster" *] { get_full_name $cell }]]
+if { [llength $clusters] != 4 } {
+  fail "the top holds [llength $clusters] cluster instances, not four"
+  exit 1
+}
+foreach cluster $clusters {
+  if { [llength [get_cells $cluster/*]] == 0 } {
+    fail "$cluster is linked as an empty cell, not as the cluster's netlist"
+    exit 1
+  }
+}
+
+# Read each level's parasitics, the cluster's once per instance
+if { $parasitics ne "none" } {
+  if { $cluster_spef eq "" || $top_spef eq "" } {
+    fail "$parasitics parasitics named, but a SPEF file is missing"
+    exit 1
+  }
+  foreach cluster $clusters {
+    note "reading $cluster_spef for $cluster"
+    read_spef -path $cluster $cluster_spef
+  }
+  note "reading $top_spef"
+  read_spef $top_spef
+}
+
+# Read the mode's constraints
+if { $clocks eq "propagated" } {
+  set ::clock_tree_built 1
+}
+read_sdc $project/constraints/rda.$mode.sdc
+
+# Check the parasitic annotation
+# Extracted parasitics must cover every driven net, estimated ones are only counted.
+if { $parasitics ne "none" } {
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set annotation [sta::redirect_string_end]
+  set missing 0
+  foreach line [split $annotation "\n"] {
+    if { [regexp {Found ([0-9]+) (partially )?unannotated drivers} $line -> count] } {
+      note "$parasitics parasitics: [string trim $line]"
+      incr missing $count
+    }
+  }
+  if { $parasitics eq "extracted" && $missing > 0 } {
+    fail "$missing drivers lack extracted parasitics"
+  }
+}
+
+# Report and judge the worst path of a group
+# A group without a path fails, and so does a worst path that starts outside the given cells.
+proc judge { label delay args } {
+  set check [expr { $delay eq "max" ? "setup" : "hold" }]
+  set origin ""
+  if { [lindex $args 0] eq "-origin" } {
+    set origin [lindex $args 1]
+    set args [lrange $args 2 end]
+  }
+  set ends [find_timing_paths {*}$args -path_delay $delay -group_path_count 1]
+  if { [llength $ends] == 0 } {
+    puts [format "  %-34s %-5s no path" $label $check]
+    fail "$label: no $check path found"
+    return
+  }
+  set slack [get_property [lindex $ends 0] slack]
+  set start [get_full_name [get_property [lindex $ends 0] startpoint]]
+  set end [get_full_name [get_property [lindex $ends 0] endpoint]]
+  puts [format "  %-34s %-5s %8.3f ns  %s -> %s" $label $check $slack $start $end]
+  if { $origin ne "" && ![string match "$origin/*" $start] } {
+    fail "$label: the worst $check path starts at $start, outside $origin"
+  }
+  if { $slack < 0 } {
+    fail [format "%s: %s slack %.3f ns" $label $check $slack]
+  }
+}
+
+# Find the registers that launch paths into some pins
+proc launching_cells { pins } {
+  set cells [dict create]
+  foreach path_end [find_timing_paths -through $pins -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set cell [get_cells -of_objects [get_property $path_end startpoint]]
+    dict set cells [get_full_name $cell] $cell
+  }
+  return [dict values $cells]
+}
+
+proc data_pins { cells } {
+  if { [llength $cells] == 0 } {
+    return {}
+  }
+  return [get_pins -of_objects $cells -filter "name == D"]
+}
+
+if { $mode eq "func" } {
+  # Time the bus hop across each channel
+  # Track pins of neighbouring clusters share one net, so the hop is found through the
+  # receiving cluster's trk_in and must start in the cluster to the west.
+  note "bus hop, register in one cluster through trk_out into the next cluster's register"
+  for { set index 1 } { $index < 4 } { incr index } {
+    set west u_cluster[expr { $index - 1 }]
+    set east u_cluster$index
+    set pins [get_pins $east/trk_in*]
+    judge "channel $west -> $east" max -origin $west -through $pins
+    judge "channel $west -> $east" min -origin $west -through $pins
+  }
+
+  # Time the control-word pipeline into each cluster
+  note "control word, control SRAM to each cluster's entry register"
+  set cwmem [get_cells -hierarchical -filter "ref_name == sky130_sram_1kbyte_1rw1r_32x256_8" *]
+  if { [llength $cwmem] != 2 } {
+    fail "found [llength $cwmem] control SRAMs, not two"
+  }
+  foreach cluster $clusters {
+    set entry_pins [get_pins "$cluster/cw_in* $cluster/cw_valid"]
+    set distribution [data_pins [launching_cells $entry_pins]]
+    set word [data_pins [launching_cells $distribution]]
+    judge "$cluster entry" max -through $entry_pins
+    judge "$cluster entry" min -through $entry_pins
+    if { [llength $distribution] == 0 || [llength $word] == 0 } {
+      fail "$cluster: the distribution registers were not found"
+      continue
+    }
+    judge "$cluster distribution" max -to $distribution
+    judge "$cluster distribution" min -to $distribution
+  }
+  if { [llength $cwmem] > 0 && [info exists word] && [llength $word] > 0 } {
+    judge "control SRAM read" max -from $cwmem -to $word
+    judge "control SRAM read" min -from $cwmem -to $word
+  }
+} else {
+  note "bus hop and control word are timed in the functional mode only"
+}
+
+# Sum the slack of every group
+note "worst and total negative slack per path group"
+foreach group [sta::path_group_names] {
+  if { $group eq "unconstrained" } {
+    continue
+  }
+  foreach delay {max min} {
+    set check [expr { $delay eq "max" ? "setup" : "hold" }]
+    set ends [find_timing_paths -path_group [list $group] -path_delay $delay -group_path_count 1]
+    if { [llength $ends] == 0 } {
+      continue
+    }
+    # Take what is needed now, since the next search frees these path ends
+    set wns [get_property [lindex $ends 0] slack]
+    set worst_start [get_full_name [get_property [lindex $ends 0] startpoint]]
+    set worst_end [get_full_name [get_property [lindex $ends 0] endpoint]]
+    set tns 0.0
+    set violators 0
+    foreach path_end [find_timing_paths -path_group [list $group] -path_delay $delay -group_path_count 1000000 \
+                        -endpoint_path_count 1 -slack_max 0.0] {
+      set slack [get_property $path_end slack]
+      if { $slack < 0 } {
+        set tns [expr { $tns + $slack }]
+        incr violators
+      }
+    }
+    if { $group eq "asynchronous" } {
+      set check [expr { $delay eq "max" ? "recovery" : "removal" }]
+    }
+    puts [format "  %-14s %-8s WNS %8.3f ns  TNS %10.3f ns  %5d violating endpoints, worst %s -> %s" \
+      $group $check $wns $tns $violators $worst_start $worst_end]
+    puts [format "FIGURE %s_%s_%s_%s_wns_ns %.3f" $mode $corner [string map {" " _} $group] $check $wns]
+    puts [format "FIGURE %s_%s_%s_%s_tns_ns %.3f" $mode $corner [string map {" " _} $group] $check $tns]
+    if { $wns < 0 } {
+      fail [format "%s %s: WNS %.3f ns, TNS %.3f ns over %d endpoints" $group $check $wns $tns $violators]
+    }
+  }
+}
+
+# Read the cluster's own insertion from its Liberty
+proc liberty_insertion { file } {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set found {}
+  foreach kind {min max} {
+    if { [regexp "timing_type\\s*:\\s*${kind}_clock_tree_path\\s*;\[^\}\]*?cell_rise\[^\}\]*?values\\s*\\(\\s*\"(\[-0-9.eE\]+)\"" $text -> value] } {
+      dict set found $kind $value
+    }
+  }
+  return $found
+}
+
+# Report insertion delay and skew per clock
+if { $clocks eq "propagated" } {
+  note "clock insertion delay and skew, late arrivals at the rising edge"
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set sinks [all_registers -clock $clock -clock_pins]
+    if { [llength $sinks] == 0 } {
+      continue
+    }
+    set groups [dict create]
+    foreach pin $sinks {
+      # Leave out clock gates and macros, which are listed apart
+      set cell_name [get_property [get_cells -of_objects $pin] ref_name]
+      if { [string match "*dlclkp*" $cell_name] || ![string match "sky130_fd_sc_hd__*" $cell_name] } {
+        continue
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      if { ![string is double -strict $arrival] || abs($arrival) > 1e6 } {
+        continue
+      }
+      set pin_name [get_full_name $pin]
+      set level top
+      foreach cluster $clusters {
+        if { [string match "$cluster/*" $pin_name] } {
+          set level $cluster
+        }
+      }
+      dict lappend groups $level $arrival
+      dict lappend groups all $arrival
+    }
+    if { ![dict exists $groups all] } {
+      fail "$name reaches no register with a propagated arrival"
+      continue
+    }
+    foreach cluster $clusters {
+      # Take the first load inside the cluster as its pin arrival
+      set pin_arrival ""
+      if { [llength [get_nets -quiet $cluster/$name]] == 1 } {
+        foreach pin [get_pins -of_objects [get_nets $cluster/$name]] {
+          if { [get_property $pin direction] ne "input" } {
+            continue
+          }
+          set arrival [get_property $pin arrival_max_rise]
+          if { [string is double -strict $arrival] && abs($arrival) < 1e6
+               && ($pin_arrival eq "" || $arrival < $pin_arrival) } {
+            set pin_arrival $arrival
+          }
+        }
+      }
+      if { [dict exists $groups $cluster] } {
+        set values [dict get $groups $cluster]
+        set low [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+        if { $pin_arrival ne "" } {
+          puts [format "  %-9s %-11s pin %6.3f ns, flops %6.3f to %6.3f ns (mean %6.3f), inside the cluster %6.3f ns" \
+            $name $cluster $pin_arrival $low $high $mean [expr { $mean - $pin_arrival }]]
+          puts [format "FIGURE %s_%s_%s_pin_arrival_ns %.3f" $mode $corner $cluster $pin_arrival]
+        } else {
+          puts [format "  %-9s %-11s flops %6.3f to %6.3f ns (mean %6.3f)" $name $cluster $low $high $mean]
+        }
+      }
+    }
+    if { $cluster_lib ne "" && $name eq "core_clk" } {
+      set insertion [liberty_insertion $cluster_lib]
+      if { [dict size $insertion] == 0 } {
+        note "no clock tree path in [file tail $cluster_lib]"
+      } else {
+        puts [format "  %-9s cluster Liberty insertion %s" $name \
+          [join [lmap {kind value} $insertion { format "%s %.3f ns" $kind $value }] ", "]]
+      }
+    }
+    if { [dict exists $groups top] } {
+      set values [dict get $groups top]
+      puts [format "  %-9s %-11s flops %6.3f to %6.3f ns (mean %6.3f)" $name top \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+        [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]]
+    }
+    set values [dict get $groups all]
+    set skew [expr { [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values] }]
+    puts [format "  %-9s all %d flops, skew %.3f ns" $name [llength $values] $skew]
+    puts [format "FIGURE %s_%s_%s_skew_ns %.3f" $mode $corner $name $skew]
+  }
+  foreach pin [get_pins -quiet {u_adc/clk */u_macro/clk0 */u_macro/clk1}] {
+    puts [format "  macro clock pin %-32s %6.3f ns" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+  }
+} else {
+  note "insertion delay and skew NOT MEASURED, the clocks are ideal"
+}
+
+if { $failures > 0 } {
+  puts "flat_timing: $session FAIL, $failures failures"
+  exit 1
+}
+puts "flat_timing: $session PASS"
+exit 0
