@@ -55,7 +55,10 @@ module rda
   logic core_arst_n;
   logic core_srst;
   logic fab_arst_n;
+  // The bridge also samples the AHB-Lite reset to find the edge that releases it.
+  // verilator lint_off SYNCASYNCNET
   logic ahb_arst_n;
+  // verilator lint_on SYNCASYNCNET
   logic core_clr_fab;
   logic fab_clr_core;
   logic cluster_rst_n;
@@ -205,6 +208,7 @@ module rda
   // AHB-Lite bridge
   rda_ahb_bridge u_ahb_bridge (
     .fab_clk       (fab_clk),
+    .fab_rst_n     (fab_rst_n),
     .fab_arst_n    (fab_arst_n),
     .ahb_arst_n    (ahb_arst_n),
     .fab_clr_core  (fab_clr_core),

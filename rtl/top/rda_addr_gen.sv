@@ -26,13 +26,13 @@ module rda_addr_gen (
   logic [9:0] modulus;
 
   logic [8:0] offset_sum;
-  logic [8:0] offset1;
-  logic [8:0] offset2;
+  logic [8:0] loop0_sum;
+  logic [8:0] loop1_sum;
 
-  logic [8:0] sum_stepped;
-  logic [8:0] offset1_stepped;
-  logic [8:0] offset2_stepped;
-  logic [8:0] sum_after_loop0;
+  logic [8:0] step_sum;
+  logic [8:0] loop0_next;
+  logic [8:0] loop1_loop0;
+  logic [8:0] loop1_next;
 
   logic [3:0] gated_clk;
 
@@ -103,27 +103,33 @@ module rda_addr_gen (
   // Read zero as the full 512 words
   assign modulus = (modulus_field == 10'd0) ? 10'd512 : modulus_field;
 
-  // Prepare the offset for each kind of update
-  assign sum_stepped = wrap_add(offset_sum, stride0, modulus);
-  assign offset1_stepped = wrap_add(offset1, stride1, modulus);
-  assign offset2_stepped = wrap_add(offset2, stride2, modulus);
-  assign sum_after_loop0 = wrap_add(offset1_stepped, offset2, modulus);
+  // Keep the sum that each loop event would give
+  // The per-level offsets are not stored. loop0_sum is (o0 + o1 + o2) after loop 0 jumps back,
+  // that is o1 + S1 + o2, and loop1_sum is the sum after loop 1 jumps back, o2 + S2. Each
+  // register then moves by one wrapped add per word, which needs strides below the modulus.
+  assign step_sum = wrap_add(offset_sum, stride0, modulus);
+  assign loop0_next = wrap_add(loop0_sum, stride1, modulus);
+  assign loop1_loop0 = wrap_add(loop1_sum, stride1, modulus);
+  assign loop1_next = wrap_add(loop1_sum, stride2, modulus);
 
-  // Track the offset sum, not the innermost offset
   always_ff @(posedge clk) begin
-    if (srst || clear || loop_event[2]) begin
+    if (srst) begin
       offset_sum <= '0;
-      offset1 <= '0;
-      offset2 <= '0;
+      loop0_sum <= '0;
+      loop1_sum <= '0;
+    end else if (clear || loop_event[2]) begin
+      offset_sum <= '0;
+      loop0_sum <= stride1;
+      loop1_sum <= stride2;
     end else if (loop_event[1]) begin
-      offset_sum <= offset2_stepped;
-      offset1 <= '0;
-      offset2 <= offset2_stepped;
+      offset_sum <= loop1_sum;
+      loop0_sum <= loop1_loop0;
+      loop1_sum <= loop1_next;
     end else if (loop_event[0]) begin
-      offset_sum <= sum_after_loop0;
-      offset1 <= offset1_stepped;
+      offset_sum <= loop0_sum;
+      loop0_sum <= loop0_next;
     end else if (step) begin
-      offset_sum <= sum_stepped;
+      offset_sum <= step_sum;
     end
   end
 

@@ -4,6 +4,7 @@
 
 module rda_ahb_bridge (
   input  wire        fab_clk,
+  input  wire        fab_rst_n,
   input  wire        fab_arst_n,
   input  wire        ahb_arst_n,
   input  wire        fab_clr_core,
@@ -52,7 +53,12 @@ module rda_ahb_bridge (
   } core_state_t;
 
   fab_state_t fab_state;
+  fab_state_t fab_state_next;
   logic       fab_req;
+  logic       fab_req_next;
+  logic       fab_take_rdata;
+  logic       hreadyout_q;
+  logic       hresp_q;
   logic       fab_write;
   logic [19:2] fab_addr;
   logic [31:0] fab_wdata;
@@ -86,6 +92,51 @@ module rda_ahb_bridge (
 
   assign release_error = ahb_arst_n && !fab_arst_n && release_transfer && (fab_state == FAB_IDLE);
 
+  // Find the next AHB-Lite state
+  always_comb begin
+    fab_state_next = fab_state;
+    fab_req_next = fab_req;
+    fab_take_rdata = 1'b0;
+    case (fab_state)
+      FAB_DATA: begin
+        if (fab_clr_core) begin
+          fab_state_next = FAB_ERROR1;
+        end else if (!ack_synced) begin
+          fab_req_next = 1'b1;
+          fab_state_next = FAB_WAIT;
+        end
+      end
+      FAB_WAIT: begin
+        if (ack_synced) begin
+          fab_req_next = 1'b0;
+          fab_take_rdata = 1'b1;
+          if (core_err) begin
+            fab_state_next = FAB_ERROR1;
+          end else begin
+            fab_state_next = FAB_DONE;
+          end
+        end else if (fab_clr_core) begin
+          fab_req_next = 1'b0;
+          fab_state_next = FAB_ERROR1;
+        end
+      end
+      FAB_ERROR1: begin
+        fab_state_next = FAB_ERROR2;
+      end
+      default: begin
+        if (release_error) begin
+          fab_state_next = FAB_ERROR2;
+        end else if (transfer && bad_request) begin
+          fab_state_next = FAB_ERROR1;
+        end else if (transfer) begin
+          fab_state_next = FAB_DATA;
+        end else begin
+          fab_state_next = FAB_IDLE;
+        end
+      end
+    endcase
+  end
+
   // Run the AHB-Lite side
   always_ff @(posedge fab_clk or negedge ahb_arst_n) begin
     if (!ahb_arst_n) begin
@@ -93,44 +144,28 @@ module rda_ahb_bridge (
       fab_req <= 1'b0;
       fab_rdata <= '0;
     end else begin
-      case (fab_state)
-        FAB_DATA: begin
-          if (fab_clr_core) begin
-            fab_state <= FAB_ERROR1;
-          end else if (!ack_synced) begin
-            fab_req <= 1'b1;
-            fab_state <= FAB_WAIT;
-          end
-        end
-        FAB_WAIT: begin
-          if (ack_synced) begin
-            fab_req <= 1'b0;
-            fab_rdata <= core_rdata;
-            if (core_err) begin
-              fab_state <= FAB_ERROR1;
-            end else begin
-              fab_state <= FAB_DONE;
-            end
-          end else if (fab_clr_core) begin
-            fab_req <= 1'b0;
-            fab_state <= FAB_ERROR1;
-          end
-        end
-        FAB_ERROR1: begin
-          fab_state <= FAB_ERROR2;
-        end
-        default: begin
-          if (release_error) begin
-            fab_state <= FAB_ERROR2;
-          end else if (transfer && bad_request) begin
-            fab_state <= FAB_ERROR1;
-          end else if (transfer) begin
-            fab_state <= FAB_DATA;
-          end else begin
-            fab_state <= FAB_IDLE;
-          end
-        end
-      endcase
+      fab_state <= fab_state_next;
+      fab_req <= fab_req_next;
+      if (fab_take_rdata) begin
+        fab_rdata <= core_rdata;
+      end
+    end
+  end
+
+  // Register the response of the next cycle
+  // These two flops leave reset on the raw pin, one edge before the state machine, so that
+  // they can already give the first ERROR cycle to a transfer caught at the release edge.
+  // The ports then come straight from fab_clk flops.
+  always_ff @(posedge fab_clk or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      hreadyout_q <= 1'b1;
+      hresp_q <= 1'b0;
+    end else if (!ahb_arst_n) begin
+      hreadyout_q <= !transfer;
+      hresp_q <= transfer;
+    end else begin
+      hreadyout_q <= (fab_state_next == FAB_IDLE) || (fab_state_next == FAB_DONE) || (fab_state_next == FAB_ERROR2);
+      hresp_q <= (fab_state_next == FAB_ERROR1) || (fab_state_next == FAB_ERROR2);
     end
   end
 
@@ -146,9 +181,8 @@ module rda_ahb_bridge (
   end
 
   // Drive the response
-  // A transfer caught at the release edge takes its first ERROR cycle from release_error.
-  assign ahb_hreadyout = ((fab_state == FAB_IDLE) && !release_error) || (fab_state == FAB_DONE) || (fab_state == FAB_ERROR2);
-  assign ahb_hresp = release_error || (fab_state == FAB_ERROR1) || (fab_state == FAB_ERROR2);
+  assign ahb_hreadyout = hreadyout_q;
+  assign ahb_hresp = hresp_q;
   assign ahb_hrdata = fab_rdata;
 
   // Cross the handshake

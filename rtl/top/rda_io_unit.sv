@@ -112,8 +112,22 @@ module rda_io_unit
   end
 
   // Form the output word
-  assign sum_a = tracks_q[31:0] + tracks_q[63:32];
-  assign sum_b = tracks_q[95:64] + tracks_q[127:96];
+  rda_tree_adder #(
+    .WIDTH (32)
+  ) u_adder_a (
+    .a   (tracks_q[31:0]),
+    .b   (tracks_q[63:32]),
+    .sum (sum_a)
+  );
+
+  rda_tree_adder #(
+    .WIDTH (32)
+  ) u_adder_b (
+    .a   (tracks_q[95:64]),
+    .b   (tracks_q[127:96]),
+    .sum (sum_b)
+  );
+
   assign scaled_a = $signed(sum_a) >>> out_shift;
   assign scaled_b = $signed(sum_b) >>> out_shift;
   assign out_word = out_mode ? {scaled_b[15:0], scaled_a[15:0]} : tracks_q[32*out_pair +: 32];

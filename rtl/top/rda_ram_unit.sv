@@ -63,9 +63,9 @@ module rda_ram_unit (
   logic [8:0]  addr0_s6;
   logic [8:0]  addr1_s6;
   logic        done0_s5;
-  logic        done1_s5;
   logic        older0_s5;
   logic        older1_s5;
+  logic        macro1_s5;
   logic        near0_plain_s5;
   logic        near0_update_s5;
   logic        near1_plain_s5;
@@ -75,10 +75,18 @@ module rda_ram_unit (
   logic        conflict_q;
 
   logic        write_now;
+  logic [31:0] update_sum;
+  logic        hit1_now;
+  logic        keep0;
+  logic        keep1;
   logic [8:0]  write_addr_now;
   logic [31:0] write_data_now;
   logic        newer0;
   logic        newer1;
+  logic        newer_update0;
+  logic        newer_plain0;
+  logic        newer_update1;
+  logic        newer_plain1;
   logic [31:0] forward0;
   logic [31:0] forward1;
   logic [31:0] p0_rdata;
@@ -172,9 +180,17 @@ module rda_ram_unit (
   end
 
   // Form the write that the cluster presents
+  rda_tree_adder #(
+    .WIDTH (32)
+  ) u_update_adder (
+    .a   (read1_q),
+    .b   (mem_wdata),
+    .sum (update_sum)
+  );
+
   assign write_now = mem_wvalid;
   assign write_addr_now = mem_wacc ? addr1_s6 : addr0_s6;
-  assign write_data_now = mem_wacc ? read1_q + mem_wdata : mem_wdata;
+  assign write_data_now = mem_wacc ? update_sum : mem_wdata;
 
   // Register the load branch
   always_ff @(posedge core_clk) begin
@@ -255,14 +271,16 @@ module rda_ram_unit (
 
   // Compare read addresses with the writes around them
   // A port-0 read that meets a write loses its slot and returns the written word.
+  assign hit1_now = req_rd1 && write_now && write_addr_now == req_addr1;
+
   always_ff @(posedge core_clk) begin
     if (core_srst) begin
       addr0_s5 <= '0;
       addr1_s5 <= '0;
       done0_s5 <= 1'b0;
-      done1_s5 <= 1'b0;
       older0_s5 <= 1'b0;
       older1_s5 <= 1'b0;
+      macro1_s5 <= 1'b0;
       near0_plain_s5 <= 1'b0;
       near0_update_s5 <= 1'b0;
       near1_plain_s5 <= 1'b0;
@@ -274,9 +292,9 @@ module rda_ram_unit (
       addr0_s5 <= req_addr0;
       addr1_s5 <= req_addr1;
       done0_s5 <= req_rd0 && !write_now && !load_valid_q;
-      done1_s5 <= req_rd1;
       older0_s5 <= req_rd0 && write_now;
-      older1_s5 <= req_rd1 && write_now && write_addr_now == req_addr1;
+      older1_s5 <= hit1_now;
+      macro1_s5 <= req_rd1 && !hit1_now;
       near0_plain_s5 <= req_rd0 && req_addr0 == addr0_s5;
       near0_update_s5 <= req_rd0 && req_addr0 == addr1_s5;
       near1_plain_s5 <= req_rd1 && req_addr1 == addr0_s5;
@@ -288,29 +306,23 @@ module rda_ram_unit (
   end
 
   // Forward the newest write, else read the macro
-  assign newer0 = write_now && (mem_wacc ? near0_update_s5 : near0_plain_s5);
-  assign newer1 = write_now && (mem_wacc ? near1_update_s5 : near1_plain_s5);
+  // The update sum enters the output AND-OR directly, without the write data multiplexer.
+  assign newer_update0 = write_now && mem_wacc && near0_update_s5;
+  assign newer_plain0 = write_now && !mem_wacc && near0_plain_s5;
+  assign newer_update1 = write_now && mem_wacc && near1_update_s5;
+  assign newer_plain1 = write_now && !mem_wacc && near1_plain_s5;
+  assign newer0 = newer_update0 || newer_plain0;
+  assign newer1 = newer_update1 || newer_plain1;
 
-  always_comb begin
-    if (newer0) begin
-      forward0 = write_data_now;
-    end else if (older0_s5) begin
-      forward0 = write_data_s5;
-    end else begin
-      forward0 = 32'd0;
-    end
-    if (newer1) begin
-      forward1 = write_data_now;
-    end else if (older1_s5) begin
-      forward1 = write_data_s5;
-    end else begin
-      forward1 = 32'd0;
-    end
-  end
+  assign forward0 = (update_sum & {32{newer_update0}}) | (mem_wdata & {32{newer_plain0}}) | (write_data_s5 & {32{older0_s5 && !newer0}});
+  assign forward1 = (update_sum & {32{newer_update1}}) | (mem_wdata & {32{newer_plain1}}) | (write_data_s5 & {32{older1_s5 && !newer1}});
 
   // Pass macro data only when the port read, because they are unknown otherwise
-  assign mem_rdata0 = (done0_s5 && !newer0) ? p0_rdata : forward0;
-  assign mem_rdata1 = (done1_s5 && !newer1 && !older1_s5) ? p1_rdata : forward1;
+  // The selects settle long before the macro data, which then pass a single AND-OR level.
+  assign keep0 = done0_s5 && !newer0;
+  assign keep1 = macro1_s5 && !newer1;
+  assign mem_rdata0 = (p0_rdata & {32{keep0}}) | forward0;
+  assign mem_rdata1 = (p1_rdata & {32{keep1}}) | forward1;
 
   // Keep the port-1 word for the update
   always_ff @(posedge core_clk) begin

@@ -60,6 +60,7 @@ module rda_sequencer
   logic [2:0]       state_q;
   logic [7:0]       pc_q;
   logic [2:0][15:0] iteration;
+  logic [2:0]       final_pass;
   logic [3:0]       drain_left;
   logic [5:0]       in_reserved;
   logic [5:0]       out_reserved;
@@ -80,6 +81,9 @@ module rda_sequencer
 
   logic [7:0]       next_pc;
   logic [2:0][15:0] next_iteration;
+  logic [2:0]       next_final_pass;
+  logic [2:0]       single_pass;
+  logic [2:0]       final_after_count;
   logic [2:0]       jump_event;
   logic             last_word;
   logic             jumped;
@@ -124,21 +128,32 @@ module rda_sequencer
   assign issue = active && !stop && !must_wait;
   assign config_bad = in_words > 5'd16 || out_words > 5'd16;
 
+  // Look one pass ahead on each loop
+  // final_pass[k] is set while the current pass of loop k is its last one. It is found a
+  // cycle early for both counter moves, so the jump decision needs no counter arithmetic.
+  for (genvar level = 0; level < 3; level++) begin : g_pass
+    assign single_pass[level] = loop_count[level] <= 16'd1;
+    assign final_after_count[level] = {2'b0, iteration[level]} + 18'd2 >= {2'b0, loop_count[level]};
+  end
+
   // Find the next program counter
   always_comb begin
     next_pc = pc_q + 8'd1;
     next_iteration = iteration;
+    next_final_pass = final_pass;
     jump_event = 3'd0;
     jumped = 1'b0;
     for (int level = 0; level < 3; level++) begin
       if (!jumped && loop_count[level] != 16'd0 && pc_q == loop_end[level]) begin
-        if ({1'b0, iteration[level]} + 17'd1 < {1'b0, loop_count[level]}) begin
+        if (!final_pass[level]) begin
           next_iteration[level] = iteration[level] + 16'd1;
+          next_final_pass[level] = final_after_count[level];
           next_pc = loop_start[level];
           jump_event[level] = 1'b1;
           jumped = 1'b1;
         end else begin
           next_iteration[level] = 16'd0;
+          next_final_pass[level] = single_pass[level];
         end
       end
     end
@@ -151,6 +166,7 @@ module rda_sequencer
       state_q <= SEQ_STOPPED;
       pc_q <= '0;
       iteration <= '0;
+      final_pass <= '0;
       drain_left <= '0;
       start_refused_q <= 1'b0;
       config_refused_q <= 1'b0;
@@ -162,6 +178,7 @@ module rda_sequencer
           if (start && !config_bad) begin
             pc_q <= prog_start;
             iteration <= '0;
+            final_pass <= single_pass;
             state_q <= src_adc ? SEQ_ARMED : SEQ_RUNNING;
           end
         end
@@ -182,6 +199,7 @@ module rda_sequencer
           end else begin
             pc_q <= next_pc;
             iteration <= next_iteration;
+            final_pass <= next_final_pass;
             if (last_word) begin
               state_q <= SEQ_DRAINING;
               drain_left <= 4'(DRAIN_CYCLES - 1);
