@@ -355,23 +355,33 @@ module rda_sequencer
   end
 
   // Distribute below each cluster
-  always_ff @(posedge core_clk or negedge core_arst_n) begin
-    if (!core_arst_n) begin
-      cw_s3 <= '0;
-      valid_s3 <= '0;
-      ram_field_s3 <= '0;
-      ram_event_s3 <= '0;
-      ram_clear_s3 <= '0;
-      io_field_s3 <= '0;
-      io_valid_s3 <= 1'b0;
-    end else begin
-      for (int unit = 0; unit < NUM_CLUSTERS; unit++) begin
+  // Each set is placed below its own cluster, and synthesis would merge the equal copies into
+  // one set with a 1.3 mm fan-out, so every copy is kept.
+  for (genvar unit = 0; unit < NUM_CLUSTERS; unit++) begin : g_distribute
+    (* keep *)
+    always_ff @(posedge core_clk or negedge core_arst_n) begin
+      if (!core_arst_n) begin
+        cw_s3[unit] <= '0;
+        valid_s3[unit] <= 1'b0;
+        ram_field_s3[unit] <= '0;
+        ram_event_s3[unit] <= '0;
+        ram_clear_s3[unit] <= 1'b0;
+      end else begin
         cw_s3[unit] <= cw_s2;
         valid_s3[unit] <= valid_s2;
         ram_field_s3[unit] <= cw_s2[4*field_top[4*unit +: 4] +: 4];
         ram_event_s3[unit] <= event_s2;
         ram_clear_s3[unit] <= clear_s2;
       end
+    end
+  end
+
+  // Copy the I/O unit's field
+  always_ff @(posedge core_clk or negedge core_arst_n) begin
+    if (!core_arst_n) begin
+      io_field_s3 <= '0;
+      io_valid_s3 <= 1'b0;
+    end else begin
       io_field_s3 <= cw_s2[4*field_top[19:16] +: 4];
       io_valid_s3 <= valid_s2;
     end
