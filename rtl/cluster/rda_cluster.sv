@@ -30,54 +30,55 @@ module rda_cluster
   localparam int M = MULTS_PER_CLUSTER;
 
   // Configuration
-  logic [2*NUM_TRACKS-1:0]                  sw_west;
-  logic [NUM_TRACKS-1:0]                    sw_east_next;
-  logic [3:0][3:0]                          alu_field;
-  logic [M-1:0][3:0]                        mac_field;
-  logic [1:0][3:0]                          rf_field;
-  logic [3:0]                               drv_field;
-  logic [3:0]                               mw_field;
-  logic [3:0][NUM_CTX-1:0][11:0]            alu_context;
-  logic [M-1:0][NUM_CTX-1:0][12:0]          mac_context;
-  logic [1:0][NUM_CTX-1:0][14:0]            rf_context;
-  logic [NUM_CTX-1:0][2*NUM_TRACKS-1:0]     drv_context;
-  logic [NUM_CTX-1:0][4:0]                  mw_context;
+  logic [2*NUM_TRACKS-1:0]                    sw_west;
+  logic [NUM_TRACKS-1:0]                      sw_east_next;
+  logic [3:0][3:0]                            alu_field;
+  logic [M-1:0][3:0]                          mac_field;
+  logic [1:0][3:0]                            rf_field;
+  logic [3:0]                                 drv_field;
+  logic [3:0]                                 mw_field;
+  logic [3:0][NUM_CTX-1:0][11:0]              alu_context;
+  logic [M-1:0][NUM_CTX-1:0][12:0]            mac_context;
+  logic [1:0][NUM_CTX-1:0][14:0]              rf_context;
+  logic [NUM_CTX-1:0][2*NUM_TRACKS-1:0]       drv_context;
+  logic [NUM_CTX-1:0][4:0]                    mw_context;
 
   // X-stage controls
-  logic                                     array_advance;
-  logic [3:0][ALU_MAX:ALU_PASS]             alu_op;
-  logic [3:0]                               alu_load;
-  logic [3:0][15:0]                         alu_select_a;
-  logic [3:0][15:0]                         alu_select_b;
-  logic [M-1:0]                             mac_advance;
-  logic                                     mac_advance_next;
-  logic [M-1:0][2:0]                        mac_op;
-  logic [M-1:0]                             mac_operand_load;
-  logic [M-1:0][15:0]                       mac_select_a;
-  logic [M-1:0][15:0]                       mac_select_b;
-  logic [M-1:0][NUM_TRACKS/2-1:0]           mac_pair;
-  logic [1:0][7:0]                          rf_read_select0;
-  logic [1:0][7:0]                          rf_read_select1;
-  logic [1:0][7:0]                          rf_entry_load;
-  logic [1:0][7:1]                          rf_shift;
-  logic [1:0][15:0]                         rf_source_select;
-  logic [NUM_TRACKS-1:0][10:0]              drive_select;
-  logic                                     mw_update;
-  logic                                     mw_load;
-  logic [7:0]                               mw_source_select;
+  logic                                       array_advance;
+  logic [3:0][ALU_MAX:ALU_PASS]               alu_op;
+  logic [3:0]                                 alu_load;
+  logic [3:0][15:0]                           alu_select_a;
+  logic [3:0][15:0]                           alu_select_b;
+  logic [M-1:0]                               mac_advance;
+  logic                                       mac_advance_next;
+  logic [M-1:0][2:0]                          mac_op;
+  logic [M-1:0]                               mac_operand_load;
+  logic [M-1:0][15:0]                         mac_select_a;
+  logic [M-1:0][15:0]                         mac_select_b;
+  logic [M-1:0][NUM_TRACKS/2-1:0]             mac_pair;
+  logic [1:0][7:0]                            rf_read_select0;
+  logic [1:0][7:0]                            rf_read_select1;
+  logic [1:0][7:0]                            rf_entry_load;
+  logic [1:0][7:1]                            rf_shift;
+  logic [1:0][15:0]                           rf_source_select;
+  logic [NUM_TRACKS-1:0][TRACK_W/4-1:0][10:0] drive_select;
+  logic                                       mw_update;
+  logic                                       mw_load;
+  logic [7:0]                                 mw_source_select;
 
   // Datapath
-  logic [NUM_TRACKS-1:0][TRACK_W-1:0]       segments;
-  logic [3:0][TRACK_W-1:0]                  alu_result;
-  logic [M-1:0][2*TRACK_W-1:0]              mac_result;
-  logic [3:0][2*TRACK_W-1:0]                mac_visible;
-  logic [1:0][7:0][TRACK_W-1:0]             rf_entries;
-  logic [1:0][1:0][TRACK_W-1:0]             rf_read;
-  logic [31:0]                              read_word0;
-  logic [31:0]                              read_word1;
-  logic [7:0][TRACK_W-1:0]                  early_sources;
-  logic [15:0][TRACK_W-1:0]                 rf_sources;
-  logic [7:0][31:0]                         mw_sources;
+  logic [NUM_TRACKS-1:0][TRACK_W-1:0]         segments;
+  logic [NUM_TRACKS-1:0][TRACK_W-1:0]         segments_n;
+  logic [3:0][TRACK_W-1:0]                    alu_result;
+  logic [M-1:0][2*TRACK_W-1:0]                mac_result;
+  logic [3:0][2*TRACK_W-1:0]                  mac_visible;
+  logic [1:0][7:0][TRACK_W-1:0]               rf_entries;
+  logic [1:0][1:0][TRACK_W-1:0]               rf_read;
+  logic [31:0]                                read_word0;
+  logic [31:0]                                read_word1;
+  logic [7:0][TRACK_W-1:0]                    early_sources;
+  logic [15:0][TRACK_W-1:0]                   rf_sources;
+  logic [7:0][31:0]                           mw_sources;
 
   // Hold the configuration
   rda_cluster_cfg u_cfg (
@@ -161,6 +162,7 @@ module rda_cluster
       .rst_n        (core_rst_n),
       .scan_en      (scan_en),
       .segments     (segments),
+      .segments_n   (segments_n),
       .early_sources(early_sources),
       .select_a     (alu_select_a[a]),
       .select_b     (alu_select_b[a]),
@@ -244,6 +246,7 @@ module rda_cluster
       .rf_read     (rf_read[RF_INDEX][RF_PORT]),
       .rf_entries  (rf_entries[RF_INDEX]),
       .segment     (segments[t]),
+      .segment_n   (segments_n[t]),
       .track_out   (trk_out[TRACK_W*t+:TRACK_W])
     );
   end

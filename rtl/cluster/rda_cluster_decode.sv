@@ -35,7 +35,7 @@ module rda_cluster_decode
   output logic [1:0][7:0]                                 rf_entry_load,
   output logic [1:0][7:1]                                 rf_shift,
   output logic [1:0][15:0]                                rf_source_select,
-  output logic [NUM_TRACKS-1:0][10:0]                     drive_select,
+  output logic [NUM_TRACKS-1:0][TRACK_W/4-1:0][10:0]      drive_select,
   output logic                                            mw_update,
   output logic                                            mw_load,
   output logic [7:0]                                      mw_source_select
@@ -247,11 +247,16 @@ module rda_cluster_decode
     assign select_next = {one_hot8(source[3], read_address[RF_INDEX][RF_PORT]), source[2:0]};
 
     // Fold the east switch in with the value it takes at this edge
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        drive_select[t] <= '0;
-      end else begin
-        drive_select[t] <= select_next & {11{sw_east_next[t]}};
+    // Every group of four track bits gets its own copy of the selects, which synthesis would
+    // otherwise merge into one flop with a buffer tree in the launch path, so each copy is kept.
+    for (genvar g = 0; g < TRACK_W / 4; g++) begin : g_copy
+      (* keep *)
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          drive_select[t][g] <= '0;
+        end else begin
+          drive_select[t][g] <= select_next & {11{sw_east_next[t]}};
+        end
       end
     end
   end

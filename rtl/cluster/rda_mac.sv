@@ -41,9 +41,14 @@ module rda_mac
   logic                          write_next;
   logic                          accumulator_load;
   logic [NUM_TRACKS/2-1:0]       track_select;
-  logic [NUM_TRACKS/2-1:0][31:0] pair_values;
   logic [31:0]                   term_first;
+  logic [31:0]                   term_first_n;
+  logic [31:0]                   pair_low_n;
+  logic [31:0]                   pair_high_n;
   logic [31:0]                   term_second;
+  logic [31:0]                   bit_generate;
+  logic [31:0]                   bit_propagate;
+  logic [31:0]                   half_sum;
   logic [31:0]                   accumulator_next;
   logic                          accumulator_clk;
 
@@ -155,30 +160,74 @@ module rda_mac
     end
   end
 
-  // Select the terms in step X+2, the track pair last
-  for (genvar p = 0; p < NUM_TRACKS / 2; p++) begin : g_pair
-    assign pair_values[p] = {segments[2*p+1], segments[2*p]};
+  // Select the early terms in step X+2
+  assign term_first = (product_q & {32{use_product}}) | (accumulator & {32{add_acc_first}});
+  assign term_first_n = ~term_first;
+
+  // Select the track pair inside the first adder level
+  // These gates are kit cells, so the pair select and the bit generate and propagate take two
+  // levels. Track pair p gives bit j from segment 2p + j / 16.
+  for (genvar j = 0; j < 32; j++) begin : g_bit
+    localparam int HALF = j / TRACK_W;
+    localparam int K = j % TRACK_W;
+
+    sky130_fd_sc_hd__a222oi_1 u_pair_low (
+      .A1(segments[HALF][K]),
+      .A2(track_select[0]),
+      .B1(segments[2+HALF][K]),
+      .B2(track_select[1]),
+      .C1(accumulator[j]),
+      .C2(add_acc_third),
+      .Y (pair_low_n[j])
+    );
+
+    sky130_fd_sc_hd__a22oi_1 u_pair_high (
+      .A1(segments[4+HALF][K]),
+      .A2(track_select[2]),
+      .B1(segments[6+HALF][K]),
+      .B2(track_select[3]),
+      .Y (pair_high_n[j])
+    );
+
+    // Generate and propagate of the first term and the OR of both pair selects
+    if (j == 0) begin : g_first
+      sky130_fd_sc_hd__a21oi_2 u_generate (
+        .A1(pair_low_n[j]),
+        .A2(pair_high_n[j]),
+        .B1(term_first_n[j]),
+        .Y (bit_generate[j])
+      );
+
+      assign bit_propagate[j] = 1'b0;
+    end else begin : g_next
+      sky130_fd_sc_hd__a21oi_1 u_generate (
+        .A1(pair_low_n[j]),
+        .A2(pair_high_n[j]),
+        .B1(term_first_n[j]),
+        .Y (bit_generate[j])
+      );
+
+      sky130_fd_sc_hd__nand3_1 u_propagate (
+        .A(term_first_n[j]),
+        .B(pair_low_n[j]),
+        .C(pair_high_n[j]),
+        .Y(bit_propagate[j])
+      );
+    end
   end
 
-  assign term_first = (product_q & {32{use_product}}) | (accumulator & {32{add_acc_first}});
-
-  rda_onehot_mux #(
-    .INPUTS(NUM_TRACKS / 2 + 1),
-    .WIDTH (32)
-  ) u_second_mux (
-    .select({track_select, add_acc_third}),
-    .data  ({pair_values, accumulator}),
-    .out   (term_second)
-  );
+  assign term_second = ~(pair_low_n & pair_high_n);
+  assign half_sum = term_first ^ term_second;
 
   // Accumulate
-  rda_prefix_adder #(
-    .WIDTH(32)
-  ) u_adder (
-    .a       (term_first),
-    .b       (term_second),
-    .carry_in(1'b0),
-    .sum     (accumulator_next)
+  rda_prefix_network #(
+    .WIDTH   (32),
+    .INVERTED(1'b0)
+  ) u_network (
+    .bit_generate (bit_generate),
+    .bit_propagate(bit_propagate),
+    .half_sum     (half_sum),
+    .sum          (accumulator_next)
   );
 
   rda_clock_gate u_accumulator_gate (

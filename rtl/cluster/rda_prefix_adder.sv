@@ -9,40 +9,46 @@ module rda_prefix_adder #(
   output logic [WIDTH-1:0] sum
 );
 
-  localparam int LEVELS = $clog2(WIDTH);
+  logic [WIDTH-1:0] generate_n;
+  logic [WIDTH-1:0] propagate_n;
+  logic [WIDTH-1:0] half_sum;
 
-  logic [WIDTH-1:0]           propagate;
-  logic [LEVELS:0][WIDTH-1:0] group_generate;
-  logic [LEVELS-1:0][WIDTH-1:0] group_propagate;
+  // Fold the carry-in into bit 0
+  // Bit 0 is left to synthesis, so that a tied carry-in reduces it to a NAND and an XOR.
+  assign generate_n[0] = ~((a[0] & b[0]) | (carry_in & (a[0] | b[0])));
+  assign propagate_n[0] = 1'b1;
+  assign half_sum[0] = a[0] ^ b[0] ^ carry_in;
 
-  // Form bit generate and propagate
-  // The carry-in is folded into the generate of bit 0, so every carry comes out of the tree.
-  assign propagate = a ^ b;
-  assign group_generate[0] = (a & b) | {{(WIDTH - 1){1'b0}}, propagate[0] & carry_in};
-  assign group_propagate[0] = propagate;
+  // Form the bit generate, propagate and half sum
+  for (genvar i = 1; i < WIDTH; i++) begin : g_bit
+    sky130_fd_sc_hd__nand2_1 u_generate (
+      .A(a[i]),
+      .B(b[i]),
+      .Y(generate_n[i])
+    );
 
-  // Combine spans of doubling length
-  for (genvar level = 0; level < LEVELS; level++) begin : g_level
-    localparam int SPAN = 1 << level;
-    for (genvar i = 0; i < WIDTH; i++) begin : g_bit
-      if (i >= SPAN) begin : g_node
-        assign group_generate[level+1][i] = group_generate[level][i] | (group_propagate[level][i] & group_generate[level][i-SPAN]);
-      end else begin : g_pass
-        assign group_generate[level+1][i] = group_generate[level][i];
-      end
+    sky130_fd_sc_hd__nor2_1 u_propagate (
+      .A(a[i]),
+      .B(b[i]),
+      .Y(propagate_n[i])
+    );
 
-      // Skip the propagate of the last level, which nothing reads
-      if (level < LEVELS - 1) begin : g_propagate
-        if (i >= SPAN) begin : g_node
-          assign group_propagate[level+1][i] = group_propagate[level][i] & group_propagate[level][i-SPAN];
-        end else begin : g_pass
-          assign group_propagate[level+1][i] = group_propagate[level][i];
-        end
-      end
-    end
+    sky130_fd_sc_hd__xor2_1 u_half_sum (
+      .A(a[i]),
+      .B(b[i]),
+      .X(half_sum[i])
+    );
   end
 
   // Add the carries
-  assign sum = propagate ^ {group_generate[LEVELS][WIDTH-2:0], carry_in};
+  rda_prefix_network #(
+    .WIDTH   (WIDTH),
+    .INVERTED(1'b1)
+  ) u_network (
+    .bit_generate (generate_n),
+    .bit_propagate(propagate_n),
+    .half_sum     (half_sum),
+    .sum          (sum)
+  );
 
 endmodule

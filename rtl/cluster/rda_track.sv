@@ -3,19 +3,20 @@
 module rda_track
   import rda_pkg::*;
 (
-  input  logic                    clk,
-  input  logic                    rst_n,
-  input  logic                    scan_en,
-  input  logic                    advance,
-  input  logic [1:0]              west_mode,
-  input  logic [10:0]             drive_select,
-  input  logic [TRACK_W-1:0]      track_in,
-  input  logic [TRACK_W-1:0]      alu_result,
-  input  logic [TRACK_W-1:0]      mac_half,
-  input  logic [TRACK_W-1:0]      rf_read,
-  input  logic [7:0][TRACK_W-1:0] rf_entries,
-  output logic [TRACK_W-1:0]      segment,
-  output logic [TRACK_W-1:0]      track_out
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
+  input  logic                       advance,
+  input  logic [1:0]                 west_mode,
+  input  logic [TRACK_W/4-1:0][10:0] drive_select,
+  input  logic [TRACK_W-1:0]         track_in,
+  input  logic [TRACK_W-1:0]         alu_result,
+  input  logic [TRACK_W-1:0]         mac_half,
+  input  logic [TRACK_W-1:0]         rf_read,
+  input  logic [7:0][TRACK_W-1:0]    rf_entries,
+  output logic [TRACK_W-1:0]         segment,
+  output logic [TRACK_W-1:0]         segment_n,
+  output logic [TRACK_W-1:0]         track_out
 );
 
   logic               pass;
@@ -33,9 +34,24 @@ module rda_track
     .out   (west_source)
   );
 
-  // Pass the west track in a single AND-OR level
+  // Pass the west track in a single AND-OR level, with an inverted copy for the ALU subtraction
   assign pass = west_mode == 2'd0;
-  assign segment = (track_in & {TRACK_W{pass}}) | west_source;
+
+  for (genvar i = 0; i < TRACK_W; i++) begin : g_switch
+    sky130_fd_sc_hd__a21o_4 u_segment (
+      .A1(track_in[i]),
+      .A2(pass),
+      .B1(west_source[i]),
+      .X (segment[i])
+    );
+
+    sky130_fd_sc_hd__a21oi_1 u_segment_n (
+      .A1(track_in[i]),
+      .A2(pass),
+      .B1(west_source[i]),
+      .Y (segment_n[i])
+    );
+  end
 
   // Register the segment
   rda_clock_gate u_clock_gate (
@@ -54,13 +70,26 @@ module rda_track
   end
 
   // Drive the track east, all zero when the east switch breaks
-  rda_onehot_mux #(
-    .INPUTS(11),
-    .WIDTH (TRACK_W)
-  ) u_drive_mux (
-    .select(drive_select),
-    .data  ({rf_entries, alu_result, mac_half, track_q}),
-    .out   (track_out)
-  );
+  // Each group of four bits has its own copy of the selects.
+  for (genvar g = 0; g < TRACK_W / 4; g++) begin : g_drive
+    logic [10:0][3:0] group_data;
+
+    for (genvar e = 0; e < 8; e++) begin : g_entry
+      assign group_data[e+3] = rf_entries[e][4*g+:4];
+    end
+
+    assign group_data[2] = alu_result[4*g+:4];
+    assign group_data[1] = mac_half[4*g+:4];
+    assign group_data[0] = track_q[4*g+:4];
+
+    rda_onehot_mux #(
+      .INPUTS(11),
+      .WIDTH (4)
+    ) u_drive_mux (
+      .select(drive_select[g]),
+      .data  (group_data),
+      .out   (track_out[4*g+:4])
+    );
+  end
 
 endmodule
