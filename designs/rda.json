@@ -25,7 +25,9 @@
       "+test=core_reset",
       "+test=fab_reset",
       "+test=stop_restart",
-      "+test=bus"
+      "+test=bus",
+      "+test=random",
+      "+test=regs"
     ]
   },
   "spec": "doc/plan.rst",

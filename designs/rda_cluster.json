@@ -52,7 +52,9 @@
       "+test=core_reset",
       "+test=fab_reset",
       "+test=stop_restart",
-      "+test=bus"
+      "+test=bus",
+      "+test=random",
+      "+test=regs"
     ]
   },
   "spec": "doc/plan.rst",

@@ -78,8 +78,22 @@ module rda_tb;
   logic [31:0] word_image [0:MAX_WORDS];
   logic [63:0] mem_image [0:RAM_WORDS];
   logic [31:0] burst_data [0:15];
-  logic [31:0] case_info [0:10];
+  logic [31:0] case_info [0:11];
   longint start_cycle;
+  int waiting_reads;
+
+  // Pipelined transfers, and the register values already picked
+  ahb_op_t ahb_ops [$];
+  bit picked [logic [79:0]];
+
+  // Load registers as the case's writes leave them
+  logic [31:0] case_load_ctrl;
+  logic [31:0] case_load_addr [0:3];
+  logic [31:0] case_load_count [0:3];
+
+  // Memory words that the case's writes leave before its program runs
+  logic [31:0] case_memory [0:3][0:RAM_WORDS-1];
+  bit case_memory_known [0:3][0:RAM_WORDS-1];
 
   assign ahb_hready = ahb_hreadyout;
 
@@ -322,6 +336,56 @@ module rda_tb;
     end
   endtask
 
+  // Queue single transfers for run_ops
+  task automatic queue_write(input logic [31:0] addr, input logic [31:0] data);
+    ahb_ops.push_back('{write: 1'b1, addr: addr, data: data, error: 1'b0});
+  endtask
+
+  task automatic queue_read(input logic [31:0] addr);
+    ahb_ops.push_back('{write: 1'b0, addr: addr, data: 32'h0, error: 1'b0});
+  endtask
+
+  task automatic drive_address(input ahb_op_t op);
+    ahb_hsel = 1'b1;
+    ahb_htrans = HTRANS_NONSEQ;
+    ahb_haddr = op.addr;
+    ahb_hwrite = op.write;
+    ahb_hsize = HSIZE_WORD;
+    ahb_hburst = HBURST_SINGLE;
+  endtask
+
+  // Run the queued transfers back to back, each address phase in the data phase of the one before
+  // Read data and the response are stored back into the queue.
+  task automatic run_ops();
+    int waits;
+    logic first_error;
+    if (ahb_ops.size() == 0) return;
+    @(negedge fab_clk);
+    drive_address(ahb_ops[0]);
+    while (!ahb_hready) @(negedge fab_clk);
+    for (int i = 0; i < ahb_ops.size(); i++) begin
+      @(negedge fab_clk);
+      ahb_hwdata = ahb_ops[i].write ? ahb_ops[i].data : 32'h0;
+      if (i + 1 < ahb_ops.size()) begin
+        drive_address(ahb_ops[i + 1]);
+      end else begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = HTRANS_IDLE;
+      end
+      waits = 0;
+      first_error = 1'b0;
+      while (!ahb_hreadyout) begin
+        first_error = ahb_hresp;
+        @(negedge fab_clk);
+        waits++;
+        if (waits > AHB_WAIT_LIMIT) fail($sformatf("transfer %0d at %08h never ends", i, ahb_ops[i].addr));
+      end
+      ahb_ops[i].error = ahb_hresp;
+      if (!ahb_ops[i].write) ahb_ops[i].data = ahb_hrdata;
+      if (ahb_hresp && !first_error) fail($sformatf("ERROR response at %08h lasts one cycle", ahb_ops[i].addr));
+    end
+  endtask
+
   // Sequencer status
   task automatic read_status(output logic [2:0] state, output logic busy, output logic [7:0] pc);
     logic [31:0] data;
@@ -329,6 +393,7 @@ module rda_tb;
     state = data[2:0];
     busy = data[3];
     pc = data[15:8];
+    if (state == S_WAITING) waiting_reads++;
     if (state > S_DRAINING) fail($sformatf("STATUS reads %08h, an unknown state", data));
     if (busy != (state != S_STOPPED)) fail($sformatf("STATUS reads %08h, busy does not match the state", data));
     if (data[31:16] != 16'h0 || data[7:4] != 4'h0) fail($sformatf("STATUS reads %08h, unused bits set", data));
@@ -352,6 +417,8 @@ module rda_tb;
   endtask
 
   // Resets
+  // Keep the sink idle and its protocol check off until this reset has acted, because the
+  // output stream is unknown before the first one.
   task automatic reset_both();
     core_rst_n = 1'b0;
     fab_rst_n = 1'b0;
@@ -360,6 +427,8 @@ module rda_tb;
     core_rst_n = 1'b1;
     fab_rst_n = 1'b1;
     repeat (8) @(posedge fab_clk);
+    sink_mode = READY_ALWAYS;
+    sink_protocol = 1'b1;
   endtask
 
   // Read a case file, whose first word is the count
@@ -387,9 +456,16 @@ module rda_tb;
   endtask
 
   // Apply the configuration writes of a case
+  // Long runs of memory words go in through the input stream and the load port, at a word a
+  // fabric cycle where an AHB-Lite write takes about twelve. The load registers are then written
+  // back as the case's own writes left them.
   task automatic load_config(input string name);
     string path;
     int count;
+    int run;
+    int target;
+    logic [31:0] addr;
+    logic [31:0] data;
     path = {"tests/cases/", name, "/ahb.hex"};
     ahb_image[0] = NO_FILE;
     $readmemh(path, ahb_image);
@@ -397,41 +473,176 @@ module rda_tb;
     count = int'(ahb_image[0]);
     if (count > MAX_AHB) fail($sformatf("%s holds %0d writes, more than the bench takes", path, count));
     $display("%s: writing %0d configuration words of case %s", test_name, count, name);
-    for (int i = 1; i <= count; i++) begin
-      ahb_write(ahb_image[i][63:32], ahb_image[i][31:0]);
+    case_load_ctrl = 32'h0;
+    for (int unit = 0; unit < 4; unit++) begin
+      case_load_addr[unit] = 32'h0;
+      case_load_count[unit] = 32'h0;
+      for (int word = 0; word < RAM_WORDS; word++) case_memory_known[unit][word] = 1'b0;
+    end
+
+    for (int i = 1; i <= count; i += run) begin
+      addr = ahb_image[i][63:32];
+      data = ahb_image[i][31:0];
+      run = memory_run(i, count);
+      if (run >= STREAM_RUN && addr == A_LOAD_DATA && longest_load() >= run) begin
+        $display("%s: streaming %0d LOAD_DATA words into RAM units %04b", test_name, run, case_load_ctrl[3:0]);
+        ahb_write(A_LOAD_CTRL, case_load_ctrl | 32'h10);
+        stream_words(i, run);
+        advance_load(i, run);
+        for (int unit = 0; unit < 4; unit++) begin
+          if (case_load_ctrl[unit]) wait_register(ram_reg_addr(unit, 'h08), 32'h3FF, case_load_count[unit], 50);
+        end
+        ahb_write(A_LOAD_CTRL, case_load_ctrl);
+      end else if (run >= STREAM_RUN && addr != A_LOAD_DATA) begin
+        target = int'(addr[13:12]);
+        $display("%s: streaming %0d memory words into RAM unit %0d", test_name, run, target);
+        ahb_write(ram_reg_addr(target, 'h04), (addr & 32'hFFF) >> 2);
+        ahb_write(ram_reg_addr(target, 'h08), 32'(run));
+        ahb_write(A_LOAD_CTRL, (32'h1 << target) | 32'h10);
+        stream_words(i, run);
+        for (int k = 0; k < run; k++) track_load(ahb_image[i + k][63:32], ahb_image[i + k][31:0], i + k);
+        wait_register(ram_reg_addr(target, 'h08), 32'h3FF, 32'h0, 50);
+        ahb_write(ram_reg_addr(target, 'h04), case_load_addr[target]);
+        ahb_write(ram_reg_addr(target, 'h08), case_load_count[target]);
+        ahb_write(A_LOAD_CTRL, case_load_ctrl);
+      end else begin
+        run = 1;
+        ahb_write(addr, data);
+        track_load(addr, data, i);
+      end
     end
   endtask
 
+  // Count the entries from first on that form one memory run
+  // A run is consecutive words of one RAM unit, or LOAD_DATA writes.
+  function automatic int memory_run(input int first, input int count);
+    logic [31:0] addr;
+    int run;
+    addr = ahb_image[first][63:32];
+    if (addr != A_LOAD_DATA && !(addr >= A_RAM && addr < A_RAM + 32'h4000 && (addr & 32'hFFF) < 32'h800)) return 0;
+    run = 1;
+    while (first + run <= count) begin
+      if (addr == A_LOAD_DATA && ahb_image[first + run][63:32] != A_LOAD_DATA) break;
+      if (addr != A_LOAD_DATA && (ahb_image[first + run][63:32] != addr + 32'(4 * run) || ((addr + 32'(4 * run)) & 32'hFFF) >= 32'h800)) break;
+      run++;
+    end
+    return run;
+  endfunction
+
+  // Follow the load registers and memory words as the case writes them
+  task automatic track_load(input logic [31:0] addr, input logic [31:0] data, input int entry);
+    if (addr == A_LOAD_CTRL) case_load_ctrl = data & 32'h1F;
+    if (addr == A_LOAD_DATA) advance_load(entry, 1);
+    if (addr >= A_RAM && addr < A_RAM + 32'h4000 && (addr & 32'hFFF) < 32'h800) begin
+      case_memory[addr[13:12]][addr[10:2]] = data;
+      case_memory_known[addr[13:12]][addr[10:2]] = 1'b1;
+    end
+    for (int unit = 0; unit < 4; unit++) begin
+      if (addr == ram_reg_addr(unit, 'h04)) case_load_addr[unit] = data & 32'h1FF;
+      if (addr == ram_reg_addr(unit, 'h08)) case_load_count[unit] = data & 32'h3FF;
+    end
+  endtask
+
+  task automatic advance_load(input int first, input int words);
+    int taken;
+    for (int unit = 0; unit < 4; unit++) begin
+      if (case_load_ctrl[unit]) begin
+        taken = words < int'(case_load_count[unit]) ? words : int'(case_load_count[unit]);
+        for (int k = 0; k < taken; k++) begin
+          case_memory[unit][(int'(case_load_addr[unit]) + k) % RAM_WORDS] = ahb_image[first + k][31:0];
+          case_memory_known[unit][(int'(case_load_addr[unit]) + k) % RAM_WORDS] = 1'b1;
+        end
+        case_load_addr[unit] = (case_load_addr[unit] + 32'(taken)) % RAM_WORDS;
+        case_load_count[unit] = case_load_count[unit] - 32'(taken);
+      end
+    end
+  endtask
+
+  // Give the largest load count of the selected units, the most words a FIFO load takes
+  function automatic int longest_load();
+    int longest;
+    longest = 0;
+    for (int unit = 0; unit < 4; unit++) begin
+      if (case_load_ctrl[unit] && int'(case_load_count[unit]) > longest) longest = int'(case_load_count[unit]);
+    end
+    return longest;
+  endfunction
+
+  // Offer the data of ahb.hex entries on the input stream in place of the case's words
+  task automatic stream_words(input int first, input int words);
+    logic [31:0] saved [$];
+    int saved_count;
+    int cycles;
+    if (source_enable) fail("a memory image can be streamed only while the source is idle");
+    saved_count = sin_count;
+    for (int i = 0; i < saved_count; i++) saved.push_back(sin_words[i]);
+    for (int i = 0; i < words; i++) sin_words[i] = ahb_image[first + i][31:0];
+    sin_count = words;
+    rewind_source(words);
+    source_enable = 1'b1;
+    cycles = 0;
+    while (source_sent < words) begin
+      @(posedge fab_clk);
+      cycles++;
+      if (cycles > 20 * words + 200) fail($sformatf("only %0d of %0d memory words taken by the load port", source_sent, words));
+    end
+    source_enable = 1'b0;
+    for (int i = 0; i < saved_count; i++) sin_words[i] = saved[i];
+    sin_count = saved_count;
+    rewind_source(MAX_WORDS);
+  endtask
+
   // Compare a RAM unit with its expected image
-  task automatic check_memory(input string name, input int unit);
+  // With changed_only set, only the words that the case's program changes are read.
+  task automatic check_memory(input string name, input int unit, input logic changed_only);
     string path;
     int mismatches;
+    int words [$];
     path = $sformatf("tests/cases/%s/mem%0d.hex", name, unit);
     mem_image[0] = NO_FILE;
     $readmemh(path, mem_image);
     if (mem_image[0] === NO_FILE) fail($sformatf("cannot read %s", path));
     if (int'(mem_image[0]) != RAM_WORDS) fail($sformatf("%s holds %0d words, not %0d", path, int'(mem_image[0]), RAM_WORDS));
-    $display("%s: reading back RAM unit %0d", test_name, unit);
     mismatches = 0;
-    for (int word = 0; word < RAM_WORDS; word += 16) begin
-      ahb_burst(1'b0, ram_addr(unit, word), 16);
-      for (int i = 0; i < 16; i++) begin
-        if (burst_data[i] !== mem_image[word + i + 1][31:0]) begin
+    if (changed_only) begin
+      for (int word = 0; word < RAM_WORDS; word++) begin
+        if (!case_memory_known[unit][word] || case_memory[unit][word] !== mem_image[word + 1][31:0]) words.push_back(word);
+      end
+      $display("%s: reading back the %0d words of RAM unit %0d that the program changes", test_name, words.size(), unit);
+      ahb_ops.delete();
+      foreach (words[i]) queue_read(ram_addr(unit, words[i]));
+      run_ops();
+      foreach (words[i]) begin
+        if (ahb_ops[i].error || ahb_ops[i].data !== mem_image[words[i] + 1][31:0]) begin
           if (mismatches < 8) begin
             $display("%s: RAM unit %0d word %0d expected %08h got %08h",
-                     test_name, unit, word + i, mem_image[word + i + 1][31:0], burst_data[i]);
+                     test_name, unit, words[i], mem_image[words[i] + 1][31:0], ahb_ops[i].data);
           end
           mismatches++;
+        end
+      end
+    end else begin
+      $display("%s: reading back RAM unit %0d", test_name, unit);
+      for (int word = 0; word < RAM_WORDS; word += 16) begin
+        ahb_burst(1'b0, ram_addr(unit, word), 16);
+        for (int i = 0; i < 16; i++) begin
+          if (burst_data[i] !== mem_image[word + i + 1][31:0]) begin
+            if (mismatches < 8) begin
+              $display("%s: RAM unit %0d word %0d expected %08h got %08h",
+                       test_name, unit, word + i, mem_image[word + i + 1][31:0], burst_data[i]);
+            end
+            mismatches++;
+          end
         end
       end
     end
     if (mismatches != 0) fail($sformatf("RAM unit %0d differs from %s in %0d words", unit, path, mismatches));
   endtask
 
-  task automatic check_memories(input string name);
+  task automatic check_memories(input string name, input logic changed_only);
     if (case_info[10][3:0] == 4'b0) fail($sformatf("case %s gives no memory image", name));
     for (int unit = 0; unit < 4; unit++) begin
-      if (case_info[10][unit]) check_memory(name, unit);
+      if (case_info[10][unit]) check_memory(name, unit, changed_only);
     end
   endtask
 
@@ -525,24 +736,30 @@ module rda_tb;
     expect_flags(FLAGS_ALL, case_info[3], "the filter run");
   endtask
 
-  // Run the filter from the input stream with gaps
+  // Run the filter from the input stream with gaps and a sink that stalls
+  // Both are slower than the filter, so the sequencer waits at the loop head with the array part
+  // way through its pipeline, and the invalid words must leave the output as it was.
   task automatic test_fir_fifo();
     reset_both();
     read_case("fir_fifo");
     load_config("fir_fifo");
     ahb_write(A_IRQ_EN, FLAGS_ALL);
     clear_sink(1'b1, 0);
+    sink_mode = READY_RANDOM;
     rewind_source(MAX_WORDS);
-    source_gap_percent = 10;
-    source_gap_max = 6;
+    source_gap_percent = 50;
+    source_gap_max = 8;
     source_enable = 1'b1;
     guard_irq = 1'b1;
 
     $display("%s: starting the filter on the input stream", test_name);
+    waiting_reads = 0;
     start_program();
+    wait_finished(1'b0);
+    $display("%s: %0d status reads found the sequencer waiting", test_name, waiting_reads);
+    if (waiting_reads < 20) fail($sformatf("only %0d status reads found the sequencer waiting", waiting_reads));
     wait_received(sout_count, 400 * sout_count + 5000);
     $display("%s: all %0d output words match, %0d input words taken", test_name, sout_count, source_sent);
-    wait_finished(1'b0);
     expect_quiet(100);
     guard_irq = 1'b0;
     expect_flags(FLAGS_ALL, case_info[3], "the filter run");
@@ -565,7 +782,7 @@ module rda_tb;
     expect_quiet(100);
     $display("%s: all %0d output words match", test_name, sout_count);
 
-    check_memories("update");
+    check_memories("update", 1'b1);
     $display("%s: the memory images match", test_name);
 
     expect_flags(FLAGS_ALL, case_info[3], "the update program");
@@ -578,7 +795,7 @@ module rda_tb;
     end
   endtask
 
-  // Read back registers and load a RAM unit from the stream
+  // Read back the registers of the load case and load a RAM unit from the stream
   task automatic test_load();
     logic [31:0] data;
     logic [31:0] last_value [logic [31:0]];
@@ -590,30 +807,7 @@ module rda_tb;
     int cycles;
 
     reset_both();
-    $display("%s: cluster identity and register read-back", test_name);
-    mults = 0;
-    for (int cluster = 0; cluster < 4; cluster++) begin
-      ahb_read(cluster_addr(cluster, 'h04), data);
-      if (data[31:16] !== CLUSTER_ID_TAG || data[15:8] !== 8'(CLUSTER_CTX)) begin
-        fail($sformatf("cluster %0d ID reads %08h", cluster, data));
-      end
-      if (data[7:0] < 3 || data[7:0] > 5) fail($sformatf("cluster %0d reports %0d multipliers", cluster, data[7:0]));
-      if (cluster > 0 && int'(data[7:0]) != mults) fail("clusters report different multiplier counts");
-      mults = int'(data[7:0]);
-    end
-    check_register_pattern(mults);
-
-    // Check that reset clears what the pattern wrote
-    reset_both();
-    ahb_expect(A_PROG_END, 32'hFFFF_FFFF, 32'h0);
-    ahb_expect(A_IO_CFG, 32'hFFFF_FFFF, 32'h0);
-    ahb_expect(loop_addr(2, 8), 32'hFFFF_FFFF, 32'h0);
-    ahb_expect(ram_reg_addr(3, 'h2C), 32'hFFFF_FFFF, 32'h0);
-    for (int cluster = 0; cluster < 4; cluster++) begin
-      ahb_expect(cluster_addr(cluster, 'h00), 32'hFFFF_FFFF, 32'h0);
-      ahb_expect(cluster_addr(cluster, 'h01), 32'hFFFF_FFFF, 32'hFF);
-      ahb_expect(cluster_addr(cluster, 'h80), 32'hFFFF_FFFF, 32'h0);
-    end
+    read_cluster_ids(mults, data);
 
     // Apply the case and read back every register it wrote
     read_case("load");
@@ -656,7 +850,7 @@ module rda_tb;
     end
     source_enable = 1'b0;
 
-    check_memories("load");
+    check_memories("load", 1'b1);
 
     check_load_register();
     expect_flags(FLAGS_ALL, case_info[3], "loading");
@@ -683,40 +877,143 @@ module rda_tb;
     return top_mask(addr);
   endfunction
 
-  // Write every configuration register with random bits, then read all back
-  task automatic check_register_pattern(input int mults);
+  // Check that the four clusters report one identity, and give its multiplier count
+  task automatic read_cluster_ids(output int mults, output logic [31:0] id);
+    logic [31:0] data;
+    $display("%s: reading the cluster identities", test_name);
+    mults = 0;
+    id = 32'h0;
+    for (int cluster = 0; cluster < 4; cluster++) begin
+      ahb_read(cluster_addr(cluster, 'h04), data);
+      if (data[31:16] !== CLUSTER_ID_TAG || data[15:8] !== 8'(CLUSTER_CTX)) begin
+        fail($sformatf("cluster %0d ID reads %08h", cluster, data));
+      end
+      if (data[7:0] < 3 || data[7:0] > 5) fail($sformatf("cluster %0d reports %0d multipliers", cluster, data[7:0]));
+      if (cluster > 0 && data !== id) fail("clusters report different identities");
+      mults = int'(data[7:0]);
+      id = data;
+    end
+  endtask
+
+  // Write every register of the top and the four clusters, read all back, then again after a core reset
+  task automatic test_regs();
     logic [31:0] addrs [$];
     logic [31:0] values [$];
-    logic [31:0] data;
-    logic [31:0] mask;
-    for (logic [31:0] addr = 32'h10; addr < 32'h200; addr += 4) begin
+    logic [31:0] memory_addrs [$];
+    logic [31:0] memory_values [$];
+    logic [31:0] id;
+    int mults;
+
+    reset_both();
+    read_cluster_ids(mults, id);
+
+    // Collect the top registers and cluster words 0x00 to 0x8F, the unlisted ones too
+    for (logic [31:0] addr = A_IRQ_EN; addr < A_RAM_REGS + 32'h100; addr += 4) begin
       if (top_mask(addr) != 0) addrs.push_back(addr);
     end
-    // Sweep one cluster fully and a different fifth of each other one
     for (int cluster = 0; cluster < 4; cluster++) begin
-      for (int index = 0; index < 256; index++) begin
-        if (index != 'h04 && (cluster == 0 || index % 5 == cluster)) addrs.push_back(cluster_addr(cluster, index));
+      for (int index = 0; index < 'h90; index++) addrs.push_back(cluster_addr(cluster, index));
+    end
+
+    // Give each register a value that no other register of its kind holds
+    picked.delete();
+    foreach (addrs[i]) begin
+      if (addrs[i] >= A_CLUSTER) begin
+        values.push_back(fresh_value(readback_mask(addrs[i], mults), int'(addrs[i][13:12]), int'(addrs[i][9:2])));
+      end else begin
+        values.push_back(fresh_value(readback_mask(addrs[i], mults), 4, 255));
       end
     end
     for (int word = 0; word < 8; word++) begin
-      addrs.push_back(cwmem_addr(word * 37 % CW_WORDS, word % 2));
-      for (int unit = 0; unit < 4; unit++) begin
-        addrs.push_back(ram_addr(unit, (word * 67 + unit * 5) % RAM_WORDS));
+      memory_addrs.push_back(cwmem_addr(word * 37 % CW_WORDS, word % 2));
+      for (int unit = 0; unit < 4; unit++) memory_addrs.push_back(ram_addr(unit, (word * 67 + unit * 5) % RAM_WORDS));
+    end
+    foreach (memory_addrs[i]) memory_values.push_back($urandom);
+
+    // Write the pattern and read it back
+    $display("%s: writing %0d registers and %0d memory words", test_name, addrs.size(), memory_addrs.size());
+    write_registers(addrs, values, memory_addrs, memory_values);
+    check_registers(addrs, values, mults, id, 1'b0);
+    $display("%s: every register reads back its pattern", test_name);
+
+    // Reset the core alone, which keeps the memories, and read the words that keep bits
+    for (int i = addrs.size() - 1; i >= 0; i--) begin
+      if (readback_mask(addrs[i], mults) == 0) begin
+        addrs.delete(i);
+        values.delete(i);
       end
     end
-    foreach (addrs[i]) begin
-      values.push_back($urandom);
-      ahb_write(addrs[i], values[i]);
+    core_rst_n = 1'b0;
+    repeat (6) @(posedge fab_clk);
+    #1.3;
+    core_rst_n = 1'b1;
+    wait_core_access();
+    check_registers(addrs, values, mults, id, 1'b1);
+    ahb_ops.delete();
+    foreach (memory_addrs[i]) queue_read(memory_addrs[i]);
+    run_ops();
+    foreach (memory_addrs[i]) begin
+      if (ahb_ops[i].error || ahb_ops[i].data !== memory_values[i]) begin
+        fail($sformatf("memory word %08h reads %08h after the core reset, expected %08h", memory_addrs[i], ahb_ops[i].data, memory_values[i]));
+      end
     end
+    $display("%s: every register reads its reset value and the memories kept their words", test_name);
+    expect_flags(FLAGS_ALL, 32'h0, "the register sweep");
+    if (irq) fail("irq is high with no flag set");
+  endtask
+
+  // Pick a value whose kept bits are neither all clear nor all set, and differ from those of
+  // every register with the same mask in the same cluster or at the same word of another cluster
+  // Three bits in four are set, because the read after the reset already finds a bit stuck at 1.
+  function automatic logic [31:0] fresh_value(input logic [31:0] mask, input int group, input int index);
+    logic [31:0] value;
+    logic [79:0] in_group;
+    logic [79:0] at_index;
+    if (mask == 0) return $urandom;
+    do begin
+      value = $urandom | $urandom;
+      in_group = {8'h0, 8'(group), mask, value & mask};
+      at_index = {8'h1, 8'(index), mask, value & mask};
+    end while ((value & mask) == 0 || (value & mask) == mask || picked.exists(in_group) || picked.exists(at_index));
+    picked[in_group] = 1'b1;
+    picked[at_index] = 1'b1;
+    return value;
+  endfunction
+
+  task automatic write_registers(input logic [31:0] addrs [$], input logic [31:0] values [$],
+                                 input logic [31:0] memory_addrs [$], input logic [31:0] memory_values [$]);
+    ahb_ops.delete();
+    foreach (addrs[i]) queue_write(addrs[i], values[i]);
+    foreach (memory_addrs[i]) queue_write(memory_addrs[i], memory_values[i]);
+    run_ops();
+    foreach (ahb_ops[i]) begin
+      if (ahb_ops[i].error) fail($sformatf("write of %08h to %08h got ERROR", ahb_ops[i].data, ahb_ops[i].addr));
+    end
+  endtask
+
+  // Read all registers back, expecting the written values or the reset values
+  task automatic check_registers(input logic [31:0] addrs [$], input logic [31:0] values [$], input int mults,
+                                 input logic [31:0] id, input logic after_reset);
+    logic [31:0] mask;
+    logic [31:0] expected;
+    logic [31:0] data;
+    int index;
+    ahb_ops.delete();
+    foreach (addrs[i]) queue_read(addrs[i]);
+    run_ops();
     foreach (addrs[i]) begin
       mask = readback_mask(addrs[i], mults);
-      ahb_read(addrs[i], data);
-      if (mask == 0 && data !== 32'h0) fail($sformatf("unused register %08h reads %08h", addrs[i], data));
-      if ((data & mask) !== (values[i] & mask) || (data & ~mask) !== 32'h0) begin
-        fail($sformatf("register %08h reads %08h after %08h was written (mask %08h)", addrs[i], data, values[i], mask));
+      index = addrs[i] >= A_CLUSTER ? int'((addrs[i] & 32'hFFF) >> 2) : -1;
+      expected = after_reset ? 32'h0 : values[i] & mask;
+      if (index == 'h01 && after_reset) expected = 32'hFF;
+      if (index == 'h04) expected = id;
+      data = ahb_ops[i].data;
+      if (ahb_ops[i].error) fail($sformatf("read of %08h got ERROR", addrs[i]));
+      if (data !== expected) begin
+        fail($sformatf("register %08h reads %08h, expected %08h%s", addrs[i], data, expected,
+                       after_reset ? " after the core reset" : $sformatf(" (written %08h)", values[i])));
       end
     end
-    $display("%s: %0d registers and memory words read back", test_name, addrs.size());
   endtask
 
   // Load two RAM units from the register, past the end of one count and across the top of memory
@@ -807,8 +1104,8 @@ module rda_tb;
     repeat (6) @(posedge fab_clk);
     if (irq) fail("irq stays high after OVERFLOW was cleared");
 
-    // Release the sink and check that the oldest words were kept
-    sink_mode = READY_ALWAYS;
+    // Release the sink for single cycles and check that the oldest words were kept
+    sink_mode = READY_PULSES;
     wait_received(kept + FIFO_DEPTH, 2000);
     repeat (200) @(posedge fab_clk);
     if (sink_received > kept + FIFO_DEPTH + 2) fail($sformatf("%0d words held after an overflow, more than the FIFO and its output stage", sink_received - kept));
@@ -1026,6 +1323,55 @@ module rda_tb;
     expect_flags((32'h1 << F_OVERFLOW) | (32'h1 << F_UNDERFLOW), 32'h0, "the copy after the restart");
   endtask
 
+  // Run the random program at full rate, then again after a reset with gaps and stalls
+  task automatic test_random();
+    random_pass(1'b0);
+    random_pass(1'b1);
+  endtask
+
+  // Start the program once for each output pair and check the stream, memories and flags
+  // With stalls the sequencer waits at the loop head, and the case gives no cycle limit for that.
+  task automatic random_pass(input logic stalls);
+    int starts;
+    logic [31:0] io_cfg;
+    reset_both();
+    source_enable = 1'b0;
+    read_case("random");
+    load_config("random");
+    clear_sink(1'b1, 0);
+    sink_mode = stalls ? READY_STALLS : READY_ALWAYS;
+    rewind_source(MAX_WORDS);
+    source_gap_percent = stalls ? 30 : 0;
+    source_gap_max = 12;
+    source_enable = 1'b1;
+    waiting_reads = 0;
+    starts = int'(case_info[11]);
+    for (int run = 0; run < starts; run++) begin
+      if (run > 0) begin
+        io_cfg = case_info[4];
+        io_cfg[4:3] = 2'(run);
+        ahb_write(A_IO_CFG, io_cfg);
+      end
+      $display("%s: %s start %0d of %0d, %0d output words so far", test_name, stalls ? "stalled" : "full-rate",
+               run + 1, starts, sink_received);
+      start_program();
+      wait_finished(!stalls);
+    end
+    if (stalls) begin
+      $display("%s: %0d status reads found the sequencer waiting", test_name, waiting_reads);
+      if (waiting_reads < 8) fail($sformatf("only %0d status reads found the sequencer waiting", waiting_reads));
+    end
+
+    sink_mode = READY_ALWAYS;
+    wait_received(sout_count, 1000 * sout_count + 5000);
+    expect_quiet(100);
+    $display("%s: all %0d output words match", test_name, sout_count);
+    // Read every word after the full-rate run, which is the one run that shows that no other
+    // word was written. Elsewhere only the words that a case changes are read, to save time.
+    check_memories("random", stalls);
+    expect_flags(FLAGS_ALL, case_info[3], "the random program");
+  endtask
+
   // Stop while running and while waiting, then restart
   task automatic test_stop_restart();
     logic [2:0] state;
@@ -1097,6 +1443,7 @@ module rda_tb;
     $readmemh(path, word_image);
     if (word_image[0] === NO_FILE[31:0] || word_image[0] < 11) fail($sformatf("cannot read %s", path));
     for (int i = 0; i < 11; i++) case_info[i] = word_image[i + 1];
+    case_info[11] = word_image[0] >= 12 ? word_image[12] : 32'd1;
     load_streams(name, 1'b1);
     if (case_info[1] != 32'(sout_count)) fail($sformatf("%s gives %0d output words, sout.hex %0d", path, case_info[1], sout_count));
   endtask
@@ -1146,6 +1493,8 @@ module rda_tb;
     logic [7:0] pc;
     logic [31:0] unmapped [$];
     logic [31:0] expected [0:15];
+    real period;
+    int mults;
     reset_both();
     ahb_write(A_IRQ_EN, 32'h0);
 
@@ -1219,6 +1568,16 @@ module rda_tb;
     for (int i = 0; i < 16; i++) begin
       if (burst_data[i] !== expected[i]) fail($sformatf("RAM burst beat %0d reads %08h", i, burst_data[i]));
     end
+
+    // Alternate writes and reads back to back, with the core at full rate and then slowed
+    // to below the fabric rate, so that each address phase waits on the core.
+    read_cluster_ids(mults, data);
+    check_pairs(mults);
+    period = core_period;
+    core_period = 47.3;
+    $display("%s: back-to-back transfers with the core clock at %0.1f ns", test_name, core_period);
+    check_pairs(mults);
+    core_period = period;
 
     // Start with too many words per iteration
     ahb_write(A_IO_CFG, 32'h2 | (32'd17 << 16));
@@ -1295,11 +1654,38 @@ module rda_tb;
     if (xbus_checked < 1000) fail($sformatf("only %0d crossing-bus words checked", xbus_checked));
   endtask
 
+  // Write a register of each region and read it in the next transfer, all back to back
+  task automatic check_pairs(input int mults);
+    logic [31:0] addrs [$];
+    logic [31:0] values [$];
+    logic [31:0] mask;
+    addrs = '{A_IRQ_EN, A_PROG_END, loop_addr(1, 8), A_IO_CFG, A_FIELD_TOP, ram_reg_addr(2, 'h14),
+              cluster_addr(0, 'h02), cluster_addr(1, 'h47), cluster_addr(2, 'h8B), cluster_addr(3, 'h00),
+              cwmem_addr(77, 1), ram_addr(0, 17), ram_addr(1, 400), ram_addr(3, 511), A_STATUS};
+    ahb_ops.delete();
+    foreach (addrs[i]) begin
+      values.push_back($urandom);
+      if (addrs[i] != A_STATUS) queue_write(addrs[i], values[i]);
+      queue_read(addrs[i]);
+    end
+    run_ops();
+    foreach (ahb_ops[i]) begin
+      if (ahb_ops[i].error) fail($sformatf("back-to-back transfer %0d at %08h got ERROR", i, ahb_ops[i].addr));
+    end
+    for (int i = 0; i + 1 < addrs.size(); i++) begin
+      mask = readback_mask(addrs[i], mults);
+      if ((ahb_ops[2 * i + 1].data & mask) !== (values[i] & mask) || (ahb_ops[2 * i + 1].data & ~mask) !== 32'h0) begin
+        fail($sformatf("register %08h reads %08h right after %08h was written", addrs[i], ahb_ops[2 * i + 1].data, values[i]));
+      end
+    end
+    if (ahb_ops[ahb_ops.size() - 1].data[7:0] !== 8'h0) fail($sformatf("STATUS reads %08h while stopped", ahb_ops[ahb_ops.size() - 1].data));
+  endtask
+
   // Run the test named by +test
   initial begin
     int watchdog_us;
-    core_rst_n = 1'b0;
-    fab_rst_n = 1'b0;
+    core_rst_n = 1'b1;
+    fab_rst_n = 1'b1;
     ahb_hsel = 1'b0;
     ahb_haddr = 32'h0;
     ahb_htrans = HTRANS_IDLE;
@@ -1317,15 +1703,16 @@ module rda_tb;
     sink_clear = 1'b0;
     sink_check = 1'b1;
     sink_base = 0;
-    sink_mode = READY_ALWAYS;
+    sink_mode = READY_NEVER;
     guard_ports = 1'b0;
     guard_irq = 1'b0;
     guard_ahb = 1'b0;
-    sink_protocol = 1'b1;
+    sink_protocol = 1'b0;
     sin_count = 0;
     sout_count = 0;
+    waiting_reads = 0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "fir_adc";
-    watchdog_us = 2000;
+    watchdog_us = 4000;
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
     $timeformat(-9, 1, " ns", 0);
     $display("%s: starting", test_name);
@@ -1336,6 +1723,13 @@ module rda_tb;
         fail($sformatf("watchdog expired after %0d us", watchdog_us));
       end
     join_none
+
+    // Release both resets for a few cycles and then assert them
+    // A flop whose reset is already low at power-up sees no falling edge and keeps its random
+    // start value in simulation, so every reset, the derived ones too, must fall once.
+    repeat (4) @(posedge fab_clk);
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
 
     case (test_name)
       "fir_adc": test_fir_adc();
@@ -1348,6 +1742,8 @@ module rda_tb;
       "fab_reset": test_fab_reset();
       "stop_restart": test_stop_restart();
       "bus": test_bus();
+      "random": test_random();
+      "regs": test_regs();
       default: fail("unknown test");
     endcase
     pass();

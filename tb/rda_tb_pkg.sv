@@ -55,12 +55,25 @@ package rda_tb_pkg;
   localparam int READY_ALWAYS = 0;
   localparam int READY_STALLS = 1;
   localparam int READY_NEVER = 2;
+  localparam int READY_RANDOM = 3;
+  localparam int READY_PULSES = 4;
 
   // Case file sizes
   localparam int MAX_AHB = 8192;
   localparam int MAX_WORDS = 16384;
   localparam int RAM_WORDS = 512;
   localparam int CW_WORDS = 256;
+
+  // Memory runs at least this long go in through the load port
+  localparam int STREAM_RUN = 64;
+
+  // One AHB-Lite transfer of a pipelined list
+  typedef struct {
+    logic        write;
+    logic [31:0] addr;
+    logic [31:0] data;
+    logic        error;
+  } ahb_op_t;
 
   // Stream data shared by the bench, source and sink
   logic [31:0] sin_words [0:MAX_WORDS-1];

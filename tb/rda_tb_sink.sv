@@ -95,6 +95,29 @@ module rda_tb_sink (
           stretch <= $urandom_range(40);
         end
       end
+      // Hold ready low for short stretches, and one time in ten long enough to fill the output FIFO
+      READY_RANDOM: begin
+        if (stretch > 0) begin
+          stretch <= stretch - 1;
+        end else if (sout_ready) begin
+          sout_ready <= 1'b0;
+          stretch <= $urandom_range(9) == 0 ? $urandom_range(200, 120) : $urandom_range(20);
+        end else begin
+          sout_ready <= 1'b1;
+          stretch <= $urandom_range(1) == 0 ? 0 : $urandom_range(15);
+        end
+      end
+      // Release ready for single cycles
+      READY_PULSES: begin
+        if (stretch > 0) begin
+          stretch <= stretch - 1;
+        end else if (sout_ready) begin
+          sout_ready <= 1'b0;
+          stretch <= $urandom_range(3);
+        end else begin
+          sout_ready <= 1'b1;
+        end
+      end
       default: begin
         sout_ready <= 1'b0;
       end
