@@ -25,9 +25,16 @@ cases:
 cases-check:
 	python3 model/gen_cases.py --check
 
+LINT_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+RTL_FILES = rtl/rda_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/cluster/*.sv) $(wildcard rtl/top/*.sv)
+
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
-	  --top-module rda rtl/rda_pkg.sv rtl/lib/*.sv rtl/cluster/*.sv rtl/top/*.sv
+	mkdir -p $(BUILD)/lint
+	python3 scripts/cell_stubs.py $(LINT_LIB) $(BUILD)/lint/cells.v $(RTL_FILES)
+	printf '`verilator_config\nlint_off -file "*/sky130_sram_macros/*"\n' > $(BUILD)/lint/kit.vlt
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --timing \
+	  --top-module rda $(BUILD)/lint/kit.vlt $(RTL_FILES) $(BUILD)/lint/cells.v \
+	  $(SRAM_DIR)/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v $(SRAM_DIR)/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 
 # Function checks of the sign-off command
 bench:
