@@ -4,8 +4,12 @@ Design review
 
 The plan was reviewed against the requirements alone, by working concrete cases through it. A
 first review found DR-1 to DR-10. The plan was then changed, and a second review of the changed
-pipeline, resets, FIFO wait and power plan found DR-11 to DR-16. Each fault below was shown by its
-failing case and is fixed in the plan. No covering test or run has been made yet.
+pipeline, resets, FIFO wait and power plan found DR-11 to DR-16. DR-17 to DR-22 are faults found
+later by the testbench, the flow runs and the project's own checks, each with the check that found
+it. Every fault below is fixed in the plan or the RTL unless its row says that it is open.
+
+Run names are those of the run table in *Runs*. Bench runs are named by their ``+test`` argument,
+and every bench run named here passes.
 
 .. list-table::
    :header-rows: 1
@@ -24,8 +28,7 @@ failing case and is fixed in the plan. No covering test or run has been made yet
      - Two memory read words into each cluster, one address generator for each SRAM port with
        modulo addressing, and register-file reads onto tracks. The filter schedule is a table of
        the plan.
-     - ``+test=fir_adc`` prints ``macs_per_cycle`` of at least 16, and the model runs the same
-       schedule. Not run yet.
+     - ``+test=fir_adc``, 16.0 MACs per cycle. The model runs the same schedule.
    * - DR-2
      - Updates of A and B in consecutive cycles need port 0 to read B and write A in one cycle, so
        every second update is lost. In A, B, A the second read of A comes before the first sum is
@@ -35,7 +38,7 @@ failing case and is fixed in the plan. No covering test or run has been made yet
        update between its read and its write, and the same-cycle port 1 read. Plain writes added,
        loads only while stopped.
      - ``+test=update``: A A, A B A, read of the address being written, one update a cycle.
-       Not run yet.
+       ``+test=random``.
    * - DR-3
      - With ``sout_ready`` low for 1 us the array makes 40 results and the FIFO holds 16. Gaps in
        ``sin_valid`` let the loop body read an empty FIFO. A start over AHB-Lite lands on any phase
@@ -43,8 +46,8 @@ failing case and is fixed in the plan. No covering test or run has been made yet
      - serious
      - Loop-head wait with invalid words until the FIFOs allow an iteration. ADC programs start on
        the strobe, and a lost result sets a sticky flag with ``irq``. Full and empty FIFOs refuse.
-     - ``+test=stall`` and ``+test=fir_fifo`` lose and repeat no word. ``+test=overflow`` sets
-       the flag. Not run yet.
+     - ``+test=stall`` and ``+test=fir_fifo`` (with input gaps and sink stalls) lose and repeat no
+       word. ``+test=overflow`` sets the flag and keeps the oldest 18 words.
    * - DR-4
      - ``core_rst_n`` alone in mid-stream clears the core read pointer. Its Gray code jumps by
        several bits, the fabric side keeps ``sin_ready`` high and takes words into reset, and ten
@@ -53,9 +56,9 @@ failing case and is fixed in the plan. No covering test or run has been made yet
      - serious
      - Each reset synchronized into both domains. Both sides of each FIFO and of the bridge clear
        on either reset, an access in flight ends with ERROR, and the ports refuse until both
-       domains are out of reset.
+       domains are out of reset. Each reset pin must stay low for at least four ``fab_clk`` cycles.
      - ``+test=core_reset`` and ``+test=fab_reset``, in mid-traffic and with an access in the
-       first cycle after release. Clock-domain crossing check of ``signoff``. Not run yet.
+       first cycle after release. The crossing check of ``signoff`` has not been run yet.
    * - DR-5
      - A stopped sequencer repeats the word at its program counter, so a word that pushes or
        updates repeats every cycle. A deselected control SRAM drives unknown data, which reach the
@@ -63,7 +66,7 @@ failing case and is fixed in the plan. No covering test or run has been made yet
      - serious
      - A valid bit in each control-word stage, clear after reset and while stopped or waiting.
        Invalid words make every unit hold. The sequencer reports stopped after draining.
-     - Four-state simulation and ``+test=stop_restart``. Not run yet.
+     - Four-state simulation (passes, 632 samples) and ``+test=stop_restart``.
    * - DR-6
      - The launch half of a bus hop takes 3.1 to 3.9 ns in cells alone against 2.0 ns planned, and
        OCV on the two unshared cluster trees is 0.77 ns, not 0.6 ns.
@@ -71,14 +74,15 @@ failing case and is fixed in the plan. No covering test or run has been made yet
      - Hop split as launch 4.2, channel 0.3, capture 6.8, uncertainty 0.4 and OCV 0.8 ns. Drive
        multiplexers of four inputs, one-hot registered selects, a parallel-prefix ALU adder, port
        registers within 0.1 ns of the mean arrival.
-     - Routed cluster timing at ss with scan, clock gates and OCV. Flat hop timing across the
-       channel at ss and ff. Not run yet.
+     - Placed cluster timing in cluster-r6, which still misses (DR-20). Routed cluster timing and
+       flat hop timing with extracted parasitics at ss and ff: not run yet.
    * - DR-7
      - A 70 um crossing-bus band holds 102 met3 tracks, fewer after power vias, so about 34 bits
        spill into the RAM-unit band. A 3.35 mm met1 wire is 3.0 kohm and 0.58 pF.
      - serious
      - Band of 120 um (136 tracks at 80% use) and a fabric band of 50 um.
-     - Top global route without overflow in the band, and the floorplan check. Not run yet.
+     - Floorplan check of top-r5, which found two ``xbus`` pins below the band. The pins now sit
+       2 um inside it, which has not been through placement yet. Top global route: not run yet.
    * - DR-8
      - With the RAM units north of the SRAMs, 100 signals of each SRAM detour about 760 um through
        the gaps between SRAMs.
@@ -86,28 +90,30 @@ failing case and is fixed in the plan. No covering test or run has been made yet
      - SRAMs in R0 with port 0 facing the cluster, the RAM-unit band between the SRAM and cluster
        rows, port 1 through the gap east of each SRAM. Read words registered on entry to the
        cluster.
-     - Top global route and the SRAM read paths in top timing. Not run yet.
+     - SRAM read path in top-r5 placement timing (``mem_rdata1`` into ``u_cluster0``, -0.92 ns).
+       Top global route: not run yet.
    * - DR-9
      - 512 words streamed into one RAM unit have no address, because the address generators step
        only with the loop counters.
      - minor
      - Each load port has address and count registers, and the address advances with each
        accepted word.
-     - ``+test=load`` loads RAM unit 2 from the input stream and reads it back. Not run yet.
+     - ``+test=load`` loads RAM unit 2 from the input stream and reads it back.
    * - DR-10
      - A reset asserted 1 ns after the strobe edge drops the strobe inside the ADC's 1.7 ns hold
        window, unchecked by timing. In shift the ADC sees random control inputs.
      - minor
      - ADC control flops reset synchronously, inputs held idle while ``scan_mode`` is high.
-     - Hold assertion of the ADC model in all runs, and the scan shift simulation. Not run yet.
+     - Hold assertion of the ADC model in every bench run, and the scan shift simulation of the
+       placed top.
    * - DR-11
      - During invalid words the track, multiplier and memory-read registers go on capturing, so
        data in flight between clusters are lost or read twice.
      - serious
      - The advance rule. Every array data register captures only on a valid word, so invalid
        words leave the array state unchanged.
-     - ``+test=fir_fifo`` with gaps in ``sin_valid``, ``+test=stall``, ``+test=stop_restart``.
-       Not run yet.
+     - ``+test=fir_fifo`` with input gaps and sink stalls, ``+test=stall``, ``+test=stop_restart``
+       and ``+test=random`` with stalls.
    * - DR-12
      - An update's delayed port 0 write collides with a later port 0 operand read or plain write,
        and a later plain write to the same address is overwritten by the older update.
@@ -116,34 +122,86 @@ failing case and is fixed in the plan. No covering test or run has been made yet
        order, and forwarding covers them. A port 0 read in a write slot loses the port and sets
        ``CONFLICT``.
      - ``+test=update``: plain write then update, update then plain write, port 0 read in a write
-       slot. Not run yet.
+       slot.
    * - DR-13
      - A reset of one domain clears logic that the other, running domain samples at any time, so
        ``sin_ready`` and ``sout_valid`` change off the clock edge and the AHB-Lite state machine
        can be corrupted.
      - serious
      - The other domain's reset is captured asynchronously, then synchronized for assertion and
-       release, and used as a synchronous clear in the running domain.
-     - ``+test=core_reset``, ``+test=fab_reset`` and the clock-domain crossing check. Not run yet.
+       release, and used as a synchronous clear in the running domain. This leaves a window of up
+       to three ``fab_clk`` cycles after ``core_rst_n`` falls, in which ``sin_ready`` stays high
+       and the words taken are lost. *Ports and registers* states the window.
+     - ``+test=core_reset`` and ``+test=fab_reset``. The crossing check of ``signoff`` has not been
+       run yet.
    * - DR-14
      - The loop-head FIFO check counts the same input words for two iterations and ignores the
        results of the next iteration still in flight.
      - serious
      - Reservations taken at the loop head and released by each pop and push. ``in_words`` and
        ``out_words`` are at most 16, otherwise start fails with ``ERR_CONFIG``.
-     - ``+test=stall`` and ``+test=fir_fifo``. Not run yet.
+     - ``+test=stall`` and ``+test=fir_fifo``.
    * - DR-15
      - The top's IR-drop analysis draws no current for the four clusters, so it passes with the
        largest loads of the die missing.
      - serious
-     - The top's analysis carries each cluster's power, from the cluster-level workload run, at
-       its supply pins through a power entry for ``rda_cluster``.
-     - Top IR-drop check of ``signoff``. Open until the cluster layout exists. Not run yet.
+     - The top's analysis carries each cluster's power at its supply pins. The sign-off command
+       takes it by default from the cluster's own sign-off run, which simulates the top's
+       workload with the cluster in place.
+     - Top IR-drop check of ``signoff``, which depends on the cluster's sign-off run. Neither has
+       been run yet.
    * - DR-16
      - A core reset during an SRAM write can corrupt an unrelated word, and the ADC control flops
        can go metastable, because the reset is asserted off the clock edge.
      - serious
-     - Logic that feeds the SRAMs and the ADC, the clusters included, uses the core reset with
-       assertion and release registered. The reset-to-macro paths are timed.
-     - ``+test=core_reset`` with the ADC model's hold assertion, and top timing of the reset paths
-       to the SRAM and ADC pins. Not run yet.
+     - The RAM units, the control-SRAM interface, the load branches and the ADC capture use the
+       core reset with assertion and release registered. The reset-to-macro paths are timed.
+     - ``+test=core_reset`` with the ADC model's hold assertion. Top timing of the reset paths to
+       the SRAM and ADC pins with extracted parasitics: not run yet.
+   * - DR-17
+     - Synthesis merged the four equal control-word distribution register sets into one set
+       feeding all four clusters across the die. Found by netlist inspection in the project's own
+       checks.
+     - serious
+     - Each copy is kept, one set below each cluster.
+     - Control-word latency check (four cycles at every cluster) and netlist inspection.
+   * - DR-18
+     - The first AHB-Lite transfer after ``fab_rst_n`` rises was answered OKAY and dropped,
+       because the slave was still in reset at that edge. Found by ``+test=fab_reset``.
+     - serious
+     - The ``ahb_hreadyout`` and ``ahb_hresp`` flops are reset by the raw pin, the state machine
+       is released by one flop, and a transfer sampled while the fabric domain's reset is still
+       active gets the two-cycle ERROR response.
+     - ``+test=fab_reset``.
+   * - DR-19
+     - ``sout_data`` was driven from FIFO storage written on ``core_clk``, which left 2.5 ns under
+       the 12.5 ns crossing bound after the 10 ns output delay. Found by constraint analysis.
+     - serious
+     - A two-entry output stage on ``fab_clk`` drives ``sout_valid`` and ``sout_data``.
+     - ``+test=stall`` and ``+test=overflow``, and placement timing of top-r5 (``fab_clk`` slack
+       +3.42 ns).
+   * - DR-20
+     - The capture half of the bus hop took 12.2 ns after the pin against 7.6 ns in cluster-r5,
+       because of logic depth. The synthesis flow also rebuilt the hand-written prefix adders as
+       carry chains, whatever its delay target.
+     - serious
+     - The hop paths were restructured (commit 71c3f86, 8.78 ns in cluster-r6), and the prefix
+       networks are built from kit cells, which the flow keeps (commit 81f13f2, 5.40 ns in its
+       trial synthesis without wires).
+     - cluster-r5 and cluster-r6. Open until flat timing with extracted parasitics, which has not
+       been run yet.
+   * - DR-21
+     - Address-generator strides at or above the modulo length, and a modulo length above 512,
+       give addresses that differ from the model. Found by the random-program case.
+     - minor
+     - Settled as a programming limit in *Ports and registers*, section Address generators.
+     - ``+test=random``, whose programs keep to the limit.
+   * - DR-22
+     - Each cluster's memory-write outputs drive the write enable of its SRAM through the RAM
+       unit, so an asynchronous clear of the cluster moves an SRAM input off the clock edge, as in
+       DR-16.
+     - serious
+     - The cluster's reset comes from the core reset with assertion and release registered on
+       ``core_clk``.
+     - ``+test=core_reset``. Top timing of the cluster reset with extracted parasitics: not run
+       yet.

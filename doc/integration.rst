@@ -2,11 +2,11 @@
 Integration notes
 =================
 
-``rda`` is a hard block of about 3,350 x 1,675 um in sky130hd, routed on met1 to met5. It contains
-four instances of the hardened cluster ``rda_cluster``, six SRAMs from the kit and the analog
-team's ``dual_adc12``. It connects to the SoC through an AHB-Lite slave, two 32-bit streams and the
-fabric's crossing bus, all on ``fab_clk``, and takes ``core_clk`` for the array. This note says what
-you receive and what the chip must provide around the block.
+``rda`` is a hard block of 3,757.2 x 1,741.2 um in sky130hd (as placed in top-r5), with routing on
+met1 to met5. It contains four instances of the hardened cluster ``rda_cluster``, six SRAMs from the kit
+and the analog team's ``dual_adc12``. It connects to the SoC through an AHB-Lite slave, two
+32-bit streams and the fabric's crossing bus, all on ``fab_clk``, and takes ``core_clk`` for the
+array. This note says what you receive and what the chip must provide around the block.
 
 Hand-off views
 ==============
@@ -60,7 +60,7 @@ Pins and placement
      - ``core_clk``, ``fab_clk``, ``core_rst_n`` and ``fab_rst_n`` at the centre, AHB-Lite,
        streams, ``irq`` and scan around them
    * - West
-     - ``xbus_in``, in the crossing-bus band about 50 to 170 um below the north edge
+     - ``xbus_in``, in the crossing-bus band about 62 to 178 um below the north edge
    * - East
      - ``xbus_out``, at the same height as ``xbus_in``
    * - South
@@ -122,12 +122,17 @@ clean clocks. The constraints take a setup uncertainty of 0.4 ns on ``core_clk``
 ``fab_clk``, which must cover the chip's jitter and the skew at the clock pins.
 
 ``core_rst_n`` and ``fab_rst_n`` are active low and can be asserted at any time, each alone or
-both together, for at least four ``fab_clk`` cycles. Each is synchronized inside the block, so you
-may drive them from any domain. Both clocks must run while either reset is asserted, because part
-of the clearing is synchronous. What each reset clears and when the ports answer again is in
-*Ports and registers*, section Resets. An AHB-Lite transfer that reaches the block in the first
-two ``fab_clk`` cycles after ``fab_rst_n`` rises gets ERROR, so let the first transfer be sampled
-at the fourth ``fab_clk`` edge or later.
+both together. Each must be held low for at least four ``fab_clk`` cycles (80 ns), or a stream
+FIFO can repeat words. Each is synchronized inside the block, so you may drive them from any
+domain. Both clocks must run while either reset is asserted, because part of the clearing is
+synchronous.
+
+An AHB-Lite transfer sampled at the first or second ``fab_clk`` edge with ``fab_rst_n`` high gets
+ERROR, and so does one sampled at the first to third edge with ``core_rst_n`` high. Let the first
+transfer after a fabric reset be sampled at the third edge or later, and after a core reset at the
+fourth or later. The exact behaviour of every port in the first cycles after each reset, and the
+words that a core reset can lose on the input stream, are given in *Ports and registers*, section
+Resets.
 
 Scan
 ====
@@ -155,13 +160,19 @@ domain and holds at most about 1,000 flops.
      - top-level fabric chains 0 and 1, including the crossing-bus stages
 
 The chains are stitched by the flow, so their order and length are given by the scan reports of
-each build.
+each build. In the placed cluster each chain holds 738 flops.
 
 Status
 ======
 
 The design is not signed off. It is signed off when one full run of ``make signoff`` gives SIGNOFF
 PASS at both levels and the project's own checks pass. Until then each open item stands in
-``signoff/pending`` with its figure and cause. Views taken before that point come from the best
-routed database and carry the same open items. No run has been made yet, so this note gives no
-measured figure.
+``signoff/pending`` with its figure and cause, and views taken before that point come from the best
+routed database and carry the same open items.
+
+Both levels have been placed but not routed. The testbench passes on the RTL, the filter reaches
+16.0 MACs per cycle (``+test=fir_adc``), and the scan shift simulation passes on the placed cluster
+and top. Setup timing at placement still fails at both levels (WNS -1.91 ns in cluster-r6 and
+-5.75 ns in top-r5). Routing, flat timing with extracted parasitics, static IR drop, DRC and LVS
+have not been run yet. The results are listed in *Reconfigurable DSP array: the plan*, section
+Results.

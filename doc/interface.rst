@@ -167,7 +167,8 @@ states depends on the clock phase, and one access completes before the next is t
 the standard two-cycle ERROR response.
 
 A stream word moves at a rising edge of ``fab_clk`` at which valid and ready are both high.
-``sout_data`` is stable while ``sout_valid`` is high and ``sout_ready`` low.
+``sout_data`` is stable while ``sout_valid`` is high and ``sout_ready`` low. Every output on
+``fab_clk`` comes straight from a ``fab_clk`` flop.
 
 ``xbus_out`` repeats ``xbus_in`` two ``fab_clk`` edges later, in both modes and during either
 reset. Its flops have no reset, so ``xbus_out`` is unknown for the first two cycles after power-up.
@@ -449,10 +450,10 @@ ignored. ``STATUS.state`` is 0 STOPPED, 1 ARMED, 2 RUNNING, 3 WAITING or 4 DRAIN
      - a start with ``in_words`` or ``out_words`` above 16
    * - 5
      - ``IN_REFUSED``
-     - set together with ``UNDERFLOW``
+     - always set together with ``UNDERFLOW``
    * - 6
      - ``OUT_REFUSED``
-     - set together with ``OVERFLOW``
+     - always set together with ``OVERFLOW``
 
 Flags are sticky until written 1. If a flag is set and cleared in the same cycle, it stays set.
 
@@ -616,7 +617,7 @@ performs the context in bits [2:0].
      - as NOP
 
 P is the 32-bit signed product of A and B, taken in step X. T is {segment 2p+1, segment 2p}, taken
-in step X+2. All MAC arithmetic is modulo 2^32.
+in step X+2, with p from the context of the word in step X. All MAC arithmetic is modulo 2^32.
 
 .. list-table:: Register-file context (RF0 and RF1). Idle reads entry 0 and writes nothing.
    :header-rows: 1
@@ -689,8 +690,10 @@ Each address generator has a base B, strides S0, S1 and S2, a modulo length M (0
 offsets o0, o1 and o2 that are cleared at start. Its address is (B + (o0 + o1 + o2) mod M) mod 512.
 M must lie between 1 and 512 and every stride must be below M, because the generator wraps each
 sum with one conditional subtraction. Other settings give addresses that no program may rely on.
-A word uses the address before its own update. After a valid word,
-the generator changes as follows, and a loop event takes priority over a step.
+A word uses the address before its own update. After a valid word, the generator changes as
+follows, and a loop event takes priority over a step. A word steps a generator only if its RAM-unit
+context says so, but its loop event acts on both generators of every RAM unit, whatever the
+context.
 
 .. list-table::
    :header-rows: 1
@@ -889,24 +892,37 @@ A full FIFO refuses a write and an empty one refuses a read. On the stream side 
    * - Array-side request
      - Outcome
    * - pop from an empty input FIFO
-     - the array input register loads 0, ``IN_REFUSED`` and ``UNDERFLOW`` set
+     - the array input register loads 0, ``UNDERFLOW`` set
    * - push to a full output FIFO
-     - the word is dropped, ``OVERFLOW`` and ``OUT_REFUSED`` set, ``irq`` rises if enabled
+     - the word is dropped, ``OVERFLOW`` set, ``irq`` rises if enabled
    * - pop or push while either domain is in reset as seen by the core domain
      - refused as above, because the core side then sees the input FIFO empty and the output FIFO
        full
    * - program in FIFO mode with ``wait_en`` = 1 and matching word counts
      - no pop or push is refused
 
+The output path holds up to 18 words, 16 in the FIFO and 2 in the output stage on the fabric
+side. While the sink stalls, these are the words kept, in order, and every later push finds the
+FIFO full until a word leaves. After an overflow the sink therefore receives at most 18 words
+before the gap.
+
 Resets
 ------
 
-Both resets may be asserted at any time, alone or together. Each must stay low for at least four
-``fab_clk`` cycles, so that the other domain has cleared its side of the FIFOs and the bridge
-before the reset domain leaves reset. Both clocks must run while a reset is asserted, because part
-of the clearing is synchronous. The SRAM contents are kept
-across either reset. A write that the core reset meets in its last cycle is either made or not,
-and no other word changes.
+Both resets may be asserted at any time, alone or together. Each pin must be held low for at least
+four ``fab_clk`` cycles (80 ns), so that the other domain has cleared its side of the FIFOs and the
+bridge before the reset domain leaves reset. With a shorter pulse a stream FIFO can repeat words.
+Both clocks must run while a reset is asserted, because part of the clearing is synchronous. The
+SRAM contents are kept across either reset. A write that the core reset meets in its last cycle is
+either made or not, and no other word changes.
+
+Each domain sees the other's reset through a two-flop synchronizer, so that no port changes off
+its own clock edge (DR-13 in *Design review*). The labels E, F and G count rising ``fab_clk``
+edges as follows, and E2, F2 and G2 are the next edges:
+
+* E1 is the first edge with ``fab_rst_n`` high.
+* F1 is the first edge with ``core_rst_n`` high.
+* G1 is the first edge after ``core_rst_n`` falls.
 
 .. list-table::
    :header-rows: 1
@@ -917,39 +933,62 @@ and no other word changes.
      - ``fab_rst_n`` alone
    * - Cleared
      - Every core register, at once or within two ``core_clk`` edges. The sequencer is STOPPED,
-       ``FLAGS`` are 0, the ADC inputs go idle. Within two ``fab_clk`` edges both FIFOs are
-       emptied and the bridge is cleared.
-     - Every fabric register at once. Within two ``core_clk`` edges both FIFOs are emptied and the
-       bridge's core side is cleared.
+       ``FLAGS`` are 0, the ADC inputs go idle. The fabric sides of both FIFOs and of the bridge
+       are cleared at G3.
+     - Every fabric register at once. The core sides of both FIFOs and of the bridge are cleared
+       at the third ``core_clk`` edge after ``fab_rst_n`` falls.
    * - Keeps running
      - The crossing bus. The AHB-Lite port answers.
      - The sequencer, the clusters, the RAM units, the ADC capture and all core registers. The
        crossing bus.
-   * - Ports during reset
-     - ``sin_ready`` and ``sout_valid`` low, ``irq`` low. An access that the core side answered
-       before the reset completes normally. Any other access in flight, and any new access,
-       gets ERROR.
-     - ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY, ``ahb_hrdata`` 0, ``sin_ready`` and
-       ``sout_valid`` low, ``irq`` low. An access in flight is dropped, and a write in it may or
-       may not have been made.
    * - Array side during reset
      -
      - Pops and pushes are refused as for an empty input FIFO and a full output FIFO. A waiting
        program keeps waiting.
-   * - First cycles after release
-     - The core domain runs from the second or third ``core_clk`` edge after release. An AHB-Lite
-       transfer sampled at the first to third ``fab_clk`` edge after release gets ERROR, at the
-       fourth ERROR or OKAY, and from the fifth on it is performed. The first input word can be
-       taken at the fourth or fifth edge.
-     - A transfer sampled at the first or second ``fab_clk`` edge after release gets ERROR and
-       makes no access. At the third it gets ERROR or is performed, and from the fourth on it is
-       performed, with extra wait states until the core side has also seen the release. The
-       first input word can be taken at the third or fourth edge. ``irq`` follows the flags again
-       by the fifth edge.
+   * - After release
+     - The core domain runs from the second or third ``core_clk`` edge after ``core_rst_n`` rises.
+       The registers are at their reset values and must be written again before a start, while
+       the control memory and the RAM units keep their contents.
+     - ``irq`` follows the flags again by E5. An access that is performed from E3 on can have
+       extra wait states until the core side has also seen the release.
+
+``irq`` goes low during either reset. The ports show the following in the first cycles after each
+reset edge. A transfer is sampled at the edge that ends its address phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - Event
+     - AHB-Lite
+     - ``sin_ready``
+     - ``sout_valid``
+   * - ``fab_rst_n`` low
+     - ``ahb_hreadyout`` 1, OKAY, ``ahb_hrdata`` 0. An access in flight is dropped, and a write in
+       it may or may not have been made.
+     - 0
+     - 0, and ``sout_data`` 0
+   * - ``fab_rst_n`` rises
+     - A transfer sampled at E1 or E2 gets the two-cycle ERROR response, makes no register access
+       and does not set ``ERR_ACCESS``. From E3 transfers are performed.
+     - high after E3, so the first word is taken at E4
+     - with the core pushing continuously, the first word after E7 at the earliest
+   * - ``core_rst_n`` falls
+     - Transfers sampled from G3 on get ERROR. An access in flight ends with ERROR, unless the core
+       side had already answered it, in which case it can still complete with OKAY.
+     - low after G3
+     - low after G3
+   * - ``core_rst_n`` rises
+     - Transfers sampled at F1 to F3 get ERROR. From F4 transfers are performed.
+     - high after F4, so the first word is taken at F5
+     - depends on when the core pushes again, and is first seen after F6 or F7
+
+Note that after ``core_rst_n`` falls, ``sin_ready`` can stay high for up to three ``fab_clk``
+cycles. Words taken at G1 to G3 enter a FIFO that is being cleared, and they are lost.
 
 The AHB-Lite protocol keeps ``ahb_hreadyout`` high in reset, so the port cannot hold off a transfer
 that arrives while its reset is still being released. It answers such a transfer with ERROR
-instead.
+instead of ignoring it.
 
 Start and stop
 --------------

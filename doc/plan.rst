@@ -141,7 +141,10 @@ Stream FIFOs and the AHB-Lite bridge
 The input and output streams are 32-bit valid/ready ports on ``fab_clk``. Each passes through an
 asynchronous FIFO of 16 entries with Gray-coded pointers and two-flop synchronizers. A full FIFO
 refuses writes and an empty one refuses reads. A refused access from the array side sets a sticky
-flag.
+flag. Behind the output FIFO, a two-entry stage on ``fab_clk`` drives ``sout_valid`` and
+``sout_data``. The port then comes from ``fab_clk`` flops instead of the FIFO storage, which is
+written on ``core_clk`` and would leave only 2.5 ns of the crossing bound before the 10 ns output
+delay.
 
 The AHB-Lite slave runs on ``fab_clk`` and accepts word accesses. Each access crosses to a
 core-domain register bus through a four-phase request and acknowledge handshake. Address, write
@@ -239,88 +242,228 @@ cycle.
 Filter schedule
 ---------------
 
-.. note::
+This is the schedule that the reference model builds and runs for the cases ``fir_adc`` and
+``fir_fifo``, and that the testbench loads. All four clusters get the same configuration, except
+that the phase-0 MAC context of ``u_cluster0`` is MUL instead of MULT, because pair 0 of its
+``trk_in`` carries the array input and pairs 1 to 3 are zero.
 
-   This table is completed from the reference model, which derives the exact cycle of every
-   operation from the pipeline rules above and writes the configuration and the control-memory
-   image. Until then, the phase column gives the word of the period in which the unit issues, and
-   operand codes are those of *Ports and registers*.
+The word of phase k in period P is issued in cycle i = 4P + k, which is its edge 0 in the
+pipeline table above. Each cluster has one distribution register, so all four clusters see the
+word at the same edges. The edges that the filter relies on are these.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 14 14 60
+   :widths: 16 84
 
-   * - Cluster
-     - Unit
+   * - Edge
+     - Event for the word of cycle i
+   * - i+4
+     - Cluster entry register. The RAM units register the generator addresses, and the
+       generators step.
+   * - i+5
+     - Decoded controls. Both SRAM ports are read. In ``fir_fifo`` the popping word of phase 3
+       loads the array input register.
+   * - i+5 to i+6
+     - Step X
+   * - i+6
+     - ALU results, register-file shift, track registers, MAC operands and the memory read words
+       are captured. The output word of phase 2 is formed and pushed.
+   * - i+7
+     - MAC product
+   * - i+8
+     - MAC accumulator, with T taken in the cycle before
+
+In cluster c (taps 8c to 8c+7) the units run as follows in phase k. MACm stands for MAC0 to MAC3,
+and operand codes are those of *Ports and registers*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 9 33 28 16
+
+   * - Unit
      - Phase
-     - Operand source
-   * - all
-     - RAM unit c
-     - k-1
-     - port 0 reads {hA[8c+2k+1], hA[8c+2k]}, port 1 reads {hB[8c+2k+1], hB[8c+2k]}
-   * - all
-     - MAC0
-     - k
-     - A from ``mem_rdata0`` low half (code 12), B from RF0 port 0, entry 2k
-   * - all
-     - MAC1
-     - k
-     - A from ``mem_rdata0`` high half (code 13), B from RF0 port 1, entry 2k+1
-   * - all
-     - MAC2
-     - k
-     - A from ``mem_rdata1`` low half (code 14), B from RF1 port 0, entry 2k
-   * - all
-     - MAC3
-     - k
-     - A from ``mem_rdata1`` high half (code 15), B from RF1 port 1, entry 2k+1
-   * - 1 to 3
-     - MACk
-     - 0
-     - MULT, T from track pair k (the west cluster's MACk chain), taken two steps after issue
-   * - 0
-     - MACk
-     - 0
-     - MUL, no chain input
-   * - all
-     - MACk
-     - 1 to 3
-     - MAC
-   * - all
-     - DRV
+     - Operation
+     - Operands
+     - Result
+   * - RAM unit c
+     - every
+     - port 0 reads word k (generator 0: base 0, S0 1, modulo 4), port 1 reads word 4+k
+       (generator 1: base 4, S0 1, modulo 4)
+     -
+     - ``mem_rdata0`` and ``mem_rdata1`` at i+6
+   * - MAC0
+     - 0, then 1 to 3
+     - MULT with T from pair 0 (MUL in cluster 0), then MAC
+     - A code 12, hA[8c+2k]. B code 8, RF0 entry 2k.
+     - accumulator at i+8
+   * - MAC1
+     - 0, then 1 to 3
+     - MULT with T from pair 1 (MUL in cluster 0), then MAC
+     - A code 13, hA[8c+2k+1]. B code 9, RF0 entry 2k+1.
+     - accumulator at i+8
+   * - MAC2
+     - 0, then 1 to 3
+     - MULT with T from pair 2 (MUL in cluster 0), then MAC
+     - A code 14, hB[8c+2k]. B code 10, RF1 entry 2k.
+     - accumulator at i+8
+   * - MAC3
+     - 0, then 1 to 3
+     - MULT with T from pair 3 (MUL in cluster 0), then MAC
+     - A code 15, hB[8c+2k+1]. B code 11, RF1 entry 2k+1.
+     - accumulator at i+8
+   * - RF0, RF1
+     - every
+     - port 0 reads entry 2k and port 1 entry 2k+1
+     -
+     - during step X
+   * - RF0, RF1
+     - 3
+     - shift, entry 0 takes the result register of ALU0 (RF0) or ALU1 (RF1) as it was before
+       this step
+     -
+     - i+6
+   * - DRV
      - 2
-     - tracks 2k and 2k+1 from MACk's accumulator (select 1), the finished chain
-   * - all
-     - DRV
+     - select 1 on every track, so pair m carries the accumulator of MACm
+     -
+     - during step X
+   * - DRV
      - 3
-     - track 0 from RF0 port 1 and track 1 from RF1 port 1 (select 3), entry 7
-   * - 1 to 3
-     - ALU0, ALU1
+     - select 3 on tracks 0 and 1, which puts port 1 of RF0 (entry 7) on track 0 and port 1 of
+       RF1 (entry 7) on track 1
+     -
+     - during step X
+   * - ALU0
      - 3
-     - PASS of track 0 and track 1 (samples from the west)
-   * - 0
-     - ALU0, ALU1
+     - PASS
+     - A code 0, track 0 (RF0 entry 7 of the cluster to the west, or the low half of the array
+       input register)
+     - i+6
+   * - ALU1
      - 3
-     - PASS of track 0 and track 1 (array input register)
-   * - all
-     - RF0, RF1
-     - 3
-     - shift in the ALU0 and ALU1 result registers
+     - PASS
+     - A code 1, track 1 (RF1 entry 7 of the cluster to the west, or the high half of the array
+       input register)
+     - i+6
    * - I/O unit
-     - output
      - 2
-     - push {chain 2 + chain 3, chain 0 + chain 1} from cluster 3's track pairs, shifted
+     - push with ``out_mode`` 1 and ``out_shift`` 15
+     - ``trk_out`` of ``u_cluster3``
+     - i+6
+   * - I/O unit
+     - 3
+     - pop, in ``fir_fifo`` only
+     -
+     - array input register at i+5
+
+The units share six fields of the control word, one context for each phase in which they issue.
+ALU2, ALU3 and the memory write port listen to field 15, which every word leaves at 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 18 18 18 18
+
+   * - Field
+     - Units
+     - Phase 0
+     - Phase 1
+     - Phase 2
+     - Phase 3
+   * - 0
+     - MAC0 to MAC3
+     - context 0 (MULT or MUL)
+     - context 1 (MAC)
+     - context 1
+     - context 1
+   * - 1
+     - RF0, RF1
+     - context 0
+     - context 1
+     - context 2
+     - context 3 (shift)
+   * - 2
+     - ALU0, ALU1
+     - idle
+     - idle
+     - idle
+     - context 0 (PASS)
+   * - 3
+     - DRV
+     - idle
+     - idle
+     - context 0 (chains)
+     - context 1 (samples)
+   * - 4
+     - RAM units 0 to 3
+     - context 0 (both reads, both steps)
+     - context 0
+     - context 0
+     - context 0
+   * - 5
+     - I/O unit
+     - idle
+     - idle
+     - context 0 (push)
+     - idle, or context 1 (pop) in ``fir_fifo``
+
+Loops 0, 1 and 2 all span words 0 to 3. ``fir_adc`` counts 25, 6 and 4 for 600 periods, and
+``fir_fifo`` 25, 6 and 1 for 150. Each loop event clears the generators' level-0 offset, so every
+period reads the same four words.
+
+The coefficients of phase k are operands from ``mem_rdata0`` and ``mem_rdata1``, which hold the
+data read by the previous word, so they are read in phase k-1. The generators start at offset 0
+with the first word of the program, so RAM unit c holds the pair of phase (j+1) mod 4 at word j.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - RAM word
+     - Content, with m = (j+1) mod 4 for j = 0 to 3
+   * - j
+     - {hA[8c+2m+1], hA[8c+2m]}
+   * - 4+j
+     - {hB[8c+2m+1], hB[8c+2m]}
+
+The first phase 0 after a reset multiplies the cleared memory read registers with an empty
+window, which adds zero.
+
+Chains and window timing
+------------------------
+
+The edges below count an unbroken run. Bubbles delay them, but the same relations hold in valid
+words.
+
+The chain of MACm in period P starts with the MULT whose accumulator update is at edge 4P+8, and
+ends with the MAC of phase 3 at edge 4P+11. The finished sum stays in the accumulator for one step
+only, from edge 4P+11 to 4P+12, because the next MULT overwrites it. That step is step X of the
+phase-2 word of period P+1, in which the cluster drives the sum onto pair m. It is also step X+2
+of the east cluster's phase-0 word of period P+1, whose MULT takes the pair as T. The chain has no
+slack, and it works only because T is taken in step X+2 and not in step X.
+
+A sample leaves a cluster from window entry 7 in phase 3 of period P, enters the east cluster's
+ALU register at edge i+6 of the same word, and is shifted into the east window in phase 3 of
+period P+1. The east window therefore lags the west one by nine samples, eight entries and one
+period in the ALU register. During period P, entry e of RF0 in cluster c holds xA[P - 2 - 9c - e],
+and RF1 holds channel B in the same way. The partial sum of cluster c reaches ``u_cluster3`` after
+3 - c periods and is pushed one period later. The lags add up to the direct form, and the word
+pushed in period P holds y[P - 6] of the input stream, so ``fir_fifo`` begins with six words of
+pipeline fill, which are zero after a reset.
+
+In ADC mode the array input register changes at every sample-ready pulse, once in four cycles,
+and the phase-3 step reads it once a period. The pulse that takes the sequencer from ARMED to
+RUNNING loads sample 0 at the edge at which the first word is issued, and the first phase-3 step
+reads sample 2. The word pushed in period P therefore holds y[P - 4] of the ADC's samples.
 
 Sizing parameter
 ================
 
-``MULTS_PER_CLUSTER`` in the package ``rda_pkg`` sets the MAC units of all clusters. It is planned
-at 4 and may be set from 3 to 5 once trial synthesis gives the area. It is never overridden at an
-instance, so all four clusters stay identical. The peak rate is 4 x ``MULTS_PER_CLUSTER`` products a
-cycle, so 3 gives 12 and misses the goal of 16. A fifth MAC unit finds no free operand in the
-filter schedule, so 5 keeps the filter at 16 a cycle and only adds area. The multiplier count
-moves the cluster's size more than any other choice, so the floorplan follows the first synthesis
-at the chosen value.
+``MULTS_PER_CLUSTER`` in the package ``rda_pkg`` sets the MAC units of all clusters. It may lie
+between 3 and 5, and it is never overridden at an instance, so all four clusters stay identical.
+The peak rate is 4 x ``MULTS_PER_CLUSTER`` products a cycle, so 3 gives 12 and misses the goal of
+16. The filter schedule feeds four MAC units from two memory words and the four register-file read
+ports, which leaves no operand for a fifth unit, so 5 only adds area. The value therefore stays at
+4 after trial synthesis, and the floorplan is sized for it.
 
 Clocks, resets and scan
 =======================
@@ -369,6 +512,13 @@ through two more flops, and uses the result as a synchronous clear. Logic that t
 samples therefore changes only on that domain's clock edge. All four synchronizers are bypassed by
 ``scan_mode``.
 
+The AHB-Lite response logic is released sooner. AHB-Lite deasserts its reset synchronously to the
+bus clock, so the slave's state machine leaves reset through a single flop at the first
+``fab_clk`` edge with ``fab_rst_n`` high. The two flops that drive ``ahb_hreadyout`` and
+``ahb_hresp`` are cleared by the raw pin alone and are already running at that edge. A transfer
+that the port samples while the fabric domain's own two-flop reset is still active gets the
+two-cycle ERROR response and makes no access, so no transfer is ignored with OKAY.
+
 ``core_srst`` is the core reset with both assertion and release registered on ``core_clk``. It
 clears the RAM units, the control-SRAM interface, the load branches and the ADC capture, which
 feed the SRAMs and the ADC, and it is also the reset of the four clusters. A cluster's memory-write
@@ -383,9 +533,10 @@ Scan and clock gating
 ---------------------
 
 The design has full scan. Chains stay within one clock domain and hold at most about 1,000 flops.
-Each cluster has four chains to its scan ports. The top adds three chains on ``core_clk`` and
-two on ``fab_clk``, and connects all 21 to the top-level scan ports. The crossing-bus stages are
-scanned like other flops.
+Each cluster has four chains to its scan ports, and in the placed cluster its 2,952 flops form
+four chains of 738. The top's own 3,336 core flops need four chains on ``core_clk``, and its fabric flops take two on
+``fab_clk``. The top connects all 22 chains to the top-level scan ports, in the order given in
+*Integration notes*, section Scan. The crossing-bus stages are scanned like other flops.
 
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind a wrapper, with the test enable on
 ``scan_en``. The context registers, which are most of a cluster's flops, are gated by register
@@ -397,25 +548,56 @@ Floorplan
 Cluster
 -------
 
-The cluster is sized from the architects' estimate of 16,000 cells. At about 12 um2 a cell this is
-192,000 um2 of cells, and at 50% utilization a core of 384,000 um2. A 1.5:1 rectangle of that area
-is 759 x 506 um. With a core margin for the pins and rounding to whole rows, the cluster is about
-765 x 515 um. Both sizes follow the cell count of the first synthesis, which has not been run yet.
+The cluster was first sized from the architects' estimate of 16,000 cells. At about 12 um2 a cell
+this is 192,000 um2 of cells, and at 50% utilization a core of 384,000 um2. A 1.5:1 rectangle of
+that area is 759 x 506 um, or about 765 x 515 um with a margin for the pins.
+
+The flow now sizes the core from the synthesized area, at 50% utilization and an aspect ratio of
+0.667, with a margin of 4 um. The netlists so far are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 12 14 30
+
+   * - Netlist
+     - Cells
+     - Area (um2)
+     - Run
+   * - commit 1532a67, without the kit's adder map
+     - 26,454
+     - 257,561
+     - cluster-r3, placed in cluster-r3 to cluster-r5
+   * - commit 71c3f86, bus-hop paths restructured
+     - 26,303
+     - 252,500
+     - cluster-r6
+   * - commit 81f13f2, prefix networks built from kit cells
+     - 28,185
+     - 263,395
+     - trial synthesis of commit 81f13f2, not placed
+
+With the cluster-r3 netlist the core is 878.8 x 586.2 um and the cluster 886.8 x 594.2 um
+(1.49:1), at a starting utilization of 50.4%. The cell count is 1.65 times the estimate, but the
+cells average 9.7 um2 instead of 12, so the area is 1.34 times the estimate. The netlist of commit
+81f13f2 is 1.76 times the estimated count. Both lie within the specification's limit of
+1.5 x 32,000 = 48,000 cells for the partition. At the same utilization, the area of commit 81f13f2
+makes the cluster about 1% larger in each direction.
 
 The cluster is laid out along its data flow. West switches, taps and ALUs are placed near the west
 edge, the MAC units and register files in the middle, and drive multiplexers, track registers and
 east switches near the east edge. Track pins are on met3, and the pin of bit i has the same y on
 both edges, so that the channel wires are straight. The control word, configuration bus and scan
-pins are on the south edge. The clock, reset and memory pins are on the north edge.
+pins are on the south edge. The clock, reset and memory pins are on the north edge. Note that the
+placer has not followed this order yet. In cluster-r3 it put the MAC units in the north-west and
+the configuration registers in the south half, and no placement guidance has been tried.
 
 Top
 ---
 
-The die width comes from the cluster row. Four clusters of 765 um and three channels of 30 um take
-3,150 um, and a strip of 100 um at each end holds the array input logic in the west and the output
-logic in the east. The die is therefore 3,350 um wide, and the 2:1 shape makes it 1,675 um high.
-
-From south to north the bands add up to the die height.
+The die width comes from the cluster row. Four clusters of 886.8 um, three channels of 30 um, a
+strip of 50 um at each end for the array input logic (west) and output logic (east), and a margin
+of 10 um on each side give 3,757.2 um. The height is the sum of the bands below and the two
+margins.
 
 .. list-table::
    :header-rows: 1
@@ -427,15 +609,16 @@ From south to north the bands add up to the die height.
    * - South
      - 420
      - ``u_adc`` (420 x 360) against the south edge at x of about 200, with its keep-out. The two
-       control SRAMs (480 x 398) side by side at the centre, 22 um off the south edge because
-       their write port has 38 pins on its south side. The sequencer, the first control-word
-       registers, and the distribution registers of ``u_cluster0`` and ``u_cluster3``.
+       control SRAMs (480 x 398) side by side at the centre, 20 um above the core's south edge
+       because their write port has 38 pins on its south side. The sequencer, the first
+       control-word registers, and the distribution registers of ``u_cluster0`` and
+       ``u_cluster3``.
    * - Channel
      - 30
      - Control-word and configuration wires into the cluster row, and the distribution registers
        of ``u_cluster1`` and ``u_cluster2``, which stand above the control SRAMs.
    * - Clusters
-     - 515
+     - 594.2
      - ``u_cluster0`` to ``u_cluster3`` with 30 um channels, input strip west, output strip east.
    * - RAM units
      - 90
@@ -444,25 +627,37 @@ From south to north the bands add up to the die height.
    * - SRAMs
      - 417
      - ``u_ram0`` to ``u_ram3`` (683 x 417) in R0, each centred over its cluster, port 0 facing
-       south. The 112 um gap east of each SRAM carries port 1 address and read data.
-   * - Port 1 channel
-     - 33
-     - Port 1 read data, clock and two address bits leave each SRAM on its north edge (met4 pins)
-       and run east on met3 to the gap. 33 um holds 48 met3 tracks for these 35 wires.
+       south. The gap of 233.8 um east of each SRAM carries port 1 address and read data.
    * - Crossing bus
      - 120
      - 136 wires on met3 with repeaters, west stage at the west end, east stage at the east end.
    * - Fabric
      - 50
      - AHB-Lite slave, bridge, FIFOs and interrupt, with their pins on the north edge.
-   * - Total
-     - 1,675
+   * - Margins
+     - 2 x 10
      -
+   * - Total
+     - 1,741.2
+     -
+
+The top's synthesis gave 22,415 cells (top-r5), 1.32 times the estimate of 17,000. Its die in
+top-r5 is 3,757.2 x 1,741.2 um, which is 2.16:1 and misses the specification's 2:1 shape. The cause
+is the cluster, which is larger than planned. Its width counts four times in the die width, and its
+height only once in the die height. With the planned 765 x 515 um cluster the same bands would have
+given 3,270 x 1,662 um.
+
+Port 1 of each SRAM has its read data, clock and two address bits on met4 pins at its north edge,
+35 wires that must run east to the gap beside the SRAM. The plan gave them a channel of 33 um
+between the SRAMs and the crossing-bus band, which the floorplan of top-r5 does not have, because
+its SRAM band meets the crossing-bus band. Whether these wires stay out of the crossing-bus band is
+open until the top is routed.
 
 The crossing-bus band is sized from the met3 pitch of 0.68 um. At 80% use, 136 wires need 170
 tracks, which is 116 um, so the band is 120 um. It keeps to itself, so the bus meets neither the
-ADC keep-out nor the SRAMs, whose obstructions cover met1 to met4. The same band holds the 136 pins
-on each side edge at 77% of its tracks.
+ADC keep-out nor the SRAMs, whose obstructions cover met1 to met4. The 136 pins on each side edge
+are kept 2 um inside the band, and the remaining 116 um hold 170 met3 tracks, so the pins take 80%
+of them.
 
 The ADC keeps a 40 um cell keep-out on its three inner sides, and no top-level routing passes over
 it below met5. Its region, about 500 x 400 um with the keep-out, takes the west end of the south
@@ -488,15 +683,15 @@ split as 1.0% inside the cluster and 1.5% at the top, which is 16 mV and 24 mV a
 analysis takes 8 mW for each 512x32 SRAM, 5 mW for each 256x32 SRAM and 12 mW for the ADC on
 ``VDDA``, which is 42 mW on ``VDD`` and 6.7 mA on ``VDDA``.
 
-Note that the top's analysis must also carry each cluster's power at the cluster's supply pins.
-The top sees a cluster only as a macro, so without a power entry for ``rda_cluster`` the four
-clusters would draw nothing. That entry is the cluster's power from the cluster-level run of
-the workload, which has not been made yet.
+Note that the top's analysis must also carry each cluster's power at the cluster's supply pins,
+because the top sees a cluster only as a macro. The sign-off command takes each hardened block's
+power, by default, from that block's own sign-off run, in which the top's workload is simulated
+with the cluster in place. The top's IR analysis therefore depends on the cluster's sign-off run.
+Neither has been run yet.
 
 The top's check holds each rail to 1.5%, so ``VDDA`` gets 27 mV of 1.8 V although it has no
-cluster share. With 6.7 mA at the far end, a
-strap path of up to 4.0 ohm meets it. One 10 um met5 strap of 360 um is about 1.0 ohm at
-0.029 ohm per square, so two such straps leave a wide margin.
+cluster share. With 6.7 mA at the far end, a strap path of up to 4.0 ohm meets it. One 10 um met5
+strap of 360 um is about 1.0 ohm at 0.029 ohm per square, so two such straps leave a wide margin.
 
 Timing budgets
 ==============
@@ -585,6 +780,11 @@ top's view of the clock. The budgets are handed over once flat timing has confir
 the ff corner is checked flat across the channel, because a cluster-level run cannot see the skew
 between clusters.
 
+The placed cluster does not meet these budgets yet. In cluster-r6 the capture half took 8.78 ns
+after the pin and the launch half 4.17 ns. The trial synthesis of commit 81f13f2, whose prefix
+networks are built from kit cells, gives 5.40 ns and 2.30 ns without wires, but it has not been
+placed.
+
 The memory read path is expected to be the tightest path of the top. SRAM read data follow the
 falling edge at 6.25 ns plus about 0.6 ns of macro delay, which leaves about 3.1 ns for the
 forwarding multiplexer and up to 1 mm of wire to ``mem_rdata`` within its 10.0 ns. In the same
@@ -597,9 +797,16 @@ Control word
 ------------
 
 The control word must reach the farthest cluster within four cycles of the program-counter update,
-SRAM read included. The pipeline above reaches the cluster entry register at edge 4. No stage
-travels more than 1.3 mm, and the longest, from the control SRAMs to the distribution register
-below ``u_cluster0``, is about 1.2 mm.
+SRAM read included. The pipeline above reaches the cluster entry register at edge 4, and the
+control-word latency check measures exactly four cycles at every cluster in RTL simulation. Each
+distribution register set is kept as its own copy below its cluster, because synthesis would
+otherwise merge the four equal sets into one.
+
+No stage was to travel more than 1.3 mm. The longest runs from the control SRAMs at the centre of
+the die to the distribution register below ``u_cluster0``. In the planned die the centre of
+``u_cluster0`` lay about 1.19 mm west of the die centre, and in the die of top-r5 it lies about
+1.38 mm west, so this stage is now longer than planned. Its timing with routed wires is not known
+yet.
 
 ADC
 ---
@@ -673,10 +880,16 @@ specification, not from the RTL, and also tests the clusters where they stand.
      - Stop and restart in mid-program, and a start while running.
    * - ``+test=bus``
      - AHB-Lite rules, including ERROR on the locked regions while running.
+   * - ``+test=random``
+     - A random program over every unit, at full rate and then again with input gaps and sink
+       stalls, checked against the model's output words and memories.
+   * - ``+test=regs``
+     - Every register of the top and of the four clusters written and read back, and again after
+       a core reset.
 
 The project's own scripts cover what the sign-off command does not measure:
 
-* a scan shift simulation through all 21 chains, which also shows the ADC inputs constant
+* a scan shift simulation through all 22 chains, which also shows the ADC inputs constant
 * a short four-state simulation in Icarus, in which no control output is unknown after reset
 * flat timing across both levels with each level's extracted parasitics, at ss and ff, for the
   bus hop and the channel hold
@@ -691,7 +904,49 @@ the command and the scripts above. CI runs the lock, design and bench checks, th
 each level, and the flow of the cluster through global placement. Open items stand in
 ``signoff/pending`` with their figures.
 
-No run has been made yet, so this document gives no measured figure.
+Results
+-------
+
+The results so far are these. Run names are those of the run table in *Runs*. The design has
+been placed at both levels but not routed, so every timing figure below uses estimated wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 40 24
+
+   * - Check
+     - Result
+     - Run
+   * - Testbench, all twelve runs on the RTL
+     - pass
+     - bench check of ``signoff`` on ``rda``
+   * - Filter throughput
+     - 16.0 MACs per cycle (goal 16)
+     - ``+test=fir_adc``
+   * - Four-state simulation
+     - pass, no control output unknown in 632 samples
+     - four-state script
+   * - Control-word latency
+     - four cycles at every cluster
+     - control-word latency check
+   * - Scan shift
+     - pass, four chains of 738 in the placed cluster, 22 chains in the placed top
+     - scan shift simulation
+   * - Cluster setup at placement
+     - WNS -1.91 ns, TNS -180 ns
+     - cluster-r6
+   * - Top setup at placement
+     - WNS -5.75 ns, TNS -1,359 ns
+     - top-r5
+   * - Flat timing with extracted parasitics
+     - not run yet
+     -
+   * - Static IR drop
+     - not run yet
+     -
+   * - Routing, DRC and LVS
+     - not run yet
+     -
 
 References
 ==========
