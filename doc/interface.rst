@@ -167,7 +167,7 @@ states depends on the clock phase, and one access completes before the next is t
 the standard two-cycle ERROR response.
 
 A stream word moves at a rising edge of ``fab_clk`` at which valid and ready are both high.
-``sout_data`` is stable while ``sout_valid`` is high and ``sout_ready`` low. Every output on
+``sout_data`` is stable while ``sout_valid`` is high and ``sout_ready`` low, and it keeps the last word offered while ``sout_valid`` is low (0 after a fabric reset). Every output on
 ``fab_clk`` comes straight from a ``fab_clk`` flop.
 
 ``xbus_out`` repeats ``xbus_in`` two ``fab_clk`` edges later, in both modes and during either

@@ -147,6 +147,7 @@ module rda_tb;
 
   rda_tb_sink u_sink (
     .clk         (fab_clk),
+    .fab_rst_n   (fab_rst_n),
     .clear       (sink_clear),
     .check       (sink_check),
     .expect_base (sink_base),

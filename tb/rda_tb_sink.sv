@@ -2,6 +2,7 @@
 
 module rda_tb_sink (
   input  logic        clk,
+  input  logic        fab_rst_n,
   input  logic        clear,
   input  logic        check,
   input  int          expect_base,
@@ -47,6 +48,10 @@ module rda_tb_sink (
     end
     if (protocol && held && sout_valid && sout_data !== held_data) begin
       $display("sink: sout_data changed from %08h to %08h while refused at %0t", held_data, sout_data, $time);
+      protocol_errors <= protocol_errors + 1;
+    end
+    if (protocol && fab_rst_n && !sout_valid && sout_data !== held_data) begin
+      $display("sink: sout_data changed from %08h to %08h while sout_valid was low at %0t", held_data, sout_data, $time);
       protocol_errors <= protocol_errors + 1;
     end
     held <= sout_valid && !sout_ready;
