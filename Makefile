@@ -58,5 +58,36 @@ early-top: top-synth
 include flow/flow.mk
 include scripts/checks.mk
 
+# Whole build to GDS and the full sign-off of both levels
+# The cluster is finished and its views are written from the routed database before the top starts,
+# so the top is placed and routed with the final abstract.
+.PHONY: top-final handoff
+
+top-final: top-place
+	$(TOP_FLOW) cts route finish
+
+signoff: cluster-final
+	$(MAKE) --no-print-directory cluster-views
+	$(MAKE) --no-print-directory top-final
+	signoff run signoff/rda_cluster.toml -j $(CORES) --out $(BUILD)/signoff/rda_cluster
+	signoff run signoff/rda.toml -j $(CORES) --out $(BUILD)/signoff/rda
+	$(MAKE) --no-print-directory project-checks
+
+# Hand-off views for chip integration
+HANDOFF = $(BUILD)/handoff
+
+handoff: signoff
+	mkdir -p $(HANDOFF)
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.sdc $(HANDOFF)/
+	cp $(BUILD)/signoff/rda/parasitics/*.spef $(HANDOFF)/
+	for corner in $(VIEW_CORNERS); do \
+	  $(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/write_views.tcl) \
+	    VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(HANDOFF)) \
+	    VIEW_SDC=$(abspath constraints/rda.views.sdc) RUN_LOG_NAME_STEM=handoff_$$corner || exit 1; \
+	done
+	cp -r $(CLUSTER_VIEWS) $(HANDOFF)/rda_cluster
+	cp $(CLUSTER_RESULTS)/6_final.gds $(HANDOFF)/rda_cluster/
+	cp views/dual_adc12/* $(HANDOFF)/
+
 clean:
 	rm -rf $(BUILD)/*

@@ -35,11 +35,12 @@ export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky
 
 # Floorplan bands, south to north, in um
 # The die follows the cluster's abstract: four clusters and three channels wide, and the
-# bands of the plan with the cluster's own height.
+# bands of the plan with the cluster's own height. The RAM-unit band takes whatever height
+# the die needs to stay 2:1, at least the plan's 90 um.
 export TOP_MARGIN = 10
 export TOP_SOUTH_BAND = 420
 export TOP_SOUTH_CHANNEL = 30
-export TOP_RAM_UNIT_BAND = 90
+TOP_RAM_UNIT_BAND_MIN = 90
 export TOP_SRAM_BAND = 417
 export TOP_XBUS_BAND = 120
 export TOP_FABRIC_BAND = 50
@@ -48,6 +49,12 @@ export TOP_ARRAY_STRIP = 50
 export TOP_ADC_X = 200
 export TOP_ADC_KEEPOUT = 40
 CLUSTER_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(CLUSTER_VIEWS)/rda_cluster.lef 2>/dev/null)
+export TOP_RAM_UNIT_BAND := $(shell echo $(CLUSTER_SIZE) | awk '{ \
+  width = 2 * $(TOP_ARRAY_STRIP) + 4 * $$1 + 3 * $(TOP_CLUSTER_CHANNEL) + 2 * $(TOP_MARGIN); \
+  fixed = 2 * $(TOP_MARGIN) + $(TOP_SOUTH_BAND) + $(TOP_SOUTH_CHANNEL) + $$2 + $(TOP_SRAM_BAND) + $(TOP_XBUS_BAND) + $(TOP_FABRIC_BAND); \
+  band = width / 2 - fixed; \
+  if (band < $(TOP_RAM_UNIT_BAND_MIN)) band = $(TOP_RAM_UNIT_BAND_MIN); \
+  printf "%.2f", band }')
 TOP_CORE_SIZE := $(shell echo $(CLUSTER_SIZE) | awk '{ \
   printf "%.2f %.2f", 2 * $(TOP_ARRAY_STRIP) + 4 * $$1 + 3 * $(TOP_CLUSTER_CHANNEL), \
     $(TOP_SOUTH_BAND) + $(TOP_SOUTH_CHANNEL) + $$2 + $(TOP_RAM_UNIT_BAND) + $(TOP_SRAM_BAND) + $(TOP_XBUS_BAND) + $(TOP_FABRIC_BAND) }')
@@ -76,3 +83,7 @@ export PLACE_DENSITY = 0.55
 # Routing
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
+export GRT_LAYER_ADJUSTMENTS = met1 0.25 met2 0.25 met3 0.1 met4 0.1 met5 0.1
+
+# Detailed routing
+export DECAP_TARGET_FF = 20000
