@@ -39,5 +39,12 @@ export POST_CTS_TCL = $(HOOK_DIR)/cts_repair.tcl
 export FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.05
 
-# Routing
-export PRE_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/tie_padding.tcl
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/grt_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/antenna_repair.tcl
+# The routing hook repairs antennas with a ratio margin, which the stock repair lacks.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+
+# Detailed routing
+export PRE_DETAIL_ROUTE_TCL = $(HOOK_DIR)/decap.tcl
+export DECAP_SUPPLY_VOLTS = 1.8

@@ -27,14 +27,29 @@ SRAMS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 
 VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
-.PHONY: cluster-synth cluster-place cluster-abstract cluster-floorplan-check floorplan-check
-.PHONY: top-macros top-synth top-place top-floorplan-check
+.PHONY: cluster-synth cluster-place cluster-cts cluster-route cluster-final cluster-abstract cluster-views
+.PHONY: cluster-floorplan-check floorplan-check
+.PHONY: top-macros top-synth top-place top-cts top-route top-floorplan-check
 
 cluster-synth:
 	$(CLUSTER_FLOW) synth
 
 cluster-place: cluster-synth
 	$(CLUSTER_FLOW) place
+
+cluster-cts: cluster-place
+	$(CLUSTER_FLOW) cts
+
+cluster-route: cluster-cts
+	$(CLUSTER_FLOW) route
+
+cluster-final: cluster-route
+	$(CLUSTER_FLOW) finish
+
+# Run one target of the flow alone, without the other level's targets, as in make cluster-orfs-do-grt
+# to restart global routing from the saved clock tree database
+cluster-orfs-%:
+	$(CLUSTER_FLOW) $*
 
 cluster-floorplan-check: cluster-place
 	$(CLUSTER_FLOW) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) \
@@ -43,13 +58,29 @@ cluster-floorplan-check: cluster-place
 floorplan-check: cluster-floorplan-check
 
 # Write one corner a session, so that no view takes another corner's delays
+# The views come from the routed database once it exists, else from the placed one. They are
+# written to a scratch folder and copied over only where they changed, because every newer
+# view makes the top's flow start again from synthesis. The abstract states no antenna values,
+# so every input gets a small gate area, and the top's repair then protects the nets into it.
+CLUSTER_FINAL_ODB = $(CLUSTER_RESULTS)/6_final.odb
+CLUSTER_VIEW_ODB = $(if $(wildcard $(CLUSTER_FINAL_ODB)),$(CLUSTER_FINAL_ODB),$(CLUSTER_PLACED_ODB))
+CLUSTER_NEW_VIEWS = $(CLUSTER_WORK)/views_new
+
 cluster-abstract: cluster-place
-	mkdir -p $(CLUSTER_VIEWS)
+	$(MAKE) --no-print-directory cluster-views
+
+cluster-views:
+	mkdir -p $(CLUSTER_VIEWS) $(CLUSTER_NEW_VIEWS)
+	echo "Writing the cluster views from $(CLUSTER_VIEW_ODB)"
 	for corner in $(VIEW_CORNERS); do \
 	  $(CLUSTER_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/write_views.tcl) \
-	    VIEW_ODB=$(CLUSTER_PLACED_ODB) VIEW_CORNER=$$corner VIEW_DIR=$(CLUSTER_VIEWS) \
+	    VIEW_ODB=$(CLUSTER_VIEW_ODB) VIEW_CORNER=$$corner VIEW_DIR=$(CLUSTER_NEW_VIEWS) \
 	    VIEW_SDC=$(abspath constraints/rda_cluster.views.sdc) \
 	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+	sed -i '/DIRECTION INPUT ;/a\    ANTENNAGATEAREA 0.06 ;' $(CLUSTER_NEW_VIEWS)/rda_cluster.lef
+	for view in $(CLUSTER_NEW_VIEWS)/*; do \
+	  cmp -s $$view $(CLUSTER_VIEWS)/$$(basename $$view) || cp $$view $(CLUSTER_VIEWS)/; \
 	done
 
 # Copy the SRAM views for the flow
@@ -73,6 +104,15 @@ top-synth: cluster-abstract top-macros
 
 top-place: top-synth
 	$(TOP_FLOW) place
+
+top-cts: top-place
+	$(TOP_FLOW) cts
+
+top-route: top-cts
+	$(TOP_FLOW) route
+
+top-orfs-%:
+	$(TOP_FLOW) $*
 
 top-floorplan-check: top-place
 	$(TOP_FLOW) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) \

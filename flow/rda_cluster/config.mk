@@ -24,3 +24,7 @@ export PLACE_DENSITY = 0.62
 # Routing
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
+export GRT_LAYER_ADJUSTMENTS = met1 0.25 met2 0.25 met3 0.1 met4 0.1
+
+# Detailed routing
+export DECAP_TARGET_FF = 20000
