@@ -109,8 +109,65 @@ column give the tool's lines, the diagnosis and the fix.
      - not run
      - 332,900
      - `top-placement`_
+   * - cluster-f1
+     - cluster
+     - 71c3f86
+     - clock tree; global route stopped
+     - -1.22 (after tree)
+     - -152
+     - -0.09
+     - 37,577 (stopped)
+     - not run
+     - 310,585
+     - `cluster-routing`_
+   * - cluster-f2
+     - cluster
+     - 71c3f86
+     - global placement with fences; detailed placement failed
+     - -3.36
+     - -238
+     - not run
+     - congestion 1.82
+     - not run
+     - not recorded
+     - `cluster-routing`_
+   * - cluster-f3
+     - cluster
+     - 71c3f86
+     - clock tree; global route failed (40% start)
+     - -1.58 (after tree)
+     - -169
+     - -0.01
+     - 46
+     - not run
+     - not recorded
+     - `cluster-routing`_
+   * - top-f1
+     - top
+     - 1bd18b9
+     - detailed placement
+     - -3.56
+     - -158
+     - +0.34
+     - congestion 1.54
+     - not run
+     - 4,083,759 with macros
+     - `top-routing`_
+   * - top-f2
+     - top
+     - 088fe49
+     - clock tree; global route stopped
+     - -2.62 (after tree)
+     - -59.9
+     - +0.05
+     - 31,884 (stopped)
+     - not run
+     - 4,098,604 with macros
+     - `top-routing`_
 
 .. _cluster-synthesis: 2026-12-21-cluster-synthesis.rst
 .. _cluster-placement: 2026-12-21-cluster-placement.rst
 .. _cluster-hop: 2026-12-21-cluster-hop.rst
 .. _top-placement: 2026-12-21-top-placement.rst
+.. _cluster-routing: 2026-12-21-cluster-routing.rst
+.. _top-routing: 2026-12-21-top-routing.rst
