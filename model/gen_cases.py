@@ -121,6 +121,8 @@ def generate(root):
             line += ", %d lead zero words, %.2f MACs per cycle" % (report["lead"], report["macs_per_cycle"])
         if "conflicts" in report:
             line += ", %d port 0 reads in a write slot" % report["conflicts"]
+        if "covered" in report:
+            line += ", %d unit and data combinations driven" % report["covered"]
         print(line, flush=True)
         if problems:
             failed += 1

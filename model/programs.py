@@ -176,8 +176,10 @@ def build_model(case, supply=None, drain=None):
     return model
 
 
-def run_case(case, supply=None, drain=None, stop_cycle=None):
+def run_case(case, supply=None, drain=None, stop_cycle=None, watch=None):
     model = build_model(case, supply, drain)
+    if watch:
+        watch(model)
     if not case.start:
         return model, model.run_load()
     cycles = model.run(stop_cycle=stop_cycle)
@@ -590,41 +592,126 @@ def load_reference(case):
 
 
 # Random program over every unit
-RANDOM_SEED = 0x5EED_0E23
+RANDOM_SEED = 0x5EED_0E76
 RANDOM_PROLOGUE = 2
-RANDOM_BODY = 12
+RANDOM_BODY = 48
 RANDOM_EPILOGUE = 2
-RANDOM_COUNTS = (4, 3, 0)
+RANDOM_COUNTS = (2, 2, 2)
 RANDOM_STARTS = 4
 RANDOM_SPREAD = 128
 F_MW = 13
 F_RAM = 14
 F_IO = 15
 CLUSTER_FIELDS = 13
+SLOTS = rm.NUM_CLUSTERS * rm.NUM_CTX
 
-# Operation weights by code, low where a result tends to zero
-ALU_WEIGHTS = (2, 8, 12, 12, 5, 8, 12, 6, 6, 6, 6, 6, 1, 1, 1, 1)
-MAC_WEIGHTS = (2, 10, 10, 8, 6, 5, 3, 1)
+# Operations of one unit index over the four clusters
+SWEEP_OPS = (rm.ALU_ADD, rm.ALU_SUB, rm.ALU_XOR)
+SHIFT_OPS = (rm.ALU_SHL, rm.ALU_SHR, rm.ALU_SRA)
+ALU_REST = [rm.ALU_PASS, rm.ALU_AND, rm.ALU_OR, rm.ALU_MIN, rm.ALU_MAX] + [
+    rm.ALU_SHL, rm.ALU_SHR, rm.ALU_SRA] * 2
+T_OPS = (rm.MAC_MULT, rm.MAC_ADDT, rm.MAC_LDT)
+MAC_RESERVED = 7
+MAC_FILL = [rm.MAC_MAC] * 8 + [rm.MAC_MUL] * 4 + [rm.MAC_CLR] * 2 + [rm.MAC_NOP, MAC_RESERVED]
 
 
 def weighted(rng, weights):
     return rng.choices(range(len(weights)), weights)[0]
 
 
-def random_cluster(setup, rng, c):
-    """Write a random configuration into cluster c and return its MW contexts."""
+def deal(rng, values, count):
+    """Every value at least once, filled up with random picks, in random order."""
+    deck = list(values)
+    deck += [rng.choice(deck[:len(values)]) for _ in range(count - len(deck))]
+    rng.shuffle(deck)
+    return deck
+
+
+def random_data(rng, count):
+    """Random words, words whose halves share leading bits, and small values."""
+    words = []
+    for _ in range(count):
+        kind = rng.randrange(4)
+        if kind == 0:
+            words.append(rng.getrandbits(32))
+        elif kind == 1:
+            low = rng.getrandbits(16)
+            free = (1 << rng.randrange(1, 16)) - 1
+            words.append((low & ~free | rng.getrandbits(16) & free) << 16 | low)
+        elif kind == 2:
+            bits = rng.randrange(1, 21)
+            words.append(rng.randrange(-1 << bits, 1 << bits) & rm.MASK32)
+        else:
+            bits = rng.randrange(1, 11)
+            low = rng.randrange(-1 << bits, 1 << bits) & rm.MASK16
+            high = rng.randrange(-1 << bits, 1 << bits) & rm.MASK16
+            words.append(high << 16 | low)
+    return words
+
+
+def alu_contexts(rng, a):
+    """Contexts of ALU a in every cluster, as [cluster][context]."""
+
+    # Take every operand code on A and on B once with an operation that passes all its bits
+    sources_a = deal(rng, range(16), 16)
+    sources_b = deal(rng, range(16), 16)
+    slots = [(rng.choice(SWEEP_OPS), sa, sb) for sa, sb in zip(sources_a, sources_b)]
+
+    # Give the remaining operations track operands on B, except that one of each pair of shifts
+    # takes both operands from memory, which gives a fresh value and amount in most words
+    shifts = set()
+    for op in ALU_REST + [rng.randrange(12, 16)]:
+        if op in SHIFT_OPS and op not in shifts:
+            shifts.add(op)
+            source_a, source_b = rng.sample(range(12, 16), 2)
+        else:
+            source_a, source_b = rng.randrange(16), rng.randrange(8)
+        slots.append((op, source_a, source_b))
+    rng.shuffle(slots)
+
+    per_cluster = len(slots) // rm.NUM_CLUSTERS
+    contexts = []
+    for c in range(rm.NUM_CLUSTERS):
+        cluster = [alu_ctx(*slot) for slot in slots[per_cluster * c:per_cluster * (c + 1)]]
+
+        # Compare two halves of one input or memory word, which often share their upper bits
+        pair = (0, 1) if c == 0 else (12, 13)
+        if (a + c) % 2:
+            pair = pair[::-1]
+        op = rm.ALU_MAX if (a + c) % 2 else rm.ALU_MIN
+        cluster.insert(rng.randrange(rm.NUM_CTX), alu_ctx(op, *pair))
+        contexts.append(cluster)
+    return contexts
+
+
+def mac_contexts(rng):
+    """Contexts of one MAC index in every cluster, with each T operation on each pair."""
+    slots = [(op, pair) for op in T_OPS for pair in range(4)]
+    slots += [(rng.choice(T_OPS), pair) for pair in range(4)]
+    slots += [(op, rng.randrange(4)) for op in MAC_FILL]
+    rng.shuffle(slots)
+    sources_a = deal(rng, range(16), SLOTS)
+    sources_b = deal(rng, range(16), SLOTS)
+    deck = [mac_ctx(op, a, b, pair) for (op, pair), a, b in zip(slots, sources_a, sources_b)]
+    return [deck[rm.NUM_CTX * c:rm.NUM_CTX * (c + 1)] for c in range(rm.NUM_CLUSTERS)]
+
+
+def random_cluster(setup, rng, c, alu, mac):
+    """Write the configuration of cluster c and return its MW contexts."""
     which = [c]
 
-    # Switches: tracks 0 and 1 carry the input east, so they are mostly passed and never broken east
+    # Switches: tracks 0 and 1 carry the input east, the others of cluster 0 start from results
     west = 0
     for track in range(rm.NUM_TRACKS):
         if track < 2:
             mode = 0 if c == 0 else weighted(rng, (6, 1, 1, 1))
+        elif c == 0:
+            mode = weighted(rng, (0, 2, 2, 1))
         else:
             mode = weighted(rng, (4, 2, 2, 2))
         west |= mode << (2 * track)
     east = 0xFF
-    if c < rm.NUM_CLUSTERS - 1 and rng.random() < 0.5:
+    if c < rm.NUM_CLUSTERS - 1 and rng.random() < 0.25:
         east &= ~(1 << rng.randrange(2, rm.NUM_TRACKS))
     setup.clusters(0x00, west, which)
     setup.clusters(0x01, east, which)
@@ -636,32 +723,37 @@ def random_cluster(setup, rng, c):
     setup.field_b(rng.randrange(CLUSTER_FIELDS), rng.randrange(CLUSTER_FIELDS),
                   rng.randrange(CLUSTER_FIELDS), F_MW, which)
 
-    # Contexts of every unit, with each memory write source in one MW context
-    mw_sources = rng.sample(range(8), 8)
+    # Memory writes take every accumulator and ALU result, mostly as updates
+    mw_sources = [0, 1, 2, 3, 4, 5, rng.choice((4, 5)), rng.choice((6, 7))]
+    rng.shuffle(mw_sources)
+    mw_ops = [weighted(rng, (0, 1, 3, 0) if src < 6 else (1, 2, 6, 1)) for src in mw_sources]
     mw_contexts = []
     for i in range(rm.NUM_CTX):
         for a in range(4):
-            op = weighted(rng, ALU_WEIGHTS)
-            setup.alu(a, i, alu_ctx(op, rng.randrange(16), rng.randrange(16)), which)
+            setup.alu(a, i, alu[a][c][i], which)
         for k in range(rm.MULTS_PER_CLUSTER):
-            op = weighted(rng, MAC_WEIGHTS)
-            setup.mac(k, i, mac_ctx(op, rng.randrange(16), rng.randrange(16), rng.randrange(4)), which)
+            setup.mac(k, i, mac[k][c][i], which)
         for n in range(2):
             wop = weighted(rng, (2, 4, 3, 1))
             setup.rf(n, i, rf_ctx(rng.randrange(8), rng.randrange(8), wop, rng.randrange(8),
                                   rng.randrange(16)), which)
         selects = {track: weighted(rng, (4, 2, 2, 2)) for track in range(rm.NUM_TRACKS)}
         setup.drv(i, drv_ctx(selects), which)
-        mw_contexts.append(mw_ctx(weighted(rng, (1, 4, 4, 1)), mw_sources[i]))
+        mw_contexts.append(mw_ctx(mw_ops[i], mw_sources[i]))
         setup.mw(i, mw_contexts[-1], which)
     return mw_contexts
 
 
-def random_ag(rng):
+def random_ag(rng, shortest, longest):
     # Strides stay below the modulo length and the length at or below 512
-    mod = rng.choice((0, 1, rng.randrange(2, 64), rng.randrange(64, 513)))
-    limit = mod or rm.RAM_WORDS
-    return dict(s0=rng.randrange(limit), s1=rng.randrange(limit), s2=rng.randrange(limit), mod=mod)
+    mod = rng.randrange(shortest, longest + 1)
+    return dict(s0=rng.randrange(1, mod), s1=rng.randrange(mod), s2=rng.randrange(mod),
+                mod=mod % rm.RAM_WORDS)
+
+
+def random_ram_ctx(rng, read1):
+    return ram_ctx(int(rng.random() < 0.75), int(read1 or rng.random() < 0.75),
+                   int(rng.random() < 0.5), int(rng.random() < 0.6))
 
 
 def random_field(rng, probability):
@@ -697,14 +789,45 @@ class MemoryUse:
         return mw in (rm.MW_WRITE, rm.MW_UPDATE)
 
 
+def memory_fields(rng, use, mw_value=None):
+    """RAM and MW field values that keep every update's port 1 read."""
+    while True:
+        ram_value = random_field(rng, 0.8)
+        if mw_value is None:
+            mw_value = random_field(rng, 0.7)
+        if use.legal(ram_value, mw_value):
+            return {F_RAM: ram_value, F_MW: mw_value}
+
+
+def field_columns(rng, fields, length, idle):
+    """Values of each field over the body, which issue every context of the field."""
+    columns = {}
+    for field in fields:
+        issued = rng.sample(range(length), length - idle)
+        contexts = deal(rng, range(rm.NUM_CTX), len(issued))
+        column = [rng.randrange(rm.NUM_CTX) for _ in range(length)]
+        for position, ctx in zip(issued, contexts):
+            column[position] = issue(ctx)
+        columns[field] = column
+    return columns
+
+
 def random_word(rng, use, io_value):
     fields = {f: random_field(rng, 0.8) for f in range(CLUSTER_FIELDS)}
+    fields.update(memory_fields(rng, use))
     fields[F_IO] = io_value
-    while True:
-        fields[F_RAM] = random_field(rng, 0.8)
-        fields[F_MW] = random_field(rng, 0.4)
-        if use.legal(fields[F_RAM], fields[F_MW]):
-            return control_word(fields)
+    return control_word(fields)
+
+
+def body_words(rng, use, io_values):
+    columns = field_columns(rng, list(range(CLUSTER_FIELDS)) + [F_MW], RANDOM_BODY, RANDOM_BODY // 5)
+    words = []
+    for j, io_value in enumerate(io_values):
+        fields = {f: column[j] for f, column in columns.items()}
+        fields.update(memory_fields(rng, use, fields[F_MW]))
+        fields[F_IO] = io_value
+        words.append(fields)
+    return words
 
 
 def head_safe(use, words):
@@ -739,7 +862,7 @@ def random_case():
     setup = case.setup
 
     # Memory images through the load port, one stream at a different offset in each unit
-    image = [rng.getrandbits(32) for _ in range(rm.RAM_WORDS)]
+    image = random_data(rng, rm.RAM_WORDS)
     for r in range(rm.NUM_CLUSTERS):
         setup.top(0x104 + 64 * r, RANDOM_SPREAD * r)
         setup.top(0x108 + 64 * r, rm.RAM_WORDS)
@@ -748,14 +871,19 @@ def random_case():
         setup.top(0x74, data)
     setup.top(0x70, 0)
 
-    mw_contexts = [random_cluster(setup, rng, c) for c in range(rm.NUM_CLUSTERS)]
+    # Cluster configurations from decks shared by the four clusters
+    alu = [alu_contexts(rng, a) for a in range(4)]
+    mac = [mac_contexts(rng) for _ in range(rm.MULTS_PER_CLUSTER)]
+    mw_contexts = [random_cluster(setup, rng, c, alu, mac) for c in range(rm.NUM_CLUSTERS)]
 
-    # RAM units and the I/O unit
-    ram_contexts = [[rng.randrange(16) for _ in range(rm.NUM_CTX)] for _ in range(rm.NUM_CLUSTERS)]
+    # RAM units, with a wide read window on port 0 and a short update window on port 1
+    # Contexts 0 and 1 read port 1 in every unit, so that every MW context has a legal RAM field.
+    ram_contexts = [[random_ram_ctx(rng, i < 2) for i in range(rm.NUM_CTX)]
+                    for _ in range(rm.NUM_CLUSTERS)]
     for r in range(rm.NUM_CLUSTERS):
         setup.ram_ctx(r, ram_contexts[r])
-        for g in range(2):
-            setup.ag(r, g, rng.randrange(rm.RAM_WORDS), **random_ag(rng))
+        setup.ag(r, 0, rng.randrange(rm.RAM_WORDS), **random_ag(rng, 96, 256))
+        setup.ag(r, 1, rng.randrange(rm.RAM_WORDS), **random_ag(rng, 8, 48))
     setup.field_top([F_RAM] * rm.NUM_CLUSTERS, F_IO)
     io_contexts = [0b00, 0b01, 0b10, 0b11] + [rng.randrange(4) for _ in range(rm.NUM_CTX - 4)]
     setup.io_ctx(io_contexts)
@@ -766,19 +894,21 @@ def random_case():
         moves = [io_contexts[v & 7] if v & 8 else 0 for v in io_values]
         pops = sum(m & 1 for m in moves)
         pushes = sum(m >> 1 for m in moves)
-        if 1 <= pops <= 5 and 2 <= pushes <= 5:
+        if 4 <= pops <= 12 and 6 <= pushes <= 14:
             break
 
     # Control words, resampling the loop head until a wait there cannot move a read onto a write
     use = MemoryUse(ram_contexts, mw_contexts)
     quiet_io = [rng.randrange(rm.NUM_CTX) for _ in range(RANDOM_PROLOGUE + RANDOM_EPILOGUE)]
+    body = body_words(rng, use, io_values)
     words = [random_word(rng, use, v) for v in quiet_io[:RANDOM_PROLOGUE]]
-    words += [random_word(rng, use, v) for v in io_values]
+    words += [control_word(fields) for fields in body]
     words += [random_word(rng, use, v) for v in quiet_io[RANDOM_PROLOGUE:]]
     head = RANDOM_PROLOGUE
     while not head_safe(use, words):
-        words[head] = random_word(rng, use, io_values[0])
-        words[head + 1] = random_word(rng, use, io_values[1])
+        for j in range(2):
+            body[j].update(memory_fields(rng, use))
+            words[head + j] = control_word(body[j])
     setup.program(words)
     for k, count in enumerate(RANDOM_COUNTS):
         setup.loop(k, head, head + RANDOM_BODY - 1, count)
@@ -786,7 +916,7 @@ def random_case():
     case.io_cfg = io_cfg(src=0, wait_en=1, out_mode=0, out_pair=0, in_words=pops, out_words=pushes)
     setup.top(0x50, case.io_cfg)
     case.starts = RANDOM_STARTS
-    case.sin = [rng.getrandbits(32) for _ in range(pops * random_iterations() * RANDOM_STARTS)]
+    case.sin = random_data(rng, pops * random_iterations() * RANDOM_STARTS)
     case.notes.update(words=words, use=use)
     return case
 
@@ -801,6 +931,81 @@ def random_conflicts(case):
             if use.writes(r, order[w]) and use.reads0(r, order[w + 2]):
                 count += 1
     return count * case.starts
+
+
+def coverage_goals():
+    goals = set()
+    for a in range(4):
+        goals |= {("alu", a, op) for op in range(rm.ALU_PASS, rm.ALU_MAX + 1)}
+        goals |= {("alu", a, side, code) for side in "AB" for code in range(16)}
+        goals |= {("shift", a, op, amount) for op in SHIFT_OPS for amount in range(16)}
+        goals |= {("compare", a, op, signs) for op in (rm.ALU_MIN, rm.ALU_MAX) for signs in range(4)}
+        goals |= {("close", a, op) for op in (rm.ALU_MIN, rm.ALU_MAX)}
+    for k in range(rm.MULTS_PER_CLUSTER):
+        goals |= {("mac", k, op) for op in range(rm.MAC_MUL, rm.MAC_CLR + 1)}
+        goals |= {("tpair", k, op, pair) for op in T_OPS for pair in range(4)}
+        goals.add(("crossing", k))
+    return goals
+
+
+def note_step(cluster, ctl, seg, reads, seen):
+    """Record the operations of one step whose operands carry data."""
+    for a, (op, src_a, src_b) in enumerate(ctl.alu):
+        if not rm.ALU_PASS <= op <= rm.ALU_MAX:
+            continue
+        value_a = cluster.operand(src_a, seg, reads)
+        value_b = cluster.operand(src_b, seg, reads)
+        if value_a:
+            seen.add(("alu", a, op))
+        if value_a and op not in SHIFT_OPS:
+            seen.add(("alu", a, "A", src_a))
+        if value_b and op not in SHIFT_OPS + (rm.ALU_PASS,):
+            seen.add(("alu", a, "B", src_b))
+
+        # Right shifts count only with the sign bit set, so that logical and arithmetic fills differ
+        if op == rm.ALU_SHL and value_a or op in SHIFT_OPS[1:] and value_a >> 15:
+            seen.add(("shift", a, op, value_b & 15))
+        if op in (rm.ALU_MIN, rm.ALU_MAX):
+            seen.add(("compare", a, op, value_a >> 15 | value_b >> 15 << 1))
+            if value_a != value_b and value_a >> 8 == value_b >> 8:
+                seen.add(("close", a, op))
+
+    # Accumulate step, with T tapped now
+    for k in range(cluster.mults):
+        op, product, tpair = cluster.mac_stage2[k]
+        tap = seg[2 * tpair + 1] << 16 | seg[2 * tpair]
+        terms = {rm.MAC_MUL: product, rm.MAC_MAC: product, rm.MAC_MULT: tap, rm.MAC_ADDT: tap,
+                 rm.MAC_LDT: tap, rm.MAC_CLR: 1}
+        if not terms.get(op):
+            continue
+        seen.add(("mac", k, op))
+        if op in T_OPS:
+            seen.add(("tpair", k, op, tpair))
+
+        # A sum just above zero from terms of opposite sign carries from bit 14 through bit 31
+        first, second = {rm.MAC_MAC: (product, cluster.acc[k]), rm.MAC_MULT: (product, tap),
+                         rm.MAC_ADDT: (cluster.acc[k], tap)}.get(op, (0, 0))
+        if (first ^ second) >> 31 and (first + second) & rm.MASK32 < 1 << 15:
+            seen.add(("crossing", k))
+
+
+def random_coverage(case):
+    """Return the number of goals that the case drives and the list of those it never drives."""
+    seen = set()
+
+    def watch(model):
+        for cluster in model.clusters:
+            step = cluster.advance
+
+            def advance(adv, ctl, seg, reads, rdata, cluster=cluster, step=step):
+                if adv:
+                    note_step(cluster, ctl, seg, reads, seen)
+                step(adv, ctl, seg, reads, rdata)
+            cluster.advance = advance
+
+    run_case(case, watch=watch)
+    goals = coverage_goals()
+    return len(goals & seen), sorted(goals - seen, key=str)
 
 
 CASES = (fir_adc, fir_fifo, copy, update, load, random_case)
@@ -860,6 +1065,9 @@ def evaluate(case):
             case.mem[r] = list(model.rams[r].mem)
         case.flags = rm.CONFLICT if random_conflicts(case) else 0
         report["conflicts"] = random_conflicts(case)
+        report["covered"], missing = random_coverage(case)
+        if missing:
+            problems.append("%d combinations never driven, first %s" % (len(missing), missing[:4]))
         if len(model.output) != len(case.sin) // (case.io_cfg >> 16 & 0x1F) * (case.io_cfg >> 24 & 0x1F):
             problems.append("%d output words, not one per push" % len(model.output))
     elif case.name == "load":

@@ -198,6 +198,14 @@ def check_random_stalls():
             seed, stall_cycles, cycles, pairs))
 
 
+def check_random_coverage():
+    case = programs.random_case()
+    covered, missing = programs.random_coverage(case)
+    print("    %d of %d unit, operand and data combinations driven" % (
+        covered, len(programs.coverage_goals())))
+    assert not missing, "never driven: %s" % missing[:8]
+
+
 def check_alu():
     assert rm.alu_result(rm.ALU_SRA, 0x8000, 3) == 0xF000
     assert rm.alu_result(rm.ALU_SHR, 0x8000, 3) == 0x1000
@@ -220,6 +228,7 @@ CHECKS = [
     check_address_generators,
     check_load,
     check_random_stalls,
+    check_random_coverage,
     check_alu,
 ]
 
