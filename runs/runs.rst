@@ -87,6 +87,17 @@ column give the tool's lines, the diagnosis and the fix.
      - not run
      - 252,500 (synthesis)
      - `cluster-hop`_
+   * - cluster-r7
+     - cluster
+     - 81f13f2
+     - detailed placement
+     - -1.63
+     - -52.4
+     - not run
+     - not run
+     - not run
+     - 307,422 (placed, 59%)
+     - `cluster-adders`_
    * - top-r1 to r4
      - top
      - 529af85
@@ -169,5 +180,6 @@ column give the tool's lines, the diagnosis and the fix.
 .. _cluster-placement: 2026-12-21-cluster-placement.rst
 .. _cluster-hop: 2026-12-21-cluster-hop.rst
 .. _top-placement: 2026-12-21-top-placement.rst
+.. _cluster-adders: 2026-12-21-cluster-adders.rst
 .. _cluster-routing: 2026-12-21-cluster-routing.rst
 .. _top-routing: 2026-12-21-top-routing.rst

@@ -29,9 +29,9 @@ nothing has been routed and signed off yet.
 | Testbench | every run passes | 12 of 12 runs pass | signoff bench, commit 8ee867b |
 | Coverage | 90% of lines and branches | 98.4% lines, 96.4% branches | signoff coverage, commit 529af85 |
 | Mutants | 85% of 30, 70% of 20 in control logic | cluster 24 of 30 and control passed; top 21 of 30 and control passed | signoff mutants, commit 8ee867b |
-| Core clock, cluster | 80 MHz (12.5 ns) | WNS -1.91 ns placed | cluster-r6, commit 71c3f86 |
-| Bus hop, capture half | 6.8 ns (cluster budget 7.6 ns after the pin) | 8.78 ns placed; 5.40 ns in trial synthesis with kit-cell adders | cluster-r6; commit 81f13f2 |
-| Bus hop, launch half | 4.2 ns (cluster budget 3.8 ns) | 4.17 ns placed; 2.30 ns in trial synthesis | cluster-r6; commit 81f13f2 |
+| Core clock, cluster | 80 MHz (12.5 ns) | WNS -1.63 ns, TNS -52.4 ns placed | cluster-r7, commit 81f13f2 |
+| Bus hop, capture half | 6.8 ns (cluster budget 7.6 ns after the pin) | 8.55 ns placed; 5.40 ns in trial synthesis without wires | cluster-r7, commit 81f13f2 |
+| Bus hop, launch half | 4.2 ns (cluster budget 3.8 ns) | 3.87 ns placed; 2.30 ns in trial synthesis without wires | cluster-r7, commit 81f13f2 |
 | Core and fabric clocks, top | 12.5 ns and 20 ns | WNS -5.75 ns placed (address generator, since shortened) | top-r5, commit 529af85 |
 | Control-word latency | four cycles to the farthest cluster | four cycles at every cluster | own checks, commit 088fe49 |
 | Crossing bus | exactly two fabric cycles | two cycles in every bench run; two flops per bit in the netlist | bench and own checks |
