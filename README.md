@@ -28,7 +28,7 @@ nothing has been routed and signed off yet.
 | Filter throughput | 16 MACs per cycle or more | 16.0 (`FIGURE macs_per_cycle`) | signoff bench, commit 8ee867b |
 | Testbench | every run passes | 12 of 12 runs pass | signoff bench, commit 8ee867b |
 | Coverage | 90% of lines and branches | 98.4% lines, 96.4% branches | signoff coverage, commit 529af85 |
-| Mutants | 85% of 30, 70% of 20 in control logic | cluster 24 of 30 and control passed; top 21 of 30 and control passed | signoff mutants, commit 8ee867b |
+| Mutants | 85% of 30, 70% of 20 in control logic | cluster 29 of 30, control 19 of 20; top 24 of 30 (open), control passed | signoff mutants, commit 880d765 |
 | Core clock, cluster | 80 MHz (12.5 ns) | WNS -1.63 ns, TNS -52.4 ns placed | cluster-r7, commit 81f13f2 |
 | Bus hop, capture half | 6.8 ns (cluster budget 7.6 ns after the pin) | 8.55 ns placed; 5.40 ns in trial synthesis without wires | cluster-r7, commit 81f13f2 |
 | Bus hop, launch half | 4.2 ns (cluster budget 3.8 ns) | 3.87 ns placed; 2.30 ns in trial synthesis without wires | cluster-r7, commit 81f13f2 |
