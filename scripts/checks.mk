@@ -1,13 +1,16 @@
 # Project checks beside the sign-off command
 
-# Final databases and sign-off outputs
+# Final and clock-tree databases and sign-off outputs
 CLUSTER_FINAL_ODB = $(CLUSTER_RESULTS)/6_final.odb
 TOP_FINAL_ODB = $(TOP_RESULTS)/6_final.odb
+CLUSTER_CTS_ODB = $(CLUSTER_RESULTS)/4_cts.odb
+TOP_CTS_ODB = $(TOP_RESULTS)/4_cts.odb
 SIGNOFF_CLUSTER_OUT ?= $(BUILD)/signoff/rda_cluster
 SIGNOFF_TOP_OUT ?= $(BUILD)/signoff/rda
 
 .PHONY: scan-shift-cluster scan-shift-cluster-placed scan-shift scan-shift-placed
-.PHONY: flat-timing flat-timing-placed own-checks own-checks-rtl own-checks-placed project-checks
+.PHONY: flat-timing flat-timing-routed flat-timing-placed own-checks own-checks-rtl own-checks-placed
+.PHONY: clock-report-cts checks-faulty project-checks
 
 # Scan shift through every chain
 scan-shift-cluster:
@@ -29,13 +32,21 @@ flat-timing:
 	FLAT_OUT=$(BUILD)/flat_timing/signoff FLAT_SIGNOFF=1 FLAT_CLUSTER_VIEWS=$(CLUSTER_VIEWS) \
 	  bash scripts/flat_timing.sh $(SIGNOFF_CLUSTER_OUT) $(SIGNOFF_TOP_OUT)
 
+# The routed databases carry the flow's own extraction at nominal RC, which serves before sign-off
+flat-timing-routed:
+	FLAT_OUT=$(BUILD)/flat_timing/routed FLAT_CLUSTER_VIEWS=$(CLUSTER_VIEWS) \
+	  bash scripts/flat_timing.sh $(CLUSTER_FINAL_ODB) $(TOP_FINAL_ODB)
+
 flat-timing-placed: cluster-abstract top-place
 	FLAT_OUT=$(BUILD)/flat_timing/placed FLAT_CLUSTER_VIEWS=$(CLUSTER_VIEWS) \
 	  bash scripts/flat_timing.sh $(CLUSTER_PLACED_ODB) $(TOP_PLACED_ODB)
 
-# Latency, floorplan, crossing-bus and ADC checks
+# Latency, floorplan, crossing-bus, channel, ADC and clock checks
+# The clock report takes the sign-off run's parasitics where they exist.
 own-checks:
-	OWN_OUT=$(BUILD)/own_checks/final bash scripts/own_checks.sh $(CLUSTER_FINAL_ODB) $(TOP_FINAL_ODB)
+	OWN_OUT=$(BUILD)/own_checks/final OWN_CLUSTER_VIEWS=$(CLUSTER_VIEWS) \
+	  OWN_SIGNOFF_CLUSTER=$(SIGNOFF_CLUSTER_OUT) OWN_SIGNOFF_TOP=$(SIGNOFF_TOP_OUT) \
+	  bash scripts/own_checks.sh $(CLUSTER_FINAL_ODB) $(TOP_FINAL_ODB)
 
 own-checks-rtl:
 	OWN_OUT=$(BUILD)/own_checks/rtl OWN_CHECKS=cw_latency bash scripts/own_checks.sh
@@ -43,8 +54,32 @@ own-checks-rtl:
 # Routing over the ADC is judged on the routed database alone
 own-checks-placed: cluster-place top-place
 	OWN_OUT=$(BUILD)/own_checks/placed \
-	  OWN_CHECKS="cw_latency floorplan_cluster floorplan_top xbus_structure xbus_placement adc_keepout_cells adc_supply_wires" \
+	  OWN_CHECKS="cw_latency floorplan_cluster floorplan_top xbus_structure xbus_placement adc_keepout_cells adc_supply_wires channel_width" \
 	  bash scripts/own_checks.sh $(CLUSTER_PLACED_ODB) $(TOP_PLACED_ODB)
+
+# Clock arrivals after the tree, with wires estimated from placement
+clock-report-cts:
+	OWN_OUT=$(BUILD)/own_checks/cts OWN_CHECKS="clock_cluster clock_top" OWN_CLUSTER_VIEWS=$(CLUSTER_VIEWS) \
+	  bash scripts/own_checks.sh $(CLUSTER_CTS_ODB) $(TOP_CTS_ODB)
+
+# Show the clock, channel and ADC checks failing on faulty copies of the clock-tree databases
+# The copies delay one track register's clock and the clock pin of u_cluster2, move u_cluster3
+# 20 um east and lay a met3 wire across the ADC. The target passes only when each check fails.
+FAULTY = $(BUILD)/own_checks/faulty
+
+checks-faulty:
+	mkdir -p $(FAULTY)
+	FAULT_ODB=$(CLUSTER_CTS_ODB) FAULT_OUT=$(FAULTY)/rda_cluster.odb \
+	  openroad -no_init -no_splash -exit scripts/faulty_database.tcl
+	FAULT_ODB=$(TOP_CTS_ODB) FAULT_OUT=$(FAULTY)/rda.odb \
+	  openroad -no_init -no_splash -exit scripts/faulty_database.tcl
+	! OWN_OUT=$(FAULTY)/checks OWN_CHECKS="clock_cluster clock_top channel_width adc_signal_wires" \
+	  OWN_CLUSTER_VIEWS=$(CLUSTER_VIEWS) bash scripts/own_checks.sh $(FAULTY)/rda_cluster.odb $(FAULTY)/rda.odb
+	grep '^FAIL clock_cluster: .* track port registers, .* at g_track\[[0-9]*\]\.u_track/' $(FAULTY)/checks/own_checks.rpt
+	grep '^FAIL clock_top: .* latest u_cluster2' $(FAULTY)/checks/own_checks.rpt
+	grep '^FAIL channel_width: channel 3 ' $(FAULTY)/checks/own_checks.rpt
+	grep '^FAIL adc_signal_wires: .* over the ADC' $(FAULTY)/checks/own_checks.rpt
+	echo "checks-faulty: each check failed on its fault"
 
 # Run after both levels' sign-off runs
 project-checks: scan-shift flat-timing own-checks

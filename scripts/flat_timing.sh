@@ -21,8 +21,9 @@ mkdir -p "$out"
 
 # Find the netlist, parasitics and clock state of a level
 # A sign-off output folder gives the final netlist and the extracted parasitics of each corner.
-# A database gives its netlist and parasitics estimated from placement, one set for every corner.
-# A netlist alone is timed without parasitics.
+# A routed database (6_final.odb) gives the flow's netlist and its one extraction at nominal RC.
+# Any other database gives its netlist and parasitics estimated from placement, one set for every
+# corner. A netlist alone is timed without parasitics.
 prepare() {
   local level=$1 input=$2 libs stage
   if [ -d "$input" ]; then
@@ -33,6 +34,13 @@ prepare() {
       ln -sf "$(realpath "$input/parasitics/$corner.spef")" "$out/$level.$corner.spef"
     done
     level_parasitics=extracted
+    level_clocks=propagated
+  elif [[ $input == */6_final.odb ]] && [ -s "${input%.odb}.v" ] && [ -s "${input%.odb}.spef" ]; then
+    ln -sf "$(realpath "${input%.odb}.v")" "$out/$level.v"
+    for corner in $corners; do
+      ln -sf "$(realpath "${input%.odb}.spef")" "$out/$level.$corner.spef"
+    done
+    level_parasitics=flow
     level_clocks=propagated
   elif [[ $input == *.odb ]]; then
     [ -s "$input" ] || return 1
@@ -65,18 +73,21 @@ prepare() {
 }
 
 echo "flat_timing: preparing the cluster from $1"
-prepare rda_cluster "$1" || fail "no cluster netlist from '$1'"
+prepare rda_cluster "$1" || fail "no cluster netlist or parasitics from '$1'"
 cluster_parasitics=$level_parasitics
 cluster_clocks=$level_clocks
 echo "flat_timing: preparing the top from $2"
-prepare rda "$2" || fail "no top netlist from '$2'"
+prepare rda "$2" || fail "no top netlist or parasitics from '$2'"
 top_parasitics=$level_parasitics
 top_clocks=$level_clocks
 
 # Take the weaker of the two levels
-parasitics=$top_parasitics
-[ "$cluster_parasitics" = extracted ] || parasitics=$cluster_parasitics
-[ "$top_parasitics" = none ] && parasitics=none
+parasitics=extracted
+for kind in flow estimated none; do
+  if [ "$cluster_parasitics" = $kind ] || [ "$top_parasitics" = $kind ]; then
+    parasitics=$kind
+  fi
+done
 clocks=$top_clocks
 [ "$cluster_clocks" = propagated ] || clocks=ideal
 if [ "$signoff" = 1 ] && { [ "$parasitics" != extracted ] || [ "$clocks" != propagated ]; }; then

@@ -35,6 +35,9 @@ switch $parasitics {
   extracted {
     note "$session with extracted parasitics of both levels"
   }
+  flow {
+    note "$session with the flow's own extraction at nominal RC for every corner: these are no sign-off figures"
+  }
   estimated {
     note "$session with ESTIMATED PARASITICS FROM PLACEMENT: these are no sign-off figures"
   }
@@ -107,20 +110,68 @@ if { $clocks eq "propagated" } {
 read_sdc $project/constraints/rda.$mode.sdc
 
 # Check the parasitic annotation
-# Extracted parasitics must cover every driven net, estimated ones are only counted.
-if { $parasitics ne "none" } {
-  sta::redirect_string_begin
-  report_parasitic_annotation
-  set annotation [sta::redirect_string_end]
-  set missing 0
-  foreach line [split $annotation "\n"] {
-    if { [regexp {Found ([0-9]+) (partially )?unannotated drivers} $line -> count] } {
-      note "$parasitics parasitics: [string trim $line]"
-      incr missing $count
+# OpenSTA keeps each level's parasitics on that level's net, so a net that crosses a cluster pin
+# carries only the wire on its driver's side, and the loads on the other side count as
+# unannotated. Those boundary loads are counted apart, and every other gap fails with extracted
+# parasitics.
+proc cell_level { name } {
+  global clusters
+  foreach cluster $clusters {
+    if { [string match "$cluster/*" $name] } {
+      return $cluster
     }
   }
-  if { $parasitics eq "extracted" && $missing > 0 } {
-    fail "$missing drivers lack extracted parasitics"
+  return top
+}
+
+if { $parasitics ne "none" } {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set section ""
+  set driver ""
+  set unannotated {}
+  set partial {}
+  set boundary_drivers 0
+  set boundary_loads 0
+  foreach line [split $annotation "\n"] {
+    if { [regexp {^Found [0-9]+ unannotated} $line] } {
+      set section unannotated
+    } elseif { [regexp {^Found [0-9]+ partially unannotated} $line] } {
+      set section partial
+    } elseif { [regexp {^  (\S+)$} $line -> load] && $section eq "partial" } {
+      # Take the load as a boundary load when it lies on another level than its driver
+      if { [cell_level [string map {\\ ""} $load]] ne [cell_level [string map {\\ ""} $driver]] } {
+        incr boundary_loads
+        dict set crossing $driver 1
+      } else {
+        lappend partial "$driver -> $load"
+      }
+    } elseif { [regexp {^ (\S+)$} $line -> name] } {
+      set driver $name
+      if { $section eq "unannotated" } {
+        set pins [get_pins -quiet $name]
+        if { [llength $pins] == 0 } {
+          set pins [get_ports -quiet $name]
+        }
+        set net {}
+        catch { set net [get_nets -quiet -of_objects $pins] }
+        if { [llength $net] == 1 && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0 } {
+          lappend unannotated $name
+        }
+      }
+    }
+  }
+  if { [info exists crossing] } {
+    set boundary_drivers [dict size $crossing]
+  }
+  note [format "%s parasitics: %d loaded drivers unannotated, %d loads unannotated on their driver's level, %d loads of %d drivers across a cluster boundary" \
+    $parasitics [llength $unannotated] [llength $partial] $boundary_loads $boundary_drivers]
+  foreach item [lrange [concat $unannotated $partial] 0 4] {
+    puts "  unannotated $item"
+  }
+  if { $parasitics eq "extracted" && [llength $unannotated] + [llength $partial] > 0 } {
+    fail "[expr { [llength $unannotated] + [llength $partial] }] drivers or loads lack extracted parasitics"
   }
 }
 

@@ -23,7 +23,7 @@ if { $odb_file eq "" || ![file exists $odb_file] } {
   puts "layout_checks: FAIL"
   exit 1
 }
-set checks [setting LAYOUT_CHECKS "xbus_structure xbus_placement adc_keepout_cells adc_supply_wires adc_signal_wires"]
+set checks [setting LAYOUT_CHECKS "xbus_structure xbus_placement adc_keepout_cells adc_supply_wires adc_signal_wires channel_width channel_wires"]
 
 # Take 100 um as beside the pins, so that the middle span covers nearly all of the die width
 set edge_distance [setting XBUS_EDGE_UM 100]
@@ -175,6 +175,142 @@ if { "xbus_placement" in $checks } {
   }
 }
 
+# Find the clusters from west to east
+set clusters {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "rda_cluster" } {
+    lappend clusters [list [[$inst getBBox] xMin] $inst]
+  }
+}
+set clusters [lmap item [lsort -integer -index 0 $clusters] { lindex $item 1 }]
+
+# Measure the channels between neighbouring clusters
+set channel_limit 30.0
+if { "channel_width" in $checks } {
+  set faults {}
+  set widths {}
+  for { set index 1 } { $index < [llength $clusters] } { incr index } {
+    set west [[lindex $clusters [expr { $index - 1 }]] getBBox]
+    set east [[lindex $clusters $index] getBBox]
+    set width [microns [expr { [$east xMin] - [$west xMax] }]]
+    lappend widths [format "%.1f" $width]
+    if { $width < 0 || $width > $channel_limit } {
+      lappend faults [format "channel %d is %.1f um wide" $index $width]
+    }
+    if { [$east yMin] != [$west yMin] } {
+      lappend faults "clusters $index and [expr { $index + 1 }] are not in one row"
+    }
+  }
+  if { [llength $clusters] != 4 } {
+    report FAIL channel_width "[llength $clusters] clusters placed, not four"
+  } elseif { [llength $faults] > 0 } {
+    report FAIL channel_width "[join $faults {, }], the limit is $channel_limit um"
+  } else {
+    report PASS channel_width "channels of [join $widths {, }] um, at most $channel_limit um"
+  }
+}
+
+# Collect the extent of a net's routed wire, vias left out
+# Returns {x0 y0 x1 y1 layers}, or an empty list for a net without wire.
+proc wire_extent { net } {
+  set wire [$net getWire]
+  if { $wire eq "NULL" } {
+    return {}
+  }
+  set extent {}
+  set layers {}
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  while { [$paths getNextPath $path] } {
+    while { [$paths getNextShape $path_shape] } {
+      set shape [$path_shape cget -shape]
+      if { [$shape isVia] } {
+        continue
+      }
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if { $extent eq {} } {
+        set extent $box
+      } else {
+        lassign $extent x0 y0 x1 y1
+        set extent [list [expr { min($x0, [lindex $box 0]) }] [expr { min($y0, [lindex $box 1]) }] \
+          [expr { max($x1, [lindex $box 2]) }] [expr { max($y1, [lindex $box 3]) }]]
+      }
+      set layer [[$shape getTechLayer] getName]
+      if { $layer ni $layers } {
+        lappend layers $layer
+      }
+    }
+  }
+  if { $extent eq {} } {
+    return {}
+  }
+  return [list {*}$extent [lsort $layers]]
+}
+
+# Check that every track crosses its channel on a short straight wire
+# A wire may reach 5 um into each cluster to its pin and move 5 um north or south.
+if { "channel_wires" in $checks } {
+  set reach [expr { 5 * $dbu }]
+  set nets 0
+  set faults {}
+  set layers_used {}
+  set longest 0
+  for { set index 1 } { $index < [llength $clusters] } { incr index } {
+    set west [lindex $clusters [expr { $index - 1 }]]
+    set east [lindex $clusters $index]
+    set gap_x0 [[$west getBBox] xMax]
+    set gap_x1 [[$east getBBox] xMin]
+    foreach iterm [$west getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if { ![string match "trk_out*" $pin] } {
+        continue
+      }
+      incr nets
+      set net [$iterm getNet]
+      set label "[$west getName]/$pin"
+      if { $net eq "NULL" } {
+        lappend faults "$label is not connected"
+        continue
+      }
+      set partner "trk_in[string range $pin 7 end]"
+      set terms [lsort [lmap term [$net getITerms] { format "%s/%s" [[$term getInst] getName] [[$term getMTerm] getName] }]]
+      if { $terms ne [lsort [list $label "[$east getName]/$partner"]] } {
+        lappend faults "$label joins [join $terms {, }]"
+        continue
+      }
+      set extent [wire_extent $net]
+      if { $extent eq {} } {
+        lappend faults "$label has no routed wire"
+        continue
+      }
+      lassign $extent x0 y0 x1 y1 layers
+      foreach layer $layers {
+        if { $layer ni $layers_used } {
+          lappend layers_used $layer
+        }
+      }
+      set longest [expr { max($longest, $x1 - $x0) }]
+      if { $x0 < $gap_x0 - $reach || $x1 > $gap_x1 + $reach || $y1 - $y0 > 2 * $reach } {
+        lappend faults [format "%s runs from (%.1f %.1f) to (%.1f %.1f) on %s" $label \
+          [microns $x0] [microns $y0] [microns $x1] [microns $y1] [join $layers ,]]
+      }
+    }
+  }
+  foreach fault [lrange $faults 0 4] {
+    puts "  $fault"
+  }
+  if { $nets == 0 } {
+    report FAIL channel_wires "no track pins found on the clusters"
+  } elseif { [llength $faults] > 0 } {
+    report FAIL channel_wires "[llength $faults] of $nets track nets leave their channel, join other pins or are not routed"
+  } else {
+    report PASS channel_wires [format "%d track nets, each a straight wire of at most %.1f um across its channel on %s" \
+      $nets [microns $longest] [join [lsort $layers_used] {, }]]
+  }
+}
+
 # Find the ADC
 set adc [$block findInst u_adc]
 if { $adc eq "NULL" } {
@@ -231,26 +367,45 @@ if { "adc_keepout_cells" in $checks } {
 }
 
 # Collect the ADC's pin shapes, which wires may reach
-# A wire that lands on a pin may overlap the box by the pin's depth plus a via enclosure.
+# A wire that lands on a signal pin may overlap the box by the pin's depth plus a via enclosure,
+# on any layer. A supply pin covers only its own layer, because its shapes span the whole macro.
+# The shapes are taken from the master, so the macro must stand in R0.
 set pin_boxes {}
 if { $adc ne "NULL" } {
+  if { [$adc getOrient] ne "R0" } {
+    foreach name {adc_supply_wires adc_signal_wires} {
+      if { $name in $checks } {
+        report FAIL $name "u_adc stands in [$adc getOrient], the check reads its pins in R0 only"
+      }
+    }
+    set checks [lsearch -all -inline -not -regexp $checks {^adc_(supply|signal)_wires$}]
+  }
+  lassign [$adc getLocation] origin_x origin_y
   set reach [expr { int(0.5 * $dbu) }]
-  foreach iterm [$adc getITerms] {
-    set box [$iterm getBBox]
-    lappend pin_boxes [list [expr { [$box xMin] - $reach }] [expr { [$box yMin] - $reach }] \
-      [expr { [$box xMax] + $reach }] [expr { [$box yMax] + $reach }]]
+  foreach mterm [[$adc getMaster] getMTerms] {
+    set supply [expr { [$mterm getSigType] in {POWER GROUND} }]
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if { [$box getTechLayer] eq "NULL" } {
+          continue
+        }
+        lappend pin_boxes [list $supply [[$box getTechLayer] getName] \
+          [expr { $origin_x + [$box xMin] - $reach }] [expr { $origin_y + [$box yMin] - $reach }] \
+          [expr { $origin_x + [$box xMax] + $reach }] [expr { $origin_y + [$box yMax] + $reach }]]
+      }
+    }
   }
 }
 
-proc on_adc_pin { x0 y0 x1 y1 } {
+proc on_adc_pin { layer x0 y0 x1 y1 } {
   global pin_boxes adc_x0 adc_y0 adc_x1 adc_y1
   set x0 [expr { max($x0, $adc_x0) }]
   set y0 [expr { max($y0, $adc_y0) }]
   set x1 [expr { min($x1, $adc_x1) }]
   set y1 [expr { min($y1, $adc_y1) }]
   foreach box $pin_boxes {
-    lassign $box pin_x0 pin_y0 pin_x1 pin_y1
-    if { $x0 >= $pin_x0 && $y0 >= $pin_y0 && $x1 <= $pin_x1 && $y1 <= $pin_y1 } {
+    lassign $box supply pin_layer pin_x0 pin_y0 pin_x1 pin_y1
+    if { (!$supply || $layer eq $pin_layer) && $x0 >= $pin_x0 && $y0 >= $pin_y0 && $x1 <= $pin_x1 && $y1 <= $pin_y1 } {
       return 1
     }
   }
@@ -285,7 +440,7 @@ if { "adc_supply_wires" in $checks } {
         foreach item $layers {
           lassign $item layer x0 y0 x1 y1
           if { $layer in $low_layers && [overlaps $x0 $y0 $x1 $y1 $adc_x0 $adc_y0 $adc_x1 $adc_y1]
-               && ![on_adc_pin $x0 $y0 $x1 $y1] } {
+               && ![on_adc_pin $layer $x0 $y0 $x1 $y1] } {
             incr found
             if { $found <= 5 } {
               puts [format "  %s on %s at (%.2f %.2f) (%.2f %.2f)" [$net getName] $layer \
@@ -325,7 +480,7 @@ if { "adc_signal_wires" in $checks } {
         foreach item [shape_layers [$path_shape cget -shape]] {
           lassign $item layer x0 y0 x1 y1
           if { $layer in $low_layers && [overlaps $x0 $y0 $x1 $y1 $adc_x0 $adc_y0 $adc_x1 $adc_y1]
-               && ![on_adc_pin $x0 $y0 $x1 $y1] } {
+               && ![on_adc_pin $layer $x0 $y0 $x1 $y1] } {
             incr found
             if { $found <= 5 } {
               puts [format "  %s on %s at (%.2f %.2f) (%.2f %.2f)" [$net getName] $layer \

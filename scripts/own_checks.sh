@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 project=$(pwd)
 out=$(realpath -m "${OWN_OUT:-build/own_checks}")
 rtl=${OWN_RTL:-rtl}
-checks=${OWN_CHECKS:-cw_latency floorplan_cluster floorplan_top xbus_structure xbus_placement adc_keepout_cells adc_supply_wires adc_signal_wires}
+checks=${OWN_CHECKS:-cw_latency floorplan_cluster floorplan_top xbus_structure xbus_placement adc_keepout_cells adc_supply_wires adc_signal_wires channel_width channel_wires clock_cluster clock_top}
 cluster_odb=${1:-}
 top_odb=${2:-}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
@@ -91,9 +91,9 @@ if wanted floorplan_top; then
   floorplan_check rda "$top_odb"
 fi
 
-# Check the crossing bus and the ADC area on the top database
+# Check the crossing bus, the channels and the ADC area on the top database
 layout_checks=""
-for name in xbus_structure xbus_placement adc_keepout_cells adc_supply_wires adc_signal_wires; do
+for name in xbus_structure xbus_placement adc_keepout_cells adc_supply_wires adc_signal_wires channel_width channel_wires; do
   wanted "$name" && layout_checks="$layout_checks $name"
 done
 if [ -n "$layout_checks" ]; then
@@ -114,6 +114,54 @@ if [ -n "$layout_checks" ]; then
         || record FAIL "$name" "no verdict, the check ended with status $status"
     done
   fi
+fi
+
+# Find the parasitics of a level at a corner
+# The sign-off run's extraction comes first, then the flow's own one of a routed database. With
+# neither, the clock report estimates the wires from placement.
+clock_parasitics() {
+  local odb=$1 signoff_out=$2 corner=$3
+  if [ -n "$signoff_out" ] && [ -s "$signoff_out/parasitics/$corner.spef" ]; then
+    realpath "$signoff_out/parasitics/$corner.spef"
+  elif [[ $odb == */6_final.odb ]] && [ -s "${odb%.odb}.spef" ]; then
+    realpath "${odb%.odb}.spef"
+  fi
+}
+
+# Report the clock arrivals of one level at every corner
+clock_report() {
+  local name=$1 odb=$2 signoff_out=$3 corner spef library insertion status
+  if [ -z "$odb" ] || [ ! -s "$odb" ]; then
+    record FAIL "$name" "no database '$odb'"
+    return
+  fi
+  for corner in $clock_corners; do
+    spef=$(clock_parasitics "$odb" "$signoff_out" "$corner")
+    library=""
+    insertion=""
+    if [ "$name" = clock_top ]; then
+      library=$cluster_views/rda_cluster_$corner.lib
+      insertion=$(sed -n "s/^FIGURE clock_cluster_${corner}_insertion_mean_ns //p" "$out/clock_cluster.$corner.log" 2>/dev/null)
+    fi
+    echo "own_checks: clock report of $odb at $corner${spef:+ with $spef}"
+    CLOCK_ODB=$odb CLOCK_CORNER=$corner CLOCK_SPEF=$spef CLOCK_CLUSTER_LIB=$library CLOCK_CLUSTER_INSERTION=$insertion \
+      timeout "${OWN_TIMEOUT:-1800}" openroad -no_init -no_splash -exit scripts/clock_report.tcl \
+      > "$out/$name.$corner.log" 2>&1
+    status=$?
+    sed -n '/^clock_report: /,$p' "$out/$name.$corner.log" | grep -E '^(  |clock_report: )'
+    grep -E "^(PASS|FAIL) $name:" "$out/$name.$corner.log" | tee -a "$report"
+    grep -qE "^(PASS|FAIL) $name:" "$out/$name.$corner.log" \
+      || record FAIL "$name" "$corner, no verdict, the report ended with status $status"
+  done
+}
+
+clock_corners=${OWN_CLOCK_CORNERS:-ss_100C_1v60 ff_n40C_1v95}
+cluster_views=$(realpath -m "${OWN_CLUSTER_VIEWS:-build/flow/rda_cluster/views}")
+if wanted clock_cluster; then
+  clock_report clock_cluster "$cluster_odb" "${OWN_SIGNOFF_CLUSTER:-}"
+fi
+if wanted clock_top; then
+  clock_report clock_top "$top_odb" "${OWN_SIGNOFF_TOP:-}"
 fi
 
 # Give the verdict

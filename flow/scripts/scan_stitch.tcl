@@ -229,12 +229,12 @@ dict for { quadrant members } $quadrants {
   }
   lassign [centre_of $centres] x y
   set trunk_net [odb::dbNet_create $block "scan_enable_trunk_$quadrant"]
-  add_scan_buffer "scan_enable_trunk_$quadrant" sky130_fd_sc_hd__buf_16 $enable_net $trunk_net $x $y
+  add_scan_buffer "scan_enable_trunk_buffer_$quadrant" sky130_fd_sc_hd__buf_16 $enable_net $trunk_net $x $y
   foreach member $members {
     set flops [lindex $member 1]
     lassign [centre_of $flops] x y
     set leaf_net [odb::dbNet_create $block "scan_enable_leaf_$leaf_count"]
-    add_scan_buffer "scan_enable_leaf_$leaf_count" sky130_fd_sc_hd__buf_4 $trunk_net $leaf_net $x $y
+    add_scan_buffer "scan_enable_leaf_buffer_$leaf_count" sky130_fd_sc_hd__buf_4 $trunk_net $leaf_net $x $y
     foreach inst $flops {
       [$inst findITerm SCE] connect $leaf_net
     }
