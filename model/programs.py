@@ -155,6 +155,7 @@ class Case:
         self.mem = {}
         self.start = True
         self.starts = 1
+        self.restarts = []
         self.adc_aligned = False
         self.load_wait = False
         self.lead_words = 0
@@ -184,9 +185,13 @@ def run_case(case, supply=None, drain=None, stop_cycle=None, watch=None):
         return model, model.run_load()
     cycles = model.run(stop_cycle=stop_cycle)
 
-    # Start again for each further output pair
+    # Start again, with the case's own writes or for each further output pair
     for index in range(1, case.starts):
-        model.write(0x50, case.io_cfg & ~0x18 | (index & 3) << 3)
+        if case.restarts:
+            for addr, data in case.restarts[index - 1].writes:
+                model.write(addr, data)
+        else:
+            model.write(0x50, case.io_cfg & ~0x18 | (index & 3) << 3)
         cycles += model.run()
     return model, cycles
 
@@ -1008,7 +1013,198 @@ def random_coverage(case):
     return len(goals & seen), sorted(goals - seen, key=str)
 
 
-CASES = (fir_adc, fir_fifo, copy, update, load, random_case)
+# Datapath sweep: every shift amount of every ALU and every west-switch mode of every track
+SWEEP_SEED = 0x5EED_09
+SWEEP_BODY = 4
+SWEEP_COUNTS = (16, 6, 2)
+SWEEP_STARTS = 4
+SWEEP_SHIFTS = (0, 16, 5, 11)
+SWEEP_OPERANDS = ((12, 15), (13, 14), (14, 13), (15, 12))
+SWEEP_OTHER_OPS = (rm.ALU_PASS, rm.ALU_ADD, rm.ALU_SUB, rm.ALU_AND, rm.ALU_OR, rm.ALU_XOR, rm.ALU_MIN,
+                   rm.ALU_MAX)
+
+
+def sweep_west(c, start):
+    """West modes of cluster c. Every track takes every mode over the starts, and the upper four
+    tracks run one mode ahead, so that the two tracks of an ALU never share a mode."""
+    value = 0
+    for track in range(rm.NUM_TRACKS):
+        mode = (track + c + start + track // 4) % 4
+        value |= mode << (2 * track)
+    return value
+
+
+def sweep_drive(c, i):
+    return drv_ctx({t: (t + i + c + t // 4) % 4 for t in range(rm.NUM_TRACKS)})
+
+
+def sweep_strides(rng, start, earlier):
+    """Address generator settings, with every stride bit both set and clear over the starts."""
+    if start == 1:
+        s0, s1, s2 = (stride ^ 0x1FF for stride in earlier)
+        mod = 0
+    elif start == 0:
+        s0, s1, s2 = (rng.randrange(1, rm.RAM_WORDS) for _ in range(3))
+        mod = 0
+    else:
+        mod = rng.randrange(300, rm.RAM_WORDS)
+        s0, s1, s2 = (rng.randrange(1, mod) for _ in range(3))
+    return dict(base=rng.randrange(rm.RAM_WORDS), s0=s0, s1=s1, s2=s2, mod=mod)
+
+
+def sweep_io_cfg(start):
+    return io_cfg(src=0, wait_en=1, out_mode=1, out_shift=SWEEP_SHIFTS[start], in_words=1,
+                  out_words=SWEEP_BODY)
+
+
+def sweep_addressing(setup, rng, start, strides):
+    for r in range(rm.NUM_CLUSTERS):
+        for g in range(2):
+            settings = sweep_strides(rng, start, strides.get((r, g)))
+            strides[(r, g)] = (settings["s0"], settings["s1"], settings["s2"])
+            setup.ag(r, g, settings["base"], s0=settings["s0"], s1=settings["s1"], s2=settings["s2"],
+                     mod=settings["mod"])
+
+
+def sweep():
+    case = Case("sweep")
+    rng = random.Random(SWEEP_SEED)
+    setup = case.setup
+    f_alu, f_mac, f_rf, f_drv, f_mw, f_ram, f_io = range(7)
+
+    # Memory images through the load port, at a different offset in each unit
+    image = [rng.getrandbits(32) for _ in range(rm.RAM_WORDS)]
+    for r in range(rm.NUM_CLUSTERS):
+        setup.top(0x104 + 64 * r, RANDOM_SPREAD * r)
+        setup.top(0x108 + 64 * r, rm.RAM_WORDS)
+    setup.top(0x70, 0xF)
+    for data in image:
+        setup.top(0x74, data)
+    setup.top(0x70, 0)
+
+    # Shifts on memory operands, the amount from the low bits of another half
+    setup.field_a([f_alu] * 4, [f_mac] * 4)
+    setup.field_b(f_rf, f_rf, f_drv, f_mw)
+    for c in range(rm.NUM_CLUSTERS):
+        which = [c]
+        setup.clusters(0x00, sweep_west(c, 0), which)
+        for a in range(4):
+            src_a, src_b = SWEEP_OPERANDS[(a + c) % 4]
+            for i, op in enumerate(SHIFT_OPS):
+                setup.alu(a, i, alu_ctx(op, src_a, src_b), which)
+            setup.alu(a, 3, alu_ctx(rng.choice(SWEEP_OTHER_OPS), src_a, src_b), which)
+
+        # Register files shift in memory halves and read two entries each
+        for n in range(2):
+            for i in range(SWEEP_BODY):
+                setup.rf(n, i, rf_ctx(rng.randrange(8), rng.randrange(8), rm.RF_SHIFT, 0, rng.randrange(12, 16)),
+                         which)
+
+        # Every track takes every drive select once a pass
+        for i in range(SWEEP_BODY):
+            setup.drv(i, sweep_drive(c, i), which)
+
+    # Each MAC sums the track pair of the next one, and the sums go to memory at the end
+    for k in range(rm.MULTS_PER_CLUSTER):
+        setup.mac(k, 0, mac_ctx(rm.MAC_ADDT, tpair=(k + 1) % 4))
+        setup.mw(k, mw_ctx(rm.MW_WRITE, k))
+
+    # Both ports read and step, and the write port only steps at the end
+    strides = {}
+    for r in range(rm.NUM_CLUSTERS):
+        setup.ram_ctx(r, [ram_ctx(1, 1, 1, 1), ram_ctx(st0=1)])
+    sweep_addressing(setup, rng, 0, strides)
+    setup.field_top([f_ram] * rm.NUM_CLUSTERS, f_io)
+    setup.io_ctx([0b11, 0b10])
+
+    # Prologue read, the body under three loops, two flush words and the four sums
+    words = [control_word({f_ram: issue(0)})]
+    for i in range(SWEEP_BODY):
+        words.append(control_word({f_alu: issue(i), f_mac: issue(0), f_rf: issue(i), f_drv: issue(i),
+                                   f_ram: issue(0), f_io: issue(0 if i == 0 else 1)}))
+    words += [0, 0]
+    for k in range(rm.MULTS_PER_CLUSTER):
+        words.append(control_word({f_mw: issue(k), f_ram: issue(1)}))
+    setup.program(words)
+    for k, count in enumerate(SWEEP_COUNTS):
+        setup.loop(k, 1, SWEEP_BODY, count)
+    case.io_cfg = sweep_io_cfg(0)
+    setup.top(0x50, case.io_cfg)
+
+    # Later starts turn the west modes, and change the output shift and the address generators
+    for start in range(1, SWEEP_STARTS):
+        restart = Setup()
+        for c in range(rm.NUM_CLUSTERS):
+            restart.cluster(c, 0x00, sweep_west(c, start))
+        restart.top(0x50, sweep_io_cfg(start))
+        sweep_addressing(restart, rng, start, strides)
+        case.restarts.append(restart)
+    case.starts = SWEEP_STARTS
+    passes = 1
+    for count in SWEEP_COUNTS:
+        passes *= count
+    case.sin = random_data(rng, passes * SWEEP_STARTS)
+    return case
+
+
+def sweep_goals():
+    goals = set()
+    for c in range(rm.NUM_CLUSTERS):
+        for a in range(4):
+            goals |= {("shift", c, a, op, amount) for op in SHIFT_OPS for amount in range(16)}
+        goals |= {("west", c, t, mode) for t in range(rm.NUM_TRACKS) for mode in range(4)
+                  if c or t < 2 or mode}
+    return goals
+
+
+def sweep_coverage(case):
+    """Return how often the case drives each goal, and the goals driven less than twice. A shift
+    counts only where its result reaches a track sum in its own cluster, in the next one or at
+    the output in the following step."""
+    seen = {}
+    pending = {}
+
+    def note(key):
+        seen[key] = seen.get(key, 0) + 1
+
+    def watch(model):
+        def west_mode(c, t):
+            return (model.clusters[c].sw_west >> (2 * t)) & 3
+
+        for cluster in model.clusters:
+            step = cluster.advance
+
+            def advance(adv, ctl, seg, reads, rdata, cluster=cluster, step=step):
+                if adv:
+                    c = cluster.index
+                    for t in range(rm.NUM_TRACKS):
+                        if seg[t]:
+                            note(("west", c, t, west_mode(c, t)))
+
+                    # Shifts of the step before, now in the result registers
+                    for a, key in pending.pop(c, {}).items():
+                        for t in (a, a + 4):
+                            driven = (ctl.drv >> (2 * t)) & 3 == 2
+                            onward = c == rm.NUM_CLUSTERS - 1 or west_mode(c + 1, t) == 0
+                            if west_mode(c, t) == 1 or driven and onward:
+                                note(key)
+                                break
+
+                    shifts = {}
+                    for a, (op, src_a, src_b) in enumerate(ctl.alu):
+                        value_a = cluster.operand(src_a, seg, reads)
+                        amount = cluster.operand(src_b, seg, reads) & 15
+                        if op in SHIFT_OPS and (op == rm.ALU_SHL and value_a or value_a >> 15):
+                            shifts[a] = ("shift", c, a, op, amount)
+                    pending[c] = shifts
+                step(adv, ctl, seg, reads, rdata)
+            cluster.advance = advance
+
+    run_case(case, watch=watch)
+    goals = sweep_goals()
+    return seen, sorted((goal for goal in goals if seen.get(goal, 0) < 2), key=str)
+
+CASES = (fir_adc, fir_fifo, copy, update, load, random_case, sweep)
 
 
 # Model run with its independent checks
@@ -1069,6 +1265,15 @@ def evaluate(case):
         if missing:
             problems.append("%d combinations never driven, first %s" % (len(missing), missing[:4]))
         if len(model.output) != len(case.sin) // (case.io_cfg >> 16 & 0x1F) * (case.io_cfg >> 24 & 0x1F):
+            problems.append("%d output words, not one per push" % len(model.output))
+    elif case.name == "sweep":
+        for r in range(rm.NUM_CLUSTERS):
+            case.mem[r] = list(model.rams[r].mem)
+        seen, missing = sweep_coverage(case)
+        report["covered"] = sum(1 for goal in sweep_goals() if seen.get(goal, 0) >= 2)
+        if missing:
+            problems.append("%d combinations driven less than twice, first %s" % (len(missing), missing[:4]))
+        if len(model.output) != len(case.sin) * SWEEP_BODY:
             problems.append("%d output words, not one per push" % len(model.output))
     elif case.name == "load":
         case.mem[LOAD_UNIT] = list(model.rams[LOAD_UNIT].mem)

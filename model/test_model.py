@@ -206,6 +206,26 @@ def check_random_coverage():
     assert not missing, "never driven: %s" % missing[:8]
 
 
+def check_sweep():
+    case = programs.sweep()
+    seen, missing = programs.sweep_coverage(case)
+    assert not missing, "%d combinations driven less than twice, first %s" % (len(missing), missing[:4])
+    modes = {(c, t, (programs.sweep_west(c, start) >> (2 * t)) & 3)
+             for c in range(rm.NUM_CLUSTERS) for t in range(rm.NUM_TRACKS) for start in range(case.starts)}
+    assert len(modes) == rm.NUM_CLUSTERS * rm.NUM_TRACKS * 4, "a track misses a west mode"
+    for r in range(rm.NUM_CLUSTERS):
+        for g in range(2):
+            strides = [case.restarts[start - 1] if start else case.setup for start in range(2)]
+            bits = set()
+            for setup in strides:
+                offset = 0x114 + 64 * r + 16 * g
+                value = [d for a, d in setup.writes if a == offset][-1]
+                bits.add(value >> 16 & 0x1FF)
+            assert len(bits) == 2 and 0x1FF in {x ^ y for x in bits for y in bits}, "S1 bits not both ways"
+    shifts = min(n for goal, n in seen.items() if goal[0] == "shift")
+    print("    every shift amount of every ALU shown at least %d times, every west mode of every track" % shifts)
+
+
 def check_alu():
     assert rm.alu_result(rm.ALU_SRA, 0x8000, 3) == 0xF000
     assert rm.alu_result(rm.ALU_SHR, 0x8000, 3) == 0x1000
@@ -229,6 +249,7 @@ CHECKS = [
     check_load,
     check_random_stalls,
     check_random_coverage,
+    check_sweep,
     check_alu,
 ]
 

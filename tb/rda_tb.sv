@@ -1324,21 +1324,24 @@ module rda_tb;
     expect_flags((32'h1 << F_OVERFLOW) | (32'h1 << F_UNDERFLOW), 32'h0, "the copy after the restart");
   endtask
 
-  // Run the random program at full rate, then again after a reset with gaps and stalls
+  // Run the random program at full rate, then again after a reset with gaps and stalls, then
+  // the datapath sweep
   task automatic test_random();
-    random_pass(1'b0);
-    random_pass(1'b1);
+    random_pass("random", 1'b0, 1'b0);
+    random_pass("random", 1'b1, 1'b1);
+    random_pass("sweep", 1'b0, 1'b1);
   endtask
 
-  // Start the program once for each output pair and check the stream, memories and flags
+  // Start the program once for each output pair, or with the case's own writes before each
+  // start, and check the stream, memories and flags
   // With stalls the sequencer waits at the loop head, and the case gives no cycle limit for that.
-  task automatic random_pass(input logic stalls);
+  task automatic random_pass(input string name, input logic stalls, input logic changed_only);
     int starts;
     logic [31:0] io_cfg;
     reset_both();
     source_enable = 1'b0;
-    read_case("random");
-    load_config("random");
+    read_case(name);
+    load_config(name);
     clear_sink(1'b1, 0);
     sink_mode = stalls ? READY_STALLS : READY_ALWAYS;
     rewind_source(MAX_WORDS);
@@ -1348,13 +1351,15 @@ module rda_tb;
     waiting_reads = 0;
     starts = int'(case_info[11]);
     for (int run = 0; run < starts; run++) begin
-      if (run > 0) begin
+      if (run > 0 && case_info[0][3]) begin
+        restart_writes(name, run);
+      end else if (run > 0) begin
         io_cfg = case_info[4];
         io_cfg[4:3] = 2'(run);
         ahb_write(A_IO_CFG, io_cfg);
       end
-      $display("%s: %s start %0d of %0d, %0d output words so far", test_name, stalls ? "stalled" : "full-rate",
-               run + 1, starts, sink_received);
+      $display("%s: %s %s start %0d of %0d, %0d output words so far", test_name, name,
+               stalls ? "stalled" : "full-rate", run + 1, starts, sink_received);
       start_program();
       wait_finished(!stalls);
     end
@@ -1366,11 +1371,29 @@ module rda_tb;
     sink_mode = READY_ALWAYS;
     wait_received(sout_count, 1000 * sout_count + 5000);
     expect_quiet(100);
-    $display("%s: all %0d output words match", test_name, sout_count);
-    // Read every word after the full-rate run, which is the one run that shows that no other
-    // word was written. Elsewhere only the words that a case changes are read, to save time.
-    check_memories("random", stalls);
-    expect_flags(FLAGS_ALL, case_info[3], "the random program");
+    $display("%s: all %0d output words of %s match", test_name, sout_count, name);
+    // Read every word after one run, which shows that no other word was written. Elsewhere
+    // only the words that a case changes are read, to save time.
+    check_memories(name, changed_only);
+    expect_flags(FLAGS_ALL, case_info[3], {"the ", name, " program"});
+  endtask
+
+  // Perform the writes that a case gives for one of its later starts
+  task automatic restart_writes(input string name, input int run);
+    string path;
+    int count;
+    path = $sformatf("tests/cases/%s/start%0d.hex", name, run);
+    ahb_image[0] = NO_FILE;
+    $readmemh(path, ahb_image);
+    if (ahb_image[0] === NO_FILE) fail($sformatf("cannot read %s", path));
+    count = int'(ahb_image[0]);
+    if (count > MAX_AHB) fail($sformatf("%s holds %0d writes, more than the bench takes", path, count));
+    ahb_ops.delete();
+    for (int i = 1; i <= count; i++) queue_write(ahb_image[i][63:32], ahb_image[i][31:0]);
+    run_ops();
+    foreach (ahb_ops[i]) begin
+      if (ahb_ops[i].error) fail($sformatf("write of %08h to %08h before start %0d got ERROR", ahb_ops[i].data, ahb_ops[i].addr, run));
+    end
   endtask
 
   // Stop while running and while waiting, then restart
