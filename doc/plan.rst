@@ -882,7 +882,9 @@ specification, not from the RTL, and also tests the clusters where they stand.
      - AHB-Lite rules, including ERROR on the locked regions while running.
    * - ``+test=random``
      - A random program over every unit, at full rate and then again with input gaps and sink
-       stalls, checked against the model's output words and memories.
+       stalls, then the sweep case: every ALU shifts by every amount in each direction, every
+       track takes each west mode, and every bit of each generator's strides is set and clear
+       under all three loop events. All are checked against the model's output words and memories.
    * - ``+test=regs``
      - Every register of the top and of the four clusters written and read back, and again after
        a core reset.
