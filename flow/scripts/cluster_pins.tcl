@@ -18,14 +18,20 @@ spread_pins [bus_bits trk_out $track_bits] met3 east \
   [expr { [$die yMin] + $corner_gap }] [expr { [$die yMax] - $corner_gap }]
 
 # Place control word, configuration and scan on the south edge
+# The configuration bits alternate with the control-word bits, so that neither bus enters the
+# cluster at one corner. Both reach every unit's context block.
 set chains [port_width scan_in]
-set south_pins [concat \
-  [bus_bits scan_in $chains] scan_en scan_mode \
+set config_pins [concat \
   [bus_bits cfg_addr [port_width cfg_addr]] cfg_we \
   [bus_bits cfg_wdata [port_width cfg_wdata]] \
-  [bus_bits cfg_rdata [port_width cfg_rdata]] \
-  cw_valid [bus_bits cw_in [port_width cw_in]] \
-  [bus_bits scan_out $chains]]
+  [bus_bits cfg_rdata [port_width cfg_rdata]]]
+set control_pins [concat cw_valid [bus_bits cw_in [port_width cw_in]]]
+set mixed_pins {}
+set count [expr { max([llength $config_pins], [llength $control_pins]) }]
+for { set index 0 } { $index < $count } { incr index } {
+  lappend mixed_pins {*}[lrange $config_pins $index $index] {*}[lrange $control_pins $index $index]
+}
+set south_pins [concat [bus_bits scan_in $chains] scan_en scan_mode $mixed_pins [bus_bits scan_out $chains]]
 spread_pins $south_pins met2 south \
   [expr { [$die xMin] + $corner_gap }] [expr { [$die xMax] - $corner_gap }]
 

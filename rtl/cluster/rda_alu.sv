@@ -13,7 +13,8 @@ module rda_alu
   input  logic [15:0]                         select_b,
   input  logic [ALU_MAX:ALU_PASS]             op,
   input  logic                                load,
-  output logic [TRACK_W-1:0]                  result
+  output logic [TRACK_W-1:0]                  result,
+  output logic [TRACK_W-1:0]                  drive_result
 );
 
   localparam int LEVELS = $clog2(TRACK_W);
@@ -33,11 +34,12 @@ module rda_alu
   logic [TRACK_W-1:0]             propagate_n;
   logic [TRACK_W-1:0]             half_sum;
   logic [TRACK_W-1:0]             sum;
-  logic                           less;
-  logic                           take_a_less;
-  logic                           take_a_more;
-  logic                           take_a;
-  logic                           take_b;
+  logic [TRACK_W-1:0]             compare_a;
+  logic [TRACK_W-1:0]             compare_b;
+  logic [1:0]                     less;
+  logic [1:0]                     less_n;
+  logic [TRACK_W-1:0]             value_if_less;
+  logic [TRACK_W-1:0]             value_if_more;
   logic [TRACK_W-1:0]             shift_data;
   logic [1:0][LEVELS-1:0]         amount_right;
   logic [1:0][LEVELS-1:0]         amount_left;
@@ -184,6 +186,23 @@ module rda_alu
       .Y(operand_b[i])
     );
 
+    // Give the compare its own copy of both operands, so its tree starts on light nets
+    (* keep *)
+    sky130_fd_sc_hd__nand4_1 u_compare_b (
+      .A(pair_b[0]),
+      .B(pair_b[1]),
+      .C(pair_b[2]),
+      .D(pair_b[3]),
+      .Y(compare_b[i])
+    );
+
+    (* keep *)
+    sky130_fd_sc_hd__or2_1 u_compare_a (
+      .A(a_low[i]),
+      .B(a_high[i]),
+      .X(compare_a[i])
+    );
+
     // Give each shifter its own copy of operand A and of the shift amount
     sky130_fd_sc_hd__or2_1 u_shift_data (
       .A(a_low[i]),
@@ -257,30 +276,18 @@ module rda_alu
 
   // Compare signed beside the adder, so MIN and MAX stay off its carry tree
   rda_signed_compare #(
-    .WIDTH(TRACK_W)
+    .WIDTH (TRACK_W),
+    .COPIES(2)
   ) u_compare (
-    .a   (operand_a),
-    .b   (operand_b),
-    .less(less)
+    .a     (compare_a),
+    .b     (compare_b),
+    .less  (less),
+    .less_n(less_n)
   );
 
-  // Steer the operands with strong multiplexers, because each drives sixteen merge gates
-  assign take_a_less = op[ALU_MIN] | op[ALU_PASS];
-  assign take_a_more = op[ALU_MAX] | op[ALU_PASS];
-
-  sky130_fd_sc_hd__mux2_4 u_take_a (
-    .A0(take_a_more),
-    .A1(take_a_less),
-    .S (less),
-    .X (take_a)
-  );
-
-  sky130_fd_sc_hd__mux2_4 u_take_b (
-    .A0(op[ALU_MIN]),
-    .A1(op[ALU_MAX]),
-    .S (less),
-    .X (take_b)
-  );
+  // Prepare the MIN and MAX results for either outcome while the compare settles
+  assign value_if_less = (operand_a & {TRACK_W{op[ALU_MIN]}}) | (operand_b & {TRACK_W{op[ALU_MAX]}});
+  assign value_if_more = (operand_a & {TRACK_W{op[ALU_MAX]}}) | (operand_b & {TRACK_W{op[ALU_MIN]}});
 
   // Shift both ways
   assign shift_fill = op[ALU_SRA] & shift_data[TRACK_W-1];
@@ -305,7 +312,7 @@ module rda_alu
     .shifted(shifted_left)
   );
 
-  // Merge the results in two levels, the sum, shifts and compare-steered operands first
+  // Merge the results in two levels, the compare entering at the first level beside the sum
   // Every select is zero except the one of the issued operation.
   assign shift_right_enable = op[ALU_SHR] | op[ALU_SRA];
   assign sum_enable = op[ALU_ADD] | op[ALU_SUB];
@@ -314,9 +321,12 @@ module rda_alu
   assign logic_xor = operand_a ^ operand_b;
 
   for (genvar i = 0; i < TRACK_W; i++) begin : g_merge
+    localparam int COPY = i / (TRACK_W / 2);
+
     logic sum_or_right_n;
-    logic left_or_operand_n;
-    logic logic_n;
+    logic left_or_logic_n;
+    logic xor_or_pass_n;
+    logic min_max_n;
 
     sky130_fd_sc_hd__a22oi_1 u_sum_or_right (
       .A1(sum[i]),
@@ -326,30 +336,38 @@ module rda_alu
       .Y (sum_or_right_n)
     );
 
-    sky130_fd_sc_hd__a222oi_1 u_left_or_operand (
+    sky130_fd_sc_hd__a222oi_1 u_left_or_logic (
       .A1(shifted_left[i]),
       .A2(op[ALU_SHL]),
+      .B1(logic_and[i]),
+      .B2(op[ALU_AND]),
+      .C1(logic_or[i]),
+      .C2(op[ALU_OR]),
+      .Y (left_or_logic_n)
+    );
+
+    sky130_fd_sc_hd__a22oi_1 u_xor_or_pass (
+      .A1(logic_xor[i]),
+      .A2(op[ALU_XOR]),
       .B1(operand_a[i]),
-      .B2(take_a),
-      .C1(operand_b[i]),
-      .C2(take_b),
-      .Y (left_or_operand_n)
+      .B2(op[ALU_PASS]),
+      .Y (xor_or_pass_n)
     );
 
-    sky130_fd_sc_hd__a222oi_1 u_logic (
-      .A1(logic_and[i]),
-      .A2(op[ALU_AND]),
-      .B1(logic_or[i]),
-      .B2(op[ALU_OR]),
-      .C1(logic_xor[i]),
-      .C2(op[ALU_XOR]),
-      .Y (logic_n)
+    sky130_fd_sc_hd__a22oi_1 u_min_max (
+      .A1(value_if_less[i]),
+      .A2(less[COPY]),
+      .B1(value_if_more[i]),
+      .B2(less_n[COPY]),
+      .Y (min_max_n)
     );
 
-    sky130_fd_sc_hd__nand3_1 u_merge (
-      .A(sum_or_right_n),
-      .B(left_or_operand_n),
-      .C(logic_n),
+    // The compare takes the fastest input, the sum the next
+    sky130_fd_sc_hd__nand4_1 u_merge (
+      .A(min_max_n),
+      .B(sum_or_right_n),
+      .C(left_or_logic_n),
+      .D(xor_or_pass_n),
       .Y(result_next[i])
     );
   end
@@ -367,6 +385,18 @@ module rda_alu
       result <= '0;
     end else begin
       result <= result_next;
+    end
+  end
+
+  // Keep a second copy of the result for the track drive multiplexers
+  // The copy takes the launch half of the bus hop off the loads of the register files, memory
+  // writes and operand taps, and synthesis would merge it back without the keep.
+  (* keep *)
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drive_result <= '0;
+    end else begin
+      drive_result <= result_next;
     end
   end
 

@@ -30,6 +30,13 @@ module rda_cluster
   localparam int M = MULTS_PER_CLUSTER;
 
   // Configuration
+  localparam int UNIT_ALU = 0;
+  localparam int UNIT_MAC = 4;
+  localparam int UNIT_RF = UNIT_MAC + M;
+  localparam int UNIT_DRV = UNIT_RF + 2;
+  localparam int UNIT_MW = UNIT_DRV + 1;
+  localparam int UNITS = UNIT_MW + 1;
+
   logic [2*NUM_TRACKS-1:0]                    sw_west;
   logic [NUM_TRACKS-1:0]                      sw_east_next;
   logic [3:0][3:0]                            alu_field;
@@ -37,25 +44,23 @@ module rda_cluster
   logic [1:0][3:0]                            rf_field;
   logic [3:0]                                 drv_field;
   logic [3:0]                                 mw_field;
-  logic [3:0][NUM_CTX-1:0][11:0]              alu_context;
-  logic [M-1:0][NUM_CTX-1:0][12:0]            mac_context;
-  logic [1:0][NUM_CTX-1:0][14:0]              rf_context;
-  logic [NUM_CTX-1:0][2*NUM_TRACKS-1:0]       drv_context;
-  logic [NUM_CTX-1:0][4:0]                    mw_context;
+  logic [UNITS-1:0][31:0]                     unit_read_words;
 
-  // X-stage controls
+  // Control word and X-stage controls
+  logic [CW_W-1:0]                            cw_q;
+  logic                                       cwv_q;
   logic                                       array_advance;
   logic [3:0][ALU_MAX:ALU_PASS]               alu_op;
   logic [3:0]                                 alu_load;
   logic [3:0][15:0]                           alu_select_a;
   logic [3:0][15:0]                           alu_select_b;
   logic [M-1:0]                               mac_advance;
-  logic                                       mac_advance_next;
   logic [M-1:0][2:0]                          mac_op;
   logic [M-1:0]                               mac_operand_load;
   logic [M-1:0][15:0]                         mac_select_a;
   logic [M-1:0][15:0]                         mac_select_b;
   logic [M-1:0][NUM_TRACKS/2-1:0]             mac_pair;
+  logic [1:0][1:0][2:0]                       rf_read_address;
   logic [1:0][7:0]                            rf_read_select0;
   logic [1:0][7:0]                            rf_read_select1;
   logic [1:0][7:0]                            rf_entry_load;
@@ -70,6 +75,7 @@ module rda_cluster
   logic [NUM_TRACKS-1:0][TRACK_W-1:0]         segments;
   logic [NUM_TRACKS-1:0][TRACK_W-1:0]         segments_n;
   logic [3:0][TRACK_W-1:0]                    alu_result;
+  logic [3:0][TRACK_W-1:0]                    alu_drive_result;
   logic [M-1:0][2*TRACK_W-1:0]                mac_result;
   logic [3:0][2*TRACK_W-1:0]                  mac_visible;
   logic [1:0][7:0][TRACK_W-1:0]               rf_entries;
@@ -80,67 +86,36 @@ module rda_cluster
   logic [15:0][TRACK_W-1:0]                   rf_sources;
   logic [7:0][31:0]                           mw_sources;
 
-  // Hold the configuration
-  rda_cluster_cfg u_cfg (
-    .clk         (core_clk),
-    .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
-    .cfg_we      (cfg_we),
-    .cfg_addr    (cfg_addr),
-    .cfg_wdata   (cfg_wdata),
-    .cfg_rdata   (cfg_rdata),
-    .sw_west     (sw_west),
-    .sw_east_next(sw_east_next),
-    .alu_field   (alu_field),
-    .mac_field   (mac_field),
-    .rf_field    (rf_field),
-    .drv_field   (drv_field),
-    .mw_field    (mw_field),
-    .alu_context (alu_context),
-    .mac_context (mac_context),
-    .rf_context  (rf_context),
-    .drv_context (drv_context),
-    .mw_context  (mw_context)
+  // Hold the switches and field maps, and return the read data
+  rda_cluster_cfg #(
+    .UNITS(UNITS)
+  ) u_cfg (
+    .clk            (core_clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .cfg_we         (cfg_we),
+    .cfg_addr       (cfg_addr),
+    .cfg_wdata      (cfg_wdata),
+    .unit_read_words(unit_read_words),
+    .cfg_rdata      (cfg_rdata),
+    .sw_west        (sw_west),
+    .sw_east_next   (sw_east_next),
+    .alu_field      (alu_field),
+    .mac_field      (mac_field),
+    .rf_field       (rf_field),
+    .drv_field      (drv_field),
+    .mw_field       (mw_field)
   );
 
-  // Register and decode the control word
+  // Register the control word
   rda_cluster_decode u_decode (
-    .clk             (core_clk),
-    .rst_n           (core_rst_n),
-    .cw_in           (cw_in),
-    .cw_valid        (cw_valid),
-    .sw_east_next    (sw_east_next),
-    .alu_field       (alu_field),
-    .mac_field       (mac_field),
-    .rf_field        (rf_field),
-    .drv_field       (drv_field),
-    .mw_field        (mw_field),
-    .alu_context     (alu_context),
-    .mac_context     (mac_context),
-    .rf_context      (rf_context),
-    .drv_context     (drv_context),
-    .mw_context      (mw_context),
-    .array_advance   (array_advance),
-    .alu_op          (alu_op),
-    .alu_load        (alu_load),
-    .alu_select_a    (alu_select_a),
-    .alu_select_b    (alu_select_b),
-    .mac_advance     (mac_advance),
-    .mac_advance_next(mac_advance_next),
-    .mac_op          (mac_op),
-    .mac_operand_load(mac_operand_load),
-    .mac_select_a    (mac_select_a),
-    .mac_select_b    (mac_select_b),
-    .mac_pair        (mac_pair),
-    .rf_read_select0 (rf_read_select0),
-    .rf_read_select1 (rf_read_select1),
-    .rf_entry_load   (rf_entry_load),
-    .rf_shift        (rf_shift),
-    .rf_source_select(rf_source_select),
-    .drive_select    (drive_select),
-    .mw_update       (mw_update),
-    .mw_load         (mw_load),
-    .mw_source_select(mw_source_select)
+    .clk          (core_clk),
+    .rst_n        (core_rst_n),
+    .cw_in        (cw_in),
+    .cw_valid     (cw_valid),
+    .cw_q         (cw_q),
+    .cwv_q        (cwv_q),
+    .array_advance(array_advance)
   );
 
   // Gather the operand sources that do not come from tracks, codes 8 to 15
@@ -157,6 +132,25 @@ module rda_cluster
 
   // Instantiate the ALUs
   for (genvar a = 0; a < 4; a++) begin : g_alu
+    rda_alu_context #(
+      .BLOCK(5'h02 + 5'(a))
+    ) u_context (
+      .clk      (core_clk),
+      .rst_n    (core_rst_n),
+      .scan_en  (scan_en),
+      .cfg_we   (cfg_we),
+      .cfg_addr (cfg_addr),
+      .cfg_wdata(cfg_wdata),
+      .read_word(unit_read_words[UNIT_ALU+a]),
+      .cw_q     (cw_q),
+      .cwv_q    (cwv_q),
+      .field    (alu_field[a]),
+      .op       (alu_op[a]),
+      .load     (alu_load[a]),
+      .select_a (alu_select_a[a]),
+      .select_b (alu_select_b[a])
+    );
+
     rda_alu u_alu (
       .clk          (core_clk),
       .rst_n        (core_rst_n),
@@ -168,18 +162,40 @@ module rda_cluster
       .select_b     (alu_select_b[a]),
       .op           (alu_op[a]),
       .load         (alu_load[a]),
-      .result       (alu_result[a])
+      .result       (alu_result[a]),
+      .drive_result (alu_drive_result[a])
     );
   end
 
   // Instantiate the MAC units
   for (genvar k = 0; k < M; k++) begin : g_mac
+    rda_mac_context #(
+      .BLOCK(5'h08 + 5'(k))
+    ) u_context (
+      .clk         (core_clk),
+      .rst_n       (core_rst_n),
+      .scan_en     (scan_en),
+      .cfg_we      (cfg_we),
+      .cfg_addr    (cfg_addr),
+      .cfg_wdata   (cfg_wdata),
+      .read_word   (unit_read_words[UNIT_MAC+k]),
+      .cw_q        (cw_q),
+      .cwv_q       (cwv_q),
+      .field       (mac_field[k]),
+      .advance     (mac_advance[k]),
+      .op          (mac_op[k]),
+      .operand_load(mac_operand_load[k]),
+      .select_a    (mac_select_a[k]),
+      .select_b    (mac_select_b[k]),
+      .pair        (mac_pair[k])
+    );
+
     rda_mac u_mac (
       .clk          (core_clk),
       .rst_n        (core_rst_n),
       .scan_en      (scan_en),
       .advance      (mac_advance[k]),
-      .advance_next (mac_advance_next),
+      .advance_next (cwv_q),
       .segments     (segments),
       .early_sources(early_sources),
       .select_a     (mac_select_a[k]),
@@ -211,6 +227,27 @@ module rda_cluster
   };
 
   for (genvar r = 0; r < 2; r++) begin : g_rf
+    rda_regfile_context #(
+      .BLOCK(5'h0E + 5'(r))
+    ) u_context (
+      .clk          (core_clk),
+      .rst_n        (core_rst_n),
+      .scan_en      (scan_en),
+      .cfg_we       (cfg_we),
+      .cfg_addr     (cfg_addr),
+      .cfg_wdata    (cfg_wdata),
+      .read_word    (unit_read_words[UNIT_RF+r]),
+      .cw_q         (cw_q),
+      .cwv_q        (cwv_q),
+      .field        (rf_field[r]),
+      .read_address (rf_read_address[r]),
+      .read_select0 (rf_read_select0[r]),
+      .read_select1 (rf_read_select1[r]),
+      .entry_load   (rf_entry_load[r]),
+      .shift        (rf_shift[r]),
+      .source_select(rf_source_select[r])
+    );
+
     rda_regfile u_rf (
       .clk          (core_clk),
       .rst_n        (core_rst_n),
@@ -227,6 +264,25 @@ module rda_cluster
     );
   end
 
+  // Decode the drive selects of all tracks
+  rda_drive_context #(
+    .BLOCK(5'h10)
+  ) u_drive_context (
+    .clk            (core_clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .cfg_we         (cfg_we),
+    .cfg_addr       (cfg_addr),
+    .cfg_wdata      (cfg_wdata),
+    .read_word      (unit_read_words[UNIT_DRV]),
+    .cw_q           (cw_q),
+    .cwv_q          (cwv_q),
+    .field          (drv_field),
+    .sw_east_next   (sw_east_next),
+    .rf_read_address(rf_read_address),
+    .drive_select   (drive_select)
+  );
+
   // Build the tracks
   for (genvar t = 0; t < NUM_TRACKS; t++) begin : g_track
     localparam int UNIT = t % 4;
@@ -241,7 +297,7 @@ module rda_cluster
       .west_mode   (sw_west[2*t+:2]),
       .drive_select(drive_select[t]),
       .track_in    (trk_in[TRACK_W*t+:TRACK_W]),
-      .alu_result  (alu_result[UNIT]),
+      .alu_result  (alu_drive_result[UNIT]),
       .mac_half    (mac_visible[t/2][TRACK_W*(t%2)+:TRACK_W]),
       .rf_read     (rf_read[RF_INDEX][RF_PORT]),
       .rf_entries  (rf_entries[RF_INDEX]),
@@ -263,6 +319,25 @@ module rda_cluster
     alu_result[0],
     mac_visible
   };
+
+  // Decode the memory write
+  rda_write_context #(
+    .BLOCK(5'h11)
+  ) u_write_context (
+    .clk          (core_clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .cfg_we       (cfg_we),
+    .cfg_addr     (cfg_addr),
+    .cfg_wdata    (cfg_wdata),
+    .read_word    (unit_read_words[UNIT_MW]),
+    .cw_q         (cw_q),
+    .cwv_q        (cwv_q),
+    .field        (mw_field),
+    .update       (mw_update),
+    .load         (mw_load),
+    .source_select(mw_source_select)
+  );
 
   // Register the memory reads and writes
   rda_mem_port u_mem_port (
