@@ -48,6 +48,12 @@ and a program can run a whole array from one field if each unit keeps one contex
 
 Field registers, contexts and switches are written over AHB-Lite while the sequencer is stopped.
 
+In a cluster, every unit keeps its context registers, its field select, its context select and its
+decode registers in a block of its own beside the unit. Only the registered control word and the
+configuration bus are broadcast over the cluster. Each block also registers its own read word,
+and ``cfg_rdata`` is the OR of those words and the static registers' word, so a read still
+returns its data one cycle after the address.
+
 Sequencer
 ---------
 
@@ -729,8 +735,7 @@ Cluster port budgets
 The hop split gives the cluster's track budgets. All port delays are taken from the cluster's mean
 clock arrival, and the cluster's port registers must arrive within 0.1 ns of that mean. The other
 ports are registered on both sides and share the cycle with the top. The configuration inputs
-leave the cluster the larger share, for its address decode and the read multiplexer behind
-``cfg_rdata``.
+leave the cluster the larger share, because they fan out to every unit's context block.
 
 .. list-table::
    :header-rows: 1
