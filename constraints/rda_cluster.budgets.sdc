@@ -15,8 +15,9 @@ set_input_delay {*}$core -max 6.0 [get_ports {cw_in[*] cw_valid}]
 set_input_delay {*}$core -min 0.0 [get_ports {cw_in[*] cw_valid}]
 
 # Configuration bus
-# The cluster keeps the larger share of the inputs for its address decode and read multiplexer.
-set_input_delay {*}$core -max 5.0 [get_ports {cfg_we cfg_addr[*] cfg_wdata[*]}]
+# The inputs fan out to the context block of every unit, so the cluster keeps 8.6 ns of them
+# and the register bank 3.5 ns for its wires to all four clusters.
+set_input_delay {*}$core -max 3.5 [get_ports {cfg_we cfg_addr[*] cfg_wdata[*]}]
 set_input_delay {*}$core -min 0.0 [get_ports {cfg_we cfg_addr[*] cfg_wdata[*]}]
 set_output_delay {*}$core -max 6.0 [get_ports {cfg_rdata[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {cfg_rdata[*]}]

@@ -758,8 +758,8 @@ leave the cluster the larger share, because they fan out to every unit's context
      - 6.1
      - distribution register and reset wires
    * - ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
-     - input 5.0
-     - 7.1
+     - input 3.5
+     - 8.6
      - register-bank wires to all four clusters
    * - ``cfg_rdata``
      - output 6.0

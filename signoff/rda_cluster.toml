@@ -35,7 +35,7 @@ input_ns = [0.0, 6.0]
 [[timing.port]]
 name = ["cfg_we", "cfg_addr*", "cfg_wdata*"]
 modes = ["func"]
-input_ns = [0.0, 5.0]
+input_ns = [0.0, 3.5]
 [[timing.port]]
 name = ["cfg_rdata*"]
 modes = ["func"]

@@ -13,8 +13,7 @@ module rda_alu
   input  logic [15:0]                         select_b,
   input  logic [ALU_MAX:ALU_PASS]             op,
   input  logic                                load,
-  output logic [TRACK_W-1:0]                  result,
-  output logic [TRACK_W-1:0]                  drive_result
+  output logic [TRACK_W-1:0]                  result
 );
 
   localparam int LEVELS = $clog2(TRACK_W);
@@ -385,18 +384,6 @@ module rda_alu
       result <= '0;
     end else begin
       result <= result_next;
-    end
-  end
-
-  // Keep a second copy of the result for the track drive multiplexers
-  // The copy takes the launch half of the bus hop off the loads of the register files, memory
-  // writes and operand taps, and synthesis would merge it back without the keep.
-  (* keep *)
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      drive_result <= '0;
-    end else begin
-      drive_result <= result_next;
     end
   end
 

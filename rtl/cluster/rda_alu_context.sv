@@ -12,16 +12,14 @@ module rda_alu_context
   input  logic [7:0]              cfg_addr,
   input  logic [31:0]             cfg_wdata,
   output logic [31:0]             read_word,
-  input  logic [CW_W-1:0]         cw_q,
   input  logic                    cwv_q,
-  input  logic [3:0]              field,
+  input  logic [3:0]              value,
   output logic [ALU_MAX:ALU_PASS] op,
   output logic                    load,
   output logic [15:0]             select_a,
   output logic [15:0]             select_b
 );
 
-  logic [3:0]              value;
   logic                    issue;
   logic [31:0]             context_word;
   logic [3:0]              op_code;
@@ -29,8 +27,7 @@ module rda_alu_context
   logic [3:0]              code_b;
   logic [ALU_MAX:ALU_PASS] op_next;
 
-  // Pick this unit's field of the control word
-  assign value = cw_q[4*field+:4];
+  // Issue when the word is valid and the field's issue bit is set
   assign issue = cwv_q & value[3];
 
   rda_context_regs #(

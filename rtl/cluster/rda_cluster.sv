@@ -45,9 +45,10 @@ module rda_cluster
   logic [3:0]                                 drv_field;
   logic [3:0]                                 mw_field;
   logic [UNITS-1:0][31:0]                     unit_read_words;
+  logic [UNITS-1:0][3:0]                      unit_field;
+  logic [UNITS-1:0][3:0]                      unit_value;
 
   // Control word and X-stage controls
-  logic [CW_W-1:0]                            cw_q;
   logic                                       cwv_q;
   logic                                       array_advance;
   logic [3:0][ALU_MAX:ALU_PASS]               alu_op;
@@ -75,7 +76,6 @@ module rda_cluster
   logic [NUM_TRACKS-1:0][TRACK_W-1:0]         segments;
   logic [NUM_TRACKS-1:0][TRACK_W-1:0]         segments_n;
   logic [3:0][TRACK_W-1:0]                    alu_result;
-  logic [3:0][TRACK_W-1:0]                    alu_drive_result;
   logic [M-1:0][2*TRACK_W-1:0]                mac_result;
   logic [3:0][2*TRACK_W-1:0]                  mac_visible;
   logic [1:0][7:0][TRACK_W-1:0]               rf_entries;
@@ -107,13 +107,30 @@ module rda_cluster
     .mw_field       (mw_field)
   );
 
-  // Register the control word
-  rda_cluster_decode u_decode (
+  // Gather the field maps in unit order
+  for (genvar a = 0; a < 4; a++) begin : g_alu_field
+    assign unit_field[UNIT_ALU+a] = alu_field[a];
+  end
+
+  for (genvar k = 0; k < M; k++) begin : g_mac_field
+    assign unit_field[UNIT_MAC+k] = mac_field[k];
+  end
+
+  assign unit_field[UNIT_RF] = rf_field[0];
+  assign unit_field[UNIT_RF+1] = rf_field[1];
+  assign unit_field[UNIT_DRV] = drv_field;
+  assign unit_field[UNIT_MW] = mw_field;
+
+  // Register the control word's fields
+  rda_cluster_decode #(
+    .UNITS(UNITS)
+  ) u_decode (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
     .cw_in        (cw_in),
     .cw_valid     (cw_valid),
-    .cw_q         (cw_q),
+    .unit_field   (unit_field),
+    .unit_value   (unit_value),
     .cwv_q        (cwv_q),
     .array_advance(array_advance)
   );
@@ -142,9 +159,8 @@ module rda_cluster
       .cfg_addr (cfg_addr),
       .cfg_wdata(cfg_wdata),
       .read_word(unit_read_words[UNIT_ALU+a]),
-      .cw_q     (cw_q),
       .cwv_q    (cwv_q),
-      .field    (alu_field[a]),
+      .value    (unit_value[UNIT_ALU+a]),
       .op       (alu_op[a]),
       .load     (alu_load[a]),
       .select_a (alu_select_a[a]),
@@ -162,8 +178,7 @@ module rda_cluster
       .select_b     (alu_select_b[a]),
       .op           (alu_op[a]),
       .load         (alu_load[a]),
-      .result       (alu_result[a]),
-      .drive_result (alu_drive_result[a])
+      .result       (alu_result[a])
     );
   end
 
@@ -179,9 +194,8 @@ module rda_cluster
       .cfg_addr    (cfg_addr),
       .cfg_wdata   (cfg_wdata),
       .read_word   (unit_read_words[UNIT_MAC+k]),
-      .cw_q        (cw_q),
       .cwv_q       (cwv_q),
-      .field       (mac_field[k]),
+      .value       (unit_value[UNIT_MAC+k]),
       .advance     (mac_advance[k]),
       .op          (mac_op[k]),
       .operand_load(mac_operand_load[k]),
@@ -237,9 +251,8 @@ module rda_cluster
       .cfg_addr     (cfg_addr),
       .cfg_wdata    (cfg_wdata),
       .read_word    (unit_read_words[UNIT_RF+r]),
-      .cw_q         (cw_q),
       .cwv_q        (cwv_q),
-      .field        (rf_field[r]),
+      .value        (unit_value[UNIT_RF+r]),
       .read_address (rf_read_address[r]),
       .read_select0 (rf_read_select0[r]),
       .read_select1 (rf_read_select1[r]),
@@ -275,9 +288,8 @@ module rda_cluster
     .cfg_addr       (cfg_addr),
     .cfg_wdata      (cfg_wdata),
     .read_word      (unit_read_words[UNIT_DRV]),
-    .cw_q           (cw_q),
     .cwv_q          (cwv_q),
-    .field          (drv_field),
+    .value          (unit_value[UNIT_DRV]),
     .sw_east_next   (sw_east_next),
     .rf_read_address(rf_read_address),
     .drive_select   (drive_select)
@@ -297,7 +309,7 @@ module rda_cluster
       .west_mode   (sw_west[2*t+:2]),
       .drive_select(drive_select[t]),
       .track_in    (trk_in[TRACK_W*t+:TRACK_W]),
-      .alu_result  (alu_drive_result[UNIT]),
+      .alu_result  (alu_result[UNIT]),
       .mac_half    (mac_visible[t/2][TRACK_W*(t%2)+:TRACK_W]),
       .rf_read     (rf_read[RF_INDEX][RF_PORT]),
       .rf_entries  (rf_entries[RF_INDEX]),
@@ -331,9 +343,8 @@ module rda_cluster
     .cfg_addr     (cfg_addr),
     .cfg_wdata    (cfg_wdata),
     .read_word    (unit_read_words[UNIT_MW]),
-    .cw_q         (cw_q),
     .cwv_q        (cwv_q),
-    .field        (mw_field),
+    .value        (unit_value[UNIT_MW]),
     .update       (mw_update),
     .load         (mw_load),
     .source_select(mw_source_select)

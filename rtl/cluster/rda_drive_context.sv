@@ -12,20 +12,17 @@ module rda_drive_context
   input  logic [7:0]                                 cfg_addr,
   input  logic [31:0]                                cfg_wdata,
   output logic [31:0]                                read_word,
-  input  logic [CW_W-1:0]                            cw_q,
   input  logic                                       cwv_q,
-  input  logic [3:0]                                 field,
+  input  logic [3:0]                                 value,
   input  logic [NUM_TRACKS-1:0]                      sw_east_next,
   input  logic [1:0][1:0][2:0]                       rf_read_address,
   output logic [NUM_TRACKS-1:0][TRACK_W/4-1:0][10:0] drive_select
 );
 
-  logic [3:0]  value;
   logic        issue;
   logic [31:0] context_word;
 
-  // Pick this unit's field of the control word
-  assign value = cw_q[4*field+:4];
+  // Issue when the word is valid and the field's issue bit is set
   assign issue = cwv_q & value[3];
 
   rda_context_regs #(

@@ -12,9 +12,8 @@ module rda_mac_context
   input  logic [7:0]              cfg_addr,
   input  logic [31:0]             cfg_wdata,
   output logic [31:0]             read_word,
-  input  logic [CW_W-1:0]         cw_q,
   input  logic                    cwv_q,
-  input  logic [3:0]              field,
+  input  logic [3:0]              value,
   output logic                    advance,
   output logic [2:0]              op,
   output logic                    operand_load,
@@ -23,7 +22,6 @@ module rda_mac_context
   output logic [NUM_TRACKS/2-1:0] pair
 );
 
-  logic [3:0]              value;
   logic                    issue;
   logic [31:0]             context_word;
   logic [2:0]              op_code;
@@ -32,8 +30,7 @@ module rda_mac_context
   logic [1:0]              pair_code;
   logic                    product_next;
 
-  // Pick this unit's field of the control word
-  assign value = cw_q[4*field+:4];
+  // Issue when the word is valid and the field's issue bit is set
   assign issue = cwv_q & value[3];
 
   rda_context_regs #(

@@ -12,9 +12,8 @@ module rda_regfile_context
   input  logic [7:0]      cfg_addr,
   input  logic [31:0]     cfg_wdata,
   output logic [31:0]     read_word,
-  input  logic [CW_W-1:0] cw_q,
   input  logic            cwv_q,
-  input  logic [3:0]      field,
+  input  logic [3:0]      value,
   output logic [1:0][2:0] read_address,
   output logic [7:0]      read_select0,
   output logic [7:0]      read_select1,
@@ -23,7 +22,6 @@ module rda_regfile_context
   output logic [15:0]     source_select
 );
 
-  logic [3:0]  value;
   logic        issue;
   logic [31:0] context_word;
   logic [2:0]  read_address0;
@@ -34,8 +32,7 @@ module rda_regfile_context
   logic        write;
   logic        shift_next;
 
-  // Pick this unit's field of the control word
-  assign value = cw_q[4*field+:4];
+  // Issue when the word is valid and the field's issue bit is set
   assign issue = cwv_q & value[3];
 
   rda_context_regs #(

@@ -12,15 +12,13 @@ module rda_write_context
   input  logic [7:0]      cfg_addr,
   input  logic [31:0]     cfg_wdata,
   output logic [31:0]     read_word,
-  input  logic [CW_W-1:0] cw_q,
   input  logic            cwv_q,
-  input  logic [3:0]      field,
+  input  logic [3:0]      value,
   output logic            update,
   output logic            load,
   output logic [7:0]      source_select
 );
 
-  logic [3:0]  value;
   logic        issue;
   logic [31:0] context_word;
   logic [1:0]  op_code;
@@ -28,8 +26,7 @@ module rda_write_context
   logic        update_next;
   logic        load_next;
 
-  // Pick this unit's field of the control word
-  assign value = cw_q[4*field+:4];
+  // Issue when the word is valid and the field's issue bit is set
   assign issue = cwv_q & value[3];
 
   rda_context_regs #(

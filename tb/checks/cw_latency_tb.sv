@@ -63,14 +63,17 @@ module cw_latency_tb;
   );
 
   // Probe the program counter and the cluster entry registers
+  // A cluster registers each unit's field of the word on entry, 12 fields of 4 bits. The test
+  // gives the units fields 0 to 11, so the entry registers hold bits 47:0 of the word.
+  localparam integer UNITS = 12;
   wire [7:0] pc = dut.\u_seq.pc_q ;
   wire issue = dut.\u_seq.issue ;
-  wire [63:0] entry_word [0:CLUSTERS-1];
+  wire [4*UNITS-1:0] entry_word [0:CLUSTERS-1];
   wire entry_valid [0:CLUSTERS-1];
-  assign entry_word[0] = dut.\u_cluster0.u_decode.cw_q ;
-  assign entry_word[1] = dut.\u_cluster1.u_decode.cw_q ;
-  assign entry_word[2] = dut.\u_cluster2.u_decode.cw_q ;
-  assign entry_word[3] = dut.\u_cluster3.u_decode.cw_q ;
+  assign entry_word[0] = dut.\u_cluster0.u_decode.unit_value ;
+  assign entry_word[1] = dut.\u_cluster1.u_decode.unit_value ;
+  assign entry_word[2] = dut.\u_cluster2.u_decode.unit_value ;
+  assign entry_word[3] = dut.\u_cluster3.u_decode.unit_value ;
   assign entry_valid[0] = dut.\u_cluster0.u_decode.cwv_q ;
   assign entry_valid[1] = dut.\u_cluster1.u_decode.cwv_q ;
   assign entry_valid[2] = dut.\u_cluster2.u_decode.cwv_q ;
@@ -128,7 +131,7 @@ module cw_latency_tb;
   integer pc_edge = 0;
   reg [7:0] last_pc = 8'h00;
   integer issued = 0;
-  reg [63:0] issued_word [0:MAX_WORDS-1];
+  reg [4*UNITS-1:0] issued_word [0:MAX_WORDS-1];
   integer issued_edge [0:MAX_WORDS-1];
   integer seen [0:CLUSTERS-1];
   integer shortest [0:CLUSTERS-1];
@@ -153,19 +156,19 @@ module cw_latency_tb;
       last_pc = pc;
     end
     if (issue === 1'b1 && issued < MAX_WORDS) begin
-      issued_word[issued] = word_at(pc);
+      issued_word[issued] = word_at(pc) & {48{1'b1}};
       issued_edge[issued] = pc_edge;
       issued = issued + 1;
     end
     for (cluster = 0; cluster < CLUSTERS; cluster = cluster + 1) begin
       if (entry_valid[cluster] === 1'b1) begin
         if (seen[cluster] >= issued) begin
-          $display("cw_latency: FAIL, cluster %0d took a word %016h that was never issued", cluster, entry_word[cluster]);
+          $display("cw_latency: FAIL, cluster %0d took a word %012h that was never issued", cluster, entry_word[cluster]);
           failures = failures + 1;
         end else begin
           latency = edge_count - issued_edge[seen[cluster]];
           if (entry_word[cluster] !== issued_word[seen[cluster]]) begin
-            $display("cw_latency: FAIL, cluster %0d took %016h as word %0d, which is %016h",
+            $display("cw_latency: FAIL, cluster %0d took %012h as word %0d, which is %012h",
                      cluster, entry_word[cluster], seen[cluster], issued_word[seen[cluster]]);
             failures = failures + 1;
           end
@@ -183,6 +186,7 @@ module cw_latency_tb;
   end
 
   integer address;
+  integer target;
   reg [63:0] word;
 
   initial begin
@@ -198,6 +202,12 @@ module cw_latency_tb;
     core_rst_n = 1'b1;
     fab_rst_n = 1'b1;
     repeat (20) @(posedge fab_clk);
+
+    // Give the units of every cluster the fields 0 to 11
+    for (target = 0; target < CLUSTERS; target = target + 1) begin
+      ahb_write(32'h10000 + 32'h1000 * target + 4 * 2, 32'h7654_3210);
+      ahb_write(32'h10000 + 32'h1000 * target + 4 * 3, 32'h000B_A980);
+    end
 
     // Load the program and its loop
     $display("cw_latency: loading words %02h to %02h, loop %02h to %02h run %0d times",
