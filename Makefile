@@ -38,10 +38,10 @@ lint:
 
 # Function checks of the sign-off command
 bench:
-	signoff run signoff/rda.toml -j $(CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/rda.function
+	signoff run signoff/rda.toml -j $(CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/rda.function
 
 bench-cluster:
-	signoff run signoff/rda_cluster.toml -j $(CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/rda_cluster.function
+	signoff run signoff/rda_cluster.toml -j $(CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/rda_cluster.function
 
 fourstate:
 	bash scripts/fourstate.sh
