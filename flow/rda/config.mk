@@ -78,7 +78,14 @@ export SCAN_CHAIN_CLOCKS := $(foreach chain,$(shell seq $(CORE_CHAINS)),core_clk
 export SCAN_SYNC_FIRST = *stage1* *captured*
 
 # Placement
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.50
+export POST_GLOBAL_PLACE_TCL = $(HOOK_DIR)/top_bands.tcl
+
+# Clock tree
+# The core clock gets its own trunk and taps before the tree builder runs, and the top registers
+# are balanced against the cluster registers after it.
+export PRE_CTS_TCL = $(HOOK_DIR)/top_clock_tree.tcl
+export POST_CTS_TCL = $(HOOK_DIR)/top_clock_balance.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = met1

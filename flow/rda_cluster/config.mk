@@ -25,7 +25,7 @@ export PLACE_DENSITY = 0.62
 # Leaves of clkbuf_8 under a clkbuf_16 root put the ungated registers within 0.14 ns of each
 # other at ss, against 0.19 ns with the stock clkbuf_16 leaves, which helps the track port
 # registers that the bus hop times against the mean arrival.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+export CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets \
                   -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list sky130_fd_sc_hd__clkbuf_8
 
 # Routing

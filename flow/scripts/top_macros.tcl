@@ -147,4 +147,13 @@ for { set index 1 } { $index < 4 } { incr index } {
   set gap [odb::dbBlockage_create $block [$west xMax] [$west yMin] [$east xMin] [$west yMax]]
   $gap setSoft
 }
+
+# Thin out cells in the channel above the control SRAMs
+# The south pins of u_cluster1 and u_cluster2 face this channel, and every net along it competes
+# with them, so only their distribution registers are placed there.
+set low_box [$low_word getBBox]
+set high_box [$high_word getBBox]
+set corridor [odb::dbBlockage_create $block [$low_box xMin] [expr { max([$low_box yMax], [$high_box yMax]) }] \
+  [$high_box xMax] $cluster_y]
+$corridor setSoft
 puts "Top macros placed"

@@ -1,0 +1,190 @@
+# Top placement bands
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+proc um { value } {
+  return [expr { int(round($value * [[ord::get_db_block] getDbUnitsPerMicron])) }]
+}
+
+proc macro_box { master_pattern name_pattern } {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match $master_pattern [[$inst getMaster] getName]] && [string match $name_pattern [$inst getName]] } {
+      return [$inst getBBox]
+    }
+  }
+  utl::error FLW 951 "No macro matches $master_pattern $name_pattern."
+}
+
+# Move the cells that global placement left outside their box into it
+# A moved cell goes near the mean position of what it drives or reads that already lies in the box,
+# or of the macro and port pins on its nets. Cells with neither wait for a later pass, and the last
+# ones go to the nearest point of the box. Each is offset by up to the spread, because cells that
+# share one mean would otherwise form a pile that the detailed placer only pushes aside.
+proc keep_inside { name box insts { spread 60 } } {
+  if { [llength $insts] == 0 } {
+    utl::error FLW 952 "Box $name has no cells."
+  }
+  lassign $box x0 y0 x1 y1
+  set outside {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    if { $x < $x0 || $x > $x1 || $y < $y0 || $y > $y1 } {
+      lappend outside $inst
+      set ::settled([$inst getName]) 0
+    } else {
+      set ::settled([$inst getName]) 1
+    }
+  }
+  set moved [llength $outside]
+  set reach [expr { $spread * [[ord::get_db_block] getDbUnitsPerMicron] }]
+  set offset 0
+  for { set pass 0 } { $pass < 6 && [llength $outside] } { incr pass } {
+    set waiting {}
+    foreach inst $outside {
+      set sum_x 0.0
+      set sum_y 0.0
+      set count 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getITermCount] > 40 } {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set other_inst [$other getInst]
+          set other_name [$other_inst getName]
+          if { [[$other_inst getMaster] isBlock] } {
+            lassign [$other getAvgXY] - x y
+          } elseif { [info exists ::settled($other_name)] && $::settled($other_name) && $other_inst ne $inst } {
+            lassign [$other_inst getLocation] x y
+          } else {
+            continue
+          }
+          set sum_x [expr { $sum_x + $x }]
+          set sum_y [expr { $sum_y + $y }]
+          incr count
+        }
+        foreach bterm [$net getBTerms] {
+          set pin [$bterm getBBox]
+          set sum_x [expr { $sum_x + ([$pin xMin] + [$pin xMax]) / 2 }]
+          set sum_y [expr { $sum_y + ([$pin yMin] + [$pin yMax]) / 2 }]
+          incr count
+        }
+      }
+      if { $count == 0 && $pass < 5 } {
+        lappend waiting $inst
+        continue
+      }
+      if { $count == 0 } {
+        lassign [$inst getLocation] sum_x sum_y
+        set count 1
+      }
+      incr offset
+      set x [expr { int($sum_x / $count) + ($offset * 7919) % (2 * $reach) - $reach }]
+      set y [expr { int($sum_y / $count) + ($offset * 4973) % (2 * $reach) - $reach }]
+      set x [expr { min(max($x, $x0), $x1 - [[$inst getMaster] getWidth]) }]
+      set y [expr { min(max($y, $y0), $y1 - [[$inst getMaster] getHeight]) }]
+      $inst setLocation $x $y
+      set ::settled([$inst getName]) 1
+    }
+    set outside $waiting
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  puts [format "  %-16s %5d cells, %5d moved into (%.0f %.0f) (%.0f %.0f)" $name [llength $insts] $moved \
+    [expr { $x0 / double($dbu) }] [expr { $y0 / double($dbu) }] [expr { $x1 / double($dbu) }] [expr { $y1 / double($dbu) }]]
+}
+
+# Collect the free standard cells whose names match a pattern
+proc cells_matching { pattern } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![[$inst getMaster] isBlock] && [string match $pattern [$inst getName]] } {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Band edges from the placed macros
+set cluster_boxes {}
+for { set index 0 } { $index < 4 } { incr index } {
+  lappend cluster_boxes [macro_box rda_cluster "*u_cluster$index"]
+}
+set sram_boxes {}
+for { set index 0 } { $index < 4 } { incr index } {
+  lappend sram_boxes [macro_box sky130_sram_2kbyte_1rw1r_32x512_8 "*u_ramunit$index/*"]
+}
+set row_bottom [[lindex $cluster_boxes 0] yMin]
+set row_top [[lindex $cluster_boxes 0] yMax]
+set sram_bottom [[lindex $sram_boxes 0] yMin]
+set sram_top [[lindex $sram_boxes 0] yMax]
+set low_word [macro_box sky130_sram_1kbyte_1rw1r_32x256_8 "*u_cwmem0*"]
+set high_word [macro_box sky130_sram_1kbyte_1rw1r_32x256_8 "*u_cwmem1*"]
+set adc [macro_box dual_adc12 u_adc]
+set adc_keepout_east [expr { [$adc xMax] + [um $::env(TOP_ADC_KEEPOUT)] }]
+
+# Keep each RAM unit beside port 0 of its own SRAM
+# Left free, the placer pulled half of each RAM unit into the south band, and every such net then
+# had to cross the cluster row through the channels. Fences would do this inside the placer, but
+# its regions diverged here (GPL-0304).
+for { set index 0 } { $index < 4 } { incr index } {
+  set sram [lindex $sram_boxes $index]
+  keep_inside ram_unit$index [list [$sram xMin] [expr { $row_top + [um 4] }] [$sram xMax] [expr { $sram_bottom - [um 2] }]] \
+    [cells_matching "u_ramunit$index/*"]
+}
+
+# Put the crossing-bus stages at their own ends of the band
+set xbus_top [expr { [$core yMax] - [um $::env(TOP_FABRIC_BAND)] }]
+set xbus_bottom [expr { $xbus_top - [um $::env(TOP_XBUS_BAND)] }]
+set stage_length [um 250]
+keep_inside xbus_west [list [$core xMin] $xbus_bottom [expr { [$core xMin] + $stage_length }] $xbus_top] \
+  [cells_matching u_xbus_west/*]
+keep_inside xbus_east [list [expr { [$core xMax] - $stage_length }] $xbus_bottom [$core xMax] $xbus_top] \
+  [cells_matching u_xbus_east/*]
+
+# Sort the distribution registers by the cluster they serve
+# Bits are flattened from the packed arrays, so the control word has 64 bits a cluster, a RAM-unit
+# field 4 and a loop event 3.
+array set bits_per_cluster { cluster_cw 64 ram_field 4 ram_event 3 cluster_cw_valid 1 ram_valid 1 ram_clear 1 }
+foreach index { 0 1 2 3 } {
+  set distribution($index) {}
+}
+foreach inst [cells_matching u_seq/*] {
+  if { [regexp {^u_seq/([a-z_]+)\\?\[([0-9]+)\\?\]} [$inst getName] -> word bit] && [info exists bits_per_cluster($word)] } {
+    lappend distribution([expr { $bit / $bits_per_cluster($word) }]) $inst
+  }
+}
+
+# Place each set below its cluster's control-word pins
+# The sets of u_cluster1 and u_cluster2 stand in the channel above the control SRAMs.
+set control_top [expr { max([$low_word yMax], [$high_word yMax]) + [um 2] }]
+set corridor_top [expr { $row_bottom - [um 2] }]
+set distribution_depth [um 60]
+for { set index 0 } { $index < 4 } { incr index } {
+  set cluster [lindex $cluster_boxes $index]
+  set x0 [expr { max([$cluster xMin] + [um 440], $adc_keepout_east) }]
+  set x1 [expr { [$cluster xMin] + [um 820] }]
+  set y0 [expr { $row_bottom - $distribution_depth }]
+  if { $index == 1 || $index == 2 } {
+    set y0 $control_top
+  }
+  keep_inside distribution$index [list $x0 $y0 $x1 $corridor_top] $distribution($index)
+}
+
+# Keep the rest of the sequencer in the south band around the control SRAMs
+# Global placement drew its loop and wait logic north, next to the register bank, and every net of
+# its own then crossed the cluster row.
+set sequencer_margin [um 300]
+set sequencer {}
+foreach inst [cells_matching u_seq/*] {
+  if { ![regexp {^u_seq/([a-z_]+)\\?\[} [$inst getName] -> word] || ![info exists bits_per_cluster($word)] } {
+    lappend sequencer $inst
+  }
+}
+keep_inside sequencer [list [expr { [$low_word xMin] - $sequencer_margin }] [$core yMin] \
+  [expr { [$high_word xMax] + $sequencer_margin }] [expr { $row_bottom - [um 2] }]] $sequencer
+
+puts "Top bands kept"
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
