@@ -1601,6 +1601,7 @@ module rda_tb;
     core_period = 47.3;
     $display("%s: back-to-back transfers with the core clock at %0.1f ns", test_name, core_period);
     check_pairs(mults);
+    check_reset_in_wait();
     core_period = period;
 
     // Start with too many words per iteration
@@ -1676,6 +1677,72 @@ module rda_tb;
 
     repeat (20) @(posedge fab_clk);
     if (xbus_checked < 1000) fail($sformatf("only %0d crossing-bus words checked", xbus_checked));
+  endtask
+
+  // Reset the fabric side while a RAM read waits behind a FIFO load, then read a register at E3
+  // With the core clock slowed, the core side is still finishing the dropped read when the
+  // transfer at E3 arrives, so the bridge must take that request once the read is done.
+  task automatic check_reset_in_wait();
+    logic [31:0] data;
+    logic error;
+    int waits;
+
+    // Prepare a marked word, a register and a long load of RAM unit 1
+    ahb_write(ram_addr(1, 450), 32'hC0DE_0450);
+    ahb_write(A_PROG_END, 32'hA7);
+    ahb_write(ram_reg_addr(1, 'h04), 32'h0);
+    ahb_write(ram_reg_addr(1, 'h08), 32'd300);
+    for (int i = 0; i < 300; i++) sin_words[i] = 32'h1000_0000 + 32'(i);
+    sin_count = 300;
+    rewind_source(MAX_WORDS);
+    source_enable = 1'b1;
+    repeat (30) @(posedge fab_clk);
+    ahb_write(A_LOAD_CTRL, 32'h12);
+
+    // Read the marked word and reset the fabric side while the read waits
+    $display("%s: fabric reset while a RAM read waits behind a load", test_name);
+    sink_protocol = 1'b0;
+    fork
+      ahb_access(1'b0, ram_addr(1, 450), 32'h0, HSIZE_WORD, 1'b1, data, error);
+      begin
+        repeat (12) @(posedge fab_clk);
+        #7.3;
+        fab_rst_n = 1'b0;
+        source_enable = 1'b0;
+      end
+    join
+    repeat (4) @(posedge fab_clk);
+    #(fab_period * 0.5);
+    fab_rst_n = 1'b1;
+
+    // Read PROG_END with the address phase ending at E3
+    repeat (2) @(posedge fab_clk);
+    @(negedge fab_clk);
+    if (!ahb_hreadyout) fail("ahb_hreadyout is low at E2 after the fabric reset");
+    ahb_hsel = 1'b1;
+    ahb_htrans = HTRANS_NONSEQ;
+    ahb_haddr = A_PROG_END;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = HSIZE_WORD;
+    ahb_hburst = HBURST_SINGLE;
+    @(negedge fab_clk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = HTRANS_IDLE;
+    waits = 0;
+    while (!ahb_hreadyout) begin
+      @(negedge fab_clk);
+      waits++;
+      if (waits > AHB_WAIT_LIMIT) fail("the read at E3 after a fabric reset in mid-access never ends");
+    end
+    if (ahb_hresp) fail("the read at E3 after a fabric reset got ERROR");
+    if (ahb_hrdata !== 32'hA7) fail($sformatf("PROG_END reads %08h at E3 after a fabric reset, expected 000000a7", ahb_hrdata));
+    $display("%s: the read at E3 ended after %0d wait states", test_name, waits);
+
+    // Leave the load idle and the marked word as written
+    ahb_write(A_LOAD_CTRL, 32'h0);
+    ahb_expect(ram_addr(1, 450), 32'hFFFF_FFFF, 32'hC0DE_0450);
+    sin_count = 0;
+    sink_protocol = 1'b1;
   endtask
 
   // Write a register of each region and read it in the next transfer, all back to back
