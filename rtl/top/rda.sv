@@ -124,11 +124,9 @@ module rda
   logic [NUM_CLUSTERS-1:0][CW_W-1:0] cluster_cw;
   logic [NUM_CLUSTERS-1:0]           cluster_cw_valid;
   logic [NUM_CLUSTERS-1:0][3:0]      ram_field;
-  logic [NUM_CLUSTERS-1:0]           ram_valid;
   logic [NUM_CLUSTERS-1:0][2:0]      ram_event;
   logic [NUM_CLUSTERS-1:0]           ram_clear;
-  logic [3:0]                        io_field;
-  logic                              io_valid;
+  logic [1:0]                        io_context;
 
   // Cluster configuration bus
   logic [NUM_CLUSTERS-1:0]       cfg_we;
@@ -137,20 +135,15 @@ module rda
   logic [NUM_CLUSTERS-1:0][31:0] cfg_rdata;
 
   // RAM-unit buses
-  logic [NUM_CLUSTERS-1:0]       unit_we;
-  logic [3:0]                    unit_addr;
-  logic [31:0]                   unit_wdata;
-  logic [NUM_CLUSTERS-1:0][31:0] unit_rdata;
+  // Answers merge from each end toward u_ramunit2, whose outputs alone run south.
+  logic [NUM_CLUSTERS-1:0]       unit_sel;
   logic [NUM_CLUSTERS-1:0]       direct_req;
-  logic                          direct_write;
-  logic [8:0]                    direct_addr;
-  logic [31:0]                   direct_wdata;
-  logic [NUM_CLUSTERS-1:0]       direct_ack;
-  logic [NUM_CLUSTERS-1:0][31:0] direct_rdata;
-  logic [NUM_CLUSTERS-1:0]       load_valid;
-  logic [31:0]                   load_data;
-  logic                          load_fifo_pop;
+  logic [NUM_CLUSTERS-1:0][31:0] ram_rdata;
+  logic [NUM_CLUSTERS-1:0]       ram_ack;
   logic [NUM_CLUSTERS-1:0]       conflict;
+  logic [NUM_CLUSTERS-1:0]       load_valid;
+  logic                          load_from_bus;
+  logic                          load_fifo_pop;
 
   // Cluster memory ports
   logic [NUM_CLUSTERS-1:0][31:0] mem_rdata0;
@@ -355,27 +348,20 @@ module rda
     .cfg_addr        (cfg_addr),
     .cfg_wdata       (cfg_wdata),
     .cfg_rdata       (cfg_rdata),
-    .unit_we         (unit_we),
-    .unit_addr       (unit_addr),
-    .unit_wdata      (unit_wdata),
-    .unit_rdata      (unit_rdata),
+    .unit_sel        (unit_sel),
     .direct_req      (direct_req),
-    .direct_write    (direct_write),
-    .direct_addr     (direct_addr),
-    .direct_wdata    (direct_wdata),
-    .direct_ack      (direct_ack),
-    .direct_rdata    (direct_rdata),
+    .ram_ack         (ram_ack[2]),
+    .ram_rdata       (ram_rdata[2]),
     .load_valid      (load_valid),
-    .load_data       (load_data),
+    .load_from_bus   (load_from_bus),
     .load_fifo_valid (in_fifo_valid),
-    .load_fifo_data  (in_fifo_data),
     .load_fifo_pop   (load_fifo_pop),
     .adc_cfg_we      (adc_cfg_we),
     .adc_cfg_wdata   (adc_cfg_wdata),
     .adc_cfg_rdata   (adc_cfg_rdata),
     .overflow        (overflow),
     .underflow       (underflow),
-    .conflict        (|conflict),
+    .conflict        (conflict[2]),
     .irq_level       (irq_level)
   );
 
@@ -397,6 +383,7 @@ module rda
     .in_words         (in_words),
     .out_words        (out_words),
     .field_top        (field_top),
+    .io_ctx           (io_ctx),
     .sample_ready     (sample_ready),
     .in_count         (in_fifo_count),
     .out_free         (out_fifo_free),
@@ -416,20 +403,16 @@ module rda
     .cluster_cw       (cluster_cw),
     .cluster_cw_valid (cluster_cw_valid),
     .ram_field        (ram_field),
-    .ram_valid        (ram_valid),
     .ram_event        (ram_event),
     .ram_clear        (ram_clear),
-    .io_field         (io_field),
-    .io_valid         (io_valid)
+    .io_context       (io_context)
   );
 
   // Array input and output
   rda_io_unit u_io (
     .core_clk     (core_clk),
     .core_arst_n  (core_arst_n),
-    .field_value  (io_field),
-    .word_valid   (io_valid),
-    .io_ctx       (io_ctx),
+    .word_context (io_context),
     .src_adc      (src_adc),
     .out_mode     (out_mode),
     .out_pair     (out_pair),
@@ -488,115 +471,127 @@ module rda
 
   // RAM units, one beside each cluster
   rda_ram_unit u_ramunit0 (
-    .core_clk     (core_clk),
-    .core_srst    (core_srst),
-    .scan_en      (scan_en),
-    .field_value  (ram_field[0]),
-    .word_valid   (ram_valid[0]),
-    .loop_event   (ram_event[0]),
-    .prog_clear   (ram_clear[0]),
-    .mem_rdata0   (mem_rdata0[0]),
-    .mem_rdata1   (mem_rdata1[0]),
-    .mem_wdata    (mem_wdata[0]),
-    .mem_wvalid   (mem_wvalid[0]),
-    .mem_wacc     (mem_wacc[0]),
-    .reg_we       (unit_we[0]),
-    .reg_addr     (unit_addr),
-    .reg_wdata    (unit_wdata),
-    .reg_rdata    (unit_rdata[0]),
-    .direct_req   (direct_req[0]),
-    .direct_write (direct_write),
-    .direct_addr  (direct_addr),
-    .direct_wdata (direct_wdata),
-    .direct_ack   (direct_ack[0]),
-    .direct_rdata (direct_rdata[0]),
-    .load_valid   (load_valid[0]),
-    .load_data    (load_data),
-    .conflict     (conflict[0])
+    .core_clk      (core_clk),
+    .core_srst     (core_srst),
+    .scan_en       (scan_en),
+    .field_value   (ram_field[0]),
+    .loop_event    (ram_event[0]),
+    .prog_clear    (ram_clear[0]),
+    .mem_rdata0    (mem_rdata0[0]),
+    .mem_rdata1    (mem_rdata1[0]),
+    .mem_wdata     (mem_wdata[0]),
+    .mem_wvalid    (mem_wvalid[0]),
+    .mem_wacc      (mem_wacc[0]),
+    .bus_write     (rb_write),
+    .bus_addr      (rb_addr[10:2]),
+    .bus_wdata     (rb_wdata),
+    .reg_sel       (unit_sel[0]),
+    .direct_req    (direct_req[0]),
+    .west_rdata    (32'd0),
+    .east_rdata    (32'd0),
+    .bus_rdata     (ram_rdata[0]),
+    .west_ack      (1'b0),
+    .east_ack      (1'b0),
+    .bus_ack       (ram_ack[0]),
+    .west_conflict (1'b0),
+    .east_conflict (1'b0),
+    .conflict      (conflict[0]),
+    .load_valid    (load_valid[0]),
+    .load_from_bus (load_from_bus),
+    .fifo_data     (in_fifo_data)
   );
 
   rda_ram_unit u_ramunit1 (
-    .core_clk     (core_clk),
-    .core_srst    (core_srst),
-    .scan_en      (scan_en),
-    .field_value  (ram_field[1]),
-    .word_valid   (ram_valid[1]),
-    .loop_event   (ram_event[1]),
-    .prog_clear   (ram_clear[1]),
-    .mem_rdata0   (mem_rdata0[1]),
-    .mem_rdata1   (mem_rdata1[1]),
-    .mem_wdata    (mem_wdata[1]),
-    .mem_wvalid   (mem_wvalid[1]),
-    .mem_wacc     (mem_wacc[1]),
-    .reg_we       (unit_we[1]),
-    .reg_addr     (unit_addr),
-    .reg_wdata    (unit_wdata),
-    .reg_rdata    (unit_rdata[1]),
-    .direct_req   (direct_req[1]),
-    .direct_write (direct_write),
-    .direct_addr  (direct_addr),
-    .direct_wdata (direct_wdata),
-    .direct_ack   (direct_ack[1]),
-    .direct_rdata (direct_rdata[1]),
-    .load_valid   (load_valid[1]),
-    .load_data    (load_data),
-    .conflict     (conflict[1])
+    .core_clk      (core_clk),
+    .core_srst     (core_srst),
+    .scan_en       (scan_en),
+    .field_value   (ram_field[1]),
+    .loop_event    (ram_event[1]),
+    .prog_clear    (ram_clear[1]),
+    .mem_rdata0    (mem_rdata0[1]),
+    .mem_rdata1    (mem_rdata1[1]),
+    .mem_wdata     (mem_wdata[1]),
+    .mem_wvalid    (mem_wvalid[1]),
+    .mem_wacc      (mem_wacc[1]),
+    .bus_write     (rb_write),
+    .bus_addr      (rb_addr[10:2]),
+    .bus_wdata     (rb_wdata),
+    .reg_sel       (unit_sel[1]),
+    .direct_req    (direct_req[1]),
+    .west_rdata    (ram_rdata[0]),
+    .east_rdata    (32'd0),
+    .bus_rdata     (ram_rdata[1]),
+    .west_ack      (ram_ack[0]),
+    .east_ack      (1'b0),
+    .bus_ack       (ram_ack[1]),
+    .west_conflict (conflict[0]),
+    .east_conflict (1'b0),
+    .conflict      (conflict[1]),
+    .load_valid    (load_valid[1]),
+    .load_from_bus (load_from_bus),
+    .fifo_data     (in_fifo_data)
   );
 
   rda_ram_unit u_ramunit2 (
-    .core_clk     (core_clk),
-    .core_srst    (core_srst),
-    .scan_en      (scan_en),
-    .field_value  (ram_field[2]),
-    .word_valid   (ram_valid[2]),
-    .loop_event   (ram_event[2]),
-    .prog_clear   (ram_clear[2]),
-    .mem_rdata0   (mem_rdata0[2]),
-    .mem_rdata1   (mem_rdata1[2]),
-    .mem_wdata    (mem_wdata[2]),
-    .mem_wvalid   (mem_wvalid[2]),
-    .mem_wacc     (mem_wacc[2]),
-    .reg_we       (unit_we[2]),
-    .reg_addr     (unit_addr),
-    .reg_wdata    (unit_wdata),
-    .reg_rdata    (unit_rdata[2]),
-    .direct_req   (direct_req[2]),
-    .direct_write (direct_write),
-    .direct_addr  (direct_addr),
-    .direct_wdata (direct_wdata),
-    .direct_ack   (direct_ack[2]),
-    .direct_rdata (direct_rdata[2]),
-    .load_valid   (load_valid[2]),
-    .load_data    (load_data),
-    .conflict     (conflict[2])
+    .core_clk      (core_clk),
+    .core_srst     (core_srst),
+    .scan_en       (scan_en),
+    .field_value   (ram_field[2]),
+    .loop_event    (ram_event[2]),
+    .prog_clear    (ram_clear[2]),
+    .mem_rdata0    (mem_rdata0[2]),
+    .mem_rdata1    (mem_rdata1[2]),
+    .mem_wdata     (mem_wdata[2]),
+    .mem_wvalid    (mem_wvalid[2]),
+    .mem_wacc      (mem_wacc[2]),
+    .bus_write     (rb_write),
+    .bus_addr      (rb_addr[10:2]),
+    .bus_wdata     (rb_wdata),
+    .reg_sel       (unit_sel[2]),
+    .direct_req    (direct_req[2]),
+    .west_rdata    (ram_rdata[1]),
+    .east_rdata    (ram_rdata[3]),
+    .bus_rdata     (ram_rdata[2]),
+    .west_ack      (ram_ack[1]),
+    .east_ack      (ram_ack[3]),
+    .bus_ack       (ram_ack[2]),
+    .west_conflict (conflict[1]),
+    .east_conflict (conflict[3]),
+    .conflict      (conflict[2]),
+    .load_valid    (load_valid[2]),
+    .load_from_bus (load_from_bus),
+    .fifo_data     (in_fifo_data)
   );
 
   rda_ram_unit u_ramunit3 (
-    .core_clk     (core_clk),
-    .core_srst    (core_srst),
-    .scan_en      (scan_en),
-    .field_value  (ram_field[3]),
-    .word_valid   (ram_valid[3]),
-    .loop_event   (ram_event[3]),
-    .prog_clear   (ram_clear[3]),
-    .mem_rdata0   (mem_rdata0[3]),
-    .mem_rdata1   (mem_rdata1[3]),
-    .mem_wdata    (mem_wdata[3]),
-    .mem_wvalid   (mem_wvalid[3]),
-    .mem_wacc     (mem_wacc[3]),
-    .reg_we       (unit_we[3]),
-    .reg_addr     (unit_addr),
-    .reg_wdata    (unit_wdata),
-    .reg_rdata    (unit_rdata[3]),
-    .direct_req   (direct_req[3]),
-    .direct_write (direct_write),
-    .direct_addr  (direct_addr),
-    .direct_wdata (direct_wdata),
-    .direct_ack   (direct_ack[3]),
-    .direct_rdata (direct_rdata[3]),
-    .load_valid   (load_valid[3]),
-    .load_data    (load_data),
-    .conflict     (conflict[3])
+    .core_clk      (core_clk),
+    .core_srst     (core_srst),
+    .scan_en       (scan_en),
+    .field_value   (ram_field[3]),
+    .loop_event    (ram_event[3]),
+    .prog_clear    (ram_clear[3]),
+    .mem_rdata0    (mem_rdata0[3]),
+    .mem_rdata1    (mem_rdata1[3]),
+    .mem_wdata     (mem_wdata[3]),
+    .mem_wvalid    (mem_wvalid[3]),
+    .mem_wacc      (mem_wacc[3]),
+    .bus_write     (rb_write),
+    .bus_addr      (rb_addr[10:2]),
+    .bus_wdata     (rb_wdata),
+    .reg_sel       (unit_sel[3]),
+    .direct_req    (direct_req[3]),
+    .west_rdata    (32'd0),
+    .east_rdata    (32'd0),
+    .bus_rdata     (ram_rdata[3]),
+    .west_ack      (1'b0),
+    .east_ack      (1'b0),
+    .bus_ack       (ram_ack[3]),
+    .west_conflict (1'b0),
+    .east_conflict (1'b0),
+    .conflict      (conflict[3]),
+    .load_valid    (load_valid[3]),
+    .load_from_bus (load_from_bus),
+    .fifo_data     (in_fifo_data)
   );
 
   // Register both reset edges for the clusters

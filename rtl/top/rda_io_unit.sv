@@ -8,12 +8,10 @@ module rda_io_unit
   input  wire         core_clk,
   input  wire         core_arst_n,
 
-  // Control word, distribution stage
-  input  wire [3:0]   field_value,
-  input  wire         word_valid,
+  // Context of this word, distribution stage
+  input  wire [1:0]   word_context,
 
   // Static configuration
-  input  wire [15:0]  io_ctx,
   input  wire         src_adc,
   input  wire         out_mode,
   input  wire [1:0]   out_pair,
@@ -45,7 +43,6 @@ module rda_io_unit
   output wire         overflow
 );
 
-  logic [1:0]   ctx;
   logic         pop_s4;
   logic         push_s4;
   logic         push_x;
@@ -65,16 +62,14 @@ module rda_io_unit
   logic [31:0]  scaled_b;
   logic [31:0]  out_word;
 
-  // Decode the field of this word
-  assign ctx = (word_valid && field_value[3]) ? io_ctx[2*field_value[2:0] +: 2] : 2'd0;
-
+  // Decode the context of this word
   always_ff @(posedge core_clk or negedge core_arst_n) begin
     if (!core_arst_n) begin
       pop_s4 <= 1'b0;
       push_s4 <= 1'b0;
     end else begin
-      pop_s4 <= ctx[0] && !src_adc;
-      push_s4 <= ctx[1];
+      pop_s4 <= word_context[0] && !src_adc;
+      push_s4 <= word_context[1];
     end
   end
 

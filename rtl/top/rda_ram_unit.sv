@@ -9,7 +9,6 @@ module rda_ram_unit (
 
   // Control word, distribution stage
   input  wire [3:0]  field_value,
-  input  wire        word_valid,
   input  wire [2:0]  loop_event,
   input  wire        prog_clear,
 
@@ -20,28 +19,35 @@ module rda_ram_unit (
   input  wire        mem_wvalid,
   input  wire        mem_wacc,
 
-  // Register access
-  input  wire        reg_we,
-  input  wire [3:0]  reg_addr,
-  input  wire [31:0] reg_wdata,
-  output wire [31:0] reg_rdata,
+  // Register bus request, held for the whole access
+  input  wire        bus_write,
+  input  wire [8:0]  bus_addr,
+  input  wire [31:0] bus_wdata,
 
-  // Direct memory access while stopped
+  // Register access and direct memory access while stopped
+  input  wire        reg_sel,
   input  wire        direct_req,
-  input  wire        direct_write,
-  input  wire [8:0]  direct_addr,
-  input  wire [31:0] direct_wdata,
-  output wire        direct_ack,
-  output wire [31:0] direct_rdata,
+
+  // Answers, merged along the RAM-unit band
+  input  wire [31:0] west_rdata,
+  input  wire [31:0] east_rdata,
+  output wire [31:0] bus_rdata,
+  input  wire        west_ack,
+  input  wire        east_ack,
+  output wire        bus_ack,
+  input  wire        west_conflict,
+  input  wire        east_conflict,
+  output wire        conflict,
 
   // Load branch
   input  wire        load_valid,
-  input  wire [31:0] load_data,
-
-  output wire        conflict
+  input  wire        load_from_bus,
+  input  wire [31:0] fifo_data
 );
 
   logic        ctx_gated_clk;
+  logic        reg_we;
+  logic [3:0]  reg_addr;
   logic [31:0] ctx_table;
   logic [8:0]  load_addr;
 
@@ -111,6 +117,10 @@ module rda_ram_unit (
   logic        p1_en;
   logic [8:0]  p1_addr;
 
+  // Decode the register access
+  assign reg_we = reg_sel && bus_write;
+  assign reg_addr = bus_addr[3:0];
+
   // Hold the context table
   rda_clock_gate u_ctx_gate (
     .clk       (core_clk),
@@ -123,12 +133,13 @@ module rda_ram_unit (
     if (core_srst) begin
       ctx_table <= '0;
     end else begin
-      ctx_table <= reg_wdata;
+      ctx_table <= bus_wdata;
     end
   end
 
   // Decode the field of this word
-  assign issue = word_valid && field_value[3];
+  // The distribution stage zeroes the field and the events of an invalid word.
+  assign issue = field_value[3];
   assign ctx = issue ? ctx_table[4*field_value[2:0] +: 4] : 4'd0;
 
   // Generate one address per port
@@ -137,14 +148,14 @@ module rda_ram_unit (
     .srst         (core_srst),
     .scan_en      (scan_en),
     .cfg_we       ({4{reg_we && reg_addr[3:2] == 2'd1}} & (4'd1 << reg_addr[1:0])),
-    .cfg_wdata    (reg_wdata),
+    .cfg_wdata    (bus_wdata),
     .cfg_base     (ag0_cfg[0]),
     .cfg_stride01 (ag0_cfg[1]),
     .cfg_stride2  (ag0_cfg[2]),
     .cfg_modulus  (ag0_cfg[3]),
     .clear        (prog_clear),
     .step         (ctx[2]),
-    .loop_event   (word_valid ? loop_event : 3'd0),
+    .loop_event   (loop_event),
     .addr         (ag0_addr)
   );
 
@@ -153,14 +164,14 @@ module rda_ram_unit (
     .srst         (core_srst),
     .scan_en      (scan_en),
     .cfg_we       ({4{reg_we && reg_addr[3:2] == 2'd2}} & (4'd1 << reg_addr[1:0])),
-    .cfg_wdata    (reg_wdata),
+    .cfg_wdata    (bus_wdata),
     .cfg_base     (ag1_cfg[0]),
     .cfg_stride01 (ag1_cfg[1]),
     .cfg_stride2  (ag1_cfg[2]),
     .cfg_modulus  (ag1_cfg[3]),
     .clear        (prog_clear),
     .step         (ctx[3]),
-    .loop_event   (word_valid ? loop_event : 3'd0),
+    .loop_event   (loop_event),
     .addr         (ag1_addr)
   );
 
@@ -193,13 +204,14 @@ module rda_ram_unit (
   assign write_data_now = mem_wacc ? update_sum : mem_wdata;
 
   // Register the load branch
+  // A bus word comes from the held request, a FIFO word straight from the input FIFO.
   always_ff @(posedge core_clk) begin
     if (core_srst) begin
       load_valid_q <= 1'b0;
       load_data_q <= '0;
     end else begin
       load_valid_q <= load_valid;
-      load_data_q <= load_data;
+      load_data_q <= load_from_bus ? bus_wdata : fifo_data;
     end
   end
 
@@ -208,7 +220,7 @@ module rda_ram_unit (
     if (core_srst) begin
       load_addr <= '0;
     end else if (reg_we && reg_addr == 4'd1) begin
-      load_addr <= reg_wdata[8:0];
+      load_addr <= bus_wdata[8:0];
     end else if (load_valid_q) begin
       load_addr <= load_addr + 9'd1;
     end
@@ -225,9 +237,9 @@ module rda_ram_unit (
       direct_wdata_q <= '0;
     end else if (direct_req) begin
       direct_pending <= 1'b1;
-      direct_write_q <= direct_write;
-      direct_addr_q <= direct_addr;
-      direct_wdata_q <= direct_wdata;
+      direct_write_q <= bus_write;
+      direct_addr_q <= bus_addr;
+      direct_wdata_q <= bus_wdata;
     end else if (direct_go) begin
       direct_pending <= 1'b0;
     end
@@ -348,13 +360,12 @@ module rda_ram_unit (
     end
   end
 
-  assign direct_ack = direct_ack_q;
-  assign direct_rdata = direct_rdata_q;
-  assign conflict = conflict_q;
-
   // Read back the unit registers
+  // The word is zero unless this unit is selected, so the four units share one answer bus.
   always_ff @(posedge core_clk) begin
     if (core_srst) begin
+      reg_rdata_q <= '0;
+    end else if (!reg_sel) begin
       reg_rdata_q <= '0;
     end else begin
       case (reg_addr)
@@ -373,7 +384,10 @@ module rda_ram_unit (
     end
   end
 
-  assign reg_rdata = reg_rdata_q;
+  // Merge the answers with the neighbours
+  assign bus_rdata = west_rdata | east_rdata | reg_rdata_q | direct_rdata_q;
+  assign bus_ack = west_ack | east_ack | direct_ack_q;
+  assign conflict = west_conflict | east_conflict | conflict_q;
 
 endmodule
 

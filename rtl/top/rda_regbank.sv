@@ -57,22 +57,16 @@ module rda_regbank
   input  wire [NUM_CLUSTERS-1:0][31:0]  cfg_rdata,
 
   // RAM-unit registers and memories
-  output wire [NUM_CLUSTERS-1:0]        unit_we,
-  output wire [3:0]                     unit_addr,
-  output wire [31:0]                    unit_wdata,
-  input  wire [NUM_CLUSTERS-1:0][31:0]  unit_rdata,
+  // The units take address, write flag and data from the register bus itself.
+  output wire [NUM_CLUSTERS-1:0]        unit_sel,
   output wire [NUM_CLUSTERS-1:0]        direct_req,
-  output wire                           direct_write,
-  output wire [8:0]                     direct_addr,
-  output wire [31:0]                    direct_wdata,
-  input  wire [NUM_CLUSTERS-1:0]        direct_ack,
-  input  wire [NUM_CLUSTERS-1:0][31:0]  direct_rdata,
+  input  wire                           ram_ack,
+  input  wire [31:0]                    ram_rdata,
 
   // Load bus
   output wire [NUM_CLUSTERS-1:0]        load_valid,
-  output wire [31:0]                    load_data,
+  output wire                           load_from_bus,
   input  wire                           load_fifo_valid,
-  input  wire [31:0]                    load_fifo_data,
   output wire                           load_fifo_pop,
 
   // ADC configuration
@@ -148,8 +142,7 @@ module rda_regbank
   logic [NUM_CLUSTERS-1:0] cfg_we_q;
   logic [7:0]  cfg_addr_q;
   logic [31:0] cfg_wdata_q;
-  logic [NUM_CLUSTERS-1:0] unit_we_q;
-  logic [3:0]  unit_addr_q;
+  logic [NUM_CLUSTERS-1:0] unit_sel_q;
   logic        cw_req_q;
   logic [NUM_CLUSTERS-1:0] direct_req_q;
 
@@ -283,7 +276,7 @@ module rda_regbank
             if (req_write) begin
               rdata_q <= '0;
             end else if (unit_access) begin
-              rdata_q <= unit_rdata[req_addr[7:6]];
+              rdata_q <= ram_rdata;
             end else begin
               rdata_q <= cfg_rdata[req_index];
             end
@@ -296,8 +289,8 @@ module rda_regbank
             rdata_q <= req_write ? 32'd0 : cw_rdata;
             ack_q <= 1'b1;
             bank_state <= BANK_IDLE;
-          end else if (direct_ack[req_index]) begin
-            rdata_q <= req_write ? 32'd0 : direct_rdata[req_index];
+          end else if (ram_ack) begin
+            rdata_q <= req_write ? 32'd0 : ram_rdata;
             ack_q <= 1'b1;
             bank_state <= BANK_IDLE;
           end
@@ -319,13 +312,12 @@ module rda_regbank
       cfg_we_q <= '0;
       cfg_addr_q <= '0;
       cfg_wdata_q <= '0;
-      unit_we_q <= '0;
-      unit_addr_q <= '0;
+      unit_sel_q <= '0;
       cw_req_q <= 1'b0;
       direct_req_q <= '0;
     end else begin
       cfg_we_q <= '0;
-      unit_we_q <= '0;
+      unit_sel_q <= '0;
       cw_req_q <= 1'b0;
       direct_req_q <= '0;
       if (act) begin
@@ -335,8 +327,7 @@ module rda_regbank
           cfg_we_q[req_index] <= req_write;
         end
         if (target == TARGET_UNIT) begin
-          unit_addr_q <= unit_word;
-          unit_we_q[req_addr[7:6]] <= req_write;
+          unit_sel_q[req_addr[7:6]] <= 1'b1;
         end
         if (target == TARGET_CWMEM) begin
           cw_req_q <= 1'b1;
@@ -351,9 +342,7 @@ module rda_regbank
   assign cfg_we = cfg_we_q;
   assign cfg_addr = cfg_addr_q;
   assign cfg_wdata = cfg_wdata_q;
-  assign unit_we = unit_we_q;
-  assign unit_addr = unit_addr_q;
-  assign unit_wdata = cfg_wdata_q;
+  assign unit_sel = unit_sel_q;
 
   // Pass requests to the memories
   assign cw_req = cw_req_q;
@@ -362,9 +351,6 @@ module rda_regbank
   assign cw_index = req_addr[10:3];
   assign cw_wdata = req_wdata;
   assign direct_req = direct_req_q;
-  assign direct_write = req_write;
-  assign direct_addr = req_addr[10:2];
-  assign direct_wdata = req_wdata;
 
   // Pulse start and stop
   always_ff @(posedge core_clk or negedge core_arst_n) begin
@@ -505,7 +491,7 @@ module rda_regbank
   assign fifo_load = stopped && load_from_fifo && load_fifo_valid && |load_open && !bus_load;
   assign load_fifo_pop = fifo_load;
   assign load_valid = (bus_load || fifo_load) ? load_open : '0;
-  assign load_data = bus_load ? req_wdata : load_fifo_data;
+  assign load_from_bus = bus_load;
 
   always_ff @(posedge core_clk) begin
     if (core_srst) begin

@@ -23,6 +23,7 @@ module rda_sequencer
   input  wire [4:0]              in_words,
   input  wire [4:0]              out_words,
   input  wire [19:0]             field_top,
+  input  wire [15:0]             io_ctx,
   input  wire                    sample_ready,
 
   // Stream FIFO state, core side
@@ -50,11 +51,9 @@ module rda_sequencer
   output wire [NUM_CLUSTERS-1:0][CW_W-1:0] cluster_cw,
   output wire [NUM_CLUSTERS-1:0]           cluster_cw_valid,
   output wire [NUM_CLUSTERS-1:0][3:0]      ram_field,
-  output wire [NUM_CLUSTERS-1:0]           ram_valid,
   output wire [NUM_CLUSTERS-1:0][2:0]      ram_event,
   output wire [NUM_CLUSTERS-1:0]           ram_clear,
-  output wire [3:0]              io_field,
-  output wire                    io_valid
+  output wire [1:0]              io_context
 );
 
   logic [2:0]       state_q;
@@ -101,8 +100,8 @@ module rda_sequencer
   logic [NUM_CLUSTERS-1:0][3:0]      ram_field_s3;
   logic [NUM_CLUSTERS-1:0][2:0]      ram_event_s3;
   logic [NUM_CLUSTERS-1:0]           ram_clear_s3;
-  logic [3:0]                        io_field_s3;
-  logic                              io_valid_s3;
+  logic [3:0]                        io_field;
+  logic [1:0]                        io_context_s3;
 
   logic             cw_pending;
   logic             cw_write_q;
@@ -376,25 +375,25 @@ module rda_sequencer
     end
   end
 
-  // Copy the I/O unit's field
+  // Look up the I/O unit's context
+  // Look it up here rather than at the array ends, so that only the two context bits leave the
+  // south band. An invalid word has a zero field and idles.
+  assign io_field = cw_s2[4*field_top[19:16] +: 4];
+
   always_ff @(posedge core_clk or negedge core_arst_n) begin
     if (!core_arst_n) begin
-      io_field_s3 <= '0;
-      io_valid_s3 <= 1'b0;
+      io_context_s3 <= '0;
     end else begin
-      io_field_s3 <= cw_s2[4*field_top[19:16] +: 4];
-      io_valid_s3 <= valid_s2;
+      io_context_s3 <= io_field[3] ? io_ctx[2*io_field[2:0] +: 2] : 2'd0;
     end
   end
 
   assign cluster_cw = cw_s3;
   assign cluster_cw_valid = valid_s3;
   assign ram_field = ram_field_s3;
-  assign ram_valid = valid_s3;
   assign ram_event = ram_event_s3;
   assign ram_clear = ram_clear_s3;
-  assign io_field = io_field_s3;
-  assign io_valid = io_valid_s3;
+  assign io_context = io_context_s3;
 
 endmodule
 
