@@ -19,19 +19,27 @@ export FOOTPRINT_TCL = $(HOOK_DIR)/cluster_pins.tcl
 export PDN_TCL = $(HOOK_DIR)/cluster_pdn.tcl
 
 # Placement
+# Routability-driven placement packed the cells to 0.90 in places to relieve its own congestion
+# estimate, which left no room for the clock tree and the repair buffers, so global routing
+# overflowed after the tree (12,000 in cluster-r9). Timing-driven placement alone spreads the
+# cells evenly and routes (cluster-r10).
 export PLACE_DENSITY = 0.62
+export GPL_ROUTABILITY_DRIVEN = 0
 
 # Clock tree
-# Leaves of clkbuf_8 under a clkbuf_16 root put the ungated registers within 0.14 ns of each
-# other at ss, against 0.19 ns with the stock clkbuf_16 leaves, which helps the track port
-# registers that the bus hop times against the mean arrival.
-export CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets \
-                  -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list sky130_fd_sc_hd__clkbuf_8
+# The tree is built from clkbuf_4 and clkbuf_8, with up to 30 sinks a buffer and no dummy
+# loads. With clkbuf_16 buffers and dummy loads, 875 tree cells went into the placed rows and
+# legalization raised the wire length by 11%, against 591 cells and 6% with these (cluster-r9).
+export CTS_ARGS ?= -sink_clustering_enable -sink_clustering_size 30 -repair_clock_nets -dont_use_dummy_load \
+                   -root_buf sky130_fd_sc_hd__clkbuf_8 -tree_buf sky130_fd_sc_hd__clkbuf_8 \
+                   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 
 # Routing
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export GRT_LAYER_ADJUSTMENTS = met1 0.25 met2 0.25 met3 0.1 met4 0.1
+# The router needed about 40 of its congestion iterations to clear the last overflow.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 
 # Detailed routing
 export DECAP_TARGET_FF = 20000
