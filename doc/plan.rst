@@ -659,6 +659,15 @@ between the SRAMs and the crossing-bus band, which the floorplan of top-r5 does 
 its SRAM band meets the crossing-bus band. Whether these wires stay out of the crossing-bus band is
 open until the top is routed.
 
+Every net between the south band and the bands north of the cluster row must pass one of the
+three channels or the two end strips, about 190 um of width in all, because the clusters block met1
+to met4 and met5 runs east to west. The RTL keeps these nets few. The RAM units take the register
+bus straight from the bridge in the north band, merge their read answers among themselves so that
+one 32-bit word goes south, and take load words from the input FIFO beside them. In all 224 nets
+cross the cluster row, of which the register bus between bridge and register bank is the largest
+group with 86. Before commit a977000 there were 618, and global routing of the top did not
+converge.
+
 The crossing-bus band is sized from the met3 pitch of 0.68 um. At 80% use, 136 wires need 170
 tracks, which is 116 um, so the band is 120 um. It keeps to itself, so the bus meets neither the
 ADC keep-out nor the SRAMs, whose obstructions cover met1 to met4. The 136 pins on each side edge
