@@ -30,7 +30,8 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # The tree is built from clkbuf_4 and clkbuf_8, with up to 30 sinks a buffer and no dummy
 # loads. With clkbuf_16 buffers and dummy loads, 875 tree cells went into the placed rows and
 # legalization raised the wire length by 11%, against 591 cells and 6% with these (cluster-r9).
-export CTS_ARGS ?= -sink_clustering_enable -sink_clustering_size 30 -repair_clock_nets -dont_use_dummy_load \
+# Clock wires take no double spacing, which left 45 overflow on met1 to met4 (cluster-r10).
+export CTS_ARGS ?= -sink_clustering_enable -sink_clustering_size 30 -repair_clock_nets -dont_use_dummy_load -apply_ndr none \
                    -root_buf sky130_fd_sc_hd__clkbuf_8 -tree_buf sky130_fd_sc_hd__clkbuf_8 \
                    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 
