@@ -38,14 +38,18 @@ export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky
 # bands of the plan with the cluster's own height. The RAM-unit band takes whatever height
 # the die needs to stay 2:1, at least the plan's 90 um.
 export TOP_MARGIN = 10
-export TOP_SOUTH_BAND = 420
-export TOP_SOUTH_CHANNEL = 30
+export TOP_SOUTH_BAND = 440
+# The channel below the cluster row is the only way west and east past the control SRAMs, and it
+# carries the control word and configuration buses of all four clusters, so it is 80 um.
+export TOP_SOUTH_CHANNEL = 80
 TOP_RAM_UNIT_BAND_MIN = 90
 export TOP_SRAM_BAND = 417
 export TOP_XBUS_BAND = 120
 export TOP_FABRIC_BAND = 50
 export TOP_CLUSTER_CHANNEL = 30
-export TOP_ARRAY_STRIP = 50
+# The end strips are wider than the array input and output logic needs, because with the three
+# channels they are the only north-south paths past the cluster row.
+export TOP_ARRAY_STRIP = 100
 export TOP_ADC_X = 200
 export TOP_ADC_KEEPOUT = 40
 CLUSTER_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(CLUSTER_VIEWS)/rda_cluster.lef 2>/dev/null)
@@ -78,7 +82,10 @@ export SCAN_CHAIN_CLOCKS := $(foreach chain,$(shell seq $(CORE_CHAINS)),core_clk
 export SCAN_SYNC_FIRST = *stage1* *captured*
 
 # Placement
+# The placer's routability mode read the macros as congestion and inflated the cells by 45%, so it
+# is off, and the placement hook keeps the bands instead.
 export PLACE_DENSITY = 0.50
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(HOOK_DIR)/top_bands.tcl
 
 # Clock tree

@@ -127,11 +127,18 @@ set adc_keepout_east [expr { [$adc xMax] + [um $::env(TOP_ADC_KEEPOUT)] }]
 # Keep each RAM unit beside port 0 of its own SRAM
 # Left free, the placer pulled half of each RAM unit into the south band, and every such net then
 # had to cross the cluster row through the channels. Fences would do this inside the placer, but
-# its regions diverged here (GPL-0304).
+# its regions diverged here (GPL-0304). The moved cells are spread over 120 um, because at 60 um
+# they formed piles that overflowed global routing. Each box also takes the gap west of its SRAM,
+# where the placer puts the logic of the port 0 pins on the SRAM's west edge.
 for { set index 0 } { $index < 4 } { incr index } {
   set sram [lindex $sram_boxes $index]
-  keep_inside ram_unit$index [list [$sram xMin] [expr { $row_top + [um 4] }] [$sram xMax] [expr { $sram_bottom - [um 2] }]] \
-    [cells_matching "u_ramunit$index/*"]
+  if { $index == 0 } {
+    set x0 [$core xMin]
+  } else {
+    set x0 [expr { [[lindex $sram_boxes [expr { $index - 1 }]] xMax] + [um 2] }]
+  }
+  keep_inside ram_unit$index [list $x0 [expr { $row_top + [um 4] }] [$sram xMax] $sram_top] \
+    [cells_matching "u_ramunit$index/*"] 120
 }
 
 # Put the crossing-bus stages at their own ends of the band
@@ -146,7 +153,7 @@ keep_inside xbus_east [list [expr { [$core xMax] - $stage_length }] $xbus_bottom
 # Sort the distribution registers by the cluster they serve
 # Bits are flattened from the packed arrays, so the control word has 64 bits a cluster, a RAM-unit
 # field 4 and a loop event 3.
-array set bits_per_cluster { cluster_cw 64 ram_field 4 ram_event 3 cluster_cw_valid 1 ram_valid 1 ram_clear 1 }
+array set bits_per_cluster { cluster_cw 64 ram_field 4 ram_event 3 cluster_cw_valid 1 ram_clear 1 }
 foreach index { 0 1 2 3 } {
   set distribution($index) {}
 }
@@ -172,18 +179,23 @@ for { set index 0 } { $index < 4 } { incr index } {
   keep_inside distribution$index [list $x0 $y0 $x1 $corridor_top] $distribution($index)
 }
 
-# Keep the rest of the sequencer in the south band around the control SRAMs
-# Global placement drew its loop and wait logic north, next to the register bank, and every net of
-# its own then crossed the cluster row.
-set sequencer_margin [um 300]
+# Keep the rest of the sequencer in the south band between the control SRAMs
+# Global placement drew its loop and wait logic north, and every net of its own then crossed the
+# cluster row.
 set sequencer {}
 foreach inst [cells_matching u_seq/*] {
   if { ![regexp {^u_seq/([a-z_]+)\\?\[} [$inst getName] -> word] || ![info exists bits_per_cluster($word)] } {
     lappend sequencer $inst
   }
 }
-keep_inside sequencer [list [expr { [$low_word xMin] - $sequencer_margin }] [$core yMin] \
-  [expr { [$high_word xMax] + $sequencer_margin }] [expr { $row_bottom - [um 2] }]] $sequencer
+set sequencer_box [list [$low_word xMin] [$core yMin] [$high_word xMax] [expr { $row_bottom - [um 2] }]]
+keep_inside sequencer $sequencer_box $sequencer
+
+# Keep the register bank in the south band east of the ADC
+# Its program, loop, cluster and ADC registers and the control-SRAM port are all read in the
+# south band, so only the bridge's request and the RAM units' merged answer cross the cluster row.
+keep_inside register_bank [list $adc_keepout_east [$core yMin] [$core xMax] [expr { $row_bottom - [um 2] }]] \
+  [cells_matching u_regbank/*]
 
 puts "Top bands kept"
 

@@ -91,11 +91,13 @@ for { set index 0 } { $index < 4 } { incr index } {
   place_on_grid $sram $x $sram_y
 }
 
-# Place the control SRAMs side by side at the centre of the south band
-# They stand 20 um above the core edge, so that their port 0 pins on the south edge can be reached.
+# Place the control SRAMs at the centre of the south band, either side of the sequencer
+# They stand 40 um above the core edge, so that the port 0 pins on their south edges can be
+# reached. The 200 um gap between them holds the sequencer under the centre channel. With a narrow
+# gap the sequencer was split around both SRAMs, and its own nets overflowed the SRAMs' met5.
 set centre_x [expr { ([$core xMin] + [$core xMax]) / 2 }]
-set control_gap [um 40]
-set control_y [expr { [$core yMin] + [um 20] }]
+set control_gap [um 200]
+set control_y [expr { [$core yMin] + [um 40] }]
 set low_word [find_macro sky130_sram_1kbyte_1rw1r_32x256_8 "*u_cwmem0*"]
 set high_word [find_macro sky130_sram_1kbyte_1rw1r_32x256_8 "*u_cwmem1*"]
 place_on_grid $low_word [expr { $centre_x - $control_gap / 2 - [[$low_word getMaster] getWidth] }] $control_y
