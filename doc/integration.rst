@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-``rda`` is a hard block of 3,757.2 x 1,741.2 um in sky130hd (as placed in top-r5), with routing on
+``rda`` is a hard block of 3,857.6 x 1,928.9 um in sky130hd (as placed in run tf-4), with routing on
 met1 to met5. It contains four instances of the hardened cluster ``rda_cluster``, six SRAMs from the kit
 and the analog team's ``dual_adc12``. It connects to the SoC through an AHB-Lite slave, two
 32-bit streams and the fabric's crossing bus, all on ``fab_clk``, and takes ``core_clk`` for the

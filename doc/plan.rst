@@ -600,10 +600,12 @@ the configuration registers in the south half, and no placement guidance has bee
 Top
 ---
 
-The die width comes from the cluster row. Four clusters of 886.8 um, three channels of 30 um, a
-strip of 50 um at each end for the array input logic (west) and output logic (east), and a margin
-of 10 um on each side give 3,757.2 um. The height is the sum of the bands below and the two
-margins.
+The die width comes from the cluster row. Four clusters of 886.9 um, three channels of 30 um, a
+strip of 100 um at each end and a margin of 10 um on each side give 3,857.6 um. The strips hold the
+array input logic (west) and output logic (east), and they are wider than that logic needs because,
+with the three channels, they are the only north-south paths past the cluster row. The height is
+the sum of the bands below and the two margins, and the RAM-unit band takes whatever height keeps
+the die at 2:1.
 
 .. list-table::
    :header-rows: 1
@@ -613,27 +615,27 @@ margins.
      - Height (um)
      - Contents
    * - South
-     - 420
+     - 440
      - ``u_adc`` (420 x 360) against the south edge at x of about 200, with its keep-out. The two
-       control SRAMs (480 x 398) side by side at the centre, 20 um above the core's south edge
-       because their write port has 38 pins on its south side. The sequencer, the first
-       control-word registers, and the distribution registers of ``u_cluster0`` and
-       ``u_cluster3``.
+       control SRAMs (480 x 398) at the centre, 200 um apart and 40 um above the core's south edge,
+       because their write port has 38 pins on its south side. The sequencer between them, the
+       register bank, the first control-word registers, and the distribution registers of
+       ``u_cluster0`` and ``u_cluster3``.
    * - Channel
-     - 30
-     - Control-word and configuration wires into the cluster row, and the distribution registers
-       of ``u_cluster1`` and ``u_cluster2``, which stand above the control SRAMs.
+     - 80
+     - Control-word and configuration wires into the cluster row, which can pass the control SRAMs
+       only here, and the distribution registers of ``u_cluster1`` and ``u_cluster2``.
    * - Clusters
      - 594.2
      - ``u_cluster0`` to ``u_cluster3`` with 30 um channels, input strip west, output strip east.
    * - RAM units
-     - 90
+     - 208.2
      - Address generators, update adders, forwarding and load branches beside port 0 of each SRAM,
-       and the core clock spine.
+       and the core clock spine. Each RAM unit also takes the gap west of its SRAM.
    * - SRAMs
      - 417
      - ``u_ram0`` to ``u_ram3`` (683 x 417) in R0, each centred over its cluster, port 0 facing
-       south. The gap of 233.8 um east of each SRAM carries port 1 address and read data.
+       south. The gap east of each SRAM carries port 1 address and read data.
    * - Crossing bus
      - 120
      - 136 wires on met3 with repeaters, west stage at the west end, east stage at the east end.
@@ -644,14 +646,14 @@ margins.
      - 2 x 10
      -
    * - Total
-     - 1,741.2
+     - 1,928.9
      -
 
-The top's synthesis gave 22,415 cells (top-r5), 1.32 times the estimate of 17,000. Its die in
-top-r5 is 3,757.2 x 1,741.2 um, which is 2.16:1 and misses the specification's 2:1 shape. The cause
-is the cluster, which is larger than planned. Its width counts four times in the die width, and its
-height only once in the die height. With the planned 765 x 515 um cluster the same bands would have
-given 3,270 x 1,662 um.
+The top's synthesis gave 22,415 cells (top-r5), 1.32 times the estimate of 17,000. The die is
+larger than the architects' 3,350 x 1,675 um because the cluster is larger than planned. Its width
+counts four times in the die width, and the RAM-unit band grows until the die is 2:1 again. The
+wider end strips, the 80 um channel and the parted control SRAMs come from global-route probes of
+the placed top (run tf-4), which is not yet routable.
 
 Port 1 of each SRAM has its read data, clock and two address bits on met4 pins at its north edge,
 35 wires that must run east to the gap beside the SRAM. The plan gave them a channel of 33 um
