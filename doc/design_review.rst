@@ -6,7 +6,9 @@ The plan was reviewed against the requirements alone, by working concrete cases 
 first review found DR-1 to DR-10. The plan was then changed, and a second review of the changed
 pipeline, resets, FIFO wait and power plan found DR-11 to DR-16. DR-17 to DR-22 are faults found
 later by the testbench, the flow runs and the project's own checks, each with the check that found
-it. Every fault below is fixed in the plan or the RTL unless its row says that it is open.
+it. The changes of the cluster's context blocks, the top's floorplan bands and the RAM units'
+register bus were reviewed in the same way and gave DR-23 to DR-31. Every fault below is fixed in
+the plan or the RTL unless its row says that it is open.
 
 Run names are those of the run table in *Runs*. Bench runs are named by their ``+test`` argument,
 and every bench run named here passes.
@@ -205,3 +207,67 @@ and every bench run named here passes.
        ``core_clk``.
      - ``+test=core_reset``. Top timing of the cluster reset with extracted parasitics: not run
        yet.
+   * - DR-23
+     - The register bus (86 nets) and the RAM units' merged answer (34 nets) end at the register
+       bank beside the centre channel of the cluster row, which holds at most 97 vertical tracks.
+       The next opening is 900 um away. Global routing of the placed top overflows there (tf-4).
+     - serious
+     - Open. Each opening of the cluster row is to get a net budget of at most 75% of its tracks,
+       with part of the register bus sent through the outer channels.
+     - Global-route probes of the placed top. Not yet routable.
+   * - DR-24
+     - A fabric reset while a direct write waits in the register bank could, if the bridge's held
+       fields were fabric registers, write 0 or D to another word.
+     - serious
+     - No fault in the RTL. The held address, write flag and data are ``core_clk`` registers that
+       only a core reset clears, and the core side keeps the access until the bank acknowledges
+       it. The plan now says so.
+     - ``+test=bus`` (a fabric reset while a read waits). The same case for a waiting write is
+       being added.
+   * - DR-25
+     - With the control SRAMs 200 um apart, a word register beside the east SRAM is 1.72 mm from the
+       centre of ``u_cluster0``'s band, over the 1.3 mm stage limit.
+     - moderate
+     - Open. The word registers are to sit in the gap between the control SRAMs and the
+       distribution register of ``u_cluster0`` at x of about 960 um (mirrored for
+       ``u_cluster3``), which gives stages of about 1.05 and 0.93 mm.
+     - Control-word latency check (cycles only). Stage lengths are not measured yet.
+   * - DR-26
+     - Port 1 read data run up to 683 um east to the gap, 417 um down it and about 990 um to the
+       farthest ``mem_rdata1`` pin, about 2.1 mm against the 1 mm that the memory read budget
+       assumes.
+     - moderate
+     - Open until the top is routed and timed with extracted parasitics.
+     - Not run yet.
+   * - DR-27
+     - The interface did not say what happens when a load register of a RAM unit is written or
+       read in a cycle in which a FIFO load word is written.
+     - moderate
+     - Open in the interface.
+     - Not tested.
+   * - DR-28
+     - The top's bands seemed to assume a fixed cluster outline, while the cluster flow sizes its
+       core from the synthesized area.
+     - moderate
+     - No fault. The top's flow reads the cluster's size from its abstract and computes the
+       RAM-unit band from it. The plan now says so.
+     - The top's floorplan script.
+   * - DR-29
+     - Figures of the plan lagged the floorplan (the openings of the cluster row are 290 um, not
+       190 um, and the crossing-bus stages stand about 3.8 mm apart).
+     - minor
+     - Corrected in the plan.
+     -
+   * - DR-30
+     - The plan still said that each context block selects its own field from the whole control
+       word.
+     - minor
+     - Corrected in the plan.
+     -
+   * - DR-31
+     - After a stop, a rewrite of a MAC context and a restart, the interface did not say whether
+       an operation still in its pipeline uses the old context or the new one.
+     - minor
+     - Open in the interface. In the RTL a pending operation keeps what its decode registers
+       took in its step X.
+     - Not tested.

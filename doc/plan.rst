@@ -48,9 +48,10 @@ and a program can run a whole array from one field if each unit keeps one contex
 
 Field registers, contexts and switches are written over AHB-Lite while the sequencer is stopped.
 
-In a cluster, every unit keeps its context registers, its field select, its context select and its
-decode registers in a block of its own beside the unit. Only the registered control word and the
-configuration bus are broadcast over the cluster. Each block also registers its own read word,
+In a cluster, every unit keeps its context registers, its context select and its decode registers
+in a block of its own beside the unit. The cluster's entry register takes each unit's four-bit
+field of the control word, chosen by the field maps, so a block receives four bits and the valid
+bit. Only these and the configuration bus are broadcast over the cluster. Each block also registers its own read word,
 and ``cfg_rdata`` is the OR of those words and the static registers' word, so a read still
 returns its data one cycle after the address.
 
@@ -506,7 +507,7 @@ sequencer, the control SRAMs, the distribution registers, the ADC capture and th
 cluster pins must see the same arrival. The top-level flops must see the arrival of the cluster
 flops, which is the pin arrival plus the cluster's insertion taken from its Liberty. The ADC's
 clock pin is clocked 1.2 ns early to cancel its internal insertion. The fabric tree serves the
-north band and both crossing-bus stages, which lie about 3 mm apart.
+north band and both crossing-bus stages, which lie about 3.8 mm apart.
 
 Resets
 ------
@@ -605,7 +606,8 @@ strip of 100 um at each end and a margin of 10 um on each side give 3,857.6 um. 
 array input logic (west) and output logic (east), and they are wider than that logic needs because,
 with the three channels, they are the only north-south paths past the cluster row. The height is
 the sum of the bands below and the two margins, and the RAM-unit band takes whatever height keeps
-the die at 2:1.
+the die at 2:1. The flow reads the cluster's size from its abstract, so the bands follow the
+cluster's synthesized area.
 
 .. list-table::
    :header-rows: 1
@@ -662,10 +664,12 @@ its SRAM band meets the crossing-bus band. Whether these wires stay out of the c
 open until the top is routed.
 
 Every net between the south band and the bands north of the cluster row must pass one of the
-three channels or the two end strips, about 190 um of width in all, because the clusters block met1
+three channels or the two end strips, 290 um of width in all, because the clusters block met1
 to met4 and met5 runs east to west. The RTL keeps these nets few. The RAM units take the register
 bus straight from the bridge in the north band, merge their read answers among themselves so that
-one 32-bit word goes south, and take load words from the input FIFO beside them. In all 224 nets
+one 32-bit word goes south, and take load words straight from the input FIFO in the fabric band.
+The bridge's held address, write flag and data are ``core_clk`` registers, which a fabric reset does
+not clear, so a register-bus access that has started ends unchanged. In all 224 nets
 cross the cluster row, of which the register bus between bridge and register bank is the largest
 group with 86. Before commit a977000 there were 618, and global routing of the top did not
 converge.
@@ -856,7 +860,7 @@ Crossing bus
 With 8 ns of input and output delay on the 20 ns fabric clock, the bus has 12 ns from ``xbus_in``
 to the west stage, 20 ns between the stages and 12 ns from the east stage to ``xbus_out``, each
 less the 0.6 ns of uncertainty. This is 11.4, 19.4 and 11.4 ns, and the middle span covers about
-3.2 mm of repeated met3.
+3.8 mm of repeated met3.
 
 Verification
 ============
