@@ -175,6 +175,50 @@ column give the tool's lines, the diagnosis and the fix.
      - not run
      - 4,098,604 with macros
      - `top-routing`_
+   * - cluster-r8
+     - cluster
+     - 3c8eeb7
+     - clock tree (stopped in global route)
+     - -2.45 (placed)
+     - -26.2
+     - 0.00
+     - 2,262 (probe, placed)
+     - not run
+     - 303,363
+     - `cluster-contexts`_
+   * - cluster-r9
+     - cluster
+     - 34c6810
+     - clock tree; global route stopped
+     - -0.89 (after tree)
+     - not recorded
+     - +0.02
+     - 0 (probe, placed); about 12,000 after the tree
+     - not run
+     - 304,286
+     - `cluster-contexts`_
+   * - cluster-r10
+     - cluster
+     - 7a5b2ac
+     - clock tree; global route ended with overflow
+     - -0.12 (after tree); -0.70 placed
+     - -9.5 (placed)
+     - -0.00
+     - 45
+     - not run
+     - 304,842 (after tree)
+     - `cluster-contexts`_
+   * - tf-1 to tf-4
+     - top
+     - a977000
+     - detailed placement, global-route probes
+     - -5.90 (tf-4)
+     - -268
+     - not run
+     - 24,968 (tf-4, 10 iterations)
+     - not run
+     - not recorded
+     - `top-routing`_
 
 .. _cluster-synthesis: 2026-12-21-cluster-synthesis.rst
 .. _cluster-placement: 2026-12-21-cluster-placement.rst
@@ -183,3 +227,4 @@ column give the tool's lines, the diagnosis and the fix.
 .. _cluster-adders: 2026-12-21-cluster-adders.rst
 .. _cluster-routing: 2026-12-21-cluster-routing.rst
 .. _top-routing: 2026-12-21-top-routing.rst
+.. _cluster-contexts: 2026-12-21-cluster-contexts.rst
