@@ -271,3 +271,13 @@ and every bench run named here passes.
      - Open in the interface. In the RTL a pending operation keeps what its decode registers
        took in its step X.
      - Not tested.
+   * - DR-32
+     - A fabric reset that falls after the core side has seen a write request, but before the
+       core edge that starts it, let the bridge take the address of a transfer sampled during
+       the reset, so the waiting write's data went to that transfer's word (2 of 52 reset
+       positions). Found by ``+test=bus``.
+     - serious
+     - The bridge takes no address or write flag while the fabric domain is in reset. The
+       interface now says that a transfer sampled during the reset is never performed and that a
+       dropped write lands at its own address or not at all.
+     - ``+test=bus``, a fabric reset in every gap between clock edges around a waiting write.

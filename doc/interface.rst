@@ -965,7 +965,8 @@ reset edge. A transfer is sampled at the edge that ends its address phase.
      - ``sout_valid``
    * - ``fab_rst_n`` low
      - ``ahb_hreadyout`` 1, OKAY, ``ahb_hrdata`` 0. An access in flight is dropped, and a write in
-       it may or may not have been made.
+       it may or may not have been made, at its own address and with its own data. A transfer
+       sampled while ``fab_rst_n`` is low is never performed.
      - 0
      - 0, and ``sout_data`` 0
    * - ``fab_rst_n`` rises

@@ -209,6 +209,13 @@ module rda_tb;
     core_cycles <= core_cycles + 1;
   end
 
+  // Note the last core edge, for trials that start at one phase of the two clocks
+  realtime core_rise;
+
+  always @(posedge core_clk) begin
+    core_rise = $realtime;
+  end
+
   // Check the monitors every fabric cycle
   always @(posedge fab_clk) begin
     if (sink_errors != 0) begin
@@ -339,11 +346,11 @@ module rda_tb;
 
   // Queue single transfers for run_ops
   task automatic queue_write(input logic [31:0] addr, input logic [31:0] data);
-    ahb_ops.push_back('{write: 1'b1, addr: addr, data: data, error: 1'b0});
+    ahb_ops.push_back('{write: 1'b1, addr: addr, data: data, error: 1'b0, done: 0.0});
   endtask
 
   task automatic queue_read(input logic [31:0] addr);
-    ahb_ops.push_back('{write: 1'b0, addr: addr, data: 32'h0, error: 1'b0});
+    ahb_ops.push_back('{write: 1'b0, addr: addr, data: 32'h0, error: 1'b0, done: 0.0});
   endtask
 
   task automatic drive_address(input ahb_op_t op);
@@ -356,7 +363,7 @@ module rda_tb;
   endtask
 
   // Run the queued transfers back to back, each address phase in the data phase of the one before
-  // Read data and the response are stored back into the queue.
+  // Read data, the response and the edge that ends each data phase are stored back into the queue.
   task automatic run_ops();
     int waits;
     logic first_error;
@@ -382,6 +389,7 @@ module rda_tb;
         if (waits > AHB_WAIT_LIMIT) fail($sformatf("transfer %0d at %08h never ends", i, ahb_ops[i].addr));
       end
       ahb_ops[i].error = ahb_hresp;
+      ahb_ops[i].done = $realtime + fab_period / 2.0;
       if (!ahb_ops[i].write) ahb_ops[i].data = ahb_hrdata;
       if (ahb_hresp && !first_error) fail($sformatf("ERROR response at %08h lasts one cycle", ahb_ops[i].addr));
     end
@@ -1603,6 +1611,7 @@ module rda_tb;
     check_pairs(mults);
     check_reset_in_wait();
     core_period = period;
+    check_write_at_reset();
 
     // Start with too many words per iteration
     ahb_write(A_IO_CFG, 32'h2 | (32'd17 << 16));
@@ -1744,6 +1753,307 @@ module rda_tb;
     sin_count = 0;
     sink_protocol = 1'b1;
   endtask
+
+  // Fabric-reset trials
+  localparam int TRIAL_UNIT = 2;
+  localparam int TRIAL_WORD = 'h1F3;
+  localparam int TRIAL_LOAD_BASE = 'h100;
+  localparam int TRIAL_LOAD_WORDS = 24;
+
+  logic [31:0] trial_load_image [0:TRIAL_LOAD_WORDS];
+  int trial_failures;
+
+  // Reset the fabric side around a RAM write that waits behind a load
+  // A LOAD_COUNT write starts a FIFO load into RAM unit 2, the write of D to word 1F3 waits behind
+  // the load words, and a second write waits in the data phase of the write of D. Each trial
+  // starts at one phase of the two clocks, so it repeats the reference trial up to its reset.
+  task automatic check_write_at_reset();
+    realtime gap;
+    realtime reference [3];
+    realtime done [3];
+    realtime edges [$];
+    realtime slots [$];
+    realtime first_made;
+    realtime last_dropped;
+    realtime middle;
+    realtime last;
+    logic made;
+    logic [31:0] fixed [$];
+
+    $display("%s: fabric reset around a RAM write that waits behind a load", test_name);
+    sink_protocol = 1'b0;
+    trial_failures = 0;
+    rewind_source(0);
+
+    // Empty the input FIFO into words 0 to 15 of the unit
+    ahb_ops.delete();
+    queue_write(ram_reg_addr(TRIAL_UNIT, 'h08), 32'h0);
+    queue_write(A_LOAD_CTRL, 32'h10 | (32'h1 << TRIAL_UNIT));
+    queue_write(ram_reg_addr(TRIAL_UNIT, 'h04), 32'h0);
+    queue_write(ram_reg_addr(TRIAL_UNIT, 'h08), 32'(FIFO_DEPTH));
+    run_ops();
+
+    // Mark the neighbours, a word of another unit, a cluster register and the load area
+    fixed = '{ram_addr(TRIAL_UNIT, TRIAL_WORD - 1), ram_addr(TRIAL_UNIT, TRIAL_WORD + 1),
+              ram_addr(1, TRIAL_WORD), cluster_addr(1, 'h11)};
+    ahb_ops.delete();
+    foreach (fixed[i]) queue_write(fixed[i], marked_word(fixed[i]));
+    for (int k = 0; k <= TRIAL_LOAD_WORDS; k++) begin
+      trial_load_image[k] = marked_word(ram_addr(TRIAL_UNIT, TRIAL_LOAD_BASE + k));
+      queue_write(ram_addr(TRIAL_UNIT, TRIAL_LOAD_BASE + k), trial_load_image[k]);
+    end
+    queue_write(ram_reg_addr(TRIAL_UNIT, 'h08), 32'h0);
+    run_ops();
+    foreach (ahb_ops[i]) begin
+      if (ahb_ops[i].error) fail($sformatf("write to %08h got ERROR", ahb_ops[i].addr));
+    end
+
+    // Run the reference trial without a reset
+    gap = 0.0;
+    reference = '{0.0, 0.0, 0.0};
+    write_trial(0, 0.0, reference, gap, done, made);
+    reference = done;
+    $display("%s: reference: the write of D is sampled at +%0.2f ns, its data phase ends at +%0.2f ns and the second write's at +%0.2f ns",
+             test_name, reference[0], reference[1], reference[2]);
+
+    // Find the gaps between rising edges from the address phase to three cycles after the response
+    last = reference[1] + 3.0 * fab_period;
+    for (int i = 0; fab_period * (i + 0.5) <= last; i++) edges.push_back(fab_period * (i + 0.5));
+    for (int i = 1; core_period * i - gap <= last; i++) edges.push_back(core_period * i - gap);
+    edges.sort();
+    for (int i = 0; i + 1 < edges.size(); i++) begin
+      middle = (edges[i] + edges[i + 1]) / 2.0;
+      if (edges[i] >= reference[0] - 0.01 && edges[i + 1] - edges[i] > 0.2) slots.push_back(middle);
+    end
+    $display("%s: %0d resets from +%0.2f to +%0.2f ns, with the core edges at %0.2f ns after a fabric falling edge",
+             test_name, slots.size(), slots[0], slots[slots.size() - 1], core_period - gap);
+
+    // Reset once in each gap
+    first_made = 0.0;
+    last_dropped = 0.0;
+    foreach (slots[i]) begin
+      write_trial(i + 1, slots[i], reference, gap, done, made);
+      if (made && first_made == 0.0) first_made = slots[i];
+      if (!made) last_dropped = slots[i];
+    end
+    $display("%s: the last reset that dropped the write of D was at +%0.2f ns, the first that left it made at +%0.2f ns",
+             test_name, last_dropped, first_made);
+
+    // Leave the load idle
+    ahb_write(A_LOAD_CTRL, 32'h0);
+    ahb_write(ram_reg_addr(TRIAL_UNIT, 'h08), 32'h0);
+    sin_count = 0;
+    rewind_source(MAX_WORDS);
+    sink_protocol = 1'b1;
+    expect_flags(FLAGS_ALL, 32'h0, "the writes at a fabric reset");
+    if (trial_failures != 0) fail($sformatf("%0d of %0d fabric-reset trials changed a word they must keep", trial_failures, slots.size()));
+  endtask
+
+  // Give each marked word a value of its own
+  function automatic logic [31:0] marked_word(input logic [31:0] addr);
+    return 32'h4E00_0000 | (addr & 32'hF_FFFF);
+  endfunction
+
+  // Wait for a fabric falling edge at the set distance after a core rising edge
+  // At 12.5 and 20 ns the distance repeats every five fabric cycles. A gap of 0 takes the
+  // first distance that is more than 1 ns from both core edges.
+  task automatic align_phase(inout realtime gap);
+    realtime distance;
+    for (int i = 0; i < 20; i++) begin
+      @(negedge fab_clk);
+      distance = $realtime - core_rise;
+      if (gap == 0.0 && distance > 1.0 && distance < core_period - 1.0) gap = distance;
+      if (distance > gap - 0.01 && distance < gap + 0.01) return;
+    end
+    fail("the two clocks never return to the trial phase");
+  endtask
+
+  // Run one trial, with a fabric reset reset_at ns after its start, or none for 0
+  // Even trials put the second write on RAM unit 3 word 1F3, odd ones on cluster 1 word 10.
+  task automatic write_trial(input int trial, input realtime reset_at, input realtime reference [3],
+                             inout realtime gap, output realtime done [3], output logic made);
+    logic [31:0] target;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] second;
+    logic [31:0] second_old;
+    logic [31:0] second_new;
+    logic [31:0] mask;
+    logic [31:0] spare;
+    logic [31:0] kept [$];
+    logic [31:0] data;
+    realtime start;
+    string seen;
+    string outcome;
+    string trouble;
+    int loaded;
+    int cycles;
+
+    target = ram_addr(TRIAL_UNIT, TRIAL_WORD);
+    old_value = 32'h1234_0A00 | 32'(trial);
+    new_value = 32'hD00D_0C00 | 32'(trial);
+    second_old = 32'h5678_0300 | 32'(trial);
+    second_new = 32'hE00E_0500 | 32'(trial);
+    if (trial % 2 == 0) begin
+      second = ram_addr(3, TRIAL_WORD);
+      spare = cluster_addr(1, 'h10);
+      mask = 32'hFFFF_FFFF;
+    end else begin
+      second = cluster_addr(1, 'h10);
+      spare = ram_addr(3, TRIAL_WORD);
+      mask = 32'h0000_0FFF;
+    end
+    kept = '{ram_addr(TRIAL_UNIT, TRIAL_WORD - 1), ram_addr(TRIAL_UNIT, TRIAL_WORD + 1),
+             ram_addr(1, TRIAL_WORD), cluster_addr(1, 'h11), spare};
+    trouble = "";
+
+    // Hold the load with a count of 0, set the old words and fill the input FIFO meanwhile
+    for (int k = 0; k < TRIAL_LOAD_WORDS; k++) sin_words[k] = 32'h7000_0000 | (32'(trial) << 8) | 32'(k);
+    sin_count = TRIAL_LOAD_WORDS;
+    ahb_ops.delete();
+    queue_write(ram_reg_addr(TRIAL_UNIT, 'h08), 32'h0);
+    queue_write(ram_reg_addr(TRIAL_UNIT, 'h04), 32'(TRIAL_LOAD_BASE));
+    queue_write(target, old_value);
+    queue_write(second, second_old);
+    queue_write(spare, marked_word(spare));
+    fork
+      run_ops();
+      begin
+        while (ahb_ops[0].done == 0.0) @(posedge fab_clk);
+        rewind_source(TRIAL_LOAD_WORDS);
+        source_enable = 1'b1;
+      end
+    join
+    foreach (ahb_ops[i]) begin
+      if (ahb_ops[i].error) fail($sformatf("trial %0d: write to %08h got ERROR", trial, ahb_ops[i].addr));
+    end
+    cycles = 0;
+    while (source_sent < FIFO_DEPTH) begin
+      @(posedge fab_clk);
+      cycles++;
+      if (cycles > 100) fail($sformatf("trial %0d: the input FIFO takes only %0d words", trial, source_sent));
+    end
+    repeat (2) @(posedge fab_clk);
+
+    // Start the load, the write of D and the second write, and reset the fabric side
+    align_phase(gap);
+    start = $realtime;
+    ahb_ops.delete();
+    queue_write(ram_reg_addr(TRIAL_UNIT, 'h08), 32'(TRIAL_LOAD_WORDS));
+    queue_write(target, new_value);
+    queue_write(second, second_new);
+    fork
+      run_ops();
+      if (reset_at > 0.0) begin
+        #(reset_at);
+        fab_rst_n = 1'b0;
+        source_enable = 1'b0;
+      end
+    join
+    for (int i = 0; i < 3; i++) begin
+      done[i] = ahb_ops[i].done - start;
+      if (ahb_ops[i].error) trouble = {trouble, $sformatf(" transfer %0d got ERROR.", i)};
+    end
+
+    // Release the reset, or let the load finish
+    // The source withdraws a word that it offers in the reset, so that only words of this
+    // trial's load enter the unit. The reads then start at E3, the first edge that performs them.
+    if (reset_at > 0.0) begin
+      rewind_source(0);
+      repeat (5) @(posedge fab_clk);
+      #(fab_period * 0.5);
+      fab_rst_n = 1'b1;
+      repeat (2) @(posedge fab_clk);
+    end else begin
+      wait_register(ram_reg_addr(TRIAL_UNIT, 'h08), 32'h3FF, 32'h0, 20);
+    end
+    source_enable = 1'b0;
+
+    // Read the target, the second word, the kept words and the load registers
+    ahb_ops.delete();
+    queue_read(target);
+    queue_read(second);
+    foreach (kept[i]) queue_read(kept[i]);
+    queue_read(ram_reg_addr(TRIAL_UNIT, 'h08));
+    queue_read(ram_reg_addr(TRIAL_UNIT, 'h04));
+    run_ops();
+    foreach (ahb_ops[i]) begin
+      if (ahb_ops[i].error) fail($sformatf("trial %0d: read of %08h got ERROR", trial, ahb_ops[i].addr));
+    end
+
+    // Check the target, which a reset before the end of its data phase may leave old
+    data = ahb_ops[0].data;
+    made = data === new_value;
+    if (reset_at == 0.0 || reset_at > reference[1]) begin
+      if (!made) trouble = {trouble, $sformatf(" target %08h reads %08h, expected %08h.", target, data, new_value)};
+    end else if (!made && data !== old_value) begin
+      trouble = {trouble, $sformatf(" target %08h reads %08h, expected %08h or %08h.", target, data, new_value, old_value)};
+    end
+
+    // Check the second write, which is never made when its address phase falls in the reset
+    data = ahb_ops[1].data & mask;
+    if (reset_at > 0.0 && reset_at < reference[1]) begin
+      seen = "sampled in the reset";
+      if (data !== (second_old & mask)) trouble = {trouble, $sformatf(" second word %08h reads %08h, expected %08h.", second, data, second_old & mask)};
+    end else if (reset_at == 0.0 || reset_at > reference[2]) begin
+      seen = "done";
+      if (data !== (second_new & mask)) trouble = {trouble, $sformatf(" second word %08h reads %08h, expected %08h.", second, data, second_new & mask)};
+    end else begin
+      seen = "in flight";
+      if (data !== (second_new & mask) && data !== (second_old & mask)) begin
+        trouble = {trouble, $sformatf(" second word %08h reads %08h, expected %08h or %08h.", second, data, second_new & mask, second_old & mask)};
+      end
+    end
+
+    // Check the words that nothing writes
+    foreach (kept[i]) begin
+      mask = kept[i] >= A_RAM ? 32'hFFFF_FFFF : 32'h0000_0FFF;
+      if ((ahb_ops[2 + i].data & mask) !== (marked_word(kept[i]) & mask)) begin
+        trouble = {trouble, $sformatf(" word %08h reads %08h, expected %08h.", kept[i], ahb_ops[2 + i].data, marked_word(kept[i]) & mask)};
+      end
+    end
+
+    // Check that the load stopped on a word, with its count and address in step
+    loaded = TRIAL_LOAD_WORDS - int'(ahb_ops[2 + kept.size()].data & 32'h3FF);
+    if (loaded < 0 || (reset_at == 0.0 && loaded != TRIAL_LOAD_WORDS)) begin
+      fail($sformatf("trial %0d: LOAD_COUNT reads %0d after a load of %0d words", trial, ahb_ops[2 + kept.size()].data, TRIAL_LOAD_WORDS));
+    end
+    if (ahb_ops[3 + kept.size()].data !== 32'(TRIAL_LOAD_BASE + loaded)) begin
+      trouble = {trouble, $sformatf(" LOAD_ADDR reads %03h after %0d load words.", ahb_ops[3 + kept.size()].data, loaded)};
+    end
+    ahb_ops.delete();
+    queue_read(ram_addr(TRIAL_UNIT, TRIAL_LOAD_BASE + (loaded > 0 ? loaded - 1 : 0)));
+    queue_read(ram_addr(TRIAL_UNIT, TRIAL_LOAD_BASE + loaded));
+    run_ops();
+    if (loaded > 0 && ahb_ops[0].data !== sin_words[loaded - 1]) trouble = {trouble, $sformatf(" last load word reads %08h.", ahb_ops[0].data)};
+    if (ahb_ops[1].data !== trial_load_image[loaded]) trouble = {trouble, $sformatf(" word after the load reads %08h.", ahb_ops[1].data)};
+    for (int k = 0; k < loaded; k++) trial_load_image[k] = sin_words[k];
+
+    // Report the trial
+    outcome = "dropped";
+    if (made) outcome = "made";
+    if (reset_at == 0.0) begin
+      $display("%s: trial %0d: no reset, starts at %0.2f ns, %0d load words, write of D made", test_name, trial, start, loaded);
+    end else begin
+      $display("%s: trial %0d: reset at +%0.2f ns, %0.2f core cycles after the address phase of D, %0d load words, write of D %s, second write %s",
+               test_name, trial, reset_at, (reset_at - reference[0]) / core_period, loaded, outcome, seen);
+    end
+    if (trouble != "") begin
+      trial_failures++;
+      $display("%s: trial %0d FAILS: load count write then D=%08h to %08h (sampled at +%0.2f ns) then %08h to %08h, fabric reset at +%0.2f ns (%0.2f ns after a core edge, %0.2f ns after a fabric edge):%s",
+               test_name, trial, new_value, target, reference[0], second_new, second, reset_at,
+               since_edge(reset_at, core_period, core_period - gap), since_edge(reset_at, fab_period, fab_period / 2.0), trouble);
+    end
+  endtask
+
+  // Give the time since the last rising edge of a clock with its first edge at first
+  function automatic realtime since_edge(input realtime at, input realtime period, input realtime first);
+    realtime offset;
+    offset = at - first;
+    while (offset >= period) offset -= period;
+    while (offset < 0.0) offset += period;
+    return offset;
+  endfunction
 
   // Write a register of each region and read it in the next transfer, all back to back
   task automatic check_pairs(input int mults);

@@ -67,12 +67,13 @@ package rda_tb_pkg;
   // Memory runs at least this long go in through the load port
   localparam int STREAM_RUN = 64;
 
-  // One AHB-Lite transfer of a pipelined list
+  // One AHB-Lite transfer of a pipelined list, with the rising edge that ends its data phase
   typedef struct {
     logic        write;
     logic [31:0] addr;
     logic [31:0] data;
     logic        error;
+    realtime     done;
   } ahb_op_t;
 
   // Stream data shared by the bench, source and sink

@@ -170,8 +170,10 @@ module rda_ahb_bridge (
   end
 
   // Hold the request fields while the request is up
+  // A transfer sampled while the fabric domain is in reset is answered with ERROR and must not
+  // replace the fields of an access that the core side may still start.
   always_ff @(posedge fab_clk) begin
-    if (ahb_hreadyout && transfer) begin
+    if (ahb_hreadyout && transfer && ahb_arst_n) begin
       fab_write <= ahb_hwrite;
       fab_addr <= ahb_haddr[19:2];
     end
