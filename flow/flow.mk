@@ -117,3 +117,28 @@ top-orfs-%:
 top-floorplan-check: top-place
 	$(TOP_FLOW) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) \
 	  CHECK_ODB=$(TOP_PLACED_ODB) RUN_LOG_NAME_STEM=check_floorplan
+
+# Layout pictures of both levels
+# Each picture is drawn from the newest database of its level, routed if it exists, else placed.
+# The pictures committed under runs/pictures were made with these targets.
+PICTURE_DIR = $(BUILD)/pictures
+PLATFORM_LEF = $(FLOW_HOME)/platforms/sky130hd/lef
+CELL_LEFS = $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef
+CLUSTER_PICTURE_ODB = $(firstword $(wildcard $(CLUSTER_RESULTS)/6_final.odb) $(CLUSTER_PLACED_ODB))
+TOP_PICTURE_ODB = $(firstword $(wildcard $(TOP_RESULTS)/6_final.odb) $(TOP_PLACED_ODB))
+
+.PHONY: pictures picture-cluster picture-top
+
+picture-cluster:
+	mkdir -p $(PICTURE_DIR)
+	PICTURE_ODB=$(CLUSTER_PICTURE_ODB) PICTURE_DEF=$(PICTURE_DIR)/cluster.def openroad -exit -threads 1 scripts/write_def.tcl
+	klayout -zz -r scripts/layout_picture.py -rd input=$(PICTURE_DIR)/cluster.def \
+	  -rd output=$(PICTURE_DIR)/cluster.png -rd lefs="$(CELL_LEFS)"
+
+picture-top:
+	mkdir -p $(PICTURE_DIR)
+	PICTURE_ODB=$(TOP_PICTURE_ODB) PICTURE_DEF=$(PICTURE_DIR)/top.def openroad -exit -threads 1 scripts/write_def.tcl
+	klayout -zz -r scripts/layout_picture.py -rd input=$(PICTURE_DIR)/top.def -rd output=$(PICTURE_DIR)/top.png \
+	  -rd lefs="$(CELL_LEFS) $(foreach sram,$(SRAMS),$(TOP_MACROS)/$(sram).lef) $(CLUSTER_VIEWS)/rda_cluster.lef $(abspath views/dual_adc12/dual_adc12.lef)"
+
+pictures: picture-cluster picture-top

@@ -1,0 +1,4 @@
+# Database to DEF for a picture
+
+read_db $::env(PICTURE_ODB)
+write_def $::env(PICTURE_DEF)
