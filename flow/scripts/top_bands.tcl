@@ -17,6 +17,36 @@ proc macro_box { master_pattern name_pattern } {
   utl::error FLW 951 "No macro matches $master_pattern $name_pattern."
 }
 
+# Push a cell off the macros and hard blockages that cover it, to the nearest side inside its box
+proc clear_of_macros { x y width height box } {
+  lassign $box x0 y0 x1 y1
+  set gap [um 2]
+  for { set pass 0 } { $pass < 2 } { incr pass } {
+    foreach macro $::blocked_boxes {
+      lassign $macro mx0 my0 mx1 my1
+      if { $x + $width <= $mx0 || $x >= $mx1 || $y + $height <= $my0 || $y >= $my1 } {
+        continue
+      }
+      set best {}
+      foreach candidate [list [list [expr { $mx0 - $width - $gap }] $y] [list [expr { $mx1 + $gap }] $y] \
+                              [list $x [expr { $my0 - $height - $gap }]] [list $x [expr { $my1 + $gap }]]] {
+        lassign $candidate cx cy
+        if { $cx < $x0 || $cx + $width > $x1 || $cy < $y0 || $cy + $height > $y1 } {
+          continue
+        }
+        set distance [expr { abs($cx - $x) + abs($cy - $y) }]
+        if { $best eq "" || $distance < [lindex $best 0] } {
+          set best [list $distance $cx $cy]
+        }
+      }
+      if { $best ne "" } {
+        lassign $best - x y
+      }
+    }
+  }
+  return [list $x $y]
+}
+
 # Move the cells that global placement left outside their box into it
 # A moved cell goes near the mean position of what it drives or reads that already lies in the box,
 # or of the macro and port pins on its nets. Cells with neither wait for a later pass, and the last
@@ -196,6 +226,96 @@ keep_inside sequencer $sequencer_box $sequencer
 # south band, so only the bridge's request and the RAM units' merged answer cross the cluster row.
 keep_inside register_bank [list $adc_keepout_east [$core yMin] [$core xMax] [expr { $row_bottom - [um 2] }]] \
   [cells_matching u_regbank/*]
+
+# Bring back cells stranded on the far side of the cluster row
+# Buffers from timing-driven global placement, and a few registers, stay where their neighbours
+# stood before the boxes moved them, so each of their nets crossed the row twice. A cell whose
+# every neighbour lies on the other side goes to the mean position of those neighbours.
+proc row_side { y } {
+  if { $y < $::row_bottom } {
+    return south
+  } elseif { $y > $::row_top } {
+    return north
+  }
+  return row
+}
+
+# Collect the macros and hard blockages
+set ::blocked_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend ::blocked_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  if { ![$blockage isSoft] } {
+    set box [$blockage getBBox]
+    lappend ::blocked_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+set ::row_bottom $row_bottom
+set ::row_top $row_top
+set south_box [list [$core xMin] [$core yMin] [$core xMax] [expr { $row_bottom - [um 2] }]]
+set north_box [list [$core xMin] [expr { $row_top + [um 2] }] [$core xMax] [$core yMax]]
+for { set pass 0 } { $pass < 3 } { incr pass } {
+  set returned 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] || [$master getType] ne "CORE" || [$inst getPlacementStatus] eq "FIRM" } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set own [row_side $y]
+    set sides {}
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 40 } {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if { $other_inst eq $inst } {
+          continue
+        }
+        if { [[$other_inst getMaster] isBlock] } {
+          lassign [$other getAvgXY] - other_x other_y
+        } else {
+          lassign [$other_inst getLocation] other_x other_y
+        }
+        lappend sides [row_side $other_y]
+        set sum_x [expr { $sum_x + $other_x }]
+        set sum_y [expr { $sum_y + $other_y }]
+        incr count
+      }
+      foreach bterm [$net getBTerms] {
+        set pin [$bterm getBBox]
+        lappend sides [row_side [$pin yMin]]
+        set sum_x [expr { $sum_x + [$pin xMin] }]
+        set sum_y [expr { $sum_y + [$pin yMin] }]
+        incr count
+      }
+    }
+    set sides [lsort -unique $sides]
+    if { $own eq "row" || [llength $sides] != 1 || $sides eq $own || $sides eq "row" } {
+      continue
+    }
+    set box [expr { $sides eq "south" ? $south_box : $north_box }]
+    lassign $box x0 y0 x1 y1
+    set x [expr { min(max(int($sum_x / $count), $x0), $x1 - [$master getWidth]) }]
+    set y [expr { min(max(int($sum_y / $count), $y0), $y1 - [$master getHeight]) }]
+    $inst setLocation {*}[clear_of_macros $x $y [$master getWidth] [$master getHeight] $box]
+    incr returned
+  }
+  puts "  pass $pass returned $returned stranded cells across the cluster row"
+  if { $returned == 0 } {
+    break
+  }
+}
 
 puts "Top bands kept"
 
