@@ -113,3 +113,28 @@ congestion estimate (``GPL-0057 Target density at minimum routing congestion: 0.
 r10 is placed with WNS -0.70 ns and TNS -9.5 ns at ss (placement estimates, ideal clocks), 297,011
 um2 of cells at 57.8% utilization, and 59.3% after the tree. Its global routing and detailed routing
 follow in the flow run of commit 7a5b2ac.
+
+Global routing and antennas of cluster-r10 and r11
+==================================================
+
+With the clock nets in, the flow's global route of r10 ended with 45 overflow after 60 congestion
+iterations and stopped the run (``GRT-0116``). r11 built the tree without double-spaced clock wires
+and ended with 87, scattered over single gcells of the MAC region::
+
+    met1             98072         76119           77.62%             1 /  1 /  8
+    met2            109034         81939           75.15%             0 /  1 /  2
+    met3             94060         68855           73.20%             2 /  0 / 57
+    met4             63155         34657           54.88%             0 /  1 / 20
+    Total           364321        261570           71.80%             3 /  3 / 87
+
+r11 was then let through with ``-allow_congestion`` for the detailed router to resolve, a departure
+from the rule of starting detailed routing only without overflow, taken because the overflow was
+small and scattered. Two things stopped it before detailed routing. The flow's incremental global
+routes after its own repair ran over 20 minutes each on the congested grid, so that repair was
+skipped (timing after the tree was -0.12 ns). Then the antenna repair inserted 1,124 diodes and
+277 more in its first two rounds (581 violations before, 105 after the second round), but each of
+its incremental reroutes again took over 20 minutes, and the run was stopped in the third round.
+
+Not reached: detailed routing, the final stage, GDS and the cluster's whole sign-off run. The next
+run needs a global route without overflow before the antenna repair, for example by giving the
+MAC region more room or fewer antenna rounds with a larger margin.

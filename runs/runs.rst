@@ -208,6 +208,17 @@ column give the tool's lines, the diagnosis and the fix.
      - not run
      - 304,842 (after tree)
      - `cluster-contexts`_
+   * - cluster-r11
+     - cluster
+     - b90bedb
+     - global route and antenna repair (stopped)
+     - -0.12 (after tree)
+     - not recorded
+     - -0.00
+     - 87
+     - not run
+     - 304,842 (after tree)
+     - `cluster-contexts`_
    * - tf-1 to tf-4
      - top
      - a977000
