@@ -800,10 +800,10 @@ top's view of the clock. The budgets are handed over once flat timing has confir
 the ff corner is checked flat across the channel, because a cluster-level run cannot see the skew
 between clusters.
 
-The placed cluster does not meet these budgets yet. In cluster-r6 the capture half took 8.78 ns
-after the pin and the launch half 4.17 ns. The trial synthesis of commit 81f13f2, whose prefix
-networks are built from kit cells, gives 5.40 ns and 2.30 ns without wires, but it has not been
-placed.
+After the clock tree of cluster-r10 (commit 7a5b2ac, placement estimates), the cluster misses its
+budgets by 0.06 ns in the capture half and 0.04 ns in the launch half, and its worst setup slack
+is -0.08 ns at ss in a one-corner session. The capture half's worst path runs through an ALU's
+shifter. Flat timing across the channels with extracted parasitics has not been run.
 
 The memory read path is expected to be the tightest path of the top. SRAM read data follow the
 falling edge at 6.25 ns plus about 0.6 ns of macro delay, which leaves about 3.1 ns for the

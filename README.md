@@ -9,34 +9,38 @@ units with one 512x32 SRAM each (in-place accumulation), the capture logic of th
 two asynchronous stream FIFOs, an AHB-Lite configuration port and the two register stages of the fabric's
 136-bit crossing bus.
 
-![Top floorplan at 2:1 with the four clusters, the SRAM row and the ADC](runs/pictures/top_floorplan.png)
+![Placed top of run tf-4: the ADC and the parted control SRAMs in the south band, the four clusters, the RAM-unit band, the four 512x32 SRAMs and the crossing-bus and fabric bands](runs/pictures/top_placed_tf4.png)
 
-The picture shows the top's floorplan (3,722.5 x 1,861.3 um) from commit fedacd1: the ADC and the two
-control SRAMs in the south band, the four clusters, the RAM-unit band, the four 512x32 SRAMs, and the
-crossing-bus and fabric bands along the north edge.
+The picture shows the placed top of run tf-4 (3,857.6 x 1,928.9 um, commit 7889ed8, drawn with
+`make picture-top`): the ADC and the two control SRAMs in the south band, the four clusters with
+their 30 um channels, the RAM-unit band, the four 512x32 SRAMs, and the crossing-bus and fabric bands
+along the north edge.
 
-The design is **not signed off**. The open items are listed in `signoff/pending` and in the table below.
-RTL freeze has not been declared, so coverage is not yet part of CI.
+The design is **not signed off**, and no level has yet passed a whole `signoff` run. The open items
+are listed in `signoff/pending` and in the table below. RTL freeze is declared at commit 3a0459d:
+coverage runs in CI, and every later RTL change names the report, review finding or failing test
+that calls for it.
 
 ## Targets and results
 
-Figures at ss, 1.60 V, 100 C. Slack figures come from placement with ideal clocks and estimated wires;
-nothing has been routed and signed off yet.
+Figures at ss, 1.60 V, 100 C. Placed slack is with ideal clocks and estimated wires; slack after the
+clock tree is with the built tree and estimated wires.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Filter throughput | 16 MACs per cycle or more | 16.0 (`FIGURE macs_per_cycle`) | signoff bench, commit 8ee867b |
-| Testbench | every run passes | 12 of 12 runs pass | signoff bench, commit 8ee867b |
-| Coverage | 90% of lines and branches | 98.4% lines, 96.4% branches | signoff coverage, commit 529af85 |
-| Mutants | 85% of 30, 70% of 20 in control logic | cluster 29 of 30, control 19 of 20; top 24 of 30 (open), control passed | signoff mutants, commit 880d765 |
-| Core clock, cluster | 80 MHz (12.5 ns) | WNS -1.63 ns, TNS -52.4 ns placed | cluster-r7, commit 81f13f2 |
-| Bus hop, capture half | 6.8 ns (cluster budget 7.6 ns after the pin) | 8.55 ns placed; 5.40 ns in trial synthesis without wires | cluster-r7, commit 81f13f2 |
-| Bus hop, launch half | 4.2 ns (cluster budget 3.8 ns) | 3.87 ns placed; 2.30 ns in trial synthesis without wires | cluster-r7, commit 81f13f2 |
-| Core and fabric clocks, top | 12.5 ns and 20 ns | WNS -5.75 ns placed (address generator, since shortened) | top-r5, commit 529af85 |
-| Control-word latency | four cycles to the farthest cluster | four cycles at every cluster | own checks, commit 088fe49 |
+| Filter throughput | 16 MACs per cycle or more | 16.0 (`FIGURE macs_per_cycle`) | signoff bench, commit 3a0459d |
+| Testbench | every run passes | 12 of 12 runs pass | signoff bench, commit 3a0459d |
+| Coverage | 90% of lines and branches | top 99.1% lines, 97.8% branches; cluster 100% and 100% | signoff coverage in a CI rehearsal, commit 57c775f |
+| Mutants | 85% of 30, 70% of 20 in control logic | top 28 of 30, control 19 of 20; cluster 28 of 30, control 19 of 20 | signoff mutants in a CI rehearsal, commit 57c775f |
+| Core clock, cluster | 80 MHz (12.5 ns) | WNS -0.70 ns placed, -0.12 ns after the tree; hold -0.00 ns | cluster-r10, commit 7a5b2ac |
+| Cluster routing | met1 to met4 at a 50% start | global route ends with 87 overflow in scattered gcells; antenna repair stopped, detailed routing not reached | cluster-r11, commit b90bedb |
+| Core and fabric clocks, top | 12.5 ns and 20 ns | WNS -5.90 ns placed | tf-4, commit 7889ed8 |
+| Top routing | met1 to met5 | global-route probe 24,968 overflow after 10 iterations | tf-4, commit 7889ed8 |
+| Top clock tree | equal arrival at the four cluster pins | 9 ps spread with the own tree (placed cluster's abstract) | tp-2, commit e1ab6c6 |
+| Control-word latency | four cycles to the farthest cluster | four cycles at every cluster | own checks, commit 34c6810 |
 | Crossing bus | exactly two fabric cycles | two cycles in every bench run; two flops per bit in the netlist | bench and own checks |
-| Cluster size | about 16,000 cells, 1:1.5, 50% start | 26,454 to 28,185 cells; 886.8 x 594.2 um at 50.4% | cluster-r3, commit 81f13f2 |
-| Top size | about 17,000 cells, 2:1 | 22,415 cells; 3,722.5 x 1,861.3 um (2.0:1) | top-r5; floorplan at commit fedacd1 |
+| Cluster size | about 16,000 cells, 1:1.5, 50% start | 27,649 cells; 886.9 x 594.2 um at 50% | cluster-r10, commit 34c6810 |
+| Top size | about 17,000 cells, 2:1 | 22,415 cells (top-r5); 3,857.6 x 1,928.9 um (2.0:1) | tf-4, commit 7889ed8 |
 | Static IR drop | 2.5% per rail (cluster 1.0%, top 1.5%) | not run yet | |
 | DRC, LVS, antennas | clean | not run yet | |
 
@@ -47,7 +51,7 @@ The test command, which CI runs on every landing, is
     make ci
 
 It runs the model's self-checks, checks that the committed test cases match their generator, lints the
-RTL, runs `signoff` on the function checks of both levels (lock, design, bench, mutants), the four-state
+RTL, runs `signoff` on the function checks of both levels (lock, design, bench, coverage, mutants), the four-state
 reset simulation, the cluster's flow through placement with the floorplan check, and `signoff --early` on
 both levels. `.ci/run` calls it after installing what is missing.
 
@@ -61,6 +65,7 @@ Other targets:
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's own checks (not yet run to the end) |
 | `make handoff` | collects GDS, netlist, SPEF, SDC, LEF and Liberty of both levels and the ADC views in `build/handoff` |
 | `make lint`, `make fourstate`, `make own-checks-rtl` | lint, the four-state reset simulation, the control-word latency check |
+| `make pictures` | draws both levels from their newest databases into `build/pictures` |
 
 ## Tools
 
