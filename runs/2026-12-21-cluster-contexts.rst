@@ -138,3 +138,8 @@ its incremental reroutes again took over 20 minutes, and the run was stopped in 
 Not reached: detailed routing, the final stage, GDS and the cluster's whole sign-off run. The next
 run needs a global route without overflow before the antenna repair, for example by giving the
 MAC region more room or fewer antenna rounds with a larger margin.
+
+Run cluster-r12 took the same clock-tree database through the flow's global route with the layer
+adjustments lowered to 0.2, 0.2, 0.05 and 0.05 on met1 to met4. It ended without overflow after 22
+congestion iterations, at 73.8%, 65.5%, 65.1% and 42.2% use, and its antenna repair inserted 1,036
+diodes in the first round.

@@ -219,6 +219,17 @@ column give the tool's lines, the diagnosis and the fix.
      - not run
      - 304,842 (after tree)
      - `cluster-contexts`_
+   * - cluster-r12
+     - cluster
+     - 3365e5f
+     - global route and antenna repair
+     - -0.12 (after tree)
+     - not recorded
+     - -0.00
+     - 0
+     - not run
+     - 304,842 (after tree)
+     - `cluster-contexts`_
    * - tf-1 to tf-4
      - top
      - a977000

@@ -38,13 +38,13 @@ export CTS_ARGS ?= -sink_clustering_enable -sink_clustering_size 30 -repair_cloc
 # Routing
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
-export GRT_LAYER_ADJUSTMENTS = met1 0.25 met2 0.25 met3 0.1 met4 0.1
-# With the clock nets in, global routing keeps 45 to 87 overflow after 60 iterations, scattered
-# over single gcells in the MAC region (cluster-r10, r11), so the detailed router is left to
-# resolve them.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -allow_congestion -verbose
+# With 0.25, 0.25, 0.1 and 0.1 the global route of cluster-r11 kept 87 overflow in scattered gcells
+# of the MAC region; with these it ends without overflow at 74%, 65%, 65% and 42% use (cluster-r12).
+export GRT_LAYER_ADJUSTMENTS = met1 0.2 met2 0.2 met3 0.05 met4 0.05
+# The router needed 22 of its congestion iterations to clear the last overflow (cluster-r12).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 # Each incremental global route after the flow's repair at this stage ran over 20 minutes on the
-# congested grid, so timing is repaired after the tree and by the post-route ECO instead.
+# congested grid of cluster-r11, so timing is repaired only after the tree for now.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Detailed routing
