@@ -199,7 +199,7 @@ column give the tool's lines, the diagnosis and the fix.
      - `cluster-contexts`_
    * - cluster-r10
      - cluster
-     - 7a5b2ac
+     - 34c6810
      - clock tree; global route ended with overflow
      - -0.12 (after tree); -0.70 placed
      - -9.5 (placed)
@@ -210,7 +210,7 @@ column give the tool's lines, the diagnosis and the fix.
      - `cluster-contexts`_
    * - cluster-r11
      - cluster
-     - b90bedb
+     - 34c6810
      - global route and antenna repair (stopped)
      - -0.12 (after tree)
      - not recorded
@@ -221,7 +221,7 @@ column give the tool's lines, the diagnosis and the fix.
      - `cluster-contexts`_
    * - cluster-r12
      - cluster
-     - 3365e5f
+     - 34c6810
      - global route and antenna repair
      - -0.12 (after tree)
      - not recorded
