@@ -143,3 +143,7 @@ Run cluster-r12 took the same clock-tree database through the flow's global rout
 adjustments lowered to 0.2, 0.2, 0.05 and 0.05 on met1 to met4. It ended without overflow after 22
 congestion iterations, at 73.8%, 65.5%, 65.1% and 42.2% use, and its antenna repair inserted 1,036
 diodes in the first round.
+
+Detailed routing of r12's database was started on 8 threads and ended with the session after its
+first pass, which left 83,119 violations (``[INFO DRT-0199] Number of violations = 83119.``) in about
+25 minutes. Whether the later passes converge is not known; the run is to be repeated on 4 threads.

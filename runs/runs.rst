@@ -222,12 +222,12 @@ column give the tool's lines, the diagnosis and the fix.
    * - cluster-r12
      - cluster
      - 34c6810
-     - global route and antenna repair
+     - detailed routing, first pass (stopped)
      - -0.12 (after tree)
      - not recorded
      - -0.00
      - 0
-     - not run
+     - 83,119 after the first pass
      - 304,842 (after tree)
      - `cluster-contexts`_
    * - tf-1 to tf-4

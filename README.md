@@ -33,7 +33,7 @@ clock tree is with the built tree and estimated wires.
 | Coverage | 90% of lines and branches | top 99.1% lines, 97.8% branches; cluster 100% and 100% | signoff coverage in a CI rehearsal, commit 57c775f |
 | Mutants | 85% of 30, 70% of 20 in control logic | top 28 of 30, control 19 of 20; cluster 28 of 30, control 19 of 20 | signoff mutants in a CI rehearsal, commit 57c775f |
 | Core clock, cluster | 80 MHz (12.5 ns) | WNS -0.70 ns placed, -0.12 ns after the tree; hold -0.00 ns | cluster-r10, commit 7a5b2ac |
-| Cluster routing | met1 to met4 at a 50% start | global route without overflow (74%, 65%, 65%, 42% use); detailed routing not reached | cluster-r12, commit 5584f76 |
+| Cluster routing | met1 to met4 at a 50% start | global route without overflow (74%, 65%, 65%, 42% use); detailed routing stopped after its first pass (83,119 violations) | cluster-r12, commit 5584f76 |
 | Core and fabric clocks, top | 12.5 ns and 20 ns | WNS -5.90 ns placed | tf-4, commit 7889ed8 |
 | Top routing | met1 to met5 | global-route probe 24,968 overflow after 10 iterations | tf-4, commit 7889ed8 |
 | Top clock tree | equal arrival at the four cluster pins | 9 ps spread with the own tree (placed cluster's abstract) | tp-2, commit e1ab6c6 |
