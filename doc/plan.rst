@@ -590,6 +590,13 @@ cells average 9.7 um2 instead of 12, so the area is 1.34 times the estimate. The
 1.5 x 32,000 = 48,000 cells for the partition. At the same utilization, the area of commit 81f13f2
 makes the cluster about 1% larger in each direction.
 
+The scan flops were at first swapped in after the core had been sized, which added 22,000 um2 and
+started placement at 57.8%. Detailed routing of that cluster did not converge (cluster-r12 and r13
+in *Runs*). The flow now swaps them in ahead of the sizing, so that the 50% counts them. With the
+netlist of commit 34c6810 the core is then 913.1 x 606.6 um and the cluster 921.6 x 617.4 um
+(1.49:1), at an effective utilization of 50.3%, 54% after placement and 55% after the clock tree
+(cluster-r16).
+
 The cluster is laid out along its data flow. West switches, taps and ALUs are placed near the west
 edge, the MAC units and register files in the middle, and drive multiplexers, track registers and
 east switches near the east edge. Track pins are on met3, and the pin of bit i has the same y on
@@ -602,7 +609,8 @@ Top
 ---
 
 The die width comes from the cluster row. Four clusters of 886.9 um, three channels of 30 um, a
-strip of 100 um at each end and a margin of 10 um on each side give 3,857.6 um. The strips hold the
+strip of 100 um at each end and a margin of 10 um on each side gave 3,857.6 um in the runs below,
+and the cluster of 921.6 um gives 3,996.4 um. The strips hold the
 array input logic (west) and output logic (east), and they are wider than that logic needs because,
 with the three channels, they are the only north-south paths past the cluster row. The height is
 the sum of the bands below and the two margins, and the RAM-unit band takes whatever height keeps

@@ -21,7 +21,10 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 12500
 
 # Floorplan
-export POST_FLOORPLAN_TCL = $(HOOK_DIR)/scan_replace.tcl
+# The scan flops go in ahead of the core sizing, so that the starting utilization counts them. Put in
+# after it, they took the cluster from 50% to 58% before placement, and its detailed routing did not
+# converge (cluster-r13).
+export PRE_FLOORPLAN_TCL = $(HOOK_DIR)/scan_replace.tcl
 
 # Placement
 # Ports get plain buffers, because the stock choice was a delay cell (clkdlybuf4s15_1, 0.7 ns) that
@@ -48,3 +51,8 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # Detailed routing
 export PRE_DETAIL_ROUTE_TCL = $(HOOK_DIR)/decap.tcl
 export DECAP_SUPPLY_VOLTS = 1.8
+
+# Routing ECO
+# The fill stage first repairs any timing violation that the extracted wires show, on the routed
+# database, and routes the touched nets again.
+export PRE_FILLCELL_TCL = $(HOOK_DIR)/eco_repair.tcl

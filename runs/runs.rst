@@ -230,6 +230,61 @@ column give the tool's lines, the diagnosis and the fix.
      - 83,119 after the first pass
      - 304,842 (after tree)
      - `cluster-contexts`_
+   * - cluster-r13
+     - cluster
+     - 34c6810
+     - detailed routing, three passes (stopped)
+     - -0.12 (after tree)
+     - not recorded
+     - -0.00
+     - 0
+     - 62,810 after the third pass
+     - 304,842 (after tree)
+     - `cluster-detailed-routing`_
+   * - cluster-r14
+     - cluster
+     - 34c6810
+     - global route (stopped)
+     - -0.13 (after tree)
+     - not recorded
+     - -0.12
+     - 61
+     - not run
+     - not recorded
+     - `cluster-detailed-routing`_
+   * - cluster-r15
+     - cluster
+     - 34c6810
+     - global route (stopped)
+     - -1.29 (after tree)
+     - not recorded
+     - -0.03
+     - not finished
+     - not run
+     - not recorded
+     - `cluster-detailed-routing`_
+   * - cluster-r16
+     - cluster
+     - 34c6810
+     - detailed routing (ended with the session)
+     - -0.09 (after tree)
+     - not recorded
+     - 0.00
+     - 0
+     - 53,470 after the third pass
+     - 305,669 (after tree)
+     - `cluster-detailed-routing`_
+   * - cluster-r17
+     - cluster
+     - 34c6810
+     - detailed routing on 4 threads (ended with the session)
+     - -0.21 (after tree)
+     - not recorded
+     - +0.01
+     - 0
+     - 47,931 after the second pass
+     - 301,717 (placed)
+     - `cluster-detailed-routing`_
    * - tf-1 to tf-4
      - top
      - a977000
@@ -238,6 +293,28 @@ column give the tool's lines, the diagnosis and the fix.
      - -268
      - not run
      - 24,968 (tf-4, 10 iterations)
+     - not run
+     - not recorded
+     - `top-routing`_
+   * - g2, th-1 to th-4
+     - top
+     - a977000
+     - detailed placement, global-route probes
+     - -5.90 (g2)
+     - -268
+     - not run
+     - 25,299 (g2, 30 iterations)
+     - not run
+     - not recorded
+     - `top-routing`_
+   * - tc-1
+     - top
+     - a977000
+     - clock tree (g2 placement, placed cluster views)
+     - -3.38 (after tree)
+     - not recorded
+     - -0.00
+     - not run
      - not run
      - not recorded
      - `top-routing`_
@@ -250,3 +327,4 @@ column give the tool's lines, the diagnosis and the fix.
 .. _cluster-routing: 2026-12-21-cluster-routing.rst
 .. _top-routing: 2026-12-21-top-routing.rst
 .. _cluster-contexts: 2026-12-21-cluster-contexts.rst
+.. _cluster-detailed-routing: 2026-12-21-cluster-detailed-routing.rst

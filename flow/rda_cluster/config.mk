@@ -38,10 +38,13 @@ export CTS_ARGS ?= -sink_clustering_enable -sink_clustering_size 30 -repair_cloc
 # Routing
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
-# With 0.25, 0.25, 0.1 and 0.1 the global route of cluster-r11 kept 87 overflow in scattered gcells
-# of the MAC region; with these it ends without overflow at 74%, 65%, 65% and 42% use (cluster-r12).
-export GRT_LAYER_ADJUSTMENTS = met1 0.2 met2 0.2 met3 0.05 met4 0.05
-# The router needed 22 of its congestion iterations to clear the last overflow (cluster-r12).
+# The detailed router could not use the met1 that global routing gave it. With 0.2, 0.2, 0.05 and
+# 0.05 the global route ended without overflow at 74% met1 use, but detailed routing kept over 76,000
+# violations after three passes, 48,000 of them met1 shorts (cluster-r12). With these, global routing
+# moves about 12,000 met1 gcell edges to met3 and met4 and still ends without overflow, at 78%, 70%,
+# 71% and 48% use (cluster-r13).
+export GRT_LAYER_ADJUSTMENTS = met1 0.35 met2 0.25 met3 0.0 met4 0.0
+# The router needed 36 of its congestion iterations to clear the last overflow (cluster-r13).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 # Each incremental global route after the flow's repair at this stage ran over 20 minutes on the
 # congested grid of cluster-r11, so timing is repaired only after the tree for now.
