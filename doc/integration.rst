@@ -2,8 +2,9 @@
 Integration notes
 =================
 
-``rda`` is a hard block of 3,857.6 x 1,928.9 um in sky130hd (as placed in run tf-4), with routing on
-met1 to met5. It contains four instances of the hardened cluster ``rda_cluster``, six SRAMs from the kit
+``rda`` is a hard block of about 4.0 x 2.0 mm in sky130hd, with routing on met1 to met5. It was
+placed at 3,857.6 x 1,928.9 um in run tf-4, and the larger cluster of run cluster-r16 makes it
+3,996.4 um wide, so the final size follows the routed cluster. It contains four instances of the hardened cluster ``rda_cluster``, six SRAMs from the kit
 and the analog team's ``dual_adc12``. It connects to the SoC through an AHB-Lite slave, two
 32-bit streams and the fabric's crossing bus, all on ``fab_clk``, and takes ``core_clk`` for the
 array. This note says what you receive and what the chip must provide around the block.

@@ -53,6 +53,6 @@ export PRE_DETAIL_ROUTE_TCL = $(HOOK_DIR)/decap.tcl
 export DECAP_SUPPLY_VOLTS = 1.8
 
 # Routing ECO
-# The fill stage first repairs any timing violation that the extracted wires show, on the routed
-# database, and routes the touched nets again.
+# The fill stage first reports the slack of the extracted routed database. With ECO_REPAIR = 1 it
+# also repairs setup and hold there and routes the touched nets again.
 export PRE_FILLCELL_TCL = $(HOOK_DIR)/eco_repair.tcl

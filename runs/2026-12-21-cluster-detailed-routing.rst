@@ -126,9 +126,15 @@ when both were stopped:
    * - third
      - 62,810
      - 53,470
+     - 47,007
+   * - fourth
+     - stopped
+     - 42,342
      - not reached
 
 r16's first pass left 29,874 met1, 8,754 met2 and 8,042 met3 shorts, in the same middle band as
-r13's. One site of padding gave the larger fall in the second pass (23% against 13%), at 6% more
-global-route wire length and 0.12 ns less slack after the tree. The committed settings are r16's;
-the padding is the next candidate. GDS, DRC, LVS and the cluster's sign-off run were not reached.
+r13's. One site of padding gave the larger fall in the second pass (23% against 13%) but little in
+the third, at 6% more global-route wire length and 0.12 ns less slack after the tree. r16 fell by
+21% in its fourth pass, the first that rips up whole regions again. At that rate the router needs
+many more passes of about 15 minutes each, so the committed settings are r16's and the run is to be
+repeated to the end. GDS, DRC, LVS and the cluster's sign-off run were not reached.

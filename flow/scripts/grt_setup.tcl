@@ -14,7 +14,8 @@ puts "Global routing adjustments: $::env(GRT_LAYER_ADJUSTMENTS)"
 # The flow's incremental global routes after repair take no arguments from the configuration,
 # so where the configuration lets the router finish with overflow for the detailed router to
 # resolve, they would otherwise stop the run on that same overflow.
-if { [lsearch -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion] >= 0 && [info commands global_route_stock] eq "" } {
+if { [info exists ::env(GLOBAL_ROUTE_ARGS)] && [lsearch -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion] >= 0 &&
+     [info commands global_route_stock] eq "" } {
   rename global_route global_route_stock
   proc global_route { args } {
     if { [lsearch -exact $args -end_incremental] >= 0 && [lsearch -exact $args -allow_congestion] < 0 } {

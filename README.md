@@ -32,15 +32,15 @@ clock tree is with the built tree and estimated wires.
 | Testbench | every run passes | 12 of 12 runs pass | signoff bench, commit 3a0459d |
 | Coverage | 90% of lines and branches | top 99.1% lines, 97.8% branches; cluster 100% and 100% | signoff coverage in a CI rehearsal, commit 57c775f |
 | Mutants | 85% of 30, 70% of 20 in control logic | top 28 of 30, control 19 of 20; cluster 28 of 30, control 19 of 20 | signoff mutants in a CI rehearsal, commit 57c775f |
-| Core clock, cluster | 80 MHz (12.5 ns) | WNS -0.70 ns placed, -0.12 ns after the tree; hold -0.00 ns | cluster-r10, commit 7a5b2ac |
-| Cluster routing | met1 to met4 at a 50% start | global route without overflow (74%, 65%, 65%, 42% use); detailed routing stopped after its first pass (83,119 violations) | cluster-r12, commit 5584f76 |
-| Core and fabric clocks, top | 12.5 ns and 20 ns | WNS -5.90 ns placed | tf-4, commit 7889ed8 |
-| Top routing | met1 to met5 | global-route probe 24,968 overflow after 10 iterations | tf-4, commit 7889ed8 |
-| Top clock tree | equal arrival at the four cluster pins | 9 ps spread with the own tree (placed cluster's abstract) | tp-2, commit e1ab6c6 |
+| Core clock, cluster | 80 MHz (12.5 ns) | WNS -0.09 ns after the tree, hold 0.00 ns (placed: -0.70 ns in cluster-r10) | cluster-r16, commit 0522e2b |
+| Cluster routing | met1 to met4 at a 50% start | global route without overflow (70%, 62%, 65%, 43% use); detailed routing not converged, 42,342 violations after four passes when stopped | cluster-r16, commit 0522e2b |
+| Core and fabric clocks, top | 12.5 ns and 20 ns | WNS -5.90 ns placed (tf-4); -3.38 ns after the tree and repair (tc-1) | tf-4, tc-1, commit 7889ed8 and 00c2307 |
+| Top routing | met1 to met5 | global-route probe 24,600 overflow after 10 iterations, 25,299 after 30 | g2, commit 00c2307 |
+| Top clock tree | equal arrival at the four cluster pins | 6 ps spread at ss and ff with the own tree (placed cluster's views); top flops 0.96 ns after the cluster flops at ss | tc-1, commit 00c2307 |
 | Control-word latency | four cycles to the farthest cluster | four cycles at every cluster | own checks, commit 34c6810 |
 | Crossing bus | exactly two fabric cycles | two cycles in every bench run; two flops per bit in the netlist | bench and own checks |
-| Cluster size | about 16,000 cells, 1:1.5, 50% start | 27,649 cells; 886.9 x 594.2 um at 50% | cluster-r10, commit 34c6810 |
-| Top size | about 17,000 cells, 2:1 | 22,415 cells (top-r5); 3,857.6 x 1,928.9 um (2.0:1) | tf-4, commit 7889ed8 |
+| Cluster size | about 16,000 cells, 1:1.5, 50% start | 27,649 cells; 921.6 x 617.4 um at 50.3% with the scan flops, 55% after the tree | cluster-r16, commit 0522e2b |
+| Top size | about 17,000 cells, 2:1 | 22,415 cells (top-r5); 3,857.6 x 1,928.9 um (2.0:1) with the cluster of cluster-r10; 3,996.4 um wide by the flow's formula with the cluster of cluster-r16, not yet placed | tf-4, commit 7889ed8 |
 | Static IR drop | 2.5% per rail (cluster 1.0%, top 1.5%) | not run yet | |
 | DRC, LVS, antennas | clean | not run yet | |
 
