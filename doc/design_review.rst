@@ -212,9 +212,12 @@ and every bench run named here passes.
        bank beside the centre channel of the cluster row, which holds at most 97 vertical tracks.
        The next opening is 900 um away. Global routing of the placed top overflows there (tf-4).
      - serious
-     - Open. Each opening of the cluster row is to get a net budget of at most 75% of its tracks,
-       with part of the register bus sent through the outer channels.
-     - Global-route probes of the placed top. Not yet routable.
+     - Open. Each opening of the cluster row is to get a net budget of at most 75% of its tracks.
+       The register bank cannot move to an end, since it has 197 nets to the sequencer (runs th-1
+       and th-2 overflowed round the control SRAMs). The RAM units' read answer crosses the row
+       twice, into the bank and back to the bridge, so answering RAM reads at the bridge is the
+       next change.
+     - Global-route probes of the placed top (g2, th-1 to th-4). Not yet routable.
    * - DR-24
      - A fabric reset while a direct write waits in the register bank could, if the bridge's held
        fields were fabric registers, write 0 or D to another word.
