@@ -130,11 +130,16 @@ when both were stopped:
    * - fourth
      - stopped
      - 42,342
+     - 36,028
+   * - fifth
+     -
+     - 37,484
      - not reached
 
 r16's first pass left 29,874 met1, 8,754 met2 and 8,042 met3 shorts, in the same middle band as
 r13's. One site of padding gave the larger fall in the second pass (23% against 13%) but little in
-the third, at 6% more global-route wire length and 0.12 ns less slack after the tree. r16 fell by
-21% in its fourth pass, the first that rips up whole regions again. At that rate the router needs
-many more passes of about 15 minutes each, so the committed settings are r16's and the run is to be
-repeated to the end. GDS, DRC, LVS and the cluster's sign-off run were not reached.
+the third, at 6% more global-route wire length and 0.12 ns less slack after the tree. Both fell by
+about a fifth in their fourth pass, the first that rips up whole regions again, and r16 by 11% in its
+fifth. At that rate the router needs many more passes of about 15 minutes each (8 threads), so both
+runs were stopped at the end of the session. The committed settings are r16's, and the padding of
+r17 is the candidate for the next run, which is to go to the end. GDS, DRC, LVS and the cluster's sign-off run were not reached.

@@ -271,7 +271,7 @@ column give the tool's lines, the diagnosis and the fix.
      - not recorded
      - 0.00
      - 0
-     - 42,342 after the fourth pass
+     - 37,484 after the fifth pass
      - 305,669 (after tree)
      - `cluster-detailed-routing`_
    * - cluster-r17
@@ -282,7 +282,7 @@ column give the tool's lines, the diagnosis and the fix.
      - not recorded
      - +0.01
      - 0
-     - 47,007 after the third pass
+     - 36,028 after the fourth pass
      - 301,717 (placed)
      - `cluster-detailed-routing`_
    * - tf-1 to tf-4

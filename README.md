@@ -33,7 +33,7 @@ clock tree is with the built tree and estimated wires.
 | Coverage | 90% of lines and branches | top 99.1% lines, 97.8% branches; cluster 100% and 100% | signoff coverage in a CI rehearsal, commit 57c775f |
 | Mutants | 85% of 30, 70% of 20 in control logic | top 28 of 30, control 19 of 20; cluster 28 of 30, control 19 of 20 | signoff mutants in a CI rehearsal, commit 57c775f |
 | Core clock, cluster | 80 MHz (12.5 ns) | WNS -0.09 ns after the tree, hold 0.00 ns (placed: -0.70 ns in cluster-r10) | cluster-r16, commit 0522e2b |
-| Cluster routing | met1 to met4 at a 50% start | global route without overflow (70%, 62%, 65%, 43% use); detailed routing not converged, 42,342 violations after four passes when stopped | cluster-r16, commit 0522e2b |
+| Cluster routing | met1 to met4 at a 50% start | global route without overflow (70%, 62%, 65%, 43% use); detailed routing not converged, 37,484 violations after five passes when stopped | cluster-r16, commit 0522e2b |
 | Core and fabric clocks, top | 12.5 ns and 20 ns | WNS -5.90 ns placed (tf-4); -3.38 ns after the tree and repair (tc-1) | tf-4, tc-1, commit 7889ed8 and 00c2307 |
 | Top routing | met1 to met5 | global-route probe 24,600 overflow after 10 iterations, 25,299 after 30 | g2, commit 00c2307 |
 | Top clock tree | equal arrival at the four cluster pins | 6 ps spread at ss and ff with the own tree (placed cluster's views); top flops 0.96 ns after the cluster flops at ss | tc-1, commit 00c2307 |
