@@ -214,10 +214,15 @@ and every bench run named here passes.
      - serious
      - Open. Each opening of the cluster row is to get a net budget of at most 75% of its tracks.
        The register bank cannot move to an end, since it has 197 nets to the sequencer (runs th-1
-       and th-2 overflowed round the control SRAMs). The RAM units' read answer crosses the row
-       twice, into the bank and back to the bridge, so answering RAM reads at the bridge is the
-       next change.
-     - Global-route probes of the placed top (g2, th-1 to th-4). Not yet routable.
+       and th-2 overflowed round the control SRAMs). The RAM units now answer the bridge directly
+       and the bank only sends their select, which takes the 33 nets of their read answer off the
+       row (224 to 191 crossing nets). The bank still ends 102 nets from the north at the centre
+       channel, against a budget of 73. Candidates for the next change are the load handshake
+       (7 nets, of which two come straight back north) and a local address decode in each RAM
+       unit in place of the eight select lines.
+     - Global-route probes of the placed top (g2, th-1 to th-4), before the bridge answered RAM
+       reads. Not yet routable. Every bench run is cycle-identical at the top's ports before and
+       after the change.
    * - DR-24
      - A fabric reset while a direct write waits in the register bank could, if the bridge's held
        fields were fabric registers, write 0 or D to another word.

@@ -674,13 +674,14 @@ open until the top is routed.
 Every net between the south band and the bands north of the cluster row must pass one of the
 three channels or the two end strips, 290 um of width in all, because the clusters block met1
 to met4 and met5 runs east to west. The RTL keeps these nets few. The RAM units take the register
-bus straight from the bridge in the north band, merge their read answers among themselves so that
-one 32-bit word goes south, and take load words straight from the input FIFO in the fabric band.
-The bridge's held address, write flag and data are ``core_clk`` registers, which a fabric reset does
-not clear, so a register-bus access that has started ends unchanged. In all 224 nets
-cross the cluster row, of which the register bus between bridge and register bank is the largest
-group with 86. Before commit a977000 there were 618, and global routing of the top did not
-converge.
+bus straight from the bridge in the north band, merge their read answers among themselves and
+answer the bridge directly, and take load words straight from the input FIFO in the fabric band.
+The register bank only sends them the select, so no RAM read crosses the row. The bridge's held
+address, write flag and data are ``core_clk`` registers, which a fabric reset does not clear, so a
+register-bus access that has started ends unchanged. In all 191 nets cross the cluster row, of
+which the register bus between bridge and register bank is the largest group with 86. Before
+commit a977000 there were 618, and global routing of the top did not converge. Answering RAM reads
+at the bridge took 33 nets off the 224 that crossed before (design review, DR-23).
 
 The crossing-bus band is sized from the met3 pitch of 0.68 um. At 80% use, 136 wires need 170
 tracks, which is 116 um, so the band is 120 um. It keeps to itself, so the bus meets neither the

@@ -223,7 +223,7 @@ keep_inside sequencer $sequencer_box $sequencer
 
 # Keep the register bank in the south band east of the ADC
 # Its program, loop, cluster and ADC registers and the control-SRAM port are all read in the
-# south band, so only the bridge's request and the RAM units' merged answer cross the cluster row.
+# south band, so only the bridge's request and the bank's answer cross the cluster row.
 keep_inside register_bank [list $adc_keepout_east [$core yMin] [$core xMax] [expr { $row_bottom - [um 2] }]] \
   [cells_matching u_regbank/*]
 

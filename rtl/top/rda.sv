@@ -135,7 +135,8 @@ module rda
   logic [NUM_CLUSTERS-1:0][31:0] cfg_rdata;
 
   // RAM-unit buses
-  // Answers merge from each end toward u_ramunit2, whose outputs alone run south.
+  // Answers merge from each end toward u_ramunit2. Its read word and acknowledge go north to the
+  // bridge and only its conflict flag runs south (design review, DR-23).
   logic [NUM_CLUSTERS-1:0]       unit_sel;
   logic [NUM_CLUSTERS-1:0]       direct_req;
   logic [NUM_CLUSTERS-1:0][31:0] ram_rdata;
@@ -227,7 +228,9 @@ module rda
     .rb_wdata      (rb_wdata),
     .rb_ack        (rb_ack),
     .rb_rdata      (rb_rdata),
-    .rb_err        (rb_err)
+    .rb_err        (rb_err),
+    .ram_ack       (ram_ack[2]),
+    .ram_rdata     (ram_rdata[2])
   );
 
   // Interrupt into the fabric domain
@@ -350,8 +353,6 @@ module rda
     .cfg_rdata       (cfg_rdata),
     .unit_sel        (unit_sel),
     .direct_req      (direct_req),
-    .ram_ack         (ram_ack[2]),
-    .ram_rdata       (ram_rdata[2]),
     .load_valid      (load_valid),
     .load_from_bus   (load_from_bus),
     .load_fifo_valid (in_fifo_valid),

@@ -33,7 +33,13 @@ module rda_ahb_bridge (
   output logic [31:0] rb_wdata,
   input  wire        rb_ack,
   input  wire [31:0] rb_rdata,
-  input  wire        rb_err
+  input  wire        rb_err,
+
+  // Merged answer of the RAM units
+  // RAM-unit accesses are answered here instead of through the register bank, so their read
+  // data do not cross the cluster row twice (design review, DR-23).
+  input  wire        ram_ack,
+  input  wire [31:0] ram_rdata
 );
 
   typedef enum logic [2:0] {
@@ -77,6 +83,8 @@ module rda_ahb_bridge (
   logic       req_armed;
   logic       core_start;
   logic       core_abandon;
+  logic       ram_ack_q;
+  logic       core_answer;
 
   // Decode the address phase
   assign transfer = ahb_hsel && ahb_hready && ahb_htrans[1];
@@ -222,6 +230,20 @@ module rda_ahb_bridge (
   // with ERROR, so the register bus access is finished without an acknowledge.
   assign core_abandon = core_clr_fab || !req_synced;
 
+  // Acknowledge a RAM-unit access one cycle after its answer
+  // The extra cycle keeps the wait states that the access had when the register bank passed the
+  // answer on, and the read word is taken in the cycle in which the units present it (design
+  // review, DR-23).
+  always_ff @(posedge core_clk or negedge core_arst_n) begin
+    if (!core_arst_n) begin
+      ram_ack_q <= 1'b0;
+    end else begin
+      ram_ack_q <= ram_ack;
+    end
+  end
+
+  assign core_answer = rb_ack || ram_ack_q;
+
   // Run the register bus side
   always_ff @(posedge core_clk or negedge core_arst_n) begin
     if (!core_arst_n) begin
@@ -244,10 +266,10 @@ module rda_ahb_bridge (
           end
         end
         CORE_BUSY: begin
-          if (rb_ack && !core_abandon) begin
+          if (core_answer && !core_abandon) begin
             core_ack <= 1'b1;
             core_state <= CORE_ACK;
-          end else if (rb_ack) begin
+          end else if (core_answer) begin
             core_state <= CORE_IDLE;
           end else if (core_abandon) begin
             core_state <= CORE_DROP;
@@ -260,7 +282,7 @@ module rda_ahb_bridge (
           end
         end
         default: begin
-          if (rb_ack) begin
+          if (core_answer) begin
             core_state <= CORE_IDLE;
           end
         end
@@ -269,9 +291,11 @@ module rda_ahb_bridge (
   end
 
   // Hold the answer while the acknowledge is up
+  // When a RAM unit answers, the bank's error bit still holds its own decode of the access, which
+  // passed it on and so reads OKAY.
   always_ff @(posedge core_clk) begin
-    if (core_state == CORE_BUSY && rb_ack) begin
-      core_rdata <= rb_rdata;
+    if (core_state == CORE_BUSY && (rb_ack || ram_ack)) begin
+      core_rdata <= ram_ack ? ram_rdata : rb_rdata;
       core_err <= rb_err;
     end
   end

@@ -28,7 +28,7 @@ module rda_ram_unit (
   input  wire        reg_sel,
   input  wire        direct_req,
 
-  // Answers, merged along the RAM-unit band
+  // Answers, merged along the RAM-unit band and taken by the bridge
   input  wire [31:0] west_rdata,
   input  wire [31:0] east_rdata,
   output wire [31:0] bus_rdata,
@@ -107,7 +107,7 @@ module rda_ram_unit (
   logic [31:0] direct_wdata_q;
   logic        direct_go;
   logic        direct_read_s5;
-  logic        direct_ack_q;
+  logic        answer_ack_q;
   logic [31:0] direct_rdata_q;
 
   logic        p0_en;
@@ -349,23 +349,26 @@ module rda_ram_unit (
     end
   end
 
-  // Answer the direct access
+  // Acknowledge a register or direct access
+  // The unit answers its own register accesses too, because its answer goes to the bridge and
+  // never passes the register bank (design review, DR-23).
   always_ff @(posedge core_clk) begin
     if (core_srst) begin
-      direct_ack_q <= 1'b0;
+      answer_ack_q <= 1'b0;
       direct_rdata_q <= '0;
     end else begin
-      direct_ack_q <= (direct_go && direct_write_q) || direct_read_s5;
+      answer_ack_q <= reg_sel || (direct_go && direct_write_q) || direct_read_s5;
       direct_rdata_q <= direct_read_s5 ? p1_rdata : 32'd0;
     end
   end
 
   // Read back the unit registers
-  // The word is zero unless this unit is selected, so the four units share one answer bus.
+  // The word is zero unless this unit is selected for a read, so the four units share one answer
+  // bus and a write returns 0.
   always_ff @(posedge core_clk) begin
     if (core_srst) begin
       reg_rdata_q <= '0;
-    end else if (!reg_sel) begin
+    end else if (!reg_sel || bus_write) begin
       reg_rdata_q <= '0;
     end else begin
       case (reg_addr)
@@ -386,7 +389,7 @@ module rda_ram_unit (
 
   // Merge the answers with the neighbours
   assign bus_rdata = west_rdata | east_rdata | reg_rdata_q | direct_rdata_q;
-  assign bus_ack = west_ack | east_ack | direct_ack_q;
+  assign bus_ack = west_ack | east_ack | answer_ack_q;
   assign conflict = west_conflict | east_conflict | conflict_q;
 
 endmodule

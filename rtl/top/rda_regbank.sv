@@ -57,11 +57,10 @@ module rda_regbank
   input  wire [NUM_CLUSTERS-1:0][31:0]  cfg_rdata,
 
   // RAM-unit registers and memories
-  // The units take address, write flag and data from the register bus itself.
+  // The units take address, write flag and data from the register bus itself, and answer the
+  // bridge directly (design review, DR-23).
   output wire [NUM_CLUSTERS-1:0]        unit_sel,
   output wire [NUM_CLUSTERS-1:0]        direct_req,
-  input  wire                           ram_ack,
-  input  wire [31:0]                    ram_rdata,
 
   // Load bus
   output wire [NUM_CLUSTERS-1:0]        load_valid,
@@ -102,7 +101,6 @@ module rda_regbank
   logic [19:2] req_addr;
   logic [31:0] req_wdata;
   logic        bus_wait;
-  logic        unit_access;
   logic [1:0]  req_index;
 
   logic        ack_q;
@@ -235,7 +233,6 @@ module rda_regbank
     if (!core_arst_n) begin
       bank_state <= BANK_IDLE;
       bus_wait <= 1'b0;
-      unit_access <= 1'b0;
       ack_q <= 1'b0;
       err_q <= 1'b0;
       rdata_q <= '0;
@@ -261,9 +258,12 @@ module rda_regbank
             rdata_q <= req_write ? 32'd0 : {22'd0, load_left[req_addr[7:6]]};
             ack_q <= 1'b1;
             bank_state <= BANK_IDLE;
-          end else if (target == TARGET_UNIT || target == TARGET_CLUSTER) begin
+          end else if (target == TARGET_UNIT || target == TARGET_SRAM) begin
+            // The RAM units acknowledge these at the bridge, so the bank is done once it has
+            // sent the select (design review, DR-23).
+            bank_state <= BANK_IDLE;
+          end else if (target == TARGET_CLUSTER) begin
             bus_wait <= 1'b1;
-            unit_access <= target == TARGET_UNIT;
             bank_state <= BANK_BUS_WAIT;
           end else begin
             bank_state <= BANK_ACK_WAIT;
@@ -273,13 +273,7 @@ module rda_regbank
           if (bus_wait) begin
             bus_wait <= 1'b0;
           end else begin
-            if (req_write) begin
-              rdata_q <= '0;
-            end else if (unit_access) begin
-              rdata_q <= ram_rdata;
-            end else begin
-              rdata_q <= cfg_rdata[req_index];
-            end
+            rdata_q <= req_write ? 32'd0 : cfg_rdata[req_index];
             ack_q <= 1'b1;
             bank_state <= BANK_IDLE;
           end
@@ -287,10 +281,6 @@ module rda_regbank
         BANK_ACK_WAIT: begin
           if (cw_ack) begin
             rdata_q <= req_write ? 32'd0 : cw_rdata;
-            ack_q <= 1'b1;
-            bank_state <= BANK_IDLE;
-          end else if (ram_ack) begin
-            rdata_q <= req_write ? 32'd0 : ram_rdata;
             ack_q <= 1'b1;
             bank_state <= BANK_IDLE;
           end
@@ -326,7 +316,7 @@ module rda_regbank
           cfg_addr_q <= req_addr[9:2];
           cfg_we_q[req_index] <= req_write;
         end
-        if (target == TARGET_UNIT) begin
+        if (target == TARGET_UNIT && unit_word != 4'd2) begin
           unit_sel_q[req_addr[7:6]] <= 1'b1;
         end
         if (target == TARGET_CWMEM) begin

@@ -30,8 +30,8 @@ clock tree is with the built tree and estimated wires.
 |---|---|---|---|
 | Filter throughput | 16 MACs per cycle or more | 16.0 (`FIGURE macs_per_cycle`) | signoff bench, commit 3a0459d |
 | Testbench | every run passes | 12 of 12 runs pass | signoff bench, commit 3a0459d |
-| Coverage | 90% of lines and branches | top 99.1% lines, 97.8% branches; cluster 100% and 100% | signoff coverage in a CI rehearsal, commit 57c775f |
-| Mutants | 85% of 30, 70% of 20 in control logic | top 28 of 30, control 19 of 20; cluster 28 of 30, control 19 of 20 | signoff mutants in a CI rehearsal, commit 57c775f |
+| Coverage | 90% of lines and branches | top 99.0% lines, 97.5% branches (RAM reads answered at the bridge); cluster 100% and 100% (commit 57c775f) | signoff coverage, top on the commit that answers RAM reads at the bridge |
+| Mutants | 85% of 30, 70% of 20 in control logic | top 27 of 30, control 19 of 20; cluster 28 of 30, control 19 of 20 (commit 57c775f) | signoff mutants, top on the commit that answers RAM reads at the bridge; survivors under *Known weaknesses* |
 | Core clock, cluster | 80 MHz (12.5 ns) | WNS -0.09 ns after the tree, hold 0.00 ns (placed: -0.70 ns in cluster-r10) | cluster-r16, commit 0522e2b |
 | Cluster routing | met1 to met4 at a 50% start | global route without overflow (70%, 62%, 65%, 43% use); detailed routing not converged, 37,484 violations after five passes when stopped | cluster-r16, commit 0522e2b |
 | Core and fabric clocks, top | 12.5 ns and 20 ns | WNS -5.90 ns placed (tf-4); -3.38 ns after the tree and repair (tc-1) | tf-4, tc-1, commit 7889ed8 and 00c2307 |
@@ -43,6 +43,19 @@ clock tree is with the built tree and estimated wires.
 | Top size | about 17,000 cells, 2:1 | 22,415 cells (top-r5); 3,857.6 x 1,928.9 um (2.0:1) with the cluster of cluster-r10; 3,996.4 um wide by the flow's formula with the cluster of cluster-r16, not yet placed | tf-4, commit 7889ed8 |
 | Static IR drop | 2.5% per rail (cluster 1.0%, top 1.5%) | not run yet | |
 | DRC, LVS, antennas | clean | not run yet | |
+
+## Known weaknesses
+
+- Mutants that survive in the top's draw: a lost reset of the register bank's stop flag, a lost
+  reset of a cluster register file's entry load, a stuck address bit in a RAM unit's compare for
+  its own word 0, and (control logic) an inverted armed flag in the AHB-Lite bridge. The stuck bit
+  cannot be seen at any port, because unit word 2 is answered by the register bank and never
+  reaches a unit. A lost reset shows only where no legal reset clears the flop. No bench run has
+  been written for these yet.
+- The bus-run reset check depends on the ratio of the two clocks.
+- The top's clock tree is balanced against placed cluster views, which hold no tree.
+- DR-27 and DR-31 of the design review are open in the interface.
+- The routing ECO's repair path does not work yet (see signoff/pending).
 
 ## Using the repository
 
