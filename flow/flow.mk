@@ -40,8 +40,12 @@ cluster-place: cluster-synth
 cluster-cts: cluster-place
 	$(CLUSTER_FLOW) cts
 
+# Detailed routing takes eight threads, the other stages four
+ROUTE_CORES = 8
+
 cluster-route: cluster-cts
-	$(CLUSTER_FLOW) route
+	$(CLUSTER_FLOW) grt
+	$(CLUSTER_FLOW) NUM_CORES=$(ROUTE_CORES) route
 
 cluster-final: cluster-route
 	$(CLUSTER_FLOW) finish

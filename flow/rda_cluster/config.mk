@@ -19,12 +19,15 @@ export FOOTPRINT_TCL = $(HOOK_DIR)/cluster_pins.tcl
 export PDN_TCL = $(HOOK_DIR)/cluster_pdn.tcl
 
 # Placement
-# Routability-driven placement packed the cells to 0.90 in places to relieve its own congestion
-# estimate, which left no room for the clock tree and the repair buffers, so global routing
-# overflowed after the tree (12,000 in cluster-r9). Timing-driven placement alone spreads the
-# cells evenly and routes (cluster-r10).
+# Detailed routing fails in the middle of the cluster, where the tracks, operand taps and drive
+# multiplexers meet, and not at its edges (cluster-r16 and r17). Routability-driven placement
+# spreads that hub. Left free, it packed the rest to 0.90, which left no room for the tree and
+# the repair buffers (cluster-r9), and at 0.80 the slack after the tree fell to -2.29 ns, so the
+# packing is held to 0.70 (cluster-r18). One spare site beside each cell eases pin access.
 export PLACE_DENSITY = 0.62
-export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export GLOBAL_PLACEMENT_ARGS = -routability_max_density 0.70
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # Clock tree
 # The tree is built from clkbuf_4 and clkbuf_8, with up to 30 sinks a buffer and no dummy
@@ -51,4 +54,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Detailed routing
+# The router stops after five passes, so that the first full pass reaches GDS with its remaining
+# violations counted. Antennas are then repaired in the global route only, because each repair
+# round after detailed routing would run all five passes again.
 export DECAP_TARGET_FF = 20000
+export DETAILED_ROUTE_END_ITERATION = 5
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
