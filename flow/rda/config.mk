@@ -88,6 +88,11 @@ export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(HOOK_DIR)/top_bands.tcl
 
+# Detailed placement
+# The placement improver left two tie cells one site apart, inside their padding, and the
+# placement check then stopped the run (DPL-0033). Only the legalizer runs, which keeps the padding.
+export ENABLE_DPO = 0
+
 # Clock tree
 # The core clock gets its own trunk and taps before the tree builder runs, and the top registers
 # are balanced against the cluster registers after it.

@@ -77,9 +77,16 @@ set cluster_height [$cluster_master getHeight]
 set sram_y [expr { $cluster_y + $cluster_height + [um $::env(TOP_RAM_UNIT_BAND)] }]
 
 # Place the clusters west to east
+# The cluster's width is no whole number of sites, and rounding to the site grid widened two
+# channels to 30.15 um. Each cluster after the first therefore takes the last site that keeps its
+# channel within TOP_CLUSTER_CHANNEL.
 set cluster_x {}
+set x [expr { [$core xMin] + [um $::env(TOP_ARRAY_STRIP)] }]
 for { set index 0 } { $index < 4 } { incr index } {
-  set x [expr { [$core xMin] + [um $::env(TOP_ARRAY_STRIP)] + $index * ($cluster_width + [um $::env(TOP_CLUSTER_CHANNEL)]) }]
+  if { $index > 0 } {
+    set channel_end [expr { [lindex $cluster_x end] + $cluster_width + [um $::env(TOP_CLUSTER_CHANNEL)] }]
+    set x [expr { [$core xMin] + ($channel_end - [$core xMin]) / $site_width * $site_width }]
+  }
   place_on_grid [find_macro rda_cluster "*u_cluster$index"] $x $cluster_y
   lappend cluster_x [[[find_macro rda_cluster "*u_cluster$index"] getBBox] xMin]
 }

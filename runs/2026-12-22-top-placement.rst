@@ -1,0 +1,65 @@
+=====================================================
+Top placement with the larger cluster (tq-1, tq-2)
+=====================================================
+
+Runs tq-1 and tq-2 placed the top of commit 8774b7c, which answers RAM reads at the bridge, with
+the abstract of the placed cluster of cluster-r18 (921.6 x 617.4 um). Both ran on 4 threads.
+
+tq-1: the committed flow
+========================
+
+The die is 3,996.36 x 1,998.18 um (2.00:1) and the top has 22,553 synthesized cells. Two faults
+showed up:
+
+- Detailed placement stopped on the tie-cell padding, because the placement improver had left two
+  conb_1 cells one site apart (DPL-0033). The improver is now off (``ENABLE_DPO = 0``), which
+  costs about 3% of wire length.
+- The cluster's width is no whole number of sites, so rounding each cluster to the site grid
+  widened two channels to 30.15 um, over the specification's 30 um. Each cluster after the first
+  now takes the last site that keeps its channel within 30 um, and all three channels are 29.69 um
+  (tq-2, floorplan check passed).
+
+Placed, ``core_clk`` misses setup by 10.80 ns (TNS -562 ns). The worst path runs inside RAM unit
+0's address generator, whose cells the band hook had moved back into their box and clamped at its
+edge. The hook moved 2,393 of 3,629 cells of RAM unit 0 and 2,933 of 3,643 of RAM unit 3, and the
+clamped cells reached 84% and 93% density in 50 um squares.
+
+The global-route probe (met1 to met5, adjustments 0.25, 0.25, 0.1, 0.1 and 0.1) with 30
+congestion iterations ran 72 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - g2 (earlier cluster)
+     - tq-1
+   * - Nets with pins on both sides of the cluster row
+     - 283
+     - 249
+   * - Congestion report at 10, 20, 30 iterations
+     - 24,600, 24,796, 25,299
+     - 46,239, 43,461, 33,049
+   * - Router's final table, met1 to met5
+     - 51,079
+     - 97,233
+
+Every opening of the cluster row stays under a budget of 75% of its tracks (centre channel 64
+nets against 73), but the approaches to them are congested: the piled RAM-unit cells and the area
+round the control SRAMs.
+
+tq-2: the pile fix, not kept
+============================
+
+tq-2 moved the stray cells by a reflected random offset of up to 250 um instead of clamping them.
+The peaks fell to 77% and 64%, but the address generators of RAM units 0 and 3 were torn apart.
+Placed setup read -7.58 ns with a TNS of -599 ns, 91% of it in those address generators. At 10
+congestion iterations the congestion report fell from 46,239 to 38,396, while the router's final
+table rose from 51,903 to 54,832 and the wire length by 11%. The change was not kept.
+
+Global placement alone, without the hook, puts the stray parts of RAM units 0 and 3 towards the
+centre, each as a compact group. They are the far end of every net they share with the bridge's
+register bus (42 nets), the input FIFO's data (32) and the answer chain (34), so the placer's pull
+on those nets falls on them alone. The next change to try moves each stray group as one piece
+into its box, or registers the register bus at each RAM unit as the load data already are.
+
+Not run: the top's clock tree, detailed routing and any top sign-off item on these placements.
