@@ -53,6 +53,7 @@ export PRE_DETAIL_ROUTE_TCL = $(HOOK_DIR)/decap.tcl
 export DECAP_SUPPLY_VOLTS = 1.8
 
 # Routing ECO
-# The fill stage first reports the slack of the extracted routed database. With ECO_REPAIR = 1 it
-# also repairs setup and hold there and routes the touched nets again.
+# The fill stage first reports the slack of the routed database, extracted in a session of its
+# own. With ECO_REPAIR = 1 it also puts a delay cell in front of each register input that misses
+# hold, routes the new nets and reports the slack again.
 export PRE_FILLCELL_TCL = $(HOOK_DIR)/eco_repair.tcl

@@ -70,6 +70,13 @@ sdc = ["constraints/rda_cluster.func.sdc"]
 name = "shift"
 sdc = ["constraints/rda_cluster.shift.sdc"]
 
+# The cluster's reset comes in on core_rst_n, which the top already holds in scan mode, and its clock
+# gates take scan_en, so no cluster logic needs scan_mode. The port stays for the pin plan.
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "scan mode is handled at the top's reset control; the cluster keeps the port for the pin plan"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -54,9 +54,15 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Detailed routing
-# The router stops after five passes, so that the first full pass reaches GDS with its remaining
-# violations counted. Antennas are then repaired in the global route only, because each repair
-# round after detailed routing would run all five passes again.
+# The router stops after six passes (iterations 0 to 5), so that the first full pass reaches GDS
+# with its remaining violations counted. Antennas are then repaired in the global route only,
+# because each repair round after detailed routing would run all six passes again.
 export DECAP_TARGET_FF = 20000
 export DETAILED_ROUTE_END_ITERATION = 5
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Routing ECO
+# Hold is repaired on the routed database with delay cells at the endpoints. Each pass of the
+# ECO's route also works on the violations that the main route left, so it gets two passes only.
+export ECO_REPAIR = 1
+export ECO_ROUTE_PASSES = 1

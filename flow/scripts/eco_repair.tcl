@@ -1,65 +1,105 @@
 # Timing ECO on the routed database
 
-# Extract the routed parasitics
 if { ![design_is_routed] } {
   utl::error FLW 960 "The timing ECO needs a routed database."
 }
-set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 
-proc eco_slacks { label } {
-  set setup [sta::worst_slack -max]
-  set hold [sta::worst_slack -min]
+# Extract a copy of the database in a session of its own
+# Extraction in this session would drop the router's patches from the wires that fill then writes.
+proc eco_extract { odb_name label } {
+  set ::env(ECO_ODB) $odb_name
+  set ::env(ECO_SDC) 5_1_grt.sdc
+  set ::env(ECO_REPORT) $::env(RESULTS_DIR)/eco_$label.txt
+  set openroad [expr { [info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad" }]
+  exec $openroad -exit -no_init -threads $::env(NUM_CORES) \
+    $::env(HOOK_DIR)/eco_extract.tcl > $::env(LOG_DIR)/eco_extract_$label.log 2>@1
+  set report [open $::env(ECO_REPORT)]
+  set lines [split [string trim [read $report]] "\n"]
+  close $report
+  lassign [lindex $lines 0] tag setup hold tns
+  if { $tag ne "slack" } {
+    utl::error FLW 961 "The extraction report $::env(ECO_REPORT) has no slack line."
+  }
   puts [format "ECO %s: worst setup slack %.3f ns, worst hold slack %.3f ns, setup TNS %.3f ns" \
-    $label $setup $hold [sta::total_negative_slack -max]]
-  return [list $setup $hold]
+    $label $setup $hold $tns]
+  return $lines
 }
 
-lassign [eco_slacks before] setup_before hold_before
+set ::env(HOOK_DIR) [file dirname [info script]]
+set before [eco_extract 5_2_route.odb before]
+set hold_before [lindex [lindex $before 0] 2]
 
 # Repair only when asked
-# On a small test block the repair stopped in legalization (DPL-0036) after hold buffers, and in
-# rebuffering on a net whose global route reached one of its two pins (RSZ-0074), so it is off
-# unless ECO_REPAIR is set.
+# Setup repair stopped in rebuffering on a small test block (RSZ-0074), so only hold is repaired.
 if { ![info exists ::env(ECO_REPAIR)] || !$::env(ECO_REPAIR) } {
   puts "ECO: repair is off, database unchanged"
   return
 }
-set setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0 }]
 set hold_margin [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.02 }]
-if { $setup_before >= $setup_margin && $hold_before >= $hold_margin } {
-  puts "ECO: no violation, database unchanged"
+if { $hold_before >= $hold_margin } {
+  puts "ECO: no hold violation, database unchanged"
   return
 }
 
-# Record the placement ahead of the repair
+# Choose a delay cell for each register input that misses hold
+# repair_timing re-estimates the nets from the global route, by which these paths pass, so each
+# endpoint that misses with the extracted wires gets a cell in front of it instead. A buffer
+# serves misses of up to 40 ps. The delay gate adds about 1.2 ns at ss, so it goes only where
+# setup has 1.6 ns to spare, and an endpoint with too little keeps its miss.
+set hold_pins {}
+foreach line [lrange $before 1 end] {
+  lassign $line tag name hold_slack setup_slack
+  if { $hold_margin - $hold_slack <= 0.04 && $setup_slack >= 0.5 } {
+    lappend hold_pins [list $name sky130_fd_sc_hd__buf_1]
+  } elseif { $setup_slack >= 1.6 } {
+    lappend hold_pins [list $name sky130_fd_sc_hd__dlygate4sd3_1]
+  } else {
+    puts "ECO: $name keeps its hold miss, setup slack $setup_slack ns"
+  }
+}
+puts "ECO: [llength $hold_pins] endpoints get a hold cell"
+
+# Record the placement ahead of the edits
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 array set placed_before {}
 foreach inst [$block getInsts] {
-  set placed_before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+  set placed_before([$inst getName]) 1
 }
 
-# Repair with the routed wires in place
-# Global routing runs incrementally, so that the nets the repair touches get new guides and the
-# other nets keep theirs.
+# Insert the delay cells beside their endpoints
+# Global routing runs incrementally, so that the new nets get guides and the other nets keep theirs.
 global_route -start_incremental
-if { $setup_before < $setup_margin } {
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-}
-if { [sta::worst_slack -min] < $hold_margin } {
-  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+set index 0
+foreach choice $hold_pins {
+  lassign $choice name hold_cell
+  set pin [get_pins $name]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] \
+    -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+    -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+  incr index
 }
 
-# Legalize the new and resized cells
-# Cells that legalization moves lose their wires below and are routed again.
+# Legalize the new cells only
+# Every other cell is locked, so that no routed cell moves.
+set locked {}
+foreach inst [$block getInsts] {
+  if { [info exists placed_before([$inst getName])] && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-# Drop the wires of every net whose pins changed
+# Drop the wires of every net on a new cell
 array set changed_nets {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [info exists placed_before($name)] && $placed_before($name) eq [list [$inst getLocation] [[$inst getMaster] getName]] } {
+  if { [info exists placed_before([$inst getName])] } {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -76,16 +116,14 @@ foreach name [array names changed_nets] {
   }
 }
 puts "ECO: [llength [array names changed_nets]] nets to route again"
-
-global_route -end_incremental
+global_connect
+global_route -end_incremental -allow_congestion
 
 # Route the changed nets
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-repair_antennas
-if { [check_antennas] } {
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-}
+# The router's passes also work on any violation left from the main route, so their count is capped.
+set passes [expr { [info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 5 }]
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter $passes -verbose 1
 
-# Extract again and report
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-eco_slacks after
+# Report the slack of the edited database
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco.odb
+eco_extract 5_2_route_eco.odb after
