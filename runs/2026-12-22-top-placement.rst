@@ -1,8 +1,8 @@
 =====================================================
-Top placement with the larger cluster (tq-1, tq-2)
+Top placement with the larger cluster (tq-1 to tq-3)
 =====================================================
 
-Runs tq-1 and tq-2 placed the top of commit 8774b7c, which answers RAM reads at the bridge, with
+Runs tq-1 to tq-3 placed the top of commit 8774b7c, which answers RAM reads at the bridge, with
 the abstract of the placed cluster of cluster-r18 (921.6 x 617.4 um). Both ran on 4 threads.
 
 tq-1: the committed flow
@@ -63,3 +63,50 @@ on those nets falls on them alone. The next change to try moves each stray group
 into its box, or registers the register bus at each RAM unit as the load data already are.
 
 Not run: the top's clock tree, detailed routing and any top sign-off item on these placements.
+
+tq-3: the stray groups moved as one piece
+=========================================
+
+The band hook now moves the cells that global placement left outside a RAM unit's box as one group
+whenever they are a quarter or more of the unit. The group takes one translation, the least that
+brings its outline into the box (or its centre, where it is larger), and its offsets from the centre
+are scaled so that no 50 um square it reaches passes 60% where that can be had. Other units keep the
+cell-by-cell move. RAM unit 0's group moved by (-499, 0) um at a scale of 1.30 and RAM unit 3's by
+(+777, 0) um at 1.05.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tq-1
+     - tq-2
+     - tq-3
+   * - Peak of 50 um squares, RAM units 0 and 3
+     - 84%, 93%
+     - 77%, 64%
+     - 58%, 63%
+   * - Placed ``core_clk`` setup WNS / TNS (ns)
+     - -10.80 / -562
+     - -7.58 / -599
+     - -1.67 / -39
+   * - Congestion report at 10 iterations
+     - 46,239
+     - 38,396
+     - 13,895
+   * - Router's final table at 10 iterations
+     - 51,903
+     - 54,832
+     - 12,852 (met1 2,144, met2 8,008, met3 1,009, met4 1,501, met5 190)
+   * - Wire length
+     - 7.60 m
+     - 8.44 m
+     - 6.09 m
+
+The address generators no longer appear among the failing paths. The worst path now lies inside
+the sequencer (``in_reserved``, 12 levels within 110 x 190 um), followed by the cluster scan ports.
+Placement repair ran 67 s against 161 s in tq-2, so part of the drop in wire length and overflow may
+come from fewer repair buffers. tq-2's congestion report held exactly 20,000 entries, which looks
+like a cap, so its figure may be low. The floorplan check passes. tq-3 is committed.
+
+Not run on tq-3: the probe with 30 iterations, the count per opening, the clock tree and detailed
+routing.

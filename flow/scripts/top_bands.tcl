@@ -125,6 +125,143 @@ proc keep_inside { name box insts { spread 60 } } {
     [expr { $x0 / double($dbu) }] [expr { $y0 / double($dbu) }] [expr { $x1 / double($dbu) }] [expr { $y1 / double($dbu) }]]
 }
 
+# Move the cells that global placement left outside their box into it as one group
+# The group takes one translation, the least that brings its outline into the box, or its centre
+# where it is larger. Moved cell by cell, such a group was clamped at the box edge into piles of
+# over 80%, and scattered, its address generators were torn apart.
+proc move_group { name box insts } {
+  lassign $box x0 y0 x1 y1
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set group {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    if { $x < $x0 || $x > $x1 || $y < $y0 || $y > $y1 } {
+      lappend group $inst
+    }
+  }
+
+  # Leave a few strays to the cell-by-cell move
+  if { 4 * [llength $group] < [llength $insts] } {
+    keep_inside $name $box $insts 120
+    return
+  }
+  foreach inst $insts {
+    set ::settled([$inst getName]) 1
+  }
+
+  # Find the group's outline
+  set gx0 [expr { 1 << 62 }]
+  set gy0 $gx0
+  set gx1 [expr { -$gx0 }]
+  set gy1 $gx1
+  foreach inst $group {
+    lassign [$inst getLocation] x y
+    set master [$inst getMaster]
+    set in_group([$inst getName]) 1
+    set gx0 [expr { min($gx0, $x) }]
+    set gy0 [expr { min($gy0, $y) }]
+    set gx1 [expr { max($gx1, $x + [$master getWidth]) }]
+    set gy1 [expr { max($gy1, $y + [$master getHeight]) }]
+  }
+  set centre_x [expr { ($gx0 + $gx1) / 2 }]
+  set centre_y [expr { ($gy0 + $gy1) / 2 }]
+
+  # Translate by the least that fits the outline, else the centre
+  set shift {}
+  foreach { low high box_low box_high centre } [list $gx0 $gx1 $x0 $x1 $centre_x $gy0 $gy1 $y0 $y1 $centre_y] {
+    if { $high - $low <= $box_high - $box_low } {
+      lappend shift [expr { max($box_low - $low, 0) + min($box_high - $high, 0) }]
+    } else {
+      lappend shift [expr { min(max($centre, $box_low), $box_high) - $centre }]
+    }
+  }
+  lassign $shift shift_x shift_y
+
+  # Sum the cell area of the rest of the design in 50 um bins
+  set bin [expr { 50 * $dbu }]
+  array set base {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] || [info exists in_group([$inst getName])] } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set key "[expr { $x / $bin }],[expr { $y / $bin }]"
+    set area [expr { double([$master getWidth]) * [$master getHeight] }]
+    set base($key) [expr { [info exists base($key)] ? $base($key) + $area : $area }]
+  }
+
+  # Scale the offsets from the centre no further than the bins need
+  # Scales nearest 1 come first. Every bin that takes cells of the group must stay within 60% of its
+  # free area, and where no scale achieves this the lowest peak is taken.
+  set best {}
+  foreach scale { 1.0 1.05 0.95 1.1 0.9 1.15 0.85 1.2 0.8 1.3 0.75 1.4 0.7 1.5 } {
+    array unset load
+    array set load [array get base]
+    array unset touched
+    set places {}
+    set pushed 0
+    foreach inst $group {
+      lassign [$inst getLocation] x y
+      set master [$inst getMaster]
+      set width [$master getWidth]
+      set height [$master getHeight]
+      set new_x [expr { int($centre_x + $shift_x + $scale * ($x - $centre_x)) }]
+      set new_y [expr { int($centre_y + $shift_y + $scale * ($y - $centre_y)) }]
+      set fit_x [expr { min(max($new_x, $x0), $x1 - $width) }]
+      set fit_y [expr { min(max($new_y, $y0), $y1 - $height) }]
+      lassign [clear_of_macros $fit_x $fit_y $width $height $box] fit_x fit_y
+      if { $fit_x != $new_x || $fit_y != $new_y } {
+        incr pushed
+      }
+      lappend places $fit_x $fit_y
+      set key "[expr { $fit_x / $bin }],[expr { $fit_y / $bin }]"
+      set area [expr { double($width) * $height }]
+      set load($key) [expr { [info exists load($key)] ? $load($key) + $area : $area }]
+      set touched($key) 1
+    }
+    set peak 0.0
+    set peak_bin {}
+    foreach key [array names touched] {
+      lassign [split $key ,] bin_x bin_y
+      set free [free_area [expr { $bin_x * $bin }] [expr { $bin_y * $bin }] $bin]
+      if { $free >= 0.1 * $bin * $bin && $load($key) / $free > $peak } {
+        set peak [expr { $load($key) / $free }]
+        set peak_bin [list [expr { $bin_x * 50 }] [expr { $bin_y * 50 }]]
+      }
+    }
+    if { $best eq "" || $peak < [lindex $best 0] } {
+      set best [list $peak $scale $pushed $places $peak_bin]
+    }
+    if { $peak <= 0.6 } {
+      break
+    }
+  }
+
+  lassign $best peak scale pushed places peak_bin
+  foreach inst $group { x y } $places {
+    $inst setLocation $x $y
+  }
+  puts [format "  %-16s %5d cells, %5d moved as one group by (%.0f %.0f) um at scale %.2f, %d pushed, peak bin %.0f%% at (%d %d)" \
+    $name [llength $insts] [llength $group] [expr { $shift_x / double($dbu) }] [expr { $shift_y / double($dbu) }] \
+    $scale $pushed [expr { 100 * $peak }] {*}$peak_bin]
+}
+
+# Free area of a square bin, less the macros and hard blockages over it
+proc free_area { x y size } {
+  set free [expr { double($size) * $size }]
+  foreach blocked $::blocked_boxes {
+    lassign $blocked bx0 by0 bx1 by1
+    set width [expr { min($x + $size, $bx1) - max($x, $bx0) }]
+    set height [expr { min($y + $size, $by1) - max($y, $by0) }]
+    if { $width > 0 && $height > 0 } {
+      set free [expr { $free - double($width) * $height }]
+    }
+  }
+  return $free
+}
+
 # Collect the free standard cells whose names match a pattern
 proc cells_matching { pattern } {
   set found {}
@@ -154,12 +291,28 @@ set high_word [macro_box sky130_sram_1kbyte_1rw1r_32x256_8 "*u_cwmem1*"]
 set adc [macro_box dual_adc12 u_adc]
 set adc_keepout_east [expr { [$adc xMax] + [um $::env(TOP_ADC_KEEPOUT)] }]
 
+# Collect the macros and hard blockages
+set ::blocked_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend ::blocked_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  if { ![$blockage isSoft] } {
+    set box [$blockage getBBox]
+    lappend ::blocked_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
 # Keep each RAM unit beside port 0 of its own SRAM
 # Left free, the placer pulled half of each RAM unit into the south band, and every such net then
 # had to cross the cluster row through the channels. Fences would do this inside the placer, but
-# its regions diverged here (GPL-0304). The moved cells are spread over 120 um, because at 60 um
-# they formed piles that overflowed global routing. Each box also takes the gap west of its SRAM,
-# where the placer puts the logic of the port 0 pins on the SRAM's west edge.
+# its regions diverged here (GPL-0304). A unit with few stray cells moves them one by one, spread
+# over 120 um, because at 60 um they formed piles that overflowed global routing. Each box also
+# takes the gap west of its SRAM, where the placer puts the logic of the port 0 pins on the SRAM's
+# west edge.
 for { set index 0 } { $index < 4 } { incr index } {
   set sram [lindex $sram_boxes $index]
   if { $index == 0 } {
@@ -167,8 +320,8 @@ for { set index 0 } { $index < 4 } { incr index } {
   } else {
     set x0 [expr { [[lindex $sram_boxes [expr { $index - 1 }]] xMax] + [um 2] }]
   }
-  keep_inside ram_unit$index [list $x0 [expr { $row_top + [um 4] }] [$sram xMax] $sram_top] \
-    [cells_matching "u_ramunit$index/*"] 120
+  move_group ram_unit$index [list $x0 [expr { $row_top + [um 4] }] [$sram xMax] $sram_top] \
+    [cells_matching "u_ramunit$index/*"]
 }
 
 # Put the crossing-bus stages at their own ends of the band
@@ -238,21 +391,6 @@ proc row_side { y } {
     return north
   }
   return row
-}
-
-# Collect the macros and hard blockages
-set ::blocked_boxes {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    set box [$inst getBBox]
-    lappend ::blocked_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-foreach blockage [$block getBlockages] {
-  if { ![$blockage isSoft] } {
-    set box [$blockage getBBox]
-    lappend ::blocked_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
 }
 
 set ::row_bottom $row_bottom
