@@ -4,30 +4,31 @@ if { ![design_is_routed] } {
   utl::error FLW 960 "The timing ECO needs a routed database."
 }
 
-# Extract a copy of the database in a session of its own
+# Extract a copy of the database in sessions of their own
 # Extraction in this session would drop the router's patches from the wires that fill then writes.
+# The slow corner takes the kit's maximum extraction rules and the fast corner its minimum ones.
 proc eco_extract { odb_name label } {
+  set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+  set openroad [expr { [info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad" }]
   set ::env(ECO_ODB) $odb_name
   set ::env(ECO_SDC) 5_1_grt.sdc
-  set ::env(ECO_REPORT) $::env(RESULTS_DIR)/eco_$label.txt
-  set openroad [expr { [info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad" }]
-  exec $openroad -exit -no_init -threads $::env(NUM_CORES) \
-    $::env(HOOK_DIR)/eco_extract.tcl > $::env(LOG_DIR)/eco_extract_$label.log 2>@1
-  set report [open $::env(ECO_REPORT)]
-  set lines [split [string trim [read $report]] "\n"]
-  close $report
-  lassign [lindex $lines 0] tag setup hold tns
-  if { $tag ne "slack" } {
-    utl::error FLW 961 "The extraction report $::env(ECO_REPORT) has no slack line."
+  foreach { corner rules } [list slow max fast min] {
+    set ::env(ECO_RULES) $rules_dir/rules.openrcx.sky130A.$rules.calibre
+    set ::env(ECO_SPEF) $::env(RESULTS_DIR)/eco_${label}_$corner.spef
+    exec $openroad -exit -no_init -threads $::env(NUM_CORES) \
+      $::env(HOOK_DIR)/eco_extract.tcl > $::env(LOG_DIR)/eco_extract_${label}_$corner.log 2>@1
+    read_spef -corner $corner $::env(ECO_SPEF)
   }
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
   puts [format "ECO %s: worst setup slack %.3f ns, worst hold slack %.3f ns, setup TNS %.3f ns" \
-    $label $setup $hold $tns]
-  return $lines
+    $label $setup $hold [sta::total_negative_slack -max]]
+  return [list $setup $hold]
 }
 
 set ::env(HOOK_DIR) [file dirname [info script]]
-set before [eco_extract 5_2_route.odb before]
-set hold_before [lindex [lindex $before 0] 2]
+set_propagated_clock [all_clocks]
+lassign [eco_extract 5_2_route.odb before] setup_before hold_before
 
 # Repair only when asked
 # Setup repair stopped in rebuffering on a small test block (RSZ-0074), so only hold is repaired.
@@ -36,7 +37,8 @@ if { ![info exists ::env(ECO_REPAIR)] || !$::env(ECO_REPAIR) } {
   return
 }
 set hold_margin [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.02 }]
-if { $hold_before >= $hold_margin } {
+set repair_design [expr { [info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN) }]
+if { $hold_before >= $hold_margin && !$repair_design } {
   puts "ECO: no hold violation, database unchanged"
   return
 }
@@ -47,8 +49,16 @@ if { $hold_before >= $hold_margin } {
 # serves misses of up to 40 ps. The delay gate adds about 1.2 ns at ss, so it goes only where
 # setup has 1.6 ns to spare, and an endpoint with too little keeps its miss.
 set hold_pins {}
-foreach line [lrange $before 1 end] {
-  lassign $line tag name hold_slack setup_slack
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input"] {
+  set name [get_full_name $pin]
+  if { [string match */CLK $name] } {
+    continue
+  }
+  set hold_slack [get_property $pin slack_min]
+  if { $hold_slack eq "" || $hold_slack == "INF" || $hold_slack >= $hold_margin } {
+    continue
+  }
+  set setup_slack [get_property $pin slack_max]
   if { $hold_margin - $hold_slack <= 0.04 && $setup_slack >= 0.5 } {
     lappend hold_pins [list $name sky130_fd_sc_hd__buf_1]
   } elseif { $setup_slack >= 1.6 } {
@@ -62,9 +72,14 @@ puts "ECO: [llength $hold_pins] endpoints get a hold cell"
 # Record the placement ahead of the edits
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-array set placed_before {}
+array set ::eco_placed {}
 foreach inst [$block getInsts] {
-  set placed_before([$inst getName]) 1
+  set ::eco_placed([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+proc eco_unchanged { inst } {
+  set name [$inst getName]
+  return [expr { [info exists ::eco_placed($name)] &&
+    $::eco_placed($name) eq [list [$inst getLocation] [[$inst getMaster] getName]] }]
 }
 
 # Insert the delay cells beside their endpoints
@@ -81,11 +96,19 @@ foreach choice $hold_pins {
   incr index
 }
 
-# Legalize the new cells only
+# Repair slew and capacitance when asked
+# The flow runs no repair after global routing, so weak cells still drive long routed nets. The
+# repair works from the extracted parasitics, since it has no estimate of its own on a routed
+# database.
+if { $repair_design } {
+  repair_design
+}
+
+# Legalize the new and resized cells only
 # Every other cell is locked, so that no routed cell moves.
 set locked {}
 foreach inst [$block getInsts] {
-  if { [info exists placed_before([$inst getName])] && [$inst getPlacementStatus] eq "PLACED" } {
+  if { [eco_unchanged $inst] && [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -96,10 +119,10 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Drop the wires of every net on a new cell
+# Drop the wires of every net on a new, resized or moved cell
 array set changed_nets {}
 foreach inst [$block getInsts] {
-  if { [info exists placed_before([$inst getName])] } {
+  if { [eco_unchanged $inst] } {
     continue
   }
   foreach iterm [$inst getITerms] {
