@@ -221,8 +221,10 @@ and every bench run named here passes.
        (7 nets, of which two come straight back north) and a local address decode in each RAM
        unit in place of the eight select lines.
      - Global-route probes of the placed top (g2, th-1 to th-4), before the bridge answered RAM
-       reads. Not yet routable. Every bench run is cycle-identical at the top's ports before and
-       after the change.
+       reads, and tq-1 and tq-2 after it with the larger cluster. Not yet routable: in tq-1 every
+       opening is under its budget, and the overflow lies at the approaches, round the stray cells
+       of RAM units 0 and 3 and the control SRAMs. Every bench run is cycle-identical at the top's
+       ports before and after the change.
    * - DR-24
      - A fabric reset while a direct write waits in the register bank could, if the bridge's held
        fields were fabric registers, write 0 or D to another word.

@@ -4,7 +4,8 @@ Runs
 
 Each row is one flow run. Slack is at ss_100C_1v60 with ideal clocks and placement parasitics unless the
 stage says otherwise, and area is the standard-cell area without taps. The records named in the last
-column give the tool's lines, the diagnosis and the fix.
+column give the tool's lines, the diagnosis and the fix. ``signoff.csv`` holds the main figures of the
+last whole sign-off run of each level, as ``signoff run --record`` writes them.
 
 .. list-table::
    :header-rows: 1
@@ -319,6 +320,51 @@ column give the tool's lines, the diagnosis and the fix.
      - not recorded
      - `top-routing`_
 
+   * - cluster-p1 to p5
+     - cluster
+     - 34c6810
+     - global route with met1 and met2 derated further (p3, p5 stopped; p4 crashed in placement)
+     - -0.17 to -2.29 (after tree)
+     - not recorded
+     - -0.08 to +0.05
+     - 2,697 (p1), 5,265 (p2), derated
+     - not run
+     - not recorded
+     - `cluster-routability`_
+   * - cluster-r18
+     - cluster
+     - 34c6810
+     - GDS after six detailed-routing passes, whole sign-off runs (OPEN)
+     - -0.05 after tree; -3.63 in sign-off at ss
+     - -633 (sign-off, ss)
+     - +0.020 (sign-off, ff, after the hold ECO)
+     - 0 (1,770 derated)
+     - 12,685 router after the route; 12,028 markers and 2,739 deck in sign-off
+     - 312,054 (final)
+     - `cluster-routability`_
+   * - tq-1, tq-2
+     - top
+     - 8774b7c
+     - detailed placement, global-route probes
+     - -10.80 (tq-1), -7.58 (tq-2)
+     - -562, -599
+     - -0.22, -0.23 (placed)
+     - 33,049 (tq-1, 30 iterations), 38,396 (tq-2, 10 iterations)
+     - not run
+     - not recorded
+     - `top-placement-tq`_
+   * - tq-3
+     - top
+     - 8774b7c
+     - detailed placement, global-route probe
+     - -1.67
+     - -39
+     - -0.23 (placed)
+     - 13,895 (10 iterations)
+     - not run
+     - not recorded
+     - `top-placement-tq`_
+
 .. _cluster-synthesis: 2026-12-21-cluster-synthesis.rst
 .. _cluster-placement: 2026-12-21-cluster-placement.rst
 .. _cluster-hop: 2026-12-21-cluster-hop.rst
@@ -328,3 +374,5 @@ column give the tool's lines, the diagnosis and the fix.
 .. _top-routing: 2026-12-21-top-routing.rst
 .. _cluster-contexts: 2026-12-21-cluster-contexts.rst
 .. _cluster-detailed-routing: 2026-12-21-cluster-detailed-routing.rst
+.. _cluster-routability: 2026-12-22-cluster-routability.rst
+.. _top-placement-tq: 2026-12-22-top-placement.rst

@@ -16,7 +16,15 @@ The picture shows the placed top of run tf-4 (3,857.6 x 1,928.9 um, commit 7889e
 their 30 um channels, the RAM-unit band, the four 512x32 SRAMs, and the crossing-bus and fabric bands
 along the north edge.
 
-The design is **not signed off**, and no level has yet passed a whole `signoff` run. The open items
+![Routed cluster of run cluster-r18: 921.6 x 617.4 um, met1 to met4, tracks entering west and leaving east](runs/pictures/cluster_routed_r18.png)
+
+The second picture shows the routed cluster of run cluster-r18 (921.6 x 617.4 um, flow of commit
+ba1ac1a, drawn with `make picture-cluster`). Its detailed route stops after six passes and still
+holds violations in the middle of the block.
+
+The design is **not signed off**, and no level has yet passed a whole `signoff` run. The cluster has
+been through whole runs in both modes at every corner, which end SIGNOFF OPEN with every miss on the
+pending list. The top is placed but not routed. The open items
 are listed in `signoff/pending` and in the table below. RTL freeze is declared at commit 3a0459d:
 coverage runs in CI, and every later RTL change names the report, review finding or failing test
 that calls for it.
@@ -32,17 +40,17 @@ clock tree is with the built tree and estimated wires.
 | Testbench | every run passes | 12 of 12 runs pass | signoff bench, commit 3a0459d |
 | Coverage | 90% of lines and branches | top 99.0% lines, 97.5% branches (RAM reads answered at the bridge); cluster 100% and 100% (commit 57c775f) | signoff coverage, top on the commit that answers RAM reads at the bridge |
 | Mutants | 85% of 30, 70% of 20 in control logic | top 27 of 30, control 19 of 20; cluster 28 of 30, control 19 of 20 (commit 57c775f) | signoff mutants, top on the commit that answers RAM reads at the bridge; survivors under *Known weaknesses* |
-| Core clock, cluster | 80 MHz (12.5 ns) | WNS -0.09 ns after the tree, hold 0.00 ns (placed: -0.70 ns in cluster-r10) | cluster-r16, commit 0522e2b |
-| Cluster routing | met1 to met4 at a 50% start | global route without overflow (70%, 62%, 65%, 43% use); detailed routing not converged, 37,484 violations after five passes when stopped | cluster-r16, commit 0522e2b |
-| Core and fabric clocks, top | 12.5 ns and 20 ns | WNS -5.90 ns placed (tf-4); -3.38 ns after the tree and repair (tc-1) | tf-4, tc-1, commit 7889ed8 and 00c2307 |
-| Top routing | met1 to met5 | global-route probe 24,600 overflow after 10 iterations, 25,299 after 30 | g2, commit 00c2307 |
+| Core clock, cluster | 80 MHz (12.5 ns) | after the tree WNS -0.05 ns, hold -0.02 ns; routed, in sign-off: setup -3.63 ns at ss (+1.00 ns at tt), hold met at every corner after the hold ECO (+0.020 ns at ff) | cluster-r18, flow of commit ba1ac1a |
+| Cluster routing | met1 to met4 at a 50% start | global route without overflow (83%, 70%, 71%, 40% use); detailed routing stopped after six passes at 12,685 violations (52,202 after the first); 12,028 router markers in sign-off | cluster-r18, flow of commit ba1ac1a |
+| Core and fabric clocks, top | 12.5 ns and 20 ns | placed core_clk WNS -1.67 ns, TNS -39 ns; fab_clk met (tq-3); earlier -3.38 ns after the tree and repair (tc-1, older floorplan) | tq-3, commit 7e6625a |
+| Top routing | met1 to met5 | not routed; global-route probe 13,895 in the congestion report and 12,852 in the router's table after 10 iterations | tq-3, commit 7e6625a |
 | Top clock tree | equal arrival at the four cluster pins | 6 ps spread at ss and ff with the own tree (placed cluster's views); top flops 0.96 ns after the cluster flops at ss | tc-1, commit 00c2307 |
 | Control-word latency | four cycles to the farthest cluster | four cycles at every cluster | own checks, commit 34c6810 |
 | Crossing bus | exactly two fabric cycles | two cycles in every bench run; two flops per bit in the netlist | bench and own checks |
-| Cluster size | about 16,000 cells, 1:1.5, 50% start | 27,649 cells; 921.6 x 617.4 um at 50.3% with the scan flops, 55% after the tree | cluster-r16, commit 0522e2b |
-| Top size | about 17,000 cells, 2:1 | 22,415 cells (top-r5); 3,857.6 x 1,928.9 um (2.0:1) with the cluster of cluster-r10; 3,996.4 um wide by the flow's formula with the cluster of cluster-r16, not yet placed | tf-4, commit 7889ed8 |
-| Static IR drop | 2.5% per rail (cluster 1.0%, top 1.5%) | not run yet | |
-| DRC, LVS, antennas | clean | not run yet | |
+| Cluster size | about 16,000 cells, 1:1.5, 50% start | 27,649 cells; 921.6 x 617.4 um at 50.3% with the scan flops; 312,054 um2 of cells after routing, 58.0% with taps | cluster-r18, flow of commit ba1ac1a |
+| Top size | about 17,000 cells, 2:1 | 22,553 cells; 3,996.4 x 1,998.2 um (2.00:1) with the cluster of cluster-r18, channels 29.7 um | tq-3, commit 7e6625a |
+| Static IR drop | 2.5% per rail (cluster 1.0%, top 1.5%) | cluster 0.011% (0.19 mV on VDD, fed at its met4 pins); top not run | signoff ir, cluster-r18 |
+| DRC, LVS, antennas | clean | cluster: 2,739 deck DRC violations, 143 LVS shorts, 84 antenna nets, all from the unconverged route; top not run | signoff, cluster-r18 |
 
 ## Known weaknesses
 
@@ -55,7 +63,7 @@ clock tree is with the built tree and estimated wires.
 - The bus-run reset check depends on the ratio of the two clocks.
 - The top's clock tree is balanced against placed cluster views, which hold no tree.
 - DR-27 and DR-31 of the design review are open in the interface.
-- The routing ECO's repair path does not work yet (see signoff/pending).
+- The routing ECO repairs hold only, not setup (see signoff/pending).
 
 ## Using the repository
 
