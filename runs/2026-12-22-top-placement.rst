@@ -108,5 +108,47 @@ Placement repair ran 67 s against 161 s in tq-2, so part of the drop in wire len
 come from fewer repair buffers. tq-2's congestion report held exactly 20,000 entries, which looks
 like a cap, so its figure may be low. The floorplan check passes. tq-3 is committed.
 
-Not run on tq-3: the probe with 30 iterations, the count per opening, the clock tree and detailed
-routing.
+Detailed routing of tq-3 has not been run.
+
+tq-3 with 30 iterations (q3_30) and its clock tree (tc-2)
+=========================================================
+
+The probe of tq-3 with 30 congestion iterations got worse after iteration 20: the congestion report
+read 13,895, 10,783 and 21,686 at 10, 20 and 30 iterations, and the router's table ended at 21,564
+(met1 6,948, met2 11,741, met3 1,539, met4 1,147, met5 189) with 7.10 m of wire. The final overflow
+lies over the east half of ``u_cluster1`` and the west half of ``u_cluster2`` (10,467) and round the
+control SRAMs, sequencer and register bank in the south band (9,770). Every opening of the cluster
+row stays within its budget; at 30 iterations the router moved nets from the channels into the end
+strips (east strip 212 nets against 244).
+
+The clock tree of tq-3 (tc-2, with the placed cluster's views) keeps the four cluster clock pins
+within 8 ps at ss and 7 ps at ff. After the tree and repair (326 hold buffers), with placement
+parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ss setup WNS / TNS (ns)
+     - ff setup
+     - ss hold
+     - ff hold
+   * - ``core_clk``
+     - -3.47 / -54.8 (50 endpoints)
+     - -0.12
+     - +0.010
+     - +0.048
+   * - ``fab_clk``
+     - +3.59
+     - +7.41
+     - +0.384
+     - +0.052
+
+28 of the 50 failing endpoints, with -54.2 ns of the TNS, are scan ports timed in the func mode at
+12.5 ns with 10 ns port delays; their launch takes the top flops' mean arrival. The other 22 miss by
+at most 0.089 ns: the bus hop from ``u_cluster1`` to ``u_cluster2`` on two bits and SRAM port-1 reads
+into the clusters (typical-only SRAM model, so estimates). The own clock report still fails the
+balance: top flops 0.907 ns after the cluster flops at ss and 0.350 ns before them at ff. The placed
+cluster views hold no tree, and the balance hook aims at the view's maximum clock path while the
+report compares against its midpoint, which accounts for most of the gap. The views written from
+the routed cluster have not been used at the top yet.

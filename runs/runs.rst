@@ -364,6 +364,17 @@ last whole sign-off run of each level, as ``signoff run --record`` writes them.
      - not run
      - not recorded
      - `top-placement-tq`_
+   * - tc-2
+     - top
+     - 8774b7c
+     - clock tree on tq-3 (placed cluster views)
+     - -3.47 (after tree; 28 of 50 endpoints are scan ports)
+     - -54.8
+     - +0.010
+     - 21,564 (q3_30, 30 iterations)
+     - not run
+     - not recorded
+     - `top-placement-tq`_
 
 .. _cluster-synthesis: 2026-12-21-cluster-synthesis.rst
 .. _cluster-placement: 2026-12-21-cluster-placement.rst

@@ -42,9 +42,9 @@ clock tree is with the built tree and estimated wires.
 | Mutants | 85% of 30, 70% of 20 in control logic | top 27 of 30, control 19 of 20; cluster 28 of 30, control 19 of 20 (commit 57c775f) | signoff mutants, top on the commit that answers RAM reads at the bridge; survivors under *Known weaknesses* |
 | Core clock, cluster | 80 MHz (12.5 ns) | after the tree WNS -0.05 ns, hold -0.02 ns; routed, in sign-off: setup -3.63 ns at ss (+1.00 ns at tt), hold met at every corner after the hold ECO (+0.020 ns at ff) | cluster-r18, flow of commit ba1ac1a |
 | Cluster routing | met1 to met4 at a 50% start | global route without overflow (83%, 70%, 71%, 40% use); detailed routing stopped after six passes at 12,685 violations (52,202 after the first); 12,028 router markers in sign-off | cluster-r18, flow of commit ba1ac1a |
-| Core and fabric clocks, top | 12.5 ns and 20 ns | placed core_clk WNS -1.67 ns, TNS -39 ns; fab_clk met (tq-3); earlier -3.38 ns after the tree and repair (tc-1, older floorplan) | tq-3, commit 7e6625a |
+| Core and fabric clocks, top | 12.5 ns and 20 ns | placed core_clk WNS -1.67 ns, TNS -39 ns (tq-3); after the tree and repair -3.47 ns, TNS -54.8 ns, 28 of 50 failing endpoints on scan ports (tc-2); fab_clk met | tq-3 and tc-2, commit 7e6625a |
 | Top routing | met1 to met5 | not routed; global-route probe 13,895 in the congestion report and 12,852 in the router's table after 10 iterations | tq-3, commit 7e6625a |
-| Top clock tree | equal arrival at the four cluster pins | 6 ps spread at ss and ff with the own tree (placed cluster's views); top flops 0.96 ns after the cluster flops at ss | tc-1, commit 00c2307 |
+| Top clock tree | equal arrival at the four cluster pins | 8 ps spread at ss, 7 ps at ff with the own tree (placed cluster's views); top flops 0.91 ns after the cluster flops at ss, so the own balance check fails | tc-2 on tq-3, commit 7e6625a |
 | Control-word latency | four cycles to the farthest cluster | four cycles at every cluster | own checks, commit 34c6810 |
 | Crossing bus | exactly two fabric cycles | two cycles in every bench run; two flops per bit in the netlist | bench and own checks |
 | Cluster size | about 16,000 cells, 1:1.5, 50% start | 27,649 cells; 921.6 x 617.4 um at 50.3% with the scan flops; 312,054 um2 of cells after routing, 58.0% with taps | cluster-r18, flow of commit ba1ac1a |
