@@ -152,3 +152,19 @@ balance: top flops 0.907 ns after the cluster flops at ss and 0.350 ns before th
 cluster views hold no tree, and the balance hook aims at the view's maximum clock path while the
 report compares against its midpoint, which accounts for most of the gap. The views written from
 the routed cluster have not been used at the top yet.
+
+tc-3: the same tree with the routed cluster's views
+===================================================
+
+tc-3 repeated tc-2 with the timing views written from the routed cluster (cluster-r18). The cluster
+clock pins stay within 3 ps at ss and 1 ps at ff, but the own balance check fails at both corners:
+the top flops arrive 1.07 ns after the cluster flops at ss and 0.39 ns after them at ff. The balance
+hook aims at the view's maximum clock path (3.59 ns at ss) while the report compares against the
+midpoint of its minimum and maximum, and the south branch overshot by a further 1.3 ns.
+
+With the routed views ``core_clk`` setup at ss reads -2.33 ns (TNS -55.9 ns, 87 endpoints). Without
+the scan ports it is -0.76 ns (TNS -15.0 ns, 54 endpoints), 50 of them the bus hop between clusters:
+on the worst path the view's arc to ``trk_out`` is 7.08 ns and its setup at ``trk_in`` 5.64 ns,
+12.71 ns together before any channel wire, against about 10.3 ns with the placed views. This matches
+the cluster's own sign-off run, which misses the ``trk_out`` budget by 0.62 ns. The cause inside the
+cluster has not been traced. Hold at ss misses by 0.19 ns on one scan path into the ADC capture.

@@ -375,6 +375,17 @@ last whole sign-off run of each level, as ``signoff run --record`` writes them.
      - not run
      - not recorded
      - `top-placement-tq`_
+   * - tc-3
+     - top
+     - 8774b7c
+     - clock tree on tq-3 (routed cluster views)
+     - -2.33 (after tree); -0.76 without scan ports, on the bus hop
+     - -55.9
+     - -0.19 (ss, one scan path)
+     - not run
+     - not run
+     - not recorded
+     - `top-placement-tq`_
 
 .. _cluster-synthesis: 2026-12-21-cluster-synthesis.rst
 .. _cluster-placement: 2026-12-21-cluster-placement.rst

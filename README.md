@@ -44,7 +44,7 @@ clock tree is with the built tree and estimated wires.
 | Cluster routing | met1 to met4 at a 50% start | global route without overflow (83%, 70%, 71%, 40% use); detailed routing stopped after six passes at 12,685 violations (52,202 after the first); 12,028 router markers in sign-off | cluster-r18, flow of commit ba1ac1a |
 | Core and fabric clocks, top | 12.5 ns and 20 ns | placed core_clk WNS -1.67 ns, TNS -39 ns (tq-3); after the tree and repair -3.47 ns, TNS -54.8 ns, 28 of 50 failing endpoints on scan ports (tc-2); fab_clk met | tq-3 and tc-2, commit 7e6625a |
 | Top routing | met1 to met5 | not routed; global-route probe 13,895 in the congestion report and 12,852 in the router's table after 10 iterations | tq-3, commit 7e6625a |
-| Top clock tree | equal arrival at the four cluster pins | 8 ps spread at ss, 7 ps at ff with the own tree (placed cluster's views); top flops 0.91 ns after the cluster flops at ss, so the own balance check fails | tc-2 on tq-3, commit 7e6625a |
+| Top clock tree | equal arrival at the four cluster pins | 3 ps spread at ss, 1 ps at ff with the own tree and the routed cluster's views; top flops 1.07 ns after the cluster flops at ss, so the own balance check fails | tc-3 on tq-3, commit 7e6625a |
 | Control-word latency | four cycles to the farthest cluster | four cycles at every cluster | own checks, commit 34c6810 |
 | Crossing bus | exactly two fabric cycles | two cycles in every bench run; two flops per bit in the netlist | bench and own checks |
 | Cluster size | about 16,000 cells, 1:1.5, 50% start | 27,649 cells; 921.6 x 617.4 um at 50.3% with the scan flops; 312,054 um2 of cells after routing, 58.0% with taps | cluster-r18, flow of commit ba1ac1a |
