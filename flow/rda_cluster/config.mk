@@ -30,13 +30,18 @@ export GLOBAL_PLACEMENT_ARGS = -routability_max_density 0.70
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # Clock tree
-# The tree is built from clkbuf_4 and clkbuf_8, with up to 30 sinks a buffer and no dummy
-# loads. With clkbuf_16 buffers and dummy loads, 875 tree cells went into the placed rows and
-# legalization raised the wire length by 11%, against 591 cells and 6% with these (cluster-r9).
-# Clock wires take no double spacing, which left 45 overflow on met1 to met4 (cluster-r10).
-export CTS_ARGS ?= -sink_clustering_enable -sink_clustering_size 30 -repair_clock_nets -dont_use_dummy_load -apply_ndr none \
+# The tree is built from clkbuf_4 and clkbuf_8 with no dummy loads. With clkbuf_16 buffers and
+# dummy loads, 875 tree cells went into the placed rows and legalization raised the wire length by
+# 11%, against 591 cells and 6% with these (cluster-r9). Clock wires take no double spacing, which
+# left 45 overflow on met1 to met4 (cluster-r10). With up to 30 sinks a buffer, one leaf spanned
+# 267 x 210 um and 759 clock pins passed 150 ps of slew, so a leaf takes at most 20 sinks within
+# 50 um (16 pins left, run p6).
+export CTS_ARGS ?= -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
+                   -repair_clock_nets -dont_use_dummy_load -apply_ndr none \
                    -root_buf sky130_fd_sc_hd__clkbuf_8 -tree_buf sky130_fd_sc_hd__clkbuf_8 \
                    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+# The gated registers are brought to the ungated ones' mean arrival before timing repair.
+export POST_CTS_TCL = $(HOOK_DIR)/cluster_clock_balance.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = met1
@@ -49,16 +54,18 @@ export MAX_ROUTING_LAYER = met4
 export GRT_LAYER_ADJUSTMENTS = met1 0.35 met2 0.25 met3 0.0 met4 0.0
 # The router needed 36 of its congestion iterations to clear the last overflow (cluster-r13).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
-# Each incremental global route after the flow's repair at this stage ran over 20 minutes on the
-# congested grid of cluster-r11, so timing is repaired only after the tree for now.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Timing is repaired again with global-route parasitics. Without it, weak cells on long routed
+# nets missed setup by 3.63 ns at sign-off (cluster-r18). On the congested grid of cluster-r11 each
+# incremental route after this repair ran over 20 minutes, but it takes about one on the present
+# placement (c60).
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # Detailed routing
-# The router stops after six passes (iterations 0 to 5), so that the first full pass reaches GDS
-# with its remaining violations counted. Antennas are then repaired in the global route only,
-# because each repair round after detailed routing would run all six passes again.
+# The router stops after eight passes (iterations 0 to 7), so that the run reaches GDS with its
+# remaining violations counted. Antennas are then repaired in the global route only, because each
+# repair round after detailed routing would run all the passes again.
 export DECAP_TARGET_FF = 20000
-export DETAILED_ROUTE_END_ITERATION = 5
+export DETAILED_ROUTE_END_ITERATION = 7
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Routing ECO

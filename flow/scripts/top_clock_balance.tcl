@@ -1,5 +1,7 @@
 # Top clock balance after the tree
 
+source [file join [file dirname [info script]] clock_procs.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set delay_cell sky130_fd_sc_hd__clkdlybuf4s50_2
@@ -7,68 +9,6 @@ set sram_buffers 0
 set ::clock_delay_cells 0
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# Walk a clock net down to its registers
-# Returns the nets met on the way (ungated only) and the register clock pins, gated ones included.
-proc clock_fanout { net_name } {
-  set block [ord::get_db_block]
-  set nets {}
-  set registers {}
-  set queue [list [list [$block findNet $net_name] 0]]
-  while { [llength $queue] } {
-    lassign [lindex $queue 0] net gated
-    set queue [lrange $queue 1 end]
-    if { !$gated } {
-      lappend nets $net
-    }
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if { [string match *dlclkp* $master] } {
-        lappend queue [list [[$inst findITerm GCLK] getNet] 1]
-      } elseif { [regexp {clkbuf|clkinv|__buf_|__inv_|clkdlybuf} $master] } {
-        foreach output [$inst getITerms] {
-          if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
-            lappend queue [list [$output getNet] $gated]
-          }
-        }
-      } elseif { ![[$inst getMaster] isBlock] } {
-        lappend registers "[$inst getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-  }
-  return [list $nets $registers]
-}
-
-# Latest arrival of the rising clock edge at a pin, in ns, over both corners
-proc clock_arrival { pin_name } {
-  sta::worst_slack_cmd max
-  set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
-  set latest ""
-  set paths [$vertex path_iterator rise max]
-  while { [$paths has_next] } {
-    set path [$paths next]
-    if { $latest eq "" || [$path arrival] > $latest } {
-      set latest [$path arrival]
-    }
-  }
-  $paths finish
-  if { $latest eq "" } {
-    utl::error FLW 972 "No rising clock reaches $pin_name."
-  }
-  return [expr { $latest * 1e9 }]
-}
-
-proc mean_arrival { pins } {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr { $sum + [clock_arrival $pin] }]
-  }
-  return [expr { $sum / [llength $pins] }]
-}
 
 # Hang each SRAM clock pin on the nearest leaf of the register tree
 # The tree builder would otherwise give the SRAMs a macro tree of their own, which clocked them
@@ -128,18 +68,29 @@ estimate_parasitics -placement
 
 # Find the arrival that the top registers must match
 # The cluster registers see the pin arrival plus the cluster's own insertion from its Liberty view.
+# The view's clock tree path spans the cluster's earliest to latest register, so its centre stands
+# for their mean, as in the project's clock report. Aimed at the maximum, the top registers came
+# out 1.07 ns after the cluster registers at ss (tc-3).
 set insertion ""
 foreach library $::env(SLOW_LIB_FILES) {
   if { [string match *rda_cluster* [file tail $library]] } {
     set channel [open $library]
     set text [read $channel]
     close $channel
-    set start [string first "max_clock_tree_path" $text [string first {pin("core_clk")} $text]]
-    regexp -start $start {cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> insertion
+    set paths {}
+    foreach kind { min max } {
+      set pattern "timing_type\\s*:\\s*${kind}_clock_tree_path\\s*;\[^\}\]*?cell_rise\[^\}\]*?values\\s*\\(\\s*\"(\[-0-9.eE\]+)\""
+      if { [regexp $pattern $text -> value] } {
+        lappend paths $value
+      }
+    }
+    if { [llength $paths] == 2 } {
+      set insertion [expr { ([lindex $paths 0] + [lindex $paths 1]) / 2.0 }]
+    }
   }
 }
 if { $insertion eq "" } {
-  utl::error FLW 971 "No clock insertion found for the cluster's core_clk pin."
+  utl::error FLW 971 "No minimum and maximum clock tree path found for the cluster's core_clk pin."
 }
 set cluster_pins {}
 foreach index { 0 1 2 3 } {
@@ -154,18 +105,36 @@ puts "Cluster clock pins at $pin_arrivals ns, cluster registers at [format %.3f 
 
 # Delay the early side until the top registers meet the cluster registers
 # Each branch gets delay cells at its root, coarse ones first and then single buffers, until it
-# lies within half a buffer of the target.
+# lies within half a buffer of the target. A cell that leaves the branch more than 0.12 ns late is
+# taken out again, because at ss one coarse cell delayed the south branch by about 1.9 ns and left
+# it 1.3 ns late (tc-3).
+proc undo_buffer { inst } {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm X] getNet]
+  odb::dbInst_destroy $inst
+  foreach iterm [$in_net getITerms] {
+    $iterm disconnect
+    $iterm connect $out_net
+  }
+  odb::dbNet_destroy $in_net
+  estimate_parasitics -placement
+}
+
 proc delay_branch { root cell registers target least_gap limit } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set added 0
-  while { $added < $limit && $target - [mean_arrival $registers] > $least_gap } {
+  while { $added < $limit && [set gap [expr { $target - [mean_arrival $registers] }]] > $least_gap } {
     set net [[[$block findInst $root] findITerm X] getNet]
     lassign [[$block findInst $root] getLocation] x y
     set name ${root}_delay[incr ::clock_delay_cells]
-    insert_buffer -buffer_cell $cell -net [$net getName] \
-      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) + 3 }]] -buffer_name $name -net_name ${name}_out
+    set inserted [insert_buffer -buffer_cell $cell -net [$net getName] \
+      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) + 3 }]] -buffer_name $name -net_name ${name}_out]
     estimate_parasitics -placement
+    if { [mean_arrival $registers] - $target > 0.12 } {
+      undo_buffer [sta::sta_to_db_inst $inserted]
+      break
+    }
     incr added
   }
   return $added
@@ -179,47 +148,7 @@ foreach { side root registers } [list north core_clk_north $north_registers sout
 }
 
 # Even out the gated branches
-# The tree builder balances each gated net on its own, so a gate whose registers land early gets
-# delay cells on its clock input, and one whose registers land late takes its clock a level higher.
-foreach gate [$block getInsts] {
-  if { ![string match *dlclkp* [[$gate getMaster] getName]] } {
-    continue
-  }
-  set gated_net [[$gate findITerm GCLK] getNet]
-  set clock_pin [$gate findITerm CLK]
-  if { $gated_net eq "NULL" || [$clock_pin getNet] eq "NULL" || [string match *fab* [[$clock_pin getNet] getName]] } {
-    continue
-  }
-  lassign [clock_fanout [$gated_net getName]] - gated_registers
-  if { [llength $gated_registers] == 0 } {
-    continue
-  }
-  set gap [expr { $target - [mean_arrival $gated_registers] }]
-  set driver ""
-  foreach iterm [[$clock_pin getNet] getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set driver [$iterm getInst]
-    }
-  }
-  if { $gap < -0.3 && $driver ne "" && [string match *clkbuf* [[$driver getMaster] getName]] } {
-    set upper [[$driver findITerm A] getNet]
-    $clock_pin disconnect
-    $clock_pin connect $upper
-    estimate_parasitics -placement
-  }
-  set added 0
-  while { $added < 6 && $target - [mean_arrival $gated_registers] > 0.3 } {
-    set cell [expr { $target - [mean_arrival $gated_registers] > 0.8 ? $delay_cell : "sky130_fd_sc_hd__clkbuf_2" }]
-    lassign [$gate getLocation] x y
-    set name core_clk_gate_delay[incr ::clock_delay_cells]
-    insert_buffer -buffer_cell $cell -load_pins [list [$gate getName]/CLK] \
-      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) + 3 }]] -buffer_name $name -net_name ${name}_out
-    estimate_parasitics -placement
-    incr added
-  }
-  puts [format "  gate %-44s %4d registers, %+.3f ns off before, %+.3f after" [$gate getName] [llength $gated_registers] \
-    [expr { -$gap }] [expr { [mean_arrival $gated_registers] - $target }]]
-}
+even_out_gates $target $delay_cell *fab* 0.3
 
 # Clock the ADC early by its own insertion
 # Its pin must lead the south registers by the 1.2 ns that its view gives as clock tree path.
