@@ -627,7 +627,7 @@ cluster's synthesized area.
    * - South
      - 440
      - ``u_adc`` (420 x 360) against the south edge at x of about 200, with its keep-out. The two
-       control SRAMs (480 x 398) at the centre, 200 um apart and 40 um above the core's south edge,
+       control SRAMs (480 x 398) at the centre, 300 um apart and 40 um above the core's south edge,
        because their write port has 38 pins on its south side. The sequencer between them, the
        register bank, the first control-word registers, and the distribution registers of
        ``u_cluster0`` and ``u_cluster3``.

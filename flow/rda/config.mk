@@ -103,6 +103,17 @@ export POST_CTS_TCL = $(HOOK_DIR)/top_clock_balance.tcl
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 export GRT_LAYER_ADJUSTMENTS = met1 0.25 met2 0.25 met3 0.1 met4 0.1 met5 0.1
+# The congestion probes of tq-3 read the least overflow after about 20 iterations and more after
+# 30, so the router stops there and leaves what remains to the detailed router.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # Detailed routing
+# The router stops after six passes, so that the top reaches GDS with its remaining violations
+# counted, and antennas are repaired in the global route only.
 export DECAP_TARGET_FF = 20000
+export DETAILED_ROUTE_END_ITERATION = 5
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Antenna repair is left out at the top: in tq-4 the incremental reroute after 5,298 diodes ran
+# over an hour in the router's congestion update and was stopped. The violations that remain are
+# counted by sign-off's antenna check and listed as misses.
+export ANTENNA_REPAIR_ITERATIONS = 0

@@ -1,8 +1,17 @@
-# Antenna repair after global routing
-
+# Antenna repair after global routing (POST_GLOBAL_ROUTE_TCL hook)
+#
 # Repair with a margin on the ratio
 # Each repair after detailed routing costs another routing pass, so the diodes go in here
-# with 30% to spare.
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
+# with 30% to spare. ANTENNA_REPAIR_ITERATIONS = 0 leaves the repair out and says so in the log;
+# the antenna check of sign-off then counts what is left.
+set iterations 5
+if {[info exists ::env(ANTENNA_REPAIR_ITERATIONS)]} {
+  set iterations $::env(ANTENNA_REPAIR_ITERATIONS)
+}
+if {$iterations == 0} {
+  puts "Antenna repair skipped: ANTENNA_REPAIR_ITERATIONS is 0"
+} else {
+  repair_antennas -iterations $iterations -ratio_margin 30
+  check_placement -verbose
+}
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

@@ -372,12 +372,15 @@ foreach inst [cells_matching u_seq/*] {
   }
 }
 set sequencer_box [list [$low_word xMin] [$core yMin] [$high_word xMax] [expr { $row_bottom - [um 2] }]]
-keep_inside sequencer $sequencer_box $sequencer
+move_group sequencer $sequencer_box $sequencer
 
 # Keep the register bank in the south band east of the ADC
 # Its program, loop, cluster and ADC registers and the control-SRAM port are all read in the
 # south band, so only the bridge's request and the bank's answer cross the cluster row.
-keep_inside register_bank [list $adc_keepout_east [$core yMin] [$core xMax] [expr { $row_bottom - [um 2] }]] \
+# The sequencer and the bank move as groups, like the RAM units: moved cell by cell (tq-3), 762
+# cells of the bank and 415 of the sequencer were piled beside their neighbours in the gap between
+# the control SRAMs, up to 88% in 50 um squares, where global routing overflowed on met2.
+move_group register_bank [list $adc_keepout_east [$core yMin] [$core xMax] [expr { $row_bottom - [um 2] }]] \
   [cells_matching u_regbank/*]
 
 # Bring back cells stranded on the far side of the cluster row
