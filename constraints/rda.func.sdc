@@ -27,3 +27,9 @@ source [file join [file dirname [info script]] rda.budgets.sdc]
 # Scan enables
 set_input_delay {*}$core -max 10.0 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_en scan_mode}]
+
+# Scan data
+# scan_en holds every scan flop on its data input in this mode, so scan_in reaches no register,
+# and the tester reads scan_out only while it shifts. The shift mode times both.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
