@@ -29,12 +29,15 @@ add_pdn_connect -grid top_grid -layers {met1 met4}
 add_pdn_connect -grid top_grid -layers {met4 met5}
 
 # Join the clusters' met4 pins from met5
+# The macro grids only put vias under the core grid's met5 straps. With met5 straps of their own
+# they formed islands that ended inside each macro, so the flow's supply check before detailed
+# routing found every cluster's and SRAM's supply pins unconnected (PSM-0069, run tq-5). Without
+# them, pdngen and check_power_grid on tq-5's floorplan read VDD connected and VSS connected except
+# at the ADC's met5 bars.
 define_pdn_grid -name cluster_grid -macro -cells rda_cluster -voltage_domains CORE -grid_over_boundary
-add_pdn_stripe -grid cluster_grid -layer met5 -width 3.2 -pitch 40.8 -offset 20.4 -nets {VDD VSS}
 add_pdn_connect -grid cluster_grid -layers {met4 met5}
 
 # Join the SRAMs' met4 supply rings from met5
 define_pdn_grid -name sram_grid -macro -cells {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8} \
   -voltage_domains CORE -grid_over_boundary
-add_pdn_stripe -grid sram_grid -layer met5 -width 3.2 -pitch 40.8 -offset 20.4 -nets {VDD VSS}
 add_pdn_connect -grid sram_grid -layers {met4 met5}
