@@ -386,6 +386,72 @@ last whole sign-off run of each level, as ``signoff run --record`` writes them.
      - not run
      - not recorded
      - `top-placement-tq`_
+   * - c60
+     - cluster
+     - 8774b7c
+     - global route (r18 placement, new tree, repair after global route)
+     - -0.058 (global route)
+     - 
+     - 
+     - 0
+     - not run
+     - 
+     - `clock-balance`_
+   * - c60b
+     - cluster
+     - 8774b7c
+     - detailed routing (8 passes), not finished
+     - -0.075 (global route)
+     - 
+     - -0.056
+     - 0
+     - 21,150 after pass 4
+     - 
+     - `clock-balance`_
+   * - c61
+     - cluster
+     - 8774b7c
+     - global-route probe (fences, not kept)
+     - -3.64 / -2.99 (placed)
+     - -200.5 / -365.0
+     - 
+     - 4,141 / 107
+     - not run
+     - 
+     - `clock-balance`_
+   * - tq-4, tc-4
+     - top
+     - 8774b7c
+     - global route, antenna repair stopped
+     - -3.07 after tree; -0.764 without scan ports
+     - 
+     - met
+     - 9,003 (20 iterations)
+     - not run
+     - 
+     - `clock-balance`_
+   * - cluster-r19
+     - cluster
+     - 8774b7c
+     - GDS after eight passes, whole sign-off run (OPEN)
+     - -1.571 in sign-off at ss
+     - -162.1 (sign-off, ss)
+     - -0.026 (sign-off, ff, no ECO)
+     - 0
+     - 8,855 router after the route; 8,392 markers and 1,935 deck in sign-off
+     - 316,730 (final)
+     - `clock-balance`_
+   * - tq-5
+     - top
+     - 8774b7c
+     - global route; detailed route stopped (PSM-0069)
+     - -3.054 at global route (scan ports)
+     - -142.1
+     - +0.052
+     - 11,373 (20 iterations)
+     - not run
+     - 
+     - `clock-balance`_
 
 .. _cluster-synthesis: 2026-12-21-cluster-synthesis.rst
 .. _cluster-placement: 2026-12-21-cluster-placement.rst
@@ -398,3 +464,4 @@ last whole sign-off run of each level, as ``signoff run --record`` writes them.
 .. _cluster-detailed-routing: 2026-12-21-cluster-detailed-routing.rst
 .. _cluster-routability: 2026-12-22-cluster-routability.rst
 .. _top-placement-tq: 2026-12-22-top-placement.rst
+.. _clock-balance: 2026-12-22-clock-balance-and-top-route.rst

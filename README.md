@@ -16,15 +16,16 @@ The picture shows the placed top of run tf-4 (3,857.6 x 1,928.9 um, commit 7889e
 their 30 um channels, the RAM-unit band, the four 512x32 SRAMs, and the crossing-bus and fabric bands
 along the north edge.
 
-![Routed cluster of run cluster-r18: 921.6 x 617.4 um, met1 to met4, tracks entering west and leaving east](runs/pictures/cluster_routed_r18.png)
+![Routed cluster of run cluster-r19: 921.6 x 617.4 um, met1 to met4, tracks entering west and leaving east](runs/pictures/cluster_routed_r19.png)
 
-The second picture shows the routed cluster of run cluster-r18 (921.6 x 617.4 um, flow of commit
-ba1ac1a, drawn with `make picture-cluster`). Its detailed route stops after six passes and still
-holds violations in the middle of the block.
+The second picture shows the routed cluster of run cluster-r19 (921.6 x 617.4 um, flow of commit
+98bad21, drawn with `make picture-cluster`). Its detailed route stops after eight passes and still
+holds 8,855 violations in the middle of the block. The placed top of run tq-5 (flow of commit
+98bad21, `make picture-top`) is in `runs/pictures/top_placed_tq5.png`.
 
 The design is **not signed off**, and no level has yet passed a whole `signoff` run. The cluster has
 been through whole runs in both modes at every corner, which end SIGNOFF OPEN with every miss on the
-pending list. The top is placed but not routed. The open items
+pending list. The top is placed and globally routed but not detail-routed. The open items
 are listed in `signoff/pending` and in the table below. RTL freeze is declared at commit 3a0459d:
 coverage runs in CI, and every later RTL change names the report, review finding or failing test
 that calls for it.
@@ -40,17 +41,17 @@ clock tree is with the built tree and estimated wires.
 | Testbench | every run passes | 12 of 12 runs pass | signoff bench, commit 3a0459d |
 | Coverage | 90% of lines and branches | top 99.0% lines, 97.5% branches (RAM reads answered at the bridge); cluster 100% and 100% (commit 57c775f) | signoff coverage, top on the commit that answers RAM reads at the bridge |
 | Mutants | 85% of 30, 70% of 20 in control logic | top 27 of 30, control 19 of 20; cluster 28 of 30, control 19 of 20 (commit 57c775f) | signoff mutants, top on the commit that answers RAM reads at the bridge; survivors under *Known weaknesses* |
-| Core clock, cluster | 80 MHz (12.5 ns) | after the tree WNS -0.05 ns, hold -0.02 ns; routed, in sign-off: setup -3.63 ns at ss (+1.00 ns at tt), hold met at every corner after the hold ECO (+0.020 ns at ff) | cluster-r18, flow of commit ba1ac1a |
-| Cluster routing | met1 to met4 at a 50% start | global route without overflow (83%, 70%, 71%, 40% use); detailed routing stopped after six passes at 12,685 violations (52,202 after the first); 12,028 router markers in sign-off | cluster-r18, flow of commit ba1ac1a |
+| Core clock, cluster | 80 MHz (12.5 ns) | routed, in sign-off: setup -1.571 ns at ss (276 endpoints), output budget -0.825 ns; hold -0.026 ns at ff without the routing ECO, which stopped with DRT-1231 | cluster-r19, flow of commit 98bad21 |
+| Cluster routing | met1 to met4 at a 50% start | global route without overflow (83%, 70%, 71%, 41% use); detailed routing stopped after eight passes at 8,855 violations (54,357 after the first); 8,392 router markers in sign-off | cluster-r19, flow of commit 98bad21 |
 | Core and fabric clocks, top | 12.5 ns and 20 ns | placed core_clk WNS -1.67 ns, TNS -39 ns (tq-3); after the tree and repair -3.47 ns, TNS -54.8 ns, 28 of 50 failing endpoints on scan ports (tc-2); fab_clk met | tq-3 and tc-2, commit 7e6625a |
-| Top routing | met1 to met5 | not routed; global-route probe 13,895 in the congestion report and 12,852 in the router's table after 10 iterations | tq-3, commit 7e6625a |
+| Top routing | met1 to met5 | not routed; global route left 11,373 overflow after 20 iterations, and detailed routing stopped in its supply check (PSM-0069) on islands of the macro grids, fixed in the grid script but not yet run | tq-5, flow of commit 98bad21 |
 | Top clock tree | equal arrival at the four cluster pins | 3 ps spread at ss, 1 ps at ff with the own tree and the routed cluster's views; top flops 1.07 ns after the cluster flops at ss, so the own balance check fails | tc-3 on tq-3, commit 7e6625a |
 | Control-word latency | four cycles to the farthest cluster | four cycles at every cluster | own checks, commit 34c6810 |
 | Crossing bus | exactly two fabric cycles | two cycles in every bench run; two flops per bit in the netlist | bench and own checks |
 | Cluster size | about 16,000 cells, 1:1.5, 50% start | 27,649 cells; 921.6 x 617.4 um at 50.3% with the scan flops; 312,054 um2 of cells after routing, 58.0% with taps | cluster-r18, flow of commit ba1ac1a |
 | Top size | about 17,000 cells, 2:1 | 22,553 cells; 3,996.4 x 1,998.2 um (2.00:1) with the cluster of cluster-r18, channels 29.7 um | tq-3, commit 7e6625a |
 | Static IR drop | 2.5% per rail (cluster 1.0%, top 1.5%) | cluster 0.011% (0.19 mV on VDD, fed at its met4 pins); top not run | signoff ir, cluster-r18 |
-| DRC, LVS, antennas | clean | cluster: 2,739 deck DRC violations, 143 LVS shorts, 84 antenna nets, all from the unconverged route; top not run | signoff, cluster-r18 |
+| DRC, LVS, antennas | clean | cluster: 1,935 deck DRC violations, 103 LVS shorts, 87 antenna nets, all from the unconverged route; top not run | signoff, cluster-r19 |
 
 ## Known weaknesses
 
