@@ -31,7 +31,10 @@ MACRO_SLOW_LIBS = $(foreach sram,$(SRAMS),$(MACRO_COPIES)/$(sram)_slow.lib) \
 MACRO_FAST_LIBS = $(foreach sram,$(SRAMS),$(MACRO_COPIES)/$(sram)_fast.lib) \
                   $(CLUSTER_VIEWS)/rda_cluster_ff_n40C_1v95.lib \
                   $(ADC_VIEWS)/dual_adc12_ff_n40C_1v95.lib
-export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds)
+# The routed cluster's layout is merged into the top's GDS at the last stage.
+CLUSTER_GDS ?= $(PROJECT_DIR)/build/flow/rda_cluster/results/sky130hd/rda_cluster/base/6_final.gds
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds) \
+                        $(CLUSTER_GDS)
 
 # Floorplan bands, south to north, in um
 # The die follows the cluster's abstract: four clusters and three channels wide, and the

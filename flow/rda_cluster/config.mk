@@ -61,11 +61,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 0
 
 # Detailed routing
-# The router stops after eight passes (iterations 0 to 7), so that the run reaches GDS with its
-# remaining violations counted. Antennas are then repaired in the global route only, because each
-# repair round after detailed routing would run all the passes again.
+# The router stops after fourteen passes (iterations 0 to 13), so that the run reaches GDS with its
+# remaining violations counted. Eight passes left 8,855 violations, each later pass still removing
+# about 15% of them (cluster-r19). Antennas are then repaired in the global route only, because
+# each repair round after detailed routing would run all the passes again.
 export DECAP_TARGET_FF = 20000
-export DETAILED_ROUTE_END_ITERATION = 7
+export DETAILED_ROUTE_END_ITERATION = 13
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Routing ECO

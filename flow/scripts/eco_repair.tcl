@@ -120,25 +120,56 @@ foreach inst $locked {
 check_placement -verbose
 
 # Drop the wires of every net on a new, resized or moved cell
-array set changed_nets {}
+# The nets of the unchanged cells beside them are dropped too: in cluster-r19 the router found no
+# access point on a flop's RESET_B pin next to the new cells (DRT-1231), on a net the ECO had not
+# touched, because the old wires around that pin were kept. Clock nets keep their wires, so that
+# the tree stays as it was built.
+set halo [expr { round(([info exists ::env(ECO_NEIGHBOUR_HALO)] ? $::env(ECO_NEIGHBOUR_HALO) : 3.0) * $dbu) }]
+array set ::changed_nets {}
+proc eco_add_nets { inst with_clock } {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net isSpecial] } {
+      continue
+    }
+    if { !$with_clock && [$net getSigType] eq "CLOCK" } {
+      continue
+    }
+    set ::changed_nets([$net getName]) $net
+  }
+}
+set changed_boxes {}
 foreach inst [$block getInsts] {
   if { [eco_unchanged $inst] } {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] } {
-      set changed_nets([$net getName]) $net
+  eco_add_nets $inst 1
+  set box [$inst getBBox]
+  lappend changed_boxes [list [expr { [$box xMin] - $halo }] [expr { [$box yMin] - $halo }] \
+    [expr { [$box xMax] + $halo }] [expr { [$box yMax] + $halo }]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if { ![eco_unchanged $inst] || [[$inst getMaster] getType] ne "CORE" } {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach area $changed_boxes {
+    lassign $area x0 y0 x1 y1
+    if { [$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1 } {
+      eco_add_nets $inst 0
+      incr neighbours
+      break
     }
   }
 }
-foreach name [array names changed_nets] {
-  set wire [$changed_nets($name) getWire]
+foreach name [array names ::changed_nets] {
+  set wire [$::changed_nets($name) getWire]
   if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO: [llength [array names changed_nets]] nets to route again"
+puts "ECO: [llength [array names ::changed_nets]] nets to route again, with those of $neighbours neighbouring cells"
 global_connect
 global_route -end_incremental -allow_congestion
 
