@@ -35,6 +35,8 @@ MACRO_FAST_LIBS = $(foreach sram,$(SRAMS),$(MACRO_COPIES)/$(sram)_fast.lib) \
 CLUSTER_GDS ?= $(PROJECT_DIR)/build/flow/rda_cluster/results/sky130hd/rda_cluster/base/6_final.gds
 export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds) \
                         $(CLUSTER_GDS)
+# The ADC is a black box with views only, so its cell stays empty in the GDS.
+export GDS_ALLOW_EMPTY = dual_adc12
 
 # Floorplan bands, south to north, in um
 # The die follows the cluster's abstract: four clusters and three channels wide, and the
