@@ -90,6 +90,8 @@ export SCAN_SYNC_FIRST = *stage1* *captured*
 # The placer's routability mode read the macros as congestion and inflated the cells by 45%, so it
 # is off, and the placement hook keeps the bands instead.
 export PLACE_DENSITY = 0.50
+# The ADC's analog inputs are kept from port buffering.
+export PRE_GLOBAL_PLACE_TCL = $(HOOK_DIR)/top_analog_ports.tcl
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(HOOK_DIR)/top_bands.tcl
 
