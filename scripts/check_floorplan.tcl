@@ -71,7 +71,8 @@ foreach inst [$block getInsts] {
   set area [expr { [microns [$master getWidth]] * [microns [$master getHeight]] }]
   if { [$master isBlock] } {
     set macro_area [expr { $macro_area + $area }]
-  } elseif { [$master isCore] } {
+  } elseif { [$master isCore] && [$master getType] ne "CORE_SPACER" } {
+    # Filler and decap cells (spacers) fill the rows of a routed database and are not counted
     set cell_area [expr { $cell_area + $area }]
   }
 }
