@@ -452,6 +452,28 @@ last whole sign-off run of each level, as ``signoff run --record`` writes them.
      - not run
      - 
      - `clock-balance`_
+   * - cluster-r20
+     - cluster
+     - 8774b7c
+     - GDS after fourteen passes (ECO stopped with DRT-1231, finished without it), whole sign-off run (OPEN)
+     - -1.571 in sign-off at ss
+     - -163.4 (sign-off, ss)
+     - -0.026 (sign-off, ff, no ECO)
+     - 0
+     - 1,893 router after the route; 1,809 markers and 620 deck in sign-off
+     - 316,730 (final)
+     - `routed-top`_
+   * - tq-6
+     - top
+     - 8774b7c
+     - GDS after six passes, whole sign-off run
+     - -1.783 in sign-off at ss (func); flat -1.872
+     - -34.8 (sign-off, ss)
+     - +0.036 (flow extraction)
+     - 11,612 (20 iterations)
+     - 11,861 router after the route
+     - 
+     - `routed-top`_
 
 .. _cluster-synthesis: 2026-12-21-cluster-synthesis.rst
 .. _cluster-placement: 2026-12-21-cluster-placement.rst
@@ -465,3 +487,4 @@ last whole sign-off run of each level, as ``signoff run --record`` writes them.
 .. _cluster-routability: 2026-12-22-cluster-routability.rst
 .. _top-placement-tq: 2026-12-22-top-placement.rst
 .. _clock-balance: 2026-12-22-clock-balance-and-top-route.rst
+.. _routed-top: 2026-12-22-routed-top.rst

@@ -1,4 +1,20 @@
 name,figure,value
+rda,bench_cycles,2232
+rda,bench_macs_per_cycle,16
+rda,bench_workload_end_ns,72554
+rda,bench_workload_start_ns,44654
+rda,cell_area_um2,357505
+rda,core_area_um2,7.85196e+06
+rda,die_area_um2,7.98545e+06
+rda,excepted_endpoints,8508
+rda,exceptions,10
+rda,hold_slack_ns,0.035881
+rda,max_delays_ns,12.5
+rda,period_ns,12.5
+rda,power_mw,129.541
+rda,setup_slack_ns,-1.78325
+rda,synth_cells,22542
+rda,wire_length_um,5.58223e+06
 rda_cluster,bench_cycles,2232
 rda_cluster,bench_macs_per_cycle,16
 rda_cluster,bench_workload_end_ns,72554
@@ -8,10 +24,10 @@ rda_cluster,core_area_um2,553850
 rda_cluster,die_area_um2,568957
 rda_cluster,excepted_endpoints,0
 rda_cluster,exceptions,2
-rda_cluster,hold_slack_ns,-0.026017
+rda_cluster,hold_slack_ns,-0.025819
 rda_cluster,period_ns,12.5
-rda_cluster,power_mw,18.6479
-rda_cluster,setup_slack_ns,-1.57099
+rda_cluster,power_mw,18.6488
+rda_cluster,setup_slack_ns,-1.57071
 rda_cluster,synth_cells,27649
 rda_cluster,timed_endpoints,20546
-rda_cluster,wire_length_um,2.06398e+06
+rda_cluster,wire_length_um,2.06267e+06

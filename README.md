@@ -9,23 +9,26 @@ units with one 512x32 SRAM each (in-place accumulation), the capture logic of th
 two asynchronous stream FIFOs, an AHB-Lite configuration port and the two register stages of the fabric's
 136-bit crossing bus.
 
-![Placed top of run tf-4: the ADC and the parted control SRAMs in the south band, the four clusters, the RAM-unit band, the four 512x32 SRAMs and the crossing-bus and fabric bands](runs/pictures/top_placed_tf4.png)
+![Routed top of run tq-6: the ADC and the parted control SRAMs in the south band, the four clusters, the RAM-unit band, the four 512x32 SRAMs and the crossing-bus and fabric bands, rows filled](runs/pictures/top_routed_tq6.png)
 
-The picture shows the placed top of run tf-4 (3,857.6 x 1,928.9 um, commit 7889ed8, drawn with
-`make picture-top`): the ADC and the two control SRAMs in the south band, the four clusters with
-their 30 um channels, the RAM-unit band, the four 512x32 SRAMs, and the crossing-bus and fabric bands
-along the north edge.
+The picture shows the routed top of run tq-6 (3,996.4 x 1,998.2 um, flow of commit 4cde840, drawn
+with `make picture-top`; filler and decap cells cover the rows): the ADC and the two control SRAMs
+in the south band, the four clusters with their 30 um channels, the RAM-unit band, the four 512x32
+SRAMs, and the crossing-bus and fabric bands along the north edge. Its detailed route stops after
+six passes with 11,861 violations, nearly all around the east control SRAM.
 
-![Routed cluster of run cluster-r19: 921.6 x 617.4 um, met1 to met4, tracks entering west and leaving east](runs/pictures/cluster_routed_r19.png)
+![Routed cluster of run cluster-r20: 921.6 x 617.4 um, met1 to met4, tracks entering west and leaving east](runs/pictures/cluster_routed_r20.png)
 
-The second picture shows the routed cluster of run cluster-r19 (921.6 x 617.4 um, flow of commit
-98bad21, drawn with `make picture-cluster`). Its detailed route stops after eight passes and still
-holds 8,855 violations in the middle of the block. The placed top of run tq-5 (flow of commit
-98bad21, `make picture-top`) is in `runs/pictures/top_placed_tq5.png`.
+The second picture shows the routed cluster of run cluster-r20 (921.6 x 617.4 um, flow of commit
+4cde840, drawn with `make picture-cluster`). Its detailed route stops after fourteen passes and
+still holds 1,893 violations in the middle of the block.
 
-The design is **not signed off**, and no level has yet passed a whole `signoff` run. The cluster has
-been through whole runs in both modes at every corner, which end SIGNOFF OPEN with every miss on the
-pending list. The top is placed and globally routed but not detail-routed. The open items
+The design is **not signed off**, and no level has yet passed a whole `signoff` run. Both levels have a
+routed GDS and have been through whole runs in both modes at every corner (cluster-r20 and tq-6).
+The cluster's run ends SIGNOFF OPEN with every miss on the pending list; the top's run ends SIGNOFF
+FAIL, because its items were not on the pending list when it ran; they are listed now, and three
+timing checks could not run there because the flow had buffered the analog inputs (fixed in the
+flow, not yet rerun). The open items
 are listed in `signoff/pending` and in the table below. RTL freeze is declared at commit 3a0459d:
 coverage runs in CI, and every later RTL change names the report, review finding or failing test
 that calls for it.
@@ -41,17 +44,18 @@ clock tree is with the built tree and estimated wires.
 | Testbench | every run passes | 12 of 12 runs pass | signoff bench, commit 3a0459d |
 | Coverage | 90% of lines and branches | top 99.0% lines, 97.5% branches (RAM reads answered at the bridge); cluster 100% and 100% (commit 57c775f) | signoff coverage, top on the commit that answers RAM reads at the bridge |
 | Mutants | 85% of 30, 70% of 20 in control logic | top 27 of 30, control 19 of 20; cluster 28 of 30, control 19 of 20 (commit 57c775f) | signoff mutants, top on the commit that answers RAM reads at the bridge; survivors under *Known weaknesses* |
-| Core clock, cluster | 80 MHz (12.5 ns) | routed, in sign-off: setup -1.571 ns at ss (276 endpoints), output budget -0.825 ns; hold -0.026 ns at ff without the routing ECO, which stopped with DRT-1231 | cluster-r19, flow of commit 98bad21 |
-| Cluster routing | met1 to met4 at a 50% start | global route without overflow (83%, 70%, 71%, 41% use); detailed routing stopped after eight passes at 8,855 violations (54,357 after the first); 8,392 router markers in sign-off | cluster-r19, flow of commit 98bad21 |
-| Core and fabric clocks, top | 12.5 ns and 20 ns | placed core_clk WNS -1.67 ns, TNS -39 ns (tq-3); after the tree and repair -3.47 ns, TNS -54.8 ns, 28 of 50 failing endpoints on scan ports (tc-2); fab_clk met | tq-3 and tc-2, commit 7e6625a |
-| Top routing | met1 to met5 | not routed; global route left 11,373 overflow after 20 iterations, and detailed routing stopped in its supply check (PSM-0069) on islands of the macro grids, fixed in the grid script but not yet run | tq-5, flow of commit 98bad21 |
-| Top clock tree | equal arrival at the four cluster pins | 3 ps spread at ss, 1 ps at ff with the own tree and the routed cluster's views; top flops 1.07 ns after the cluster flops at ss, so the own balance check fails | tc-3 on tq-3, commit 7e6625a |
+| Core clock, cluster | 80 MHz (12.5 ns) | routed, in sign-off: setup -1.571 ns at ss (272 endpoints, cw_in[62] to u_decode), output budget -0.837 ns; hold -0.026 ns at ff without the routing ECO, which stopped again with DRT-1231 | cluster-r20, flow of commit 4cde840 |
+| Cluster routing | met1 to met4 at a 50% start | global route without overflow; detailed routing stopped after fourteen passes at 1,893 violations (54,357 after the first, 8,855 after the eighth); 1,809 router markers and 401 net shorts in sign-off | cluster-r20, flow of commit 4cde840 |
+| Core and fabric clocks, top | 12.5 ns and 20 ns | routed, in sign-off: core_clk setup -1.783 ns at ss in func (83 endpoints, reset clear synchroniser into the sequencer), -1.247 ns in shift; hold met; flat timing of both levels: core_clk WNS -1.872 ns, TNS -658.9 ns (register bank configuration address into cluster contexts), fab_clk +2.255 ns | tq-6 with cluster-r20, flow of commit 4cde840 |
+| Top routing | met1 to met5 | global route 11,612 overflow after 20 iterations; detailed routing stopped after six passes at 11,861 violations, around the east control SRAM; 11,121 router markers in sign-off | tq-6, flow of commit 4cde840 |
+| Top clock tree | equal arrival at the four cluster pins | flat timing at ss: cluster pins within 24 ps (2.783 to 2.807 ns); top core flops mean 5.86 ns against the cluster flops' 6.24 ns, skew 1.413 ns over all core flops | flat timing of tq-6 and cluster-r20 |
 | Control-word latency | four cycles to the farthest cluster | four cycles at every cluster | own checks, commit 34c6810 |
-| Crossing bus | exactly two fabric cycles | two cycles in every bench run; two flops per bit in the netlist | bench and own checks |
-| Cluster size | about 16,000 cells, 1:1.5, 50% start | 27,649 cells; 921.6 x 617.4 um at 50.3% with the scan flops; 312,054 um2 of cells after routing, 58.0% with taps | cluster-r18, flow of commit ba1ac1a |
-| Top size | about 17,000 cells, 2:1 | 22,553 cells; 3,996.4 x 1,998.2 um (2.00:1) with the cluster of cluster-r18, channels 29.7 um | tq-3, commit 7e6625a |
-| Static IR drop | 2.5% per rail (cluster 1.0%, top 1.5%) | cluster 0.011% (0.19 mV on VDD, fed at its met4 pins); top not run | signoff ir, cluster-r18 |
-| DRC, LVS, antennas | clean | cluster: 1,935 deck DRC violations, 103 LVS shorts, 87 antenna nets, all from the unconverged route; top not run | signoff, cluster-r19 |
+| Crossing bus | exactly two fabric cycles | two cycles in every bench run; two flops per bit in the netlist; stages up to 274 um from their edge (own limit 100 um) | bench and own checks on tq-6 |
+| Bus hop | one cycle across each channel | flat timing at ss: -0.130, -0.256 and -0.133 ns across the three channels; hold met | flat timing of tq-6 and cluster-r20 |
+| Cluster size | about 16,000 cells, 1:1.5, 50% start | 27,649 cells; 921.6 x 617.4 um at 50.3% with the scan flops; 316,730 um2 of cells after routing, 58.9% | cluster-r20, flow of commit 4cde840 |
+| Top size | about 17,000 cells, 2:1 | 22,542 cells at synthesis; 3,996.4 x 1,998.2 um (2.00:1), core 7,851,961 um2, 357,505 um2 of cells, channels 29.7 um | tq-6, flow of commit 4cde840 |
+| Static IR drop | 2.5% per rail (cluster 1.0%, top 1.5%) | cluster 0.010% (0.18 mV on VDD, fed at its met4 pins); top 0.54% (9.8 mV on VSS at a RAM-unit SRAM, fed at the east and west met5 pins), VDDA 0.035% | signoff ir, cluster-r20 and tq-6 |
+| DRC, LVS, antennas | clean | cluster: 620 deck DRC violations, 72 LVS shorts, 83 antenna nets; top: 2,461 deck DRC violations, 80 LVS shorts and 1,202 wires at macro edges, 2,258 antenna nets; all from the unconverged routes | signoff, cluster-r20 and tq-6 |
 
 ## Known weaknesses
 
