@@ -72,5 +72,9 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Routing ECO
 # Hold is repaired on the routed database with delay cells at the endpoints. Each pass of the
 # ECO's route also works on the violations that the main route left, so it gets two passes only.
-export ECO_REPAIR = 1
+# In cluster-r19 and cluster-r20 its detailed route stopped with DRT-1231 on a flop's RESET_B pin,
+# also after dropping the wires of the cells beside the new ones, and both runs were finished
+# without it. It stays off until that is found, so that the flow repeats the signed-off database;
+# the hold misses that it would repair are on the pending list.
+export ECO_REPAIR = 0
 export ECO_ROUTE_PASSES = 1

@@ -66,7 +66,17 @@ clock tree is with the built tree and estimated wires.
   reaches a unit. A lost reset shows only where no legal reset clears the flop. No bench run has
   been written for these yet.
 - The bus-run reset check depends on the ratio of the two clocks.
-- The top's clock tree is balanced against placed cluster views, which hold no tree.
+- The top's clock tree is balanced against cluster views written from the cluster's clock-tree
+  database (insertion 2.947 ns), while the routed cluster's insertion reads 3.455 ns, so the top
+  flops land 0.39 ns before the cluster flops in flat timing (tq-6).
+- The routing ECO stops with DRT-1231 on one flop's RESET_B pin, and is off in the cluster's flow,
+  so the cluster's hold misses at ff (0.026 ns) are not repaired.
+- The top's detailed route does not converge around the east control SRAM, where the sequencer and
+  the register bank share one window; its antenna repair is off.
+- The top's crossing schemes are not yet written for sign-off, and the own top clock report crashes
+  on the final database (signal 11 in OpenSTA).
+- tq-6 buffered the ADC's analog inputs; the flow's fix has been run only to the port-buffering
+  step.
 - DR-27 and DR-31 of the design review are open in the interface.
 - The routing ECO repairs hold only, not setup (see signoff/pending).
 
