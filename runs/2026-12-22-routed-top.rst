@@ -159,7 +159,10 @@ top's first run at layout. Its items were not on the pending list, and are now::
   marks both nets dont-touch. On tq-6's database before global placement ``buffer_ports`` then
   left both ports on ``u_adc``, and without the mark it buffered them; the top has not been run
   again with it.
-- structure: 9 AHB-Lite inputs that the slave does not read are not listed under [[allow]].
+- structure: 9 AHB-Lite inputs that the slave does not read were not listed under [[allow]]. They are
+  now (burst, protection, lock and HTRANS bit 0, as the bridge decodes HTRANS bit 1 only), and
+  ``signoff run signoff/rda.toml --only structure`` on tq-6 then passes; with only the first three
+  listed it still failed on ``ahb_htrans[0]``.
 - crossings: 3,720 crossings without a [[crossing]] entry; the schemes (synchronisers for the
   FIFO pointers, the bridge handshake and the interrupt, reset synchronisers, qualified FIFO and
   bridge words) are still to be written from the run's drafts.

@@ -30,6 +30,15 @@ sdc = ["constraints/rda.func.sdc"]
 name = "shift"
 sdc = ["constraints/rda.shift.sdc"]
 
+# An AHB-Lite slave may ignore the burst type, protection and lock signals: every transfer is a
+# single word access to a register or RAM word, whatever burst or protection the master gives.
+# HTRANS bit 0 tells SEQ from NONSEQ and BUSY from IDLE; the slave serves SEQ and NONSEQ alike and
+# answers IDLE and BUSY alike with a zero-wait OKAY, so it reads bit 1 only.
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
+reason = "the AHB-Lite slave answers every transfer alike, so burst type, protection, lock and the sequential bit of HTRANS are not read"
+
 [[timing.analog_port]]
 name = ["adc_ain0", "adc_ain1"]
 reason = "analog inputs that go straight to the ADC macro"
