@@ -90,6 +90,11 @@ if { $spef_file ne "" } {
   estimate_parasitics -placement
 }
 
+# Update the timing before any pin query
+# After read_spef the timing graph is not built yet, and OpenSTA crashes on a pin's arrival
+# property without one, so the graph and arrivals are built here.
+sta::find_timing
+
 proc arrival { pin } {
   set value [get_property $pin arrival_max_rise]
   if { ![string is double -strict $value] || abs($value) > 1e6 } {
