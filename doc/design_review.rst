@@ -292,3 +292,14 @@ and every bench run named here passes.
        interface now says that a transfer sampled during the reset is never performed and that a
        dropped write lands at its own address or not at all.
      - ``+test=bus``, a fabric reset in every gap between clock edges around a waiting write.
+   * - DR-33
+     - The AHB-Lite response flops and the one-flop release of the slave's state machine take
+       ``fab_rst_n`` directly (DR-18), while the integration notes said that either reset may
+       come from any domain. An asynchronous release could let ``ahb_hreadyout`` and
+       ``ahb_hresp`` leave reset on different edges. Found by the crossings check of sign-off.
+     - moderate
+     - The integration notes now require ``fab_rst_n`` to be released in step with ``fab_clk``,
+       as AHB-Lite's HRESETn is, and the sign-off configuration lists the three crossings with
+       that reason. The constraints bound the release only by the reset's 12.5 ns maximum delay,
+       not by recovery against ``fab_clk``.
+     - Crossings check (listed, not verified by the tool) and ``+test=fab_reset``.

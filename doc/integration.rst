@@ -124,9 +124,10 @@ clean clocks. The constraints take a setup uncertainty of 0.4 ns on ``core_clk``
 
 ``core_rst_n`` and ``fab_rst_n`` are active low and can be asserted at any time, each alone or
 both together. Each must be held low for at least four ``fab_clk`` cycles (80 ns), or a stream
-FIFO can repeat words. Each is synchronized inside the block, so you may drive them from any
-domain. Both clocks must run while either reset is asserted, because part of the clearing is
-synchronous.
+FIFO can repeat words. ``core_rst_n`` is synchronized inside the block, so you may drive it from
+any domain. ``fab_rst_n`` is the AHB-Lite HRESETn and must be released in step with ``fab_clk``,
+because the AHB-Lite response flops leave reset at the first ``fab_clk`` edge with it high. Both
+clocks must run while either reset is asserted, because part of the clearing is synchronous.
 
 An AHB-Lite transfer sampled at the first or second ``fab_clk`` edge with ``fab_rst_n`` high gets
 ERROR, and so does one sampled at the first to third edge with ``core_rst_n`` high. Let the first

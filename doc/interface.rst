@@ -38,7 +38,7 @@ Top-level ports
      - 1
      -
      - north
-     - resets, active low, asserted asynchronously
+     - resets, active low, asserted asynchronously; ``fab_rst_n`` released in step with ``fab_clk``
    * - ``ahb_hsel``, ``ahb_hwrite``, ``ahb_hmastlock``, ``ahb_hready``
      - in
      - 1
