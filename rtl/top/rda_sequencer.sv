@@ -75,8 +75,12 @@ module rda_sequencer
   logic             issue;
   logic             config_bad;
   logic             reserve;
-  logic [5:0]       in_reserved_sum;
-  logic [5:0]       out_reserved_sum;
+  logic [5:0]       in_grown;
+  logic [5:0]       out_grown;
+  logic [5:0]       in_grown_next;
+  logic [5:0]       out_grown_next;
+  logic [5:0]       in_kept_next;
+  logic [5:0]       out_kept_next;
 
   logic [7:0]       next_pc;
   logic [2:0][15:0] next_iteration;
@@ -121,8 +125,9 @@ module rda_sequencer
   // Issue a word unless the loop head lacks stream room
   assign active = state_q == SEQ_RUNNING || state_q == SEQ_WAITING;
   assign at_head = pc_q == loop_start[0];
-  assign room = ({1'b0, in_count_q} >= in_reserved + {1'b0, in_words})
-             && ({1'b0, out_free_q} >= out_reserved + {1'b0, out_words});
+  assign in_grown = in_reserved + {1'b0, in_words};
+  assign out_grown = out_reserved + {1'b0, out_words};
+  assign room = ({1'b0, in_count_q} >= in_grown) && ({1'b0, out_free_q} >= out_grown);
   assign must_wait = !src_adc && wait_en && at_head && !room;
   assign issue = active && !stop && !must_wait;
   assign config_bad = in_words > 5'd16 || out_words > 5'd16;
@@ -228,9 +233,13 @@ module rda_sequencer
 
   // Reserve stream words at the loop head
   // Pops and pushes are counted one edge late, in step with the registered FIFO counts.
+  // Both outcomes of each count are formed ahead of the reservation, which decides late in the
+  // cycle. Summed after it, the count missed the period by 2.3 ns at placement (tq-7).
   assign reserve = issue && at_head && !src_adc && wait_en;
-  assign in_reserved_sum = in_reserved + (reserve ? {1'b0, in_words} : 6'd0);
-  assign out_reserved_sum = out_reserved + (reserve ? {1'b0, out_words} : 6'd0);
+  assign in_grown_next = (pop_done && in_grown != 6'd0) ? in_grown - 6'd1 : in_grown;
+  assign in_kept_next = (pop_done && in_reserved != 6'd0) ? in_reserved - 6'd1 : in_reserved;
+  assign out_grown_next = (push_done && out_grown != 6'd0) ? out_grown - 6'd1 : out_grown;
+  assign out_kept_next = (push_done && out_reserved != 6'd0) ? out_reserved - 6'd1 : out_reserved;
 
   always_ff @(posedge core_clk) begin
     if (core_srst || core_clr_fab) begin
@@ -245,16 +254,8 @@ module rda_sequencer
         in_reserved <= '0;
         out_reserved <= '0;
       end else begin
-        if (pop_done && in_reserved_sum != 6'd0) begin
-          in_reserved <= in_reserved_sum - 6'd1;
-        end else begin
-          in_reserved <= in_reserved_sum;
-        end
-        if (push_done && out_reserved_sum != 6'd0) begin
-          out_reserved <= out_reserved_sum - 6'd1;
-        end else begin
-          out_reserved <= out_reserved_sum;
-        end
+        in_reserved <= reserve ? in_grown_next : in_kept_next;
+        out_reserved <= reserve ? out_grown_next : out_kept_next;
       end
     end
   end
