@@ -92,6 +92,17 @@ foreach library $::env(SLOW_LIB_FILES) {
 if { $insertion eq "" } {
   utl::error FLW 971 "No minimum and maximum clock tree path found for the cluster's core_clk pin."
 }
+
+# Take the registers' mean arrival where the views record it
+foreach library $::env(SLOW_LIB_FILES) {
+  set record "[file rootname $library].insertion"
+  if { [string match *rda_cluster* [file tail $library]] && [file exists $record] } {
+    set channel [open $record]
+    set insertion [lindex [read $channel] 0]
+    close $channel
+    puts "Cluster insertion from $record"
+  }
+}
 set cluster_pins {}
 foreach index { 0 1 2 3 } {
   lappend cluster_pins u_cluster$index/core_clk
@@ -104,10 +115,10 @@ set target [expr { [mean_arrival $cluster_pins] + $insertion }]
 puts "Cluster clock pins at $pin_arrivals ns, cluster registers at [format %.3f $target] ns (insertion $insertion)"
 
 # Delay the early side until the top registers meet the cluster registers
-# Each branch gets delay cells at its root, coarse ones first and then single buffers, until it
-# lies within half a buffer of the target. A cell that leaves the branch more than 0.12 ns late is
-# taken out again, because at ss one coarse cell delayed the south branch by about 1.9 ns and left
-# it 1.3 ns late (tc-3).
+# Each branch gets delay cells in front of its root buffer, coarse ones first and then single
+# buffers, until it lies within half a buffer of the target. A cell that leaves the branch more
+# than 0.12 ns late is taken out again. After the root, where it drove the whole branch, one
+# coarse cell delayed the south branch by about 1.9 ns and left it 1.3 ns late (tc-3).
 proc undo_buffer { inst } {
   set in_net [[$inst findITerm A] getNet]
   set out_net [[$inst findITerm X] getNet]
@@ -125,10 +136,9 @@ proc delay_branch { root cell registers target least_gap limit } {
   set dbu [$block getDbUnitsPerMicron]
   set added 0
   while { $added < $limit && [set gap [expr { $target - [mean_arrival $registers] }]] > $least_gap } {
-    set net [[[$block findInst $root] findITerm X] getNet]
     lassign [[$block findInst $root] getLocation] x y
     set name ${root}_delay[incr ::clock_delay_cells]
-    set inserted [insert_buffer -buffer_cell $cell -net [$net getName] \
+    set inserted [insert_buffer -buffer_cell $cell -load_pins [list [get_pins $root/A]] \
       -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) + 3 }]] -buffer_name $name -net_name ${name}_out]
     estimate_parasitics -placement
     if { [mean_arrival $registers] - $target > 0.12 } {

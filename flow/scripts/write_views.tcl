@@ -15,10 +15,16 @@ read_db $odb_file
 set ::clock_tree_built [expr { [regexp {^([0-9])_} [file tail $odb_file] -> stage] && $stage >= 4 }]
 read_sdc $::env(VIEW_SDC)
 
-# Estimate wires, or read them once the block is routed
+# Estimate wires, or extract them at the corner's rules once the block is routed
+# The flow's own SPEF is extracted at nominal rules, and the top's tree is balanced to the slow
+# view's insertion. In flat timing of tq-6 the cluster registers came 0.39 ns after the top's.
 source $::env(PLATFORM_DIR)/setRC.tcl
-set spef_file "[file rootname $odb_file].spef"
-if { [file exists $spef_file] } {
+array set rules { ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min }
+if { [design_is_routed] } {
+  extract_parasitics -ext_model_file \
+    $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules($corner).calibre
+  set spef_file $::env(RESULTS_DIR)/views_$corner.spef
+  write_spef $spef_file
   read_spef $spef_file
 } else {
   estimate_parasitics -placement
@@ -28,5 +34,26 @@ set_clock_latency -source 0 [all_clocks]
 # Write the timing model and the abstract
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
 write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+
+# Record the registers' mean clock arrival
+# The timing model gives only the earliest and the latest register, and the top's tree is
+# balanced to their mean.
+sta::find_timing
+set total 0.0
+set count 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if { [string is double -strict $arrival] && abs($arrival) < 1e6 } {
+    set total [expr { $total + $arrival }]
+    incr count
+  }
+}
+if { $count == 0 } {
+  utl::error FLW 981 "No register clock arrival found for the insertion record."
+}
+set channel [open $view_dir/${design}_$corner.insertion w]
+puts $channel [format "%.4f %d" [expr { $total / $count }] $count]
+close $channel
+puts [format "Mean register clock arrival %.3f ns over %d registers" [expr { $total / $count }] $count]
 puts "Views written to $view_dir"
 exit
