@@ -627,19 +627,19 @@ cluster's synthesized area.
    * - South
      - 440
      - ``u_adc`` (420 x 360) against the south edge at x of about 200, with its keep-out. The two
-       control SRAMs (480 x 398) at the centre, 300 um apart and 40 um above the core's south edge,
+       control SRAMs (480 x 398) at the centre, 700 um apart and 40 um above the core's south edge,
        because their write port has 38 pins on its south side. The sequencer between them, the
        register bank, the first control-word registers, and the distribution registers of
        ``u_cluster0`` and ``u_cluster3``.
    * - Channel
-     - 80
+     - 120
      - Control-word and configuration wires into the cluster row, which can pass the control SRAMs
        only here, and the distribution registers of ``u_cluster1`` and ``u_cluster2``.
    * - Clusters
-     - 594.2
+     - 617.4
      - ``u_cluster0`` to ``u_cluster3`` with 30 um channels, input strip west, output strip east.
    * - RAM units
-     - 208.2
+     - 213.8
      - Address generators, update adders, forwarding and load branches beside port 0 of each SRAM,
        and the core clock spine. Each RAM unit also takes the gap west of its SRAM.
    * - SRAMs
@@ -656,14 +656,15 @@ cluster's synthesized area.
      - 2 x 10
      -
    * - Total
-     - 1,928.9
+     - 1,998.2
      -
 
 The top's synthesis gave 22,415 cells (top-r5), 1.32 times the estimate of 17,000. The die is
 larger than the architects' 3,350 x 1,675 um because the cluster is larger than planned. Its width
 counts four times in the die width, and the RAM-unit band grows until the die is 2:1 again. The
-wider end strips, the 80 um channel and the parted control SRAMs come from global-route probes of
-the placed top (run tf-4), which is not yet routable.
+wider end strips, the channel below the cluster row and the parted control SRAMs come from
+global-route probes of the placed top (run tf-4). The channel was 80 um until run tq-7, whose
+global route left 8,455 overflow over and beside the control SRAMs, and it is 120 um since.
 
 Port 1 of each SRAM has its read data, clock and two address bits on met4 pins at its north edge,
 35 wires that must run east to the gap beside the SRAM. The plan gave them a channel of 33 um

@@ -44,9 +44,11 @@ export GDS_ALLOW_EMPTY = dual_adc12
 # the die needs to stay 2:1, at least the plan's 90 um.
 export TOP_MARGIN = 10
 export TOP_SOUTH_BAND = 440
-# The channel below the cluster row is the only way west and east past the control SRAMs, and it
-# carries the control word and configuration buses of all four clusters, so it is 80 um.
-export TOP_SOUTH_CHANNEL = 80
+# The channel below the cluster row is the only way west and east past the control SRAMs on met1
+# to met4, and it carries the control word and configuration buses of all four clusters. At 80 um,
+# global routing left 8,455 overflow over and beside the control SRAMs, mostly on the
+# configuration read data and control words (tq-7), so it is 120 um.
+export TOP_SOUTH_CHANNEL = 120
 TOP_RAM_UNIT_BAND_MIN = 90
 export TOP_SRAM_BAND = 417
 export TOP_XBUS_BAND = 120
@@ -115,12 +117,15 @@ export GRT_LAYER_ADJUSTMENTS = met1 0.25 met2 0.25 met3 0.1 met4 0.1 met5 0.1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # Detailed routing
-# The router stops after six passes, so that the top reaches GDS with its remaining violations
-# counted, and antennas are repaired in the global route only.
+# The router stops after fifteen passes, so that the top reaches GDS with its remaining violations
+# counted, and antennas are repaired in the global route only. Six passes left 11,861 violations
+# (tq-6), and a trial of twelve still 8,292 after eleven.
 export DECAP_TARGET_FF = 20000
-export DETAILED_ROUTE_END_ITERATION = 5
+export DETAILED_ROUTE_END_ITERATION = 14
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Antenna repair is left out at the top: in tq-4 the incremental reroute after 5,298 diodes ran
-# over an hour in the router's congestion update and was stopped. The violations that remain are
-# counted by sign-off's antenna check and listed as misses.
+# over an hour in the router's congestion update and was stopped. With the 120 um channel, global
+# routing ends at 144 overflow (tq-9), but the reroute after 5,136 diodes was again still
+# restarting its congestion iterations after 10 minutes and was stopped (tq-9 antenna variant).
+# The violations that remain are counted by sign-off's antenna check and listed as misses.
 export ANTENNA_REPAIR_ITERATIONS = 0

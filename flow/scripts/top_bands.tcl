@@ -150,20 +150,31 @@ proc move_group { name box insts } {
     set ::settled([$inst getName]) 1
   }
 
-  # Find the group's outline
-  set gx0 [expr { 1 << 62 }]
-  set gy0 $gx0
-  set gx1 [expr { -$gx0 }]
-  set gy1 $gx1
+  # Find the group's outline without its outermost cells
+  # A few cells that the placer left in a channel set the outline of the whole group, which then
+  # moved 156 um north onto its SRAM, and 489 cells pushed off the SRAM piled up at its south edge
+  # at 141% (tq-7 probe). The outline spans the 5th to the 95th percentile on each axis, and the
+  # cells outside it are clamped into the box.
+  set lows_x {}
+  set lows_y {}
+  set highs_x {}
+  set highs_y {}
   foreach inst $group {
     lassign [$inst getLocation] x y
     set master [$inst getMaster]
     set in_group([$inst getName]) 1
-    set gx0 [expr { min($gx0, $x) }]
-    set gy0 [expr { min($gy0, $y) }]
-    set gx1 [expr { max($gx1, $x + [$master getWidth]) }]
-    set gy1 [expr { max($gy1, $y + [$master getHeight]) }]
+    lappend lows_x $x
+    lappend lows_y $y
+    lappend highs_x [expr { $x + [$master getWidth] }]
+    lappend highs_y [expr { $y + [$master getHeight] }]
   }
+  set last [expr { [llength $group] - 1 }]
+  set low_index [expr { $last / 20 }]
+  set high_index [expr { $last - $last / 20 }]
+  set gx0 [lindex [lsort -integer $lows_x] $low_index]
+  set gy0 [lindex [lsort -integer $lows_y] $low_index]
+  set gx1 [lindex [lsort -integer $highs_x] $high_index]
+  set gy1 [lindex [lsort -integer $highs_y] $high_index]
   set centre_x [expr { ($gx0 + $gx1) / 2 }]
   set centre_y [expr { ($gy0 + $gy1) / 2 }]
 
@@ -327,7 +338,7 @@ for { set index 0 } { $index < 4 } { incr index } {
 # Put the crossing-bus stages at their own ends of the band
 set xbus_top [expr { [$core yMax] - [um $::env(TOP_FABRIC_BAND)] }]
 set xbus_bottom [expr { $xbus_top - [um $::env(TOP_XBUS_BAND)] }]
-set stage_length [um 250]
+set stage_length [um 80]
 keep_inside xbus_west [list [$core xMin] $xbus_bottom [expr { [$core xMin] + $stage_length }] $xbus_top] \
   [cells_matching u_xbus_west/*]
 keep_inside xbus_east [list [expr { [$core xMax] - $stage_length }] $xbus_bottom [$core xMax] $xbus_top] \
@@ -374,14 +385,15 @@ foreach inst [cells_matching u_seq/*] {
 set sequencer_box [list [$low_word xMin] [$core yMin] [$high_word xMax] [expr { $row_bottom - [um 2] }]]
 move_group sequencer $sequencer_box $sequencer
 
-# Keep the register bank in the south band east of the ADC
+# Keep the register bank in the gap between the control SRAMs
 # Its program, loop, cluster and ADC registers and the control-SRAM port are all read in the
-# south band, so only the bridge's request and the bank's answer cross the cluster row.
+# south band, so only the bridge's request and the bank's answer cross the cluster row. Over 300
+# of its nets go to the sequencer, so it shares the gap with it.
 # The sequencer and the bank move as groups, like the RAM units: moved cell by cell (tq-3), 762
 # cells of the bank and 415 of the sequencer were piled beside their neighbours in the gap between
 # the control SRAMs, up to 88% in 50 um squares, where global routing overflowed on met2.
-move_group register_bank [list $adc_keepout_east [$core yMin] [$core xMax] [expr { $row_bottom - [um 2] }]] \
-  [cells_matching u_regbank/*]
+move_group register_bank [list [expr { [$low_word xMax] + [um 2] }] [$core yMin] \
+  [expr { [$high_word xMin] - [um 2] }] [expr { $row_bottom - [um 2] }]] [cells_matching u_regbank/*]
 
 # Bring back cells stranded on the far side of the cluster row
 # Buffers from timing-driven global placement, and a few registers, stay where their neighbours

@@ -102,10 +102,12 @@ for { set index 0 } { $index < 4 } { incr index } {
 # They stand 40 um above the core edge, so that the port 0 pins on their south edges can be
 # reached. The gap between them holds the sequencer under the centre channel. With a narrow
 # gap the sequencer was split around both SRAMs, and its own nets overflowed the SRAMs' met5.
-# At 200 um, global routing overflowed on met2 in the gap, whose cells stood at up to 88% (tq-3),
-# so it is 300 um.
+# At 200 um, global routing overflowed on met2 in the gap, whose cells stood at up to 88% (tq-3).
+# At 300 um the register bank joined the sequencer there, its densest 50 um square held 119% of
+# the free area, and global routing left 11,612 overflow around the gap (tq-6), so the gap takes
+# both groups at 700 um.
 set centre_x [expr { ([$core xMin] + [$core xMax]) / 2 }]
-set control_gap [um 300]
+set control_gap [um 700]
 set control_y [expr { [$core yMin] + [um 40] }]
 set low_word [find_macro sky130_sram_1kbyte_1rw1r_32x256_8 "*u_cwmem0*"]
 set high_word [find_macro sky130_sram_1kbyte_1rw1r_32x256_8 "*u_cwmem1*"]
