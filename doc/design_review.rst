@@ -236,8 +236,8 @@ and every bench run named here passes.
        being added.
    * - DR-25
      - With the control SRAMs 200 um apart, a word register beside the east SRAM is 1.72 mm from the
-       centre of ``u_cluster0``'s band, over the 1.3 mm stage limit. Since run tq-4 they are 300 um
-       apart, which adds about 50 um.
+       centre of ``u_cluster0``'s band, over the 1.3 mm stage limit. They were 300 um apart from
+       run tq-4 and are 700 um apart since tq-7, which moves each SRAM 250 um further out.
      - moderate
      - Open. The word registers are to sit in the gap between the control SRAMs and the
        distribution register of ``u_cluster0`` at x of about 960 um (mirrored for

@@ -475,6 +475,40 @@ last whole sign-off run of each level, as ``signoff run --record`` writes them.
      - 
      - `routed-top`_
 
+   * - tq-7
+     - top
+     - 5e1f83b
+     - GDS after fifteen passes (variant noant, antenna repair stopped in its reroute), whole sign-off run
+     - -1.584 in sign-off at ss (func); flat -1.584
+     - -30.6 (sign-off, ss)
+     - -0.404 (sign-off, shift, ss)
+     - 8,455 (20 iterations)
+     - 2,982 router after the route; 3,040 markers and 1,111 deck in sign-off
+     - 357,160 (sign-off)
+     - `top-channel`_
+   * - tq-8
+     - top
+     - 5e1f83b
+     - global route, stopped (channel probe)
+     - not timed
+     -
+     -
+     - 142 at iteration 15
+     -
+     -
+     - `top-channel`_
+   * - tq-9
+     - top
+     - 3ab9310
+     - detailed route, running at the time of writing
+     - -2.049 placed (flat, ideal clocks)
+     - 
+     - 
+     - 144 (20 iterations)
+     - 1,186 router after twelve passes
+     -
+     - `top-channel`_
+
 .. _cluster-synthesis: 2026-12-21-cluster-synthesis.rst
 .. _cluster-placement: 2026-12-21-cluster-placement.rst
 .. _cluster-hop: 2026-12-21-cluster-hop.rst
@@ -488,3 +522,4 @@ last whole sign-off run of each level, as ``signoff run --record`` writes them.
 .. _top-placement-tq: 2026-12-22-top-placement.rst
 .. _clock-balance: 2026-12-22-clock-balance-and-top-route.rst
 .. _routed-top: 2026-12-22-routed-top.rst
+.. _top-channel: 2026-12-23-top-channel.rst

@@ -9,13 +9,16 @@ units with one 512x32 SRAM each (in-place accumulation), the capture logic of th
 two asynchronous stream FIFOs, an AHB-Lite configuration port and the two register stages of the fabric's
 136-bit crossing bus.
 
-![Routed top of run tq-6: the ADC and the parted control SRAMs in the south band, the four clusters, the RAM-unit band, the four 512x32 SRAMs and the crossing-bus and fabric bands, rows filled](runs/pictures/top_routed_tq6.png)
+![Routed top of run tq-7: the ADC and the control SRAMs 700 um apart in the south band, the four clusters, the RAM-unit band, the four 512x32 SRAMs and the crossing-bus and fabric bands, rows filled](runs/pictures/top_routed_tq7.png)
 
-The picture shows the routed top of run tq-6 (3,996.4 x 1,998.2 um, flow of commit 4cde840, drawn
-with `make picture-top`; filler and decap cells cover the rows): the ADC and the two control SRAMs
-in the south band, the four clusters with their 30 um channels, the RAM-unit band, the four 512x32
-SRAMs, and the crossing-bus and fabric bands along the north edge. Its detailed route stops after
-six passes with 11,861 violations, nearly all around the east control SRAM.
+The picture shows the routed top of run tq-7 (3,996.4 x 1,998.2 um, drawn with `make picture-top`
+from its final database; filler and decap cells cover the rows): the ADC and the two control SRAMs,
+700 um apart with the sequencer and the register bank between them, in the south band, the four
+clusters with their 30 um channels, the RAM-unit band, the four 512x32 SRAMs, and the crossing-bus
+and fabric bands along the north edge. Its detailed route stopped after fifteen passes with 2,982
+violations, over and beside the control SRAMs. The committed flow widens the channel below the
+cluster row from 80 to 120 um, which took global routing from 8,455 to 144 overflow (tq-9, whose
+detailed route had not finished when this was written).
 
 ![Routed cluster of run cluster-r20: 921.6 x 617.4 um, met1 to met4, tracks entering west and leaving east](runs/pictures/cluster_routed_r20.png)
 
@@ -24,14 +27,13 @@ The second picture shows the routed cluster of run cluster-r20 (921.6 x 617.4 um
 still holds 1,893 violations in the middle of the block.
 
 The design is **not signed off**, and no level has yet passed a whole `signoff` run. Both levels have a
-routed GDS and have been through whole runs in both modes at every corner (cluster-r20 and tq-6).
-The cluster's run ends SIGNOFF OPEN with every miss on the pending list; the top's run ends SIGNOFF
-FAIL, because its items were not on the pending list when it ran; they are listed now, and three
-timing checks could not run there because the flow had buffered the analog inputs (fixed in the
-flow, not yet rerun). The open items
-are listed in `signoff/pending` and in the table below. RTL freeze is declared at commit 3a0459d:
-coverage runs in CI, and every later RTL change names the report, review finding or failing test
-that calls for it.
+routed GDS and have been through whole runs in both modes at every corner (cluster-r20 and tq-7).
+The cluster's run ends SIGNOFF OPEN with every miss on the pending list. The top's run of tq-7
+ended SIGNOFF FAIL because its misses were listed after it ran; they are all in `signoff/pending`
+now. tq-7 was built from the committed flow with the earlier 80 um channel and the sequencer RTL
+before commit 3ab9310, and the committed flow's own top run (tq-9) has no sign-off run yet. RTL
+freeze is declared at commit 3a0459d: coverage runs in CI, and every later RTL change names the
+report, review finding or failing test that calls for it (commit 3ab9310 names flat placed timing).
 
 ## Targets and results
 
@@ -46,16 +48,16 @@ clock tree is with the built tree and estimated wires.
 | Mutants | 85% of 30, 70% of 20 in control logic | top 27 of 30, control 19 of 20; cluster 28 of 30, control 19 of 20 (commit 57c775f) | signoff mutants, top on the commit that answers RAM reads at the bridge; survivors under *Known weaknesses* |
 | Core clock, cluster | 80 MHz (12.5 ns) | routed, in sign-off: setup -1.571 ns at ss (272 endpoints, cw_in[62] to u_decode), output budget -0.837 ns; hold -0.026 ns at ff without the routing ECO, which stopped again with DRT-1231 | cluster-r20, flow of commit 4cde840 |
 | Cluster routing | met1 to met4 at a 50% start | global route without overflow; detailed routing stopped after fourteen passes at 1,893 violations (54,357 after the first, 8,855 after the eighth); 1,809 router markers and 401 net shorts in sign-off | cluster-r20, flow of commit 4cde840 |
-| Core and fabric clocks, top | 12.5 ns and 20 ns | routed, in sign-off: core_clk setup -1.783 ns at ss in func (83 endpoints, reset clear synchroniser into the sequencer), -1.247 ns in shift; hold met; flat timing of both levels: core_clk WNS -1.872 ns, TNS -658.9 ns (register bank configuration address into cluster contexts), fab_clk +2.255 ns | tq-6 with cluster-r20, flow of commit 4cde840 |
-| Top routing | met1 to met5 | global route 11,612 overflow after 20 iterations; detailed routing stopped after six passes at 11,861 violations, around the east control SRAM; 11,121 router markers in sign-off | tq-6, flow of commit 4cde840 |
-| Top clock tree | equal arrival at the four cluster pins | flat timing at ss: cluster pins within 24 ps (2.783 to 2.807 ns); top core flops mean 5.86 ns against the cluster flops' 6.24 ns, skew 1.413 ns over all core flops | flat timing of tq-6 and cluster-r20 |
+| Core and fabric clocks, top | 12.5 ns and 20 ns | routed, in sign-off: core_clk setup -1.584 ns at ss in func (66 endpoints, register bank into the sequencer's stream reservation), shift hold -0.404 ns on one scan input; flat timing of both levels: core_clk WNS -1.584 ns, TNS -618.3 ns, hold -0.145 ns at ff (26 endpoints), fab_clk +2.511 ns; placed with ideal clocks: -2.049 ns (tq-9, sequencer only) | tq-7 with cluster-r20; tq-9 placed |
+| Top routing | met1 to met5 | tq-7: global route 8,455 overflow, detailed routing stopped after fifteen passes at 2,982 violations; 3,040 router markers in sign-off. tq-9 (120 um channel): global route 144 overflow, 1,186 violations after twelve passes, still routing | tq-7 and tq-9 |
+| Top clock tree | equal arrival at the four cluster pins | flat timing at ss: cluster pins within 6 ps (2.742 to 2.748 ns); top core flops mean 6.435 ns against the cluster flops' 6.20 ns, skew 2.029 ns over all core flops; own clock report passes (+0.150 ns at ss) | flat timing and own checks of tq-7 and cluster-r20 |
 | Control-word latency | four cycles to the farthest cluster | four cycles at every cluster | own checks, commit 34c6810 |
-| Crossing bus | exactly two fabric cycles | two cycles in every bench run; two flops per bit in the netlist; stages up to 274 um from their edge (own limit 100 um) | bench and own checks on tq-6 |
-| Bus hop | one cycle across each channel | flat timing at ss: -0.130, -0.256 and -0.133 ns across the three channels; hold met | flat timing of tq-6 and cluster-r20 |
+| Crossing bus | exactly two fabric cycles | two cycles in every bench run; two flops per bit in the netlist; 2 of 136 bits have a stage more than 100 um from its edge (103.8 um) | bench and own checks on tq-7 |
+| Bus hop | one cycle across each channel | flat timing at ss: -0.124, -0.237 and -0.131 ns across the three channels; hold met | flat timing of tq-7 and cluster-r20 |
 | Cluster size | about 16,000 cells, 1:1.5, 50% start | 27,649 cells; 921.6 x 617.4 um at 50.3% with the scan flops; 316,730 um2 of cells after routing, 58.9% | cluster-r20, flow of commit 4cde840 |
-| Top size | about 17,000 cells, 2:1 | 22,542 cells at synthesis; 3,996.4 x 1,998.2 um (2.00:1), core 7,851,961 um2, 357,505 um2 of cells, channels 29.7 um | tq-6, flow of commit 4cde840 |
-| Static IR drop | 2.5% per rail (cluster 1.0%, top 1.5%) | cluster 0.010% (0.18 mV on VDD, fed at its met4 pins); top 0.54% (9.8 mV on VSS at a RAM-unit SRAM, fed at the east and west met5 pins), VDDA 0.035% | signoff ir, cluster-r20 and tq-6 |
-| DRC, LVS, antennas | clean | cluster: 620 deck DRC violations, 72 LVS shorts, 83 antenna nets; top: 2,461 deck DRC violations, 80 LVS shorts and 1,202 wires at macro edges, 2,258 antenna nets; all from the unconverged routes | signoff, cluster-r20 and tq-6 |
+| Top size | about 17,000 cells, 2:1 | 22,542 cells at synthesis (tq-7); 3,996.4 x 1,998.2 um (2.00:1), core 7,851,961 um2, 357,160 um2 of cells, channels 29.7 um | tq-7 |
+| Static IR drop | 2.5% per rail (cluster 1.0%, top 1.5%) | cluster 0.010% (0.18 mV on VDD, fed at its met4 pins); top 0.57% (10.2 mV, fed at the east and west met5 pins); top power 204.6 mW | signoff ir and power, cluster-r20 and tq-7 |
+| DRC, LVS, antennas | clean | cluster: 620 deck DRC violations, 72 LVS shorts, 83 antenna nets; top: 1,111 deck DRC violations, 2 LVS shorts and 947 wires at macro edges, 2,312 antenna nets (repair off); all from the unconverged routes | signoff, cluster-r20 and tq-7 |
 
 ## Known weaknesses
 
@@ -66,17 +68,18 @@ clock tree is with the built tree and estimated wires.
   reaches a unit. A lost reset shows only where no legal reset clears the flop. No bench run has
   been written for these yet.
 - The bus-run reset check depends on the ratio of the two clocks.
-- The top's clock tree is balanced against cluster views written from the cluster's clock-tree
-  database (insertion 2.947 ns), while the routed cluster's insertion reads 3.455 ns, so the top
-  flops land 0.39 ns before the cluster flops in flat timing (tq-6).
+- The cluster views are now extracted at each corner's rules, but the top's registers still spread
+  from 5.73 to 7.64 ns at ss in flat timing (tq-7), and the top's flops from u_cluster3 into u_io
+  miss hold at ff by 0.145 ns.
 - The routing ECO stops with DRT-1231 on one flop's RESET_B pin, and is off in the cluster's flow,
   so the cluster's hold misses at ff (0.026 ns) are not repaired.
-- The top's detailed route does not converge around the east control SRAM, where the sequencer and
-  the register bank share one window; its antenna repair is off.
-- The top's crossing schemes are not yet written for sign-off, and the own top clock report crashes
-  on the final database (signal 11 in OpenSTA).
-- tq-6 buffered the ADC's analog inputs; the flow's fix has been run only to the port-buffering
-  step.
+- The top's antenna repair is off: its incremental reroute after the diodes does not finish, even
+  with 144 overflow (tq-9).
+- Hold buffers put in after the top's tree can drive long nets, which then break the slew limit
+  (8.7 ns behind one in the register bank, tq-7).
+- `fab_rst_n` must be released in step with `fab_clk` (DR-33); the constraints bound it only by its
+  12.5 ns maximum delay.
+- The sequencer's stream reservation still misses setup by about 1.6 to 2.0 ns at ss.
 - DR-27 and DR-31 of the design review are open in the interface.
 - The routing ECO repairs hold only, not setup (see signoff/pending).
 
