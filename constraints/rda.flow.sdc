@@ -41,3 +41,15 @@ set_input_delay -clock core_clk 0.0 [get_ports {scan_en scan_mode}]
 set_max_delay 12.5 -ignore_clock_latency -from [get_ports {scan_en scan_mode}]
 # The tester changes the enables well clear of the clock edges, so they have no hold check.
 set_false_path -hold -from [get_ports {scan_en scan_mode}]
+
+# Scan outputs
+# The func mode leaves scan_out untimed and the shift mode times it at the 50 ns shift period.
+# At this file's 12.5 ns the 10 ns budget left 2.5 ns from a chain's last flop, which may sit
+# in a cluster on the far side of the die, to the port: in tq-9 the flow's setup repair stopped
+# on scan_out at -3.1 ns and left the sequencer's paths as they were. Time them here at the
+# shift period or less: four core periods (50 ns) and two fabric periods (40 ns). Hold stays
+# at the launching edge.
+set_multicycle_path -setup 4 -to $core_scan_out
+set_multicycle_path -hold 3 -to $core_scan_out
+set_multicycle_path -setup 2 -to $fabric_scan_out
+set_multicycle_path -hold 1 -to $fabric_scan_out

@@ -74,13 +74,14 @@ module rda_sequencer
   logic             room;
   logic             issue;
   logic             config_bad;
+  logic             head_open;
   logic             reserve;
   logic [5:0]       in_grown;
   logic [5:0]       out_grown;
-  logic [5:0]       in_grown_next;
-  logic [5:0]       out_grown_next;
-  logic [5:0]       in_kept_next;
-  logic [5:0]       out_kept_next;
+  (* keep *) logic [5:0] in_grown_next;
+  (* keep *) logic [5:0] out_grown_next;
+  (* keep *) logic [5:0] in_kept_next;
+  (* keep *) logic [5:0] out_kept_next;
 
   logic [7:0]       next_pc;
   logic [2:0][15:0] next_iteration;
@@ -235,7 +236,12 @@ module rda_sequencer
   // Pops and pushes are counted one edge late, in step with the registered FIFO counts.
   // Both outcomes of each count are formed ahead of the reservation, which decides late in the
   // cycle. Summed after it, the count missed the period by 2.3 ns at placement (tq-7).
-  assign reserve = issue && at_head && !src_adc && wait_en;
+  // The outcomes are kept as nets, so that synthesis leaves one multiplexer after the decision:
+  // merged into the decrements, the decision still passed four gates and missed by 2.0 ns at
+  // placement (tq-9). The decision is the head's room alone, which is the same as an issued
+  // word at a waiting loop head.
+  assign head_open = active && !stop && at_head && !src_adc && wait_en;
+  assign reserve = head_open && room;
   assign in_grown_next = (pop_done && in_grown != 6'd0) ? in_grown - 6'd1 : in_grown;
   assign in_kept_next = (pop_done && in_reserved != 6'd0) ? in_reserved - 6'd1 : in_reserved;
   assign out_grown_next = (push_done && out_grown != 6'd0) ? out_grown - 6'd1 : out_grown;
