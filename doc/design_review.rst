@@ -242,7 +242,9 @@ and every bench run named here passes.
      - Open. The word registers are to sit in the gap between the control SRAMs and the
        distribution register of ``u_cluster0`` at x of about 960 um (mirrored for
        ``u_cluster3``), which gives stages of about 1.05 and 0.93 mm.
-     - Control-word latency check (cycles only). Stage lengths are not measured yet.
+     - Control-word latency check (cycles), and the own check ``cw_stages``, which measures each
+       stage: on tq-10 after the tree the distribution stage runs 2,216 um to ``u_cluster3``'s
+       copy and fails, with +7.5 ns of setup slack in flat timing.
    * - DR-26
      - Port 1 read data run up to 683 um east to the gap, 417 um down it and about 990 um to the
        farthest ``mem_rdata1`` pin, about 2.1 mm against the 1 mm that the memory read budget

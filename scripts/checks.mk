@@ -64,7 +64,8 @@ clock-report-cts:
 
 # Show the clock, channel and ADC checks failing on faulty copies of the clock-tree databases
 # The copies delay one track register's clock and the clock pin of u_cluster2, move u_cluster3
-# 20 um east and lay a met3 wire across the ADC. The target passes only when each check fails.
+# 20 um east, move u_cluster0's control-word valid register to the east end of the die and lay a
+# met3 wire across the ADC. The target passes only when each check fails.
 FAULTY = $(BUILD)/own_checks/faulty
 
 checks-faulty:
@@ -73,12 +74,13 @@ checks-faulty:
 	  openroad -no_init -no_splash -exit scripts/faulty_database.tcl
 	FAULT_ODB=$(TOP_CTS_ODB) FAULT_OUT=$(FAULTY)/rda.odb \
 	  openroad -no_init -no_splash -exit scripts/faulty_database.tcl
-	! OWN_OUT=$(FAULTY)/checks OWN_CHECKS="clock_cluster clock_top channel_width adc_signal_wires" \
+	! OWN_OUT=$(FAULTY)/checks OWN_CHECKS="clock_cluster clock_top channel_width adc_signal_wires cw_stages" \
 	  OWN_CLUSTER_VIEWS=$(CLUSTER_VIEWS) bash scripts/own_checks.sh $(FAULTY)/rda_cluster.odb $(FAULTY)/rda.odb
 	grep '^FAIL clock_cluster: .* track port registers, .* at g_track\[[0-9]*\]\.u_track/' $(FAULTY)/checks/own_checks.rpt
 	grep '^FAIL clock_top: .* latest u_cluster2' $(FAULTY)/checks/own_checks.rpt
 	grep '^FAIL channel_width: channel 3 ' $(FAULTY)/checks/own_checks.rpt
 	grep '^FAIL adc_signal_wires: .* over the ADC' $(FAULTY)/checks/own_checks.rpt
+	grep '^FAIL cw_stages: .*entry stage .*cluster_cw_valid.* to u_cluster0/cw_valid' $(FAULTY)/checks/own_checks.rpt
 	echo "checks-faulty: each check failed on its fault"
 
 # Run after both levels' sign-off runs

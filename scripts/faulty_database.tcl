@@ -62,6 +62,21 @@ if { $level eq "rda_cluster" } {
   $cluster setPlacementStatus FIRM
   puts "faulty_database: u_cluster3 moved 20 um east"
 
+  # Move u_cluster0's control-word valid register to the east end of the die
+  set register ""
+  foreach inst [$block getInsts] {
+    if { [regexp {^u_seq/cluster_cw_valid\\?\[0\\?\]} [$inst getName]] } {
+      set register $inst
+    }
+  }
+  if { $register eq "" } {
+    puts "faulty_database: FAIL, no control-word valid register of u_cluster0 found"
+    exit 1
+  }
+  set die [$block getDieArea]
+  $register setLocation [expr { [$die xMax] - 50 * $dbu }] [lindex [$register getLocation] 1]
+  puts "faulty_database: [$register getName] moved to the east end"
+
   # Route a met3 wire across the ADC
   set adc [[$block findInst u_adc] getBBox]
   set y [expr { ([$adc yMin] + [$adc yMax]) / 2 }]

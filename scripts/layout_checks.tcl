@@ -23,7 +23,7 @@ if { $odb_file eq "" || ![file exists $odb_file] } {
   puts "layout_checks: FAIL"
   exit 1
 }
-set checks [setting LAYOUT_CHECKS "xbus_structure xbus_placement adc_keepout_cells adc_supply_wires adc_signal_wires channel_width channel_wires"]
+set checks [setting LAYOUT_CHECKS "xbus_structure xbus_placement adc_keepout_cells adc_supply_wires adc_signal_wires channel_width channel_wires cw_stages"]
 
 # Take 100 um as beside the pins, so that the middle span covers nearly all of the die width
 set edge_distance [setting XBUS_EDGE_UM 100]
@@ -497,6 +497,125 @@ if { "adc_signal_wires" in $checks } {
     report FAIL adc_signal_wires "$found signal shapes on met1 to met4 over the ADC"
   } else {
     report PASS adc_signal_wires "no signal shape on met1 to met4 over the ADC ($routed routed nets)"
+  }
+}
+
+# Measure each stage of the control-word pipeline
+# The plan lets no stage travel more than 1.3 mm: the SRAM read into the word register, the word
+# register into each cluster's distribution register, and that register into its cluster's
+# control-word pins. A stage is measured from the centre of each launching flop, or from the
+# SRAM's pin, to the centre of the capturing flop, or to the cluster's pin, as the Manhattan
+# distance, through any logic between them.
+proc centre_of { iterm } {
+  set inst [$iterm getInst]
+  if { [[$inst getMaster] isBlock] } {
+    set box [$iterm getBBox]
+  } else {
+    set box [$inst getBBox]
+  }
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# Collect the flop outputs and macro outputs that reach an input pin through logic
+proc launches_of { iterm } {
+  set found {}
+  set seen [dict create]
+  set queue [list [$iterm getNet]]
+  for { set count 0 } { [llength $queue] > 0 && $count < 5000 } { incr count } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if { $net eq "NULL" || [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach driver [$net getITerms] {
+      if { ![$driver isOutputSignal] } {
+        continue
+      }
+      set inst [$driver getInst]
+      if { [is_flop $inst] || [[$inst getMaster] isBlock] } {
+        lappend found $driver
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if { [$input isInputSignal] } {
+          lappend queue [$input getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+if { "cw_stages" in $checks } {
+  set limit [expr { [setting CW_STAGE_UM 1300] * $dbu }]
+  array set longest {}
+  array set counted {}
+  foreach stage {read distribution entry} {
+    set longest($stage) [list -1 ""]
+    set counted($stage) 0
+  }
+  # Gather the capture points of each stage
+  set captures {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![is_flop $inst] } {
+      continue
+    }
+    # Names keep the escaped brackets of the netlist
+    if { [regexp {^u_seq/cw_s2\\?\[} $name] } {
+      lappend captures [list read [$inst findITerm D] {^u_seq/u_cwmem}]
+    } elseif { [regexp {^u_seq/cluster_cw\\?\[} $name] } {
+      lappend captures [list distribution [$inst findITerm D] {^u_seq/cw_s2\\?\[}]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if { ![string match {u_cluster[0-9]} [$inst getName]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if { [string match {cw_in\[*} $pin] || $pin eq "cw_valid" } {
+        lappend captures [list entry $iterm {^u_seq/cluster_cw}]
+      }
+    }
+  }
+  foreach capture $captures {
+    lassign $capture stage iterm pattern
+    if { $iterm eq "NULL" } {
+      continue
+    }
+    lassign [centre_of $iterm] x1 y1
+    foreach launch [launches_of $iterm] {
+      if { ![regexp $pattern [[$launch getInst] getName]] } {
+        continue
+      }
+      lassign [centre_of $launch] x0 y0
+      set length [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
+      incr counted($stage)
+      if { $length > [lindex $longest($stage) 0] } {
+        set longest($stage) [list $length "[[$launch getInst] getName] to [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  set over {}
+  foreach stage {read distribution entry} {
+    lassign $longest($stage) length pair
+    if { $counted($stage) == 0 } {
+      lappend over "no $stage stage found"
+      continue
+    }
+    puts [format "  %-12s %4d paths, longest %7.1f um, %s" $stage $counted($stage) [microns $length] $pair]
+    if { $length > $limit } {
+      lappend over [format "%s stage %.1f um (%s)" $stage [microns $length] $pair]
+    }
+  }
+  if { [llength $over] > 0 } {
+    report FAIL cw_stages "over [microns $limit] um or missing: [join $over {; }]"
+  } else {
+    report PASS cw_stages [format "every control-word stage within %.0f um (read %.1f, distribution %.1f, entry %.1f um)" \
+      [microns $limit] [microns [lindex $longest(read) 0]] [microns [lindex $longest(distribution) 0]] \
+      [microns [lindex $longest(entry) 0]]]
   }
 }
 

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 project=$(pwd)
 out=$(realpath -m "${OWN_OUT:-build/own_checks}")
 rtl=${OWN_RTL:-rtl}
-checks=${OWN_CHECKS:-cw_latency floorplan_cluster floorplan_top xbus_structure xbus_placement adc_keepout_cells adc_supply_wires adc_signal_wires channel_width channel_wires clock_cluster clock_top}
+checks=${OWN_CHECKS:-cw_latency floorplan_cluster floorplan_top xbus_structure xbus_placement adc_keepout_cells adc_supply_wires adc_signal_wires channel_width channel_wires cw_stages clock_cluster clock_top}
 cluster_odb=${1:-}
 top_odb=${2:-}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
@@ -93,7 +93,7 @@ fi
 
 # Check the crossing bus, the channels and the ADC area on the top database
 layout_checks=""
-for name in xbus_structure xbus_placement adc_keepout_cells adc_supply_wires adc_signal_wires channel_width channel_wires; do
+for name in xbus_structure xbus_placement adc_keepout_cells adc_supply_wires adc_signal_wires channel_width channel_wires cw_stages; do
   wanted "$name" && layout_checks="$layout_checks $name"
 done
 if [ -n "$layout_checks" ]; then
