@@ -500,14 +500,25 @@ last whole sign-off run of each level, as ``signoff run --record`` writes them.
    * - tq-9
      - top
      - 3ab9310
-     - detailed route, running at the time of writing
-     - -2.049 placed (flat, ideal clocks)
+     - detailed route, stopped: after twelve passes in the first session, and again after two passes of a second attempt to free the cores for tq-10
+     - -2.049 placed (flat, ideal clocks); -3.123 after the tree (flow's constraints, scan_out)
      - 
      - 
      - 144 (20 iterations)
      - 1,186 router after twelve passes
      -
-     - `top-channel`_
+     - `top-channel`_, `sequencer-and-tq10`_
+   * - tq-10
+     - top
+     - de98d69
+     - detailed route (fifteen passes, 7 threads), running at the time of writing: 1,757 violations after eleven passes
+     - -2.904 placed (flat, ideal clocks, before repair); +0.009 flat after the tree with cluster-r20 after its tree (estimated wires, func, ss)
+     - 
+     - 
+     - 41 (20 iterations)
+     - 1,757 router after eleven passes
+     -
+     - `sequencer-and-tq10`_
 
 .. _cluster-synthesis: 2026-12-21-cluster-synthesis.rst
 .. _cluster-placement: 2026-12-21-cluster-placement.rst
@@ -523,3 +534,4 @@ last whole sign-off run of each level, as ``signoff run --record`` writes them.
 .. _clock-balance: 2026-12-22-clock-balance-and-top-route.rst
 .. _routed-top: 2026-12-22-routed-top.rst
 .. _top-channel: 2026-12-23-top-channel.rst
+.. _sequencer-and-tq10: 2026-12-23-sequencer-and-tq10.rst

@@ -17,8 +17,9 @@ from its final database; filler and decap cells cover the rows): the ADC and the
 clusters with their 30 um channels, the RAM-unit band, the four 512x32 SRAMs, and the crossing-bus
 and fabric bands along the north edge. Its detailed route stopped after fifteen passes with 2,982
 violations, over and beside the control SRAMs. The committed flow widens the channel below the
-cluster row from 80 to 120 um, which took global routing from 8,455 to 144 overflow (tq-9, whose
-detailed route had not finished when this was written).
+cluster row from 80 to 120 um, which took global routing from 8,455 to 144 overflow (tq-9), and to
+41 with the sequencer and constraint changes of commit de98d69 (tq-10, whose detailed route had not
+finished when this was written).
 
 ![Routed cluster of run cluster-r20: 921.6 x 617.4 um, met1 to met4, tracks entering west and leaving east](runs/pictures/cluster_routed_r20.png)
 
@@ -28,12 +29,14 @@ still holds 1,893 violations in the middle of the block.
 
 The design is **not signed off**, and no level has yet passed a whole `signoff` run. Both levels have a
 routed GDS and have been through whole runs in both modes at every corner (cluster-r20 and tq-7).
-The cluster's run ends SIGNOFF OPEN with every miss on the pending list. The top's run of tq-7
-ended SIGNOFF FAIL because its misses were listed after it ran; they are all in `signoff/pending`
-now. tq-7 was built from the committed flow with the earlier 80 um channel and the sequencer RTL
-before commit 3ab9310, and the committed flow's own top run (tq-9) has no sign-off run yet. RTL
+The cluster's run ends SIGNOFF OPEN with every miss on the pending list, also when repeated on the
+current RTL (cluster-r20b). The top's run of tq-7 ended SIGNOFF FAIL because its misses were listed
+after it ran; they are all in `signoff/pending` now. tq-7 was built with the earlier 80 um channel
+and the sequencer RTL before commit 3ab9310, and the committed flow's own top run (tq-10) has no
+sign-off run yet. RTL
 freeze is declared at commit 3a0459d: coverage runs in CI, and every later RTL change names the
-report, review finding or failing test that calls for it (commit 3ab9310 names flat placed timing).
+report, review finding or failing test that calls for it (commits 3ab9310 and de98d69 name flat placed
+timing of the sequencer's stream reservation, -2.303 ns on tq-7 and -2.049 ns on tq-9).
 
 ## Targets and results
 
@@ -46,12 +49,12 @@ clock tree is with the built tree and estimated wires.
 | Testbench | every run passes | 12 of 12 runs pass | signoff bench, commit 3a0459d |
 | Coverage | 90% of lines and branches | top 99.0% lines, 97.5% branches (RAM reads answered at the bridge); cluster 100% and 100% (commit 57c775f) | signoff coverage, top on the commit that answers RAM reads at the bridge |
 | Mutants | 85% of 30, 70% of 20 in control logic | top 27 of 30, control 19 of 20; cluster 28 of 30, control 19 of 20 (commit 57c775f) | signoff mutants, top on the commit that answers RAM reads at the bridge; survivors under *Known weaknesses* |
-| Core clock, cluster | 80 MHz (12.5 ns) | routed, in sign-off: setup -1.571 ns at ss (272 endpoints, cw_in[62] to u_decode), output budget -0.837 ns; hold -0.026 ns at ff without the routing ECO, which stopped again with DRT-1231 | cluster-r20, flow of commit 4cde840 |
+| Core clock, cluster | 80 MHz (12.5 ns) | after the tree: WNS -0.05 ns, hold -0.02 ns (cluster-r18); routed, in sign-off: setup -1.571 ns at ss (272 endpoints, cw_in[62] to u_decode), output budget -0.837 ns; hold -0.026 ns at ff without the routing ECO, which stopped again with DRT-1231 | cluster-r18; cluster-r20, flow of commit 4cde840, sign-off repeated as cluster-r20b on commit 6117604 |
 | Cluster routing | met1 to met4 at a 50% start | global route without overflow; detailed routing stopped after fourteen passes at 1,893 violations (54,357 after the first, 8,855 after the eighth); 1,809 router markers and 401 net shorts in sign-off | cluster-r20, flow of commit 4cde840 |
-| Core and fabric clocks, top | 12.5 ns and 20 ns | routed, in sign-off: core_clk setup -1.584 ns at ss in func (66 endpoints, register bank into the sequencer's stream reservation), shift hold -0.404 ns on one scan input; flat timing of both levels: core_clk WNS -1.584 ns, TNS -618.3 ns, hold -0.145 ns at ff (26 endpoints), fab_clk +2.511 ns; placed with ideal clocks: -2.049 ns (tq-9, sequencer only) | tq-7 with cluster-r20; tq-9 placed |
-| Top routing | met1 to met5 | tq-7: global route 8,455 overflow, detailed routing stopped after fifteen passes at 2,982 violations; 3,040 router markers in sign-off. tq-9 (120 um channel): global route 144 overflow, 1,186 violations after twelve passes, still routing | tq-7 and tq-9 |
+| Core and fabric clocks, top | 12.5 ns and 20 ns | after the tree, flat with cluster-r20 after its tree (estimated wires, ss, func): core_clk +0.009 ns, fab_clk +3.807 ns, hold +0.057 ns (tq-10); placed before any timing repair: -2.904 ns (tq-10, sequencer, smallest cells). Routed, in sign-off: core_clk setup -1.584 ns at ss in func (66 endpoints, register bank into the sequencer's stream reservation), shift hold -0.404 ns on one scan input; flat timing of both levels: core_clk WNS -1.584 ns, TNS -618.3 ns, hold -0.145 ns at ff (26 endpoints), fab_clk +2.511 ns (tq-7) | tq-10 (commit de98d69) after the tree; tq-7 with cluster-r20 routed |
+| Top routing | met1 to met5 | tq-7: global route 8,455 overflow, detailed routing stopped after fifteen passes at 2,982 violations; 3,040 router markers in sign-off. tq-9 (120 um channel): global route 144 overflow. tq-10: global route 41 overflow; detailed route 1,757 violations after eleven of fifteen passes, still running when this was written | tq-7, tq-9 and tq-10 |
 | Top clock tree | equal arrival at the four cluster pins | flat timing at ss: cluster pins within 6 ps (2.742 to 2.748 ns); top core flops mean 6.435 ns against the cluster flops' 6.20 ns, skew 2.029 ns over all core flops; own clock report passes (+0.150 ns at ss) | flat timing and own checks of tq-7 and cluster-r20 |
-| Control-word latency | four cycles to the farthest cluster | four cycles at every cluster | own checks, commit 34c6810 |
+| Control-word latency | four cycles to the farthest cluster; no stage over 1.3 mm | four cycles at every cluster; stages: SRAM read 733.9 um, distribution 2,216.0 um to u_cluster3's copy (over 1.3 mm, DR-25, +7.5 ns of setup slack), entry 759.8 um | own checks, commit 34c6810 (cycles); own check cw_stages on tq-10 after the tree |
 | Crossing bus | exactly two fabric cycles | two cycles in every bench run; two flops per bit in the netlist; 2 of 136 bits have a stage more than 100 um from its edge (103.8 um) | bench and own checks on tq-7 |
 | Bus hop | one cycle across each channel | flat timing at ss: -0.124, -0.237 and -0.131 ns across the three channels; hold met | flat timing of tq-7 and cluster-r20 |
 | Cluster size | about 16,000 cells, 1:1.5, 50% start | 27,649 cells; 921.6 x 617.4 um at 50.3% with the scan flops; 316,730 um2 of cells after routing, 58.9% | cluster-r20, flow of commit 4cde840 |
