@@ -63,6 +63,11 @@ cluster-r20 after its tree (``scripts/flat_timing.sh``, estimated wires, ss, fun
     bus hop   setup +0.724, +0.622, +0.724 ns across the three channels, hold +2.2 ns or more
     control word: entry +5.103 ns or more, distribution +7.503 ns or more, SRAM read +3.088 ns
 
+On the worst hop (``u_cluster0`` register file to ``u_cluster1``'s ALU result), the launch half
+takes 3.788 ns from the register's clock pin to ``trk_out``, against the 4.2 ns that the cluster's
+8.3 ns output budget leaves, and the capture half 6.751 ns from ``trk_in`` to the result register;
+the capturing register is clocked 0.389 ns before the launching one.
+
 At ff the func mode misses hold by 0.078 ns on 8 endpoints, all scan inputs inside
 ``u_cluster2``, which the cluster's routing-stage repair had not yet seen in the tree database
 read here. Before the repair, at placement (3_place, ideal clocks), the same top misses by
@@ -164,7 +169,12 @@ Detailed route of tq-10
 
 Fifteen passes on 7 threads, violations after each pass::
 
-    54,028  26,530  24,812  10,149  6,200  4,487  3,557  3,220  2,995  2,401  1,757 (pass 11)
+    54,028  26,530  24,812  10,149  6,200  4,487  3,557  3,220  2,995  2,401  1,757  1,497
+    1,043 (pass 13)
 
-Passes 0 to 8 took about 45 minutes; pass 10 alone took 28 minutes, with the machine's load near
-one, as one worker held the last hard region.
+Passes 0 to 8 took about 45 minutes. Each later pass took longer (28, 38 and 48 minutes for passes
+11 to 13), with the machine's load near one, as one worker held the last hard regions. The run
+was still in its fourteenth pass when this record was written, so tq-10 has no GDS, no sign-off
+run, no flat timing of routed wires and no layout picture yet. Against tq-9 (1,186 after twelve
+passes) the route is no closer to converging, although global routing left 41 overflow instead of
+144.

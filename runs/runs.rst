@@ -511,12 +511,12 @@ last whole sign-off run of each level, as ``signoff run --record`` writes them.
    * - tq-10
      - top
      - de98d69
-     - detailed route (fifteen passes, 7 threads), running at the time of writing: 1,757 violations after eleven passes
+     - detailed route (fifteen passes, 7 threads), still running at the time of writing: 1,043 violations after thirteen passes
      - -2.904 placed (flat, ideal clocks, before repair); +0.009 flat after the tree with cluster-r20 after its tree (estimated wires, func, ss)
      - 
      - 
      - 41 (20 iterations)
-     - 1,757 router after eleven passes
+     - 1,043 router after thirteen passes
      -
      - `sequencer-and-tq10`_
 

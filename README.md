@@ -52,7 +52,7 @@ clock tree is with the built tree and estimated wires.
 | Core clock, cluster | 80 MHz (12.5 ns) | after the tree: WNS -0.05 ns, hold -0.02 ns (cluster-r18); routed, in sign-off: setup -1.571 ns at ss (272 endpoints, cw_in[62] to u_decode), output budget -0.837 ns; hold -0.026 ns at ff without the routing ECO, which stopped again with DRT-1231 | cluster-r18; cluster-r20, flow of commit 4cde840, sign-off repeated as cluster-r20b on commit 6117604 |
 | Cluster routing | met1 to met4 at a 50% start | global route without overflow; detailed routing stopped after fourteen passes at 1,893 violations (54,357 after the first, 8,855 after the eighth); 1,809 router markers and 401 net shorts in sign-off | cluster-r20, flow of commit 4cde840 |
 | Core and fabric clocks, top | 12.5 ns and 20 ns | after the tree, flat with cluster-r20 after its tree (estimated wires, ss, func): core_clk +0.009 ns, fab_clk +3.807 ns, hold +0.057 ns (tq-10); placed before any timing repair: -2.904 ns (tq-10, sequencer, smallest cells). Routed, in sign-off: core_clk setup -1.584 ns at ss in func (66 endpoints, register bank into the sequencer's stream reservation), shift hold -0.404 ns on one scan input; flat timing of both levels: core_clk WNS -1.584 ns, TNS -618.3 ns, hold -0.145 ns at ff (26 endpoints), fab_clk +2.511 ns (tq-7) | tq-10 (commit de98d69) after the tree; tq-7 with cluster-r20 routed |
-| Top routing | met1 to met5 | tq-7: global route 8,455 overflow, detailed routing stopped after fifteen passes at 2,982 violations; 3,040 router markers in sign-off. tq-9 (120 um channel): global route 144 overflow. tq-10: global route 41 overflow; detailed route 1,757 violations after eleven of fifteen passes, still running when this was written | tq-7, tq-9 and tq-10 |
+| Top routing | met1 to met5 | tq-7: global route 8,455 overflow, detailed routing stopped after fifteen passes at 2,982 violations; 3,040 router markers in sign-off. tq-9 (120 um channel): global route 144 overflow. tq-10: global route 41 overflow; detailed route 1,043 violations after thirteen of fifteen passes (3 h 10 min on 7 threads), still running when this was written | tq-7, tq-9 and tq-10 |
 | Top clock tree | equal arrival at the four cluster pins | flat timing at ss: cluster pins within 6 ps (2.742 to 2.748 ns); top core flops mean 6.435 ns against the cluster flops' 6.20 ns, skew 2.029 ns over all core flops; own clock report passes (+0.150 ns at ss) | flat timing and own checks of tq-7 and cluster-r20 |
 | Control-word latency | four cycles to the farthest cluster; no stage over 1.3 mm | four cycles at every cluster; stages: SRAM read 733.9 um, distribution 2,216.0 um to u_cluster3's copy (over 1.3 mm, DR-25, +7.5 ns of setup slack), entry 759.8 um | own checks, commit 34c6810 (cycles); own check cw_stages on tq-10 after the tree |
 | Crossing bus | exactly two fabric cycles | two cycles in every bench run; two flops per bit in the netlist; 2 of 136 bits have a stage more than 100 um from its edge (103.8 um) | bench and own checks on tq-7 |
@@ -64,12 +64,18 @@ clock tree is with the built tree and estimated wires.
 
 ## Known weaknesses
 
-- Mutants that survive in the top's draw: a lost reset of the register bank's stop flag, a lost
-  reset of a cluster register file's entry load, a stuck address bit in a RAM unit's compare for
-  its own word 0, and (control logic) an inverted armed flag in the AHB-Lite bridge. The stuck bit
-  cannot be seen at any port, because unit word 2 is answered by the register bank and never
-  reaches a unit. A lost reset shows only where no legal reset clears the flop. No bench run has
-  been written for these yet.
+- Mutants that survive: in the top's draw (27 of 30, control 19 of 20) a lost reset of the register
+  bank's stop flag, a lost reset of a cluster register file's entry load, a stuck address bit in a
+  RAM unit's compare for its own word 0, and (control logic) an inverted armed flag in the AHB-Lite
+  bridge; in the cluster's draw (28 of 30, control 19 of 20) lost resets of the write context's load
+  and of the decoder's valid flag, and a stuck write enable in the east switch's lookahead. No test
+  kills them, and none is expected to. Each was applied by hand to a scratch copy of the RTL and
+  run against the original in its worst legal case (a reset in the cycle after the flop was set, a
+  fabric reset with a request pending, a switch write while stopped): the port traces and the RAM
+  contents were the same. The clusters' reset comes two core edges after `core_rst_n`, by which
+  time the asynchronously cleared control words have cleared those flops, unit word 2 never
+  reaches a RAM unit, and configuration writes are refused while a word is in flight. Only a
+  reset shorter than one core cycle or scan mode would show them, which the interface rules out.
 - The bus-run reset check depends on the ratio of the two clocks.
 - The cluster views are now extracted at each corner's rules, but the top's registers still spread
   from 5.73 to 7.64 ns at ss in flat timing (tq-7), and the top's flops from u_cluster3 into u_io
