@@ -257,7 +257,6 @@ proc move_group { name box insts } {
   puts [format "  %-16s %5d cells, %5d moved as one group by (%.0f %.0f) um at scale %.2f, %d pushed, peak bin %.0f%% at (%d %d)" \
     $name [llength $insts] [llength $group] [expr { $shift_x / double($dbu) }] [expr { $shift_y / double($dbu) }] \
     $scale $pushed [expr { 100 * $peak }] {*}$peak_bin]
-  relieve_piles $name $box $insts
 }
 
 # Free area of a square bin, less the macros and hard blockages over it
@@ -272,101 +271,6 @@ proc free_area { x y size } {
     }
   }
   return $free
-}
-
-# Spread the cells of a moved group out of the bins that it overfills
-# A group's cells that land on a macro are pushed to its nearest side, and the outliers beyond the
-# group's outline are clamped to the box edge, so a moved group can still pile up. In tq-10,
-# ram_unit0 moved west by 217 um put its cells from beside the SRAM onto the SRAM's south edge at
-# 88% in 50 um squares, which the legalizer left at up to 99%. Detailed routing left 1,278 of
-# its 1,757 violations after ten passes in the 200 um by 100 um square there, and the last tenth
-# of each later pass took up to 31 minutes on one thread. Each cell of a bin above the target, in
-# 25 um squares, goes to the nearest square of the box that still has room, and the loads follow
-# every move. In tq-11 this spread 583 cells, and the legalized peak in 50 um by 25 um squares
-# there fell from 99% to 71%.
-proc relieve_piles { name box insts { target 0.6 } } {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set bin [expr { 25 * $dbu }]
-  lassign $box x0 y0 x1 y1
-  set bx0 [expr { $x0 / $bin }]
-  set by0 [expr { $y0 / $bin }]
-  set bx1 [expr { ($x1 - 1) / $bin }]
-  set by1 [expr { ($y1 - 1) / $bin }]
-  array set load {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if { [$master isBlock] } {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    set key "[expr { $x / $bin }],[expr { $y / $bin }]"
-    set load($key) [expr { ([info exists load($key)] ? $load($key) : 0.0) + double([$master getWidth]) * [$master getHeight] }]
-  }
-  array set room {}
-  for { set bx $bx0 } { $bx <= $bx1 } { incr bx } {
-    for { set by $by0 } { $by <= $by1 } { incr by } {
-      set free [free_area [expr { $bx * $bin }] [expr { $by * $bin }] $bin]
-      if { $free >= 0.5 * $bin * $bin } {
-        set room($bx,$by) [expr { $target * $free }]
-      }
-    }
-  }
-  set peak_before 0.0
-  foreach key [array names room] {
-    if { [info exists load($key)] } {
-      set peak_before [expr { max($peak_before, $load($key) / $room($key) * $target) }]
-    }
-  }
-  set moved 0
-  set unplaced 0
-  foreach inst $insts {
-    set master [$inst getMaster]
-    lassign [$inst getLocation] x y
-    set key "[expr { $x / $bin }],[expr { $y / $bin }]"
-    if { ![info exists room($key)] || ![info exists load($key)] || $load($key) <= $room($key) } {
-      continue
-    }
-    set area [expr { double([$master getWidth]) * [$master getHeight] }]
-    lassign [split $key ,] cx cy
-    set found {}
-    for { set radius 1 } { $radius <= 40 && $found eq "" } { incr radius } {
-      set best_distance {}
-      for { set dx -$radius } { $dx <= $radius } { incr dx } {
-        set rest [expr { $radius - abs($dx) }]
-        foreach dy [lsort -unique [list -$rest $rest]] {
-          set candidate "[expr { $cx + $dx }],[expr { $cy + $dy }]"
-          if { [info exists room($candidate)] && ([info exists load($candidate)] ? $load($candidate) : 0.0) + $area <= $room($candidate) } {
-            set found $candidate
-            break
-          }
-        }
-        if { $found ne "" } {
-          break
-        }
-      }
-    }
-    if { $found eq "" } {
-      incr unplaced
-      continue
-    }
-    lassign [split $found ,] nx ny
-    set offset [expr { ($moved * 7919) % ($bin - [$master getWidth]) }]
-    set new_x [expr { min(max($nx * $bin + $offset, $x0), $x1 - [$master getWidth]) }]
-    set new_y [expr { min(max($ny * $bin + ($moved * 4973) % ($bin - [$master getHeight]), $y0), $y1 - [$master getHeight]) }]
-    $inst setLocation {*}[clear_of_macros $new_x $new_y [$master getWidth] [$master getHeight] $box]
-    set load($key) [expr { $load($key) - $area }]
-    set load($found) [expr { ([info exists load($found)] ? $load($found) : 0.0) + $area }]
-    incr moved
-  }
-  set peak_after 0.0
-  foreach key [array names room] {
-    if { [info exists load($key)] } {
-      set peak_after [expr { max($peak_after, $load($key) / $room($key) * $target) }]
-    }
-  }
-  puts [format "  %-16s %5d cells spread out of full 25 um squares, %d found no room, peak %.0f%% before and %.0f%% after" \
-    $name $moved $unplaced [expr { 100 * $peak_before }] [expr { 100 * $peak_after }]]
 }
 
 # Collect the free standard cells whose names match a pattern
