@@ -117,11 +117,15 @@ export GRT_LAYER_ADJUSTMENTS = met1 0.25 met2 0.25 met3 0.1 met4 0.1 met5 0.1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # Detailed routing
-# The router stops after fifteen passes, so that the top reaches GDS with its remaining violations
+# The router stops after ten passes, so that the top reaches GDS with its remaining violations
 # counted, and antennas are repaired in the global route only. Six passes left 11,861 violations
-# (tq-6), and a trial of twelve still 8,292 after eleven.
+# (tq-6). From the global route of tq-10, ten passes took 1 h 30 min on 7 threads and left 2,401
+# (tq-10b). In the longer attempt each later pass took 28 to 50 minutes, the last tenth of it on
+# one thread, for 1,757, 1,497 and 1,043 after the eleventh to the thirteenth, and 1,278 of the
+# 1,757 lay in one 200 x 100 um square over ram_unit0, whose cells the placement hook piles
+# against its SRAM. Fifteen passes left no time for sign-off in one session.
 export DECAP_TARGET_FF = 20000
-export DETAILED_ROUTE_END_ITERATION = 14
+export DETAILED_ROUTE_END_ITERATION = 9
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Antenna repair is left out at the top: in tq-4 the incremental reroute after 5,298 diodes ran
 # over an hour in the router's congestion update and was stopped. With the 120 um channel, global
