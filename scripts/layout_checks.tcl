@@ -548,11 +548,12 @@ proc launches_of { iterm } {
 }
 
 if { "cw_stages" in $checks } {
+  # Its own names, since the checks share the global scope and channel_wires keeps a scalar longest
   set limit [expr { [setting CW_STAGE_UM 1300] * $dbu }]
-  array set longest {}
+  array set stage_longest {}
   array set counted {}
   foreach stage {read distribution entry} {
-    set longest($stage) [list -1 ""]
+    set stage_longest($stage) [list -1 ""]
     set counted($stage) 0
   }
   # Gather the capture points of each stage
@@ -593,14 +594,14 @@ if { "cw_stages" in $checks } {
       lassign [centre_of $launch] x0 y0
       set length [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
       incr counted($stage)
-      if { $length > [lindex $longest($stage) 0] } {
-        set longest($stage) [list $length "[[$launch getInst] getName] to [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if { $length > [lindex $stage_longest($stage) 0] } {
+        set stage_longest($stage) [list $length "[[$launch getInst] getName] to [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
       }
     }
   }
   set over {}
   foreach stage {read distribution entry} {
-    lassign $longest($stage) length pair
+    lassign $stage_longest($stage) length pair
     if { $counted($stage) == 0 } {
       lappend over "no $stage stage found"
       continue
@@ -614,8 +615,8 @@ if { "cw_stages" in $checks } {
     report FAIL cw_stages "over [microns $limit] um or missing: [join $over {; }]"
   } else {
     report PASS cw_stages [format "every control-word stage within %.0f um (read %.1f, distribution %.1f, entry %.1f um)" \
-      [microns $limit] [microns [lindex $longest(read) 0]] [microns [lindex $longest(distribution) 0]] \
-      [microns [lindex $longest(entry) 0]]]
+      [microns $limit] [microns [lindex $stage_longest(read) 0]] [microns [lindex $stage_longest(distribution) 0]] \
+      [microns [lindex $stage_longest(entry) 0]]]
   }
 }
 
