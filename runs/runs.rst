@@ -511,14 +511,36 @@ last whole sign-off run of each level, as ``signoff run --record`` writes them.
    * - tq-10
      - top
      - de98d69
-     - detailed route (fifteen passes, 7 threads), still running at the time of writing: 1,043 violations after thirteen passes
+     - detailed route (fifteen passes), stopped in both attempts: 1,043 violations after thirteen passes (7 threads), and 953 after fourteen (8 threads, the same counts up to the eleventh pass), stopped in its last pass for the sign-off of tq-10b
      - -2.904 placed (flat, ideal clocks, before repair); +0.009 flat after the tree with cluster-r20 after its tree (estimated wires, func, ss)
      - 
      - 
      - 41 (20 iterations)
-     - 1,043 router after thirteen passes
+     - 953 router after fourteen passes
      -
-     - `sequencer-and-tq10`_
+     - `sequencer-and-tq10`_, `routed-tq10b`_
+   * - tq-10b
+     - top
+     - de98d69 (flow of commit 4e0acf7)
+     - GDS and whole sign-off (SIGNOFF FAIL on the record row only, then repeated with the pending list updated as tq-10b-2: SIGNOFF OPEN, 22 passed); tq-10's global route, ten detailed-route passes (1 h 30 min, 7 threads)
+     - -0.785 in sign-off (func, ss, u_ramunit0 address generator); flat with cluster-r20b: -1.390 (inside u_cluster1), hop -0.137, -0.260 and -0.133
+     - -13.93 in sign-off; -592.4 flat
+     - +0.003 in sign-off; flat +0.024 at ff
+     - 41 (20 iterations)
+     - 2,401 router; 2,212 markers, 587 net shorts, 1,160 deck DRC, 68 LVS shorts, 2,351 antenna nets in sign-off
+     - 354,494 in sign-off; 442,934 with fill and decap
+     - `routed-tq10b`_
+   * - tq-11
+     - top
+     - de98d69 (flow of commit 597dfe3, reverted in c7b9d1c)
+     - global route, stopped: the spreading of ram_unit0's piled cells made the square over it overflow
+     - -1.76 after the tree (flow's constraints)
+     - 
+     - 
+     - 1,456 after fifteen iterations (tq-10: 76)
+     -
+     -
+     - `routed-tq10b`_
 
 .. _cluster-synthesis: 2026-12-21-cluster-synthesis.rst
 .. _cluster-placement: 2026-12-21-cluster-placement.rst
@@ -535,3 +557,4 @@ last whole sign-off run of each level, as ``signoff run --record`` writes them.
 .. _routed-top: 2026-12-22-routed-top.rst
 .. _top-channel: 2026-12-23-top-channel.rst
 .. _sequencer-and-tq10: 2026-12-23-sequencer-and-tq10.rst
+.. _routed-tq10b: 2026-12-23-routed-tq10b.rst

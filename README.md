@@ -9,17 +9,16 @@ units with one 512x32 SRAM each (in-place accumulation), the capture logic of th
 two asynchronous stream FIFOs, an AHB-Lite configuration port and the two register stages of the fabric's
 136-bit crossing bus.
 
-![Routed top of run tq-7: the ADC and the control SRAMs 700 um apart in the south band, the four clusters, the RAM-unit band, the four 512x32 SRAMs and the crossing-bus and fabric bands, rows filled](runs/pictures/top_routed_tq7.png)
+![Routed top of run tq-10b: the ADC and the control SRAMs 700 um apart in the south band, the four clusters, the RAM-unit band, the four 512x32 SRAMs and the crossing-bus and fabric bands, rows filled](runs/pictures/top_routed_tq10b.png)
 
-The picture shows the routed top of run tq-7 (3,996.4 x 1,998.2 um, drawn with `make picture-top`
+The picture shows the routed top of run tq-10b (3,996.4 x 1,998.2 um, drawn with `make picture-top`
 from its final database; filler and decap cells cover the rows): the ADC and the two control SRAMs,
 700 um apart with the sequencer and the register bank between them, in the south band, the four
 clusters with their 30 um channels, the RAM-unit band, the four 512x32 SRAMs, and the crossing-bus
-and fabric bands along the north edge. Its detailed route stopped after fifteen passes with 2,982
-violations, over and beside the control SRAMs. The committed flow widens the channel below the
-cluster row from 80 to 120 um, which took global routing from 8,455 to 144 overflow (tq-9), and to
-41 with the sequencer and constraint changes of commit de98d69 (tq-10, whose detailed route had not
-finished when this was written).
+and fabric bands along the north edge. tq-10b is the global route of tq-10 (flow of commit de98d69,
+41 overflow) with the ten detailed-route passes of commit 4e0acf7, which left 2,401 violations,
+most of them in one 200 x 100 um square over ram_unit0, where the placement hook piles the unit's
+cells against its SRAM.
 
 ![Routed cluster of run cluster-r20: 921.6 x 617.4 um, met1 to met4, tracks entering west and leaving east](runs/pictures/cluster_routed_r20.png)
 
@@ -28,12 +27,12 @@ The second picture shows the routed cluster of run cluster-r20 (921.6 x 617.4 um
 still holds 1,893 violations in the middle of the block.
 
 The design is **not signed off**, and no level has yet passed a whole `signoff` run. Both levels have a
-routed GDS and have been through whole runs in both modes at every corner (cluster-r20 and tq-7).
-The cluster's run ends SIGNOFF OPEN with every miss on the pending list, also when repeated on the
-current RTL (cluster-r20b). The top's run of tq-7 ended SIGNOFF FAIL because its misses were listed
-after it ran; they are all in `signoff/pending` now. tq-7 was built with the earlier 80 um channel
-and the sequencer RTL before commit 3ab9310, and the committed flow's own top run (tq-10) has no
-sign-off run yet. RTL
+routed GDS and have been through whole runs in both modes at every corner: the cluster as
+cluster-r20, repeated on the current RTL as cluster-r20b, and the top as tq-10b (flow of commit
+4e0acf7, current RTL). Both end with every miss on the pending list: the cluster's run SIGNOFF
+OPEN, and the top's first run SIGNOFF FAIL only on the record row, which the run itself cleared
+by writing runs/signoff.csv; it was repeated with the list updated as tq-10b-2, which ends SIGNOFF OPEN
+(22 passed; routing, antenna, drc, lvs, slack, clocks, electrical and levels open). RTL
 freeze is declared at commit 3a0459d: coverage runs in CI, and every later RTL change names the
 report, review finding or failing test that calls for it (commits 3ab9310 and de98d69 name flat placed
 timing of the sequencer's stream reservation, -2.303 ns on tq-7 and -2.049 ns on tq-9).
@@ -51,16 +50,16 @@ clock tree is with the built tree and estimated wires.
 | Mutants | 85% of 30, 70% of 20 in control logic | top 27 of 30, control 19 of 20; cluster 28 of 30, control 19 of 20 (commit 57c775f) | signoff mutants, top on the commit that answers RAM reads at the bridge; survivors under *Known weaknesses* |
 | Core clock, cluster | 80 MHz (12.5 ns) | after the tree: WNS -0.05 ns, hold -0.02 ns (cluster-r18); routed, in sign-off: setup -1.571 ns at ss (272 endpoints, cw_in[62] to u_decode), output budget -0.837 ns; hold -0.026 ns at ff without the routing ECO, which stopped again with DRT-1231 | cluster-r18; cluster-r20, flow of commit 4cde840, sign-off repeated as cluster-r20b on commit 6117604 |
 | Cluster routing | met1 to met4 at a 50% start | global route without overflow; detailed routing stopped after fourteen passes at 1,893 violations (54,357 after the first, 8,855 after the eighth); 1,809 router markers and 401 net shorts in sign-off | cluster-r20, flow of commit 4cde840 |
-| Core and fabric clocks, top | 12.5 ns and 20 ns | after the tree, flat with cluster-r20 after its tree (estimated wires, ss, func): core_clk +0.009 ns, fab_clk +3.807 ns, hold +0.057 ns (tq-10); placed before any timing repair: -2.904 ns (tq-10, sequencer, smallest cells). Routed, in sign-off: core_clk setup -1.584 ns at ss in func (66 endpoints, register bank into the sequencer's stream reservation), shift hold -0.404 ns on one scan input; flat timing of both levels: core_clk WNS -1.584 ns, TNS -618.3 ns, hold -0.145 ns at ff (26 endpoints), fab_clk +2.511 ns (tq-7) | tq-10 (commit de98d69) after the tree; tq-7 with cluster-r20 routed |
-| Top routing | met1 to met5 | tq-7: global route 8,455 overflow, detailed routing stopped after fifteen passes at 2,982 violations; 3,040 router markers in sign-off. tq-9 (120 um channel): global route 144 overflow. tq-10: global route 41 overflow; detailed route 1,043 violations after thirteen of fifteen passes (3 h 10 min on 7 threads), still running when this was written | tq-7, tq-9 and tq-10 |
-| Top clock tree | equal arrival at the four cluster pins | flat timing at ss: cluster pins within 6 ps (2.742 to 2.748 ns); top core flops mean 6.435 ns against the cluster flops' 6.20 ns, skew 2.029 ns over all core flops; own clock report passes (+0.150 ns at ss) | flat timing and own checks of tq-7 and cluster-r20 |
-| Control-word latency | four cycles to the farthest cluster; no stage over 1.3 mm | four cycles at every cluster; stages: SRAM read 733.9 um, distribution 2,216.0 um to u_cluster3's copy (over 1.3 mm, DR-25, +7.5 ns of setup slack), entry 759.8 um | own checks, commit 34c6810 (cycles); own check cw_stages on tq-10 after the tree |
-| Crossing bus | exactly two fabric cycles | two cycles in every bench run; two flops per bit in the netlist; 2 of 136 bits have a stage more than 100 um from its edge (103.8 um) | bench and own checks on tq-7 |
-| Bus hop | one cycle across each channel | flat timing at ss: -0.124, -0.237 and -0.131 ns across the three channels; hold met | flat timing of tq-7 and cluster-r20 |
+| Core and fabric clocks, top | 12.5 ns and 20 ns | after the tree, flat with cluster-r20 after its tree (estimated wires, ss, func): core_clk +0.009 ns, fab_clk +3.807 ns, hold +0.057 ns (tq-10); placed before any timing repair: -2.904 ns (tq-10, sequencer, smallest cells). Routed, in sign-off: core_clk setup -0.785 ns at ss in func (39 endpoints, TNS -13.93 ns, in ram_unit0's address generator, whose wires detour through the unconverged square), hold +0.003 ns; flat timing of both levels: core_clk WNS -1.390 ns, TNS -592.4 ns over 990 endpoints (inside u_cluster1, the cluster's own miss), hold met at ss and ff in func and shift (+0.024 ns at ff), fab_clk +2.964 ns | tq-10 (commit de98d69) after the tree; tq-10b with cluster-r20b routed |
+| Top routing | met1 to met5 | tq-10: global route 41 overflow; ten detailed-route passes left 2,401 violations (tq-10b, 1 h 30 min on 7 threads), a longer attempt 953 after fourteen passes (stopped); 2,212 router markers and 587 net shorts in sign-off, mostly over ram_unit0. tq-7 (80 um channel): 8,455 overflow | tq-10 and tq-10b, flow of commit 4e0acf7 |
+| Top clock tree | equal arrival at the four cluster pins | flat timing at ss: cluster pins within 38 ps (2.683 to 2.721 ns); top core flops mean 6.147 ns against the cluster flops' 6.137 to 6.176 ns, skew 1.227 ns over all 16,882 core flops, fab_clk 0.487 ns; own clock report passes (-0.081 ns at ss, +0.055 ns at ff) | flat timing and own checks of tq-10b and cluster-r20b |
+| Control-word latency | four cycles to the farthest cluster; no stage over 1.3 mm | four cycles at every cluster; stages: SRAM read 733.9 um, distribution 2,216.0 um to u_cluster3's copy (over 1.3 mm, DR-25, +7.5 ns of setup slack), entry 759.8 um | own checks, commit 34c6810 (cycles); own check cw_stages on tq-10b (the same placement as tq-10) |
+| Crossing bus | exactly two fabric cycles | two cycles in every bench run; two flops per bit in the netlist; 2 of 136 bits have a stage more than 100 um from its edge (103.8 um) | bench; own checks on tq-10b |
+| Bus hop | one cycle across each channel | flat timing at ss: -0.137, -0.260 and -0.133 ns across the three channels (g_alu[2] result into the next cluster's g_mac[0] accumulator); hold +0.704 ns or more at ff | flat timing of tq-10b and cluster-r20b |
 | Cluster size | about 16,000 cells, 1:1.5, 50% start | 27,649 cells; 921.6 x 617.4 um at 50.3% with the scan flops; 316,730 um2 of cells after routing, 58.9% | cluster-r20, flow of commit 4cde840 |
-| Top size | about 17,000 cells, 2:1 | 22,542 cells at synthesis (tq-7); 3,996.4 x 1,998.2 um (2.00:1), core 7,851,961 um2, 357,160 um2 of cells, channels 29.7 um | tq-7 |
-| Static IR drop | 2.5% per rail (cluster 1.0%, top 1.5%) | cluster 0.010% (0.18 mV on VDD, fed at its met4 pins); top 0.57% (10.2 mV, fed at the east and west met5 pins); top power 204.6 mW | signoff ir and power, cluster-r20 and tq-7 |
-| DRC, LVS, antennas | clean | cluster: 620 deck DRC violations, 72 LVS shorts, 83 antenna nets; top: 1,111 deck DRC violations, 2 LVS shorts and 947 wires at macro edges, 2,312 antenna nets (repair off); all from the unconverged routes | signoff, cluster-r20 and tq-7 |
+| Top size | about 17,000 cells, 2:1 | 22,576 cells at synthesis; 3,996.4 x 1,998.2 um (2.00:1), die 7,985,450 um2, core 7,851,961 um2, 354,494 um2 of cells in sign-off, 55.9% of the core with the macros, channels 29.7 um | tq-10b |
+| Static IR drop | 2.5% per rail (cluster 1.0%, top 1.5%) | cluster 0.010% (0.18 mV on VDD, fed at its met4 pins); top 0.59% (10.6 mV, fed at the east and west met5 pins); top power 205.6 mW | signoff ir and power, cluster-r20 and tq-10b |
+| DRC, LVS, antennas | clean | cluster: 620 deck DRC violations, 72 LVS shorts, 83 antenna nets; top: 1,160 deck DRC violations, 68 LVS shorts, 2,351 antenna nets (repair off); all from the unconverged routes | signoff, cluster-r20 and tq-10b |
 
 ## Known weaknesses
 
@@ -77,18 +76,22 @@ clock tree is with the built tree and estimated wires.
   reaches a RAM unit, and configuration writes are refused while a word is in flight. Only a
   reset shorter than one core cycle or scan mode would show them, which the interface rules out.
 - The bus-run reset check depends on the ratio of the two clocks.
-- The cluster views are now extracted at each corner's rules, but the top's registers still spread
-  from 5.73 to 7.64 ns at ss in flat timing (tq-7), and the top's flops from u_cluster3 into u_io
-  miss hold at ff by 0.145 ns.
+- The cluster views are extracted at each corner's rules, but the top's core registers still
+  spread from 5.70 to 6.78 ns at ss in flat timing (tq-10b), and all core registers by 1.227 ns.
+- The top's placement hook moves ram_unit0 west as one group and piles its cells against the
+  SRAM's south edge (up to 99% in 50 x 25 um squares); most of the top's routing, DRC and LVS
+  misses lie there. Spreading them within the same box (tq-11) made global routing overflow there.
 - The routing ECO stops with DRT-1231 on one flop's RESET_B pin, and is off in the cluster's flow,
   so the cluster's hold misses at ff (0.026 ns) are not repaired.
 - The top's antenna repair is off: its incremental reroute after the diodes does not finish, even
   with 144 overflow (tq-9).
-- Hold buffers put in after the top's tree can drive long nets, which then break the slew limit
-  (8.7 ns behind one in the register bank, tq-7).
+- Hold buffers and scan connections put in before routing can drive long nets, which then break
+  the slew limit (4.81 ns at u_cluster3/scan_in[0] at ss, tq-10b).
 - `fab_rst_n` must be released in step with `fab_clk` (DR-33); the constraints bound it only by its
   12.5 ns maximum delay.
-- The sequencer's stream reservation still misses setup by about 1.6 to 2.0 ns at ss.
+- The sequencer's stream reservation still misses setup at ss in sign-off (tq-10b): out_reserved
+  by 0.686 ns, out_free_q by 0.659 ns and in_reserved by 0.636 ns; the stream FIFO's read side
+  (rd_bin, rd_gray, u_io in_q) misses by up to 0.509 ns.
 - DR-27 and DR-31 of the design review are open in the interface.
 - The routing ECO repairs hold only, not setup (see signoff/pending).
 
