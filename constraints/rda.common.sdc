@@ -31,12 +31,13 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 # Skip hold from fabric to core, since the capture edge has no fixed phase to the launch.
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 
-# Asynchronous resets
-# Both resets are asserted without a clock and released through synchronizers in both
-# domains, so the raw pins take a bound of one core period in place of a clocked budget.
-set_max_delay 12.5 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
-# Skip hold on the raw resets, which have no fixed phase to either clock.
-set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
+# Core reset
+# core_rst_n is asserted without a clock and reaches only synchronizers in both domains, so
+# the raw pin takes a bound of one core period in place of a clocked budget. fab_rst_n is
+# timed in the mode constraints.
+set_max_delay 12.5 -ignore_clock_latency -from [get_ports core_rst_n]
+# Skip hold on the raw core reset, which has no fixed phase to either clock.
+set_false_path -hold -from [get_ports core_rst_n]
 
 # Drive every digital input
 # The ADC's analog inputs come straight from the analog pads and take no driving cell.

@@ -28,7 +28,8 @@ source [file join $constraints rda.budgets.sdc]
 
 # Raw resets
 # Tie each raw reset to its own clock edge, so that the flow sees the bound of the common
-# constraints as a constrained path. Sign-off reads the bound alone.
+# constraints on core_rst_n as a constrained path and repairs removal on fab_rst_n, which the
+# functional constraints time against fab_clk.
 set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
 set_input_delay -clock fab_clk 0.0 [get_ports fab_rst_n]
 

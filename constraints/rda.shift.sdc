@@ -24,6 +24,13 @@ set_case_analysis 1 [get_ports {scan_en scan_mode}]
 
 source [file join [file dirname [info script]] rda.budgets.sdc]
 
+# Fabric reset
+# scan_mode releases every fabric flop straight from fab_rst_n, which the tester holds high while
+# the chains shift, so the raw pin keeps a bound of one core period in place of a clocked budget.
+set_max_delay 12.5 -ignore_clock_latency -from [get_ports fab_rst_n]
+# Skip hold on the raw fabric reset, which has no fixed phase to either clock in this mode.
+set_false_path -hold -from [get_ports fab_rst_n]
+
 # Crossing bus at the shift budget
 set_input_delay {*}$fabric -max 10.0 [get_ports {xbus_in[*]}]
 set_output_delay {*}$fabric -max 10.0 [get_ports {xbus_out[*]}]

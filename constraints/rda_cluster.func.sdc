@@ -17,6 +17,12 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 source [file join [file dirname [info script]] rda_cluster.budgets.sdc]
 
+# Hold the chain ports to the core period
+# The scan inputs of the flops keep their setup arcs with scan_en low, so the shift budgets of
+# the chains would not fit the 12.5 ns period.
+set_input_delay {*}$core -max 10.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 10.0 [get_ports {scan_out[*]}]
+
 # Scan enables
 set_input_delay {*}$core -max 10.0 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_en scan_mode}]

@@ -21,3 +21,7 @@ set_input_delay {*}$core -max 10.0 [all_inputs -no_clocks]
 set_input_delay {*}$core -min 0.0 [all_inputs -no_clocks]
 set_output_delay {*}$core -max 10.0 [all_outputs]
 set_output_delay {*}$core -min 0.0 [all_outputs]
+
+# Chain budgets from the top's routed chain wires
+set_input_delay {*}$core -max 12.1 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 17.7 [get_ports {scan_out[*]}]

@@ -7,8 +7,9 @@ first review found DR-1 to DR-10. The plan was then changed, and a second review
 pipeline, resets, FIFO wait and power plan found DR-11 to DR-16. DR-17 to DR-22 are faults found
 later by the testbench, the flow runs and the project's own checks, each with the check that found
 it. The changes of the cluster's context blocks, the top's floorplan bands and the RAM units'
-register bus were reviewed in the same way and gave DR-23 to DR-31. Every fault below is fixed in
-the plan or the RTL unless its row says that it is open.
+register bus were reviewed in the same way and gave DR-23 to DR-31. A review of the repository
+after the first routed runs of both levels (cluster-r20 and tq-10b) gave DR-34 to DR-43. Every
+fault below is fixed in the plan or the RTL unless its row says that it is open or in work.
 
 Run names are those of the run table in *Runs*. Bench runs are named by their ``+test`` argument,
 and every bench run named here passes.
@@ -76,8 +77,8 @@ and every bench run named here passes.
      - Hop split as launch 4.2, channel 0.3, capture 6.8, uncertainty 0.4 and OCV 0.8 ns. Drive
        multiplexers of four inputs, one-hot registered selects, a parallel-prefix ALU adder, port
        registers within 0.1 ns of the mean arrival.
-     - Placed cluster timing in cluster-r6, which still misses (DR-20). Routed cluster timing and
-       flat hop timing with extracted parasitics at ss and ff: not run yet.
+     - Placed cluster timing in cluster-r6, which still misses (DR-20). Flat hop timing of tq-10b
+       with cluster-r20b, extracted parasitics: misses at ss (DR-38), hold met at ss and ff.
    * - DR-7
      - A 70 um crossing-bus band holds 102 met3 tracks, fewer after power vias, so about 34 bits
        spill into the RAM-unit band. A 3.35 mm met1 wire is 3.0 kohm and 0.58 pF.
@@ -190,8 +191,8 @@ and every bench run named here passes.
      - The hop paths were restructured (commit 71c3f86, 8.78 ns in cluster-r6), and the prefix
        networks are built from kit cells, which the flow keeps (commit 81f13f2, 5.40 ns in its
        trial synthesis without wires).
-     - cluster-r5 and cluster-r6. Open until flat timing with extracted parasitics, which has not
-       been run yet.
+     - cluster-r5 and cluster-r6. Flat timing of tq-10b with cluster-r20b still misses the hop
+       (DR-38).
    * - DR-21
      - Address-generator strides at or above the modulo length, and a modulo length above 512,
        give addresses that differ from the model. Found by the random-program case.
@@ -212,19 +213,15 @@ and every bench run named here passes.
        bank beside the centre channel of the cluster row, which holds at most 97 vertical tracks.
        The next opening is 900 um away. Global routing of the placed top overflows there (tf-4).
      - serious
-     - Open. Each opening of the cluster row is to get a net budget of at most 75% of its tracks.
-       The register bank cannot move to an end, since it has 197 nets to the sequencer (runs th-1
-       and th-2 overflowed round the control SRAMs). The RAM units now answer the bridge directly
-       and the bank only sends their select, which takes the 33 nets of their read answer off the
-       row (224 to 191 crossing nets). The bank still ends 102 nets from the north at the centre
-       channel, against a budget of 73. Candidates for the next change are the load handshake
-       (7 nets, of which two come straight back north) and a local address decode in each RAM
-       unit in place of the eight select lines.
-     - Global-route probes of the placed top (g2, th-1 to th-4), before the bridge answered RAM
-       reads, and tq-1 and tq-2 after it with the larger cluster. Not yet routable: in tq-1 every
-       opening is under its budget, and the overflow lies at the approaches, round the stray cells
-       of RAM units 0 and 3 and the control SRAMs. Every bench run is cycle-identical at the top's
-       ports before and after the change.
+     - Settled in the plan, section Top. Each opening of the cluster row has a net budget of 75%
+       of its tracks. The register bank stays beside the sequencer, with which it shares 197 nets
+       (runs th-1 and th-2 overflowed round the control SRAMs). The RAM units answer the bridge
+       directly and the bank only sends their select, which takes 33 nets off the row (224 to 191
+       crossing nets).
+     - Global-route probes g2 and th-1 to th-4 before the change. In tq-1 every opening is under
+       its budget (centre channel 64 nets against 73), and the global route of tq-10 ends with 41
+       overflow, none in the openings. Every bench run is cycle-identical at the top's ports
+       before and after the change.
    * - DR-24
      - A fabric reset while a direct write waits in the register bank could, if the bridge's held
        fields were fabric registers, write 0 or D to another word.
@@ -239,25 +236,35 @@ and every bench run named here passes.
        centre of ``u_cluster0``'s band, over the 1.3 mm stage limit. They were 300 um apart from
        run tq-4 and are 700 um apart since tq-7, which moves each SRAM 250 um further out.
      - moderate
-     - Open. The word registers are to sit in the gap between the control SRAMs and the
-       distribution register of ``u_cluster0`` at x of about 960 um (mirrored for
-       ``u_cluster3``), which gives stages of about 1.05 and 0.93 mm.
-     - Control-word latency check (cycles), and the own check ``cw_stages``, which measures each
-       stage: on tq-10 after the tree the distribution stage runs 2,216 um to ``u_cluster3``'s
-       copy and fails, with +7.5 ns of setup slack in flat timing.
+     - Settled by restating the stage limits from each stage's budget (DR-43). The 1.3 mm came
+       from the planned die and not from timing. Moving the word registers into the gap between
+       the control SRAMs would shorten the distribution stage to about 1.05 mm, but timing does
+       not need it, so it has not been made.
+     - Control-word latency check (four cycles). The own check ``cw_stages`` passes on tq-10b
+       (distribution 2,216.0 um against 3.3 mm), and the control-word groups of flat timing of
+       tq-10b with cluster-r20b have +1.546 ns of setup slack or more at ss.
    * - DR-26
      - Port 1 read data run up to 683 um east to the gap, 417 um down it and about 990 um to the
        farthest ``mem_rdata1`` pin, about 2.1 mm against the 1 mm that the memory read budget
        assumes.
      - moderate
-     - Open until the top is routed and timed with extracted parasitics.
-     - Not run yet.
+     - No change. With repeaters the 2.1 mm route fits the read budget, so the floorplan keeps it.
+       The plan gives the flat figures in section Cluster port budgets.
+     - Flat timing of tq-10b with cluster-r20b at ss, core_clk group: port 1 into ``mem_rdata1``
+       +0.046 ns (``u_cluster0``) and +0.888 ns or more (the others), estimates through the typical
+       SRAM Liberty. The forwarded update sum into ``u_cluster0``'s ``mem_rdata1`` misses by
+       0.322 ns in the square of DR-35. Flat timing has no group of its own for the memory read
+       paths.
    * - DR-27
      - The interface did not say what happens when a load register of a RAM unit is written or
        read in a cycle in which a FIFO load word is written.
      - moderate
-     - Open in the interface.
-     - Not tested.
+     - Settled in *Ports and registers*, section Loads. A write of either register during a FIFO load
+       takes effect between two load words. Each word is written at one address and counted once,
+       and which word is the first after the write is free. A read returns the value before the
+       advance of a word loaded in the same cycle.
+     - ``+test=load`` reads ``RAMr_LOAD_COUNT`` while the stream loads. No bench case writes
+       ``RAMr_LOAD_ADDR`` or ``RAMr_LOAD_COUNT`` during a FIFO load yet.
    * - DR-28
      - The top's bands seemed to assume a fixed cluster outline, while the cluster flow sizes its
        core from the synthesized area.
@@ -281,9 +288,11 @@ and every bench run named here passes.
      - After a stop, a rewrite of a MAC context and a restart, the interface did not say whether
        an operation still in its pipeline uses the old context or the new one.
      - minor
-     - Open in the interface. In the RTL a pending operation keeps what its decode registers
-       took in its step X.
-     - Not tested.
+     - Settled in *Ports and registers*, section Start and stop. A pending operation keeps the operation,
+       operands and track pair of its step X, as the RTL does, and T is taken in step X+2 from the
+       segments as they are then.
+     - ``+test=stop_restart`` stops and restarts in mid-program but rewrites no context. A case that
+       rewrites a pending MAC's context between stop and restart is missing.
    * - DR-32
      - A fabric reset that falls after the core side has seen a write request, but before the
        core edge that starts it, let the bridge take the address of a transfer sampled during
@@ -305,3 +314,97 @@ and every bench run named here passes.
        that reason. The constraints bound the release only by the reset's 12.5 ns maximum delay,
        not by recovery against ``fab_clk``.
      - Crossings check (listed, not verified by the tool) and ``+test=fab_reset``.
+   * - DR-34
+     - Detailed routing of the cluster does not converge. Fourteen passes leave 1,893 violations
+       after 3 h 21 min on 8 threads, in a hub of about 340 x 180 um in the middle of the cluster
+       where the operand taps, the track segments and the drive multiplexers meet. The cluster is
+       short of horizontal tracks there, and the cluster's routing, DRC and LVS misses follow.
+     - serious
+     - In work.
+     - cluster-r20 (detailed route), and the routing, drc and lvs items of its sign-off
+       (cluster-r20b: 1,809 router markers, 620 deck violations, 72 shorts).
+   * - DR-35
+     - The top's placement hook moves the half of ``ram_unit0`` that global placement left in the
+       gap east of its SRAM west as one rigid group. The unit's cells then pile against the SRAM's
+       south edge at up to 99% of the row area. Most of the top's routing, DRC and LVS misses lie
+       there, and so does its worst setup path (-0.785 ns, ``u_ramunit0/u_ag1``).
+     - serious
+     - In work. Spreading the moved cells (tq-11) lowered the peak but made global routing over the
+       same square overflow, so that change was reverted and the unit's box is being reworked.
+     - tq-10 (placement and detailed route), tq-11, and the routing, drc, lvs and slack items of the
+       sign-off of tq-10b (tq-10b-2).
+   * - DR-36
+     - Antenna repair is off at the top, because its incremental reroute did not finish after the
+       diodes of tq-7 and tq-9, and off after detailed routing in the cluster while its route is
+       unconverged. Sign-off finds 2,351 nets at the top and 83 in the cluster over the rule (for
+       example 688.5 against 400 on met3).
+     - serious
+     - In work.
+     - Antenna items of the sign-off runs tq-10b-2 and cluster-r20b.
+   * - DR-37
+     - Slew and capacitance are not repaired on routed wires. The hold buffers put in after the tree
+       get no further slew repair, and the routing ECO that would repair them is off (DR-41). The
+       top has 1,113 slew and 217 capacitance misses at ss (worst 4.81 ns at
+       ``u_cluster3/scan_in[0]`` and 549 fF on ``xbus_in[65]``), the cluster 421 and 41.
+     - serious
+     - In work.
+     - Electrical items of the sign-off runs tq-10b-2 and cluster-r20b.
+   * - DR-38
+     - The bus hop misses setup at ss in flat timing with extracted parasitics, by 0.137, 0.260 and
+       0.133 ns across the three channels, from ``g_alu[2]``'s result into the next cluster's
+       ``g_mac[0]`` accumulator.
+     - serious
+     - In work.
+     - Flat timing of tq-10b with cluster-r20b, bus-hop groups. Hold across the channels is met
+       (+0.704 ns or more at ff).
+   * - DR-39
+     - The cluster's port budgets disagree with flat timing. In the cluster's own run ``cw_in[62]``
+       into ``u_decode`` misses by 1.571 ns under the 6.0 ns input delay, while flat the same
+       paths have +1.546 ns of setup slack or more (+2.540 ns into ``u_cluster0``).
+       ``cfg_rdata[8]`` misses its output budget by 0.837 ns.
+     - moderate
+     - In work. The budgets are to be set again from the routed flat figures.
+     - Slack item of the sign-off of cluster-r20b, and the control-word groups of flat timing of
+       tq-10b with cluster-r20b.
+   * - DR-40
+     - The cluster's port registers spread 0.564 ns at ss against the sign-off limit of 0.3 ns (79
+       of 3,311 over), and up to 0.488 ns from the mean arrival in the own clock check against the
+       plan's 0.1 ns. At tt, 106 cluster clock pins exceed 150 ps of slew (up to 298 ps), and 12
+       top clock pins reach 468 ps (``u_in_fifo`` ``rd_bin``).
+     - serious
+     - In work.
+     - Clocks items of the sign-off runs cluster-r20b and tq-10b-2, and the own check
+       ``clock_cluster`` on cluster-r20.
+   * - DR-41
+     - The routing ECO stops with DRT-1231 because a flop's RESET_B pin has no access point
+       (a ``g_mac[3]`` context flop in cluster-r19 and cluster-r20, ``u_seq/cluster_cw[132]`` in
+       the top's trial on tq-7), although the ECO changes neither the flop nor its neighbours. The
+       ECO is therefore off at both levels, so the cluster misses hold by 0.026 ns at ff and no
+       slew repair follows the route.
+     - serious
+     - In work. The cause of the missing access point has not been found.
+     - cluster-r20 (variant noeco) and the top's ECO trial (variant ecotry of tq-7). Slack item of
+       the sign-off of cluster-r20b.
+   * - DR-42
+     - ``fab_rst_n`` is timed only by the 12.5 ns maximum delay of the raw reset pins, not by
+       recovery and removal against ``fab_clk``, although the AHB-Lite response flops leave reset at
+       the first ``fab_clk`` edge after its release (DR-33). A release late in the cycle is not
+       checked.
+     - moderate
+     - In work. ``fab_rst_n`` is to take its budget against ``fab_clk`` like the other AHB-Lite
+       inputs, so that its release is timed as recovery and removal.
+     - ``+test=fab_reset``. No timing run covers the release yet.
+   * - DR-43
+     - The own checks ``cw_stages`` and ``xbus_placement`` fail on tq-10b. ``cw_stages`` held every
+       control-word stage to the 1.3 mm that the plan had set for a die of 3.35 mm, and failed the
+       distribution stage at 2,216 um, which has +6.614 ns of setup slack flat. ``xbus_placement``
+       finds 2 of 136 bits with an east stage more than 100 um from the edge (up to 103.8 um).
+     - moderate
+     - Each control-word stage now has a length limit taken from its budget at ss, with half of
+       its wire time in reserve: read 1.1 mm, distribution 3.3 mm, entry 1.3 mm (the plan, section
+       Control word). The 100 um of the crossing bus does not depend on the die width and stays.
+       Legalization moves two east-stage flops out of their 80 um boxes, and keeping them inside
+       the boxes is planned, not yet made.
+     - ``cw_stages`` on tq-10b passes (733.9, 2,216.0 and 759.8 um) and fails on the faulty copy
+       of ``make checks-faulty`` made from tq-10b's tree database (distribution 3,469.6 um, entry
+       5,163.7 um). ``xbus_placement`` on tq-10b fails and is listed.

@@ -849,6 +849,15 @@ words are popped from the input FIFO while it is not empty and some selected uni
 left, so a load is never refused. A ``LOAD_DATA`` write is loaded with either setting of ``src``,
 and in the cycle in which it is loaded the FIFO word waits.
 
+A write to ``RAMr_LOAD_ADDR`` or ``RAMr_LOAD_COUNT`` while a FIFO load runs takes effect between
+two load words. Each word is written at exactly one address and counted once. A word that is
+written in the cycle in which the address changes goes to the old address, and a word that is
+loaded in the cycle in which the count changes is not counted against the new count. Every later
+word uses the new values. Which word is the first after the write depends on when the input FIFO
+delivers, so it is free. A read of either register returns its value in one cycle of the access,
+before the advance of a word loaded in that cycle, so while a load runs the value read can be
+behind by the words still in flight.
+
 Loads run only while the sequencer is stopped. A ``LOAD_DATA`` write while it is not stopped gets
 ERROR. A FIFO load pauses while the sequencer runs and resumes when it stops, with its address and
 count where it paused. An AHB-Lite access to a RAM unit's memory waits while a load word is being
@@ -1022,7 +1031,11 @@ Start and stop
        any other state, where the start also sets ``ERR_ACCESS``
 
 A stop leaves the array state as the last valid word left it, with any MAC operation still in its
-pipeline. Each issued word completes its memory write and its push during the drain. A new start
+pipeline. Such an operation keeps the operation, operands and track pair that its word selected
+in step X, and completes in the first two valid words after the restart. Contexts, field registers
+and switches that are rewritten while stopped act only on words issued after the restart. Note
+that T is taken in step X+2 from the segments as they are then, so a rewritten switch or drive
+context does change the value that a pending MULT, ADDT or LDT adds. Each issued word completes its memory write and its push during the drain. A new start
 begins at ``PROG_START``. A program whose loop 0 starts at ``PROG_START`` and that was stopped at
 the head of loop 0 therefore continues its data stream without a lost or repeated word.
 

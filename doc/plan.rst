@@ -680,7 +680,10 @@ answer the bridge directly, and take load words straight from the input FIFO in 
 The register bank only sends them the select, so no RAM read crosses the row. The bridge's held
 address, write flag and data are ``core_clk`` registers, which a fabric reset does not clear, so a
 register-bus access that has started ends unchanged. In all 191 nets cross the cluster row, of
-which the register bus between bridge and register bank is the largest group with 86. Before
+which the register bus between bridge and register bank is the largest group with 86. Each
+opening of the row has a budget of 75% of its vertical tracks for these nets. In tq-1 every
+opening stayed under it (centre channel 64 nets against 73), and the global route of tq-10 ends
+with 41 overflow, none of it in the openings of the row. Before
 commit a977000 there were 618, and global routing of the top did not converge. Answering RAM reads
 at the bridge took 33 nets off the 224 that crossed before (design review, DR-23).
 
@@ -757,10 +760,14 @@ tap of cluster c+1, into an ALU and its result register.
 Cluster port budgets
 --------------------
 
-The hop split gives the cluster's track budgets. All port delays are taken from the cluster's mean
-clock arrival, and the cluster's port registers must arrive within 0.1 ns of that mean. The other
-ports are registered on both sides and share the cycle with the top. The configuration inputs
-leave the cluster the larger share, because they fan out to every unit's context block.
+The cluster's port budgets were first taken from the hop split and the top's register placement.
+Once both levels were routed, each budget was derived again from flat timing of cluster-r20b with
+tq-10b at ss, from the worst of the four instances: the top keeps its flat use plus 0.5 ns, or
+half of the flat slack where that is less, and where the flat path misses, the miss is split
+evenly between the cluster and the top. All port delays are taken from the cluster's mean clock
+arrival, and the cluster's share is what remains of the period after the delay and the 0.4 ns of
+uncertainty. The integration notes give each budget beside the flat figures of every instance, and
+``make budget-check`` compares them.
 
 .. list-table::
    :header-rows: 1
@@ -771,44 +778,47 @@ leave the cluster the larger share, because they fan out to every unit's context
      - Cluster's share (ns)
      - Top's share
    * - ``trk_in``
-     - input 4.5
-     - 7.6
+     - input 4.1
+     - 8.0
      - launch half and channel
    * - ``trk_out``
-     - output 8.3
-     - 3.8
+     - output 8.2
+     - 3.9
      - channel and capture half
-   * - ``cw_in``, ``cw_valid``, ``core_rst_n``
-     - input 6.0
-     - 6.1
-     - distribution register and reset wires
+   * - ``cw_in``, ``cw_valid``
+     - input 3.9
+     - 8.2
+     - distribution register
+   * - ``core_rst_n``
+     - input 5.0
+     - 7.1
+     - reset synchronizer and its wires
    * - ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
      - input 3.5
      - 8.6
      - register-bank wires to all four clusters
    * - ``cfg_rdata``
-     - output 6.0
-     - 6.1
+     - output 5.5
+     - 6.6
      - read multiplexer of the register bank
    * - ``mem_rdata0``, ``mem_rdata1``
-     - input 10.0
-     - 2.1
+     - input 10.6
+     - 1.5
      - SRAM read and forwarding
    * - ``mem_wdata``, ``mem_wvalid``, ``mem_wacc``
-     - output 7.5
-     - 4.6
+     - output 10.6
+     - 1.5
      - update adder, SRAM setup and forwarding
    * - ``scan_in``, ``scan_out`` (``shift``, 50 ns)
-     - input and output 10.0
-     - 39.6
+     - input 12.1, output 17.7
+     - 37.5, 31.9
      - chain wiring at the top
 
-The cluster-level run sees 3.8 ns for the launch half and 7.6 ns for the capture half, each with
-uncertainty and OCV applied. Flat, the hop then uses 3.8 + 0.3 + 7.6 = 11.7 ns of the 12.1 ns left
-after uncertainty, which keeps a margin of 0.4 ns for the difference between the cluster's and the
-top's view of the clock. The budgets are handed over once flat timing has confirmed them. Hold at
-the ff corner is checked flat across the channel, because a cluster-level run cannot see the skew
-between clusters.
+In functional mode the chain ports keep 10.0 ns, because the scan inputs of the flops keep their
+setup arcs there. The hop now takes 3.9 ns of launch, 0.2 ns of channel and 8.0 ns of capture with
+0.4 ns of uncertainty. Flat, it takes 4.26 ns, 0.03 ns and 8.34 ns, so both halves are over their
+share and the hop misses (flat timing in the integration notes). The memory words and the
+configuration read also miss flat, and their budgets share that miss.
 
 After the clock tree of cluster-r10 (commit 7a5b2ac, placement estimates), the cluster misses its
 budgets by 0.06 ns in the capture half and 0.04 ns in the launch half, and its worst setup slack
@@ -823,6 +833,33 @@ to ``mem_rdata``, which has 5.0 ns between the two budgets. The kit's SRAM Liber
 only, so timing through an SRAM takes a 10% derate and every figure that rests on it is an
 estimate.
 
+Port 1 read data run further than that 1 mm. They leave the SRAM's north edge, run up to 683 um
+east to the gap, 417 um down it and about 990 um to the farthest ``mem_rdata1`` pin, about 2.1 mm
+in all. With repeaters they still fit the budget, so the floorplan keeps this route. In flat
+timing of tq-10b with cluster-r20b at ss, these paths have the following setup slack into the
+cluster's read-word registers (estimates, through the typical SRAM Liberty).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Path
+     - ``u_cluster0``
+     - ``u_cluster1`` to ``u_cluster3``
+   * - SRAM port 1 to ``mem_rdata1``
+     - +0.046 ns
+     - +0.888 ns or more
+   * - SRAM port 0 to ``mem_rdata0``
+     - +2.232 ns
+     - +1.918 ns or more
+   * - Update sum forwarded from ``mem_wdata`` to ``mem_rdata0`` and ``mem_rdata1``
+     - +0.220 ns and -0.322 ns
+     - +0.738 ns or more
+
+The paths of ``u_cluster0`` pass the square over ``ram_unit0`` where its cells pile against the
+SRAM and detailed routing has not converged (design review, DR-35), and the forwarding miss there
+is one of the flat run's failing endpoints.
+
 Control word
 ------------
 
@@ -832,11 +869,72 @@ control-word latency check measures exactly four cycles at every cluster in RTL 
 distribution register set is kept as its own copy below its cluster, because synthesis would
 otherwise merge the four equal sets into one.
 
-No stage was to travel more than 1.3 mm. The longest runs from the control SRAMs at the centre of
-the die to the distribution register below ``u_cluster0``. In the planned die the centre of
-``u_cluster0`` lay about 1.19 mm west of the die centre, and in the die of top-r5 it lies about
-1.38 mm west, so this stage is now longer than planned. Its timing with routed wires is not known
-yet.
+The plan first allowed 1.3 mm for every stage, because in the planned die of 3.35 mm the centre
+of ``u_cluster0`` lay about 1.19 mm from the die centre. In the die of 3,996.4 um the centres of
+``u_cluster0`` and ``u_cluster3`` lie 1.43 mm from it. The word registers feed all four
+distribution registers, so wherever they stand beside the control SRAMs, the distribution register
+below one of the end clusters is at least 1.43 mm away. The stages do not share one budget, so
+each now has a length limit of its own, taken from its timing at ss with 5% OCV.
+
+A repeated wire is timed from the crossing bus of tq-10b, whose middle span has a ``buf_16``
+repeater about every millimetre on met3. After the launching flop it takes 3.50 ns for 3,836 um,
+0.91 ns/mm, and its slowest segment takes 1.45 ns for 1,024 um, which is the rate used here.
+The distribution stage's longest path in the same run (2,216 um, from ``u_seq/cw_s2[16]`` to
+``u_cluster3``'s copy) takes 3.40 ns from the launching clock edge to the D pin, 1.75 ns of it in
+the clock-to-Q delay of the word register, which drives six loads.
+
+A stage's wire time is its budget less the fixed delays. The read stage starts at the falling
+edge, and the entry stage has the top's share of the cluster's ``cw_in`` budget, 3.9 ns from the
+cluster's mean clock arrival (per-cluster budgets in the integration notes). Skew is the 0.3 ns to which the top's tree is balanced against the
+cluster registers. Half of the length that the wire time allows is kept in reserve, because the
+check measures the straight distance between the ends of a stage, while routed nets detour and
+the repair places their repeaters where it finds room. In tq-10b the net from
+``u_cluster3``'s copy of bit 2 to its ``cw_in[2]`` pin runs through buffers 1.2 mm west and 420 um
+south of its ends, about 3.0 mm of wire for ends 411 um apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 40 10 10 10
+
+   * - Stage
+     - Budget (ns)
+     - Fixed delays (ns)
+     - Wire time (ns)
+     - Length at 1.45 ns/mm
+     - Limit
+   * - SRAM read into the word register
+     - 6.25
+     - SRAM read 0.51, valid gating 0.90, setup 0.93, uncertainty 0.4, skew 0.3
+     - 3.21
+     - 2.2 mm
+     - 1.1 mm
+   * - Word register into the distribution register
+     - 12.5
+     - clock to Q 1.75, setup 0.41, uncertainty 0.4, skew 0.3
+     - 9.64
+     - 6.6 mm
+     - 3.3 mm
+   * - Distribution register to the ``cw_in`` pins
+     - 3.9
+     - clock to Q 1.75, skew 0.3
+     - 1.85
+     - 1.3 mm
+     - 0.6 mm
+
+The fixed delays come from flat timing of tq-10b with cluster-r20b at ss. The clock-to-Q delay
+is the word register's 1.75 ns, the largest in these paths, and the others are those of each
+stage's worst path. The SRAM read figure rests on the kit's typical SRAM Liberty with the 10% derate, so the read
+stage's limit is an estimate. The read and entry stages get less than the first plan's 1.3 mm,
+and the distribution stage, which has a whole cycle, gets 3.3 mm. The timing of every stage is
+also measured directly, in the control-word groups of flat timing. In tq-10b they have setup
+slack of +2.994 ns (read), +6.614 ns (distribution) and +1.546 ns (entry, ``u_cluster3``, most of
+whose delay lies inside the cluster) or more, and hold slack of +0.726 ns or more at ss and
++0.145 ns or more at ff.
+
+Moving the word registers into the gap between the control SRAMs, with the distribution registers
+of ``u_cluster0`` and ``u_cluster3`` moved towards the centre (design review, DR-25), would
+shorten the distribution stage to about 1.05 mm. It is not needed for timing and has not been
+made.
 
 ADC
 ---
@@ -870,7 +968,13 @@ Crossing bus
 With 8 ns of input and output delay on the 20 ns fabric clock, the bus has 12 ns from ``xbus_in``
 to the west stage, 20 ns between the stages and 12 ns from the east stage to ``xbus_out``, each
 less the 0.6 ns of uncertainty. This is 11.4, 19.4 and 11.4 ns, and the middle span covers about
-3.8 mm of repeated met3.
+3.8 mm of repeated met3. In tq-10b the middle span has +14.0 ns of setup slack or more.
+
+Each stage must stand within 100 um of its own edge after legalization, which is what "beside
+the pins" means here. The figure does not follow from the die width, so the wider die leaves it
+unchanged. It keeps the two edge spans to short wires and puts the crossing into the middle span.
+The placement hook keeps the stages inside boxes 80 um wide, and the 20 um between the two figures
+is left for legalization.
 
 Verification
 ============

@@ -9,7 +9,7 @@ SIGNOFF_CLUSTER_OUT ?= $(BUILD)/signoff/rda_cluster
 SIGNOFF_TOP_OUT ?= $(BUILD)/signoff/rda
 
 .PHONY: scan-shift-cluster scan-shift-cluster-placed scan-shift scan-shift-placed
-.PHONY: flat-timing flat-timing-routed flat-timing-placed own-checks own-checks-rtl own-checks-placed
+.PHONY: flat-timing flat-timing-routed flat-timing-flow flat-timing-placed budget-check own-checks own-checks-rtl own-checks-placed
 .PHONY: clock-report-cts checks-faulty project-checks
 
 # Scan shift through every chain
@@ -26,20 +26,33 @@ scan-shift-placed: scan-shift-cluster-placed top-place
 	SCAN_OUT=$(BUILD)/scan_shift/top_placed bash scripts/scan_shift.sh top $(TOP_PLACED_ODB) $(CLUSTER_PLACED_ODB)
 
 # Flat timing of both levels
-# The sign-off run needs both levels' final netlists and extracted parasitics. The placed run
-# estimates parasitics from placement and never gives sign-off figures.
+# Both levels' sign-off outputs give the final netlists and the extracted parasitics of every
+# corner. The flow's routed databases carry one extraction at nominal RC, and the placed run
+# estimates parasitics from placement, so neither gives sign-off figures.
+FLAT_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+FLAT_CLUSTER_RUN ?= $(SIGNOFF_CLUSTER_OUT)
+FLAT_TOP_RUN ?= $(SIGNOFF_TOP_OUT)
+FLAT_ROUTED_OUT ?= $(BUILD)/flat_timing/routed
+
 flat-timing:
-	FLAT_OUT=$(BUILD)/flat_timing/signoff FLAT_SIGNOFF=1 FLAT_CLUSTER_VIEWS=$(CLUSTER_VIEWS) \
+	FLAT_OUT=$(BUILD)/flat_timing/signoff FLAT_SIGNOFF=1 FLAT_CORNERS="$(FLAT_CORNERS)" FLAT_CLUSTER_VIEWS=$(CLUSTER_VIEWS) \
 	  bash scripts/flat_timing.sh $(SIGNOFF_CLUSTER_OUT) $(SIGNOFF_TOP_OUT)
 
-# The routed databases carry the flow's own extraction at nominal RC, which serves before sign-off
 flat-timing-routed:
-	FLAT_OUT=$(BUILD)/flat_timing/routed FLAT_CLUSTER_VIEWS=$(CLUSTER_VIEWS) \
+	FLAT_OUT=$(FLAT_ROUTED_OUT) FLAT_SIGNOFF=1 FLAT_CORNERS="$(FLAT_CORNERS)" FLAT_CLUSTER_VIEWS=$(CLUSTER_VIEWS) \
+	  bash scripts/flat_timing.sh $(FLAT_CLUSTER_RUN) $(FLAT_TOP_RUN)
+
+flat-timing-flow:
+	FLAT_OUT=$(BUILD)/flat_timing/flow FLAT_CLUSTER_VIEWS=$(CLUSTER_VIEWS) \
 	  bash scripts/flat_timing.sh $(CLUSTER_FINAL_ODB) $(TOP_FINAL_ODB)
 
 flat-timing-placed: cluster-abstract top-place
 	FLAT_OUT=$(BUILD)/flat_timing/placed FLAT_CLUSTER_VIEWS=$(CLUSTER_VIEWS) \
 	  bash scripts/flat_timing.sh $(CLUSTER_PLACED_ODB) $(TOP_PLACED_ODB)
+
+# Cluster port budgets against the routed flat figures
+budget-check:
+	BUDGET_FLAT=$(FLAT_ROUTED_OUT)/flat_timing.rpt BUDGET_OUT=$(BUILD)/budgets tclsh scripts/budget_check.tcl
 
 # Latency, floorplan, crossing-bus, channel, ADC and clock checks
 # The clock report takes the sign-off run's parasitics where they exist.
@@ -84,4 +97,16 @@ checks-faulty:
 	echo "checks-faulty: each check failed on its fault"
 
 # Run after both levels' sign-off runs
-project-checks: scan-shift flat-timing own-checks
+project-checks: scan-shift flat-timing own-checks adc-views-check
+	$(MAKE) --no-print-directory budget-check FLAT_ROUTED_OUT=$(BUILD)/flat_timing/signoff
+
+# ADC views against the specification
+ADC_VIEWS ?= views/dual_adc12
+ADC_CHECK_LOG = $(BUILD)/adc_views/check.log
+
+.PHONY: adc-views-check
+
+adc-views-check:
+	mkdir -p $(dir $(ADC_CHECK_LOG))
+	ADC_VIEWS=$(ADC_VIEWS) openroad -no_init -no_splash -threads 1 -exit scripts/adc_views_check.tcl | tee $(ADC_CHECK_LOG)
+	grep -q '^adc_views_check: PASS$$' $(ADC_CHECK_LOG) || { echo "adc_views_check: FAIL, no verdict"; exit 1; }

@@ -62,7 +62,7 @@ if { $level eq "rda_cluster" } {
   $cluster setPlacementStatus FIRM
   puts "faulty_database: u_cluster3 moved 20 um east"
 
-  # Move u_cluster0's control-word valid register to the east end of the die
+  # Move u_cluster0's control-word valid register to the north-east corner of the die
   set register ""
   foreach inst [$block getInsts] {
     if { [regexp {^u_seq/cluster_cw_valid\\?\[0\\?\]} [$inst getName]] } {
@@ -74,8 +74,23 @@ if { $level eq "rda_cluster" } {
     exit 1
   }
   set die [$block getDieArea]
-  $register setLocation [expr { [$die xMax] - 50 * $dbu }] [lindex [$register getLocation] 1]
-  puts "faulty_database: [$register getName] moved to the east end"
+  $register setLocation [expr { [$die xMax] - 50 * $dbu }] [expr { [$die yMax] - 50 * $dbu }]
+  puts "faulty_database: [$register getName] moved to the north-east corner"
+
+  # Move u_cluster0's copy of control-word bit 0 to the east edge, 450 um below the corner
+  # This breaks the distribution stage, while the valid register keeps the longest entry stage.
+  set register ""
+  foreach inst [$block getInsts] {
+    if { [regexp {^u_seq/cluster_cw\\?\[0\\?\]} [$inst getName]] } {
+      set register $inst
+    }
+  }
+  if { $register eq "" } {
+    puts "faulty_database: FAIL, no control-word register of u_cluster0 found"
+    exit 1
+  }
+  $register setLocation [expr { [$die xMax] - 50 * $dbu }] [expr { [$die yMax] - 450 * $dbu }]
+  puts "faulty_database: [$register getName] moved to the east edge"
 
   # Route a met3 wire across the ADC
   set adc [[$block findInst u_adc] getBBox]

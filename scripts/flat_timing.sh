@@ -115,7 +115,7 @@ for mode in $modes; do
       timeout "${FLAT_TIMEOUT:-3600}" sta -no_init -no_splash -exit scripts/flat_timing.tcl \
       > "$out/$mode.$corner.log" 2>&1
     session=$?
-    grep -E '^(flat_timing:|  |FIGURE|Found)' "$out/$mode.$corner.log" | tee -a "$report" | grep -v '^FIGURE'
+    grep -E '^(flat_timing:|  |FIGURE|PORT|CHAIN|Found)' "$out/$mode.$corner.log" | tee -a "$report" | grep -Ev '^(FIGURE|PORT|CHAIN)'
     if [ $session -ne 0 ]; then
       status=1
       grep -q "^flat_timing: $mode $corner \(PASS\|FAIL\)" "$out/$mode.$corner.log" \

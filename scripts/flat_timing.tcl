@@ -219,6 +219,187 @@ proc data_pins { cells } {
   return [get_pins -of_objects $cells -filter "name == D"]
 }
 
+# Find the registers that capture paths from some pins or ports
+proc capturing_cells { objects } {
+  set cells [dict create]
+  foreach path_end [find_timing_paths -from $objects -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    if { [llength [get_ports -quiet [get_full_name $pin]]] > 0 } {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    dict set cells [get_full_name $cell] $cell
+  }
+  return [dict values $cells]
+}
+
+# Check that every pin of a list lies on a timed path
+proc covered { label pins } {
+  set missing {}
+  foreach pin $pins {
+    if { [llength [find_timing_paths -through $pin -path_delay max]] == 0 } {
+      lappend missing [get_full_name $pin]
+    }
+  }
+  if { [llength $missing] > 0 } {
+    fail "$label: [llength $missing] of [llength $pins] pins lie on no timed path, first [lindex $missing 0]"
+  } else {
+    note "$label: all [llength $pins] pins timed"
+  }
+}
+
+# Mean clock arrival of the registers of each level
+# Port budgets count from the late arrival of a register near the mean, so setup figures take
+# the mean late arrival and hold figures the mean early arrival.
+proc level_clock_means { clock } {
+  set sums [dict create]
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set cell_name [get_property [get_cells -of_objects $pin] ref_name]
+    if { [string match "*dlclkp*" $cell_name] || ![string match "sky130_fd_sc_hd__*" $cell_name] } {
+      continue
+    }
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if { ![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6 || abs($early) > 1e6 } {
+      continue
+    }
+    set level [cell_level [get_full_name $pin]]
+    dict incr sums $level,count
+    foreach {key value} [list late $late early $early] {
+      set old 0.0
+      if { [dict exists $sums $level,$key] } {
+        set old [dict get $sums $level,$key]
+      }
+      dict set sums $level,$key [expr { $old + $value }]
+    }
+  }
+  set means [dict create]
+  foreach level [concat $::clusters top] {
+    if { [dict exists $sums $level,count] } {
+      set count [dict get $sums $level,count]
+      dict set means $level [list [expr { [dict get $sums $level,late] / $count }] [expr { [dict get $sums $level,early] / $count }]]
+    } else {
+      dict set means $level {0.0 0.0}
+    }
+  }
+  return $means
+}
+
+# Split the worst path of a group into the part in each level
+# The launch part ends at the last pin of the first level and the capture part starts at the
+# first pin of the last level, each counted from its own level's mean late clock arrival.
+proc chain { label args } {
+  global clock_means
+  set ends [find_timing_paths {*}$args -path_delay max -group_path_count 1]
+  if { [llength $ends] == 0 } {
+    fail "$label: no path to split"
+    return
+  }
+  set path_end [lindex $ends 0]
+  set slack [get_property $path_end slack]
+  set segments {}
+  foreach point [get_property $path_end points] {
+    set pin [get_full_name [get_property $point pin]]
+    set level [cell_level $pin]
+    set arrival [get_property $point arrival]
+    if { [llength $segments] == 0 || [lindex $segments end 0] ne $level } {
+      lappend segments [list $level $arrival $arrival]
+    } else {
+      lset segments end 2 $arrival
+    }
+  }
+  set first [lindex $segments 0]
+  set last [lindex $segments end]
+  if { [llength $segments] < 2 } {
+    fail "$label: the worst path stays in [lindex $first 0]"
+    return
+  }
+  set launch_mean [lindex [dict get $clock_means [lindex $first 0]] 0]
+  set capture_mean [lindex [dict get $clock_means [lindex $last 0]] 0]
+  set launch [expr { [lindex $first 2] - $launch_mean }]
+  set channel [expr { [lindex $last 1] - $capture_mean - $launch }]
+  set capture_required [expr { [lindex $last 1] + $slack - $capture_mean }]
+  puts [format "  %-40s launch %6.3f  between %6.3f  capture required %6.3f  slack %6.3f ns" \
+    $label $launch $channel $capture_required $slack]
+  puts [format "CHAIN %s %s %s %.4f %.4f %.4f %.4f" $::mode $::corner [string map {" " _} $label] \
+    $launch $channel $capture_required $slack]
+}
+
+# Report the flat arrival and required time at a cluster's ports
+# Inputs are read at the first cells behind the pin and outputs at the cell that drives it,
+# each counted from that cluster's mean clock arrival. Antenna diodes and other unconstrained
+# loads are left out.
+proc port_figures { cluster group direction patterns } {
+  global clock_means
+  set pins {}
+  foreach pattern $patterns {
+    foreach net [get_nets -quiet $cluster/$pattern] {
+      foreach pin [get_pins -quiet -of_objects $net] {
+        if { [get_property $pin is_hierarchical] } {
+          continue
+        }
+        if { [get_property $pin direction] eq $direction && [cell_level [get_full_name $pin]] eq $cluster } {
+          lappend pins $pin
+        }
+      }
+    }
+  }
+  # Find the cell behind a port whose net the netlist renames by an assignment
+  if { [llength $pins] == 0 } {
+    foreach port_pin [get_pins -quiet [lmap pattern $patterns { string cat $cluster/$pattern }]] {
+      foreach path_end [find_timing_paths -through $port_pin -path_delay max -group_path_count 1] {
+        set inside {}
+        foreach point [get_property $path_end points] {
+          set pin [get_property $point pin]
+          if { ![get_property $pin is_hierarchical] && [cell_level [get_full_name $pin]] eq $cluster } {
+            lappend inside $pin
+          }
+        }
+        if { [llength $inside] > 0 } {
+          lappend pins [lindex $inside [expr { $direction eq "input" ? 0 : "end" }]]
+        }
+      }
+    }
+  }
+  set late_arrival -1e9
+  set late_required 1e9
+  set early_arrival 1e9
+  set early_required -1e9
+  set timed 0
+  foreach pin $pins {
+    set used 0
+    foreach edge {rise fall} {
+      set arrival [get_property $pin arrival_max_$edge]
+      set slack [get_property $pin slack_max_$edge]
+      if { [string is double -strict $arrival] && [string is double -strict $slack] && abs($slack) < 1e6 && abs($arrival) < 1e6 } {
+        set late_arrival [expr { max($late_arrival, $arrival) }]
+        set late_required [expr { min($late_required, $arrival + $slack) }]
+        set used 1
+      }
+      set arrival [get_property $pin arrival_min_$edge]
+      set slack [get_property $pin slack_min_$edge]
+      if { [string is double -strict $arrival] && [string is double -strict $slack] && abs($slack) < 1e6 && abs($arrival) < 1e6 } {
+        set early_arrival [expr { min($early_arrival, $arrival) }]
+        set early_required [expr { max($early_required, $arrival - $slack) }]
+        set used 1
+      }
+    }
+    incr timed $used
+  }
+  if { $timed == 0 } {
+    fail "$cluster $group: none of [llength $pins] port cells is timed"
+    return
+  }
+  lassign [dict get $clock_means $cluster] late_mean early_mean
+  set figures [list [expr { $late_arrival - $late_mean }] [expr { $late_required - $late_mean }] \
+                 [expr { $early_arrival - $early_mean }] [expr { $early_required - $early_mean }]]
+  puts [format "  %-11s %-10s %-6s late arrival %7.3f required %7.3f, early arrival %7.3f required %7.3f ns (%d cells)" \
+    $cluster $group $direction {*}$figures $timed]
+  puts [format "PORT %s %s %s %s %s %.4f %.4f %.4f %.4f %d" $::mode $::corner $cluster $group $direction {*}$figures $timed]
+}
+
+set clock_means [level_clock_means core_clk]
+
 if { $mode eq "func" } {
   # Time the bus hop across each channel
   # Track pins of neighbouring clusters share one net, so the hop is found through the
@@ -230,6 +411,7 @@ if { $mode eq "func" } {
     set pins [get_pins $east/trk_in*]
     judge "channel $west -> $east" max -origin $west -through $pins
     judge "channel $west -> $east" min -origin $west -through $pins
+    chain "channel $west -> $east" -through $pins
   }
 
   # Time the control-word pipeline into each cluster
@@ -255,10 +437,115 @@ if { $mode eq "func" } {
     judge "control SRAM read" max -from $cwmem -to $word
     judge "control SRAM read" min -from $cwmem -to $word
   }
+
+  # Time each cluster's memory paths
+  # The read runs from its SRAM through the forwarding multiplexer into the cluster's entry
+  # registers, the write from the cluster into the SRAM, and a write forwarded to a read in
+  # the same cycle leaves the cluster and comes back through the update adder.
+  note "memory, RAM-unit SRAM to its cluster and back"
+  set rams [get_cells -hierarchical -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8" *]
+  if { [llength $rams] != 4 } {
+    fail "found [llength $rams] RAM-unit SRAMs, not four"
+  }
+  foreach cluster $clusters {
+    set index [string range $cluster end end]
+    set ram [lsearch -inline -all -glob [lmap cell $rams { get_full_name $cell }] "u_ramunit$index/*"]
+    if { [llength $ram] != 1 } {
+      fail "$cluster: no SRAM of u_ramunit$index"
+      continue
+    }
+    set ram [get_cells $ram]
+    set read_pins [get_pins "$cluster/mem_rdata0* $cluster/mem_rdata1*"]
+    set write_pins [get_pins "$cluster/mem_wdata* $cluster/mem_wvalid $cluster/mem_wacc"]
+    judge "$cluster memory read" max -from $ram -through $read_pins
+    judge "$cluster memory read" min -from $ram -through $read_pins
+    judge "$cluster memory write" max -through $write_pins -to $ram
+    judge "$cluster memory write" min -through $write_pins -to $ram
+    judge "$cluster memory forward" max -through $write_pins -through $read_pins
+    judge "$cluster memory forward" min -through $write_pins -through $read_pins
+    chain "$cluster memory forward" -through $write_pins -through $read_pins
+  }
+
+  # Time the ADC interface against the ADC's views
+  # The data pins are launched from the ADC's clock pin and its control pins carry setup and
+  # hold checks, both from the ADC's Liberty.
+  note "ADC interface, both channels captured and the eight control inputs"
+  set adc [get_cells -hierarchical -filter "ref_name == dual_adc12" *]
+  if { [llength $adc] != 1 } {
+    fail "found [llength $adc] ADC macros, not one"
+  } else {
+    set adc_name [get_full_name $adc]
+    foreach {label pattern} {"ADC channel 0 capture" dout0* "ADC channel 1 capture" dout1* "ADC ready capture" drdy} {
+      set pins [get_pins $adc_name/$pattern]
+      judge $label max -through $pins
+      judge $label min -through $pins
+      covered $label $pins
+    }
+    set control [get_pins "$adc_name/en $adc_name/strobe $adc_name/cal $adc_name/gain* $adc_name/trim*"]
+    if { [llength $control] != 8 } {
+      fail "the ADC has [llength $control] control inputs, not eight"
+    }
+    judge "ADC control" max -to $control
+    judge "ADC control" min -to $control
+    covered "ADC control" $control
+  }
+
+  # Time the crossing bus through its two stages
+  # The stages are found from the ports, so that a bit that skips or doubles a stage shows up as
+  # a stage of the wrong size.
+  note "crossing bus, xbus_in to the west stage, between the stages and the east stage to xbus_out"
+  set xbus_in [get_ports {xbus_in[*]}]
+  set xbus_out [get_ports {xbus_out[*]}]
+  set west_stage [capturing_cells $xbus_in]
+  set east_stage [launching_cells $xbus_out]
+  if { [llength $west_stage] != [llength $xbus_in] || [llength $east_stage] != [llength $xbus_out] } {
+    fail "crossing bus: [llength $west_stage] west and [llength $east_stage] east stage registers for [llength $xbus_in] bits"
+  }
+  judge "crossing bus in to west stage" max -from $xbus_in -to $west_stage
+  judge "crossing bus in to west stage" min -from $xbus_in -to $west_stage
+  judge "crossing bus west to east stage" max -from $west_stage -to $east_stage
+  judge "crossing bus west to east stage" min -from $west_stage -to $east_stage
+  judge "crossing bus east stage to out" max -from $east_stage -to $xbus_out
+  judge "crossing bus east stage to out" min -from $east_stage -to $xbus_out
 } else {
-  note "bus hop and control word are timed in the functional mode only"
+  note "bus hop, control word, memory, ADC and crossing bus are timed in the functional mode only"
 }
 
+# Time the fabric reset release
+# In func fab_rst_n is released in step with fab_clk, so the flops that it clears on fab_clk
+# carry recovery and removal checks, and its path into the core_clk synchronizer keeps a bound.
+if { $mode eq "func" } {
+  note "fabric reset release, fab_rst_n to the flops that it clears"
+  set fabric_reset [get_ports fab_rst_n]
+  judge "fab_rst_n recovery" max -from $fabric_reset -to [get_clocks fab_clk]
+  judge "fab_rst_n removal" min -from $fabric_reset -to [get_clocks fab_clk]
+  judge "fab_rst_n to core_clk bound" max -from $fabric_reset -to [get_clocks core_clk]
+}
+
+# Report the flat figures at every cluster port group
+note "cluster ports, flat figures from each instance's mean clock arrival"
+if { $mode eq "func" } {
+  set port_groups {
+    trk_in in {trk_in*}
+    trk_out out {trk_out*}
+    cw in {cw_in* cw_valid}
+    cfg_in in {cfg_we cfg_addr* cfg_wdata*}
+    cfg_rdata out {cfg_rdata*}
+    mem_rdata in {mem_rdata0* mem_rdata1*}
+    mem_write out {mem_wdata* mem_wvalid mem_wacc}
+    core_rst_n in {core_rst_n}
+  }
+} else {
+  set port_groups {
+    scan_in in {scan_in*}
+    scan_out out {scan_out*}
+  }
+}
+foreach cluster $clusters {
+  foreach {group direction patterns} $port_groups {
+    port_figures $cluster $group [expr { $direction eq "in" ? "input" : "output" }] $patterns
+  }
+}
 # Sum the slack of every group
 note "worst and total negative slack per path group"
 foreach group [sta::path_group_names] {

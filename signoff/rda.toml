@@ -109,8 +109,8 @@ reason = "fab_rst_n clears the two-flop release synchronizer of the fabric domai
 # AHB-Lite response release
 # The response flops leave reset at the first fab_clk edge with fab_rst_n high, so that no
 # transfer is answered OKAY and dropped (DR-18). This holds only for a release in step with
-# fab_clk, which the integration notes require, and which the constraints bound by the reset's
-# 12.5 ns maximum delay alone.
+# fab_clk, which the integration notes require, and which the functional constraints time by the
+# recovery and removal checks of these flops against fab_clk.
 [[crossing]]
 scheme = "other"
 from = ["fab_rst_n"]

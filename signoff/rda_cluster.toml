@@ -23,15 +23,19 @@ model = ["views/dual_adc12/dual_adc12_model.sv"]
 [[timing.port]]
 name = ["trk_in*"]
 modes = ["func"]
-input_ns = [0.0, 4.5]
+input_ns = [0.0, 4.1]
 [[timing.port]]
 name = ["trk_out*"]
 modes = ["func"]
-output_ns = [0.0, 8.3]
+output_ns = [-0.3, 8.2]
 [[timing.port]]
-name = ["cw_in*", "cw_valid", "core_rst_n"]
+name = ["cw_in*", "cw_valid"]
 modes = ["func"]
-input_ns = [0.0, 6.0]
+input_ns = [0.0, 3.9]
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
 [[timing.port]]
 name = ["cfg_we", "cfg_addr*", "cfg_wdata*"]
 modes = ["func"]
@@ -39,15 +43,15 @@ input_ns = [0.0, 3.5]
 [[timing.port]]
 name = ["cfg_rdata*"]
 modes = ["func"]
-output_ns = [0.0, 6.0]
+output_ns = [-0.3, 5.5]
 [[timing.port]]
 name = ["mem_rdata*"]
 modes = ["func"]
-input_ns = [0.0, 10.0]
+input_ns = [0.0, 10.6]
 [[timing.port]]
 name = ["mem_wdata*", "mem_wvalid", "mem_wacc"]
 modes = ["func"]
-output_ns = [0.0, 7.5]
+output_ns = [0.0, 10.6]
 [[timing.port]]
 name = ["*"]
 modes = ["func"]

@@ -1,4 +1,13 @@
 # Dual ADC abstract
+#
+# Specified figures carried here:
+#   outline of 420 x 360 um
+#   clk, the eight control inputs (en, strobe, cal, gain[1:0], trim[2:0]), dout0[11:0],
+#   dout1[11:0] and drdy on the north edge
+#   analog inputs ain0 and ain1 on the south edge
+#   the 1.8 V analog supply VDDA on met5 straps of its own from the south edge, VSS on met5
+#   obstruction of met1 to met4 over the whole outline, none on met5
+# Timing and the 12 mW on VDDA are not in this view.
 
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;

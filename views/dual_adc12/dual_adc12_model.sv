@@ -1,4 +1,10 @@
 // Dual ADC behavioural model
+//
+// Specified figures carried here, at the clk pin:
+//   dout0, dout1 and drdy change 5.7 ns after clk (1.2 ns insertion and 4.5 ns)
+//   a change of en, strobe, cal, gain or trim less than 1.8 ns before clk or less than
+//   1.7 ns after it is reported as an error (3.0 ns setup and 0.5 ns hold at the internal edge)
+// Size, supplies and power are not in this view.
 
 `timescale 1ns / 1ps
 

@@ -1,4 +1,12 @@
-/* Dual ADC timing, slow corner */
+/* Dual ADC timing, slow corner
+
+   Specified figures carried here, all at the clk pin:
+     clock tree path of 1.2 ns, the internal insertion
+     dout0, dout1 and drdy valid 5.7 ns after clk, which is 4.5 ns after the internal edge
+     setup of 1.8 ns and hold of 1.7 ns on en, strobe, cal, gain and trim, which are 3.0 ns
+     and 0.5 ns against the internal edge
+     VDDA and VSS as the supplies of every pin
+   The 12 mW on VDDA is not modelled here, see the cell below. */
 
 library (dual_adc12_ss_100C_1v60) {
   delay_model : table_lookup;
