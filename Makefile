@@ -74,20 +74,23 @@ signoff: cluster-final
 	$(MAKE) --no-print-directory project-checks
 
 # Hand-off views for chip integration
-HANDOFF = $(BUILD)/handoff
+# The views are written from the routed databases and the sign-off run's parasitics, so a
+# finished sign-off can be handed off again without rebuilding, as in
+# make handoff-views handoff-check SIGNOFF_TOP_OUT=... SIGNOFF_CLUSTER_OUT=...
+HANDOFF ?= $(BUILD)/handoff
+
+.PHONY: handoff-views handoff-check
 
 handoff: signoff
-	mkdir -p $(HANDOFF)
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.sdc $(HANDOFF)/
-	cp $(BUILD)/signoff/rda/parasitics/*.spef $(HANDOFF)/
-	for corner in $(VIEW_CORNERS); do \
-	  $(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/write_views.tcl) \
-	    VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(HANDOFF)) \
-	    VIEW_SDC=$(abspath constraints/rda.views.sdc) RUN_LOG_NAME_STEM=handoff_$$corner || exit 1; \
-	done
-	cp -r $(CLUSTER_VIEWS) $(HANDOFF)/rda_cluster
-	cp $(CLUSTER_RESULTS)/6_final.gds $(HANDOFF)/rda_cluster/
-	cp views/dual_adc12/* $(HANDOFF)/
+	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory handoff-check
+
+handoff-views:
+	HANDOFF_OUT=$(HANDOFF) HANDOFF_CORNERS="$(VIEW_CORNERS)" bash scripts/handoff_views.sh \
+	  $(CLUSTER_RESULTS) $(SIGNOFF_CLUSTER_OUT) $(TOP_RESULTS) $(SIGNOFF_TOP_OUT)
+
+handoff-check:
+	HANDOFF_OUT=$(HANDOFF) HANDOFF_CORNERS="$(VIEW_CORNERS)" bash scripts/handoff_check.sh
 
 clean:
 	rm -rf $(BUILD)/*
