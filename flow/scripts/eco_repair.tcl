@@ -47,7 +47,8 @@ if { $hold_before >= $hold_margin && !$repair_design } {
 # repair_timing re-estimates the nets from the global route, by which these paths pass, so each
 # endpoint that misses with the extracted wires gets a cell in front of it instead. A buffer
 # serves misses of up to 40 ps. The delay gate adds about 1.2 ns at ss, so it goes only where
-# setup has 1.6 ns to spare, and an endpoint with too little keeps its miss.
+# setup has 1.6 ns to spare. Elsewhere up to three buffers in series take a larger miss, at about
+# 0.15 ns of setup each at ss, and an endpoint with too little setup keeps its miss.
 set hold_pins {}
 foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input"] {
   set name [get_full_name $pin]
@@ -59,10 +60,13 @@ foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direc
     continue
   }
   set setup_slack [get_property $pin slack_max]
-  if { $hold_margin - $hold_slack <= 0.04 && $setup_slack >= 0.5 } {
-    lappend hold_pins [list $name sky130_fd_sc_hd__buf_1]
+  set buffers [expr { int(ceil(($hold_margin - $hold_slack) / 0.04)) }]
+  if { $buffers == 1 && $setup_slack >= 0.5 } {
+    lappend hold_pins [list $name sky130_fd_sc_hd__buf_1 1]
   } elseif { $setup_slack >= 1.6 } {
-    lappend hold_pins [list $name sky130_fd_sc_hd__dlygate4sd3_1]
+    lappend hold_pins [list $name sky130_fd_sc_hd__dlygate4sd3_1 1]
+  } elseif { $buffers <= 3 && $setup_slack >= 0.3 + 0.2 * $buffers } {
+    lappend hold_pins [list $name sky130_fd_sc_hd__buf_1 $buffers]
   } else {
     puts "ECO: $name keeps its hold miss, setup slack $setup_slack ns"
   }
@@ -87,14 +91,17 @@ proc eco_unchanged { inst } {
 global_route -start_incremental
 set index 0
 foreach choice $hold_pins {
-  lassign $choice name hold_cell
+  lassign $choice name hold_cell count
   set pin [get_pins $name]
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-  insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] \
-    -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
-    -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-  incr index
+  for { set i 0 } { $i < $count } { incr i } {
+    insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] \
+      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+      -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    incr index
+  }
 }
+puts "ECO: $index hold cells inserted"
 
 # Repair slew and capacitance when asked
 # The flow runs no repair after global routing, so weak cells still drive long routed nets. The
@@ -105,7 +112,10 @@ if { $repair_design } {
 }
 
 # Legalize the new and resized cells only
-# Every other cell is locked, so that no routed cell moves.
+# Every other cell is locked, so that no routed cell moves. The new cells get the flow's one free
+# site on each side, which this session does not inherit from the placement stage.
+set padding [expr { [info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)] ? $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) : 0 }]
+set_placement_padding -global -left $padding -right $padding
 set locked {}
 foreach inst [$block getInsts] {
   if { [eco_unchanged $inst] && [$inst getPlacementStatus] eq "PLACED" } {
@@ -120,56 +130,113 @@ foreach inst $locked {
 check_placement -verbose
 
 # Drop the wires of every net on a new, resized or moved cell
-# The nets of the unchanged cells beside them are dropped too: in cluster-r19 the router found no
-# access point on a flop's RESET_B pin next to the new cells (DRT-1231), on a net the ECO had not
-# touched, because the old wires around that pin were kept. Clock nets keep their wires, so that
-# the tree stays as it was built.
-set halo [expr { round(([info exists ::env(ECO_NEIGHBOUR_HALO)] ? $::env(ECO_NEIGHBOUR_HALO) : 3.0) * $dbu) }]
 array set ::changed_nets {}
-proc eco_add_nets { inst with_clock } {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net eq "NULL" || [$net isSpecial] } {
-      continue
-    }
-    if { !$with_clock && [$net getSigType] eq "CLOCK" } {
-      continue
-    }
-    set ::changed_nets([$net getName]) $net
-  }
-}
-set changed_boxes {}
 foreach inst [$block getInsts] {
   if { [eco_unchanged $inst] } {
     continue
   }
-  eco_add_nets $inst 1
-  set box [$inst getBBox]
-  lappend changed_boxes [list [expr { [$box xMin] - $halo }] [expr { [$box yMin] - $halo }] \
-    [expr { [$box xMax] + $halo }] [expr { [$box yMax] + $halo }]]
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  if { ![eco_unchanged $inst] || [[$inst getMaster] getType] ne "CORE" } {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach area $changed_boxes {
-    lassign $area x0 y0 x1 y1
-    if { [$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1 } {
-      eco_add_nets $inst 0
-      incr neighbours
-      break
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      set ::changed_nets([$net getName]) $net
     }
   }
 }
+set changed [array size ::changed_nets]
+
+# Drop the wires of pins that straddle a first-pass window of the router
+# On a routed database the router's first pass, in windows of 7 by 7 gcells from the grid's
+# origin, stops with DRT-1231 where a pin and its old wire reach into a window that holds none of
+# the pin's access points. In cluster-r20 the met1 bar of a RESET_B pin (sdfrtp_1) reached 55 nm
+# past such an edge, its wire ended on the edge, and every access point lay on the other side.
+# The router takes a net without wires from its guides, which have no such fault.
+set grid [$block getGCellGrid]
+set window_edges {}
+foreach axis { X Y } {
+  set edges {}
+  set gcell 0
+  foreach position [$grid getGrid$axis] {
+    if { $gcell > 0 && $gcell % 7 == 0 } {
+      lappend edges $position
+    }
+    incr gcell
+  }
+  lappend window_edges $edges
+}
+set min_level [[[ord::get_db_tech] findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+set straddling 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getType] ne "CORE" } {
+    continue
+  }
+  lassign [$inst getLocation] x0 y0
+  set orient [$inst getOrient]
+  set flip_x [expr { $orient eq "MY" || $orient eq "R180" }]
+  set flip_y [expr { $orient eq "MX" || $orient eq "R180" }]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" } {
+      continue
+    }
+    if { [info exists ::changed_nets([$net getName])] } {
+      continue
+    }
+    set points [$iterm getPrefAccessPoints]
+    if { [llength $points] == 0 } {
+      continue
+    }
+
+    # Find the extent of the pin on the routing layers
+    set low { 1e12 1e12 }
+    set high { -1e12 -1e12 }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set layer [$shape getTechLayer]
+        if { $layer eq "NULL" || [$layer getRoutingLevel] < $min_level } {
+          continue
+        }
+        set xs [expr { $flip_x ? [$master getWidth] - [$shape xMax] : [$shape xMin] }]
+        set ys [expr { $flip_y ? [$master getHeight] - [$shape yMax] : [$shape yMin] }]
+        set corner [list [expr { $x0 + $xs }] [expr { $y0 + $ys }]]
+        set far [list [expr { $x0 + $xs + [$shape getDX] }] [expr { $y0 + $ys + [$shape getDY] }]]
+        foreach axis { 0 1 } {
+          lset low $axis [expr { min([lindex $low $axis], [lindex $corner $axis]) }]
+          lset high $axis [expr { max([lindex $high $axis], [lindex $far $axis]) }]
+        }
+      }
+    }
+
+    # Compare it with the access points, which are stored relative to the cell's origin
+    foreach axis { 0 1 } origin [list $x0 $y0] {
+      foreach edge [lindex $window_edges $axis] {
+        if { $edge < [lindex $low $axis] || $edge > [lindex $high $axis] } {
+          continue
+        }
+        set before 0
+        set after 0
+        foreach point $points {
+          set position [expr { $origin + [lindex [$point getPoint] $axis] }]
+          incr before [expr { $position <= $edge }]
+          incr after [expr { $position >= $edge }]
+        }
+        if { $before == 0 || $after == 0 } {
+          puts "ECO: [$inst getName]/[[$iterm getMTerm] getName] straddles a router window at [expr { $edge / double($dbu) }] um"
+          set ::changed_nets([$net getName]) $net
+          incr straddling
+        }
+      }
+    }
+  }
+}
+
 foreach name [array names ::changed_nets] {
   set wire [$::changed_nets($name) getWire]
   if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO: [llength [array names ::changed_nets]] nets to route again, with those of $neighbours neighbouring cells"
+puts "ECO: [array size ::changed_nets] nets to route again, $changed on changed cells and the rest for $straddling straddling pins"
 global_connect
 global_route -end_incremental -allow_congestion
 
