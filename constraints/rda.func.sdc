@@ -28,15 +28,17 @@ source [file join [file dirname [info script]] rda.budgets.sdc]
 # fab_rst_n is the AHB-Lite HRESETn and is released in step with fab_clk. The slave's response
 # flops leave reset at the first fab_clk edge after it, so the release takes the AHB-Lite input
 # budget and is timed by the recovery and removal checks of every flop that it clears. Its
-# paths into core_clk flops are crossings and keep the bound of the common constraints.
+# path into the core clear synchronizer is a crossing with a bound of one core period.
 set_input_delay {*}$fabric -max 10.0 [get_ports fab_rst_n]
 set_input_delay {*}$fabric -min 0.0 [get_ports fab_rst_n]
-# Skip recovery and removal at the reset synchronizers
-# The fabric release synchronizer and the capture flop of the core clear synchronizer take the
-# raw reset without a fixed phase, and their later stages resolve it (the reset schemes that
-# sign-off's crossing check proves), so only the flops that leave reset in step are timed.
-set_false_path -from [get_ports fab_rst_n] \
-  -to [get_pins {u_reset_ctrl/u_fab_reset_sync/stage*/RESET_B u_reset_ctrl/u_core_clear_sync/captured*/RESET_B}]
+# Skip recovery and removal at the fabric reset synchronizer
+# Its two stages take the raw reset without a fixed phase and the second resolves it (the reset
+# scheme that sign-off's crossing check proves), so only the flops that leave reset in step are
+# timed.
+set_false_path -from [get_ports fab_rst_n] -to [get_pins {u_reset_ctrl/u_fab_reset_sync/stage*/RESET_B}]
+# Bound the crossing into the core clear synchronizer by one core period
+set_max_delay 12.5 -ignore_clock_latency -from [get_ports fab_rst_n] \
+  -to [get_pins {u_reset_ctrl/u_core_clear_sync/captured*/RESET_B}]
 
 # Scan enables
 set_input_delay {*}$core -max 10.0 [get_ports {scan_en scan_mode}]
