@@ -146,3 +146,27 @@ picture-top:
 	  -rd lefs="$(CELL_LEFS) $(foreach sram,$(SRAMS),$(TOP_MACROS)/$(sram).lef) $(CLUSTER_VIEWS)/rda_cluster.lef $(abspath views/dual_adc12/dual_adc12.lef)"
 
 pictures: picture-cluster picture-top
+
+# Placement pictures by unit
+# The cluster picture marks the hub of the floorplan, the top picture shows the band between the
+# cluster row and the SRAM row, where the RAM units are placed.
+CLUSTER_UNITS_ODB ?= $(CLUSTER_PLACED_ODB)
+TOP_UNITS_ODB ?= $(TOP_PLACED_ODB)
+CLUSTER_HUB = 240 280 580 460
+TOP_RAM_BAND = - 1120 - 1850
+
+.PHONY: picture-cluster-units picture-top-band
+
+picture-cluster-units:
+	mkdir -p $(PICTURE_DIR)
+	UNIT_ODB=$(CLUSTER_UNITS_ODB) UNIT_BOXES=$(PICTURE_DIR)/cluster_units.txt \
+	  openroad -no_init -exit -threads 1 scripts/unit_boxes.tcl
+	klayout -zz -r scripts/unit_picture.py -rd boxes=$(PICTURE_DIR)/cluster_units.txt \
+	  -rd output=$(PICTURE_DIR)/cluster_units.png -rd outline="hub $(CLUSTER_HUB)"
+
+picture-top-band:
+	mkdir -p $(PICTURE_DIR)
+	UNIT_ODB=$(TOP_UNITS_ODB) UNIT_BOXES=$(PICTURE_DIR)/top_units.txt \
+	  openroad -no_init -exit -threads 1 scripts/unit_boxes.tcl
+	klayout -zz -r scripts/unit_picture.py -rd boxes=$(PICTURE_DIR)/top_units.txt \
+	  -rd output=$(PICTURE_DIR)/top_ram_band.png -rd window="$(TOP_RAM_BAND)"

@@ -541,6 +541,61 @@ last whole sign-off run of each level, as ``signoff run --record`` writes them.
      -
      -
      - `routed-tq10b`_
+   * - cluster-strips
+     - cluster
+     - 3a0459d
+     - global placement with each unit in a full-height strip, legalized, derated global route (probe)
+     - not timed
+     -
+     -
+     - 8,422 derated (cluster-r20 placed: 794)
+     -
+     -
+     - `cluster-probes`_
+   * - cluster-columns
+     - cluster
+     - 3a0459d
+     - global placement with the 19 operand multiplexers in full-height columns, derated global route (probe)
+     - not timed
+     -
+     -
+     - 2,411 derated
+     -
+     -
+     - `cluster-probes`_
+   * - clB
+     - cluster
+     - 3a0459d
+     - clock tree, derated global route (probe); GPL_KEEP_OVERFLOW = 0
+     - -0.15 after the tree
+     -
+     - -0.06
+     - 433 derated placed, 3,409 after the tree (cluster-r20: 1,879)
+     -
+     - 309,821 after the tree
+     - `cluster-probes`_
+   * - cluster-r20e
+     - cluster
+     - 3a0459d (flow of commit b72653b)
+     - GDS and whole sign-off (SIGNOFF OPEN, 21 passed, recorded); cluster-r20 with the routing ECO (74 hold cells, five passes)
+     - -1.390 in sign-off (func, ss, register file into MAC accumulator); trk_out budget -0.462
+     - -170 in sign-off
+     - +0.023 at ff in sign-off
+     - 0
+     - 1,849 router; 1,771 markers, 399 net shorts, 591 deck DRC, 74 LVS shorts, 83 antenna nets in sign-off
+     - 316,730
+     - `cluster-probes`_
+   * - tq-12
+     - top
+     - de98d69 (ram_unit boxes to the cluster's east edge, not committed)
+     - detailed route, stopped after five passes (7,704 violations against tq-10b's 6,200)
+     - -1.83 after the tree (flow's constraints)
+     -
+     -
+     - 171 (20 iterations, nine restarts)
+     - 7,704 router after five passes
+     -
+     - `ram-unit-box`_
 
 .. _cluster-synthesis: 2026-12-21-cluster-synthesis.rst
 .. _cluster-placement: 2026-12-21-cluster-placement.rst
@@ -558,3 +613,5 @@ last whole sign-off run of each level, as ``signoff run --record`` writes them.
 .. _top-channel: 2026-12-23-top-channel.rst
 .. _sequencer-and-tq10: 2026-12-23-sequencer-and-tq10.rst
 .. _routed-tq10b: 2026-12-23-routed-tq10b.rst
+.. _cluster-probes: 2026-12-23-cluster-placement-probes.rst
+.. _ram-unit-box: 2026-12-23-top-ram-unit-box.rst
