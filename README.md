@@ -9,91 +9,89 @@ units with one 512x32 SRAM each (in-place accumulation), the capture logic of th
 two asynchronous stream FIFOs, an AHB-Lite configuration port and the two register stages of the fabric's
 136-bit crossing bus.
 
-![Routed top of run tq-10b: the ADC and the control SRAMs 700 um apart in the south band, the four clusters, the RAM-unit band, the four 512x32 SRAMs and the crossing-bus and fabric bands, rows filled](runs/pictures/top_routed_tq10b.png)
+![Routed top of run tq-10b: the ADC and the control SRAMs in the south band, the four clusters, the RAM-unit band, the four 512x32 SRAMs and the crossing-bus and fabric bands](runs/pictures/top_routed_tq10b.png)
 
-The picture shows the routed top of run tq-10b (3,996.4 x 1,998.2 um, drawn with `make picture-top`
-from its final database; filler and decap cells cover the rows): the ADC and the two control SRAMs,
-700 um apart with the sequencer and the register bank between them, in the south band, the four
-clusters with their 30 um channels, the RAM-unit band, the four 512x32 SRAMs, and the crossing-bus
-and fabric bands along the north edge. tq-10b is the global route of tq-10 (flow of commit de98d69,
-41 overflow) with the ten detailed-route passes of commit 4e0acf7, which left 2,401 violations,
-most of them in one 200 x 100 um square over ram_unit0, where the placement hook piles the unit's
-cells against its SRAM.
+The picture is the routed top of run tq-10b (3,996.4 x 1,998.2 um, `make picture-top`). Placement
+pictures with the units told apart are in `runs/pictures/cluster_units_r20.png` and
+`runs/pictures/top_ram_band_tq10b.png`.
 
-![Routed cluster of run cluster-r20: 921.6 x 617.4 um, met1 to met4, tracks entering west and leaving east](runs/pictures/cluster_routed_r20.png)
+## Status
 
-The second picture shows the routed cluster of run cluster-r20 (921.6 x 617.4 um, flow of commit
-4cde840, drawn with `make picture-cluster`). Its detailed route stops after fourteen passes and
-still holds 1,893 violations in the middle of the block.
+The design is **not signed off**, and release 1.0 has not been made. Both levels have a routed GDS
+and a whole `signoff` run in both modes at ss, tt and ff, and every miss is on `signoff/pending`:
 
-The design is **not signed off**, and no level has yet passed a whole `signoff` run. Both levels have a
-routed GDS and have been through whole runs in both modes at every corner: the cluster as
-cluster-r20, repeated on the current RTL as cluster-r20b, and the top as tq-10b (flow of commit
-4e0acf7, current RTL). Both end with every miss on the pending list: the cluster's run SIGNOFF
-OPEN, and the top's first run SIGNOFF FAIL only on the record row, which the run itself cleared
-by writing runs/signoff.csv; it was repeated with the list updated as tq-10b-2, which ends SIGNOFF OPEN
-(22 passed; routing, antenna, drc, lvs, slack, clocks, electrical and levels open). RTL
-freeze is declared at commit 3a0459d: coverage runs in CI, and every later RTL change names the
-report, review finding or failing test that calls for it (commits 3ab9310 and de98d69 name flat placed
-timing of the sequencer's stream reservation, -2.303 ns on tq-7 and -2.049 ns on tq-9).
+- `rda_cluster`: run cluster-r20e (RTL of commit 3a0459d, flow of commit b72653b, constraints of commit
+  0a19bec), SIGNOFF OPEN with 21 items passed; open are routing, antenna, drc, lvs, slack, clocks and
+  electrical.
+- `rda`: run tq-10b-2 (RTL of commit de98d69, flow of commit 4e0acf7), SIGNOFF OPEN with 22 items passed;
+  open are routing, antenna, drc, lvs, slack, clocks, electrical and levels. Its slack under the
+  constraints of commit f04213a is in run top-sdc2.
+
+What is closed: throughput, outlines and goals, layers, channels, the ADC keep-out and supply, IR
+drop on every rail, the constraints (sdc, constrained, exceptions), function, coverage, mutants,
+equivalence, crossings, gate simulation, power, the cluster's hold, the crossing bus's timing and
+the control-word latency. What is open: routing convergence at both levels (and the DRC, LVS and
+antenna misses that follow from it), setup inside the cluster and on the bus hop, the top's worst
+setup path over ram_unit0, the fabric reset's release timing, slew and capacitance, clock spread and
+slew, and the hand-off release run. The release needs a `make signoff` from a clean checkout, which
+with the present routes takes longer than one session (cluster detailed route 3 h 21 min, top global
+and detailed route about 2 h), so it has not been run.
 
 ## Targets and results
 
-Figures at ss, 1.60 V, 100 C. Placed slack is with ideal clocks and estimated wires; slack after the
-clock tree is with the built tree and estimated wires.
+Figures at ss, 1.60 V, 100 C unless named. "Flat" is `make flat-timing-routed` on the sign-off runs
+cluster-r20e and tq-10b-2.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Filter throughput | 16 MACs per cycle or more | 16.0 (`FIGURE macs_per_cycle`) | signoff bench, commit 3a0459d |
-| Testbench | every run passes | 12 of 12 runs pass | signoff bench, commit 3a0459d |
-| Coverage | 90% of lines and branches | top 99.0% lines, 97.5% branches (RAM reads answered at the bridge); cluster 100% and 100% (commit 57c775f) | signoff coverage, top on the commit that answers RAM reads at the bridge |
-| Mutants | 85% of 30, 70% of 20 in control logic | top 27 of 30, control 19 of 20; cluster 28 of 30, control 19 of 20 (commit 57c775f) | signoff mutants, top on the commit that answers RAM reads at the bridge; survivors under *Known weaknesses* |
-| Core clock, cluster | 80 MHz (12.5 ns) | after the tree: WNS -0.05 ns, hold -0.02 ns (cluster-r18); routed, in sign-off: setup -1.571 ns at ss (272 endpoints, cw_in[62] to u_decode), output budget -0.837 ns; hold -0.026 ns at ff without the routing ECO, which stopped again with DRT-1231 | cluster-r18; cluster-r20, flow of commit 4cde840, sign-off repeated as cluster-r20b on commit 6117604 |
-| Cluster routing | met1 to met4 at a 50% start | global route without overflow; detailed routing stopped after fourteen passes at 1,893 violations (54,357 after the first, 8,855 after the eighth); 1,809 router markers and 401 net shorts in sign-off | cluster-r20, flow of commit 4cde840 |
-| Core and fabric clocks, top | 12.5 ns and 20 ns | after the tree, flat with cluster-r20 after its tree (estimated wires, ss, func): core_clk +0.009 ns, fab_clk +3.807 ns, hold +0.057 ns (tq-10); placed before any timing repair: -2.904 ns (tq-10, sequencer, smallest cells). Routed, in sign-off: core_clk setup -0.785 ns at ss in func (39 endpoints, TNS -13.93 ns, in ram_unit0's address generator, whose wires detour through the unconverged square), hold +0.003 ns; flat timing of both levels: core_clk WNS -1.390 ns, TNS -592.4 ns over 990 endpoints (inside u_cluster1, the cluster's own miss), hold met at ss and ff in func and shift (+0.024 ns at ff), fab_clk +2.964 ns | tq-10 (commit de98d69) after the tree; tq-10b with cluster-r20b routed |
-| Top routing | met1 to met5 | tq-10: global route 41 overflow; ten detailed-route passes left 2,401 violations (tq-10b, 1 h 30 min on 7 threads), a longer attempt 953 after fourteen passes (stopped); 2,212 router markers and 587 net shorts in sign-off, mostly over ram_unit0. tq-7 (80 um channel): 8,455 overflow | tq-10 and tq-10b, flow of commit 4e0acf7 |
-| Top clock tree | equal arrival at the four cluster pins | flat timing at ss: cluster pins within 38 ps (2.683 to 2.721 ns); top core flops mean 6.147 ns against the cluster flops' 6.137 to 6.176 ns, skew 1.227 ns over all 16,882 core flops, fab_clk 0.487 ns; own clock report passes (-0.081 ns at ss, +0.055 ns at ff) | flat timing and own checks of tq-10b and cluster-r20b |
-| Control-word latency | four cycles to the farthest cluster; no stage over 1.3 mm | four cycles at every cluster; stages: SRAM read 733.9 um, distribution 2,216.0 um to u_cluster3's copy (over 1.3 mm, DR-25, +7.5 ns of setup slack), entry 759.8 um | own checks, commit 34c6810 (cycles); own check cw_stages on tq-10b (the same placement as tq-10) |
-| Crossing bus | exactly two fabric cycles | two cycles in every bench run; two flops per bit in the netlist; 2 of 136 bits have a stage more than 100 um from its edge (103.8 um) | bench; own checks on tq-10b |
-| Bus hop | one cycle across each channel | flat timing at ss: -0.137, -0.260 and -0.133 ns across the three channels (g_alu[2] result into the next cluster's g_mac[0] accumulator); hold +0.704 ns or more at ff | flat timing of tq-10b and cluster-r20b |
-| Cluster size | about 16,000 cells, 1:1.5, 50% start | 27,649 cells; 921.6 x 617.4 um at 50.3% with the scan flops; 316,730 um2 of cells after routing, 58.9% | cluster-r20, flow of commit 4cde840 |
-| Top size | about 17,000 cells, 2:1 | 22,576 cells at synthesis; 3,996.4 x 1,998.2 um (2.00:1), die 7,985,450 um2, core 7,851,961 um2, 354,494 um2 of cells in sign-off, 55.9% of the core with the macros, channels 29.7 um | tq-10b |
-| Static IR drop | 2.5% per rail (cluster 1.0%, top 1.5%) | cluster 0.010% (0.18 mV on VDD, fed at its met4 pins); top 0.59% (10.6 mV, fed at the east and west met5 pins); top power 205.6 mW | signoff ir and power, cluster-r20 and tq-10b |
-| DRC, LVS, antennas | clean | cluster: 620 deck DRC violations, 72 LVS shorts, 83 antenna nets; top: 1,160 deck DRC violations, 68 LVS shorts, 2,351 antenna nets (repair off); all from the unconverged routes | signoff, cluster-r20 and tq-10b |
+| Target | Specification | Measured | Run | State |
+|---|---|---|---|---|
+| Core clock | `core_clk` 12.5 ns in func, 50 ns in shift | constrained so; sdc, constrained and exceptions pass | cluster-r20e, top-sdc2 | met |
+| Fabric clock | `fab_clk` 20 ns in func, 50 ns in shift | constrained so | cluster-r20e, top-sdc2 | met |
+| Uncertainty | setup 0.4 ns (core), 0.6 ns (fabric), hold 0.05 ns | in both modes' constraints | top-sdc2 | met |
+| Modes and corners | func and shift at ss, tt and ff, 5% OCV | every run times all six | cluster-r20e, tq-10b-2 | met |
+| Port delays | AHB-Lite and streams 10 ns, crossing bus 8 ns, scan 10 ns (50 ns shift), `buf_4` drive, 20 fF | constrained so (sign-off sdc) | top-sdc2 | met |
+| Setup and hold, cluster | 0 at every corner | setup -1.390 ns (register file into a MAC accumulator, 328 endpoints), trk_out budget -0.462 ns; hold +0.023 ns at ff | cluster-r20e | open |
+| Setup and hold, top | 0 at every corner | setup -0.785 ns (u_ramunit0 address generator, 39 endpoints); hold +0.003 ns; fab_rst_n removal -0.341 ns and its bound into the core clear synchronizer -1.062 ns | tq-10b-2, top-sdc2 | open |
+| Flat timing | both clocks close flat | core_clk -1.390 ns over 993 endpoints (inside u_cluster1), u_cluster0 memory read -0.163 ns and forwarding -0.634 ns; fab_clk +2.964 ns; hold met in func and shift | flat, cluster-r20e with tq-10b-2 | open |
+| Bus hop | one core cycle across each channel | -0.135, -0.259 and -0.131 ns: launch 3.85 ns (4.2 planned), channel 0.03 ns (0.3), capture about 8.4 ns (6.8 planned); hold +0.704 ns or more at ff | flat | open |
+| Control word | four cycles to the farthest cluster; stage limits of the specification (read 1.1 mm, distribution 3.3 mm, entry 0.6 mm) | four cycles at every cluster; read 733.9 um, distribution 2,216.0 um, entry 759.8 um (over); entry setup +1.546 ns flat | own checks on tq-10b | open (entry stage) |
+| Crossing bus | exactly two fabric cycles, 8 ns port budgets | two cycles in every bench run; flat in +6.200 ns, between the stages +14.001 ns, out +3.507 ns; 2 of 136 bits have a stage 103.8 um from its edge (limit 100 um) | bench, flat, own checks on tq-10b | open (placement) |
+| Throughput | 16 MACs per cycle or more | 16.0 | sign-off bench | met |
+| Cluster outline | at most 580,000 um2, width to height 1.45 to 1.55, 50% start, met1 to met4 | 921.6 x 617.4 um, 568,957 um2, 1.493; met1 to met4 | cluster-r20e (goals pass) | met |
+| Top outline | at most 8,140,000 um2, 1.98 to 2.02, met1 to met5, channels at most 30 um | 3,996.4 x 1,998.2 um, 7,985,447 um2, 2.000; channels 29.7 um | tq-10b-2, own checks | met |
+| ADC | 40 um keep-out, no top routing over it below met5, VDDA on its own met5 straps | own checks pass; views match the specification (`make adc-views-check`) | own checks on tq-10b | met |
+| IR drop | 2.5% per rail (cluster 1.0%, top 1.5%) | cluster VDD 0.010%, VSS 0.009%; top VDD 0.586%, VSS 0.586%, VDDA 0.035% | cluster-r20e, tq-10b-2 | met |
+| Power | at the workload | top 205.6 mW, cluster 18.6 mW | tq-10b-2, cluster-r20e | measured |
+| Cell counts | about 16,000 a cluster, 17,000 at the top (estimates) | cluster 27,649, top 22,576 at synthesis (limits 32,000 and 34,000) | sign-off size | met |
+| Routing | converged, zero violations | cluster 1,771 router markers after the ECO (1,849 violations), top 2,212 (2,401) | cluster-r20e, tq-10b-2 | open |
+| DRC, LVS, antennas | clean | cluster 591 deck DRC, 74 LVS shorts, 83 antenna nets; top 1,160, 68, 2,351 | cluster-r20e, tq-10b-2 | open |
+| Clocks | port registers within 0.3 ns, clock slew 150 ps | cluster spread 0.563 ns, 106 pins at up to 298 ps at tt; top 12 pins at 468 ps | cluster-r20e, tq-10b-2 | open |
+| Slew and capacitance | Liberty limits | cluster 421 and 41 pins over; top 1,113 and 217 | cluster-r20e, tq-10b-2 | open |
+| Coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | top 99.0% and 97.6%, 27 of 30, 19 of 20; cluster 100%, 28 of 30, 19 of 20 | sign-off coverage and mutants | met |
+| Per-cluster budgets | each budget held at every instance | 13 setup budgets broken where flat timing misses (`make budget-check`) | flat, tq-10b-2 with cluster-r20b | open |
 
 ## Known weaknesses
 
-- Mutants that survive: in the top's draw (27 of 30, control 19 of 20) a lost reset of the register
-  bank's stop flag, a lost reset of a cluster register file's entry load, a stuck address bit in a
-  RAM unit's compare for its own word 0, and (control logic) an inverted armed flag in the AHB-Lite
-  bridge; in the cluster's draw (28 of 30, control 19 of 20) lost resets of the write context's load
-  and of the decoder's valid flag, and a stuck write enable in the east switch's lookahead. No test
-  kills them, and none is expected to. Each was applied by hand to a scratch copy of the RTL and
-  run against the original in its worst legal case (a reset in the cycle after the flop was set, a
-  fabric reset with a request pending, a switch write while stopped): the port traces and the RAM
-  contents were the same. The clusters' reset comes two core edges after `core_rst_n`, by which
-  time the asynchronously cleared control words have cleared those flops, unit word 2 never
-  reaches a RAM unit, and configuration writes are refused while a word is in flight. Only a
-  reset shorter than one core cycle or scan mode would show them, which the interface rules out.
-- The bus-run reset check depends on the ratio of the two clocks.
-- The cluster views are extracted at each corner's rules, but the top's core registers still
-  spread from 5.70 to 6.78 ns at ss in flat timing (tq-10b), and all core registers by 1.227 ns.
-- The top's placement hook moves ram_unit0 west as one group and piles its cells against the
-  SRAM's south edge (up to 99% in 50 x 25 um squares); most of the top's routing, DRC and LVS
-  misses lie there. Spreading them within the same box (tq-11) made global routing overflow there.
-- The routing ECO stops with DRT-1231 on one flop's RESET_B pin, and is off in the cluster's flow,
-  so the cluster's hold misses at ff (0.026 ns) are not repaired.
-- The top's antenna repair is off: its incremental reroute after the diodes does not finish, even
-  with 144 overflow (tq-9).
-- Hold buffers and scan connections put in before routing can drive long nets, which then break
-  the slew limit (4.81 ns at u_cluster3/scan_in[0] at ss, tq-10b).
-- `fab_rst_n` must be released in step with `fab_clk` (DR-33); the constraints bound it only by its
-  12.5 ns maximum delay.
-- The sequencer's stream reservation still misses setup at ss in sign-off (tq-10b): out_reserved
-  by 0.686 ns, out_free_q by 0.659 ns and in_reserved by 0.636 ns; the stream FIFO's read side
-  (rd_bin, rd_gray, u_io in_q) misses by up to 0.509 ns.
-- DR-27 and DR-31 of the design review are open in the interface.
-- The routing ECO repairs hold only, not setup (see signoff/pending).
+- Cluster routing does not converge. The hub in its middle is the crossbar between 256 operand bits
+  and 19 operand multiplexers, which the pin plan (tracks in order of track, then bit) spreads over the
+  whole height; three placements designed from the data flow did not relieve it (cluster placement
+  probes record). A bit-sliced pin order would, but it changes the pin plan.
+- The top's placement hook piles ram_unit0 against its SRAM; a wider box (tq-12) removed the pile but
+  moved the congestion into the gap beside it, and fences in the global placer diverge.
+- The routing ECO's hold cells on `mem_rdata1` cost `u_cluster0`'s memory read 0.2 ns flat, where
+  the memory budget is already broken.
+- With the AHB-Lite input budget on `fab_rst_n`, its bound into the core clear synchronizer misses by
+  1.062 ns; the clear synchronizer would need to take the fabric domain's synchronized reset instead.
+- Antenna repair is off at the top and after detailed routing in the cluster, and the ECO repairs
+  hold only.
+- The hand-off Liberty of the top gives `core_clk` a minimum clock tree path above its maximum at ss.
+- Mutants that survive: in the top's draw a lost reset of the register bank's stop flag, a lost
+  reset of a cluster register file's entry load, a stuck address bit in a RAM unit's compare for its
+  own word 0, and an inverted armed flag in the AHB-Lite bridge; in the cluster's draw lost resets of
+  the write context's load and of the decoder's valid flag, and a stuck write enable in the east
+  switch's lookahead. Each was run by hand against the original in its worst legal case with the
+  same port traces; only a reset shorter than one core cycle or scan mode would show them.
+- DR-27 and DR-31 are settled in the interface, but no bench case writes a load register during a
+  running FIFO load or rewrites a pending MAC's context between stop and restart.
 
 ## Using the repository
 
@@ -103,8 +101,8 @@ The test command, which CI runs on every landing, is
 
 It runs the model's self-checks, checks that the committed test cases match their generator, lints the
 RTL, runs `signoff` on the function checks of both levels (lock, design, bench, coverage, mutants), the four-state
-reset simulation, the cluster's flow through placement with the floorplan check, and `signoff --early` on
-both levels. `.ci/run` calls it after installing what is missing.
+reset simulation, the check of the ADC views, the cluster's flow through placement with the floorplan check,
+and `signoff --early` on both levels. `.ci/run` calls it after installing what is missing.
 
 Other targets:
 
@@ -114,15 +112,18 @@ Other targets:
 | `make cluster-place` | the cluster's flow through detailed placement |
 | `make top-place` | the top's flow through placement, with the placed cluster's abstract |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's own checks (not yet run to the end) |
-| `make handoff` | collects GDS, netlist, SPEF, SDC, LEF and Liberty of both levels and the ADC views in `build/handoff` |
+| `make handoff` | `make signoff`, then `handoff-views` (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC by mode and a manifest for both levels and the ADC, in `build/handoff`) and `handoff-check`, which reads every view back |
+| `make flat-timing-routed` | flat timing of both levels from their sign-off runs, by group, at ss, tt and ff |
+| `make budget-check` | the cluster's port budgets against the flat figures at every instance |
+| `make adc-views-check`, `make rtl-equiv` | the ADC views against the specification; equivalence of the stream FIFO and sequencer changes |
 | `make lint`, `make fourstate`, `make own-checks-rtl` | lint, the four-state reset simulation, the control-word latency check |
-| `make pictures` | draws both levels from their newest databases into `build/pictures` |
+| `make pictures`, `make picture-cluster-units`, `make picture-top-band` | draws both levels, and the placements with their units told apart, into `build/pictures` |
 
 ## Tools
 
 The project needs these installed tools: the `signoff` command (the project's sign-off; only SIGNOFF
 PASS is signed off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with its built-in slang
-frontend, Verilator 5, Icarus Verilog, KLayout, Magic, Netgen, Python 3 (standard library only) and the
+frontend, Verilator 5, Icarus Verilog, SymbiYosys (for `make rtl-equiv`), KLayout, Magic, Netgen, Python 3 (standard library only) and the
 sky130A PDK with its SRAM macros (`$PDK_ROOT`).
 
 ## Layout of the repository
