@@ -320,17 +320,24 @@ and every bench run named here passes.
        where the operand taps, the track segments and the drive multiplexers meet. The cluster is
        short of horizontal tracks there, and the cluster's routing, DRC and LVS misses follow.
      - serious
-     - In work.
-     - cluster-r20 (detailed route), and the routing, drc and lvs items of its sign-off
-       (cluster-r20b: 1,809 router markers, 620 deck violations, 72 shorts).
+     - Open. Three placements designed from the data flow (units in strips, operand multiplexers in
+       columns, placement without its timing-driven buffers) were judged by a derated global route
+       and none was better after the tree (record of the cluster placement probes). The hub is the
+       crossbar between 256 operand bits and 19 operand multiplexers, which the pin plan spreads over
+       the whole height; a bit-sliced pin order is the remaining candidate.
+     - cluster-r20 (detailed route), the probes, and the routing, drc and lvs items of the sign-off
+       of cluster-r20e (1,771 router markers, 591 deck violations, 74 shorts).
    * - DR-35
      - The top's placement hook moves the half of ``ram_unit0`` that global placement left in the
        gap east of its SRAM west as one rigid group. The unit's cells then pile against the SRAM's
        south edge at up to 99% of the row area. Most of the top's routing, DRC and LVS misses lie
        there, and so does its worst setup path (-0.785 ns, ``u_ramunit0/u_ag1``).
      - serious
-     - In work. Spreading the moved cells (tq-11) lowered the peak but made global routing over the
-       same square overflow, so that change was reverted and the unit's box is being reworked.
+     - Open. Spreading the moved cells (tq-11) lowered the peak but made global routing over the
+       same square overflow. A box that runs to the cluster's east edge (tq-12) removed the pile but
+       moved the congestion into the gap beside the SRAM (171 overflow against 76) and its detailed
+       route ran behind tq-10b's, and fences in the global placer diverged (GPL-0305), so the box of
+       tq-10 stands.
      - tq-10 (placement and detailed route), tq-11, and the routing, drc, lvs and slack items of the
        sign-off of tq-10b (tq-10b-2).
    * - DR-36
@@ -347,7 +354,9 @@ and every bench run named here passes.
        top has 1,113 slew and 217 capacitance misses at ss (worst 4.81 ns at
        ``u_cluster3/scan_in[0]`` and 549 fF on ``xbus_in[65]``), the cluster 421 and 41.
      - serious
-     - In work.
+     - In work. The top's flow repairs slew and capacitance again after the hold buffers, with 20%
+       margin (tq-13: 70 slew misses fixed with 34 buffers). Repair on routed wires is not yet part
+       of the ECO.
      - Electrical items of the sign-off runs tq-10b-2 and cluster-r20b.
    * - DR-38
      - The bus hop misses setup at ss in flat timing with extracted parasitics, by 0.137, 0.260 and
@@ -363,7 +372,10 @@ and every bench run named here passes.
        paths have +1.546 ns of setup slack or more (+2.540 ns into ``u_cluster0``).
        ``cfg_rdata[8]`` misses its output budget by 0.837 ns.
      - moderate
-     - In work. The budgets are to be set again from the routed flat figures.
+     - Fixed in the budgets: each is derived from the routed flat figures (plan, Cluster port
+       budgets). In cluster-r20e the cw_in miss is gone, and the cluster's worst setup is the
+       -1.390 ns register-file path that also misses flat. Where flat timing misses, the budgets share
+       the miss and make budget-check lists 13 of them as broken.
      - Slack item of the sign-off of cluster-r20b, and the control-word groups of flat timing of
        tq-10b with cluster-r20b.
    * - DR-40
@@ -382,18 +394,25 @@ and every bench run named here passes.
        ECO is therefore off at both levels, so the cluster misses hold by 0.026 ns at ff and no
        slew repair follows the route.
      - serious
-     - In work. The cause of the missing access point has not been found.
-     - cluster-r20 (variant noeco) and the top's ECO trial (variant ecotry of tq-7). Slack item of
-       the sign-off of cluster-r20b.
+     - Fixed in the ECO script. The pin's met1 bar crosses the edge of one of the router's
+       first-pass windows by 55 nm with every access point on the other side, and a plain one-pass
+       route of the routed database stops on it without any edit. The ECO drops the wires of such
+       pins before its route. The ECO is on in the cluster's flow and off at the top.
+     - cluster-r20e: 74 hold cells, hold +0.023 ns at ff in sign-off, router violations 1,893 to
+       1,849.
    * - DR-42
      - ``fab_rst_n`` is timed only by the 12.5 ns maximum delay of the raw reset pins, not by
        recovery and removal against ``fab_clk``, although the AHB-Lite response flops leave reset at
        the first ``fab_clk`` edge after its release (DR-33). A release late in the cycle is not
        checked.
      - moderate
-     - In work. ``fab_rst_n`` is to take its budget against ``fab_clk`` like the other AHB-Lite
-       inputs, so that its release is timed as recovery and removal.
-     - ``+test=fab_reset``. No timing run covers the release yet.
+     - Constrained, open in timing. ``fab_rst_n`` takes the AHB-Lite input budget against
+       ``fab_clk`` in func, so its release is timed by recovery and removal; the fabric release
+       synchronizer is excluded and the path into the core clear synchronizer keeps its 12.5 ns
+       bound. Removal misses by 0.341 ns at ss on the two response flops, and the bound misses by
+       1.062 ns, because the 10 ns budget counts in it; the clear synchronizer would need to take
+       the synchronized fabric reset.
+     - ``+test=fab_reset``; top-sdc2 on tq-10b and flat timing of cluster-r20e with tq-10b-2.
    * - DR-43
      - The own checks ``cw_stages`` and ``xbus_placement`` fail on tq-10b. ``cw_stages`` held every
        control-word stage to the 1.3 mm that the plan had set for a die of 3.35 mm, and failed the
@@ -401,10 +420,11 @@ and every bench run named here passes.
        finds 2 of 136 bits with an east stage more than 100 um from the edge (up to 103.8 um).
      - moderate
      - Each control-word stage now has a length limit taken from its budget at ss, with half of
-       its wire time in reserve: read 1.1 mm, distribution 3.3 mm, entry 1.3 mm (the plan, section
-       Control word). The 100 um of the crossing bus does not depend on the die width and stays.
+       its wire time in reserve: read 1.1 mm, distribution 3.3 mm, entry 0.6 mm (the plan, section
+       Control word), the entry stage from the top's 3.9 ns share of the derived cw_in budget. The 100 um of the crossing bus does not depend on the die width and stays.
        Legalization moves two east-stage flops out of their 80 um boxes, and keeping them inside
        the boxes is planned, not yet made.
-     - ``cw_stages`` on tq-10b passes (733.9, 2,216.0 and 759.8 um) and fails on the faulty copy
+     - ``cw_stages`` on tq-10b fails on the entry stage (759.8 um over 600 um) and passes the read
+       and distribution stages (733.9 and 2,216.0 um); it fails on the faulty copy
        of ``make checks-faulty`` made from tq-10b's tree database (distribution 3,469.6 um, entry
        5,163.7 um). ``xbus_placement`` on tq-10b fails and is listed.
