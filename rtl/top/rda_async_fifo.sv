@@ -65,13 +65,6 @@ module rda_async_fifo #(
   logic [PTR_W-1:0] wr_gray_late;
   logic [PTR_W-1:0] rd_used;
   logic             rd_pop;
-  logic             rd_filled;
-  (* keep *) logic [PTR_W-1:0] rd_gray_popped;
-  (* keep *) logic  rd_filled_popped;
-  (* keep *) logic  rd_filled_held;
-  logic             rd_filled_next;
-  logic [DEPTH-1:0] rd_select;
-  logic [WIDTH-1:0] rd_head;
 
   // Count free entries on the write side
   rda_sync_bus #(.WIDTH(PTR_W)) u_rd_gray_sync (
@@ -89,19 +82,17 @@ module rda_async_fifo #(
     end
   end
 
-  // Gate the free count with the registered clear
-  // The sequencer registers wr_free under the same clear, so the first cycle of a clear needs no
-  // gate here, and the clear does not reach the sequencer through this FIFO.
   assign wr_used = wr_bin - gray_to_bin(rd_gray_late);
-  assign wr_free = wr_open ? DEPTH_COUNT - wr_used : '0;
+  assign wr_free = (wr_open && !wr_clr) ? DEPTH_COUNT - wr_used : '0;
   assign wr_push = wr_valid && wr_ready;
   assign wr_bin_next = wr_bin + 1'b1;
   assign wr_bin_after = wr_push ? wr_bin_next : wr_bin;
 
   // Register the write ready from next-cycle pointers
   // The input FIFO's wr_ready is the sin_ready port, so it comes straight from a flop.
-  // It is high exactly when wr_free is not zero, and both follow wr_clr one cycle late.
-  // A word taken in the first cycle of a clear is lost with the rest of the FIFO.
+  // It is high whenever wr_free is not zero, but it follows wr_clr one cycle late and so
+  // keeps one stage less margin to the clear than wr_free. A word taken in the first
+  // cycle of a clear is lost with the rest of the FIFO.
   always_ff @(posedge wr_clk or negedge wr_arst_n) begin
     if (!wr_arst_n) begin
       wr_open <= 1'b0;
@@ -154,54 +145,25 @@ module rda_async_fifo #(
   end
 
   assign rd_used = gray_to_bin(wr_gray_late) - rd_bin;
+  assign rd_valid = !rd_clr && (rd_used != '0);
   assign rd_count = rd_clr ? '0 : rd_used;
-  assign rd_valid = !rd_clr && rd_filled;
   assign rd_pop = rd_valid && rd_ready;
   assign rd_bin_next = rd_bin + 1'b1;
 
-  // Compare the pointers of both outcomes of a pop
-  // Kept as nets, so that the late rd_ready only selects between them.
-  assign rd_gray_popped = bin_to_gray(rd_bin_next);
-  assign rd_filled_popped = wr_gray_synced != rd_gray_popped;
-  assign rd_filled_held = rd_clr ? wr_gray_synced != '0 : wr_gray_synced != rd_gray;
-  assign rd_filled_next = rd_pop ? rd_filled_popped : rd_filled_held;
-
   // Show the head word, or zero when there is none
-  always_comb begin
-    rd_head = '0;
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      rd_head = rd_head | (storage[entry] & {WIDTH{rd_select[entry]}});
-    end
-  end
-
-  assign rd_data = rd_valid ? rd_head : '0;
+  assign rd_data = rd_valid ? storage[rd_bin[ADDR_W-1:0]] : '0;
 
   // Advance the read pointer
-  // rd_select is the one-hot form of rd_bin[ADDR_W-1:0] and drives only the word multiplexer.
   always_ff @(posedge rd_clk or negedge rd_arst_n) begin
     if (!rd_arst_n) begin
       rd_bin <= '0;
       rd_gray <= '0;
-      rd_select <= DEPTH'(1);
     end else if (rd_clr) begin
       rd_bin <= '0;
       rd_gray <= '0;
-      rd_select <= DEPTH'(1);
     end else if (rd_pop) begin
       rd_bin <= rd_bin_next;
-      rd_gray <= rd_gray_popped;
-      rd_select <= {rd_select[DEPTH-2:0], rd_select[DEPTH-1]};
-    end
-  end
-
-  // Register the valid flag
-  // rd_filled is rd_used != 0 of the next cycle. It compares the Gray pointers, so the flag needs
-  // no subtraction, and it leaves only a gate between a flop and rd_valid.
-  always_ff @(posedge rd_clk or negedge rd_arst_n) begin
-    if (!rd_arst_n) begin
-      rd_filled <= 1'b0;
-    end else begin
-      rd_filled <= rd_filled_next;
+      rd_gray <= bin_to_gray(rd_bin_next);
     end
   end
 

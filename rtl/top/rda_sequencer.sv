@@ -63,8 +63,6 @@ module rda_sequencer
   logic [3:0]       drain_left;
   logic [5:0]       in_reserved;
   logic [5:0]       out_reserved;
-  logic [5:0]       in_needed;
-  logic [5:0]       out_needed;
   logic [4:0]       in_count_q;
   logic [4:0]       out_free_q;
   logic             start_refused_q;
@@ -78,16 +76,12 @@ module rda_sequencer
   logic             config_bad;
   logic             head_open;
   logic             reserve;
-  logic [5:0]       in_needed_sum;
-  logic [5:0]       out_needed_sum;
+  logic [5:0]       in_grown;
+  logic [5:0]       out_grown;
   (* keep *) logic [5:0] in_grown_next;
   (* keep *) logic [5:0] out_grown_next;
   (* keep *) logic [5:0] in_kept_next;
   (* keep *) logic [5:0] out_kept_next;
-  (* keep *) logic [5:0] in_needed_grown;
-  (* keep *) logic [5:0] out_needed_grown;
-  (* keep *) logic [5:0] in_needed_kept;
-  (* keep *) logic [5:0] out_needed_kept;
 
   logic [7:0]       next_pc;
   logic [2:0][15:0] next_iteration;
@@ -132,7 +126,9 @@ module rda_sequencer
   // Issue a word unless the loop head lacks stream room
   assign active = state_q == SEQ_RUNNING || state_q == SEQ_WAITING;
   assign at_head = pc_q == loop_start[0];
-  assign room = ({1'b0, in_count_q} >= in_needed) && ({1'b0, out_free_q} >= out_needed);
+  assign in_grown = in_reserved + {1'b0, in_words};
+  assign out_grown = out_reserved + {1'b0, out_words};
+  assign room = ({1'b0, in_count_q} >= in_grown) && ({1'b0, out_free_q} >= out_grown);
   assign must_wait = !src_adc && wait_en && at_head && !room;
   assign issue = active && !stop && !must_wait;
   assign config_bad = in_words > 5'd16 || out_words > 5'd16;
@@ -246,30 +242,15 @@ module rda_sequencer
   // word at a waiting loop head.
   assign head_open = active && !stop && at_head && !src_adc && wait_en;
   assign reserve = head_open && room;
-  assign in_grown_next = (pop_done && in_needed != 6'd0) ? in_needed - 6'd1 : in_needed;
+  assign in_grown_next = (pop_done && in_grown != 6'd0) ? in_grown - 6'd1 : in_grown;
   assign in_kept_next = (pop_done && in_reserved != 6'd0) ? in_reserved - 6'd1 : in_reserved;
-  assign out_grown_next = (push_done && out_needed != 6'd0) ? out_needed - 6'd1 : out_needed;
+  assign out_grown_next = (push_done && out_grown != 6'd0) ? out_grown - 6'd1 : out_grown;
   assign out_kept_next = (push_done && out_reserved != 6'd0) ? out_reserved - 6'd1 : out_reserved;
-
-  // Add the word counts a cycle ahead of the room check
-  // in_needed and out_needed hold each reservation plus its word count, so the check is a bare
-  // compare. They take the counts at a start and keep them, which is exact because IO_CFG is
-  // written only while the sequencer is stopped and never in the cycle of a start. Summed at the
-  // check, the counts cost the head decision three gates and missed by 0.69 ns at the routed top
-  // (tq-10b).
-  assign in_needed_sum = in_needed + {1'b0, in_words};
-  assign out_needed_sum = out_needed + {1'b0, out_words};
-  assign in_needed_grown = (pop_done && in_needed != 6'd0) ? in_needed_sum - 6'd1 : in_needed_sum;
-  assign in_needed_kept = (pop_done && in_reserved != 6'd0) ? in_needed - 6'd1 : in_needed;
-  assign out_needed_grown = (push_done && out_needed != 6'd0) ? out_needed_sum - 6'd1 : out_needed_sum;
-  assign out_needed_kept = (push_done && out_reserved != 6'd0) ? out_needed - 6'd1 : out_needed;
 
   always_ff @(posedge core_clk) begin
     if (core_srst || core_clr_fab) begin
       in_reserved <= '0;
       out_reserved <= '0;
-      in_needed <= {1'b0, in_words};
-      out_needed <= {1'b0, out_words};
       in_count_q <= '0;
       out_free_q <= '0;
     end else begin
@@ -278,13 +259,9 @@ module rda_sequencer
       if (start && state_q == SEQ_STOPPED) begin
         in_reserved <= '0;
         out_reserved <= '0;
-        in_needed <= {1'b0, in_words};
-        out_needed <= {1'b0, out_words};
       end else begin
         in_reserved <= reserve ? in_grown_next : in_kept_next;
         out_reserved <= reserve ? out_grown_next : out_kept_next;
-        in_needed <= reserve ? in_needed_grown : in_needed_kept;
-        out_needed <= reserve ? out_needed_grown : out_needed_kept;
       end
     end
   end
