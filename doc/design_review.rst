@@ -354,9 +354,10 @@ and every bench run named here passes.
        top has 1,113 slew and 217 capacitance misses at ss (worst 4.81 ns at
        ``u_cluster3/scan_in[0]`` and 549 fF on ``xbus_in[65]``), the cluster 421 and 41.
      - serious
-     - In work. The top's flow repairs slew and capacitance again after the hold buffers, with 20%
-       margin (tq-13: 70 slew misses fixed with 34 buffers). Repair on routed wires is not yet part
-       of the ECO.
+     - In work. A repair of slew and capacitance after the hold buffers of the top's global-route
+       stage, with 20% margin, ran in tq-13 (70 slew misses fixed with 34 buffers, 352 slew misses
+       left at ss in sign-off) together with an RTL change that made setup worse, and both were
+       reverted. Repair on routed wires is not yet part of the ECO.
      - Electrical items of the sign-off runs tq-10b-2 and cluster-r20b.
    * - DR-38
      - The bus hop misses setup at ss in flat timing with extracted parasitics, by 0.137, 0.260 and

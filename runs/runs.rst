@@ -596,6 +596,17 @@ last whole sign-off run of each level, as ``signoff run --record`` writes them.
      - 7,704 router after five passes
      -
      - `ram-unit-box`_
+   * - tq-13
+     - top
+     - ee7b06e (stream reservation and FIFO RTL with a slew repair after hold buffering; reverted in 51d2a34)
+     - GDS and whole sign-off (SIGNOFF FAIL on the record row only; 22 passed, goals included); ten detailed-route passes (1 h 19 min, 7 threads)
+     - -1.725 in sign-off (func, ss, u_seq/in_needed into out_needed); shift -0.935
+     - -40.76 in sign-off
+     - -0.169 in shift at ss
+     - 135 (20 iterations)
+     - 1,678 router; 1,553 markers, 380 net shorts, 961 deck DRC, 78 LVS shorts, 2,371 antenna nets in sign-off
+     - 373,620 in sign-off
+     - `ram-unit-box`_
 
 .. _cluster-synthesis: 2026-12-21-cluster-synthesis.rst
 .. _cluster-placement: 2026-12-21-cluster-placement.rst

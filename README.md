@@ -57,7 +57,7 @@ cluster-r20e and tq-10b-2.
 | Crossing bus | exactly two fabric cycles, 8 ns port budgets | two cycles in every bench run; flat in +6.200 ns, between the stages +14.001 ns, out +3.507 ns; 2 of 136 bits have a stage 103.8 um from its edge (limit 100 um) | bench, flat, own checks on tq-10b | open (placement) |
 | Throughput | 16 MACs per cycle or more | 16.0 | sign-off bench | met |
 | Cluster outline | at most 580,000 um2, width to height 1.45 to 1.55, 50% start, met1 to met4 | 921.6 x 617.4 um, 568,957 um2, 1.493; met1 to met4 | cluster-r20e (goals pass) | met |
-| Top outline | at most 8,140,000 um2, 1.98 to 2.02, met1 to met5, channels at most 30 um | 3,996.4 x 1,998.2 um, 7,985,447 um2, 2.000; channels 29.7 um | tq-10b-2, own checks | met |
+| Top outline | at most 8,140,000 um2, 1.98 to 2.02, met1 to met5, channels at most 30 um | 3,996.4 x 1,998.2 um, 7,985,447 um2, 2.000; channels 29.7 um | tq-10b-2 (goals pass in tq-13, the same outline), own checks | met |
 | ADC | 40 um keep-out, no top routing over it below met5, VDDA on its own met5 straps | own checks pass; views match the specification (`make adc-views-check`) | own checks on tq-10b | met |
 | IR drop | 2.5% per rail (cluster 1.0%, top 1.5%) | cluster VDD 0.010%, VSS 0.009%; top VDD 0.586%, VSS 0.586%, VDDA 0.035% | cluster-r20e, tq-10b-2 | met |
 | Power | at the workload | top 205.6 mW, cluster 18.6 mW | tq-10b-2, cluster-r20e | measured |
@@ -115,7 +115,7 @@ Other targets:
 | `make handoff` | `make signoff`, then `handoff-views` (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC by mode and a manifest for both levels and the ADC, in `build/handoff`) and `handoff-check`, which reads every view back |
 | `make flat-timing-routed` | flat timing of both levels from their sign-off runs, by group, at ss, tt and ff |
 | `make budget-check` | the cluster's port budgets against the flat figures at every instance |
-| `make adc-views-check`, `make rtl-equiv` | the ADC views against the specification; equivalence of the stream FIFO and sequencer changes |
+| `make adc-views-check` | the ADC views against the specification |
 | `make lint`, `make fourstate`, `make own-checks-rtl` | lint, the four-state reset simulation, the control-word latency check |
 | `make pictures`, `make picture-cluster-units`, `make picture-top-band` | draws both levels, and the placements with their units told apart, into `build/pictures` |
 
@@ -123,7 +123,7 @@ Other targets:
 
 The project needs these installed tools: the `signoff` command (the project's sign-off; only SIGNOFF
 PASS is signed off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with its built-in slang
-frontend, Verilator 5, Icarus Verilog, SymbiYosys (for `make rtl-equiv`), KLayout, Magic, Netgen, Python 3 (standard library only) and the
+frontend, Verilator 5, Icarus Verilog, KLayout, Magic, Netgen, Python 3 (standard library only) and the
 sky130A PDK with its SRAM macros (`$PDK_ROOT`).
 
 ## Layout of the repository
