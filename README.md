@@ -40,7 +40,7 @@ and detailed route about 2 h), so it has not been run.
 ## Targets and results
 
 Figures at ss, 1.60 V, 100 C unless named. "Flat" is `make flat-timing-routed` on the sign-off runs
-cluster-r20e and tq-10b-2.
+cluster-r20e and tq-10b-2 with the constraints of commit f04213a.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -67,7 +67,7 @@ cluster-r20e and tq-10b-2.
 | Clocks | port registers within 0.3 ns, clock slew 150 ps | cluster spread 0.563 ns, 106 pins at up to 298 ps at tt; top 12 pins at 468 ps | cluster-r20e, tq-10b-2 | open |
 | Slew and capacitance | Liberty limits | cluster 421 and 41 pins over; top 1,113 and 217 | cluster-r20e, tq-10b-2 | open |
 | Coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | top 99.0% and 97.6%, 27 of 30, 19 of 20; cluster 100%, 28 of 30, 19 of 20 | sign-off coverage and mutants | met |
-| Per-cluster budgets | each budget held at every instance | 13 setup budgets broken where flat timing misses (`make budget-check`) | flat, tq-10b-2 with cluster-r20b | open |
+| Per-cluster budgets | each budget held at every instance | 18 broken (`make budget-check`): setup where flat timing misses (hop, configuration, u_cluster0's memory ports) and the memory write's hold budget by up to 0.291 ns | flat | open |
 
 ## Known weaknesses
 
