@@ -27,8 +27,9 @@ source [file join [file dirname [info script]] rda.budgets.sdc]
 # Fabric reset
 # fab_rst_n is the AHB-Lite HRESETn and is released in step with fab_clk. The slave's response
 # flops leave reset at the first fab_clk edge after it, so the release takes the AHB-Lite input
-# budget and is timed by the recovery and removal checks of every flop that it clears. Its
-# path into the core clear synchronizer is a crossing with a bound of one core period.
+# budget and is timed by the recovery and removal checks of every flop that it clears. The core
+# clear synchronizer takes the fabric reset from the release synchronizer's register, so its
+# release is a fabric to core crossing under the common bound of one core period.
 set_input_delay {*}$fabric -max 10.0 [get_ports fab_rst_n]
 set_input_delay {*}$fabric -min 0.0 [get_ports fab_rst_n]
 # Skip recovery and removal at the fabric reset synchronizer
@@ -36,9 +37,6 @@ set_input_delay {*}$fabric -min 0.0 [get_ports fab_rst_n]
 # scheme that sign-off's crossing check proves), so only the flops that leave reset in step are
 # timed.
 set_false_path -from [get_ports fab_rst_n] -to [get_pins {u_reset_ctrl/u_fab_reset_sync/stage*/RESET_B}]
-# Bound the crossing into the core clear synchronizer by one core period
-set_max_delay 12.5 -ignore_clock_latency -from [get_ports fab_rst_n] \
-  -to [get_pins {u_reset_ctrl/u_core_clear_sync/captured*/RESET_B}]
 
 # Scan enables
 set_input_delay {*}$core -max 10.0 [get_ports {scan_en scan_mode}]

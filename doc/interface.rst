@@ -958,8 +958,10 @@ edges as follows, and E2, F2 and G2 are the next edges:
      - The core domain runs from the second or third ``core_clk`` edge after ``core_rst_n`` rises.
        The registers are at their reset values and must be written again before a start, while
        the control memory and the RAM units keep their contents.
-     - ``irq`` follows the flags again by E5. An access that is performed from E3 on can have
-       extra wait states until the core side has also seen the release.
+     - ``irq`` follows the flags again by E5. The core sides of both FIFOs and of the bridge see
+       the release from the fabric's own reset synchronizer, and leave their clear at the third
+       ``core_clk`` edge after E2. An access that is performed from E3 on can have extra wait states
+       until then.
 
 ``irq`` goes low during either reset. The ports show the following in the first cycles after each
 reset edge. A transfer is sampled at the edge that ends its address phase.
@@ -982,7 +984,7 @@ reset edge. A transfer is sampled at the edge that ends its address phase.
      - A transfer sampled at E1 or E2 gets the two-cycle ERROR response, makes no register access
        and does not set ``ERR_ACCESS``. From E3 transfers are performed.
      - high after E3, so the first word is taken at E4
-     - with the core pushing continuously, the first word after E7 at the earliest
+     - with the core pushing continuously, the first word after E8 at the earliest
    * - ``core_rst_n`` falls
      - Transfers sampled from G3 on get ERROR. An access in flight ends with ERROR, unless the core
        side had already answered it, in which case it can still complete with OKAY.

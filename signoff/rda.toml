@@ -102,9 +102,17 @@ reason = "core_rst_n clears the two-flop release synchronizer of the core domain
 [[crossing]]
 scheme = "reset"
 from = ["fab_rst_n"]
-to = ["u_reset_ctrl.u_fab_reset_sync.stage1", "u_reset_ctrl.u_fab_reset_sync.stage2", "u_reset_ctrl.u_core_clear_sync.captured"]
+to = ["u_reset_ctrl.u_fab_reset_sync.stage1", "u_reset_ctrl.u_fab_reset_sync.stage2"]
 modes = ["func"]
-reason = "fab_rst_n clears the two-flop release synchronizer of the fabric domain and the capture flop of its clear synchronizer on core_clk, which two more flops follow"
+reason = "fab_rst_n clears the two-flop release synchronizer of the fabric domain, whose register clears the core clear synchronizer"
+
+# Fabric reset into the core domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_ctrl.u_fab_reset_sync.stage2"]
+to = ["u_reset_ctrl.u_core_clear_sync.captured"]
+modes = ["func"]
+reason = "the fabric's released reset clears the capture flop of the core clear synchronizer on core_clk, which two more flops follow; the capture flop's data input is tied high, so the reset is its only foreign input"
 
 # AHB-Lite response release
 # The response flops leave reset at the first fab_clk edge with fab_rst_n high, so that no

@@ -65,9 +65,16 @@ module rda_reset_ctrl (
   // Each reset pin must stay low for at least four fab_clk cycles. A shorter pulse still
   // clears the other domain, but its own domain can leave reset before the other side of
   // a FIFO or of the bridge has seen it.
+  // The core domain sees the fabric reset from the fabric's release synchronizer, which asserts
+  // with the pin and releases on a fab_clk edge. The raw pin takes the AHB-Lite input budget of
+  // 10 ns, which left no room for its path into the core clear synchronizer within one core
+  // period; from the synchronizer's register the path is a plain fabric to core crossing. The core
+  // side now leaves its clear up to three core_clk edges after the fabric side leaves reset. In that
+  // time the input FIFO keeps the words pushed into it, since its read pointer stays at zero, the
+  // output FIFO refuses words on the core side, and the bridge holds a request until the clear ends.
   rda_clear_sync u_core_clear_sync (
     .clk           (core_clk),
-    .foreign_rst_n (fab_rst_n),
+    .foreign_rst_n (fab_arst_n),
     .scan_mode     (scan_mode),
     .clear         (core_clr_fab)
   );
