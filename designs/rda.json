@@ -19,12 +19,12 @@
       "+test=fir_adc +adc=tests/cases/fir_adc/adc.hex",
       "+test=fir_fifo",
       "+test=update",
-      "+test=load",
+      "+test=load+load_rewrite",
       "+test=stall",
       "+test=overflow +adc=tests/cases/fir_adc/adc.hex",
       "+test=core_reset",
       "+test=fab_reset",
-      "+test=stop_restart",
+      "+test=stop_restart+stop_rewrite",
       "+test=bus",
       "+test=random",
       "+test=regs"

@@ -263,8 +263,13 @@ and every bench run named here passes.
        takes effect between two load words. Each word is written at one address and counted once,
        and which word is the first after the write is free. A read returns the value before the
        advance of a word loaded in the same cycle.
-     - ``+test=load`` reads ``RAMr_LOAD_COUNT`` while the stream loads. No bench case writes
-       ``RAMr_LOAD_ADDR`` or ``RAMr_LOAD_COUNT`` during a FIFO load yet.
+     - ``+test=load`` reads ``RAMr_LOAD_COUNT`` while the stream loads, and ``+test=load_rewrite``
+       (in the run ``+test=load+load_rewrite``) writes ``RAM1_LOAD_ADDR``, ``RAM1_LOAD_COUNT`` or both
+       at 0 to 6 fabric cycles into a load in 22 trials; the write met a load word in the same cycle
+       in 6 of 13 address writes and 2 of 10 count writes of an instrumented copy of the RTL. It
+       fails on a copy whose same-cycle address or count write is lost or whose same-cycle word is
+       put or counted twice. A word counted against a new count that is not zero cannot be told
+       from a free choice of the first word, so only the trial with a count of 0 shows that fault.
    * - DR-28
      - The top's bands seemed to assume a fixed cluster outline, while the cluster flow sizes its
        core from the synthesized area.
@@ -291,8 +296,13 @@ and every bench run named here passes.
      - Settled in *Ports and registers*, section Start and stop. A pending operation keeps the operation,
        operands and track pair of its step X, as the RTL does, and T is taken in step X+2 from the
        segments as they are then.
-     - ``+test=stop_restart`` stops and restarts in mid-program but rewrites no context. A case that
-       rewrites a pending MAC's context between stop and restart is missing.
+     - ``+test=stop_restart`` stops and restarts in mid-program, and ``+test=stop_rewrite`` (in the run
+       ``+test=stop_restart+stop_rewrite``) stops three times with a MAC and a MULT pending in MAC 0
+       of cluster 0, rewrites their contexts and the segments of the pending track pair before the
+       restarts, and checks the accumulator trace against the rule; the reference model gives the
+       same three traces for that program. It fails on a copy whose MAC does not hold on invalid
+       words and on an expectation that takes the new contexts or takes T in step X. It covers one
+       MAC, stopped while waiting at a loop head.
    * - DR-32
      - A fabric reset that falls after the core side has seen a write request, but before the
        core edge that starts it, let the bridge take the address of a transfer sampled during

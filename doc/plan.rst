@@ -1000,8 +1000,12 @@ specification, not from the RTL, and also tests the clusters where they stand.
    * - ``+test=update``
      - Updates A A, A B A, a read of the address being written, one update a cycle, a plain write
        then an update, and a port 0 read in a write slot.
-   * - ``+test=load``
-     - Loads RAM unit 2 from the input stream and reads it back.
+   * - ``+test=load+load_rewrite``
+     - Loads RAM unit 2 from the input stream and reads it back. Then 22 trials of 32 stream
+       words each load RAM units 1 and 2, while ``RAM1_LOAD_ADDR``, ``RAM1_LOAD_COUNT`` or both are
+       written at offsets of 0 to 6 fabric cycles into the load: every word must land once, at an
+       address and with a count that one choice of the first word after the write explains
+       (Ports and registers, section Loads).
    * - ``+test=stall``
      - ``sout_ready`` held low and gaps in ``sin_valid``, with no word lost or repeated.
    * - ``+test=overflow``
@@ -1010,8 +1014,12 @@ specification, not from the RTL, and also tests the clusters where they stand.
      - Core reset alone in mid-traffic, and an access in the first cycle after it ends.
    * - ``+test=fab_reset``
      - Fabric reset alone in mid-traffic, and an access in the first cycle after it ends.
-   * - ``+test=stop_restart``
-     - Stop and restart in mid-program, and a start while running.
+   * - ``+test=stop_restart+stop_rewrite``
+     - Stop and restart in mid-program, and a start while running. Then three stops with two MAC
+       operations pending, with the pending MAC's contexts and the segments of its track pair
+       rewritten before the restarts: the pending operations keep their step's operation, operands
+       and track pair, and take T from the segments as they are two steps later (Ports and
+       registers, section Start and stop).
    * - ``+test=bus``
      - AHB-Lite rules, including ERROR on the locked regions while running.
    * - ``+test=random``

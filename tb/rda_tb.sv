@@ -1053,6 +1053,314 @@ module rda_tb;
     ahb_expect(ram_reg_addr(3, 'h08), 32'h3FF, 32'h0);
   endtask
 
+  // FIFO-load rewrite trials
+  // Unit 1 takes the rewrites, and unit 2 loads the same stream with its registers left alone.
+  localparam int REWRITE_UNIT = 1;
+  localparam int REWRITE_REFERENCE = 2;
+  localparam int REWRITE_REFERENCE_BASE = 'h1C0;
+  localparam int REWRITE_WORDS = 32;
+  localparam int REWRITE_IN_FLIGHT = FIFO_DEPTH + 1;
+
+  int rewrite_trial;
+  int rewrite_first_addr;
+  int rewrite_first_count;
+  int rewrite_writes;
+  logic [31:0] rewrite_reg [0:1];
+  int rewrite_value [0:1];
+  int rewrite_low [0:1];
+  int rewrite_high [0:1];
+  int rewrite_final_addr;
+  int rewrite_final_count;
+  logic [31:0] rewrite_seen [int];
+  int rewrite_expect [int];
+
+  // Register reads made while the load runs, with the writes before each and the bounds of the
+  // words loaded when it was answered
+  logic [31:0] probe_reg [$];
+  int probe_value [$];
+  int probe_writes [$];
+  int probe_low [$];
+  int probe_high [$];
+
+  function automatic logic [31:0] rewrite_word(input int index);
+    return {rewrite_tag(), 16'(index)};
+  endfunction
+
+  function automatic logic [15:0] rewrite_tag();
+    return {8'hD2, 8'(rewrite_trial)};
+  endfunction
+
+  // Rewrite unit 1's load registers at many offsets within a FIFO load
+  // Ports and registers, section Loads: a write of RAMr_LOAD_ADDR or RAMr_LOAD_COUNT takes effect
+  // between two load words, each word is written at one address and counted once, and which word
+  // is the first after the write is free. A trial passes if one choice of that word, from the
+  // words sent before and during the write, gives exactly the memory, the final registers and
+  // every register read of unit 1. A read sees the registers after some number of words that
+  // was sent before it ended and is at most the input FIFO and the load branch behind.
+  task automatic test_load_rewrite();
+    reset_both();
+    $display("%s: loading RAM units %0d and %0d from the input stream, %0d words a trial", test_name,
+             REWRITE_UNIT, REWRITE_REFERENCE, REWRITE_WORDS);
+    ahb_write(A_LOAD_CTRL, 32'h10 | (32'h1 << REWRITE_UNIT) | (32'h1 << REWRITE_REFERENCE));
+
+    // Move the address, at a different offset each time, once across the top of memory
+    for (int delay = 0; delay < 7; delay++) begin
+      rewrite_trial_run(delay, 16 + 8 * delay, 100, 3, delay, 0, 'h04, 300 - 20 * delay, 0, 0);
+    end
+    rewrite_trial_run(7, 500, 100, 3, 2, 0, 'h04, 240, 0, 0);
+    rewrite_trial_run(8, 200, 100, 3, 4, 0, 'h04, 490, 0, 0);
+    rewrite_trial_run(9, 60, 100, 2, 1, 40, 'h04, 320, 0, 0);
+    rewrite_trial_run(10, 60, 100, 2, 3, 40, 'h04, 320, 0, 0);
+
+    // Change the count, to none, to fewer words than remain and to more, and after it ran out
+    rewrite_trial_run(11, 100, 100, 3, 0, 0, 'h08, 0, 0, 0);
+    rewrite_trial_run(12, 100, 100, 3, 1, 0, 'h08, 1, 0, 0);
+    rewrite_trial_run(13, 100, 100, 3, 2, 0, 'h08, 4, 0, 0);
+    rewrite_trial_run(14, 100, 100, 3, 3, 0, 'h08, 9, 0, 0);
+    rewrite_trial_run(15, 100, 100, 3, 4, 0, 'h08, 60, 0, 0);
+    rewrite_trial_run(16, 100, 3, 3, 0, 0, 'h08, 6, 0, 0);
+    rewrite_trial_run(17, 100, 100, 2, 2, 40, 'h08, 5, 0, 0);
+
+    // Write both, in either order
+    rewrite_trial_run(18, 150, 100, 3, 0, 0, 'h04, 350, 'h08, 5);
+    rewrite_trial_run(19, 150, 100, 3, 3, 0, 'h04, 350, 'h08, 0);
+    rewrite_trial_run(20, 150, 100, 3, 1, 0, 'h08, 12, 'h04, 350);
+    rewrite_trial_run(21, 150, 100, 3, 4, 0, 'h08, 60, 'h04, 350);
+
+    ahb_write(A_LOAD_CTRL, 32'h0);
+    expect_flags(FLAGS_ALL, 32'h0, "the load rewrites");
+  endtask
+
+  // Run one trial: stream the words, read the count, make the writes and read both registers
+  // The writes start once after_words words are sent and delay more fabric cycles have passed.
+  task automatic rewrite_trial_run(input int trial, input int first_addr, input int first_count,
+                                   input int after_words, input int delay, input int gap_percent,
+                                   input logic [31:0] reg0, input int value0,
+                                   input logic [31:0] reg1, input int value1);
+    logic [31:0] data;
+    int cycles;
+    int first [0:1];
+    int found;
+    string what;
+
+    rewrite_trial = trial;
+    rewrite_first_addr = first_addr % RAM_WORDS;
+    rewrite_first_count = first_count;
+    rewrite_reg[0] = reg0;
+    rewrite_value[0] = value0;
+    rewrite_reg[1] = reg1;
+    rewrite_value[1] = value1;
+    rewrite_writes = reg1 == 0 ? 1 : 2;
+    probe_reg.delete();
+    probe_value.delete();
+    probe_writes.delete();
+    probe_low.delete();
+    probe_high.delete();
+    rewrite_seen.delete();
+
+    // Set both units, then offer the words
+    ahb_ops.delete();
+    queue_write(ram_reg_addr(REWRITE_UNIT, 'h04), 32'(rewrite_first_addr));
+    queue_write(ram_reg_addr(REWRITE_UNIT, 'h08), 32'(first_count));
+    queue_write(ram_reg_addr(REWRITE_REFERENCE, 'h04), 32'(REWRITE_REFERENCE_BASE));
+    queue_write(ram_reg_addr(REWRITE_REFERENCE, 'h08), 32'(REWRITE_WORDS));
+    run_ops();
+    foreach (ahb_ops[i]) begin
+      if (ahb_ops[i].error) fail($sformatf("trial %0d: write to %08h got ERROR", trial, ahb_ops[i].addr));
+    end
+    for (int i = 0; i < REWRITE_WORDS; i++) sin_words[i] = rewrite_word(i);
+    sin_count = REWRITE_WORDS;
+    rewind_source(REWRITE_WORDS);
+    source_gap_percent = gap_percent;
+    source_gap_max = 3;
+    source_enable = 1'b1;
+    cycles = 0;
+    while (source_sent < after_words) begin
+      @(posedge fab_clk);
+      cycles++;
+      if (cycles > 200) fail($sformatf("trial %0d: only %0d words taken before the rewrite", trial, source_sent));
+    end
+    repeat (delay) @(posedge fab_clk);
+
+    // Read, rewrite and read again while the words stream in
+    rewrite_probe('h08, 0);
+    for (int w = 0; w < rewrite_writes; w++) begin
+      rewrite_low[w] = source_sent > REWRITE_IN_FLIGHT ? source_sent - REWRITE_IN_FLIGHT : 0;
+      ahb_write(ram_reg_addr(REWRITE_UNIT, rewrite_reg[w]), 32'(rewrite_value[w]));
+      rewrite_high[w] = source_sent;
+    end
+    rewrite_probe('h04, rewrite_writes);
+    rewrite_probe('h08, rewrite_writes);
+
+    // Wait until the reference unit has taken every word
+    cycles = 0;
+    while (source_sent < REWRITE_WORDS) begin
+      @(posedge fab_clk);
+      cycles++;
+      if (cycles > 40 * REWRITE_WORDS) fail($sformatf("trial %0d: only %0d of %0d words taken", trial, source_sent, REWRITE_WORDS));
+    end
+    wait_register(ram_reg_addr(REWRITE_REFERENCE, 'h08), 32'h3FF, 32'h0, 50);
+    source_enable = 1'b0;
+    source_gap_percent = 0;
+    ahb_expect(ram_reg_addr(REWRITE_REFERENCE, 'h04), 32'h1FF, 32'((REWRITE_REFERENCE_BASE + REWRITE_WORDS) % RAM_WORDS));
+
+    // Read unit 1's registers and both runs that its words can fill, one word past each
+    ahb_read(ram_reg_addr(REWRITE_UNIT, 'h04), data);
+    rewrite_final_addr = int'(data & 32'h1FF);
+    ahb_read(ram_reg_addr(REWRITE_UNIT, 'h08), data);
+    rewrite_final_count = int'(data & 32'h3FF);
+    ahb_ops.delete();
+    for (int i = 0; i <= REWRITE_WORDS; i++) queue_read(ram_addr(REWRITE_UNIT, (rewrite_first_addr + i) % RAM_WORDS));
+    for (int w = 0; w < rewrite_writes; w++) begin
+      if (rewrite_reg[w] == 'h04) begin
+        for (int i = 0; i <= REWRITE_WORDS; i++) queue_read(ram_addr(REWRITE_UNIT, (rewrite_value[w] + i) % RAM_WORDS));
+      end
+    end
+    run_ops();
+    foreach (ahb_ops[i]) begin
+      if (ahb_ops[i].error) fail($sformatf("trial %0d: read of %08h got ERROR", trial, ahb_ops[i].addr));
+      rewrite_seen[int'(ahb_ops[i].addr[10:2])] = ahb_ops[i].data;
+    end
+
+    // Try every first word after each write within its bounds, in issue order
+    found = 0;
+    first[0] = 0;
+    first[1] = 0;
+    for (int k0 = rewrite_low[0]; k0 <= rewrite_high[0] && k0 <= REWRITE_WORDS && found == 0; k0++) begin
+      if (rewrite_writes == 1) begin
+        if (rewrite_matches(k0, 0)) begin
+          found = 1;
+          first[0] = k0;
+        end
+      end else begin
+        for (int k1 = rewrite_low[1] < k0 ? k0 : rewrite_low[1]; k1 <= rewrite_high[1] && k1 <= REWRITE_WORDS && found == 0; k1++) begin
+          if (rewrite_matches(k0, k1)) begin
+            found = 1;
+            first[0] = k0;
+            first[1] = k1;
+          end
+        end
+      end
+    end
+
+    what = "";
+    for (int w = 0; w < rewrite_writes; w++) begin
+      if (w > 0) what = {what, " then "};
+      what = {what, $sformatf("%s %0d", register_name(rewrite_reg[w]), rewrite_value[w])};
+    end
+    if (found == 0) begin
+      $display("%s: trial %0d: %s, start address %0d count %0d, writes within words %0d to %0d", test_name, trial,
+               what, rewrite_first_addr, rewrite_first_count, rewrite_low[0], rewrite_high[rewrite_writes - 1]);
+      $display("%s: trial %0d: unit 1 ends at address %0d count %0d, reads%s", test_name, trial,
+               rewrite_final_addr, rewrite_final_count, probe_text());
+      $display("%s: trial %0d: words from address %0d:%s", test_name, trial, rewrite_first_addr, run_text(rewrite_first_addr));
+      for (int w = 0; w < rewrite_writes; w++) begin
+        if (rewrite_reg[w] == 'h04) $display("%s: trial %0d: words from address %0d:%s", test_name, trial, rewrite_value[w], run_text(rewrite_value[w]));
+      end
+      fail($sformatf("trial %0d: no first word after the write gives unit 1's memory, registers and reads", trial));
+    end
+    if (first[0] == 0 || first[0] >= REWRITE_WORDS) fail($sformatf("trial %0d: the write fell outside the stream", trial));
+    if (rewrite_writes == 1) begin
+      $display("%s: trial %0d: %s, %0d words and %0d cycles in: word %0d is the first after it, unit 1 ends at address %0d count %0d",
+               test_name, trial, what, after_words, delay, first[0], rewrite_final_addr, rewrite_final_count);
+    end else begin
+      $display("%s: trial %0d: %s, %0d words and %0d cycles in: words %0d and %0d are the first after them, unit 1 ends at address %0d count %0d",
+               test_name, trial, what, after_words, delay, first[0], first[1], rewrite_final_addr, rewrite_final_count);
+    end
+  endtask
+
+  // Read one of unit 1's load registers and note the words sent around the read
+  task automatic rewrite_probe(input logic [31:0] offset, input int writes);
+    logic [31:0] data;
+    probe_low.push_back(source_sent > REWRITE_IN_FLIGHT ? source_sent - REWRITE_IN_FLIGHT : 0);
+    ahb_read(ram_reg_addr(REWRITE_UNIT, offset), data);
+    probe_high.push_back(source_sent);
+    probe_reg.push_back(offset);
+    probe_value.push_back(int'(data & (offset == 'h04 ? 32'h1FF : 32'h3FF)));
+    probe_writes.push_back(writes);
+  endtask
+
+  // Give unit 1's address and count after the first j words, with the first writes taking effect
+  // before words k0 and k1, and with note set the word index each address takes
+  function automatic void rewrite_rule(input int k0, input int k1, input int j, input int writes, input bit note,
+                                       output int addr, output int count);
+    int first [0:1];
+    first[0] = k0;
+    first[1] = k1;
+    addr = rewrite_first_addr;
+    count = rewrite_first_count;
+    if (note) rewrite_expect.delete();
+    for (int i = 0; i <= j; i++) begin
+      for (int w = 0; w < writes; w++) begin
+        if (first[w] == i && rewrite_reg[w] == 'h04) addr = rewrite_value[w] % RAM_WORDS;
+        if (first[w] == i && rewrite_reg[w] == 'h08) count = rewrite_value[w];
+      end
+      if (i < j && count != 0) begin
+        if (note) rewrite_expect[addr] = i;
+        addr = (addr + 1) % RAM_WORDS;
+        count--;
+      end
+    end
+  endfunction
+
+  // Check one choice of first words against everything read from unit 1
+  function automatic bit rewrite_matches(input int k0, input int k1);
+    int addr;
+    int count;
+    int high;
+    bit seen;
+    foreach (probe_reg[p]) begin
+      seen = 1'b0;
+      high = probe_high[p] > REWRITE_WORDS ? REWRITE_WORDS : probe_high[p];
+      for (int j = probe_low[p]; j <= high; j++) begin
+        if (probe_writes[p] >= 1 ? j < k0 : j > k0) continue;
+        if (rewrite_writes == 2 && (probe_writes[p] >= 2 ? j < k1 : j > k1)) continue;
+        rewrite_rule(k0, k1, j, probe_writes[p], 1'b0, addr, count);
+        if ((probe_reg[p] == 'h04 ? addr : count) == probe_value[p]) seen = 1'b1;
+      end
+      if (!seen) return 1'b0;
+    end
+    rewrite_rule(k0, k1, REWRITE_WORDS, rewrite_writes, 1'b1, addr, count);
+    if (addr != rewrite_final_addr || count != rewrite_final_count) return 1'b0;
+    foreach (rewrite_expect[a]) begin
+      if (!rewrite_seen.exists(a)) return 1'b0;
+    end
+    foreach (rewrite_seen[a]) begin
+      if (rewrite_expect.exists(a) && rewrite_seen[a] !== rewrite_word(rewrite_expect[a])) return 1'b0;
+      if (!rewrite_expect.exists(a) && rewrite_seen[a][31:16] === rewrite_tag()) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // List the words of this trial from an address on, - for any other word
+  function automatic string run_text(input int first_addr);
+    string text;
+    logic [31:0] data;
+    text = "";
+    for (int i = 0; i <= REWRITE_WORDS; i++) begin
+      data = rewrite_seen[(first_addr + i) % RAM_WORDS];
+      if (data[31:16] === rewrite_tag()) text = {text, $sformatf(" %0d", data[15:0])};
+      else text = {text, " -"};
+    end
+    return text;
+  endfunction
+
+  function automatic string probe_text();
+    string text;
+    text = "";
+    foreach (probe_reg[p]) begin
+      text = {text, $sformatf(" %s=%0d (words %0d to %0d)", register_name(probe_reg[p]), probe_value[p], probe_low[p], probe_high[p])};
+    end
+    return text;
+  endfunction
+
+  function automatic string register_name(input logic [31:0] offset);
+    string name;
+    name = "LOAD_COUNT";
+    if (offset == 'h04) name = "LOAD_ADDR";
+    return name;
+  endfunction
+
   // Copy with long sink stalls and input gaps
   task automatic test_stall();
     reset_both();
@@ -1465,6 +1773,285 @@ module rda_tb;
     $display("%s: all %0d words arrived across two stops", test_name, sout_count);
     stop_sequencer();
     expect_flags(FLAGS_ALL, case_info[3], "stop and restart");
+  endtask
+
+  // Stop-and-rewrite program
+  // Each pass of loop 0 is four words. Word 0 pops an input word, ALU2 and ALU3 fold the input
+  // into their results, which reach segments 2 and 3 through the west switches, MAC1 loads
+  // {segment 1, segment 0} in every word, and every word writes MAC0's accumulator to RAM unit 0,
+  // one word further each time. MAC0 runs context w in word w.
+  localparam int STOP_PASSES = 3;
+  localparam int STOP_ROUNDS = 3;
+  localparam int STOP_TRACE = 4 * STOP_PASSES;
+  localparam logic [31:0] STOP_TRACE_MARK = 32'h7EAC_E000;
+
+  logic [31:0] stop_alu_ctx [2:3][0:1];
+  logic [31:0] stop_mac_ctx [0:3];
+  logic [15:0] stop_west;
+
+  // Cluster 0 as the program uses it, advanced one valid word at a time
+  logic [31:0] model_input;
+  logic [15:0] model_alu [0:3];
+  logic [31:0] model_acc [0:1];
+  logic [2:0]  model_op1 [0:1];
+  logic [15:0] model_a1 [0:1];
+  logic [15:0] model_b1 [0:1];
+  logic [1:0]  model_pair1 [0:1];
+  logic [2:0]  model_op2 [0:1];
+  logic [31:0] model_product2 [0:1];
+  logic [1:0]  model_pair2 [0:1];
+
+  function automatic logic [31:0] stop_input(input int index);
+    return {16'(16'h3A17 * (index + 3)), 16'(16'hC5B1 + 16'h01F3 * index)};
+  endfunction
+
+  function automatic int stop_trace_base(input int round);
+    return 'h40 * (round + 1);
+  endfunction
+
+  // Give the control word of program word w
+  // Fields: 1 ALU2, 2 ALU3, 3 MAC0, 4 memory write, 5 RAM unit 0, 6 I/O unit, 7 MAC1.
+  function automatic logic [63:0] stop_word(input int w);
+    logic [63:0] word;
+    word = 64'h0;
+    word[7:4] = 4'h8 | 4'(w % 2);
+    word[11:8] = 4'h8 | 4'(w == 1 || w == 2);
+    word[15:12] = 4'h8 | 4'(w);
+    word[19:16] = 4'h8;
+    word[23:20] = 4'h8;
+    word[27:24] = w == 0 ? 4'h8 : 4'h0;
+    word[31:28] = 4'h8;
+    return word;
+  endfunction
+
+  // Step cluster 0 through program word w and give the accumulator that its memory write takes
+  // Ports and registers, section Control word and contexts: P is taken in step X, and T in
+  // step X+2 from the segments of that step with the pair of step X.
+  function automatic logic [31:0] model_step(input int w, input logic [31:0] popped);
+    logic [15:0] segment [0:7];
+    logic [31:0] context_word;
+    logic [31:0] pair_value;
+    logic [15:0] result [2:3];
+    logic signed [31:0] factor_a;
+    logic signed [31:0] factor_b;
+    logic [31:0] written;
+    if (w == 0) model_input = popped;
+    segment[0] = model_input[15:0];
+    segment[1] = model_input[31:16];
+    for (int t = 2; t < 8; t++) begin
+      case (stop_west[2*t +: 2])
+        2'd1: segment[t] = model_alu[t % 4];
+        2'd2: segment[t] = t / 2 < 2 ? (t % 2 == 0 ? model_acc[t / 2][15:0] : model_acc[t / 2][31:16]) : 16'h0;
+        default: segment[t] = 16'h0;
+      endcase
+    end
+    written = model_acc[0];
+
+    for (int k = 0; k < 2; k++) begin
+      context_word = k == 0 ? stop_mac_ctx[w] : 32'h0005;
+      pair_value = {segment[2 * model_pair2[k] + 1], segment[2 * model_pair2[k]]};
+      case (model_op2[k])
+        3'd1: model_acc[k] = model_product2[k];
+        3'd2: model_acc[k] = model_acc[k] + model_product2[k];
+        3'd3: model_acc[k] = model_product2[k] + pair_value;
+        3'd4: model_acc[k] = model_acc[k] + pair_value;
+        3'd5: model_acc[k] = pair_value;
+        3'd6: model_acc[k] = 32'h0;
+        default: ;
+      endcase
+      model_op2[k] = model_op1[k];
+      model_pair2[k] = model_pair1[k];
+      factor_a = $signed(model_a1[k]);
+      factor_b = $signed(model_b1[k]);
+      model_product2[k] = factor_a * factor_b;
+      model_op1[k] = context_word[2:0] == 3'd7 ? 3'd0 : context_word[2:0];
+      model_a1[k] = segment[context_word[6:4]];
+      model_b1[k] = segment[context_word[10:8]];
+      model_pair1[k] = context_word[13:12];
+    end
+
+    for (int a = 2; a < 4; a++) begin
+      context_word = stop_alu_ctx[a][a == 2 ? w % 2 : int'(w == 1 || w == 2)];
+      case (context_word[3:0])
+        4'd2: result[a] = segment[context_word[6:4]] + segment[context_word[10:8]];
+        4'd3: result[a] = segment[context_word[6:4]] - segment[context_word[10:8]];
+        4'd6: result[a] = segment[context_word[6:4]] ^ segment[context_word[10:8]];
+        default: result[a] = model_alu[a];
+      endcase
+    end
+    model_alu[2] = result[2];
+    model_alu[3] = result[3];
+    return written;
+  endfunction
+
+  // Stop at the head of loop 0 with two MAC operations pending, rewrite MAC0's contexts and restart
+  // Ports and registers, section Start and stop: an operation still in the MAC pipeline keeps the
+  // operation, operands and track pair that its word selected in step X and completes in the first
+  // two valid words after the restart, taking T in step X+2 from the segments as they are then.
+  // Rewritten contexts act only on words issued after the restart. The program stops while it
+  // waits for input, so the last valid word was word 3 of a pass, whose MULT and the MAC of word 2
+  // are pending. The first restart rewrites MAC0's contexts 2 and 3 and the second also the west
+  // switches of segments 2 and 3, so a pending LDT of pair 1 loads MAC1's accumulator. Each round
+  // writes its accumulator trace to its own area, and the bench computes the expected trace from
+  // the rule.
+  task automatic test_stop_rewrite();
+    logic [31:0] expected [0:STOP_ROUNDS-1][0:STOP_TRACE-1];
+    logic [63:0] word;
+    logic [2:0] state;
+    logic busy;
+    logic [7:0] pc;
+    int reads;
+    int popped;
+    int mismatches;
+    string trace;
+
+    reset_both();
+    stop_alu_ctx[2][0] = 32'h0022;
+    stop_alu_ctx[2][1] = 32'h0126;
+    stop_alu_ctx[3][0] = 32'h0133;
+    stop_alu_ctx[3][1] = 32'h0232;
+    stop_mac_ctx = '{32'h0101, 32'h1004, 32'h0202, 32'h1313};
+    stop_west = 16'h0050;
+
+    // Write the program, its contexts and a mark on every trace word
+    ahb_ops.delete();
+    queue_write(cluster_addr(0, 'h00), 32'(stop_west));
+    queue_write(cluster_addr(0, 'h02), 32'h0073_2100);
+    queue_write(cluster_addr(0, 'h03), 32'h0004_0000);
+    for (int a = 2; a < 4; a++) begin
+      for (int i = 0; i < 2; i++) queue_write(cluster_addr(0, 'h10 + 8 * a + i), stop_alu_ctx[a][i]);
+    end
+    for (int i = 0; i < 4; i++) queue_write(cluster_addr(0, 'h40 + i), stop_mac_ctx[i]);
+    queue_write(cluster_addr(0, 'h48), 32'h0005);
+    queue_write(cluster_addr(0, 'h88), 32'h0001);
+    for (int w = 0; w < 4; w++) begin
+      word = stop_word(w);
+      queue_write(cwmem_addr(w, 0), word[31:0]);
+      queue_write(cwmem_addr(w, 1), word[63:32]);
+    end
+    queue_write(A_FIELD_TOP, 32'h0006_0005);
+    queue_write(A_IO_CTX, 32'h1);
+    queue_write(ram_reg_addr(0, 'h00), 32'h4);
+    queue_write(ram_reg_addr(0, 'h10), 32'(stop_trace_base(0)));
+    queue_write(ram_reg_addr(0, 'h14), 32'h0004_0001);
+    queue_write(A_PROG_START, 32'h0);
+    queue_write(A_PROG_END, 32'h3);
+    queue_write(loop_addr(0, 0), 32'h0);
+    queue_write(loop_addr(0, 4), 32'h3);
+    queue_write(loop_addr(0, 8), 32'd64);
+    queue_write(A_IO_CFG, 32'h0001_0002);
+    for (int round = 0; round < STOP_ROUNDS; round++) begin
+      for (int i = 0; i <= STOP_TRACE; i++) queue_write(ram_addr(0, stop_trace_base(round) + i), STOP_TRACE_MARK | 32'(i));
+    end
+    run_ops();
+    foreach (ahb_ops[i]) begin
+      if (ahb_ops[i].error) fail($sformatf("write of %08h to %08h got ERROR", ahb_ops[i].data, ahb_ops[i].addr));
+    end
+
+    // Compute the traces, a round of three passes from each start
+    model_input = 32'h0;
+    model_alu = '{16'h0, 16'h0, 16'h0, 16'h0};
+    model_acc = '{32'h0, 32'h0};
+    model_op1 = '{3'd0, 3'd0};
+    model_op2 = '{3'd0, 3'd0};
+    model_a1 = '{16'h0, 16'h0};
+    model_b1 = '{16'h0, 16'h0};
+    model_pair1 = '{2'd0, 2'd0};
+    model_pair2 = '{2'd0, 2'd0};
+    model_product2 = '{32'h0, 32'h0};
+    popped = 0;
+    for (int round = 0; round < STOP_ROUNDS; round++) begin
+      stop_round_contexts(round);
+      for (int n = 0; n < STOP_TRACE; n++) begin
+        expected[round][n] = model_step(n % 4, stop_input(popped));
+        if (n % 4 == 0) popped++;
+      end
+    end
+
+    // Offer three input words a round, and stop each round while it waits at the head of loop 0
+    for (int i = 0; i < STOP_ROUNDS * STOP_PASSES; i++) sin_words[i] = stop_input(i);
+    sin_count = STOP_ROUNDS * STOP_PASSES;
+    rewind_source(STOP_PASSES);
+    source_enable = 1'b1;
+    for (int round = 0; round < STOP_ROUNDS; round++) begin
+      if (round > 0) begin
+        stop_round_contexts(round);
+        ahb_ops.delete();
+        queue_write(cluster_addr(0, 'h42), stop_mac_ctx[2]);
+        queue_write(cluster_addr(0, 'h43), stop_mac_ctx[3]);
+        queue_write(cluster_addr(0, 'h00), 32'(stop_west));
+        queue_write(ram_reg_addr(0, 'h10), 32'(stop_trace_base(round)));
+        run_ops();
+        foreach (ahb_ops[i]) begin
+          if (ahb_ops[i].error) fail($sformatf("write of %08h to %08h while stopped got ERROR", ahb_ops[i].data, ahb_ops[i].addr));
+        end
+        $display("%s: round %0d: MAC0 contexts 2 and 3 now %04h and %04h, SW_WEST %04h", test_name, round,
+                 stop_mac_ctx[2], stop_mac_ctx[3], stop_west);
+        source_limit = STOP_PASSES * (round + 1);
+      end
+      start_program();
+      reads = 0;
+      do begin
+        read_status(state, busy, pc);
+        reads++;
+        if (reads > 500) fail($sformatf("round %0d: the sequencer never waits for input", round));
+      end while (state != S_WAITING || source_sent < source_limit);
+      repeat (50) @(posedge fab_clk);
+      read_status(state, busy, pc);
+      if (state != S_WAITING) fail($sformatf("round %0d: state %0d with the input used up, expected WAITING", round, state));
+      stop_sequencer();
+      read_status(state, busy, pc);
+      $display("%s: round %0d: stopped at pc %0d after %0d input words", test_name, round, pc, source_sent);
+    end
+    source_enable = 1'b0;
+
+    // Read the traces and the word past each
+    mismatches = 0;
+    for (int round = 0; round < STOP_ROUNDS; round++) begin
+      ahb_ops.delete();
+      for (int i = 0; i <= STOP_TRACE; i++) queue_read(ram_addr(0, stop_trace_base(round) + i));
+      run_ops();
+      trace = "";
+      for (int i = 0; i < STOP_TRACE; i++) begin
+        trace = {trace, $sformatf(" %08h", ahb_ops[i].data)};
+        if (ahb_ops[i].error || ahb_ops[i].data !== expected[round][i]) begin
+          $display("%s: round %0d word %0d: accumulator %08h, expected %08h", test_name, round, i, ahb_ops[i].data, expected[round][i]);
+          mismatches++;
+        end
+      end
+      $display("%s: round %0d accumulator trace%s", test_name, round, trace);
+      if (ahb_ops[STOP_TRACE].data !== (STOP_TRACE_MARK | 32'(STOP_TRACE))) begin
+        fail($sformatf("round %0d wrote %0d or more trace words, %0d expected", round, STOP_TRACE + 1, STOP_TRACE));
+      end
+    end
+    if (mismatches != 0) fail($sformatf("%0d accumulator trace words differ from the rule", mismatches));
+    $display("%s: the pending operations of both restarts kept their step X and took T in step X+2", test_name);
+    expect_flags(FLAGS_ALL, 32'h0, "the stops and restarts");
+  endtask
+
+  // Set the contexts and switches of one round
+  // Before the first restart, MAC0 context 2 is MAC of segments 0 and 2 and context 3 MULT of
+  // segments 1 and 3 with pair 1. The first restart makes them LDT of pair 1 and MUL of segments 2
+  // and 0, the second MULT of segments 3 and 0 with pair 1 and MAC of segment 1 squared, and
+  // turns segments 2 and 3 from the ALU results to MAC1's accumulator.
+  task automatic stop_round_contexts(input int round);
+    case (round)
+      0: begin
+        stop_mac_ctx[2] = 32'h0202;
+        stop_mac_ctx[3] = 32'h1313;
+        stop_west = 16'h0050;
+      end
+      1: begin
+        stop_mac_ctx[2] = 32'h1005;
+        stop_mac_ctx[3] = 32'h0021;
+        stop_west = 16'h0050;
+      end
+      default: begin
+        stop_mac_ctx[2] = 32'h1033;
+        stop_mac_ctx[3] = 32'h0112;
+        stop_west = 16'h00A0;
+      end
+    endcase
   endtask
 
   // Case files and the checks that follow a case
@@ -2082,9 +2669,14 @@ module rda_tb;
     if (ahb_ops[ahb_ops.size() - 1].data[7:0] !== 8'h0) fail($sformatf("STATUS reads %08h while stopped", ahb_ops[ahb_ops.size() - 1].data));
   endtask
 
-  // Run the test named by +test
+  // Run the tests named by +test
+  // Names joined by + run one after another in one simulation, each from its own reset, so that
+  // related tests share one of the bench's runs.
   initial begin
     int watchdog_us;
+    string names [$];
+    string rest;
+    int cut;
     core_rst_n = 1'b1;
     fab_rst_n = 1'b1;
     ahb_hsel = 1'b0;
@@ -2132,21 +2724,34 @@ module rda_tb;
     core_rst_n = 1'b0;
     fab_rst_n = 1'b0;
 
-    case (test_name)
-      "fir_adc": test_fir_adc();
-      "fir_fifo": test_fir_fifo();
-      "update": test_update();
-      "load": test_load();
-      "stall": test_stall();
-      "overflow": test_overflow();
-      "core_reset": test_core_reset();
-      "fab_reset": test_fab_reset();
-      "stop_restart": test_stop_restart();
-      "bus": test_bus();
-      "random": test_random();
-      "regs": test_regs();
-      default: fail("unknown test");
-    endcase
+    rest = test_name;
+    while (rest.len() > 0) begin
+      cut = 0;
+      while (cut < rest.len() && rest[cut] != "+") cut++;
+      names.push_back(rest.substr(0, cut - 1));
+      rest = cut + 1 < rest.len() ? rest.substr(cut + 1, rest.len() - 1) : "";
+    end
+    foreach (names[i]) begin
+      test_name = names[i];
+      case (test_name)
+        "fir_adc": test_fir_adc();
+        "fir_fifo": test_fir_fifo();
+        "update": test_update();
+        "load": test_load();
+        "load_rewrite": test_load_rewrite();
+        "stall": test_stall();
+        "overflow": test_overflow();
+        "core_reset": test_core_reset();
+        "fab_reset": test_fab_reset();
+        "stop_restart": test_stop_restart();
+        "stop_rewrite": test_stop_rewrite();
+        "bus": test_bus();
+        "random": test_random();
+        "regs": test_regs();
+        default: fail("unknown test");
+      endcase
+      $display("%s: passed at %0t", test_name, $time);
+    end
     pass();
   end
 
