@@ -3,10 +3,16 @@ include = "signoff/rda.limits.toml"
 design = "designs/rda.json"
 patience = 8
 
+# Flow variants of the databases to judge, base unless the run gives -D variant=NAME
+# (and -D cluster_variant=NAME for the cluster's layout)
+[vars]
+variant = "base"
+cluster_variant = "base"
+
 [files]
-synth = "build/flow/rda/results/sky130hd/rda/base/1_2_yosys.v"
-odb = "build/flow/rda/results/sky130hd/rda/base/6_final.odb"
-gds = "build/flow/rda/results/sky130hd/rda/base/6_final.gds"
+synth = "build/flow/rda/results/sky130hd/rda/$variant/1_2_yosys.v"
+odb = "build/flow/rda/results/sky130hd/rda/$variant/6_final.odb"
+gds = "build/flow/rda/results/sky130hd/rda/$variant/6_final.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
@@ -20,7 +26,7 @@ model = ["views/dual_adc12/dual_adc12_model.sv"]
 [[macro]]
 name = "rda_cluster"
 lef = "build/flow/rda_cluster/views/rda_cluster.lef"
-gds = "build/flow/rda_cluster/results/sky130hd/rda_cluster/base/6_final.gds"
+gds = "build/flow/rda_cluster/results/sky130hd/rda_cluster/$cluster_variant/6_final.gds"
 lib = { ss_100C_1v60 = "build/flow/rda_cluster/views/rda_cluster_ss_100C_1v60.lib", tt_025C_1v80 = "build/flow/rda_cluster/views/rda_cluster_tt_025C_1v80.lib", ff_n40C_1v95 = "build/flow/rda_cluster/views/rda_cluster_ff_n40C_1v95.lib" }
 
 [[mode]]

@@ -3,10 +3,14 @@ include = "signoff/rda_cluster.limits.toml"
 design = "designs/rda_cluster.json"
 patience = 4
 
+# Flow variant of the database to judge, base unless the run gives -D variant=NAME
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/rda_cluster/results/sky130hd/rda_cluster/base/1_2_yosys.v"
-odb = "build/flow/rda_cluster/results/sky130hd/rda_cluster/base/6_final.odb"
-gds = "build/flow/rda_cluster/results/sky130hd/rda_cluster/base/6_final.gds"
+synth = "build/flow/rda_cluster/results/sky130hd/rda_cluster/$variant/1_2_yosys.v"
+odb = "build/flow/rda_cluster/results/sky130hd/rda_cluster/$variant/6_final.odb"
+gds = "build/flow/rda_cluster/results/sky130hd/rda_cluster/$variant/6_final.gds"
 
 # Macros of the levels above, for the bench that tests the cluster in place
 [[macro]]

@@ -38,9 +38,21 @@ if { ![info exists ::env(ECO_REPAIR)] || !$::env(ECO_REPAIR) } {
 }
 set hold_margin [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.02 }]
 set repair_design [expr { [info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN) }]
-if { $hold_before >= $hold_margin && !$repair_design } {
-  puts "ECO: no hold violation, database unchanged"
+set repair_setup [expr { [info exists ::env(ECO_REPAIR_SETUP)] && $::env(ECO_REPAIR_SETUP) && $setup_before < 0 }]
+if { $hold_before >= $hold_margin && !$repair_design && !$repair_setup } {
+  puts "ECO: no hold or setup violation, database unchanged"
   return
+}
+
+# Resize the cells on paths that miss setup when asked
+# Only the cells' sizes change, so every wire keeps its extracted parasitics and the resized
+# cells are legalized and their nets routed again below. No buffer goes in, because a new net
+# would be timed without wires.
+if { $repair_setup } {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -verbose
+  puts [format "ECO: after resizing, worst setup slack %.3f ns, setup TNS %.3f ns" \
+    [sta::worst_slack -max] [sta::total_negative_slack -max]]
 }
 
 # Choose a delay cell for each register input that misses hold
