@@ -114,11 +114,11 @@ reason = "fab_rst_n clears the two-flop release synchronizer of the fabric domai
 
 # Fabric reset into the core domain
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from = ["u_reset_ctrl.u_fab_reset_sync.stage2"]
 to = ["u_reset_ctrl.u_core_clear_sync.captured"]
 modes = ["func"]
-reason = "the fabric's released reset clears the capture flop of the core clear synchronizer on core_clk, which two more flops follow; the capture flop's data input is tied high, so the reset is its only foreign input"
+reason = "the fabric's released reset clears the capture flop of the core clear synchronizer on core_clk, which two more flops follow"
 
 # AHB-Lite response release
 # The response flops leave reset at the first fab_clk edge with fab_rst_n high, so that no
