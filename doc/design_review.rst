@@ -417,13 +417,16 @@ and every bench run named here passes.
        the first ``fab_clk`` edge after its release (DR-33). A release late in the cycle is not
        checked.
      - moderate
-     - Constrained, open in timing. ``fab_rst_n`` takes the AHB-Lite input budget against
+     - Constrained and fixed in the RTL. ``fab_rst_n`` takes the AHB-Lite input budget against
        ``fab_clk`` in func, so its release is timed by recovery and removal; the fabric release
-       synchronizer is excluded and the path into the core clear synchronizer keeps its 12.5 ns
-       bound. Removal misses by 0.341 ns at ss on the two response flops, and the bound misses by
-       1.062 ns, because the 10 ns budget counts in it; the clear synchronizer would need to take
-       the synchronized fabric reset.
-     - ``+test=fab_reset``; top-sdc2 on tq-10b and flat timing of cluster-r20e with tq-10b-2.
+       synchronizer is excluded. On tq-10b removal missed by 0.341 ns at ss on the two response
+       flops, and the 12.5 ns bound into the core clear synchronizer by 1.062 ns, because the 10 ns
+       budget counts in it. The core clear synchronizer now takes the released fabric reset (commit
+       5abbd0c), so that path is a fabric to core crossing from a register, listed as a reset
+       crossing; the flow repairs removal on the pin.
+     - ``+test=fab_reset`` and the whole top bench pass on the new RTL (run rda.function); tq-14
+       meets recovery and removal at every corner and crossings passes (runs tq-14-pre and
+       tq-14-cross); top-sdc2 on tq-10b shows the misses before.
    * - DR-43
      - The own checks ``cw_stages`` and ``xbus_placement`` fail on tq-10b. ``cw_stages`` held every
        control-word stage to the 1.3 mm that the plan had set for a die of 3.35 mm, and failed the

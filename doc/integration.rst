@@ -216,8 +216,16 @@ constraints (run top-sdc). Recovery passes. Removal misses at two response flops
    "tt", "-0.159", "2 of 1,162", "-0.317"
    "ff", "-0.095", "2 of 1,162", "-0.190"
 
-Until this is fixed, your ``fab_rst_n`` release must reach the pin at least 0.341 ns after the
+On tq-10b-2's database, your ``fab_rst_n`` release must reach the pin at least 0.341 ns after the
 ``fab_clk`` edge as the constraints count it (a minimum input delay of 0.341 ns in place of 0 ns).
+The rebuilt top, tq-14 (commit 5abbd0c), meets recovery and removal at every corner (run
+tq-14-pre), because its flow repaired removal with 3.39 ns of buffers on the pin. From that commit
+on, ``fab_rst_n`` reaches only the fabric release synchronizer and the AHB-Lite response flops: the
+core clear synchronizer takes the released fabric reset, so the core sides of both FIFOs and of the
+bridge leave their clear up to three ``core_clk`` edges after the fabric domain leaves reset, and the
+first output word can follow after E8 at the earliest (*Interface*, reset section). In shift the
+pin's 12.5 ns bound misses by 2.794 ns in tq-14, at the input FIFO's read handshake (see the
+listed misses).
 The flat run (see Flat timing) was made before the synchronizers were excluded, so it shows a removal miss of
 -0.412 ns at ss at the fabric release synchronizer instead.
 

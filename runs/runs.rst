@@ -608,6 +608,29 @@ last whole sign-off run of each level, as ``signoff run --record`` writes them.
      - 373,620 in sign-off
      - `ram-unit-box`_
 
+   * - cluster-r21
+     - cluster
+     - 3a0459d (flow of commit 6ea1782, rebuilt on a new machine)
+     - detailed route, not finished when the session's work was landed (4,486 violations after twelve passes)
+     - -1.36 at global route (probe, func constraints)
+     - -31.18 at global route (probe)
+     - -0.40 at global route (probe)
+     - 0
+     - 4,486 router after twelve passes
+     - 320,695 at global route
+     - `rebuild-tq14`_
+   * - tq-14
+     - top
+     - 5abbd0c (core clear synchronizer on the released fabric reset; slew repair after hold buffering)
+     - routed, no GDS (the merge needs cluster-r21's GDS); sign-off runs tq-14-pre, tq-14-rest, tq-14-cross on cluster-r21's clock-tree views
+     - -1.692 in sign-off (func, ss, u_in_fifo rd_bin into rd_gray); shift -2.794
+     - -26.78 in sign-off
+     - -0.188 in shift at ss; func met
+     - 72 (20 iterations)
+     - 1,514 router; 1,407 markers, 352 net shorts, 2,300 antenna nets in sign-off; deck DRC and LVS not run
+     - 368,830 in sign-off
+     - `rebuild-tq14`_
+
 .. _cluster-synthesis: 2026-12-21-cluster-synthesis.rst
 .. _cluster-placement: 2026-12-21-cluster-placement.rst
 .. _cluster-hop: 2026-12-21-cluster-hop.rst
@@ -626,3 +649,4 @@ last whole sign-off run of each level, as ``signoff run --record`` writes them.
 .. _routed-tq10b: 2026-12-23-routed-tq10b.rst
 .. _cluster-probes: 2026-12-23-cluster-placement-probes.rst
 .. _ram-unit-box: 2026-12-23-top-ram-unit-box.rst
+.. _rebuild-tq14: 2026-12-23-rebuild-tq14.rst

@@ -27,6 +27,18 @@ and a whole `signoff` run in both modes at ss, tt and ff, and every miss is on `
   open are routing, antenna, drc, lvs, slack, clocks, electrical and levels. Its slack under the
   constraints of commit f04213a is in run top-sdc2.
 
+The databases of those runs were on an earlier machine and are gone, and both levels were built
+again from commit 6ea1782 and later (record *Rebuild on a new machine*). The rebuilt top, tq-14
+(commit 5abbd0c: the core clear synchronizer on the released fabric reset, and slew repair after
+the hold buffers), is routed and judged by every check but drc and lvs on the views of the
+rebuilt cluster's clock-tree database (runs tq-14-pre, tq-14-rest and tq-14-cross, crossings
+passing from commit aa10ecf). Its GDS is not written, because the merge needs the cluster's GDS,
+and the rebuilt cluster, cluster-r21, had not finished its detailed route (4,486 violations after
+twelve passes) when this was written; power and ir could not run on tq-14 for the same reason.
+tq-14 ends the route at 1,514 violations against 2,401, has 293 slew and 14 capacitance misses
+against 1,113 and 217, and meets the fabric reset's removal, but misses setup by 1.692 ns in func
+and 2.794 ns in shift at the input FIFO's read handshake.
+
 What is closed: throughput, outlines and goals, layers, channels, the ADC keep-out and supply, IR
 drop on every rail, the constraints (sdc, constrained, exceptions), function, coverage, mutants,
 equivalence, crossings, gate simulation, power, the cluster's hold, the crossing bus's timing and
@@ -50,7 +62,7 @@ cluster-r20e and tq-10b-2 with the constraints of commit f04213a.
 | Modes and corners | func and shift at ss, tt and ff, 5% OCV | every run times all six | cluster-r20e, tq-10b-2 | met |
 | Port delays | AHB-Lite and streams 10 ns, crossing bus 8 ns, scan 10 ns (50 ns shift), `buf_4` drive, 20 fF | constrained so (sign-off sdc) | top-sdc2 | met |
 | Setup and hold, cluster | 0 at every corner | setup -1.390 ns (register file into a MAC accumulator, 328 endpoints), trk_out budget -0.462 ns; hold +0.023 ns at ff | cluster-r20e | open |
-| Setup and hold, top | 0 at every corner | setup -0.785 ns (u_ramunit0 address generator, 39 endpoints); hold +0.003 ns; fab_rst_n removal -0.341 ns and its bound into the core clear synchronizer -1.062 ns | tq-10b-2, top-sdc2 | open |
+| Setup and hold, top | 0 at every corner | tq-14: setup -1.692 ns in func (u_in_fifo read pointer, 68 endpoints) and -2.794 ns in shift (fab_rst_n bound through the scan bypass), hold -0.188 ns in shift at one scan input, func hold, recovery and removal met; tq-10b-2: setup -0.785 ns (u_ramunit0 address generator), hold +0.003 ns, fab_rst_n removal -0.341 ns and its bound -1.062 ns | tq-14-pre; tq-10b-2, top-sdc2 | open |
 | Flat timing | both clocks close flat | core_clk -1.390 ns over 993 endpoints (inside u_cluster1), u_cluster0 memory read -0.163 ns and forwarding -0.634 ns; fab_clk +2.964 ns; hold met in func and shift | flat, cluster-r20e with tq-10b-2 | open |
 | Bus hop | one core cycle across each channel | -0.135, -0.259 and -0.131 ns: launch 3.85 ns (4.2 planned), channel 0.03 ns (0.3), capture about 8.4 ns (6.8 planned); hold +0.704 ns or more at ff | flat | open |
 | Control word | four cycles to the farthest cluster; stage limits of the specification (read 1.1 mm, distribution 3.3 mm, entry 0.6 mm) | four cycles at every cluster; read 733.9 um, distribution 2,216.0 um, entry 759.8 um (over); entry setup +1.546 ns flat | own checks on tq-10b | open (entry stage) |
@@ -62,10 +74,10 @@ cluster-r20e and tq-10b-2 with the constraints of commit f04213a.
 | IR drop | 2.5% per rail (cluster 1.0%, top 1.5%) | cluster VDD 0.010%, VSS 0.009%; top VDD 0.586%, VSS 0.586%, VDDA 0.035% | cluster-r20e, tq-10b-2 | met |
 | Power | at the workload | top 205.6 mW, cluster 18.6 mW | tq-10b-2, cluster-r20e | measured |
 | Cell counts | about 16,000 a cluster, 17,000 at the top (estimates) | cluster 27,649, top 22,576 at synthesis (limits 32,000 and 34,000) | sign-off size | met |
-| Routing | converged, zero violations | cluster 1,771 router markers after the ECO (1,849 violations), top 2,212 (2,401) | cluster-r20e, tq-10b-2 | open |
-| DRC, LVS, antennas | clean | cluster 591 deck DRC, 74 LVS shorts, 83 antenna nets; top 1,160, 68, 2,351 | cluster-r20e, tq-10b-2 | open |
-| Clocks | port registers within 0.3 ns, clock slew 150 ps | cluster spread 0.563 ns, 106 pins at up to 298 ps at tt; top 12 pins at 468 ps | cluster-r20e, tq-10b-2 | open |
-| Slew and capacitance | Liberty limits | cluster 421 and 41 pins over; top 1,113 and 217 | cluster-r20e, tq-10b-2 | open |
+| Routing | converged, zero violations | cluster 1,771 router markers after the ECO (1,849 violations), top 2,212 (2,401); tq-14 1,407 (1,514) | cluster-r20e, tq-10b-2, tq-14-pre | open |
+| DRC, LVS, antennas | clean | cluster 591 deck DRC, 74 LVS shorts, 83 antenna nets; top 1,160, 68, 2,351; tq-14 2,300 antenna nets (DRC and LVS not run) | cluster-r20e, tq-10b-2, tq-14-pre | open |
+| Clocks | port registers within 0.3 ns, clock slew 150 ps | cluster spread 0.563 ns, 106 pins at up to 298 ps at tt; top 12 pins at 468 ps; tq-14 24 pins at 361 ps | cluster-r20e, tq-10b-2, tq-14-pre | open |
+| Slew and capacitance | Liberty limits | cluster 421 and 41 pins over; top 1,113 and 217; tq-14 293 and 14 | cluster-r20e, tq-10b-2, tq-14-pre | open |
 | Coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | top 99.0% and 97.6%, 27 of 30, 19 of 20; cluster 100%, 28 of 30, 19 of 20 | sign-off coverage and mutants | met |
 | Per-cluster budgets | each budget held at every instance | 18 broken (`make budget-check`): setup where flat timing misses (hop, configuration, u_cluster0's memory ports) and the memory write's hold budget by up to 0.291 ns | flat | open |
 
@@ -79,8 +91,14 @@ cluster-r20e and tq-10b-2 with the constraints of commit f04213a.
   moved the congestion into the gap beside it, and fences in the global placer diverge.
 - The routing ECO's hold cells on `mem_rdata1` cost `u_cluster0`'s memory read 0.2 ns flat, where
   the memory budget is already broken.
-- With the AHB-Lite input budget on `fab_rst_n`, its bound into the core clear synchronizer misses by
-  1.062 ns; the clear synchronizer would need to take the fabric domain's synchronized reset instead.
+- In tq-14 the input FIFO's read side lies in the north and the register bank's FIFO-load pop in the
+  south band, so its read handshake crosses the die twice in one cycle (-1.692 ns in func, and in
+  shift -2.794 ns behind the 3.39 ns of removal hold buffers on `fab_rst_n`). The FIFO's read side
+  has to be placed beside the sequencer and the bank; not yet done.
+- tq-14 was placed and routed on the cluster views of cluster-r21's clock-tree database, not on the
+  routed cluster's, as `make signoff` would; its sign-off timing is judged on the same views.
+- cluster-r21 did not repeat cluster-r20's detailed route on this machine: it ran 30 to 70% behind it
+  from the eighth pass on, and the differing input was not found.
 - Antenna repair is off at the top and after detailed routing in the cluster, and the ECO repairs
   hold only.
 - The hand-off Liberty of the top gives `core_clk` a minimum clock tree path above its maximum at ss.
@@ -90,8 +108,9 @@ cluster-r20e and tq-10b-2 with the constraints of commit f04213a.
   the write context's load and of the decoder's valid flag, and a stuck write enable in the east
   switch's lookahead. Each was run by hand against the original in its worst legal case with the
   same port traces; only a reset shorter than one core cycle or scan mode would show them.
-- DR-27 and DR-31 are settled in the interface, but no bench case writes a load register during a
-  running FIFO load or rewrites a pending MAC's context between stop and restart.
+- The bench cases of DR-27 and DR-31 (`+test=load_rewrite`, `+test=stop_rewrite`) cannot tell a word
+  counted against a new count that is not zero from the free choice of the first word after the write,
+  and rewrite one MAC's context while it waits at a loop head only.
 
 ## Using the repository
 
