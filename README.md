@@ -107,7 +107,17 @@ cluster-r20e and tq-10b-2 with the constraints of commit f04213a.
   own word 0, and an inverted armed flag in the AHB-Lite bridge; in the cluster's draw lost resets of
   the write context's load and of the decoder's valid flag, and a stuck write enable in the east
   switch's lookahead. Each was run by hand against the original in its worst legal case with the
-  same port traces; only a reset shorter than one core cycle or scan mode would show them.
+  same port traces; only a reset shorter than one core cycle or scan mode would show them. Read again
+  on the RTL of commit 5abbd0c with scratch probes: the RAM unit's compare never sees word 2, because
+  the register bank selects no unit for it (that word, RAMr_LOAD_COUNT, lives in the bank), and the
+  bridge's armed flag is only ever combined with a synchronized request that its own reset holds low,
+  so neither can show at a port for any input; the stop flag differs only when a reset meets a stop
+  write, and then only for a pulse below the four fabric cycles of the specification (three of 120
+  trials at 9 ns).
+- The bridge's armed flag blocks nothing: with core reset pulses below the specification's minimum,
+  a write in flight is still performed after the core side leaves reset (30 of 40 trials at 3 ns, 24
+  of 40 at 9 ns, 1 of 40 at 30 ns, none at 85 ns, scratch probes), although its comment says that the
+  core side waits for the request to fall.
 - The bench cases of DR-27 and DR-31 (`+test=load_rewrite`, `+test=stop_rewrite`) cannot tell a word
   counted against a new count that is not zero from the free choice of the first word after the write,
   and rewrite one MAC's context while it waits at a loop head only.
