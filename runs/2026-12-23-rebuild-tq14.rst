@@ -147,3 +147,30 @@ What this run gained and what it lost
 * The fabric reset's removal and its bound into the core clear synchronizer are closed.
 * Setup at ss got worse (-1.692 ns in func against -0.785 ns), at the placement of the input FIFO
   against the register bank, and shift gained a miss on the same wires.
+
+Routing ECO with setup repair on tq-14
+======================================
+
+The ECO's new setup repair (``ECO_REPAIR_SETUP = 1``: ``repair_timing -setup`` with buffering,
+cloning and buffer removal off, so that only cell sizes change) was first probed on tq-14's routed
+database with the ECO's extracted parasitics, under the flow's constraints. Called before the
+incremental global route had started, it crashed in the global router's callback
+(``grt::GlobalRouter::addDirtyNet`` from ``dbInst::swapMaster``); with the incremental route started
+first it resized 96 cells in 10 s and took setup TNS from -88.3 to -24.1 ns, the worst setup
+(-2.78 ns at ``u_cluster2/scan_in[3]``, a scan input that the flow constraints time at the core
+period) unchanged, and worst hold from -0.552 to -1.440 ns. The ECO now starts the incremental route
+before any edit and resizes before it chooses its hold cells.
+
+The whole ECO stage then ran on a copy of tq-14 (variant eco, ``ECO_REPAIR = 1``,
+``ECO_REPAIR_SETUP = 1``, ``ECO_ROUTE_PASSES = 1``, 6 threads)::
+
+    ECO before: worst setup slack -2.780 ns, worst hold slack -0.552 ns, setup TNS -88.316 ns
+    ECO: after resizing, worst setup slack -2.780 ns, setup TNS -24.120 ns
+    ECO: 14 endpoints get a hold cell
+    ECO: 224 nets to route again, 201 on changed cells and the rest for 23 straddling pins
+    [INFO DRT-0199]   Number of violations = 4408.
+    [INFO DRT-0199]   Number of violations = 2661.
+    ECO after: worst setup slack -2.783 ns, worst hold slack -0.546 ns, setup TNS -33.039 ns
+
+One router pass left 2,661 violations against the 1,514 that the route had before the ECO, so at
+the top the ECO needs more passes than one, and it stays off in the top's flow.

@@ -44,10 +44,30 @@ if { $hold_before >= $hold_margin && !$repair_design && !$repair_setup } {
   return
 }
 
+# Record the placement ahead of the edits
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+array set ::eco_placed {}
+foreach inst [$block getInsts] {
+  set ::eco_placed([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+proc eco_unchanged { inst } {
+  set name [$inst getName]
+  return [expr { [info exists ::eco_placed($name)] &&
+    $::eco_placed($name) eq [list [$inst getLocation] [[$inst getMaster] getName]] }]
+}
+
+# Route incrementally from here on
+# The new and resized cells' nets get guides and the other nets keep theirs. A cell swapped before
+# this point crashed the resizer in the global router's callback (probe on tq-14's routed database).
+global_route -start_incremental
+
 # Resize the cells on paths that miss setup when asked
 # Only the cells' sizes change, so every wire keeps its extracted parasitics and the resized
 # cells are legalized and their nets routed again below. No buffer goes in, because a new net
-# would be timed without wires.
+# would be timed without wires. It runs ahead of the choice of hold cells, because on tq-14's
+# routed database it took the flow constraints' setup TNS from -88.3 to -24.1 ns but worst hold
+# from -0.552 to -1.440 ns (probe, 96 cells resized in 10 s).
 if { $repair_setup } {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -verbose
@@ -85,22 +105,7 @@ foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direc
 }
 puts "ECO: [llength $hold_pins] endpoints get a hold cell"
 
-# Record the placement ahead of the edits
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-array set ::eco_placed {}
-foreach inst [$block getInsts] {
-  set ::eco_placed([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-proc eco_unchanged { inst } {
-  set name [$inst getName]
-  return [expr { [info exists ::eco_placed($name)] &&
-    $::eco_placed($name) eq [list [$inst getLocation] [[$inst getMaster] getName]] }]
-}
-
 # Insert the delay cells beside their endpoints
-# Global routing runs incrementally, so that the new nets get guides and the other nets keep theirs.
-global_route -start_incremental
 set index 0
 foreach choice $hold_pins {
   lassign $choice name hold_cell count
