@@ -174,3 +174,32 @@ The whole ECO stage then ran on a copy of tq-14 (variant eco, ``ECO_REPAIR = 1``
 
 One router pass left 2,661 violations against the 1,514 that the route had before the ECO, so at
 the top the ECO needs more passes than one, and it stays off in the top's flow.
+
+Sign-off's routing, slack and electrical checks on the ECO's copy (run tq-14e-pre, same cluster
+views) against tq-14:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - tq-14e (ECO, one pass)
+     - tq-14
+   * - setup at ss, func
+     - -1.723 ns (27 endpoints, TNS -15.65 ns), now from ``wr_gray_late[4]``
+     - -1.692 ns (68 endpoints, TNS -26.78 ns)
+   * - setup at ss, shift
+     - -1.449 ns (10 endpoints, TNS -11.06 ns)
+     - -2.794 ns (61 endpoints, TNS -62.52 ns)
+   * - hold in shift at ss
+     - -0.181 ns (one endpoint)
+     - -0.188 ns
+   * - router markers, net shorts
+     - 2,116 and 625
+     - 1,407 and 352
+   * - slew and capacitance at ss
+     - 292 and 14 pins
+     - 293 and 14 pins
+
+Resizing cut the number of failing endpoints and their total, but not the worst path, which is
+set by the wires of the input FIFO's read handshake, and the one router pass undid part of the
+route. tq-14 stays the top of this rebuild.
