@@ -395,6 +395,107 @@ move_group sequencer $sequencer_box $sequencer
 move_group register_bank [list [expr { [$low_word xMax] + [um 2] }] [$core yMin] \
   [expr { [$high_word xMin] - [um 2] }] [expr { $row_bottom - [um 2] }]] [cells_matching u_regbank/*]
 
+# Put the input FIFO's read side beside the register bank
+# The FIFO's write side and storage stay in the fabric band by the stream pins. Its read pointer,
+# the write pointer's synchronizer and the valid and count logic take the bank's FIFO-load pop and
+# the sequencer's reservation in the same core cycle, so with the whole FIFO in the north both
+# crossed the die twice in that cycle (tq-14: -1.692 ns from rd_bin into rd_gray at ss). The read
+# side is every core-clock register of the FIFO and each gate whose inputs come only from those
+# registers or from outside the FIFO; the storage's read multiplexer, which also reads the
+# fabric-clock storage, stays free. Only the Gray pointers and the read data then cross the die.
+proc fifo_read_side { prefix } {
+  set block [ord::get_db_block]
+  set members {}
+  array set read_side {}
+  set candidates {}
+  foreach inst [cells_matching "$prefix/*"] {
+    set name [$inst getName]
+    if { [regexp "^$prefix/(u_wr_gray_sync/|(rd_bin|rd_gray|wr_gray_late)\\\\?\\\[)" $name] } {
+      set read_side($name) 1
+      lappend members $inst
+    } elseif { ![[$inst getMaster] isSequential] } {
+      lappend candidates $inst
+    }
+  }
+  if { [llength $members] == 0 } {
+    utl::error FLW 953 "No read-side registers found in $prefix."
+  }
+  set changed 1
+  while { $changed } {
+    set changed 0
+    set waiting {}
+    foreach inst $candidates {
+      set accepted 1
+      foreach iterm [$inst getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set net [$iterm getNet]
+        if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+          continue
+        }
+        foreach driver [$net getITerms] {
+          if { ![$driver isOutputSignal] } {
+            continue
+          }
+          set driver_name [[$driver getInst] getName]
+          if { [string match "$prefix/*" $driver_name] && ![info exists read_side($driver_name)] } {
+            set accepted 0
+          }
+        }
+      }
+      if { $accepted } {
+        set read_side([$inst getName]) 1
+        lappend members $inst
+        set changed 1
+      } else {
+        lappend waiting $inst
+      }
+    }
+    set candidates $waiting
+  }
+
+  # Leave out the gates that serve only the storage's read multiplexer, such as the decoders of
+  # the read address, so that they stay beside the multiplexer
+  set changed 1
+  while { $changed } {
+    set changed 0
+    set kept {}
+    foreach inst $members {
+      if { [[$inst getMaster] isSequential] } {
+        lappend kept $inst
+        continue
+      }
+      set serves 0
+      foreach iterm [$inst getITerms] {
+        if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+          continue
+        }
+        set net [$iterm getNet]
+        if { [llength [$net getBTerms]] > 0 } {
+          set serves 1
+        }
+        foreach load [$net getITerms] {
+          set load_name [[$load getInst] getName]
+          if { [$load isInputSignal] && (![string match "$prefix/*" $load_name] || [info exists read_side($load_name)]) } {
+            set serves 1
+          }
+        }
+      }
+      if { $serves } {
+        lappend kept $inst
+      } else {
+        unset read_side([$inst getName])
+        set changed 1
+      }
+    }
+    set members $kept
+  }
+  return $members
+}
+keep_inside in_fifo_read [list [expr { [$low_word xMax] + [um 2] }] [$core yMin] \
+  [expr { [$high_word xMin] - [um 2] }] [expr { $row_bottom - [um 2] }]] [fifo_read_side u_in_fifo] 40
+
 # Bring back cells stranded on the far side of the cluster row
 # Buffers from timing-driven global placement, and a few registers, stay where their neighbours
 # stood before the boxes moved them, so each of their nets crossed the row twice. A cell whose
