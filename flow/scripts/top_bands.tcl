@@ -300,7 +300,7 @@ set sram_top [[lindex $sram_boxes 0] yMax]
 set low_word [macro_box sky130_sram_1kbyte_1rw1r_32x256_8 "*u_cwmem0*"]
 set high_word [macro_box sky130_sram_1kbyte_1rw1r_32x256_8 "*u_cwmem1*"]
 set adc [macro_box dual_adc12 u_adc]
-set adc_keepout_east [expr { [$adc xMax] + [um $::env(TOP_ADC_KEEPOUT)] }]
+set adc_keepout_north [expr { [$adc yMax] + [um $::env(TOP_ADC_KEEPOUT)] }]
 
 # Collect the macros and hard blockages
 set ::blocked_boxes {}
@@ -338,7 +338,9 @@ for { set index 0 } { $index < 4 } { incr index } {
 # Put the crossing-bus stages at their own ends of the band
 set xbus_top [expr { [$core yMax] - [um $::env(TOP_FABRIC_BAND)] }]
 set xbus_bottom [expr { $xbus_top - [um $::env(TOP_XBUS_BAND)] }]
-set stage_length [um 80]
+# Each stage must stay within 100 um of its edge (the plan, Crossing bus). Legalization moved two
+# flops of 80 um boxes up to 23.8 um further (xbus_placement on tq-10b), so the boxes are 60 um.
+set stage_length [um 60]
 keep_inside xbus_west [list [$core xMin] $xbus_bottom [expr { [$core xMin] + $stage_length }] $xbus_top] \
   [cells_matching u_xbus_west/*]
 keep_inside xbus_east [list [expr { [$core xMax] - $stage_length }] $xbus_bottom [$core xMax] $xbus_top] \
@@ -357,20 +359,74 @@ foreach inst [cells_matching u_seq/*] {
   }
 }
 
+# Put each register that drives a pin of the cluster right below that pin
+# Global placement draws them towards the sequencer, and a register already inside the box stays
+# where it is, so one into u_cluster3 stood 830.4 um from its pin (tq-16 probe). The placer's buffers
+# between a register and its pin go with it. The cells take turns in three rows, so that the
+# legalizer has room beside each.
+proc under_cluster_pins { index box insts } {
+  lassign $box x0 y0 x1 y1
+  set row_height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+  set placed 0
+  foreach inst $insts {
+    # Follow the placer's buffers from the register to the pin, and move them with it
+    set pin_x {}
+    set chain [list $inst]
+    set driver $inst
+    for { set depth 0 } { $depth < 6 && $pin_x eq "" && $driver ne "" } { incr depth } {
+      set next ""
+      foreach iterm [$driver getITerms] {
+        if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          set load_inst [$load getInst]
+          if { [$load_inst getName] eq "u_cluster$index" } {
+            lassign [$load getAvgXY] - pin_x -
+          } elseif { [string match sky130_fd_sc_hd__buf_* [[$load_inst getMaster] getName]] } {
+            set next $load_inst
+          }
+        }
+      }
+      if { $pin_x eq "" && $next ne "" } {
+        lappend chain $next
+      }
+      set driver $next
+    }
+    if { $pin_x eq "" } {
+      continue
+    }
+    foreach cell $chain {
+      set width [[$cell getMaster] getWidth]
+      set x [expr { min(max($pin_x - $width / 2, $x0), $x1 - $width) }]
+      set y [expr { $y1 - (1 + $placed % 3) * $row_height }]
+      $cell setLocation $x [expr { max($y, $y0) }]
+      incr placed
+    }
+  }
+  puts "  distribution$index: $placed registers and buffers below their cluster pins"
+}
+
 # Place each set below its cluster's control-word pins
-# The sets of u_cluster1 and u_cluster2 stand in the channel above the control SRAMs.
+# The sets of u_cluster1 and u_cluster2 stand in the channel above the control SRAMs. The control
+# word and its valid bit enter over the whole south edge of the cluster, between the configuration
+# pins, so each box spans the cluster's width, and a register that drives a cluster pin goes below it. With
+# boxes from 440 to 820 um of the cluster's width, the entry stage into u_cluster0 ran 759.8 um
+# (cw_valid, tq-10b) and 664.0 um (cw_in[1], tq-15) over its 600 um limit. The bands stay north of
+# the ADC's keep-out.
 set control_top [expr { max([$low_word yMax], [$high_word yMax]) + [um 2] }]
 set corridor_top [expr { $row_bottom - [um 2] }]
 set distribution_depth [um 60]
 for { set index 0 } { $index < 4 } { incr index } {
   set cluster [lindex $cluster_boxes $index]
-  set x0 [expr { max([$cluster xMin] + [um 440], $adc_keepout_east) }]
-  set x1 [expr { [$cluster xMin] + [um 820] }]
-  set y0 [expr { $row_bottom - $distribution_depth }]
+  set x0 [$cluster xMin]
+  set x1 [$cluster xMax]
+  set y0 [expr { max($row_bottom - $distribution_depth, $adc_keepout_north) }]
   if { $index == 1 || $index == 2 } {
     set y0 $control_top
   }
   keep_inside distribution$index [list $x0 $y0 $x1 $corridor_top] $distribution($index)
+  under_cluster_pins $index [list $x0 $y0 $x1 $corridor_top] $distribution($index)
 }
 
 # Keep the rest of the sequencer in the south band between the control SRAMs
