@@ -332,11 +332,19 @@ and every bench run named here passes.
      - serious
      - Open. Three placements designed from the data flow (units in strips, operand multiplexers in
        columns, placement without its timing-driven buffers) were judged by a derated global route
-       and none was better after the tree (record of the cluster placement probes). The hub is the
-       crossbar between 256 operand bits and 19 operand multiplexers, which the pin plan spreads over
-       the whole height; a bit-sliced pin order is the remaining candidate.
-     - cluster-r20 (detailed route), the probes, and the routing, drc and lvs items of the sign-off
-       of cluster-r20e (1,771 router markers, 591 deck violations, 74 shorts).
+       and none was better after the tree (record of the cluster placement probes). A bit-sliced
+       order of the track pins (cluster-bs1), which makes every operand multiplexer local to a
+       sixteenth of the height, shortened the wire by 2 to 3% and left the hub as it was (2,237
+       against 2,214 overflow in the same derated global route), so the pin order was kept. The hub
+       is a cut, not a crossbar: 1,205 nets cross the cluster's middle line, 533 of them from the
+       timing-driven placer's buffers on the operand sources (each read by up to 24 sinks over the
+       whole width) and 341 from the MAC units, against about 915 met3 tracks and a share of met1.
+       A repair of slew after the global route's hold buffers (cluster-r22) stopped the antenna
+       repair's reroute with GRT-0232 and was taken out again.
+     - cluster-r20 (detailed route), the probes, cluster-bs1 and cluster-r22 (record *Bit-sliced
+       track pins, the FIFO's read data and the control-word entry stage*), and the routing, drc and
+       lvs items of the sign-off of cluster-r20e (1,771 router markers, 591 deck violations, 74
+       shorts).
    * - DR-35
      - The top's placement hook moves the half of ``ram_unit0`` that global placement left in the
        gap east of its SRAM west as one rigid group. The unit's cells then pile against the SRAM's
@@ -437,8 +445,30 @@ and every bench run named here passes.
        its wire time in reserve: read 1.1 mm, distribution 3.3 mm, entry 0.6 mm (the plan, section
        Control word), the entry stage from the top's 3.9 ns share of the derived cw_in budget. The 100 um of the crossing bus does not depend on the die width and stays.
        Legalization moves two east-stage flops out of their 80 um boxes, and keeping them inside
-       the boxes is planned, not yet made.
+       the boxes was made in commit 4d7cf85: the stage boxes are 60 um deep, and each
+       distribution box spans its cluster's width with every register that drives a cluster pin
+       right below that pin (the entry stage also missed in tq-15, by 64.0 um on ``cw_in[1]``).
      - ``cw_stages`` on tq-10b fails on the entry stage (759.8 um over 600 um) and passes the read
        and distribution stages (733.9 and 2,216.0 um); it fails on the faulty copy
        of ``make checks-faulty`` made from tq-10b's tree database (distribution 3,469.6 um, entry
-       5,163.7 um). ``xbus_placement`` on tq-10b fails and is listed.
+       5,163.7 um). ``xbus_placement`` on tq-10b fails and is listed. On the placement of tq-16
+       (commit 4d7cf85) both pass: entry 19.3 um, crossing-bus stages at most 80.8 um; not yet
+       checked on a routed database.
+   * - DR-44
+     - The input FIFO's read handshake crosses the die twice in one core cycle. The FIFO sits in the
+       fabric band by the stream pins, and the register bank's FIFO-load pop and the sequencer's
+       reservation in the south band, about 1.4 mm away each way, so ``rd_bin`` into ``rd_gray``
+       misses setup by 1.692 ns at ss in func (tq-14), and by 2.794 ns in shift, where the same wires
+       follow ``fab_rst_n`` through the reset synchronizers' scan bypass.
+     - serious
+     - In work. The placement hook puts the FIFO's read side beside the bank (commit 3fc39e2): the
+       handshake is off the failing paths, and the read data now cross twice, from ``rd_bin`` in
+       the south to the storage multiplexer in the north and back to the array input below
+       ``u_cluster0`` (-1.401 ns in func, -1.272 ns in shift, tq-15; -1.636 and -1.879 ns in
+       tq-16, where the valid logic goes north to the gate that zeroes an empty FIFO's word).
+       Moving the storage and its multiplexer south as well overflowed the channels of the cluster
+       row (tq-18: 2,580 against 109 in the first global route) and was not kept. What remains is
+       an RTL change at the read word, proved equal at the ports; not made.
+     - tq-14-pre, tq-15-pre and tq-16-pre (routing, antenna, slack, clocks and electrical), and
+       the probes tq-17 and tq-18 (record *Bit-sliced track pins, the FIFO's read data and the
+       control-word entry stage*).

@@ -148,14 +148,16 @@ picture-top:
 pictures: picture-cluster picture-top
 
 # Placement pictures by unit
-# The cluster picture marks the hub of the floorplan, the top picture shows the band between the
-# cluster row and the SRAM row, where the RAM units are placed.
+# The cluster picture marks the hub of the floorplan, the top pictures show the band between the
+# cluster row and the SRAM row, where the RAM units are placed, and the south band, where the
+# sequencer, the register bank, the input FIFO's read side and the array input are placed.
 CLUSTER_UNITS_ODB ?= $(CLUSTER_PLACED_ODB)
 TOP_UNITS_ODB ?= $(TOP_PLACED_ODB)
 CLUSTER_HUB = 240 280 580 460
 TOP_RAM_BAND = - 1120 - 1850
+TOP_SOUTH = - - - 620
 
-.PHONY: picture-cluster-units picture-top-band
+.PHONY: picture-cluster-units picture-top-band picture-top-south
 
 picture-cluster-units:
 	mkdir -p $(PICTURE_DIR)
@@ -170,3 +172,10 @@ picture-top-band:
 	  openroad -no_init -exit -threads 1 scripts/unit_boxes.tcl
 	klayout -zz -r scripts/unit_picture.py -rd boxes=$(PICTURE_DIR)/top_units.txt \
 	  -rd output=$(PICTURE_DIR)/top_ram_band.png -rd window="$(TOP_RAM_BAND)"
+
+picture-top-south:
+	mkdir -p $(PICTURE_DIR)
+	UNIT_ODB=$(TOP_UNITS_ODB) UNIT_BOXES=$(PICTURE_DIR)/top_south_units.txt \
+	  openroad -no_init -exit -threads 1 scripts/unit_boxes.tcl
+	klayout -zz -r scripts/unit_picture.py -rd boxes=$(PICTURE_DIR)/top_south_units.txt \
+	  -rd output=$(PICTURE_DIR)/top_south_band.png -rd window="$(TOP_SOUTH)"

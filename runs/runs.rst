@@ -630,6 +630,72 @@ last whole sign-off run of each level, as ``signoff run --record`` writes them.
      - 1,514 router; 1,407 markers, 352 net shorts, 2,300 antenna nets in sign-off; deck DRC and LVS not run
      - 368,830 in sign-off
      - `rebuild-tq14`_
+   * - cluster-bs1
+     - cluster
+     - 3a0459d
+     - clock tree (probe: bit-sliced track pins, not kept)
+     - -0.044 after the tree
+     - -2.016
+     - -0.05
+     - 2,237 in the derated probe (cluster-r21: 2,214)
+     - not routed
+     - -
+     - `pins-fifo-entry`_
+   * - cluster-r22
+     - cluster
+     - 3a0459d
+     - global route stopped (GRT-0232 in the antenna repair's reroute after slew repair; not kept)
+     - -7.09 (flow constraints, scan output)
+     - -
+     - -0.09
+     - 0 before the antenna repair
+     - not routed
+     - -
+     - `pins-fifo-entry`_
+   * - tq-15
+     - top
+     - 5abbd0c (placement hook 3fc39e2: FIFO read side by the register bank)
+     - routed, no GDS; sign-off run tq-15-pre on cluster-r21's clock-tree views
+     - -1.401 in sign-off (func, ss, rd_bin into u_io/in_q); shift -1.272
+     - -25.36 in sign-off
+     - met (+0.031)
+     - 111 (20 iterations)
+     - 1,565 router; 1,456 markers, 322 net shorts, 2,329 antenna nets in sign-off
+     - -
+     - `pins-fifo-entry`_
+   * - tq-16
+     - top
+     - 5abbd0c (placement hook 4d7cf85: also distribution registers below their pins, 60 um crossing-bus boxes)
+     - routed, no GDS; sign-off runs tq-16-pre and tq-16-rest on cluster-r21's clock-tree views
+     - -1.636 in sign-off (func, ss, wr_gray_late into u_io/in_q); shift -1.879
+     - -55.41 in sign-off
+     - met (+0.032)
+     - 109 (20 iterations)
+     - 1,108 router; 1,033 markers, 227 net shorts, 2,105 antenna nets in sign-off
+     - 369,030 in sign-off
+     - `pins-fifo-entry`_
+   * - tq-17
+     - top
+     - 5abbd0c (probe: whole FIFO but the write side in the bank's box, not kept)
+     - global route stopped after four restarts
+     - -
+     - -
+     - -
+     - not reached
+     - not routed
+     - -
+     - `pins-fifo-entry`_
+   * - tq-18
+     - top
+     - 5abbd0c (probe: as tq-17, below the control SRAMs' top, not kept)
+     - global route
+     - -0.08 (global-route probe)
+     - -0.08
+     - +0.10
+     - 2,580 (first pass)
+     - not routed
+     - -
+     - `pins-fifo-entry`_
 
 .. _cluster-synthesis: 2026-12-21-cluster-synthesis.rst
 .. _cluster-placement: 2026-12-21-cluster-placement.rst
@@ -650,3 +716,4 @@ last whole sign-off run of each level, as ``signoff run --record`` writes them.
 .. _cluster-probes: 2026-12-23-cluster-placement-probes.rst
 .. _ram-unit-box: 2026-12-23-top-ram-unit-box.rst
 .. _rebuild-tq14: 2026-12-23-rebuild-tq14.rst
+.. _pins-fifo-entry: 2026-12-24-pins-fifo-entry-stage.rst

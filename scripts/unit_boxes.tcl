@@ -40,7 +40,9 @@ if {$top == "rda_cluster"} {
   }
   lappend groups \
     {xbus #6a3d9a "u_xbus_west, u_xbus_east" {^u_xbus_[a-z]+/}} \
-    {sequencer #ffd700 "u_seq, u_regbank" {^(u_seq|u_regbank)/}}
+    {sequencer #ffd700 "u_seq, u_regbank" {^(u_seq|u_regbank)/}} \
+    {in_fifo #00bfa5 "u_in_fifo" {^u_in_fifo/}} \
+    {io #e7298a "u_io" {^u_io/}}
 } else {
   puts stderr "unit_boxes: no unit groups for block $top"
   exit 1

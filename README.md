@@ -32,20 +32,27 @@ again from commit 6ea1782 and later (record *Rebuild on a new machine*). The reb
 (commit 5abbd0c: the core clear synchronizer on the released fabric reset, and slew repair after
 the hold buffers), is routed and judged by every check but drc and lvs on the views of the
 rebuilt cluster's clock-tree database (runs tq-14-pre, tq-14-rest and tq-14-cross, crossings
-passing from commit aa10ecf). Its GDS is not written, because the merge needs the cluster's GDS,
-and the rebuilt cluster, cluster-r21, had not finished its detailed route (4,486 violations after
-twelve passes) when this was written; power and ir could not run on tq-14 for the same reason.
-tq-14 ends the route at 1,514 violations against 2,401, has 293 slew and 14 capacitance misses
-against 1,113 and 217, and meets the fabric reset's removal, but misses setup by 1.692 ns in func
-and 2.794 ns in shift at the input FIFO's read handshake.
+passing from commit aa10ecf). The newest top, tq-16 (commit 4d7cf85: the input FIFO's read side
+beside the register bank, the control-word distribution registers below their cluster pins and
+60 um crossing-bus boxes), is routed on the same views and judged by routing, antenna, slack,
+clocks and electrical (run tq-16-pre); it passes crossings, equiv, rtl, gatesim, structure,
+placement, macros, grid, sdc, constrained, exceptions, corners, parasitics and size (run
+tq-16-rest, where goals has no throughput figure because that run leaves out the bench; record
+*Bit-sliced track pins, the FIFO's read data and the control-word entry stage*). It ends the route at 1,108 violations (1,033 router markers, 227 net shorts), meets hold,
+recovery and removal everywhere and passes the own checks cw_stages and xbus_placement, but misses
+setup by 1.636 ns in func and 1.879 ns in shift on the input FIFO's read word, which crosses the die
+twice in one cycle. No top GDS is written, because the merge needs the cluster's GDS, and the
+rebuilt cluster, cluster-r21, has not finished a detailed route on this machine; power, ir, drc and
+lvs could not run on the rebuilt top for the same reason.
 
 What is closed: throughput, outlines and goals, layers, channels, the ADC keep-out and supply, IR
 drop on every rail, the constraints (sdc, constrained, exceptions), function, coverage, mutants,
 equivalence, crossings, gate simulation, power, the cluster's hold, the crossing bus's timing and
-the control-word latency. What is open: routing convergence at both levels (and the DRC, LVS and
-antenna misses that follow from it), setup inside the cluster and on the bus hop, the top's worst
-setup path over ram_unit0, the fabric reset's release timing, slew and capacitance, clock spread and
-slew, and the hand-off release run. The release needs a `make signoff` from a clean checkout, which
+placement, the control-word latency and stage lengths, the fabric reset's release timing and the
+top's hold. What is open: routing convergence at both levels (and the DRC, LVS and antenna misses
+that follow from it), setup inside the cluster and on the bus hop, the top's setup on the input
+FIFO's read word, slew and capacitance, clock spread in the cluster and clock slew at both levels,
+and the hand-off release run. The release needs a `make signoff` from a clean checkout, which
 with the present routes takes longer than one session (cluster detailed route 3 h 21 min, top global
 and detailed route about 2 h), so it has not been run.
 
@@ -62,11 +69,11 @@ cluster-r20e and tq-10b-2 with the constraints of commit f04213a.
 | Modes and corners | func and shift at ss, tt and ff, 5% OCV | every run times all six | cluster-r20e, tq-10b-2 | met |
 | Port delays | AHB-Lite and streams 10 ns, crossing bus 8 ns, scan 10 ns (50 ns shift), `buf_4` drive, 20 fF | constrained so (sign-off sdc) | top-sdc2 | met |
 | Setup and hold, cluster | 0 at every corner | setup -1.390 ns (register file into a MAC accumulator, 328 endpoints), trk_out budget -0.462 ns; hold +0.023 ns at ff | cluster-r20e | open |
-| Setup and hold, top | 0 at every corner | tq-14: setup -1.692 ns in func (u_in_fifo read pointer, 68 endpoints) and -2.794 ns in shift (fab_rst_n bound through the scan bypass), hold -0.188 ns in shift at one scan input, func hold, recovery and removal met; tq-10b-2: setup -0.785 ns (u_ramunit0 address generator), hold +0.003 ns, fab_rst_n removal -0.341 ns and its bound -1.062 ns | tq-14-pre; tq-10b-2, top-sdc2 | open |
+| Setup and hold, top | 0 at every corner | tq-16: setup -1.636 ns in func (u_in_fifo read word into u_io/in_q, 96 endpoints) and -1.879 ns in shift (fab_rst_n bound on the same wires), hold, recovery and removal met in both modes; tq-15 -1.401 and -1.272 ns; tq-14 -1.692 ns (FIFO read handshake) and -2.794 ns, hold -0.188 ns in shift; tq-10b-2: setup -0.785 ns (u_ramunit0 address generator) | tq-16-pre, tq-15-pre, tq-14-pre; tq-10b-2, top-sdc2 | open |
 | Flat timing | both clocks close flat | core_clk -1.390 ns over 993 endpoints (inside u_cluster1), u_cluster0 memory read -0.163 ns and forwarding -0.634 ns; fab_clk +2.964 ns; hold met in func and shift | flat, cluster-r20e with tq-10b-2 | open |
 | Bus hop | one core cycle across each channel | -0.135, -0.259 and -0.131 ns: launch 3.85 ns (4.2 planned), channel 0.03 ns (0.3), capture about 8.4 ns (6.8 planned); hold +0.704 ns or more at ff | flat | open |
-| Control word | four cycles to the farthest cluster; stage limits of the specification (read 1.1 mm, distribution 3.3 mm, entry 0.6 mm) | four cycles at every cluster; read 733.9 um, distribution 2,216.0 um, entry 759.8 um (over); entry setup +1.546 ns flat | own checks on tq-10b | open (entry stage) |
-| Crossing bus | exactly two fabric cycles, 8 ns port budgets | two cycles in every bench run; flat in +6.200 ns, between the stages +14.001 ns, out +3.507 ns; 2 of 136 bits have a stage 103.8 um from its edge (limit 100 um) | bench, flat, own checks on tq-10b | open (placement) |
+| Control word | four cycles to the farthest cluster; stage limits of the specification (read 1.1 mm, distribution 3.3 mm, entry 0.6 mm) | four cycles at every cluster; read 499.0 um, distribution 2,187.5 um, entry 19.3 um (tq-10b: entry 759.8 um); entry setup +1.546 ns flat on tq-10b | own checks on tq-16 (routed) and tq-10b | met on tq-16 |
+| Crossing bus | exactly two fabric cycles, 8 ns port budgets | two cycles in every bench run; flat in +6.200 ns, between the stages +14.001 ns, out +3.507 ns; stages at most 79.6 and 80.8 um from their edges (limit 100 um; tq-10b 103.8 um) | bench, flat on tq-10b, own checks on tq-16 (routed) | met on tq-16 |
 | Throughput | 16 MACs per cycle or more | 16.0 | sign-off bench | met |
 | Cluster outline | at most 580,000 um2, width to height 1.45 to 1.55, 50% start, met1 to met4 | 921.6 x 617.4 um, 568,957 um2, 1.493; met1 to met4 | cluster-r20e (goals pass) | met |
 | Top outline | at most 8,140,000 um2, 1.98 to 2.02, met1 to met5, channels at most 30 um | 3,996.4 x 1,998.2 um, 7,985,447 um2, 2.000; channels 29.7 um | tq-10b-2 (goals pass in tq-13, the same outline), own checks | met |
@@ -74,31 +81,40 @@ cluster-r20e and tq-10b-2 with the constraints of commit f04213a.
 | IR drop | 2.5% per rail (cluster 1.0%, top 1.5%) | cluster VDD 0.010%, VSS 0.009%; top VDD 0.586%, VSS 0.586%, VDDA 0.035% | cluster-r20e, tq-10b-2 | met |
 | Power | at the workload | top 205.6 mW, cluster 18.6 mW | tq-10b-2, cluster-r20e | measured |
 | Cell counts | about 16,000 a cluster, 17,000 at the top (estimates) | cluster 27,649, top 22,576 at synthesis (limits 32,000 and 34,000) | sign-off size | met |
-| Routing | converged, zero violations | cluster 1,771 router markers after the ECO (1,849 violations), top 2,212 (2,401); tq-14 1,407 (1,514) | cluster-r20e, tq-10b-2, tq-14-pre | open |
-| DRC, LVS, antennas | clean | cluster 591 deck DRC, 74 LVS shorts, 83 antenna nets; top 1,160, 68, 2,351; tq-14 2,300 antenna nets (DRC and LVS not run) | cluster-r20e, tq-10b-2, tq-14-pre | open |
-| Clocks | port registers within 0.3 ns, clock slew 150 ps | cluster spread 0.563 ns, 106 pins at up to 298 ps at tt; top 12 pins at 468 ps; tq-14 24 pins at 361 ps | cluster-r20e, tq-10b-2, tq-14-pre | open |
-| Slew and capacitance | Liberty limits | cluster 421 and 41 pins over; top 1,113 and 217; tq-14 293 and 14 | cluster-r20e, tq-10b-2, tq-14-pre | open |
+| Routing | converged, zero violations | cluster 1,771 router markers after the ECO (1,849 violations), top 2,212 (2,401); tq-14 1,407 (1,514); tq-16 1,033 (1,108) | cluster-r20e, tq-10b-2, tq-14-pre, tq-16-pre | open |
+| DRC, LVS, antennas | clean | cluster 591 deck DRC, 74 LVS shorts, 83 antenna nets; top 1,160, 68, 2,351; tq-16 2,105 antenna nets (DRC and LVS not run) | cluster-r20e, tq-10b-2, tq-16-pre | open |
+| Clocks | port registers within 0.3 ns, clock slew 150 ps | cluster spread 0.563 ns, 106 pins at up to 298 ps at tt; top 12 pins at 468 ps; tq-16 spread 0.256 ns, 18 pins at 353 ps | cluster-r20e, tq-10b-2, tq-16-pre | open |
+| Slew and capacitance | Liberty limits | cluster 421 and 41 pins over; top 1,113 and 217; tq-16 309 and 11 | cluster-r20e, tq-10b-2, tq-16-pre | open |
 | Coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | top 99.0% and 97.6%, 27 of 30, 19 of 20; cluster 100%, 28 of 30, 19 of 20 | sign-off coverage and mutants | met |
 | Per-cluster budgets | each budget held at every instance | 18 broken (`make budget-check`): setup where flat timing misses (hop, configuration, u_cluster0's memory ports) and the memory write's hold budget by up to 0.291 ns | flat | open |
 
 ## Known weaknesses
 
-- Cluster routing does not converge. The hub in its middle is the crossbar between 256 operand bits
-  and 19 operand multiplexers, which the pin plan (tracks in order of track, then bit) spreads over the
-  whole height; three placements designed from the data flow did not relieve it (cluster placement
-  probes record). A bit-sliced pin order would, but it changes the pin plan.
+- Cluster routing does not converge. The hub in its middle is a cut: 1,205 nets cross the cluster's
+  middle line, 533 of them from the timing-driven placer's buffers on the operand sources, each read
+  by up to 24 sinks over the whole width, against about 915 met3 tracks. Three placements designed
+  from the data flow (cluster placement probes record) and a bit-sliced order of the track pins
+  (cluster-bs1: 2,237 overflow against 2,214 in the same derated global route) did not relieve it.
+- Repairing slew after the cluster's global route, as the top does, stopped the antenna repair's
+  reroute with GRT-0232 (cluster-r22), so the cluster's slew misses have no repair after the hold
+  buffers.
 - The top's placement hook piles ram_unit0 against its SRAM; a wider box (tq-12) removed the pile but
   moved the congestion into the gap beside it, and fences in the global placer diverge.
 - The routing ECO's hold cells on `mem_rdata1` cost `u_cluster0`'s memory read 0.2 ns flat, where
   the memory budget is already broken.
-- In tq-14 the input FIFO's read side lies in the north and the register bank's FIFO-load pop in the
-  south band, so its read handshake crosses the die twice in one cycle (-1.692 ns in func, and in
-  shift -2.794 ns behind the 3.39 ns of removal hold buffers on `fab_rst_n`). The FIFO's read side
-  has to be placed beside the sequencer and the bank; not yet done.
+- The input FIFO's read word crosses the die twice in one core cycle. Its read side now stands beside
+  the register bank (tq-15, tq-16), which closed the read handshake of tq-14, but its valid logic
+  goes north to the gate that zeroes an empty FIFO's word beside the storage and the word comes back
+  to the array input below `u_cluster0` (tq-16: -1.636 ns in func, -1.879 ns in shift). Moving the
+  storage south too overflowed the cluster row's channels (probe tq-18: 2,580 against 109). What
+  remains is an RTL change at the read word (a register at the array input, or the zeroing gate
+  moved to the readers), to be proved equal at the ports; not made.
 - tq-14 was placed and routed on the cluster views of cluster-r21's clock-tree database, not on the
   routed cluster's, as `make signoff` would; its sign-off timing is judged on the same views.
 - cluster-r21 did not repeat cluster-r20's detailed route on this machine: it ran 30 to 70% behind it
-  from the eighth pass on, and the differing input was not found.
+  from the eighth pass on, and the differing input was not found. Routed again from the same global
+  route on 8 threads, it repeated its own counts pass for pass (58,803, 43,243, 39,754, ... 7,817
+  after ten passes), so the route is repeatable at a fixed thread count.
 - Antenna repair is off at the top and after detailed routing in the cluster, and the ECO repairs
   hold only.
 - The hand-off Liberty of the top gives `core_clk` a minimum clock tree path above its maximum at ss.
