@@ -159,23 +159,18 @@ TOP_SOUTH = - - - 620
 
 .PHONY: picture-cluster-units picture-top-band picture-top-south
 
-picture-cluster-units:
+# Draw one unit picture: database, name of the box list and of the picture, and picture options
+define unit_picture
 	mkdir -p $(PICTURE_DIR)
-	UNIT_ODB=$(CLUSTER_UNITS_ODB) UNIT_BOXES=$(PICTURE_DIR)/cluster_units.txt \
-	  openroad -no_init -exit -threads 1 scripts/unit_boxes.tcl
-	klayout -zz -r scripts/unit_picture.py -rd boxes=$(PICTURE_DIR)/cluster_units.txt \
-	  -rd output=$(PICTURE_DIR)/cluster_units.png -rd outline="hub $(CLUSTER_HUB)"
+	UNIT_ODB=$(1) UNIT_BOXES=$(PICTURE_DIR)/$(2).txt openroad -no_init -exit -threads 1 scripts/unit_boxes.tcl
+	klayout -zz -r scripts/unit_picture.py -rd boxes=$(PICTURE_DIR)/$(2).txt -rd output=$(PICTURE_DIR)/$(3).png $(4)
+endef
+
+picture-cluster-units:
+	$(call unit_picture,$(CLUSTER_UNITS_ODB),cluster_units,cluster_units,-rd outline="hub $(CLUSTER_HUB)")
 
 picture-top-band:
-	mkdir -p $(PICTURE_DIR)
-	UNIT_ODB=$(TOP_UNITS_ODB) UNIT_BOXES=$(PICTURE_DIR)/top_units.txt \
-	  openroad -no_init -exit -threads 1 scripts/unit_boxes.tcl
-	klayout -zz -r scripts/unit_picture.py -rd boxes=$(PICTURE_DIR)/top_units.txt \
-	  -rd output=$(PICTURE_DIR)/top_ram_band.png -rd window="$(TOP_RAM_BAND)"
+	$(call unit_picture,$(TOP_UNITS_ODB),top_units,top_ram_band,-rd window="$(TOP_RAM_BAND)")
 
 picture-top-south:
-	mkdir -p $(PICTURE_DIR)
-	UNIT_ODB=$(TOP_UNITS_ODB) UNIT_BOXES=$(PICTURE_DIR)/top_south_units.txt \
-	  openroad -no_init -exit -threads 1 scripts/unit_boxes.tcl
-	klayout -zz -r scripts/unit_picture.py -rd boxes=$(PICTURE_DIR)/top_south_units.txt \
-	  -rd output=$(PICTURE_DIR)/top_south_band.png -rd window="$(TOP_SOUTH)"
+	$(call unit_picture,$(TOP_UNITS_ODB),top_south_units,top_south_band,-rd window="$(TOP_SOUTH)")
