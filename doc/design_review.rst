@@ -468,7 +468,11 @@ and every bench run named here passes.
        tq-16, where the valid logic goes north to the gate that zeroes an empty FIFO's word).
        Moving the storage and its multiplexer south as well overflowed the channels of the cluster
        row (tq-18: 2,580 against 109 in the first global route) and was not kept. What remains is
-       an RTL change at the read word, proved equal at the ports; not made.
+       an RTL change at the read word, proved equal at the ports; not made. Read from the RTL: the
+       array input gates the word with the valid flag again (``in_q <= in_valid ? in_data : 0``),
+       so the FIFO's own zeroing gate only lengthens that path, and a kept copy of the read
+       pointer beside the storage, advanced by the same pop, would leave one crossing for the pop
+       and one for the word.
      - tq-14-pre, tq-15-pre and tq-16-pre (routing, antenna, slack, clocks and electrical), and
        the probes tq-17 and tq-18 (record *Bit-sliced track pins, the FIFO's read data and the
        control-word entry stage*).

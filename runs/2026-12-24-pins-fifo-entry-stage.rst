@@ -290,8 +290,11 @@ Global-route probes of the three placements:
 
 The cluster row lets only a few wires of each unit cross the die, so the FIFO's storage stays by the
 stream pins and the hook keeps only the read side south (tq-16). The read data's double crossing in
-one core cycle remains; it needs either a register on the read word at the array input, which
-changes the FIFO's read timing and is an RTL change to be proved, or the storage split by reader.
+one core cycle remains, and its fix is in the RTL, to be proved equal at the ports. Read from the
+RTL (not run): the array input gates the word with the valid flag again (``in_q <= in_valid ?
+in_data : 0`` in ``rda_io_unit``), so the FIFO's zeroing gate only adds a crossing to the valid
+path, and a kept copy of the read pointer beside the storage, advanced by the same pop, would leave
+one crossing for the pop and one for the word.
 
 The cluster's route on this machine (cluster-r21, second attempt)
 =================================================================
@@ -300,12 +303,13 @@ cluster-r21's global route (flow of commit 6ea1782, unchanged in the cluster's f
 routed again with ``make cluster-orfs-route`` on 8 threads, from 03:05 on, beside the top's runs.
 Its counts repeat those of the first attempt pass for pass::
 
-    58,803  43,243  39,754  22,792  16,335  13,662  11,486  10,543  8,929  7,817
+    58,803  43,243  39,754  22,792  16,335  13,662  11,486  10,543  8,929  7,817  5,924
 
-so the router is repeatable at a fixed thread count, and the route reaches about the first
-attempt's 3,396 violations after fourteen passes, not cluster-r20's 1,893. It had not finished when
-this record was written; no cluster GDS, cluster sign-off, top GDS merge, flat timing or hand-off
-views were made in this session.
+so the router is repeatable at a fixed thread count, and the route was heading for the first
+attempt's 3,396 violations after fourteen passes, not cluster-r20's 1,893. After eleven passes
+(3 h 6 min) it was stopped, because it could not reach GDS, sign-off and a top merge before the
+session's work had to land, and its cores were needed for the CI rehearsal. No cluster GDS, cluster
+sign-off, top GDS merge, flat timing or hand-off views were made in this session.
 
 Pictures
 ========

@@ -107,14 +107,16 @@ cluster-r20e and tq-10b-2 with the constraints of commit f04213a.
   goes north to the gate that zeroes an empty FIFO's word beside the storage and the word comes back
   to the array input below `u_cluster0` (tq-16: -1.636 ns in func, -1.879 ns in shift). Moving the
   storage south too overflowed the cluster row's channels (probe tq-18: 2,580 against 109). What
-  remains is an RTL change at the read word (a register at the array input, or the zeroing gate
-  moved to the readers), to be proved equal at the ports; not made.
+  remains is an RTL change at the read word, to be proved equal at the ports; not made. The array
+  input already gates the word with the valid flag, so the FIFO's zeroing gate only lengthens the
+  path, and a kept copy of the read pointer beside the storage would leave one crossing each for the
+  pop and the word.
 - tq-14 was placed and routed on the cluster views of cluster-r21's clock-tree database, not on the
   routed cluster's, as `make signoff` would; its sign-off timing is judged on the same views.
 - cluster-r21 did not repeat cluster-r20's detailed route on this machine: it ran 30 to 70% behind it
   from the eighth pass on, and the differing input was not found. Routed again from the same global
-  route on 8 threads, it repeated its own counts pass for pass (58,803, 43,243, 39,754, ... 7,817
-  after ten passes), so the route is repeatable at a fixed thread count.
+  route on 8 threads, it repeated its own counts pass for pass (58,803, 43,243, 39,754, ... 5,924
+  after eleven passes, then stopped), so the route is repeatable at a fixed thread count.
 - Antenna repair is off at the top and after detailed routing in the cluster, and the ECO repairs
   hold only.
 - The hand-off Liberty of the top gives `core_clk` a minimum clock tree path above its maximum at ss.
