@@ -364,7 +364,9 @@ and every bench run named here passes.
        unconverged. Sign-off finds 2,351 nets at the top and 83 in the cluster over the rule (for
        example 688.5 against 400 on met3).
      - serious
-     - In work.
+     - In work. A repair after tq-16's detailed route (2,105 nets) could not legalize its 7,828
+       diodes among the decoupling cells that the flow puts in before routing (DPL-0036, probe
+       on tq-16).
      - Antenna items of the sign-off runs tq-10b-2 and cluster-r20b.
    * - DR-37
      - Slew and capacitance are not repaired on routed wires. The hold buffers put in after the tree

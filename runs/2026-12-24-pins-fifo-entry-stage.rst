@@ -296,6 +296,25 @@ in_data : 0`` in ``rda_io_unit``), so the FIFO's zeroing gate only adds a crossi
 path, and a kept copy of the read pointer beside the storage, advanced by the same pop, would leave
 one crossing for the pop and one for the word.
 
+Antenna repair after the top's detailed route (probe on tq-16)
+==============================================================
+
+The top's antenna repair is off (2,105 nets in tq-16), because its reroute after the global route's
+diodes did not finish in tq-7 and tq-9. As tq-16's route converges further, a repair after the
+detailed route was probed on its routed database before fill (``5_route.odb``, 7 threads, scratch
+script: ``check_antennas``, ``repair_antennas``, three router passes, ``check_antennas``). The
+antenna check found 2,105 nets and 2,367 pins, and the repair's legalization of its diodes then
+failed after 26 minutes::
+
+    [WARNING DPL-0037] Use remove_fillers before detailed placement.
+    [INFO DPL-0034] Detailed placement failed on the following 7828 instances:
+    [ERROR DPL-0036] Detailed placement failed.
+
+The rows beside the failing nets are already filled by the decoupling cells that the flow puts in
+before detailed routing (``DECAP_TARGET_FF``), so 7,828 diodes found no site within the legalizer's
+window. A repair after the route has to take those cells out first, or the diodes have to go in
+before them, in the global-route stage, as the cluster's flow does; neither was run.
+
 The cluster's route on this machine (cluster-r21, second attempt)
 =================================================================
 

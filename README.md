@@ -118,7 +118,8 @@ cluster-r20e and tq-10b-2 with the constraints of commit f04213a.
   route on 8 threads, it repeated its own counts pass for pass (58,803, 43,243, 39,754, ... 5,924
   after eleven passes, then stopped), so the route is repeatable at a fixed thread count.
 - Antenna repair is off at the top and after detailed routing in the cluster, and the ECO repairs
-  hold only.
+  hold only. A repair after tq-16's detailed route could not legalize its 7,828 diodes among the
+  decoupling cells put in before the route (DPL-0036).
 - The hand-off Liberty of the top gives `core_clk` a minimum clock tree path above its maximum at ss.
 - Mutants that survive: in the top's draw a lost reset of the register bank's stop flag, a lost
   reset of a cluster register file's entry load, a stuck address bit in a RAM unit's compare for its
