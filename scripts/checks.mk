@@ -110,3 +110,9 @@ adc-views-check:
 	mkdir -p $(dir $(ADC_CHECK_LOG))
 	ADC_VIEWS=$(ADC_VIEWS) openroad -no_init -no_splash -threads 1 -exit scripts/adc_views_check.tcl | tee $(ADC_CHECK_LOG)
 	grep -q '^adc_views_check: PASS$$' $(ADC_CHECK_LOG) || { echo "adc_views_check: FAIL, no verdict"; exit 1; }
+
+# Equivalence of the input FIFO's read word with the revision before it
+.PHONY: rtl-equiv
+
+rtl-equiv:
+	EQUIV_DIR=$(BUILD)/equiv bash tests/equiv/run.sh

@@ -33,7 +33,7 @@ tally() {
 }
 
 # Check the model and the cases first
-for target in model-check cases-check lint fourstate own-checks-rtl adc-views-check; do
+for target in model-check cases-check lint rtl-equiv fourstate own-checks-rtl adc-views-check; do
   step "$target"
   tally "$target" $?
 done

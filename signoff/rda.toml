@@ -74,7 +74,7 @@ reason = "the interrupt level is a core_clk register, taken to the irq port thro
 scheme = "qualified"
 from = ["u_in_fifo.storage"]
 to = ["u_io.in_q", "u_ramunit*.load_data_q"]
-reason = "the read port passes the head entry only while rd_valid is high, and rd_valid follows the write pointer through u_wr_gray_sync and one more register. An entry is written at the fab_clk edge that advances the write pointer and is not written again before its pop has crossed back to the writer, so it has been stable for at least three core_clk edges when it is sampled"
+reason = "u_io.in_q takes the head entry (rd_word) only while rd_valid is high, through its own in_valid gate, and the load registers take the zeroed read port, which passes it only while rd_valid is high; rd_valid follows the write pointer through u_wr_gray_sync and one more register. An entry is written at the fab_clk edge that advances the write pointer and is not written again before its pop has crossed back to the writer, so it has been stable for at least three core_clk edges when it is sampled"
 
 # Output FIFO words
 [[crossing]]

@@ -76,6 +76,7 @@ module rda
   logic        in_fifo_valid;
   logic        in_fifo_ready;
   logic [31:0] in_fifo_data;
+  logic [31:0] in_fifo_word;
   logic [4:0]  in_fifo_count;
   logic [4:0]  in_fifo_free;
   logic        out_fifo_valid;
@@ -257,6 +258,7 @@ module rda
     .rd_valid  (in_fifo_valid),
     .rd_ready  (in_fifo_ready),
     .rd_data   (in_fifo_data),
+    .rd_word   (in_fifo_word),
     .rd_count  (in_fifo_count)
   );
 
@@ -277,6 +279,9 @@ module rda
     .rd_valid  (sout_fifo_valid),
     .rd_ready  (sout_fifo_ready),
     .rd_data   (sout_fifo_data),
+    // verilator lint_off PINCONNECTEMPTY
+    .rd_word   (),
+    // verilator lint_on PINCONNECTEMPTY
     .rd_count  (out_fifo_count)
   );
 
@@ -419,7 +424,7 @@ module rda
     .out_pair     (out_pair),
     .out_shift    (out_shift),
     .in_valid     (in_fifo_valid),
-    .in_data      (in_fifo_data),
+    .in_data      (in_fifo_word),
     .in_ready     (io_pop),
     .sample_ready (sample_ready),
     .sample_a     (sample_a),

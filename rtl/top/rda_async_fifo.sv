@@ -19,6 +19,7 @@ module rda_async_fifo #(
   output wire                   rd_valid,
   input  wire                   rd_ready,
   output wire [WIDTH-1:0]       rd_data,
+  output wire [WIDTH-1:0]       rd_word,
   output wire [$clog2(DEPTH):0] rd_count
 );
 
@@ -61,6 +62,7 @@ module rda_async_fifo #(
   logic [PTR_W-1:0] rd_bin;
   logic [PTR_W-1:0] rd_gray;
   logic [PTR_W-1:0] rd_bin_next;
+  (* keep *) logic [ADDR_W-1:0] rd_addr;
   logic [PTR_W-1:0] wr_gray_synced;
   logic [PTR_W-1:0] wr_gray_late;
   logic [PTR_W-1:0] rd_used;
@@ -150,8 +152,12 @@ module rda_async_fifo #(
   assign rd_pop = rd_valid && rd_ready;
   assign rd_bin_next = rd_bin + 1'b1;
 
-  // Show the head word, or zero when there is none
-  assign rd_data = rd_valid ? storage[rd_bin[ADDR_W-1:0]] : '0;
+  // Show the head word, zeroed in rd_data when there is none
+  // A reader that gates the word with rd_valid in its own register takes rd_word. Through the
+  // zeroing gate beside the storage, the word's path crossed the die twice in one core cycle, from
+  // the read side to the storage and back (tq-16: -1.636 ns at ss).
+  assign rd_word = storage[rd_addr];
+  assign rd_data = rd_valid ? rd_word : '0;
 
   // Advance the read pointer
   always_ff @(posedge rd_clk or negedge rd_arst_n) begin
@@ -164,6 +170,20 @@ module rda_async_fifo #(
     end else if (rd_pop) begin
       rd_bin <= rd_bin_next;
       rd_gray <= bin_to_gray(rd_bin_next);
+    end
+  end
+
+  // Advance the read address
+  // rd_addr is a copy of the low bits of rd_bin, kept apart from them so that it is placed beside
+  // the storage's read multiplexer while rd_bin stays with the read side. The pop then crosses the
+  // die once into the copy, and the word once into its reader.
+  always_ff @(posedge rd_clk or negedge rd_arst_n) begin
+    if (!rd_arst_n) begin
+      rd_addr <= '0;
+    end else if (rd_clr) begin
+      rd_addr <= '0;
+    end else if (rd_pop) begin
+      rd_addr <= rd_addr + 1'b1;
     end
   end
 
