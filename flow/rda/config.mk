@@ -132,9 +132,12 @@ export CAP_MARGIN = 20
 export DECAP_TARGET_FF = 20000
 export DETAILED_ROUTE_END_ITERATION = 9
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# Antenna repair is left out at the top: in tq-4 the incremental reroute after 5,298 diodes ran
-# over an hour in the router's congestion update and was stopped. With the 120 um channel, global
-# routing ends at 144 overflow (tq-9), but the reroute after 5,136 diodes was again still
-# restarting its congestion iterations after 10 minutes and was stopped (tq-9 antenna variant).
-# The violations that remain are counted by sign-off's antenna check and listed as misses.
+# Antenna repair is left out at the top. In tq-4 and tq-9 the incremental reroute after about 5,000
+# diodes was still restarting its congestion iterations after 10 to 60 minutes and was stopped, and
+# so was tq-19's, after 5,060 diodes, at 16 overflow, after 15 minutes (GRT-0273 on the fabric clock's
+# root). On the saved global route of tq-19a (45 overflow), the same repair in a session of its own
+# put in 2,666, 920 and 511 diodes in three rounds in 53 s and left 53 nets; what makes the flow's
+# session differ was not found. After the detailed route (tq-16 before fill) the reroute also kept
+# restarting, over 25 minutes. The violations that remain are counted by sign-off's antenna check
+# and listed as misses.
 export ANTENNA_REPAIR_ITERATIONS = 0

@@ -459,6 +459,31 @@ move_group register_bank [list [expr { [$low_word xMax] + [um 2] }] [$core yMin]
 # side is every core-clock register of the FIFO and each gate whose inputs come only from those
 # registers or from outside the FIFO; the storage's read multiplexer, which also reads the
 # fabric-clock storage, stays free. Only the Gray pointers and the read data then cross the die.
+# The cell that drives a net, seen through the buffers that placement and repair put in
+# Those buffers carry top-level names, so without this a gate fed by the storage's read multiplexer
+# through a buffer counted as fed from outside the FIFO: in tq-19's first placement the read data's
+# zeroing gates went south with the read side, and their 32 nets to the RAM units crossed the
+# cluster row (global route 1,854 overflow, against 45 in tq-19a).
+proc source_cell { net } {
+  for { set depth 0 } { $depth < 16 } { incr depth } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" } {
+      return ""
+    }
+    set input [$driver findITerm A]
+    if { ![string match "*__buf_*" [[$driver getMaster] getName]] || $input eq "NULL" || [$input getNet] eq "NULL" } {
+      return [$driver getName]
+    }
+    set net [$input getNet]
+  }
+  return [$driver getName]
+}
+
 proc fifo_read_side { prefix } {
   set block [ord::get_db_block]
   set members {}
@@ -490,14 +515,9 @@ proc fifo_read_side { prefix } {
         if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
           continue
         }
-        foreach driver [$net getITerms] {
-          if { ![$driver isOutputSignal] } {
-            continue
-          }
-          set driver_name [[$driver getInst] getName]
-          if { [string match "$prefix/*" $driver_name] && ![info exists read_side($driver_name)] } {
-            set accepted 0
-          }
+        set driver_name [source_cell $net]
+        if { [string match "$prefix/*" $driver_name] && ![info exists read_side($driver_name)] } {
+          set accepted 0
         }
       }
       if { $accepted } {
@@ -625,6 +645,40 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
   if { $returned == 0 } {
     break
   }
+}
+
+# Put each port's buffer beside its pin
+# Global placement puts the port buffers between the pins and the cells that the boxes above then
+# move, so the buffers stay where those cells stood. In tq-16, 130 of 201 port buffers lay more
+# than 300 um from their pins and 39 about 2 mm: the crossing bus's output buffers sat in the middle
+# of the die, so each output ran there and back, up to 3.1 ns of slew at xbus_out at ss (limit
+# 1.5), and input buffers drove up to 600 fF. Each buffer goes to the core point nearest its pin,
+# clear of the macros; the repair after placement then buffers the wire from there to its logic.
+set moved_port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set pin_x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
+  set pin_y [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { ![regexp {^(input|output)[0-9]+$} [$inst getName]] || ![string match "*__buf_*" [$master getName]] } {
+      continue
+    }
+    set x [expr { min(max($pin_x, [$core xMin]), [$core xMax] - [$master getWidth]) }]
+    set y [expr { min(max($pin_y, [$core yMin]), [$core yMax] - [$master getHeight]) }]
+    $inst setLocation {*}[clear_of_macros $x $y [$master getWidth] [$master getHeight] \
+      [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
+    incr moved_port_buffers
+  }
+}
+puts "  moved $moved_port_buffers port buffers beside their pins"
+if { $moved_port_buffers == 0 } {
+  utl::error FLW 965 "No port buffers found on the ports' nets."
 }
 
 puts "Top bands kept"
