@@ -151,6 +151,13 @@ reason = "scan_mode bypasses every reset synchronizer in shift, so both reset pi
 name = ["adc_ain0", "adc_ain1"]
 reason = "analog inputs that go straight to the ADC macro"
 
+[[timing.macro_pin]]
+name = ["u_ramunit*/u_ram/u_macro/addr*", "u_ramunit*/u_ram/u_macro/din0*", "u_ramunit*/u_ram/u_macro/wmask0*",
+        "u_ramunit*/u_ram/u_macro/csb*", "u_ramunit*/u_ram/u_macro/web0",
+        "u_seq/u_cwmem*/u_macro/addr*", "u_seq/u_cwmem*/u_macro/din0*", "u_seq/u_cwmem*/u_macro/wmask0*",
+        "u_seq/u_cwmem*/u_macro/csb*", "u_seq/u_cwmem*/u_macro/web0"]
+reason = "the SRAM macros' Liberty gives every input a 0.04 ns transition limit, which no cell of the library meets at any corner (the flow's Liberty copies leave it out so that repair can run); these inputs are held to the constraints' 1.5 ns instead"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
