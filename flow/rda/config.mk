@@ -132,12 +132,13 @@ export CAP_MARGIN = 20
 export DECAP_TARGET_FF = 20000
 export DETAILED_ROUTE_END_ITERATION = 9
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# Antenna repair is left out at the top. In tq-4 and tq-9 the incremental reroute after about 5,000
-# diodes was still restarting its congestion iterations after 10 to 60 minutes and was stopped, and
-# so was tq-19's, after 5,060 diodes, at 16 overflow, after 15 minutes (GRT-0273 on the fabric clock's
-# root). On the saved global route of tq-19a (45 overflow), the same repair in a session of its own
-# put in 2,666, 920 and 511 diodes in three rounds in 53 s and left 53 nets; what makes the flow's
-# session differ was not found. After the detailed route (tq-16 before fill) the reroute also kept
-# restarting, over 25 minutes. The violations that remain are counted by sign-off's antenna check
-# and listed as misses.
-export ANTENNA_REPAIR_ITERATIONS = 0
+# Antennas are repaired on the saved global route at the start of the detailed-route stage, before
+# the decoupling cells (top_route_prep.tcl). In the global-route stage's own session, the reroute
+# after the diodes kept restarting its congestion iterations: in tq-4 and tq-9 after about 5,000
+# diodes for 10 to 60 minutes, and in tq-19's first attempt after 5,060 diodes, at 16 overflow,
+# for 15 minutes (GRT-0273 on the fabric clock's root); what makes that session differ was not
+# found. Loaded afresh from tq-19's saved global route, three rounds took 138 s on one thread and
+# left 34 of 1,767 nets. After the detailed route (tq-16 before fill) the reroute also kept
+# restarting, over 25 minutes.
+export PRE_DETAIL_ROUTE_TCL = $(HOOK_DIR)/top_route_prep.tcl
+export ANTENNA_REPAIR_ITERATIONS = 3

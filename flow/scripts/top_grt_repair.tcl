@@ -12,4 +12,4 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-source [file join [file dirname [info script]] antenna_repair.tcl]
+# Antennas are repaired before detailed routing, in that stage's session (top_route_prep.tcl).

@@ -148,7 +148,8 @@ The test command, which CI runs on every landing, is
     make ci
 
 It runs the model's self-checks, checks that the committed test cases match their generator, lints the
-RTL, runs `signoff` on the function checks of both levels (lock, design, bench, coverage, mutants), the four-state
+RTL, proves the input FIFO and array input equal at their ports to the revision before their last change
+(`make rtl-equiv`), runs `signoff` on the function checks of both levels (lock, design, bench, coverage, mutants), the four-state
 reset simulation, the check of the ADC views, the cluster's flow through placement with the floorplan check,
 and `signoff --early` on both levels. `.ci/run` calls it after installing what is missing.
 
@@ -165,13 +166,14 @@ Other targets:
 | `make budget-check` | the cluster's port budgets against the flat figures at every instance |
 | `make adc-views-check` | the ADC views against the specification |
 | `make lint`, `make fourstate`, `make own-checks-rtl` | lint, the four-state reset simulation, the control-word latency check |
+| `make rtl-equiv` | k-induction proof (SymbiYosys) that the input FIFO with the array input equals the RTL of commit 52cb0e5 at every port; `EQUIV_MUTANT=addr_hold`, `word_next` or `clear_kept` shows it failing |
 | `make pictures`, `make picture-cluster-units`, `make picture-top-band` | draws both levels, and the placements with their units told apart, into `build/pictures` |
 
 ## Tools
 
 The project needs these installed tools: the `signoff` command (the project's sign-off; only SIGNOFF
 PASS is signed off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with its built-in slang
-frontend, Verilator 5, Icarus Verilog, KLayout, Magic, Netgen, Python 3 (standard library only) and the
+frontend, SymbiYosys (`sby`) with the Yices solver, Verilator 5, Icarus Verilog, KLayout, Magic, Netgen, Python 3 (standard library only) and the
 sky130A PDK with its SRAM macros (`$PDK_ROOT`).
 
 ## Layout of the repository
