@@ -99,6 +99,7 @@ module rda_regbank
   bank_state_t bank_state;
   logic        req_write;
   logic [19:2] req_addr;
+  logic        req_load_word;
   logic [31:0] req_wdata;
   logic        bus_wait;
   logic [1:0]  req_index;
@@ -156,10 +157,12 @@ module rda_regbank
       req_write <= 1'b0;
       req_addr <= '0;
       req_wdata <= '0;
+      req_load_word <= 1'b0;
     end else if (rb_req && bank_state == BANK_IDLE) begin
       req_write <= rb_write;
       req_addr <= rb_addr;
       req_wdata <= rb_wdata;
+      req_load_word <= rb_write && rb_addr[19:8] == 12'd0 && rb_addr[7:2] == 6'h1D;
     end
   end
 
@@ -477,7 +480,10 @@ module rda_regbank
     assign load_open[unit] = load_units[unit] && load_left[unit] != 10'd0;
   end
 
-  assign bus_load = top_write && top_word == 6'h1D;
+  // A bus word is a write of the load data register, which is mapped and protected, so it is
+  // accepted in the decode state exactly when the sequencer is stopped. Its address is decoded as
+  // the request is taken (req_load_word), so the RAM units' load select leaves a register.
+  assign bus_load = bank_state == BANK_DECODE && req_load_word && stopped;
   assign fifo_load = stopped && load_from_fifo && load_fifo_valid && |load_open && !bus_load;
   assign load_fifo_pop = fifo_load;
   assign load_valid = (bus_load || fifo_load) ? load_open : '0;

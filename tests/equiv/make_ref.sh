@@ -1,12 +1,14 @@
 #!/bin/bash
-# Write the reference copies of the input FIFO and the array input for the equivalence proof
-# They are the RTL of commit 52cb0e5, routed in tq-16, with each module renamed *_ref, and are
-# committed so that the proof needs no history of the repository.
+# Write the reference copies of the modules whose RTL changed for timing, for the equivalence proofs
+# Each copy is the RTL of the commit that was last routed with the old module, renamed *_ref, and
+# is committed so that the proofs need no history of the repository: the input FIFO and the array
+# input from commit 52cb0e5 (routed in tq-16), the register bank from commit dca9d63 (tq-19).
 
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
-revision=52cb0e5
-for file in rtl/top/rda_async_fifo.sv rtl/top/rda_io_unit.sv; do
+for entry in 52cb0e5:rtl/top/rda_async_fifo.sv 52cb0e5:rtl/top/rda_io_unit.sv dca9d63:rtl/top/rda_regbank.sv; do
+  revision=${entry%%:*}
+  file=${entry#*:}
   module=$(basename "$file" .sv)
   out="$root/tests/equiv/ref/${module}_ref.sv"
   {

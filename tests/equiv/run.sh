@@ -1,78 +1,108 @@
 #!/bin/bash
-# Equivalence of the input FIFO's read word
+# Equivalence proofs of RTL changed for timing, against the revision last routed
+#   fifo_io  the input FIFO's read word and the array input, against commit 52cb0e5 (tq-16)
+#   regbank  the register bank's registered load select, against commit dca9d63 (tq-19)
+# EQUIV_PROOF picks one proof (default both); EQUIV_MUTANT applies a named mutant to that proof's
+# work-tree module, and the proof must then fail.
 
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
-
-# Compare with 52cb0e5, the RTL routed in tq-16, whose array input takes the FIFO's zeroed read word
-revision=52cb0e5
-work=${EQUIV_DIR:-$root/build/equiv}/fifo_io
+base=${EQUIV_DIR:-$root/build/equiv}
 mutant=${EQUIV_MUTANT:-}
+proofs=${EQUIV_PROOF:-fifo_io regbank}
 
-# Give each mutant of the work tree's FIFO as a substitution
+# Each mutant, as a substitution on one staged module
 # addr_hold leaves rd_addr in place on a pop, word_next reads the entry after the head into rd_word,
-# and clear_kept keeps rd_addr through rd_clr. Each must make the proof fail.
+# clear_kept keeps rd_addr through rd_clr; load_running takes a bus load word while the sequencer
+# runs, load_word_1c decodes the load request at the load-control word.
 declare -A mutants=(
   [addr_hold]='s/rd_addr <= rd_addr \+ 1.b1;/rd_addr <= rd_addr;/'
   [word_next]='s/assign rd_word = storage\[rd_addr\];/assign rd_word = storage[rd_bin_next[ADDR_W-1:0]];/'
   [clear_kept]="s/(if \\(rd_clr\\) begin\\s+rd_addr <= )'0;/\$1rd_addr;/"
+  [load_running]='s/(assign bus_load = bank_state == BANK_DECODE && req_load_word) && stopped;/$1;/'
+  [load_word_1c]="s/rb_addr\\[7:2\\] == 6'h1D;/rb_addr[7:2] == 6'h1C;/"
+)
+declare -A mutant_file=(
+  [addr_hold]=rda_async_fifo [word_next]=rda_async_fifo [clear_kept]=rda_async_fifo
+  [load_running]=rda_regbank [load_word_1c]=rda_regbank
+)
+declare -A proof_revision=([fifo_io]=52cb0e5 [regbank]=dca9d63)
+declare -A proof_refs=([fifo_io]="rda_async_fifo rda_io_unit" [regbank]="rda_regbank")
+declare -A proof_sources=(
+  [fifo_io]="rtl/rda_pkg.sv rtl/lib/rda_sync.sv rtl/lib/rda_sync_bus.sv rtl/top/rda_tree_adder.sv rtl/top/rda_async_fifo.sv rtl/top/rda_io_unit.sv tests/equiv/fifo_io.sby tests/equiv/fifo_io_miter.sv"
+  [regbank]="rtl/rda_pkg.sv rtl/lib/rda_clock_gate.sv rtl/top/rda_regbank.sv tests/equiv/clock_gate_model.sv tests/equiv/regbank.sby tests/equiv/regbank_miter.sv"
 )
 
 if ! command -v sby > /dev/null; then
   echo "equiv: FAIL, sby is not installed"
   exit 1
 fi
-
-# Stage the work tree's sources and the previous revision's beside the miter
-echo "equiv: staging the input FIFO and array input of $revision (tests/equiv/ref) and of the work tree in $work"
-rm -rf "$work"
-mkdir -p "$work"
-for module in rda_async_fifo rda_io_unit; do
-  if ! cp "$root/tests/equiv/ref/${module}_ref.sv" "$work/"; then
-    echo "equiv: FAIL, the reference copy of $module is missing (tests/equiv/make_ref.sh writes it)"
-    exit 1
-  fi
-done
-cp "$root"/rtl/rda_pkg.sv "$root"/rtl/lib/rda_sync.sv "$root"/rtl/lib/rda_sync_bus.sv "$root"/rtl/top/rda_tree_adder.sv \
-   "$root"/rtl/top/rda_async_fifo.sv "$root"/rtl/top/rda_io_unit.sv "$root"/tests/equiv/fifo_io* "$work/"
-
-# Apply the mutant, if one is asked for
-if [ -n "$mutant" ]; then
-  if [ -z "${mutants[$mutant]:-}" ]; then
-    echo "equiv: FAIL, no mutant $mutant (known: ${!mutants[*]})"
-    exit 1
-  fi
-  perl -0pi -e "${mutants[$mutant]}" "$work/rda_async_fifo.sv"
-  if cmp -s "$root/rtl/top/rda_async_fifo.sv" "$work/rda_async_fifo.sv"; then
-    echo "equiv: FAIL, mutant $mutant does not apply to the FIFO"
-    exit 1
-  fi
-  echo "equiv: mutant $mutant applied to the staged FIFO:"
-  diff "$root/rtl/top/rda_async_fifo.sv" "$work/rda_async_fifo.sv" | sed 's/^/    /' || true
+if [ -n "$mutant" ] && [ -z "${mutants[$mutant]:-}" ]; then
+  echo "equiv: FAIL, no mutant $mutant (known: ${!mutants[*]})"
+  exit 1
 fi
 
-# Run one task of the proof and accept nothing but a pass
 status=0
+
+# Run one task of one proof and accept nothing but a pass
 check() {
-  local task=$1 start=$SECONDS code=0 verdict
-  echo "equiv: $task, work tree against $revision${mutant:+ with mutant $mutant}"
-  (cd "$work" && sby -f fifo_io.sby "$task" > "$task.log" 2>&1) || code=$?
-  verdict=$(sed -n 's/.*DONE (\([A-Z]*\), rc=.*/\1/p' "$work/fifo_io_$task/logfile.txt" 2>/dev/null | tail -n 1 || true)
-  echo "equiv: $task returned $code with ${verdict:-no verdict} after $((SECONDS - start)) s"
-  if [ "$code" -eq 0 ] && [ "$verdict" = PASS ] && [ -f "$work/fifo_io_$task/PASS" ]; then
-    echo "equiv: $task PASS"
+  local proof=$1 task=$2 work=$3 start=$SECONDS code=0 verdict
+  echo "equiv: $proof $task, work tree against ${proof_revision[$proof]}${mutant:+ with mutant $mutant}"
+  (cd "$work" && sby -f "$proof.sby" "$task" > "$task.log" 2>&1) || code=$?
+  verdict=$(sed -n 's/.*DONE (\([A-Z]*\), rc=.*/\1/p' "$work/${proof}_$task/logfile.txt" 2>/dev/null | tail -n 1 || true)
+  echo "equiv: $proof $task returned $code with ${verdict:-no verdict} after $((SECONDS - start)) s"
+  if [ "$code" -eq 0 ] && [ "$verdict" = PASS ] && [ -f "$work/${proof}_$task/PASS" ]; then
+    echo "equiv: $proof $task PASS"
     return 0
   fi
-  grep -h 'summary: *failed assertion\|ERROR' "$work/fifo_io_$task/logfile.txt" "$work/$task.log" 2>/dev/null | sort -u | head -n 12 | sed 's/^/    /' || true
-  echo "equiv: $task FAIL (see $work/fifo_io_$task/logfile.txt)"
+  grep -h 'summary: *failed assertion\|ERROR' "$work/${proof}_$task/logfile.txt" "$work/$task.log" 2>/dev/null | sort -u | head -n 12 | sed 's/^/    /' || true
+  echo "equiv: $proof $task FAIL (see $work/${proof}_$task/logfile.txt)"
   status=1
 }
 
-# Prove by k-induction, and show a mutant's trace by a bounded check
-check prove
-if [ -n "$mutant" ]; then
-  check bmc
-fi
+for proof in $proofs; do
+  if [ -z "${proof_revision[$proof]:-}" ]; then
+    echo "equiv: FAIL, no proof $proof (known: ${!proof_revision[*]})"
+    exit 1
+  fi
+  # A mutant belongs to one proof; the other proofs are not run with it
+  if [ -n "$mutant" ] && ! grep -qw "${mutant_file[$mutant]}" <<< "${proof_refs[$proof]}"; then
+    continue
+  fi
+  work=$base/$proof
 
-echo "equiv: fifo_io $([ "$status" -eq 0 ] && echo PASS || echo FAIL)${mutant:+ with mutant $mutant}"
+  # Stage the work tree's sources and the previous revision's beside the miter
+  echo "equiv: staging $proof of ${proof_revision[$proof]} (tests/equiv/ref) and of the work tree in $work"
+  rm -rf "$work"
+  mkdir -p "$work"
+  for module in ${proof_refs[$proof]}; do
+    if ! cp "$root/tests/equiv/ref/${module}_ref.sv" "$work/"; then
+      echo "equiv: FAIL, the reference copy of $module is missing (tests/equiv/make_ref.sh writes it)"
+      exit 1
+    fi
+  done
+  for source in ${proof_sources[$proof]}; do
+    cp "$root/$source" "$work/"
+  done
+
+  # Apply the mutant, if one is asked for
+  if [ -n "$mutant" ]; then
+    file=${mutant_file[$mutant]}.sv
+    perl -0pi -e "${mutants[$mutant]}" "$work/$file"
+    if cmp -s "$root/rtl/top/$file" "$work/$file"; then
+      echo "equiv: FAIL, mutant $mutant does not apply to $file"
+      exit 1
+    fi
+    echo "equiv: mutant $mutant applied to the staged $file:"
+    diff "$root/rtl/top/$file" "$work/$file" | sed 's/^/    /' || true
+  fi
+
+  # Prove by k-induction, and show a mutant's trace by a bounded check
+  check "$proof" prove "$work"
+  if [ -n "$mutant" ]; then
+    check "$proof" bmc "$work"
+  fi
+done
+
+echo "equiv: $proofs $([ "$status" -eq 0 ] && echo PASS || echo FAIL)${mutant:+ with mutant $mutant}"
 exit $status
