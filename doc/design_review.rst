@@ -365,9 +365,11 @@ and every bench run named here passes.
        example 688.5 against 400 on met3).
      - serious
      - In work. A repair after tq-16's detailed route (2,105 nets) could not legalize its 7,828
-       diodes among the decoupling cells that the flow puts in before routing (DPL-0036, probe
-       on tq-16).
-     - Antenna items of the sign-off runs tq-10b-2 and cluster-r20b.
+       diodes (DPL-0036, probe on tq-16), because it ran on the database after fill. The top now
+       repairs three rounds at the start of its detailed-route stage, on the saved global route and
+       before the decoupling cells (commit dca9d63): tq-19 has 784 nets, against 2,105. The cluster's
+       repair after detailed routing stays off.
+     - Antenna items of the sign-off runs tq-10b-2, cluster-r20b, tq-16-pre and tq-19-pre.
    * - DR-37
      - Slew and capacitance are not repaired on routed wires. The hold buffers put in after the tree
        get no further slew repair, and the routing ECO that would repair them is off (DR-41). The
@@ -377,8 +379,12 @@ and every bench run named here passes.
      - In work. A repair of slew and capacitance after the hold buffers of the top's global-route
        stage, with 20% margin, ran in tq-13 (70 slew misses fixed with 34 buffers, 352 slew misses
        left at ss in sign-off) together with an RTL change that made setup worse, and both were
-       reverted. Repair on routed wires is not yet part of the ECO.
-     - Electrical items of the sign-off runs tq-10b-2 and cluster-r20b.
+       reverted. Repair on routed wires is not yet part of the ECO. The SRAM inputs are listed
+       under ``[[timing.macro_pin]]`` at the constraints' 1.5 ns (commit ca66429), and port
+       buffers are placed beside their pins (commit 2ab7dc8); tq-19 still has 312 slew pins at ss,
+       mostly crossing-bus outputs whose port buffers the timing repair had removed, which commit
+       819763e prevents (not yet routed).
+     - Electrical items of the sign-off runs tq-10b-2, cluster-r20b and tq-19-pre.
    * - DR-38
      - The bus hop misses setup at ss in flat timing with extracted parasitics, by 0.137, 0.260 and
        0.133 ns across the three channels, from ``g_alu[2]``'s result into the next cluster's
@@ -474,7 +480,20 @@ and every bench run named here passes.
        array input gates the word with the valid flag again (``in_q <= in_valid ? in_data : 0``),
        so the FIFO's own zeroing gate only lengthens that path, and a kept copy of the read
        pointer beside the storage, advanced by the same pop, would leave one crossing for the pop
-       and one for the word.
-     - tq-14-pre, tq-15-pre and tq-16-pre (routing, antenna, slack, clocks and electrical), and
-       the probes tq-17 and tq-18 (record *Bit-sliced track pins, the FIFO's read data and the
-       control-word entry stage*).
+       and one for the word. That change is commit a527749, proved equal at the FIFO's and array
+       input's ports by k-induction (``make rtl-equiv``): in tq-19 the read word is off the failing
+       list, and the worst setup path moved to the register bank's load select (DR-45).
+     - tq-14-pre, tq-15-pre, tq-16-pre and tq-19-pre (routing, antenna, slack, clocks and
+       electrical), and the probes tq-17 and tq-18 (record *Bit-sliced track pins, the FIFO's read
+       data and the control-word entry stage*).
+   * - DR-45
+     - The register bank decodes a request's region in the same cycle as it selects the RAM units'
+       load word: ``load_from_bus`` comes from ``req_addr`` through the whole region decode and
+       selects 32 multiplexers in each of the four RAM units across the cluster row, so it misses
+       setup by 1.403 ns at ss in func (tq-19, 129 endpoints).
+     - serious
+     - In work. Commit 819763e decodes the load word as the request is taken (``req_load_word``),
+       so the select is the bank's decode state, that register and the sequencer's stopped state;
+       ``make rtl-equiv`` proves the bank equal at every port to commit dca9d63 and fails on two
+       mutants. Not yet routed.
+     - tq-19-pre (slack); the run that routes commit 819763e.

@@ -315,6 +315,11 @@ before detailed routing (``DECAP_TARGET_FF``), so 7,828 diodes found no site wit
 window. A repair after the route has to take those cells out first, or the diodes have to go in
 before them, in the global-route stage, as the cluster's flow does; neither was run.
 
+Correction (record "Port buffers beside their pins, the FIFO read word, and top antennas"): the cause
+given above is wrong. ``5_route.odb`` is the database after the fill stage, and the warning
+DPL-0037 says so: the filler cells, not the decoupling cells, took every free site. On the database
+before fill (``5_2_route.odb``) the same repair placed its diodes without a failure.
+
 The cluster's route on this machine (cluster-r21, second attempt)
 =================================================================
 

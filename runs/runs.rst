@@ -696,6 +696,28 @@ last whole sign-off run of each level, as ``signoff run --record`` writes them.
      - not routed
      - -
      - `pins-fifo-entry`_
+   * - tq-19a
+     - top
+     - 5abbd0c (placement hook 2ab7dc8 alone: port buffers beside their pins)
+     - global route (probe)
+     - -0.26 (global-route probe, u_io/in_q)
+     - -
+     - -
+     - 45
+     - not routed
+     - -
+     - `port-buffers`_
+   * - tq-19
+     - top
+     - dca9d63 (FIFO read word a527749, port buffers 2ab7dc8, antenna repair before detailed routing)
+     - routed, no GDS; sign-off runs tq-19-pre and tq-19-rest on cluster-r21's clock-tree views (folders lost with the machine)
+     - -1.403 in sign-off (func, ss, u_regbank req_addr into the RAM units' load_data_q); shift -0.049
+     - -104.9 in sign-off
+     - met (+0.055 at ff)
+     - 16 (20 iterations)
+     - 202 router; 205 markers, 33 net shorts, 784 antenna nets in sign-off
+     - -
+     - `port-buffers`_
 
 .. _cluster-synthesis: 2026-12-21-cluster-synthesis.rst
 .. _cluster-placement: 2026-12-21-cluster-placement.rst
@@ -717,3 +739,4 @@ last whole sign-off run of each level, as ``signoff run --record`` writes them.
 .. _ram-unit-box: 2026-12-23-top-ram-unit-box.rst
 .. _rebuild-tq14: 2026-12-23-rebuild-tq14.rst
 .. _pins-fifo-entry: 2026-12-24-pins-fifo-entry-stage.rst
+.. _port-buffers: 2026-12-24-port-buffers-antennas.rst

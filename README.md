@@ -41,17 +41,23 @@ tq-16-rest, where goals has no throughput figure because that run leaves out the
 *Bit-sliced track pins, the FIFO's read data and the control-word entry stage*). It ends the route at 1,108 violations (1,033 router markers, 227 net shorts), meets hold,
 recovery and removal everywhere and passes the own checks cw_stages and xbus_placement, but misses
 setup by 1.636 ns in func and 1.879 ns in shift on the input FIFO's read word, which crosses the die
-twice in one cycle. No top GDS is written, because the merge needs the cluster's GDS, and the
-rebuilt cluster, cluster-r21, has not finished a detailed route on this machine; power, ir, drc and
-lvs could not run on the rebuilt top for the same reason.
+twice in one cycle. The next top, tq-19 (commit dca9d63: the FIFO's read word taken ungated from a
+kept read-address copy, proved equal at the ports; port buffers beside their pins; antenna repair
+before detailed routing), ended its route at 202 violations (205 router markers, 33 net shorts,
+784 antenna nets) and missed setup by 1.403 ns in func (the register bank's load select into
+every RAM unit) and 0.049 ns in shift (runs tq-19-pre and tq-19-rest; record *Port buffers beside
+their pins, the FIFO read word, and top antennas*). Its machine was replaced and its databases are
+gone. No top GDS has been written on the rebuilt machines, because the merge needs the cluster's
+GDS, and no rebuilt cluster has finished a detailed route; power, ir, drc and lvs could not run on
+the rebuilt top for the same reason.
 
 What is closed: throughput, outlines and goals, layers, channels, the ADC keep-out and supply, IR
 drop on every rail, the constraints (sdc, constrained, exceptions), function, coverage, mutants,
 equivalence, crossings, gate simulation, power, the cluster's hold, the crossing bus's timing and
 placement, the control-word latency and stage lengths, the fabric reset's release timing and the
 top's hold. What is open: routing convergence at both levels (and the DRC, LVS and antenna misses
-that follow from it), setup inside the cluster and on the bus hop, the top's setup on the input
-FIFO's read word, slew and capacitance, clock spread in the cluster and clock slew at both levels,
+that follow from it), setup inside the cluster and on the bus hop, the top's setup on the register
+bank's load select, slew and capacitance, clock spread in the cluster and clock slew at both levels,
 and the hand-off release run. The release needs a `make signoff` from a clean checkout, which
 with the present routes takes longer than one session (cluster detailed route 3 h 21 min, top global
 and detailed route about 2 h), so it has not been run.
@@ -69,7 +75,7 @@ cluster-r20e and tq-10b-2 with the constraints of commit f04213a.
 | Modes and corners | func and shift at ss, tt and ff, 5% OCV | every run times all six | cluster-r20e, tq-10b-2 | met |
 | Port delays | AHB-Lite and streams 10 ns, crossing bus 8 ns, scan 10 ns (50 ns shift), `buf_4` drive, 20 fF | constrained so (sign-off sdc) | top-sdc2 | met |
 | Setup and hold, cluster | 0 at every corner | setup -1.390 ns (register file into a MAC accumulator, 328 endpoints), trk_out budget -0.462 ns; hold +0.023 ns at ff | cluster-r20e | open |
-| Setup and hold, top | 0 at every corner | tq-16: setup -1.636 ns in func (u_in_fifo read word into u_io/in_q, 96 endpoints) and -1.879 ns in shift (fab_rst_n bound on the same wires), hold, recovery and removal met in both modes; tq-15 -1.401 and -1.272 ns; tq-14 -1.692 ns (FIFO read handshake) and -2.794 ns, hold -0.188 ns in shift; tq-10b-2: setup -0.785 ns (u_ramunit0 address generator) | tq-16-pre, tq-15-pre, tq-14-pre; tq-10b-2, top-sdc2 | open |
+| Setup and hold, top | 0 at every corner | tq-19: setup -1.403 ns in func (u_regbank req_addr through the load select into the RAM units' load_data_q, 129 endpoints) and -0.049 ns in shift (fab_rst_n into u_seq/out_free_q), hold, recovery and removal met; tq-16: setup -1.636 ns in func (u_in_fifo read word into u_io/in_q, 96 endpoints) and -1.879 ns in shift (fab_rst_n bound on the same wires), hold, recovery and removal met in both modes; tq-15 -1.401 and -1.272 ns; tq-14 -1.692 ns (FIFO read handshake) and -2.794 ns, hold -0.188 ns in shift; tq-10b-2: setup -0.785 ns (u_ramunit0 address generator) | tq-19-pre, tq-16-pre, tq-15-pre, tq-14-pre; tq-10b-2, top-sdc2 | open |
 | Flat timing | both clocks close flat | core_clk -1.390 ns over 993 endpoints (inside u_cluster1), u_cluster0 memory read -0.163 ns and forwarding -0.634 ns; fab_clk +2.964 ns; hold met in func and shift | flat, cluster-r20e with tq-10b-2 | open |
 | Bus hop | one core cycle across each channel | -0.135, -0.259 and -0.131 ns: launch 3.85 ns (4.2 planned), channel 0.03 ns (0.3), capture about 8.4 ns (6.8 planned); hold +0.704 ns or more at ff | flat | open |
 | Control word | four cycles to the farthest cluster; stage limits of the specification (read 1.1 mm, distribution 3.3 mm, entry 0.6 mm) | four cycles at every cluster; read 499.0 um, distribution 2,187.5 um, entry 19.3 um (tq-10b: entry 759.8 um); entry setup +1.546 ns flat on tq-10b | own checks on tq-16 (routed) and tq-10b | met on tq-16 |
@@ -81,10 +87,10 @@ cluster-r20e and tq-10b-2 with the constraints of commit f04213a.
 | IR drop | 2.5% per rail (cluster 1.0%, top 1.5%) | cluster VDD 0.010%, VSS 0.009%; top VDD 0.586%, VSS 0.586%, VDDA 0.035% | cluster-r20e, tq-10b-2 | met |
 | Power | at the workload | top 205.6 mW, cluster 18.6 mW | tq-10b-2, cluster-r20e | measured |
 | Cell counts | about 16,000 a cluster, 17,000 at the top (estimates) | cluster 27,649, top 22,576 at synthesis (limits 32,000 and 34,000) | sign-off size | met |
-| Routing | converged, zero violations | cluster 1,771 router markers after the ECO (1,849 violations), top 2,212 (2,401); tq-14 1,407 (1,514); tq-16 1,033 (1,108) | cluster-r20e, tq-10b-2, tq-14-pre, tq-16-pre | open |
-| DRC, LVS, antennas | clean | cluster 591 deck DRC, 74 LVS shorts, 83 antenna nets; top 1,160, 68, 2,351; tq-16 2,105 antenna nets (DRC and LVS not run) | cluster-r20e, tq-10b-2, tq-16-pre | open |
-| Clocks | port registers within 0.3 ns, clock slew 150 ps | cluster spread 0.563 ns, 106 pins at up to 298 ps at tt; top 12 pins at 468 ps; tq-16 spread 0.256 ns, 18 pins at 353 ps | cluster-r20e, tq-10b-2, tq-16-pre | open |
-| Slew and capacitance | Liberty limits | cluster 421 and 41 pins over; top 1,113 and 217; tq-16 309 and 11 | cluster-r20e, tq-10b-2, tq-16-pre | open |
+| Routing | converged, zero violations | cluster 1,771 router markers after the ECO (1,849 violations), top 2,212 (2,401); tq-14 1,407 (1,514); tq-16 1,033 (1,108); tq-19 205 (202) | cluster-r20e, tq-10b-2, tq-14-pre, tq-16-pre, tq-19-pre | open |
+| DRC, LVS, antennas | clean | cluster 591 deck DRC, 74 LVS shorts, 83 antenna nets; top 1,160, 68, 2,351; tq-16 2,105 antenna nets; tq-19 784 (DRC and LVS not run) | cluster-r20e, tq-10b-2, tq-16-pre, tq-19-pre | open |
+| Clocks | port registers within 0.3 ns, clock slew 150 ps | cluster spread 0.563 ns, 106 pins at up to 298 ps at tt; top 12 pins at 468 ps; tq-16 spread 0.256 ns, 18 pins at 353 ps; tq-19 spread 0.661 ns (fab_clk), 11 pins at 499 ps (u_in_fifo storage) | cluster-r20e, tq-10b-2, tq-16-pre, tq-19-pre | open |
+| Slew and capacitance | Liberty limits | cluster 421 and 41 pins over; top 1,113 and 217; tq-16 309 and 11; tq-19 312 (crossing-bus outputs up to 3.301 ns) and 14 | cluster-r20e, tq-10b-2, tq-16-pre, tq-19-pre | open |
 | Coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | top 99.0% and 97.6%, 27 of 30, 19 of 20; cluster 100%, 28 of 30, 19 of 20 | sign-off coverage and mutants | met |
 | Per-cluster budgets | each budget held at every instance | 18 broken (`make budget-check`): setup where flat timing misses (hop, configuration, u_cluster0's memory ports) and the memory write's hold budget by up to 0.291 ns | flat | open |
 
@@ -102,24 +108,27 @@ cluster-r20e and tq-10b-2 with the constraints of commit f04213a.
   moved the congestion into the gap beside it, and fences in the global placer diverge.
 - The routing ECO's hold cells on `mem_rdata1` cost `u_cluster0`'s memory read 0.2 ns flat, where
   the memory budget is already broken.
-- The input FIFO's read word crosses the die twice in one core cycle. Its read side now stands beside
-  the register bank (tq-15, tq-16), which closed the read handshake of tq-14, but its valid logic
-  goes north to the gate that zeroes an empty FIFO's word beside the storage and the word comes back
-  to the array input below `u_cluster0` (tq-16: -1.636 ns in func, -1.879 ns in shift). Moving the
-  storage south too overflowed the cluster row's channels (probe tq-18: 2,580 against 109). What
-  remains is an RTL change at the read word, to be proved equal at the ports; not made. The array
-  input already gates the word with the valid flag, so the FIFO's zeroing gate only lengthens the
-  path, and a kept copy of the read pointer beside the storage would leave one crossing each for the
-  pop and the word.
+- The register bank's load select (`load_from_bus`) was decoded from the request address in the
+  same cycle and drove 128 multiplexer selects in the four RAM units across the cluster row
+  (tq-19: -1.403 ns). Commit 819763e registers the decode and proves the bank equal at its ports;
+  it has not been routed yet.
+- In tq-19 the timing repair had removed about half of the port buffers that placement puts beside
+  their pins, and a repair buffer far from the pin drove `xbus_out[10]` with 3.3 ns of slew. Commit
+  819763e makes the moved buffers dont_touch; not routed yet. The fabric clock's leaves at the input
+  FIFO's storage reached 499 ps of slew at tt in tq-19, and its port registers spread 0.661 ns; the
+  cause was not read.
 - tq-14 was placed and routed on the cluster views of cluster-r21's clock-tree database, not on the
   routed cluster's, as `make signoff` would; its sign-off timing is judged on the same views.
 - cluster-r21 did not repeat cluster-r20's detailed route on this machine: it ran 30 to 70% behind it
   from the eighth pass on, and the differing input was not found. Routed again from the same global
   route on 8 threads, it repeated its own counts pass for pass (58,803, 43,243, 39,754, ... 5,924
   after eleven passes, then stopped), so the route is repeatable at a fixed thread count.
-- Antenna repair is off at the top and after detailed routing in the cluster, and the ECO repairs
-  hold only. A repair after tq-16's detailed route could not legalize its 7,828 diodes among the
-  decoupling cells put in before the route (DPL-0036).
+- Antenna repair is off after detailed routing in the cluster, and the ECO repairs hold only. At the
+  top it runs at the start of the detailed-route stage on the saved global route (tq-19: 2,105 nets
+  to 784). In the flow's global-route stage its incremental reroute churned for over 15 minutes
+  (GRT-0273) for a cause not found, while a fresh session on the saved global route finished it in
+  about two minutes. The failure of a repair after tq-16's detailed route (DPL-0036) came from
+  running it on the database after fill, not from the decoupling cells as first written.
 - The hand-off Liberty of the top gives `core_clk` a minimum clock tree path above its maximum at ss.
 - Mutants that survive: in the top's draw a lost reset of the register bank's stop flag, a lost
   reset of a cluster register file's entry load, a stuck address bit in a RAM unit's compare for its
@@ -148,8 +157,8 @@ The test command, which CI runs on every landing, is
     make ci
 
 It runs the model's self-checks, checks that the committed test cases match their generator, lints the
-RTL, proves the input FIFO and array input equal at their ports to the revision before their last change
-(`make rtl-equiv`), runs `signoff` on the function checks of both levels (lock, design, bench, coverage, mutants), the four-state
+RTL, proves the input FIFO with the array input, and the register bank, equal at their ports to the
+revisions before their last changes (`make rtl-equiv`), runs `signoff` on the function checks of both levels (lock, design, bench, coverage, mutants), the four-state
 reset simulation, the check of the ADC views, the cluster's flow through placement with the floorplan check,
 and `signoff --early` on both levels. `.ci/run` calls it after installing what is missing.
 
@@ -166,7 +175,7 @@ Other targets:
 | `make budget-check` | the cluster's port budgets against the flat figures at every instance |
 | `make adc-views-check` | the ADC views against the specification |
 | `make lint`, `make fourstate`, `make own-checks-rtl` | lint, the four-state reset simulation, the control-word latency check |
-| `make rtl-equiv` | k-induction proof (SymbiYosys) that the input FIFO with the array input equals the RTL of commit 52cb0e5 at every port; `EQUIV_MUTANT=addr_hold`, `word_next` or `clear_kept` shows it failing |
+| `make rtl-equiv` | k-induction proofs (SymbiYosys) that the input FIFO with the array input equals the RTL of commit 52cb0e5, and the register bank that of commit dca9d63, at every port; `EQUIV_MUTANT=addr_hold`, `word_next`, `clear_kept`, `load_running` or `load_word_1c` shows them failing |
 | `make pictures`, `make picture-cluster-units`, `make picture-top-band` | draws both levels, and the placements with their units told apart, into `build/pictures` |
 
 ## Tools
