@@ -115,6 +115,7 @@ export GRT_LAYER_ADJUSTMENTS = met1 0.25 met2 0.25 met3 0.1 met4 0.1 met5 0.1
 # The congestion probes of tq-3 read the least overflow after about 20 iterations and more after
 # 30, so the router stops there and leaves what remains to the detailed router.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/top_grt_setup.tcl
 # Slew and capacitance are repaired again after the hold buffers, with 20% to spare so that the
 # longer detailed-routed wires stay within the limits.
 export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/top_grt_repair.tcl

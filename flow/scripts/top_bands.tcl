@@ -654,10 +654,6 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
 # of the die, so each output ran there and back, up to 3.1 ns of slew at xbus_out at ss (limit
 # 1.5), and input buffers drove up to 600 fF. Each buffer goes to the core point nearest its pin,
 # clear of the macros; the repair after placement then buffers the wire from there to its logic.
-# Each is kept from the timing repair's buffer removal (dont_touch): on tq-19's routed database a
-# probe found 157 of the 323 moved buffers still on their ports' nets, and at xbus_out[10] a buf_16
-# of the repair then drove 0.882 pF into the port, with 3.3 ns of slew at ss. A port's load is
-# 0.02 pF (the constraints), so the buffer's first size serves; its nets stay open to repair.
 set moved_port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -677,7 +673,6 @@ foreach bterm [$block getBTerms] {
     set y [expr { min(max($pin_y, [$core yMin]), [$core yMax] - [$master getHeight]) }]
     $inst setLocation {*}[clear_of_macros $x $y [$master getWidth] [$master getHeight] \
       [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
-    set_dont_touch [$inst getName]
     incr moved_port_buffers
   }
 }

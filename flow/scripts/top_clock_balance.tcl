@@ -183,4 +183,8 @@ foreach entry $::sram_clock_pins {
   puts [format "  %-40s %.3f ns" $inst_name/$pin_name [clock_arrival $inst_name/$pin_name]]
 }
 
+# Keep every buffer through the timing repair
+# Buffer removal took out about half of the port buffers beside their pins in tq-19, and the wire
+# it left to xbus_out[10] was driven from far away with 3.3 ns of slew at ss.
+set ::env(SKIP_BUFFER_REMOVAL) 1
 source [file join [file dirname [info script]] cts_repair.tcl]
