@@ -491,7 +491,7 @@ proc fifo_read_side { prefix } {
   set candidates {}
   foreach inst [cells_matching "$prefix/*"] {
     set name [$inst getName]
-    if { [regexp "^$prefix/(u_wr_gray_sync/|(rd_bin|rd_gray|wr_gray_late)\\\\?\\\[)" $name] } {
+    if { [regexp "^$prefix/(u_wr_gray_sync/|(rd_bin|rd_gray|wr_gray_late|wr_bin_late)\\\\?\\\[)" $name] } {
       set read_side($name) 1
       lappend members $inst
     } elseif { ![[$inst getMaster] isSequential] } {

@@ -65,6 +65,7 @@ module rda_async_fifo #(
   (* keep *) logic [ADDR_W-1:0] rd_addr;
   logic [PTR_W-1:0] wr_gray_synced;
   logic [PTR_W-1:0] wr_gray_late;
+  logic [PTR_W-1:0] wr_bin_late;
   logic [PTR_W-1:0] rd_used;
   logic             rd_pop;
 
@@ -138,16 +139,21 @@ module rda_async_fifo #(
     .data_out (wr_gray_synced)
   );
 
+  // Convert the synchronized write pointer as it is registered
+  // The read side then compares two binary registers; converting after the register put the
+  // Gray decode ahead of the FIFO-load path into the RAM units (tq-20 placement: -1.59 ns at ss).
   always_ff @(posedge rd_clk or negedge rd_arst_n) begin
     if (!rd_arst_n) begin
       wr_gray_late <= '0;
+      wr_bin_late <= '0;
     end else begin
       wr_gray_late <= wr_gray_synced;
+      wr_bin_late <= gray_to_bin(wr_gray_synced);
     end
   end
 
-  assign rd_used = gray_to_bin(wr_gray_late) - rd_bin;
-  assign rd_valid = !rd_clr && (rd_used != '0);
+  assign rd_used = wr_bin_late - rd_bin;
+  assign rd_valid = !rd_clr && (wr_bin_late != rd_bin);
   assign rd_count = rd_clr ? '0 : rd_used;
   assign rd_pop = rd_valid && rd_ready;
   assign rd_bin_next = rd_bin + 1'b1;
