@@ -654,6 +654,9 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
 # of the die, so each output ran there and back, up to 3.1 ns of slew at xbus_out at ss (limit
 # 1.5), and input buffers drove up to 600 fF. Each buffer goes to the core point nearest its pin,
 # clear of the macros; the repair after placement then buffers the wire from there to its logic.
+# The buffer is whichever one the port's net holds, since timing-driven placement replaces many of
+# the port buffers with its own (in tq-20 every crossing-bus output was driven by a placement
+# buffer, 149 output ports from over 500 um away).
 set moved_port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -663,10 +666,17 @@ foreach bterm [$block getBTerms] {
   set pin [$bterm getBBox]
   set pin_x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
   set pin_y [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
+  set loads [llength [$net getITerms]]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set master [$inst getMaster]
-    if { ![regexp {^(input|output)[0-9]+$} [$inst getName]] || ![string match "*__buf_*" [$master getName]] } {
+    if { ![string match "*__buf_*" [$master getName]] } {
+      continue
+    }
+    if { [$bterm getIoType] eq "OUTPUT" && ![$iterm isOutputSignal] } {
+      continue
+    }
+    if { [$bterm getIoType] eq "INPUT" && ([$iterm isOutputSignal] || $loads != 1) } {
       continue
     }
     set x [expr { min(max($pin_x, [$core xMin]), [$core xMax] - [$master getWidth]) }]
