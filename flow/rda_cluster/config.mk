@@ -28,14 +28,6 @@ export PLACE_DENSITY = 0.62
 export GPL_ROUTABILITY_DRIVEN = 1
 export GLOBAL_PLACEMENT_ARGS = -routability_max_density 0.70
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
-# The hub's operand multiplexers (operand taps, ALU operand selects, register-file and memory-port
-# source multiplexers, west multiplexers) take a wider master of their own family for global
-# placement only, two sites a side, because the global placer ignores padding on instances. In the
-# derated global route after the tree this took the overflow from 2,286 to 1,884 and the hub's
-# from 827 to 623, where widening as many cells elsewhere gave 2,114 and 838 (probes hubA, hubB).
-export PRE_GLOBAL_PLACE_TCL = $(HOOK_DIR)/cluster_hub_inflate.tcl
-export POST_GLOBAL_PLACE_TCL = $(HOOK_DIR)/cluster_hub_restore.tcl
-export HUB_PAD_SITES = 2
 
 # Clock tree
 # The tree is built from clkbuf_4 and clkbuf_8 with no dummy loads. With clkbuf_16 buffers and
