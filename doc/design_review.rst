@@ -340,11 +340,18 @@ and every bench run named here passes.
        timing-driven placer's buffers on the operand sources (each read by up to 24 sinks over the
        whole width) and 341 from the MAC units, against about 915 met3 tracks and a share of met1.
        A repair of slew after the global route's hold buffers (cluster-r22) stopped the antenna
-       repair's reroute with GRT-0232 and was taken out again.
+       repair's reroute with GRT-0232 and was taken out again. The global placer ignores padding
+       on instances, so the hub's operand multiplexers took wider masters of their own family for
+       global placement only (commit 6da92b8): after the tree the derated global route fell from
+       2,286 to 1,884 overflow and the hub's from 827 to 623, where as many cells widened
+       elsewhere gave 2,114 and 838 (probes hubA and hubB). The flow with it (cluster-r24) then
+       stopped in the antenna repair's second reroute (GRT-0232), so it was taken out again
+       (commit f14c708).
      - cluster-r20 (detailed route), the probes, cluster-bs1 and cluster-r22 (record *Bit-sliced
-       track pins, the FIFO's read data and the control-word entry stage*), and the routing, drc and
-       lvs items of the sign-off of cluster-r20e (1,771 router markers, 591 deck violations, 74
-       shorts).
+       track pins, the FIFO's read data and the control-word entry stage*), hubA, hubB and
+       cluster-r24 (record *Load select, FIFO valid, port buffers and hub inflation*), and the
+       routing, drc and lvs items of the sign-off of cluster-r20e (1,771 router markers, 591 deck
+       violations, 74 shorts).
    * - DR-35
      - The top's placement hook moves the half of ``ram_unit0`` that global placement left in the
        gap east of its SRAM west as one rigid group. The unit's cells then pile against the SRAM's
@@ -367,8 +374,8 @@ and every bench run named here passes.
      - In work. A repair after tq-16's detailed route (2,105 nets) could not legalize its 7,828
        diodes (DPL-0036, probe on tq-16), because it ran on the database after fill. The top now
        repairs three rounds at the start of its detailed-route stage, on the saved global route and
-       before the decoupling cells (commit dca9d63): tq-19 has 784 nets, against 2,105. The cluster's
-       repair after detailed routing stays off.
+       before the decoupling cells (commit dca9d63): tq-19 has 784 nets, against 2,105, and tq-21
+       851. The cluster's repair after detailed routing stays off.
      - Antenna items of the sign-off runs tq-10b-2, cluster-r20b, tq-16-pre and tq-19-pre.
    * - DR-37
      - Slew and capacitance are not repaired on routed wires. The hold buffers put in after the tree
@@ -383,8 +390,13 @@ and every bench run named here passes.
        under ``[[timing.macro_pin]]`` at the constraints' 1.5 ns (commit ca66429), and port
        buffers are placed beside their pins (commit 2ab7dc8); tq-19 still has 312 slew pins at ss,
        mostly crossing-bus outputs whose port buffers the timing repair had removed, which commit
-       819763e prevents (not yet routed).
-     - Electrical items of the sign-off runs tq-10b-2, cluster-r20b and tq-19-pre.
+       819763e meant to prevent. The cause was that timing-driven placement replaces the port
+       buffers with its own before the hook moves them; the hook now moves whichever buffer the
+       port's net holds (commit 6da92b8), and in tq-21 the crossing-bus outputs meet the limit.
+       tq-21 still has 437 slew pins at ss, led by long control-word and RAM-unit nets (2.38 ns at
+       ``u_seq/wire10742``), and its ``scan_out`` buffers, which the scan stitch puts in after the
+       hook, lie up to 4 mm from their pins.
+     - Electrical items of the sign-off runs tq-10b-2, cluster-r20b, tq-19-pre and tq-21-pre.
    * - DR-38
      - The bus hop misses setup at ss in flat timing with extracted parasitics, by 0.137, 0.260 and
        0.133 ns across the three channels, from ``g_alu[2]``'s result into the next cluster's
@@ -495,5 +507,23 @@ and every bench run named here passes.
      - In work. Commit 819763e decodes the load word as the request is taken (``req_load_word``),
        so the select is the bank's decode state, that register and the sequencer's stopped state;
        ``make rtl-equiv`` proves the bank equal at every port to commit dca9d63 and fails on two
-       mutants. Not yet routed.
-     - tq-19-pre (slack); the run that routes commit 819763e.
+       mutants. In tq-21 the load select is off the failing list.
+     - tq-19-pre and tq-21-pre (slack).
+   * - DR-46
+     - The FIFO load path still misses setup by 1.282 ns at ss in func (tq-21, 63 endpoints): from
+       the input FIFO's read pointer through its valid compare, the register bank's FIFO load and
+       34 loads in ``u_ramunit3`` into ``load_valid_q``. Its launch comes from the south branch of
+       the core clock 1.42 ns after the north branch's capture at the RAM unit.
+     - serious
+     - Open. Commit 666783f took the Gray decode out of the compare (proved equal, fifo_io). What
+       remains is the skew between the south and north branches at these registers and the wire
+       from the south band to the RAM units.
+     - tq-21-pre (slack).
+   * - DR-47
+     - In shift, ``fab_rst_n`` misses its 12.5 ns bound by 1.277 ns (tq-21, 43 endpoints), because
+       the flow's hold repair put about 3.0 ns of buffers and delay cells behind the pin, for the
+       flow constraints' zero minimum input delay, and the path then runs through the core clear
+       synchronizer's bypass into the FIFO's read pointer.
+     - moderate
+     - Open. tq-19 missed the same bound by 0.049 ns.
+     - tq-21-pre (slack).

@@ -718,6 +718,61 @@ last whole sign-off run of each level, as ``signoff run --record`` writes them.
      - 202 router; 205 markers, 33 net shorts, 784 antenna nets in sign-off
      - -
      - `port-buffers`_
+   * - cluster-r23
+     - cluster
+     - 3a0459d (flow of commit 819763e, that of cluster-r21, rebuilt on a third machine)
+     - detailed route, stopped after six passes (58,803 ... 13,662, the counts of cluster-r21)
+     - -
+     - -
+     - -
+     - 0
+     - 13,662 router after six passes
+     - -
+     - `hub-inflation`_
+   * - hubA, hubB
+     - cluster
+     - 3a0459d (probes: hub operand multiplexers widened for global placement, and a control)
+     - clock tree, derated global route
+     - -0.054 and +0.008 on register pins (placement parasitics)
+     - -
+     - -0.019 and -0.051
+     - 1,884 and 2,114 derated (cluster-r23: 2,286)
+     - not routed
+     - -
+     - `hub-inflation`_
+   * - cluster-r24
+     - cluster
+     - 3a0459d (flow of commit 6da92b8: hub inflation; taken out in f14c708)
+     - global route stopped (GRT-0232 in the antenna repair's second reroute)
+     - -
+     - -
+     - -
+     - 0 before the antenna repair
+     - not routed
+     - -
+     - `hub-inflation`_
+   * - tq-20
+     - top
+     - 819763e (load select; flow b7452ea)
+     - global route (probes)
+     - +0.094 (global-route probe, func constraints, ideal clocks)
+     - -
+     - -
+     - 48
+     - not routed
+     - -
+     - `hub-inflation`_
+   * - tq-21
+     - top
+     - 666783f (FIFO valid compare; flow 6da92b8: every port's buffer by its pin)
+     - routed, no GDS; sign-off runs tq-21-pre and tq-21-rest on cluster-r23's clock-tree views
+     - -1.282 in sign-off (func, ss, u_in_fifo rd_bin into u_ramunit3 load_valid_q); shift -1.277
+     - -23.28 in sign-off
+     - met (+0.054 at ff)
+     - 52 (20 iterations)
+     - 606 router; 619 markers, 121 net shorts, 851 antenna nets in sign-off
+     - 375,380 in sign-off
+     - `hub-inflation`_
 
 .. _cluster-synthesis: 2026-12-21-cluster-synthesis.rst
 .. _cluster-placement: 2026-12-21-cluster-placement.rst
@@ -740,3 +795,4 @@ last whole sign-off run of each level, as ``signoff run --record`` writes them.
 .. _rebuild-tq14: 2026-12-23-rebuild-tq14.rst
 .. _pins-fifo-entry: 2026-12-24-pins-fifo-entry-stage.rst
 .. _port-buffers: 2026-12-24-port-buffers-antennas.rst
+.. _hub-inflation: 2026-12-24-load-select-hub-inflation.rst

@@ -47,7 +47,13 @@ before detailed routing), ended its route at 202 violations (205 router markers,
 784 antenna nets) and missed setup by 1.403 ns in func (the register bank's load select into
 every RAM unit) and 0.049 ns in shift (runs tq-19-pre and tq-19-rest; record *Port buffers beside
 their pins, the FIFO read word, and top antennas*). Its machine was replaced and its databases are
-gone. No top GDS has been written on the rebuilt machines, because the merge needs the cluster's
+gone. On a third machine, tq-21 (commit 6da92b8: the register bank's load select from a register
+and the FIFO's valid compare on registered binary pointers, both proved equal at their ports, and
+every port's buffer beside its pin) ended its route at 606 violations (619 router markers, 121 net
+shorts, 851 antenna nets), took the load select and the crossing-bus outputs off the failing lists,
+and missed setup by 1.282 ns in func (the FIFO load into the RAM units) and 1.277 ns in shift
+(`fab_rst_n`'s bound, behind the flow's hold cells), with hold met (runs tq-21-pre and tq-21-rest;
+record *Load select, FIFO valid, port buffers and hub inflation (tq-21)*). No top GDS has been written on the rebuilt machines, because the merge needs the cluster's
 GDS, and no rebuilt cluster has finished a detailed route; power, ir, drc and lvs could not run on
 the rebuilt top for the same reason.
 
@@ -56,8 +62,8 @@ drop on every rail, the constraints (sdc, constrained, exceptions), function, co
 equivalence, crossings, gate simulation, power, the cluster's hold, the crossing bus's timing and
 placement, the control-word latency and stage lengths, the fabric reset's release timing and the
 top's hold. What is open: routing convergence at both levels (and the DRC, LVS and antenna misses
-that follow from it), setup inside the cluster and on the bus hop, the top's setup on the register
-bank's load select, slew and capacitance, clock spread in the cluster and clock slew at both levels,
+that follow from it), setup inside the cluster and on the bus hop, the top's setup on the FIFO load
+path and the shift bound of `fab_rst_n`, slew and capacitance, clock spread in the cluster and clock slew at both levels,
 and the hand-off release run. The release needs a `make signoff` from a clean checkout, which
 with the present routes takes longer than one session (cluster detailed route 3 h 21 min, top global
 and detailed route about 2 h), so it has not been run.
@@ -75,7 +81,7 @@ cluster-r20e and tq-10b-2 with the constraints of commit f04213a.
 | Modes and corners | func and shift at ss, tt and ff, 5% OCV | every run times all six | cluster-r20e, tq-10b-2 | met |
 | Port delays | AHB-Lite and streams 10 ns, crossing bus 8 ns, scan 10 ns (50 ns shift), `buf_4` drive, 20 fF | constrained so (sign-off sdc) | top-sdc2 | met |
 | Setup and hold, cluster | 0 at every corner | setup -1.390 ns (register file into a MAC accumulator, 328 endpoints), trk_out budget -0.462 ns; hold +0.023 ns at ff | cluster-r20e | open |
-| Setup and hold, top | 0 at every corner | tq-19: setup -1.403 ns in func (u_regbank req_addr through the load select into the RAM units' load_data_q, 129 endpoints) and -0.049 ns in shift (fab_rst_n into u_seq/out_free_q), hold, recovery and removal met; tq-16: setup -1.636 ns in func (u_in_fifo read word into u_io/in_q, 96 endpoints) and -1.879 ns in shift (fab_rst_n bound on the same wires), hold, recovery and removal met in both modes; tq-15 -1.401 and -1.272 ns; tq-14 -1.692 ns (FIFO read handshake) and -2.794 ns, hold -0.188 ns in shift; tq-10b-2: setup -0.785 ns (u_ramunit0 address generator) | tq-19-pre, tq-16-pre, tq-15-pre, tq-14-pre; tq-10b-2, top-sdc2 | open |
+| Setup and hold, top | 0 at every corner | tq-21: setup -1.282 ns in func (u_in_fifo rd_bin through the FIFO load into u_ramunit3/load_valid_q, 63 endpoints) and -1.277 ns in shift (fab_rst_n bound, 43 endpoints), hold met (+0.054 ns at ff); tq-19: setup -1.403 ns in func (u_regbank req_addr through the load select into the RAM units' load_data_q, 129 endpoints) and -0.049 ns in shift (fab_rst_n into u_seq/out_free_q), hold, recovery and removal met; tq-16: setup -1.636 ns in func (u_in_fifo read word into u_io/in_q, 96 endpoints) and -1.879 ns in shift (fab_rst_n bound on the same wires), hold, recovery and removal met in both modes; tq-15 -1.401 and -1.272 ns; tq-14 -1.692 ns (FIFO read handshake) and -2.794 ns, hold -0.188 ns in shift; tq-10b-2: setup -0.785 ns (u_ramunit0 address generator) | tq-21-pre, tq-19-pre, tq-16-pre, tq-15-pre, tq-14-pre; tq-10b-2, top-sdc2 | open |
 | Flat timing | both clocks close flat | core_clk -1.390 ns over 993 endpoints (inside u_cluster1), u_cluster0 memory read -0.163 ns and forwarding -0.634 ns; fab_clk +2.964 ns; hold met in func and shift | flat, cluster-r20e with tq-10b-2 | open |
 | Bus hop | one core cycle across each channel | -0.135, -0.259 and -0.131 ns: launch 3.85 ns (4.2 planned), channel 0.03 ns (0.3), capture about 8.4 ns (6.8 planned); hold +0.704 ns or more at ff | flat | open |
 | Control word | four cycles to the farthest cluster; stage limits of the specification (read 1.1 mm, distribution 3.3 mm, entry 0.6 mm) | four cycles at every cluster; read 499.0 um, distribution 2,187.5 um, entry 19.3 um (tq-10b: entry 759.8 um); entry setup +1.546 ns flat on tq-10b | own checks on tq-16 (routed) and tq-10b | met on tq-16 |
@@ -87,10 +93,10 @@ cluster-r20e and tq-10b-2 with the constraints of commit f04213a.
 | IR drop | 2.5% per rail (cluster 1.0%, top 1.5%) | cluster VDD 0.010%, VSS 0.009%; top VDD 0.586%, VSS 0.586%, VDDA 0.035% | cluster-r20e, tq-10b-2 | met |
 | Power | at the workload | top 205.6 mW, cluster 18.6 mW | tq-10b-2, cluster-r20e | measured |
 | Cell counts | about 16,000 a cluster, 17,000 at the top (estimates) | cluster 27,649, top 22,576 at synthesis (limits 32,000 and 34,000) | sign-off size | met |
-| Routing | converged, zero violations | cluster 1,771 router markers after the ECO (1,849 violations), top 2,212 (2,401); tq-14 1,407 (1,514); tq-16 1,033 (1,108); tq-19 205 (202) | cluster-r20e, tq-10b-2, tq-14-pre, tq-16-pre, tq-19-pre | open |
-| DRC, LVS, antennas | clean | cluster 591 deck DRC, 74 LVS shorts, 83 antenna nets; top 1,160, 68, 2,351; tq-16 2,105 antenna nets; tq-19 784 (DRC and LVS not run) | cluster-r20e, tq-10b-2, tq-16-pre, tq-19-pre | open |
-| Clocks | port registers within 0.3 ns, clock slew 150 ps | cluster spread 0.563 ns, 106 pins at up to 298 ps at tt; top 12 pins at 468 ps; tq-16 spread 0.256 ns, 18 pins at 353 ps; tq-19 spread 0.661 ns (fab_clk), 11 pins at 499 ps (u_in_fifo storage) | cluster-r20e, tq-10b-2, tq-16-pre, tq-19-pre | open |
-| Slew and capacitance | Liberty limits | cluster 421 and 41 pins over; top 1,113 and 217; tq-16 309 and 11; tq-19 312 (crossing-bus outputs up to 3.301 ns) and 14 | cluster-r20e, tq-10b-2, tq-16-pre, tq-19-pre | open |
+| Routing | converged, zero violations | cluster 1,771 router markers after the ECO (1,849 violations), top 2,212 (2,401); tq-14 1,407 (1,514); tq-16 1,033 (1,108); tq-19 205 (202); tq-21 619 (606) | cluster-r20e, tq-10b-2, tq-14-pre, tq-16-pre, tq-19-pre, tq-21-pre | open |
+| DRC, LVS, antennas | clean | cluster 591 deck DRC, 74 LVS shorts, 83 antenna nets; top 1,160, 68, 2,351; tq-16 2,105 antenna nets; tq-19 784; tq-21 851 (DRC and LVS not run) | cluster-r20e, tq-10b-2, tq-16-pre, tq-19-pre, tq-21-pre | open |
+| Clocks | port registers within 0.3 ns, clock slew 150 ps | cluster spread 0.563 ns, 106 pins at up to 298 ps at tt; top 12 pins at 468 ps; tq-16 spread 0.256 ns, 18 pins at 353 ps; tq-19 spread 0.661 ns (fab_clk), 11 pins at 499 ps (u_in_fifo storage); tq-21 16 pins at 266 ps | cluster-r20e, tq-10b-2, tq-16-pre, tq-19-pre, tq-21-pre | open |
+| Slew and capacitance | Liberty limits | cluster 421 and 41 pins over; top 1,113 and 217; tq-16 309 and 11; tq-19 312 (crossing-bus outputs up to 3.301 ns) and 14; tq-21 437 (up to 2.38 ns) and 10 | cluster-r20e, tq-10b-2, tq-16-pre, tq-19-pre, tq-21-pre | open |
 | Coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | top 99.0% and 97.6%, 27 of 30, 19 of 20; cluster 100%, 28 of 30, 19 of 20 | sign-off coverage and mutants | met |
 | Per-cluster budgets | each budget held at every instance | 18 broken (`make budget-check`): setup where flat timing misses (hop, configuration, u_cluster0's memory ports) and the memory write's hold budget by up to 0.291 ns | flat | open |
 
@@ -108,21 +114,32 @@ cluster-r20e and tq-10b-2 with the constraints of commit f04213a.
   moved the congestion into the gap beside it, and fences in the global placer diverge.
 - The routing ECO's hold cells on `mem_rdata1` cost `u_cluster0`'s memory read 0.2 ns flat, where
   the memory budget is already broken.
-- The register bank's load select (`load_from_bus`) was decoded from the request address in the
-  same cycle and drove 128 multiplexer selects in the four RAM units across the cluster row
-  (tq-19: -1.403 ns). Commit 819763e registers the decode and proves the bank equal at its ports;
-  it has not been routed yet.
-- In tq-19 the timing repair had removed about half of the port buffers that placement puts beside
-  their pins, and a repair buffer far from the pin drove `xbus_out[10]` with 3.3 ns of slew. Commit
-  819763e makes the moved buffers dont_touch; not routed yet. The fabric clock's leaves at the input
-  FIFO's storage reached 499 ps of slew at tt in tq-19, and its port registers spread 0.661 ns; the
-  cause was not read.
-- tq-14 was placed and routed on the cluster views of cluster-r21's clock-tree database, not on the
-  routed cluster's, as `make signoff` would; its sign-off timing is judged on the same views.
+- The FIFO load path misses by 1.282 ns (tq-21): the input FIFO's read pointer is clocked by the
+  core clock's south branch 1.42 ns after the north branch clocks the RAM units' `load_valid_q`,
+  and the path runs from the south band to the RAM units through weak cells with many loads.
+- The flow's hold repair puts about 3.0 ns of delay cells behind `fab_rst_n` for the flow
+  constraints' zero minimum input delay, which breaks the pin's 12.5 ns bound in shift by 1.277 ns
+  (tq-21; 0.049 ns in tq-19).
+- The `scan_out` ports' buffers are put in by the scan stitch after the placement hook moves the
+  port buffers, so they stay up to 4 mm from their pins (tq-21). In tq-19 the fabric clock's leaves
+  at the input FIFO's storage reached 499 ps of slew at tt; in tq-21 the worst clock pin is 266 ps.
+  The tree builder reports leaves of at most 20 sinks within 50 um, yet tq-20's fabric leaves at
+  the storage spanned 250 um of a row; the cause was not read.
+- tq-21's route left more violations than tq-19's (606 against 202 after ten passes), most in the
+  register bank's box in the south band, over ram_unit0 and at the north edge; the cause was not
+  read.
+- The global placer of this OpenROAD ignores `set_placement_padding -instances` (the placed
+  database did not change). Widening the cluster's hub cells for global placement instead lowered
+  the derated overflow after the tree by 18% but stopped the antenna repair's reroute
+  (cluster-r24), and was taken out.
+- tq-14 to tq-21 were placed and routed on the cluster views of a clock-tree database (cluster-r21,
+  then cluster-r23), not on the routed cluster's, as `make signoff` would; their sign-off timing is
+  judged on the same views.
 - cluster-r21 did not repeat cluster-r20's detailed route on this machine: it ran 30 to 70% behind it
   from the eighth pass on, and the differing input was not found. Routed again from the same global
   route on 8 threads, it repeated its own counts pass for pass (58,803, 43,243, 39,754, ... 5,924
-  after eleven passes, then stopped), so the route is repeatable at a fixed thread count.
+  after eleven passes, then stopped), so the route is repeatable at a fixed thread count. On a third
+  machine cluster-r23 repeated the same counts for the six passes it was given.
 - Antenna repair is off after detailed routing in the cluster, and the ECO repairs hold only. At the
   top it runs at the start of the detailed-route stage on the saved global route (tq-19: 2,105 nets
   to 784). In the flow's global-route stage its incremental reroute churned for over 15 minutes
@@ -175,7 +192,7 @@ Other targets:
 | `make budget-check` | the cluster's port budgets against the flat figures at every instance |
 | `make adc-views-check` | the ADC views against the specification |
 | `make lint`, `make fourstate`, `make own-checks-rtl` | lint, the four-state reset simulation, the control-word latency check |
-| `make rtl-equiv` | k-induction proofs (SymbiYosys) that the input FIFO with the array input equals the RTL of commit 52cb0e5, and the register bank that of commit dca9d63, at every port; `EQUIV_MUTANT=addr_hold`, `word_next`, `clear_kept`, `load_running` or `load_word_1c` shows them failing |
+| `make rtl-equiv` | k-induction proofs (SymbiYosys) that the input FIFO with the array input equals the RTL of commit 52cb0e5, and the register bank that of commit dca9d63, at every port; `EQUIV_MUTANT=addr_hold`, `word_next`, `clear_kept`, `load_running`, `load_word_1c` or `bin_lag` shows them failing |
 | `make pictures`, `make picture-cluster-units`, `make picture-top-band` | draws both levels, and the placements with their units told apart, into `build/pictures` |
 
 ## Tools
