@@ -433,12 +433,15 @@ and every bench run named here passes.
        ECO is therefore off at both levels, so the cluster misses hold by 0.026 ns at ff and no
        slew repair follows the route.
      - serious
-     - Fixed in the ECO script. The pin's met1 bar crosses the edge of one of the router's
+     - In work (fixed in the ECO script for the cluster). The pin's met1 bar crosses the edge of one of the router's
        first-pass windows by 55 nm with every access point on the other side, and a plain one-pass
        route of the routed database stops on it without any edit. The ECO drops the wires of such
-       pins before its route. The ECO is on in the cluster's flow and off at the top.
+       pins before its route. The ECO is on in the cluster's flow and off at the top. On a copy of
+       tq-21 (tq-21e) the ECO's route stopped again with DRT-1231 in its fourth pass, on
+       ``u_regbank/rb_rdata[16]``'s RESET_B, which its search for straddling pins had not listed,
+       and its slew repair stopped with RSZ-0074, so at the top the item is open.
      - cluster-r20e: 74 hold cells, hold +0.023 ns at ff in sign-off, router violations 1,893 to
-       1,849.
+       1,849; tq-21e (record *Load select, FIFO valid, port buffers and hub inflation*).
    * - DR-42
      - ``fab_rst_n`` is timed only by the 12.5 ns maximum delay of the raw reset pins, not by
        recovery and removal against ``fab_clk``, although the AHB-Lite response flops leave reset at

@@ -180,6 +180,9 @@ passed, goals failed for want of the bench's figure):
    * - Clock slew at tt
      - 499 ps at 11 pins
      - 266 ps at 16 pins (``u_seq/cluster_cw[227]``)
+   * - Port-register skew, fab_clk at ss (limit 0.6 ns)
+     - 0.661 ns
+     - 0.346 ns, passes
 
 The load select is off the failing list and the crossing-bus outputs are off the slew list. Most of
 the router's markers lie in three squares of 200 um: the register bank's box in the south band
@@ -217,3 +220,25 @@ takes the inflation out of the flow again. On hubA's clock-tree database the sam
 ``-allow_congestion`` on the incremental routes was still repeating its congestion iterations
 after 45 minutes, in the second round of repair, and was stopped. The inflation lowers the hub's
 derated overflow but leaves the cluster without a route, so item 1 of the closure stays open.
+
+Routing ECO on tq-21 (tq-21e)
+=============================
+
+The flow's routing ECO (``eco_repair.tcl``, before the fill cells) is off at the top. It was tried
+on a copy of tq-21's routed database (variant tq-21e, 7 threads, flow constraints, the ECO's own
+extraction at the slow and fast corners):
+
+* With ``ECO_REPAIR_DESIGN = 1`` the slew repair on the routed database stopped at once::
+
+      [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_seq/_2227_/Y' and net 'u_seq/_0778_' ...
+
+* With setup resizing and hold cells only (``ECO_REPAIR = 1``, ``ECO_REPAIR_SETUP = 1``, four
+  passes), the flow constraints' setup TNS went from -66.4 to -29.9 ns by resizing (the worst,
+  -2.997 ns, is a scan port budget that sign-off does not time in func), 45 endpoints got hold
+  cells, and 180 nets were routed again (28 for pins that straddle a router window). The passes
+  left 3,255, 1,705, 1,569 and 721 violations, and the fourth stopped::
+
+      [ERROR DRT-1231] Pin u_regbank/rb_rdata\[16\]$_DFFE_PN0P_/RESET_B does not have access point
+
+  so the ECO's DRT-1231 (item 8 of the closure) reaches the top too, on a pin that the ECO's
+  straddle search did not list. No sign-off ran on tq-21e, and the top's ECO stays off.

@@ -773,6 +773,17 @@ last whole sign-off run of each level, as ``signoff run --record`` writes them.
      - 606 router; 619 markers, 121 net shorts, 851 antenna nets in sign-off
      - 375,380 in sign-off
      - `hub-inflation`_
+   * - tq-21e
+     - top
+     - 666783f (copy of tq-21 with the routing ECO: setup resizing and hold cells)
+     - routing ECO stopped in its fourth pass (DRT-1231 on u_regbank/rb_rdata[16] RESET_B); with slew repair, RSZ-0074
+     - flow constraints' setup TNS -66.4 to -29.9 by resizing
+     - -
+     - 45 hold cells
+     - -
+     - 3,255, 1,705, 1,569, 721 router in the ECO's passes
+     - -
+     - `hub-inflation`_
 
 .. _cluster-synthesis: 2026-12-21-cluster-synthesis.rst
 .. _cluster-placement: 2026-12-21-cluster-placement.rst

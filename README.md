@@ -128,6 +128,8 @@ cluster-r20e and tq-10b-2 with the constraints of commit f04213a.
 - tq-21's route left more violations than tq-19's (606 against 202 after ten passes), most in the
   register bank's box in the south band, over ram_unit0 and at the north edge; the cause was not
   read.
+- The routing ECO is off at the top: on a copy of tq-21 its slew repair stopped with RSZ-0074, and
+  its route with DRT-1231 on a RESET_B pin that its straddle search does not list (tq-21e).
 - The global placer of this OpenROAD ignores `set_placement_padding -instances` (the placed
   database did not change). Widening the cluster's hub cells for global placement instead lowered
   the derated overflow after the tree by 18% but stopped the antenna repair's reroute
