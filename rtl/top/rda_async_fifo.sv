@@ -68,6 +68,8 @@ module rda_async_fifo #(
   logic [PTR_W-1:0] wr_bin_late;
   logic [PTR_W-1:0] rd_used;
   logic             rd_pop;
+  logic [PTR_W-1:0] wr_bin_late_next;
+  logic             rd_nonempty_q;
 
   // Count free entries on the write side
   rda_sync_bus #(.WIDTH(PTR_W)) u_rd_gray_sync (
@@ -142,18 +144,37 @@ module rda_async_fifo #(
   // Convert the synchronized write pointer as it is registered
   // The read side then compares two binary registers; converting after the register put the
   // Gray decode ahead of the FIFO-load path into the RAM units (tq-20 placement: -1.59 ns at ss).
+  assign wr_bin_late_next = gray_to_bin(wr_gray_synced);
+
   always_ff @(posedge rd_clk or negedge rd_arst_n) begin
     if (!rd_arst_n) begin
       wr_gray_late <= '0;
       wr_bin_late <= '0;
     end else begin
       wr_gray_late <= wr_gray_synced;
-      wr_bin_late <= gray_to_bin(wr_gray_synced);
+      wr_bin_late <= wr_bin_late_next;
+    end
+  end
+
+  // Register the read side's valid from next-cycle pointers
+  // rd_nonempty_q always equals (wr_bin_late != rd_bin). It compares the pointers that both
+  // registers take next, for a clear, a pop and neither, and the pop only selects among them, so
+  // the compare leaves the FIFO-load path into the RAM units (tq-21: -1.282 ns at ss, from rd_bin
+  // through the compare).
+  always_ff @(posedge rd_clk or negedge rd_arst_n) begin
+    if (!rd_arst_n) begin
+      rd_nonempty_q <= 1'b0;
+    end else if (rd_clr) begin
+      rd_nonempty_q <= wr_bin_late_next != '0;
+    end else if (rd_pop) begin
+      rd_nonempty_q <= wr_bin_late_next != rd_bin_next;
+    end else begin
+      rd_nonempty_q <= wr_bin_late_next != rd_bin;
     end
   end
 
   assign rd_used = wr_bin_late - rd_bin;
-  assign rd_valid = !rd_clr && (wr_bin_late != rd_bin);
+  assign rd_valid = !rd_clr && rd_nonempty_q;
   assign rd_count = rd_clr ? '0 : rd_used;
   assign rd_pop = rd_valid && rd_ready;
   assign rd_bin_next = rd_bin + 1'b1;

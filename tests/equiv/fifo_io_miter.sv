@@ -141,6 +141,7 @@ module fifo_io_miter
   always @* begin
     if (started) begin
       assert (u_new_fifo.rd_addr == u_new_fifo.rd_bin[3:0]);
+      assert (u_new_fifo.rd_nonempty_q == (u_new_fifo.wr_bin_late != u_new_fifo.rd_bin));
       assert (u_new_fifo.wr_bin_late == u_ref_fifo.rd_bin + u_ref_fifo.rd_used);
       assert (u_ref_fifo.rd_bin == u_new_fifo.rd_bin && u_ref_fifo.rd_gray == u_new_fifo.rd_gray);
       assert (u_ref_fifo.wr_bin == u_new_fifo.wr_bin && u_ref_fifo.wr_gray == u_new_fifo.wr_gray);

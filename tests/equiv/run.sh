@@ -1,7 +1,7 @@
 #!/bin/bash
 # Equivalence proofs of RTL changed for timing, against the revision last routed
-#   fifo_io  the input FIFO (read word, registered pointer conversion) and the array input, against
-#            commit 52cb0e5 (tq-16)
+#   fifo_io  the input FIFO (read word, registered pointer conversion, registered valid) and the
+#            array input, against commit 52cb0e5 (tq-16)
 #   regbank  the register bank's registered load select, against commit dca9d63 (tq-19)
 # EQUIV_PROOF picks one proof (default both); EQUIV_MUTANT applies a named mutant to that proof's
 # work-tree module, and the proof must then fail.
@@ -14,19 +14,21 @@ proofs=${EQUIV_PROOF:-fifo_io regbank}
 
 # Each mutant, as a substitution on one staged module
 # addr_hold leaves rd_addr in place on a pop, word_next reads the entry after the head into rd_word,
-# clear_kept keeps rd_addr through rd_clr, bin_lag converts the write pointer a cycle late;
+# clear_kept keeps rd_addr through rd_clr, bin_lag converts the write pointer a cycle late,
+# valid_hold registers the valid flag as if no word were popped;
 # load_running takes a bus load word while the sequencer runs, load_word_1c decodes the load
 # request at the load-control word.
 declare -A mutants=(
   [addr_hold]='s/rd_addr <= rd_addr \+ 1.b1;/rd_addr <= rd_addr;/'
   [word_next]='s/assign rd_word = storage\[rd_addr\];/assign rd_word = storage[rd_bin_next[ADDR_W-1:0]];/'
   [clear_kept]="s/(if \\(rd_clr\\) begin\\s+rd_addr <= )'0;/\$1rd_addr;/"
-  [bin_lag]='s/wr_bin_late <= gray_to_bin\(wr_gray_synced\);/wr_bin_late <= gray_to_bin(wr_gray_late);/'
+  [bin_lag]='s/assign wr_bin_late_next = gray_to_bin\(wr_gray_synced\);/assign wr_bin_late_next = gray_to_bin(wr_gray_late);/'
+  [valid_hold]='s/rd_nonempty_q <= wr_bin_late_next != rd_bin_next;/rd_nonempty_q <= wr_bin_late_next != rd_bin;/'
   [load_running]='s/(assign bus_load = bank_state == BANK_DECODE && req_load_word) && stopped;/$1;/'
   [load_word_1c]="s/rb_addr\\[7:2\\] == 6'h1D;/rb_addr[7:2] == 6'h1C;/"
 )
 declare -A mutant_file=(
-  [addr_hold]=rda_async_fifo [word_next]=rda_async_fifo [clear_kept]=rda_async_fifo [bin_lag]=rda_async_fifo
+  [addr_hold]=rda_async_fifo [word_next]=rda_async_fifo [clear_kept]=rda_async_fifo [bin_lag]=rda_async_fifo [valid_hold]=rda_async_fifo
   [load_running]=rda_regbank [load_word_1c]=rda_regbank
 )
 declare -A proof_revision=([fifo_io]=52cb0e5 [regbank]=dca9d63)
