@@ -111,7 +111,7 @@ adc-views-check:
 	ADC_VIEWS=$(ADC_VIEWS) openroad -no_init -no_splash -threads 1 -exit scripts/adc_views_check.tcl | tee $(ADC_CHECK_LOG)
 	grep -q '^adc_views_check: PASS$$' $(ADC_CHECK_LOG) || { echo "adc_views_check: FAIL, no verdict"; exit 1; }
 
-# Equivalence of the input FIFO's read word with the revision before it
+# Equivalence of the modules changed for timing with their last routed revisions
 .PHONY: rtl-equiv
 
 rtl-equiv:

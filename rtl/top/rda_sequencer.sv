@@ -78,6 +78,8 @@ module rda_sequencer
   logic             reserve;
   logic [5:0]       in_grown;
   logic [5:0]       out_grown;
+  logic [5:0]       in_slack;
+  logic [5:0]       out_slack;
   (* keep *) logic [5:0] in_grown_next;
   (* keep *) logic [5:0] out_grown_next;
   (* keep *) logic [5:0] in_kept_next;
@@ -86,6 +88,11 @@ module rda_sequencer
   logic [7:0]       next_pc;
   logic [2:0][15:0] next_iteration;
   logic [2:0]       next_final_pass;
+  logic             start_accepted;
+  logic             counter_write;
+  logic [7:0]       pc_load;
+  logic [2:0][15:0] iteration_load;
+  logic [2:0]       final_pass_load;
   logic [2:0]       single_pass;
   logic [2:0]       final_after_count;
   logic [2:0]       jump_event;
@@ -123,12 +130,17 @@ module rda_sequencer
   logic [31:0]      low_p1_rdata;
   logic [31:0]      high_p1_rdata;
 
+  // Compare the word counts with the room left
+  // A reservation is taken only when it fits in the FIFO count, so in_reserved and out_reserved
+  // never exceed 31 and the differences cannot wrap. The differences come from local registers,
+  // and only the compares wait for the word counts from the register bank.
+  assign in_slack = {1'b0, in_count_q} - in_reserved;
+  assign out_slack = {1'b0, out_free_q} - out_reserved;
+  assign room = !in_slack[5] && in_slack[4:0] >= in_words && !out_slack[5] && out_slack[4:0] >= out_words;
+
   // Issue a word unless the loop head lacks stream room
   assign active = state_q == SEQ_RUNNING || state_q == SEQ_WAITING;
   assign at_head = pc_q == loop_start[0];
-  assign in_grown = in_reserved + {1'b0, in_words};
-  assign out_grown = out_reserved + {1'b0, out_words};
-  assign room = ({1'b0, in_count_q} >= in_grown) && ({1'b0, out_free_q} >= out_grown);
   assign must_wait = !src_adc && wait_en && at_head && !room;
   assign issue = active && !stop && !must_wait;
   assign config_bad = in_words > 5'd16 || out_words > 5'd16;
@@ -165,13 +177,29 @@ module rda_sequencer
     last_word = !jumped && pc_q == prog_end;
   end
 
-  // Run the program counter and the states
+  // Load or advance the counters
+  // The reset is masked into the loaded values rather than written as a reset, so that synthesis
+  // maps the counters to enable flops and the room decision (issue) reaches only their enable
+  // pins. Merged into the next-state logic, it passed five more gates and missed by 1.06 ns at
+  // sign-off (tq-21).
+  assign start_accepted = start && state_q == SEQ_STOPPED && !config_bad;
+  assign counter_write = core_srst || start_accepted || issue;
+  assign pc_load = (start_accepted ? prog_start : next_pc) & {8{!core_srst}};
+  assign iteration_load = next_iteration & {48{!core_srst && !start_accepted}};
+  assign final_pass_load = (start_accepted ? single_pass : next_final_pass) & {3{!core_srst}};
+
+  always_ff @(posedge core_clk) begin
+    if (counter_write) begin
+      pc_q <= pc_load;
+      iteration <= iteration_load;
+      final_pass <= final_pass_load;
+    end
+  end
+
+  // Run the states
   always_ff @(posedge core_clk) begin
     if (core_srst) begin
       state_q <= SEQ_STOPPED;
-      pc_q <= '0;
-      iteration <= '0;
-      final_pass <= '0;
       drain_left <= '0;
       start_refused_q <= 1'b0;
       config_refused_q <= 1'b0;
@@ -180,10 +208,7 @@ module rda_sequencer
       config_refused_q <= start && state_q == SEQ_STOPPED && config_bad;
       case (state_q)
         SEQ_STOPPED: begin
-          if (start && !config_bad) begin
-            pc_q <= prog_start;
-            iteration <= '0;
-            final_pass <= single_pass;
+          if (start_accepted) begin
             state_q <= src_adc ? SEQ_ARMED : SEQ_RUNNING;
           end
         end
@@ -201,16 +226,11 @@ module rda_sequencer
             drain_left <= 4'(DRAIN_CYCLES - 1);
           end else if (must_wait) begin
             state_q <= SEQ_WAITING;
+          end else if (last_word) begin
+            state_q <= SEQ_DRAINING;
+            drain_left <= 4'(DRAIN_CYCLES - 1);
           end else begin
-            pc_q <= next_pc;
-            iteration <= next_iteration;
-            final_pass <= next_final_pass;
-            if (last_word) begin
-              state_q <= SEQ_DRAINING;
-              drain_left <= 4'(DRAIN_CYCLES - 1);
-            end else begin
-              state_q <= SEQ_RUNNING;
-            end
+            state_q <= SEQ_RUNNING;
           end
         end
         SEQ_DRAINING: begin
@@ -242,6 +262,8 @@ module rda_sequencer
   // word at a waiting loop head.
   assign head_open = active && !stop && at_head && !src_adc && wait_en;
   assign reserve = head_open && room;
+  assign in_grown = in_reserved + {1'b0, in_words};
+  assign out_grown = out_reserved + {1'b0, out_words};
   assign in_grown_next = (pop_done && in_grown != 6'd0) ? in_grown - 6'd1 : in_grown;
   assign in_kept_next = (pop_done && in_reserved != 6'd0) ? in_reserved - 6'd1 : in_reserved;
   assign out_grown_next = (push_done && out_grown != 6'd0) ? out_grown - 6'd1 : out_grown;
@@ -341,7 +363,7 @@ module rda_sequencer
     end else begin
       valid_s1 <= issue;
       event_s1 <= issue ? jump_event : 3'd0;
-      clear_s1 <= start && state_q == SEQ_STOPPED && !config_bad;
+      clear_s1 <= start_accepted;
     end
   end
 

@@ -2,11 +2,13 @@
 # Write the reference copies of the modules whose RTL changed for timing, for the equivalence proofs
 # Each copy is the RTL of the commit that was last routed with the old module, renamed *_ref, and
 # is committed so that the proofs need no history of the repository: the input FIFO and the array
-# input from commit 52cb0e5 (routed in tq-16), the register bank from commit dca9d63 (tq-19).
+# input from commit 52cb0e5 (routed in tq-16), the register bank from commit dca9d63 (tq-19), the
+# sequencer from commit 882ca15 (as routed in tq-21).
 
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
-for entry in 52cb0e5:rtl/top/rda_async_fifo.sv 52cb0e5:rtl/top/rda_io_unit.sv dca9d63:rtl/top/rda_regbank.sv; do
+for entry in 52cb0e5:rtl/top/rda_async_fifo.sv 52cb0e5:rtl/top/rda_io_unit.sv dca9d63:rtl/top/rda_regbank.sv \
+    882ca15:rtl/top/rda_sequencer.sv; do
   revision=${entry%%:*}
   file=${entry#*:}
   module=$(basename "$file" .sv)

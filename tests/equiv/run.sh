@@ -3,21 +3,24 @@
 #   fifo_io  the input FIFO (read word, registered pointer conversion, registered valid) and the
 #            array input, against commit 52cb0e5 (tq-16)
 #   regbank  the register bank's registered load select, against commit dca9d63 (tq-19)
-# EQUIV_PROOF picks one proof (default both); EQUIV_MUTANT applies a named mutant to that proof's
+#   seq      the sequencer's counter enables and room compare, against commit 882ca15 (tq-21)
+# EQUIV_PROOF picks one proof (default all); EQUIV_MUTANT applies a named mutant to that proof's
 # work-tree module, and the proof must then fail.
 
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 base=${EQUIV_DIR:-$root/build/equiv}
 mutant=${EQUIV_MUTANT:-}
-proofs=${EQUIV_PROOF:-fifo_io regbank}
+proofs=${EQUIV_PROOF:-fifo_io regbank seq}
 
 # Each mutant, as a substitution on one staged module
 # addr_hold leaves rd_addr in place on a pop, word_next reads the entry after the head into rd_word,
 # clear_kept keeps rd_addr through rd_clr, bin_lag converts the write pointer a cycle late,
 # valid_hold registers the valid flag as if no word were popped;
 # load_running takes a bus load word while the sequencer runs, load_word_1c decodes the load
-# request at the load-control word.
+# request at the load-control word;
+# slack_sign ignores the sign of the input FIFO's room, reset_kept keeps the counters through a
+# synchronous reset, start_count keeps the loop counts through a start.
 declare -A mutants=(
   [addr_hold]='s/rd_addr <= rd_addr \+ 1.b1;/rd_addr <= rd_addr;/'
   [word_next]='s/assign rd_word = storage\[rd_addr\];/assign rd_word = storage[rd_bin_next[ADDR_W-1:0]];/'
@@ -26,16 +29,21 @@ declare -A mutants=(
   [valid_hold]='s/rd_nonempty_q <= wr_bin_late_next != rd_bin_next;/rd_nonempty_q <= wr_bin_late_next != rd_bin;/'
   [load_running]='s/(assign bus_load = bank_state == BANK_DECODE && req_load_word) && stopped;/$1;/'
   [load_word_1c]="s/rb_addr\\[7:2\\] == 6'h1D;/rb_addr[7:2] == 6'h1C;/"
+  [slack_sign]='s/assign room = !in_slack\[5\] && /assign room = /'
+  [reset_kept]='s/assign counter_write = core_srst \|\| /assign counter_write = /'
+  [start_count]='s/next_iteration & \{48\{!core_srst && !start_accepted\}\}/next_iteration \& {48{!core_srst}}/'
 )
 declare -A mutant_file=(
   [addr_hold]=rda_async_fifo [word_next]=rda_async_fifo [clear_kept]=rda_async_fifo [bin_lag]=rda_async_fifo [valid_hold]=rda_async_fifo
   [load_running]=rda_regbank [load_word_1c]=rda_regbank
+  [slack_sign]=rda_sequencer [reset_kept]=rda_sequencer [start_count]=rda_sequencer
 )
-declare -A proof_revision=([fifo_io]=52cb0e5 [regbank]=dca9d63)
-declare -A proof_refs=([fifo_io]="rda_async_fifo rda_io_unit" [regbank]="rda_regbank")
+declare -A proof_revision=([fifo_io]=52cb0e5 [regbank]=dca9d63 [seq]=882ca15)
+declare -A proof_refs=([fifo_io]="rda_async_fifo rda_io_unit" [regbank]="rda_regbank" [seq]="rda_sequencer")
 declare -A proof_sources=(
   [fifo_io]="rtl/rda_pkg.sv rtl/lib/rda_sync.sv rtl/lib/rda_sync_bus.sv rtl/top/rda_tree_adder.sv rtl/top/rda_async_fifo.sv rtl/top/rda_io_unit.sv tests/equiv/fifo_io.sby tests/equiv/fifo_io_miter.sv"
   [regbank]="rtl/rda_pkg.sv rtl/lib/rda_clock_gate.sv rtl/top/rda_regbank.sv tests/equiv/clock_gate_model.sv tests/equiv/regbank.sby tests/equiv/regbank_miter.sv"
+  [seq]="rtl/rda_pkg.sv rtl/lib/rda_sram_256x32.sv rtl/top/rda_sequencer.sv tests/equiv/sram_256x32_model.sv tests/equiv/seq.sby tests/equiv/seq_miter.sv"
 )
 
 if ! command -v sby > /dev/null; then
