@@ -33,8 +33,20 @@ source [file join $constraints rda.budgets.sdc]
 set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
 set_input_delay -clock fab_clk 0.0 [get_ports fab_rst_n]
 
+# Reset synchronizer bypasses
+# scan_mode selects the reset synchronizers' bypasses and holds the ADC controls. Both sign-off modes
+# time those bypasses without a hold check: shift bounds them by one core period and has no hold
+# check from the raw resets, and func turns them off. Left free here, they made the flow's hold
+# repair put about 3.0 ns of delay cells on fab_rst_n's common stem, ahead of the bypass, for the
+# removal checks of every fabric flop behind it, and the shift bound then missed by 1.277 ns at ss
+# (tq-21). Held at 0, only the flops that fab_rst_n clears in func get delay, on their own branch.
+set_case_analysis 0 [get_ports scan_mode]
+# As in the functional constraints, the fabric reset synchronizer takes the raw reset without a
+# fixed phase, so its stages get no delay cells either.
+set_false_path -from [get_ports fab_rst_n] -to [get_pins {u_reset_ctrl/u_fab_reset_sync/stage*/RESET_B}]
+
 # Scan enables
-# scan_en and scan_mode stay free here, so that the flow also repairs hold on the shift
+# scan_en stays free here, so that the flow also repairs hold on the shift
 # paths. The tester changes them between cycles of the 50 ns shift clock, so they are
 # bounded to one core period from the core clock edge, in either clock domain.
 set_input_delay -clock core_clk 0.0 [get_ports {scan_en scan_mode}]

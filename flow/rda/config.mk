@@ -116,11 +116,12 @@ export GRT_LAYER_ADJUSTMENTS = met1 0.25 met2 0.25 met3 0.1 met4 0.1 met5 0.1
 # 30, so the router stops there and leaves what remains to the detailed router.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/top_grt_setup.tcl
-# Slew and capacitance are repaired again after the hold buffers, with 20% to spare so that the
-# longer detailed-routed wires stay within the limits.
+# Slew and capacitance are repaired again after the hold buffers, with margin so that the longer
+# detailed-routed wires and the antenna diodes stay within the limits. With 20% to spare, 437 pins
+# passed the slew limit at sign-off, 297 of them antenna diodes on long nets (tq-21).
 export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/top_grt_repair.tcl
-export SLEW_MARGIN = 20
-export CAP_MARGIN = 20
+export SLEW_MARGIN = 50
+export CAP_MARGIN = 30
 
 # Detailed routing
 # The router stops after ten passes, so that the top reaches GDS with its remaining violations

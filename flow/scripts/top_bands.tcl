@@ -456,7 +456,9 @@ move_group register_bank [list [expr { [$low_word xMax] + [um 2] }] [$core yMin]
 # the write pointer's synchronizer and the valid and count logic take the bank's FIFO-load pop and
 # the sequencer's reservation in the same core cycle, so with the whole FIFO in the north both
 # crossed the die twice in that cycle (tq-14: -1.692 ns from rd_bin into rd_gray at ss). The read
-# side is every core-clock register of the FIFO and each gate whose inputs come only from those
+# side is every core-clock register of the FIFO (the registered valid flag too, without which its
+# compare, the pop and the pointer logic stayed north and global routing overflowed by 1,728 over
+# the cluster row in tq-22's first placement) and each gate whose inputs come only from those
 # registers or from outside the FIFO; the storage's read multiplexer, which also reads the
 # fabric-clock storage, stays free. Only the Gray pointers and the read data then cross the die.
 # The cell that drives a net, seen through the buffers that placement and repair put in
@@ -491,7 +493,7 @@ proc fifo_read_side { prefix } {
   set candidates {}
   foreach inst [cells_matching "$prefix/*"] {
     set name [$inst getName]
-    if { [regexp "^$prefix/(u_wr_gray_sync/|(rd_bin|rd_gray|wr_gray_late|wr_bin_late)\\\\?\\\[)" $name] } {
+    if { [regexp "^$prefix/(u_wr_gray_sync/|rd_nonempty_q|(rd_bin|rd_gray|wr_gray_late|wr_bin_late)\\\\?\\\[)" $name] } {
       set read_side($name) 1
       lappend members $inst
     } elseif { ![[$inst getMaster] isSequential] } {
