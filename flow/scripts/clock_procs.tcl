@@ -115,3 +115,87 @@ proc even_out_gates { target delay_cell skip_pattern tolerance } {
       [expr { -$gap }] [expr { [mean_arrival $gated_registers] - $target }]]
   }
 }
+
+# Mean clock arrival of the cluster registers, in ns
+# The cluster registers see the pin arrival plus the cluster's own insertion from its Liberty view.
+# The view's clock tree path spans the cluster's earliest to latest register, so its centre stands
+# for their mean, as in the project's clock report. Aimed at the maximum, the top registers came
+# out 1.07 ns after the cluster registers at ss (tc-3).
+proc cluster_register_arrival { } {
+  set insertion ""
+  foreach library $::env(SLOW_LIB_FILES) {
+    if { [string match *rda_cluster* [file tail $library]] } {
+      set channel [open $library]
+      set text [read $channel]
+      close $channel
+      set paths {}
+      foreach kind { min max } {
+        set pattern "timing_type\\s*:\\s*${kind}_clock_tree_path\\s*;\[^\}\]*?cell_rise\[^\}\]*?values\\s*\\(\\s*\"(\[-0-9.eE\]+)\""
+        if { [regexp $pattern $text -> value] } {
+          lappend paths $value
+        }
+      }
+      if { [llength $paths] == 2 } {
+        set insertion [expr { ([lindex $paths 0] + [lindex $paths 1]) / 2.0 }]
+      }
+    }
+  }
+  if { $insertion eq "" } {
+    utl::error FLW 971 "No minimum and maximum clock tree path found for the cluster's core_clk pin."
+  }
+
+  # Take the registers' mean arrival where the views record it
+  foreach library $::env(SLOW_LIB_FILES) {
+    set record "[file rootname $library].insertion"
+    if { [string match *rda_cluster* [file tail $library]] && [file exists $record] } {
+      set channel [open $record]
+      set insertion [lindex [read $channel] 0]
+      close $channel
+      puts "Cluster insertion from $record"
+    }
+  }
+  set cluster_pins {}
+  foreach index { 0 1 2 3 } {
+    lappend cluster_pins u_cluster$index/core_clk
+  }
+  set pin_arrivals {}
+  foreach pin $cluster_pins {
+    lappend pin_arrivals [format %.3f [clock_arrival $pin]]
+  }
+  set target [expr { [mean_arrival $cluster_pins] + $insertion }]
+  puts "Cluster clock pins at $pin_arrivals ns, cluster registers at [format %.3f $target] ns (insertion $insertion)"
+  return $target
+}
+
+# Take out a buffer that insert_buffer put in, joining its loads to its input net again
+proc undo_buffer { inst } {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm X] getNet]
+  odb::dbInst_destroy $inst
+  foreach iterm [$in_net getITerms] {
+    $iterm disconnect
+    $iterm connect $out_net
+  }
+  odb::dbNet_destroy $in_net
+}
+
+# Put a buffer in front of a clock buffer's input, one row above it
+# insert_buffer stops on a division by zero in the detailed placer before the stage has legalized
+# anything, so the cell is made in the database and legalized afterwards.
+proc delay_root { root cell name } {
+  set block [ord::get_db_block]
+  set inst [$block findInst $root]
+  set input [$inst findITerm A]
+  set in_net [$input getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set out_net [odb::dbNet_create $block ${name}_out]
+  $out_net setSigType CLOCK
+  [$buffer findITerm A] connect $in_net
+  $input disconnect
+  $input connect $out_net
+  [$buffer findITerm X] connect $out_net
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x [expr { $y + [[$inst getMaster] getHeight] }]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}

@@ -67,70 +67,13 @@ global_connect
 estimate_parasitics -placement
 
 # Find the arrival that the top registers must match
-# The cluster registers see the pin arrival plus the cluster's own insertion from its Liberty view.
-# The view's clock tree path spans the cluster's earliest to latest register, so its centre stands
-# for their mean, as in the project's clock report. Aimed at the maximum, the top registers came
-# out 1.07 ns after the cluster registers at ss (tc-3).
-set insertion ""
-foreach library $::env(SLOW_LIB_FILES) {
-  if { [string match *rda_cluster* [file tail $library]] } {
-    set channel [open $library]
-    set text [read $channel]
-    close $channel
-    set paths {}
-    foreach kind { min max } {
-      set pattern "timing_type\\s*:\\s*${kind}_clock_tree_path\\s*;\[^\}\]*?cell_rise\[^\}\]*?values\\s*\\(\\s*\"(\[-0-9.eE\]+)\""
-      if { [regexp $pattern $text -> value] } {
-        lappend paths $value
-      }
-    }
-    if { [llength $paths] == 2 } {
-      set insertion [expr { ([lindex $paths 0] + [lindex $paths 1]) / 2.0 }]
-    }
-  }
-}
-if { $insertion eq "" } {
-  utl::error FLW 971 "No minimum and maximum clock tree path found for the cluster's core_clk pin."
-}
-
-# Take the registers' mean arrival where the views record it
-foreach library $::env(SLOW_LIB_FILES) {
-  set record "[file rootname $library].insertion"
-  if { [string match *rda_cluster* [file tail $library]] && [file exists $record] } {
-    set channel [open $record]
-    set insertion [lindex [read $channel] 0]
-    close $channel
-    puts "Cluster insertion from $record"
-  }
-}
-set cluster_pins {}
-foreach index { 0 1 2 3 } {
-  lappend cluster_pins u_cluster$index/core_clk
-}
-set pin_arrivals {}
-foreach pin $cluster_pins {
-  lappend pin_arrivals [format %.3f [clock_arrival $pin]]
-}
-set target [expr { [mean_arrival $cluster_pins] + $insertion }]
-puts "Cluster clock pins at $pin_arrivals ns, cluster registers at [format %.3f $target] ns (insertion $insertion)"
+set target [cluster_register_arrival]
 
 # Delay the early side until the top registers meet the cluster registers
 # Each branch gets delay cells in front of its root buffer, coarse ones first and then single
 # buffers, until it lies within half a buffer of the target. A cell that leaves the branch more
 # than 0.12 ns late is taken out again. After the root, where it drove the whole branch, one
 # coarse cell delayed the south branch by about 1.9 ns and left it 1.3 ns late (tc-3).
-proc undo_buffer { inst } {
-  set in_net [[$inst findITerm A] getNet]
-  set out_net [[$inst findITerm X] getNet]
-  odb::dbInst_destroy $inst
-  foreach iterm [$in_net getITerms] {
-    $iterm disconnect
-    $iterm connect $out_net
-  }
-  odb::dbNet_destroy $in_net
-  estimate_parasitics -placement
-}
-
 proc delay_branch { root cell registers target least_gap limit } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -143,6 +86,7 @@ proc delay_branch { root cell registers target least_gap limit } {
     estimate_parasitics -placement
     if { [mean_arrival $registers] - $target > 0.12 } {
       undo_buffer [sta::sta_to_db_inst $inserted]
+      estimate_parasitics -placement
       break
     }
     incr added

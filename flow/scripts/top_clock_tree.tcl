@@ -129,5 +129,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets [join $tree_nets " "]]
+# Leaves take at most 20 sinks within 50 um, as in the cluster. The control-word registers stand
+# in rows under the cluster pins, and one leaf took 9 of them over 881 um, so 16 clock pins passed
+# 150 ps of slew at tt (tq-21, up to 266 ps).
+set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
+  -repair_clock_nets -clk_nets [join $tree_nets " "]]
 puts "Core clock trunk placed, taps on [join $tap_nets {, }], tree below [llength $tree_nets] nets"
