@@ -40,8 +40,8 @@ cluster-place: cluster-synth
 cluster-cts: cluster-place
 	$(CLUSTER_FLOW) cts
 
-# Detailed routing takes eight threads, the other stages four
-ROUTE_CORES = 8
+# Detailed routing takes eleven threads, the other stages four
+ROUTE_CORES = 11
 
 cluster-route: cluster-cts
 	$(CLUSTER_FLOW) grt
