@@ -518,15 +518,43 @@ and every bench run named here passes.
        34 loads in ``u_ramunit3`` into ``load_valid_q``. Its launch comes from the south branch of
        the core clock 1.42 ns after the north branch's capture at the RAM unit.
      - serious
-     - Open. Commit 666783f took the Gray decode out of the compare (proved equal, fifo_io). What
-       remains is the skew between the south and north branches at these registers and the wire
-       from the south band to the RAM units.
-     - tq-21-pre (slack).
+     - In work. Commit 666783f took the Gray decode out of the compare and commit 882ca15 the compare
+       itself (the registered ``rd_nonempty_q``, proved equal by fifo_io, mutant ``valid_hold``).
+       The skew came from the south branch's trunk net, which the global route took round through
+       the next channel; commit 13942fd balances the clock groups with global-route wires (DR-49).
+       In tq-22 the path misses by 1.227 ns from the core clear synchronizer, which reaches the
+       valid flag and from it the register bank through 3.7 ns of wire buffers.
+     - tq-21-pre and tq-22-pre (slack).
    * - DR-47
      - In shift, ``fab_rst_n`` misses its 12.5 ns bound by 1.277 ns (tq-21, 43 endpoints), because
        the flow's hold repair put about 3.0 ns of buffers and delay cells behind the pin, for the
        flow constraints' zero minimum input delay, and the path then runs through the core clear
        synchronizer's bypass into the FIFO's read pointer.
      - moderate
-     - Open. tq-19 missed the same bound by 0.049 ns.
-     - tq-21-pre (slack).
+     - In work. Commit 2cfc1f3 holds ``scan_mode`` at 0 in the flow constraints, so the stem has no
+       delay cells in tq-22. The bound now misses by 2.963 ns through the clear's bypass, the FIFO's
+       valid flag and the register bank's pop into ``rd_nonempty_q``, and the two response flops
+       that ``fab_rst_n`` clears directly miss removal by 0.411 ns at ss, since the flow's hold
+       repair gave their reset pins no delay. tq-19 missed the bound by 0.049 ns.
+     - tq-21-pre and tq-22-pre (slack).
+   * - DR-48
+     - The sequencer merges the stream-room decision into five gates of next-state logic in front
+       of its program counter, loop counters and reservation counters, so paths from the register
+       bank's word counts miss setup by 1.056 ns at ss in func (tq-21, 52 endpoints).
+     - moderate
+     - In work. Commit 1410c51 loads the counters through one enable with reset and start masked
+       into the values, and compares the word counts with local differences; the ``seq`` proof
+       shows the sequencer equal at every port to commit 882ca15 and fails on three mutants. In
+       tq-22 nine reservation-counter endpoints still miss, by up to 0.978 ns.
+     - tq-21-pre and tq-22-pre (slack).
+   * - DR-49
+     - The top's core clock tree is balanced with placement wires, and the south branch's trunk,
+       one net across the cluster row, was routed round through the next channel (626 fF, 884
+       ohm), so the south registers were clocked about 0.7 ns after the north and cluster registers
+       at sign-off (tq-21).
+     - moderate
+     - Fixed in the flow. Commit 13942fd reads the three groups' mean arrival with global-route
+       wires before the flow's global route and delays the early ones. In tq-22's first placement
+       it put two cells on the north and cluster roots (5.615, 6.360 and 5.533 ns to 6.314, 6.360
+       and 6.242 ns); in tq-22 the groups came within 0.1 ns without cells.
+     - tq-21-pre (clock arrivals read from its database), tq-22 (global-route stage log).

@@ -784,6 +784,28 @@ last whole sign-off run of each level, as ``signoff run --record`` writes them.
      - 3,255, 1,705, 1,569, 721 router in the ECO's passes
      - -
      - `hub-inflation`_
+   * - tq-22
+     - top
+     - 1410c51 (flow of 13942fd)
+     - routed, no GDS; sign-off runs tq-22-pre and tq-22-rest on cluster-r25's clock-tree views
+     - -1.227 func, -2.963 shift in sign-off
+     - -14.89 func in sign-off
+     - met (+0.028 at ff); removal -0.411 at ss
+     - 709 (20 iterations)
+     - 1,311 router; 1,294 markers, 303 net shorts, 845 antenna nets in sign-off
+     - -
+     - `clock-groups`_
+   * - cluster-r25
+     - cluster
+     - 3a0459d (flow of f14c708, route on 11 threads)
+     - detailed route, twelve passes read when recorded
+     - -
+     - -
+     - -
+     - 0
+     - 58,803 ... 5,924, 4,486 router after twelve passes
+     - -
+     - `clock-groups`_
 
 .. _cluster-synthesis: 2026-12-21-cluster-synthesis.rst
 .. _cluster-placement: 2026-12-21-cluster-placement.rst
@@ -807,3 +829,4 @@ last whole sign-off run of each level, as ``signoff run --record`` writes them.
 .. _pins-fifo-entry: 2026-12-24-pins-fifo-entry-stage.rst
 .. _port-buffers: 2026-12-24-port-buffers-antennas.rst
 .. _hub-inflation: 2026-12-24-load-select-hub-inflation.rst
+.. _clock-groups: 2026-12-24-fifo-valid-clock-groups.rst

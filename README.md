@@ -53,7 +53,15 @@ every port's buffer beside its pin) ended its route at 606 violations (619 route
 shorts, 851 antenna nets), took the load select and the crossing-bus outputs off the failing lists,
 and missed setup by 1.282 ns in func (the FIFO load into the RAM units) and 1.277 ns in shift
 (`fab_rst_n`'s bound, behind the flow's hold cells), with hold met (runs tq-21-pre and tq-21-rest;
-record *Load select, FIFO valid, port buffers and hub inflation (tq-21)*). No top GDS has been written on the rebuilt machines, because the merge needs the cluster's
+record *Load select, FIFO valid, port buffers and hub inflation (tq-21)*). The newest top, tq-22
+(design files of commit 7d6ba91: the FIFO's registered valid and the sequencer's counter enables,
+both proved equal at their ports, `scan_mode` held in the flow constraints, the clock groups
+balanced again at global route and a slew margin of 50%), took the slew misses from 437 to 42 and
+the capacitance misses to none, and missed setup by 1.227 ns in func (the core clear into the FIFO
+load) and 2.963 ns in shift (`fab_rst_n`'s bound through the same clear), removal by 0.411 ns on
+two AHB-Lite response flops, and ended its route at 1,311 violations after a global route with
+709 overflow (runs tq-22-pre and tq-22-rest; record *FIFO valid, sequencer enables and clock groups
+(tq-22)*). No top GDS has been written on the rebuilt machines, because the merge needs the cluster's
 GDS, and no rebuilt cluster has finished a detailed route; power, ir, drc and lvs could not run on
 the rebuilt top for the same reason.
 
@@ -81,7 +89,7 @@ cluster-r20e and tq-10b-2 with the constraints of commit f04213a.
 | Modes and corners | func and shift at ss, tt and ff, 5% OCV | every run times all six | cluster-r20e, tq-10b-2 | met |
 | Port delays | AHB-Lite and streams 10 ns, crossing bus 8 ns, scan 10 ns (50 ns shift), `buf_4` drive, 20 fF | constrained so (sign-off sdc) | top-sdc2 | met |
 | Setup and hold, cluster | 0 at every corner | setup -1.390 ns (register file into a MAC accumulator, 328 endpoints), trk_out budget -0.462 ns; hold +0.023 ns at ff | cluster-r20e | open |
-| Setup and hold, top | 0 at every corner | tq-21: setup -1.282 ns in func (u_in_fifo rd_bin through the FIFO load into u_ramunit3/load_valid_q, 63 endpoints) and -1.277 ns in shift (fab_rst_n bound, 43 endpoints), hold met (+0.054 ns at ff); tq-19: setup -1.403 ns in func (u_regbank req_addr through the load select into the RAM units' load_data_q, 129 endpoints) and -0.049 ns in shift (fab_rst_n into u_seq/out_free_q), hold, recovery and removal met; tq-16: setup -1.636 ns in func (u_in_fifo read word into u_io/in_q, 96 endpoints) and -1.879 ns in shift (fab_rst_n bound on the same wires), hold, recovery and removal met in both modes; tq-15 -1.401 and -1.272 ns; tq-14 -1.692 ns (FIFO read handshake) and -2.794 ns, hold -0.188 ns in shift; tq-10b-2: setup -0.785 ns (u_ramunit0 address generator) | tq-21-pre, tq-19-pre, tq-16-pre, tq-15-pre, tq-14-pre; tq-10b-2, top-sdc2 | open |
+| Setup and hold, top | 0 at every corner | tq-22: setup -1.227 ns in func (core clear through the FIFO valid into u_ramunit3/load_valid_q, 46 endpoints) and -2.963 ns in shift (fab_rst_n bound, 105 endpoints), removal -0.411 ns at ss (two AHB-Lite response flops), hold met (+0.028 ns at ff); tq-21: setup -1.282 ns in func (u_in_fifo rd_bin through the FIFO load into u_ramunit3/load_valid_q, 63 endpoints) and -1.277 ns in shift (fab_rst_n bound, 43 endpoints), hold met (+0.054 ns at ff); tq-19: setup -1.403 ns in func (u_regbank req_addr through the load select into the RAM units' load_data_q, 129 endpoints) and -0.049 ns in shift (fab_rst_n into u_seq/out_free_q), hold, recovery and removal met; tq-16: setup -1.636 ns in func (u_in_fifo read word into u_io/in_q, 96 endpoints) and -1.879 ns in shift (fab_rst_n bound on the same wires), hold, recovery and removal met in both modes; tq-15 -1.401 and -1.272 ns; tq-14 -1.692 ns (FIFO read handshake) and -2.794 ns, hold -0.188 ns in shift; tq-10b-2: setup -0.785 ns (u_ramunit0 address generator) | tq-22-pre, tq-21-pre, tq-19-pre, tq-16-pre, tq-15-pre, tq-14-pre; tq-10b-2, top-sdc2 | open |
 | Flat timing | both clocks close flat | core_clk -1.390 ns over 993 endpoints (inside u_cluster1), u_cluster0 memory read -0.163 ns and forwarding -0.634 ns; fab_clk +2.964 ns; hold met in func and shift | flat, cluster-r20e with tq-10b-2 | open |
 | Bus hop | one core cycle across each channel | -0.135, -0.259 and -0.131 ns: launch 3.85 ns (4.2 planned), channel 0.03 ns (0.3), capture about 8.4 ns (6.8 planned); hold +0.704 ns or more at ff | flat | open |
 | Control word | four cycles to the farthest cluster; stage limits of the specification (read 1.1 mm, distribution 3.3 mm, entry 0.6 mm) | four cycles at every cluster; read 499.0 um, distribution 2,187.5 um, entry 19.3 um (tq-10b: entry 759.8 um); entry setup +1.546 ns flat on tq-10b | own checks on tq-16 (routed) and tq-10b | met on tq-16 |
@@ -93,10 +101,10 @@ cluster-r20e and tq-10b-2 with the constraints of commit f04213a.
 | IR drop | 2.5% per rail (cluster 1.0%, top 1.5%) | cluster VDD 0.010%, VSS 0.009%; top VDD 0.586%, VSS 0.586%, VDDA 0.035% | cluster-r20e, tq-10b-2 | met |
 | Power | at the workload | top 205.6 mW, cluster 18.6 mW | tq-10b-2, cluster-r20e | measured |
 | Cell counts | about 16,000 a cluster, 17,000 at the top (estimates) | cluster 27,649, top 22,576 at synthesis (limits 32,000 and 34,000) | sign-off size | met |
-| Routing | converged, zero violations | cluster 1,771 router markers after the ECO (1,849 violations), top 2,212 (2,401); tq-14 1,407 (1,514); tq-16 1,033 (1,108); tq-19 205 (202); tq-21 619 (606) | cluster-r20e, tq-10b-2, tq-14-pre, tq-16-pre, tq-19-pre, tq-21-pre | open |
-| DRC, LVS, antennas | clean | cluster 591 deck DRC, 74 LVS shorts, 83 antenna nets; top 1,160, 68, 2,351; tq-16 2,105 antenna nets; tq-19 784; tq-21 851 (DRC and LVS not run) | cluster-r20e, tq-10b-2, tq-16-pre, tq-19-pre, tq-21-pre | open |
-| Clocks | port registers within 0.3 ns, clock slew 150 ps | cluster spread 0.563 ns, 106 pins at up to 298 ps at tt; top 12 pins at 468 ps; tq-16 spread 0.256 ns, 18 pins at 353 ps; tq-19 spread 0.661 ns (fab_clk), 11 pins at 499 ps (u_in_fifo storage); tq-21 16 pins at 266 ps | cluster-r20e, tq-10b-2, tq-16-pre, tq-19-pre, tq-21-pre | open |
-| Slew and capacitance | Liberty limits | cluster 421 and 41 pins over; top 1,113 and 217; tq-16 309 and 11; tq-19 312 (crossing-bus outputs up to 3.301 ns) and 14; tq-21 437 (up to 2.38 ns) and 10 | cluster-r20e, tq-10b-2, tq-16-pre, tq-19-pre, tq-21-pre | open |
+| Routing | converged, zero violations | cluster 1,771 router markers after the ECO (1,849 violations), top 2,212 (2,401); tq-14 1,407 (1,514); tq-16 1,033 (1,108); tq-19 205 (202); tq-21 619 (606); tq-22 1,294 (1,311) | cluster-r20e, tq-10b-2, tq-14-pre, tq-16-pre, tq-19-pre, tq-21-pre, tq-22-pre | open |
+| DRC, LVS, antennas | clean | cluster 591 deck DRC, 74 LVS shorts, 83 antenna nets; top 1,160, 68, 2,351; tq-16 2,105 antenna nets; tq-19 784; tq-21 851, tq-22 845 (DRC and LVS not run) | cluster-r20e, tq-10b-2, tq-16-pre, tq-19-pre, tq-21-pre, tq-22-pre | open |
+| Clocks | port registers within 0.3 ns, clock slew 150 ps | cluster spread 0.563 ns, 106 pins at up to 298 ps at tt; top 12 pins at 468 ps; tq-16 spread 0.256 ns, 18 pins at 353 ps; tq-19 spread 0.661 ns (fab_clk), 11 pins at 499 ps (u_in_fifo storage); tq-21 16 pins at 266 ps; tq-22 11 pins at 501 ps (u_irq_sync), fabric spread 0.502 ns | cluster-r20e, tq-10b-2, tq-16-pre, tq-19-pre, tq-21-pre, tq-22-pre | open |
+| Slew and capacitance | Liberty limits | cluster 421 and 41 pins over; top 1,113 and 217; tq-16 309 and 11; tq-19 312 (crossing-bus outputs up to 3.301 ns) and 14; tq-21 437 (up to 2.38 ns) and 10; tq-22 42 (up to 8.04 ns on scan_mode into u_cluster3) and 0 | cluster-r20e, tq-10b-2, tq-16-pre, tq-19-pre, tq-21-pre, tq-22-pre | open |
 | Coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | top 99.0% and 97.6%, 27 of 30, 19 of 20; cluster 100%, 28 of 30, 19 of 20 | sign-off coverage and mutants | met |
 | Per-cluster budgets | each budget held at every instance | 18 broken (`make budget-check`): setup where flat timing misses (hop, configuration, u_cluster0's memory ports) and the memory write's hold budget by up to 0.291 ns | flat | open |
 
@@ -114,12 +122,23 @@ cluster-r20e and tq-10b-2 with the constraints of commit f04213a.
   moved the congestion into the gap beside it, and fences in the global placer diverge.
 - The routing ECO's hold cells on `mem_rdata1` cost `u_cluster0`'s memory read 0.2 ns flat, where
   the memory budget is already broken.
-- The FIFO load path misses by 1.282 ns (tq-21): the input FIFO's read pointer is clocked by the
-  core clock's south branch 1.42 ns after the north branch clocks the RAM units' `load_valid_q`,
-  and the path runs from the south band to the RAM units through weak cells with many loads.
-- The flow's hold repair puts about 3.0 ns of delay cells behind `fab_rst_n` for the flow
-  constraints' zero minimum input delay, which breaks the pin's 12.5 ns bound in shift by 1.277 ns
-  (tq-21; 0.049 ns in tq-19).
+- The core clear synchronizer's output reaches the FIFO's valid flag, and from it the register
+  bank through six wire buffers (3.7 ns), so the FIFO load misses by 1.227 ns in func and the
+  shift bound of `fab_rst_n` by 2.963 ns through the clear's bypass (tq-22).
+- The flow's hold repair does not put delay in front of the reset pins of the two AHB-Lite response
+  flops that `fab_rst_n` clears directly, so with the flow constraints' `scan_mode` held at 0 they
+  miss removal by 0.411 ns at ss (tq-22). In tq-21 the removal was met only by 3.0 ns of delay
+  cells on the pin's common stem, which broke its shift bound.
+- The slew repair puts wire repeaters on the straight line between a driver and its loads, and
+  legalization moves those over a cluster to the row's edges, so the net between them is routed
+  straight over the cluster: six register-bank nets over `u_cluster1` made 540 of tq-22's 709
+  global-route overflow, and its route ended at 1,311 violations against tq-21's 606. The larger
+  slew margin makes more of them.
+- The `scan_mode` net into the clusters is constant under the flow constraints, so the repair leaves
+  it unbuffered (8.04 ns of slew at `u_cluster3` in tq-22).
+- The clock groups are balanced at global route in a session of their own, because the same
+  incremental routes in the flow's session left its repair stopping with EST-0104, for a cause not
+  found.
 - The `scan_out` ports' buffers are put in by the scan stitch after the placement hook moves the
   port buffers, so they stay up to 4 mm from their pins (tq-21). In tq-19 the fabric clock's leaves
   at the input FIFO's storage reached 499 ps of slew at tt; in tq-21 the worst clock pin is 266 ps.
@@ -176,8 +195,8 @@ The test command, which CI runs on every landing, is
     make ci
 
 It runs the model's self-checks, checks that the committed test cases match their generator, lints the
-RTL, proves the input FIFO with the array input, and the register bank, equal at their ports to the
-revisions before their last changes (`make rtl-equiv`), runs `signoff` on the function checks of both levels (lock, design, bench, coverage, mutants), the four-state
+RTL, proves the input FIFO with the array input, the register bank and the sequencer equal at their
+ports to the revisions before their last changes (`make rtl-equiv`), runs `signoff` on the function checks of both levels (lock, design, bench, coverage, mutants), the four-state
 reset simulation, the check of the ADC views, the cluster's flow through placement with the floorplan check,
 and `signoff --early` on both levels. `.ci/run` calls it after installing what is missing.
 
@@ -194,7 +213,7 @@ Other targets:
 | `make budget-check` | the cluster's port budgets against the flat figures at every instance |
 | `make adc-views-check` | the ADC views against the specification |
 | `make lint`, `make fourstate`, `make own-checks-rtl` | lint, the four-state reset simulation, the control-word latency check |
-| `make rtl-equiv` | k-induction proofs (SymbiYosys) that the input FIFO with the array input equals the RTL of commit 52cb0e5, and the register bank that of commit dca9d63, at every port; `EQUIV_MUTANT=addr_hold`, `word_next`, `clear_kept`, `load_running`, `load_word_1c` or `bin_lag` shows them failing |
+| `make rtl-equiv` | k-induction proofs (SymbiYosys) that the input FIFO with the array input equals the RTL of commit 52cb0e5, the register bank that of commit dca9d63 and the sequencer that of commit 882ca15, at every port; `EQUIV_MUTANT=addr_hold`, `word_next`, `clear_kept`, `bin_lag`, `valid_hold`, `load_running`, `load_word_1c`, `slack_sign`, `reset_kept` or `start_count` shows them failing |
 | `make pictures`, `make picture-cluster-units`, `make picture-top-band` | draws both levels, and the placements with their units told apart, into `build/pictures` |
 
 ## Tools
