@@ -40,10 +40,10 @@ set_input_delay -clock fab_clk 0.0 [get_ports fab_rst_n]
 # repair put about 3.0 ns of delay cells on fab_rst_n's common stem, ahead of the bypass, for the
 # removal checks of every fabric flop behind it, and the shift bound then missed by 1.277 ns at ss
 # (tq-21). Held at 0, only the flops that fab_rst_n clears in func get delay, on their own branch.
+# The synchronizer's stages are not excepted here as in func: before the netlist has its final
+# names, the exception's pin list came out empty and the flow wrote it as a false path from the
+# pin to everything, so tq-22 repaired no removal on fab_rst_n and missed it by 0.411 ns.
 set_case_analysis 0 [get_ports scan_mode]
-# As in the functional constraints, the fabric reset synchronizer takes the raw reset without a
-# fixed phase, so its stages get no delay cells either.
-set_false_path -from [get_ports fab_rst_n] -to [get_pins {u_reset_ctrl/u_fab_reset_sync/stage*/RESET_B}]
 
 # Scan enables
 # scan_en stays free here, so that the flow also repairs hold on the shift

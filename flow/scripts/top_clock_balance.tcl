@@ -132,3 +132,4 @@ foreach entry $::sram_clock_pins {
 # it left to xbus_out[10] was driven from far away with 3.3 ns of slew at ss.
 set ::env(SKIP_BUFFER_REMOVAL) 1
 source [file join [file dirname [info script]] cts_repair.tcl]
+source [file join [file dirname [info script]] top_reset_removal.tcl]
