@@ -203,10 +203,14 @@ What the changes gained and what they cost, read from the reports:
   the bypass directly), but the same clear now reaches ``rd_nonempty_q``'s next-state compare
   through the register bank's pop, 14.75 ns against the 12.5 ns bound.
 * Without the stem's delay cells, the two AHB-Lite response flops that ``fab_rst_n`` clears
-  directly miss removal in func by 0.411 ns at ss. The flow's hold repair did not put delay in
-  front of their reset pins, although the flow constraints give the pin a zero input delay; in
-  tq-21 the removal was met only by the stem's cells, which the repair had put in for the bypass
-  paths' data checks.
+  directly miss removal in func by 0.411 ns at ss. A scratch session on tq-22's tree database
+  found no path at all from ``fab_rst_n`` under the constraints that the flow had written: the
+  new exception for the fabric reset synchronizer's stages had come out with an empty pin list at
+  the floorplan and was written as ``set_false_path -from [get_ports {fab_rst_n}]``, so the flow
+  repaired neither the removal nor the shift bound. Commit 9c6fce6 takes the exception out and,
+  after the tree's repair, puts delay cells in front of those reset pins until their removal
+  slack is 0.1 ns at both corners. On tq-22's tree database, with the constraints read afresh,
+  four rounds took the five pins from -3.30 to +0.26 ns; no whole run has it yet.
 * The slew margin took the slew misses from 437 to 42 and the capacitance misses to 0. The worst is
   the ``scan_mode`` net into ``u_cluster3``, which the flow constraints now hold constant, so the
   repair leaves it without buffers.

@@ -125,10 +125,12 @@ cluster-r20e and tq-10b-2 with the constraints of commit f04213a.
 - The core clear synchronizer's output reaches the FIFO's valid flag, and from it the register
   bank through six wire buffers (3.7 ns), so the FIFO load misses by 1.227 ns in func and the
   shift bound of `fab_rst_n` by 2.963 ns through the clear's bypass (tq-22).
-- The flow's hold repair does not put delay in front of the reset pins of the two AHB-Lite response
-  flops that `fab_rst_n` clears directly, so with the flow constraints' `scan_mode` held at 0 they
-  miss removal by 0.411 ns at ss (tq-22). In tq-21 the removal was met only by 3.0 ns of delay
-  cells on the pin's common stem, which broke its shift bound.
+- In tq-22 the flow constraints' exception for the fabric reset synchronizer's stages came out with
+  an empty pin list and was written as a false path from `fab_rst_n` to everything, so the flow
+  repaired neither its removal (two AHB-Lite response flops miss by 0.411 ns at ss) nor its shift
+  bound. Commit 9c6fce6 takes the exception out and adds a hook that delays those reset pins after
+  the tree; it was tried on tq-22's tree database only (-3.30 to +0.26 ns in the flow
+  constraints), not in a whole run.
 - The slew repair puts wire repeaters on the straight line between a driver and its loads, and
   legalization moves those over a cluster to the row's edges, so the net between them is routed
   straight over the cluster: six register-bank nets over `u_cluster1` made 540 of tq-22's 709
