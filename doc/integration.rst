@@ -258,8 +258,9 @@ routed top tq-10b. Only the shift is simulated, and no capture patterns are part
 Crossing bus
 ============
 
-``xbus_out`` repeats ``xbus_in`` two ``fab_clk`` edges later, in both modes and during either
-reset. The two register stages are placed beside the west pins (``u_xbus_west``) and the east pins
+``xbus_out`` repeats ``xbus_in`` two ``fab_clk`` edges later in ``func`` and during either reset.
+In ``shift`` the two register stages shift as part of the ``fab_clk`` chains on scan bits 20 and
+21 (see Scan). The stages are placed beside the west pins (``u_xbus_west``) and the east pins
 (``u_xbus_east``), and the 136 wires between them run on met3 in their own band, clear of the ADC
 and the SRAMs. The flops have no reset, so ``xbus_out`` is unknown for the first two cycles after
 power-up.

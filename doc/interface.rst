@@ -170,8 +170,9 @@ A stream word moves at a rising edge of ``fab_clk`` at which valid and ready are
 ``sout_data`` is stable while ``sout_valid`` is high and ``sout_ready`` low, and it keeps the last word offered while ``sout_valid`` is low (0 after a fabric reset). Every output on
 ``fab_clk`` comes straight from a ``fab_clk`` flop.
 
-``xbus_out`` repeats ``xbus_in`` two ``fab_clk`` edges later, in both modes and during either
-reset. Its flops have no reset, so ``xbus_out`` is unknown for the first two cycles after power-up.
+``xbus_out`` repeats ``xbus_in`` two ``fab_clk`` edges later in ``func`` and during either reset.
+In ``shift`` the two stages shift as part of scan chains 20 and 21. The stages have no reset, so
+``xbus_out`` is unknown for the first two cycles after power-up.
 
 ``irq`` is high while any bit of ``FLAGS & IRQ_EN`` is set. It follows the flags through a
 synchronizer and lags them by up to three ``fab_clk`` edges.
@@ -460,8 +461,9 @@ Flags are sticky until written 1. If a flag is set and cleared in the same cycle
 Cluster configuration map
 -------------------------
 
-Each cluster has a copy of this map at ``cfg_addr``. A register reads back what was
-written. Addresses not listed read 0 and ignore writes. All registers reset to 0 except
+Each cluster has a copy of this map at ``cfg_addr``. A register reads back its fields, and its
+other bits read 0, also ``FIELD_A`` [31:28] without MAC3 and ``FIELD_B`` [3:0] without MAC4.
+Addresses not listed read 0 and ignore writes. All registers reset to 0 except
 ``SW_EAST``, which resets to 0xFF.
 
 .. list-table::
@@ -717,7 +719,9 @@ The array input register drives tracks 0 and 1 of cluster 0 (low half on track 0
 7 are 0. With ``IO_CFG.src`` = FIFO, a word whose I/O context pops loads it at the start of its
 step X, so that the word's step X sees the new value. With ``IO_CFG.src`` = ADC it is loaded
 with {sample B, sample A} at each sample-ready pulse, once in four cycles, independently of the
-words. A sample is the ADC code minus 2048, as a signed 16-bit value.
+words, and a popping word takes no FIFO word and sets no flag. Sample A is channel 0 (``adc_ain0``,
+the ADC's ``dout0``) and sample B channel 1. A sample is the ADC code minus 2048, as a signed
+16-bit value.
 
 A word whose I/O context pushes forms the output word from cluster 3's ``trk_out`` during its
 step X. With ``out_mode`` = 0 the word is {track 2p+1, track 2p} for p = ``out_pair``. With
@@ -737,14 +741,15 @@ with ``IO_CFG.src`` = ADC waits in ARMED for the next sample-ready pulse, which 
   fewer than ``LOOPk_COUNT`` passes have been made, and otherwise clears that loop's counter and
   checks the next loop.
 * Without a jump, the word at ``PROG_END`` is the last one, and any other word is followed by the
-  next address.
+  next address (0 after 255).
 
 With ``IO_CFG.src`` = FIFO and ``wait_en`` = 1, the word at ``LOOP0_START`` is issued only when
 the input FIFO holds ``in_words`` more words than are reserved, and the output FIFO has
 ``out_words`` more free entries than are reserved. It then reserves both amounts. While a
 reservation is held, each pop or push of the program releases one of its kind, refused or not.
 Until both conditions hold, the sequencer is WAITING, issues invalid words and holds its counters
-and the address generators.
+and the address generators. The word at ``LOOP0_START`` waits whether or not loop 0 is enabled
+(also with ``LOOP0_COUNT`` = 0).
 ``in_words`` and ``out_words`` must equal the pops and pushes of one pass of loop 0.
 
 After the last word, or after a stop, the sequencer drains for 12 cycles and then reports
@@ -806,7 +811,8 @@ Memory addresses
 
 A read whose address matches a write captured at the same edge, or one edge later, returns that
 write's data, the newer one if two match. A read that follows a write by more than that sees the
-SRAM. The outcomes below are the same whatever invalid words lie between the requests.
+SRAM. The outcomes below are the same whatever invalid words lie between the requests, except for
+the port 0 slot (see the note).
 
 .. list-table::
    :header-rows: 1
@@ -827,8 +833,9 @@ SRAM. The outcomes below are the same whatever invalid words lie between the req
    * - port 1 read of A on the edge at which port 0 writes A
      - the read returns the written value
    * - port 0 read on the edge at which port 0 writes (the word two cycles after a writing word)
-     - the write is made. The read is not, returns the written value whatever its address, and
-       sets ``CONFLICT``.
+     - the write is made. The read is not, and sets ``CONFLICT``. It returns the written value
+       whatever its address, or the newer write of the word just before it where that write
+       matches its address.
    * - port 0 and port 1 reads of one address on one edge
      - both return the same word
    * - one update a cycle to different addresses
@@ -880,7 +887,7 @@ AHB-Lite accesses
      - ERROR, no access, ``ERR_ACCESS`` set
    * - ``ahb_hsize`` other than 2, an unaligned address, ``ahb_haddr[31:20]`` not 0, or an
        unlisted address
-     - ERROR, no access
+     - ERROR, no access. ``ERR_ACCESS`` is not set, in any sequencer state.
    * - write to ``STATUS``
      - ERROR, no access
    * - any access while the fabric side sees the core domain in reset
@@ -908,7 +915,8 @@ A full FIFO refuses a write and an empty one refuses a read. On the stream side 
      - refused as above, because the core side then sees the input FIFO empty and the output FIFO
        full
    * - program in FIFO mode with ``wait_en`` = 1 and matching word counts
-     - no pop or push is refused
+     - no pop or push of loop 0 is refused. A pop or push outside loop 0 is not reserved and can be
+       refused.
 
 The output path holds up to 18 words, 16 in the FIFO and 2 in the output stage on the fabric
 side. While the sink stalls, these are the words kept, in order, and every later push finds the
@@ -986,7 +994,7 @@ reset edge. A transfer is sampled at the edge that ends its address phase.
      - high after E3, so the first word is taken at E4
      - with the core pushing continuously, the first word after E8 at the earliest
    * - ``core_rst_n`` falls
-     - Transfers sampled from G3 on get ERROR. An access in flight ends with ERROR, unless the core
+     - Transfers sampled from G1 on get ERROR. An access in flight ends with ERROR, unless the core
        side had already answered it, in which case it can still complete with OKAY.
      - low after G3
      - low after G3
@@ -1039,7 +1047,9 @@ and switches that are rewritten while stopped act only on words issued after the
 that T is taken in step X+2 from the segments as they are then, so a rewritten switch or drive
 context does change the value that a pending MULT, ADDT or LDT adds. Each issued word completes its memory write and its push during the drain. A new start
 begins at ``PROG_START``. A program whose loop 0 starts at ``PROG_START`` and that was stopped at
-the head of loop 0 therefore continues its data stream without a lost or repeated word.
+the head of loop 0 continues its data stream without a lost or repeated word if no address of a
+pass depends on offsets reached in earlier passes, because the start clears the offsets and the
+loop counters.
 
 Invalid and reserved words
 --------------------------

@@ -68,10 +68,11 @@ the rebuilt top for the same reason.
 What is closed: throughput, outlines and goals, layers, channels, the ADC keep-out and supply, IR
 drop on every rail, the constraints (sdc, constrained, exceptions), function, coverage, mutants,
 equivalence, crossings, gate simulation, power, the cluster's hold, the crossing bus's timing and
-placement, the control-word latency and stage lengths, the fabric reset's release timing and the
-top's hold. What is open: routing convergence at both levels (and the DRC, LVS and antenna misses
-that follow from it), setup inside the cluster and on the bus hop, the top's setup on the FIFO load
-path and the shift bound of `fab_rst_n`, slew and capacitance, clock spread in the cluster and clock slew at both levels,
+placement, the control-word latency and stage lengths and the top's hold. What is open: routing
+convergence at both levels (and the DRC, LVS and antenna misses that follow from it), setup inside
+the cluster and on the bus hop, the top's setup on the FIFO load path and the shift bound of
+`fab_rst_n`, the removal of the `fab_rst_n` release (0.411 ns at ss in tq-22, `rda:slack` in
+`signoff/pending`), slew and capacitance, clock spread in the cluster and clock slew at both levels,
 and the hand-off release run. The release needs a `make signoff` from a clean checkout, which
 with the present routes takes longer than one session (cluster detailed route 3 h 21 min, top global
 and detailed route about 2 h), so it has not been run.
