@@ -27,11 +27,18 @@ source [file join $constraints rda.common.sdc]
 source [file join $constraints rda.budgets.sdc]
 
 # Raw resets
-# Tie each raw reset to its own clock edge, so that the flow sees the bound of the common
-# constraints on core_rst_n as a constrained path and repairs removal on fab_rst_n, which the
-# functional constraints time against fab_clk.
+# Tie core_rst_n to its clock edge, so that the flow sees the bound of the common constraints on
+# it as a constrained path. fab_rst_n takes the AHB-Lite budget from the mean clock arrival, as in
+# the functional constraints, so that the flow repairs recovery and removal to sign-off's targets.
 set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
-set_input_delay -clock fab_clk 0.0 [get_ports fab_rst_n]
+set_input_delay {*}$fabric -max 10.0 [get_ports fab_rst_n]
+set_input_delay {*}$fabric -min 0.0 [get_ports fab_rst_n]
+
+# Register pin exceptions
+# Scan replacement rebuilds every flop after this file is first read, and an exception whose pins
+# are gone turns into one from its start point to everything (tq-22 and the first start of tq-23
+# lost every path from fab_rst_n so). The functional constraints' exceptions on register pins are
+# therefore in their own file, which scan replacement reads once the flops are rebuilt.
 
 # Reset synchronizer bypasses
 # scan_mode selects the reset synchronizers' bypasses and holds the ADC controls. Both sign-off modes
@@ -40,9 +47,6 @@ set_input_delay -clock fab_clk 0.0 [get_ports fab_rst_n]
 # repair put about 3.0 ns of delay cells on fab_rst_n's common stem, ahead of the bypass, for the
 # removal checks of every fabric flop behind it, and the shift bound then missed by 1.277 ns at ss
 # (tq-21). Held at 0, only the flops that fab_rst_n clears in func get delay, on their own branch.
-# The synchronizer's stages are not excepted here as in func: before the netlist has its final
-# names, the exception's pin list came out empty and the flow wrote it as a false path from the
-# pin to everything, so tq-22 repaired no removal on fab_rst_n and missed it by 0.411 ns.
 set_case_analysis 0 [get_ports scan_mode]
 
 # Scan enables

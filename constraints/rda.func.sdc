@@ -32,11 +32,9 @@ source [file join [file dirname [info script]] rda.budgets.sdc]
 # release is a fabric to core crossing under the common bound of one core period.
 set_input_delay {*}$fabric -max 10.0 [get_ports fab_rst_n]
 set_input_delay {*}$fabric -min 0.0 [get_ports fab_rst_n]
-# Skip recovery and removal at the fabric reset synchronizer
-# Its two stages take the raw reset without a fixed phase and the second resolves it (the reset
-# scheme that sign-off's crossing check proves), so only the flops that leave reset in step are
-# timed.
-set_false_path -from [get_ports fab_rst_n] -to [get_pins {u_reset_ctrl/u_fab_reset_sync/stage*/RESET_B}]
+
+# Exceptions on register pins, shared with the flow
+source [file join [file dirname [info script]] rda.registers.sdc]
 
 # Scan enables
 set_input_delay {*}$core -max 10.0 [get_ports {scan_en scan_mode}]

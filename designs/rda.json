@@ -22,7 +22,7 @@
       "+test=load+load_rewrite",
       "+test=stall",
       "+test=overflow +adc=tests/cases/fir_adc/adc.hex",
-      "+test=core_reset",
+      "+test=core_reset+core_reset_stream",
       "+test=fab_reset",
       "+test=stop_restart+stop_rewrite",
       "+test=bus",
@@ -34,7 +34,7 @@
   "model": "model/rda_model.py",
   "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8", "dual_adc12", "rda_cluster"],
   "platform": "sky130hd",
-  "flow": {"config": "flow/rda/config.mk", "sdc": ["constraints/rda.flow.sdc"]},
+  "flow": {"config": "flow/rda/config.mk", "sdc": ["constraints/rda.flow.sdc", "constraints/rda.registers.sdc"]},
   "goal": {"figure": "bench_macs_per_cycle", "claimed": 16.0},
   "lineage": {"kind": "own", "documents": ["Evaluation of High Efficiency Multi-Chip System by Combining Systolic Array and High-Speed Links, sections 4.2 and 4.3"]}
 }

@@ -132,11 +132,13 @@ and every bench run named here passes.
        can be corrupted.
      - serious
      - The other domain's reset is captured asynchronously, then synchronized for assertion and
-       release, and used as a synchronous clear in the running domain. This leaves a window of up
-       to three ``fab_clk`` cycles after ``core_rst_n`` falls, in which ``sin_ready`` stays high
-       and the words taken are lost. *Ports and registers* states the window.
-     - ``+test=core_reset`` and ``+test=fab_reset``. The crossing check of ``signoff`` has not been
-       run yet.
+       release, and used as a synchronous clear in the running domain. The exception is
+       ``sin_ready``, which ``core_rst_n`` clears directly: the fabric side's clear comes only at
+       the third ``fab_clk`` edge and discards the words written before it, so a synchronous
+       ``sin_ready`` lost the words taken at G1 to G3. The flop releases while that clear holds its
+       data input at 0, and the pin's path to it is bounded to 4 ns.
+     - ``+test=core_reset``, ``+test=core_reset_stream`` and ``+test=fab_reset``; the crossing
+       check of ``signoff``.
    * - DR-14
      - The loop-head FIFO check counts the same input words for two iterations and ignores the
        results of the next iteration still in flight.

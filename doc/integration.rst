@@ -56,7 +56,7 @@ share.
    "``scan_in``, ``scan_out`` bits 0 to 19", "``core_clk``", "10.0, in ``shift`` only"
    "``scan_in``, ``scan_out`` bits 20 and 21", "``fab_clk``", "10.0, in ``shift`` only"
    "``scan_en``, ``scan_mode``", "``core_clk``", "10.0"
-   "``core_rst_n``", "none", "12.5 ns bound from the pin, no clocked budget"
+   "``core_rst_n``", "none", "12.5 ns bound from the pin (4.0 ns to the flop behind ``sin_ready``), no clocked budget"
 
 The cluster's pins matter only for flat analysis. Its tracks enter on the west edge and leave on the
 east edge on met3 (``trk_in`` and ``trk_out``, 128 each, y 14.6 to 532.8 um, the same y bit for
@@ -198,7 +198,7 @@ section Resets.
    :header: "Reset", "Assertion", "Release"
    :widths: 14 36 50
 
-   "``core_rst_n``", "Asynchronous. It reaches only reset synchronizers, in both domains.", "Free of any clock. It is synchronized inside the block, so you may drive it from any domain. The raw pin is bounded to 12.5 ns and has no hold check. The core domain runs from the second or third ``core_clk`` edge after the release."
+   "``core_rst_n``", "Asynchronous. It reaches the reset synchronizers of both domains and clears the flop behind ``sin_ready``.", "Free of any clock. It is synchronized inside the block, so you may drive it from any domain. The raw pin is bounded to 12.5 ns and has no hold check. The core domain runs from the second or third ``core_clk`` edge after the release."
    "``fab_rst_n``", "Asynchronous. It clears the fabric registers at once.", "In step with ``fab_clk``, because it is the AHB-Lite HRESETn and the slave's response flops leave reset at the first ``fab_clk`` edge after it. The release takes the AHB-Lite input budget (10.0 ns max, 0.0 ns min) and is timed by recovery and removal at every flop that it releases in step. The reset synchronizers that it feeds are excluded from that check."
 
 ``scan_mode`` bypasses the reset synchronizers, so in ``shift`` both reset pins reach the flops

@@ -934,8 +934,10 @@ SRAM contents are kept across either reset. A write that the core reset meets in
 either made or not, and no other word changes.
 
 Each domain sees the other's reset through a two-flop synchronizer, so that no port changes off
-its own clock edge (DR-13 in *Design review*). The labels E, F and G count rising ``fab_clk``
-edges as follows, and E2, F2 and G2 are the next edges:
+its own clock edge (DR-13 in *Design review*). The one exception is ``sin_ready``, which
+``core_rst_n`` clears directly, so that the input stream takes no word into a core domain in reset.
+The labels E, F and G count rising ``fab_clk`` edges as follows, and E2, F2 and G2 are the next
+edges:
 
 * E1 is the first edge with ``fab_rst_n`` high.
 * F1 is the first edge with ``core_rst_n`` high.
@@ -996,15 +998,17 @@ reset edge. A transfer is sampled at the edge that ends its address phase.
    * - ``core_rst_n`` falls
      - Transfers sampled from G1 on get ERROR. An access in flight ends with ERROR, unless the core
        side had already answered it, in which case it can still complete with OKAY.
-     - low after G3
+     - low with ``core_rst_n``, so no word is taken from G1 on
      - low after G3
    * - ``core_rst_n`` rises
      - Transfers sampled at F1 to F3 get ERROR. From F4 transfers are performed.
      - high after F4, so the first word is taken at F5
      - depends on when the core pushes again, and is first seen after F6 or F7
 
-Note that after ``core_rst_n`` falls, ``sin_ready`` can stay high for up to three ``fab_clk``
-cycles. Words taken at G1 to G3 enter a FIFO that is being cleared, and they are lost.
+``sin_ready`` falls with ``core_rst_n`` and not on a ``fab_clk`` edge. The pin reaches its flop
+within 4 ns, so an edge that comes 4 ns or more after the fall takes no word. If ``core_rst_n``
+falls less than 4 ns before G1, G1 can still take a word, which is then cleared with the rest of
+the input FIFO at G3.
 
 The AHB-Lite protocol keeps ``ahb_hreadyout`` high in reset, so the port cannot hold off a transfer
 that arrives while its reset is still being released. It answers such a transfer with ERROR

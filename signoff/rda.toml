@@ -104,6 +104,14 @@ from = ["core_rst_n"]
 modes = ["func"]
 reason = "core_rst_n clears the two-flop release synchronizer of the core domain and the capture flop of its clear synchronizer on fab_clk, which two more flops follow, and it is sampled as data by the two-flop synchronizer that gives core_srst"
 
+# Input stream ready at a core reset
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_in_fifo.wr_ready"]
+modes = ["func"]
+reason = "core_rst_n clears the flop behind sin_ready directly, so that the input stream takes no word while the core domain is in reset. Its release cannot upset the flop: the pin is held low for at least four fab_clk cycles, so the fabric side's clear from u_fab_clear_sync is high when it rises and for two more fab_clk edges, and holds the flop's data input at 0"
+
 # Fabric reset synchronizers
 [[crossing]]
 scheme = "reset"

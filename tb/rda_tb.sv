@@ -73,6 +73,16 @@ module rda_tb;
   logic guard_ahb;
   logic sink_protocol;
 
+  // Input words followed through core resets
+  logic stream_watch;
+  int stream_taken;
+  int fall_edges;
+  int rise_edges;
+  int stream_first_edge;
+  int stream_late [$];
+  int stream_late_edge [$];
+  int stream_early [$];
+
   // Case images
   logic [63:0] ahb_image [0:MAX_AHB];
   logic [31:0] word_image [0:MAX_WORDS];
@@ -235,6 +245,29 @@ module rda_tb;
     end
     if (guard_ahb && (!ahb_hreadyout || ahb_hresp || ahb_hrdata !== 32'h0)) begin
       fail("AHB-Lite outputs are not idle during the fabric reset");
+    end
+  end
+
+  // Count fabric edges from each core reset edge
+  // G1 and F1 are the first edges after the fall and the rise.
+  always @(negedge core_rst_n) fall_edges = 0;
+  always @(posedge core_rst_n) rise_edges = 0;
+
+  // Note every input word taken, and those taken in or just after a core reset
+  always @(posedge fab_clk) begin
+    fall_edges++;
+    rise_edges++;
+    if (stream_watch && sout_valid) fail("sout_valid is high while nothing has been pushed");
+    if (stream_watch && sin_valid && sin_ready) begin
+      if (sin_data !== stream_word(stream_taken)) fail($sformatf("input word %0d is %08h on sin_data", stream_taken, sin_data));
+      if (!core_rst_n) begin
+        stream_late.push_back(stream_taken);
+        stream_late_edge.push_back(fall_edges);
+      end else if (rise_edges < 5) begin
+        stream_early.push_back(rise_edges);
+      end
+      if (core_rst_n && stream_first_edge == 0) stream_first_edge = rise_edges;
+      stream_taken++;
     end
   end
 
@@ -1640,6 +1673,164 @@ module rda_tb;
     expect_flags((32'h1 << F_OVERFLOW) | (32'h1 << F_UNDERFLOW), 32'h0, "the copy after the restart");
   endtask
 
+  // Core reset alone while a FIFO load takes the input stream into RAM unit 0
+  // Each round sets the load up, lets the stream run, resets the core domain between two fabric
+  // edges and then reads RAM unit 0 back. A round's words that reach the memory must be its first
+  // ones in order, and every word taken after a release must reach it.
+  task automatic test_core_reset_stream();
+    realtime offsets [8];
+    realtime holds [8];
+    int delays [8];
+    int first;
+    int held;
+    int round_words;
+    int landed;
+    int index;
+    string probe_edge;
+    logic [31:0] data;
+    logic error;
+
+    offsets = '{0.1, 10.0, 19.9, 0.7, 5.3, 13.8, 19.2, 9.4};
+    holds = '{80.0, 120.0, 100.0, 87.5, 112.0, 80.0, 95.3, 118.0};
+    delays = '{20, 40, 27, 33, 24, 38, 31, 22};
+
+    reset_both();
+    for (int i = 0; i < MAX_WORDS; i++) sin_words[i] = stream_word(i);
+    sin_count = MAX_WORDS;
+    rewind_source(MAX_WORDS);
+    stream_taken = 0;
+    stream_first_edge = 0;
+    stream_late.delete();
+    stream_late_edge.delete();
+    stream_early.delete();
+    stream_watch = 1'b1;
+    source_enable = 1'b1;
+    first = 0;
+
+    for (int round = 0; round < 8; round++) begin
+      // Start the load with the words that the FIFO already holds
+      ahb_write(ram_reg_addr(0, 'h04), 32'd0);
+      ahb_write(ram_reg_addr(0, 'h08), 32'd1000);
+      held = stream_taken - first;
+      ahb_write(A_LOAD_CTRL, 32'h11);
+
+      // Reset the core domain between two fabric edges, with a read sampled at G1 or G2
+      repeat (delays[round]) @(posedge fab_clk);
+      #(offsets[round]);
+      core_rst_n = 1'b0;
+      round_words = stream_taken - first;
+      probe_edge = offsets[round] < fab_period / 2.0 ? "G1" : "G2";
+      fork
+        begin
+          #(holds[round]);
+          core_rst_n = 1'b1;
+          stream_first_edge = 0;
+        end
+        ahb_access(1'b0, A_STATUS, 32'h0, HSIZE_WORD, 1'b1, data, error);
+      join
+      if (!error) fail($sformatf("a read sampled at %s after core_rst_n fell got OKAY", probe_edge));
+
+      // Check the registers once the core side answers
+      wait_core_access();
+      ahb_expect(A_LOAD_CTRL, 32'h1F, 32'h0);
+      ahb_expect(ram_reg_addr(0, 'h04), 32'h1FF, 32'h0);
+      ahb_expect(ram_reg_addr(0, 'h08), 32'h3FF, 32'h0);
+      if (stream_late.size() != 0) show_late_words(round, offsets[round], first + round_words + stream_late.size());
+      if (stream_first_edge == 0) fail("no input word taken after the core reset");
+      if (stream_early.size() != 0) fail($sformatf("an input word was taken at F%0d after the core reset", stream_early[0]));
+
+      // Read the round's words back
+      ahb_ops.delete();
+      for (int i = 0; i < round_words; i++) queue_read(ram_addr(0, i));
+      run_ops();
+      landed = 0;
+      while (landed < round_words && !ahb_ops[landed].error && ahb_ops[landed].data === stream_word(first + landed)) landed++;
+      for (int i = 0; i < round_words; i++) begin
+        if (ahb_ops[i].error) fail($sformatf("read of RAM unit 0 word %0d got ERROR", i));
+        data = ahb_ops[i].data;
+        index = int'(data[15:0]);
+        if (i >= landed && data === stream_word(index) && index >= first && index < first + round_words) begin
+          fail($sformatf("RAM unit 0 word %0d holds input word %0d, which belongs at word %0d", i, index, index - first));
+        end
+      end
+      if (landed < held) begin
+        fail($sformatf("only %0d of the %0d words held in the input FIFO before the load started reached RAM unit 0", landed, held));
+      end
+      $display("%s: reset %0d, core_rst_n low %0.1f ns after a fab_clk edge for %0.1f ns: %0d words taken before it, %0d in RAM unit 0 (%0d held before the load), %0d discarded, none taken in reset, first word after the release at F%0d, the read at %s got ERROR",
+               test_name, round, offsets[round], holds[round], round_words, landed, held, round_words - landed, stream_first_edge, probe_edge);
+      first += round_words;
+    end
+
+    // Load a last run of words without a reset, which must all arrive
+    ahb_write(ram_reg_addr(0, 'h04), 32'd0);
+    ahb_write(ram_reg_addr(0, 'h08), 32'd1000);
+    ahb_write(A_LOAD_CTRL, 32'h11);
+    repeat (30) @(posedge fab_clk);
+    source_enable = 1'b0;
+    repeat (10) @(posedge fab_clk);
+    if (sin_valid) fail("the source still offers a word after it was stopped");
+    round_words = stream_taken - first;
+    wait_register(ram_reg_addr(0, 'h08), 32'h3FF, 32'(1000 - round_words), 50);
+    ahb_expect(ram_reg_addr(0, 'h04), 32'h1FF, 32'(round_words));
+    ahb_ops.delete();
+    for (int i = 0; i < round_words; i++) queue_read(ram_addr(0, i));
+    run_ops();
+    for (int i = 0; i < round_words; i++) begin
+      if (ahb_ops[i].error || ahb_ops[i].data !== stream_word(first + i)) begin
+        fail($sformatf("RAM unit 0 word %0d reads %08h, expected input word %0d (%08h)", i, ahb_ops[i].data, first + i, stream_word(first + i)));
+      end
+    end
+    stream_watch = 1'b0;
+    $display("%s: the last %0d words all reached RAM unit 0, %0d input words taken in all", test_name, round_words, stream_taken);
+  endtask
+
+  function automatic logic [31:0] stream_word(input int index);
+    return {8'h5C, 8'(index * 29 + 7), 16'(index)};
+  endfunction
+
+  // Fail on words taken in reset, after finding whether they reach RAM unit 0
+  // The load is set up again with the source stopped, and RAM unit 0 is read back once the count
+  // has settled.
+  task automatic show_late_words(input int round, input realtime offset, input int next_first);
+    string words;
+    logic [31:0] count;
+    logic [31:0] settled;
+    int loaded;
+    int found;
+    source_enable = 1'b0;
+    repeat (10) @(posedge fab_clk);
+    ahb_write(ram_reg_addr(0, 'h04), 32'd0);
+    ahb_write(ram_reg_addr(0, 'h08), 32'd1000);
+    ahb_write(A_LOAD_CTRL, 32'h11);
+    settled = 32'h0;
+    do begin
+      count = settled;
+      repeat (20) @(posedge fab_clk);
+      ahb_read(ram_reg_addr(0, 'h08), settled);
+    end while (settled != count);
+    loaded = 1000 - int'(settled);
+    ahb_ops.delete();
+    for (int i = 0; i < loaded; i++) queue_read(ram_addr(0, i));
+    run_ops();
+
+    // Look for each word taken in reset among the words loaded after the release
+    found = 0;
+    words = "";
+    foreach (stream_late[k]) begin
+      words = {words, $sformatf(" %0d at G%0d", stream_late[k], stream_late_edge[k])};
+      foreach (ahb_ops[i]) begin
+        if (ahb_ops[i].data === stream_word(stream_late[k])) found++;
+      end
+    end
+    $display("%s: reset %0d, core_rst_n low %0.1f ns after a fab_clk edge, words taken in reset:%s",
+             test_name, round, offset, words);
+    words = "";
+    foreach (ahb_ops[i]) words = {words, ahb_ops[i].data[31:24] == 8'h5C ? $sformatf(" %0d", ahb_ops[i].data[15:0]) : " ?"};
+    $display("%s: after the release the load wrote %0d input words to RAM unit 0 from word 0 on:%s", test_name, loaded, words);
+    $display("%s: the first input word taken after the release is %0d", test_name, next_first);
+    fail($sformatf("%0d input words taken while core_rst_n was low, %0d of them in RAM unit 0", stream_late.size(), found));
+  endtask
+
   // Run the random program at full rate, then again after a reset with gaps and stalls, then
   // the datapath sweep
   task automatic test_random();
@@ -2701,6 +2892,10 @@ module rda_tb;
     guard_irq = 1'b0;
     guard_ahb = 1'b0;
     sink_protocol = 1'b0;
+    stream_watch = 1'b0;
+    stream_taken = 0;
+    fall_edges = 1000;
+    rise_edges = 1000;
     sin_count = 0;
     sout_count = 0;
     waiting_reads = 0;
@@ -2743,6 +2938,7 @@ module rda_tb;
         "overflow": test_overflow();
         "core_reset": test_core_reset();
         "fab_reset": test_fab_reset();
+        "core_reset_stream": test_core_reset_stream();
         "stop_restart": test_stop_restart();
         "stop_rewrite": test_stop_rewrite();
         "bus": test_bus();

@@ -11,6 +11,7 @@ export VERILOG_FILES = $(PROJECT_DIR)/rtl/rda_pkg.sv \
                        $(wildcard $(PROJECT_DIR)/rtl/lib/*.sv) \
                        $(wildcard $(PROJECT_DIR)/rtl/top/*.sv)
 export SDC_FILE = $(PROJECT_DIR)/constraints/rda.flow.sdc
+export FLOW_REGISTER_SDC = $(PROJECT_DIR)/constraints/rda.registers.sdc
 
 # Macro views
 # The cluster comes from its own run, the SRAMs from run-time copies of the kit's views and the ADC

@@ -43,3 +43,8 @@ dict for { kind count } $kinds {
   puts "  $kind: $count"
 }
 puts "Scan replacement: $replaced flops"
+
+# Read the exceptions on register pins now that the flops are rebuilt
+if { [info exists ::env(FLOW_REGISTER_SDC)] } {
+  source $::env(FLOW_REGISTER_SDC)
+}

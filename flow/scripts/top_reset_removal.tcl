@@ -1,10 +1,9 @@
 # Removal delay on the raw fabric reset
 
 # Delay the reset pins that fab_rst_n clears directly
-# The AHB-Lite response flops take the raw pin on their reset and missed removal by 0.411 ns at ss
-# in tq-22, where no repair saw the check. Each round puts a delay cell in front of every such pin
-# that still has less than 0.1 ns, by the flow constraints at both corners. On tq-22's tree
-# database four rounds took the five pins from -3.30 to +0.26 ns.
+# The AHB-Lite response flops take the raw pin on their reset, and no repair of the flow sees their
+# removal check. Each round puts a delay cell in front of every such pin that still has less than
+# 0.1 ns at either corner.
 set sta_recovery_removal_checks_enabled 1
 set reset_cell sky130_fd_sc_hd__dlygate4sd3_1
 set reset_rounds 0
@@ -31,3 +30,4 @@ while { $reset_rounds < 6 } {
 detailed_placement
 estimate_parasitics -placement
 report_checks -path_delay min -from [get_ports fab_rst_n] -format end -group_path_count 5
+report_checks -path_delay max -from [get_ports fab_rst_n] -format end -group_path_count 5

@@ -61,6 +61,7 @@ module rda
   // verilator lint_on SYNCASYNCNET
   logic core_clr_fab;
   logic fab_clr_core;
+  logic sin_ready_arst_n;
   logic cluster_rst_n;
 
   // Core register bus
@@ -187,17 +188,18 @@ module rda
 
   // Reset control
   rda_reset_ctrl u_reset_ctrl (
-    .core_clk     (core_clk),
-    .fab_clk      (fab_clk),
-    .core_rst_n   (core_rst_n),
-    .fab_rst_n    (fab_rst_n),
-    .scan_mode    (scan_mode),
-    .core_arst_n  (core_arst_n),
-    .core_srst    (core_srst),
-    .fab_arst_n   (fab_arst_n),
-    .ahb_arst_n   (ahb_arst_n),
-    .core_clr_fab (core_clr_fab),
-    .fab_clr_core (fab_clr_core)
+    .core_clk         (core_clk),
+    .fab_clk          (fab_clk),
+    .core_rst_n       (core_rst_n),
+    .fab_rst_n        (fab_rst_n),
+    .scan_mode        (scan_mode),
+    .core_arst_n      (core_arst_n),
+    .core_srst        (core_srst),
+    .fab_arst_n       (fab_arst_n),
+    .ahb_arst_n       (ahb_arst_n),
+    .core_clr_fab     (core_clr_fab),
+    .fab_clr_core     (fab_clr_core),
+    .sin_ready_arst_n (sin_ready_arst_n)
   );
 
   // AHB-Lite bridge
@@ -245,44 +247,46 @@ module rda
   // Input stream FIFO
   // Both FIFOs refuse transfers on their own while either side is in reset.
   rda_async_fifo #(.WIDTH(FIFO_W), .DEPTH(FIFO_DEPTH)) u_in_fifo (
-    .wr_clk    (fab_clk),
-    .wr_arst_n (fab_arst_n),
-    .wr_clr    (fab_clr_core),
-    .wr_valid  (sin_valid),
-    .wr_ready  (sin_ready),
-    .wr_data   (sin_data),
-    .wr_free   (in_fifo_free),
-    .rd_clk    (core_clk),
-    .rd_arst_n (core_arst_n),
-    .rd_clr    (core_clr_fab),
-    .rd_valid  (in_fifo_valid),
-    .rd_ready  (in_fifo_ready),
-    .rd_data   (in_fifo_data),
-    .rd_word   (in_fifo_word),
-    .rd_count  (in_fifo_count)
+    .wr_clk          (fab_clk),
+    .wr_arst_n       (fab_arst_n),
+    .wr_ready_arst_n (sin_ready_arst_n),
+    .wr_clr          (fab_clr_core),
+    .wr_valid        (sin_valid),
+    .wr_ready        (sin_ready),
+    .wr_data         (sin_data),
+    .wr_free         (in_fifo_free),
+    .rd_clk          (core_clk),
+    .rd_arst_n       (core_arst_n),
+    .rd_clr          (core_clr_fab),
+    .rd_valid        (in_fifo_valid),
+    .rd_ready        (in_fifo_ready),
+    .rd_data         (in_fifo_data),
+    .rd_word         (in_fifo_word),
+    .rd_count        (in_fifo_count)
   );
 
   assign in_fifo_ready = io_pop || load_fifo_pop;
 
   // Output stream FIFO
   rda_async_fifo #(.WIDTH(FIFO_W), .DEPTH(FIFO_DEPTH)) u_out_fifo (
-    .wr_clk    (core_clk),
-    .wr_arst_n (core_arst_n),
-    .wr_clr    (core_clr_fab),
-    .wr_valid  (out_fifo_valid),
-    .wr_ready  (out_fifo_ready),
-    .wr_data   (out_fifo_data),
-    .wr_free   (out_fifo_free),
-    .rd_clk    (fab_clk),
-    .rd_arst_n (fab_arst_n),
-    .rd_clr    (fab_clr_core),
-    .rd_valid  (sout_fifo_valid),
-    .rd_ready  (sout_fifo_ready),
-    .rd_data   (sout_fifo_data),
+    .wr_clk          (core_clk),
+    .wr_arst_n       (core_arst_n),
+    .wr_ready_arst_n (core_arst_n),
+    .wr_clr          (core_clr_fab),
+    .wr_valid        (out_fifo_valid),
+    .wr_ready        (out_fifo_ready),
+    .wr_data         (out_fifo_data),
+    .wr_free         (out_fifo_free),
+    .rd_clk          (fab_clk),
+    .rd_arst_n       (fab_arst_n),
+    .rd_clr          (fab_clr_core),
+    .rd_valid        (sout_fifo_valid),
+    .rd_ready        (sout_fifo_ready),
+    .rd_data         (sout_fifo_data),
     // verilator lint_off PINCONNECTEMPTY
-    .rd_word   (),
+    .rd_word         (),
     // verilator lint_on PINCONNECTEMPTY
-    .rd_count  (out_fifo_count)
+    .rd_count        (out_fifo_count)
   );
 
   // Output stream port registers

@@ -8,6 +8,7 @@ module rda_async_fifo #(
 ) (
   input  wire                   wr_clk,
   input  wire                   wr_arst_n,
+  input  wire                   wr_ready_arst_n,
   input  wire                   wr_clr,
   input  wire                   wr_valid,
   output wire                   wr_ready,
@@ -42,9 +43,9 @@ module rda_async_fifo #(
   endfunction
 
   // A reset of one side reaches the other side as a clear two or three of its cycles
-  // later. A writer that is not yet cleared can accept words in that window, and those
-  // words are lost. Every synchronized pointer passes one register more than the clear,
-  // so a pointer that has jumped back to zero is seen only once the clear is up.
+  // later, so the writer's ready flop takes the read side's reset on wr_ready_arst_n as well.
+  // Every synchronized pointer passes one register more than the clear, so a pointer that has
+  // jumped back to zero is seen only once the clear is up.
 
   logic [WIDTH-1:0] storage [DEPTH];
 
@@ -94,16 +95,20 @@ module rda_async_fifo #(
   assign wr_bin_after = wr_push ? wr_bin_next : wr_bin;
 
   // Register the write ready from next-cycle pointers
-  // The input FIFO's wr_ready is the sin_ready port, so it comes straight from a flop.
-  // It is high whenever wr_free is not zero, but it follows wr_clr one cycle late and so
-  // keeps one stage less margin to the clear than wr_free. A word taken in the first
-  // cycle of a clear is lost with the rest of the FIFO.
+  // The input FIFO's wr_ready is the sin_ready port, so it comes straight from a flop. It is
+  // high whenever wr_free is not zero, and wr_ready_arst_n drops it before wr_clr rises.
   always_ff @(posedge wr_clk or negedge wr_arst_n) begin
     if (!wr_arst_n) begin
       wr_open <= 1'b0;
-      wr_ready_reg <= 1'b0;
     end else begin
       wr_open <= !wr_clr;
+    end
+  end
+
+  always_ff @(posedge wr_clk or negedge wr_ready_arst_n) begin
+    if (!wr_ready_arst_n) begin
+      wr_ready_reg <= 1'b0;
+    end else begin
       wr_ready_reg <= !wr_clr && ((wr_bin_after - gray_to_bin(rd_gray_synced)) != DEPTH_COUNT);
     end
   end

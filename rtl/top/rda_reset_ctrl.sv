@@ -16,7 +16,8 @@ module rda_reset_ctrl (
   output wire fab_arst_n,
   output wire ahb_arst_n,
   output wire core_clr_fab,
-  output wire fab_clr_core
+  output wire fab_clr_core,
+  output wire sin_ready_arst_n
 );
 
   logic core_rst_n_synced;
@@ -85,6 +86,12 @@ module rda_reset_ctrl (
     .scan_mode     (scan_mode),
     .clear         (fab_clr_core)
   );
+
+  // Drop sin_ready with the core reset pin
+  // The fabric side's clear comes only at the third fab_clk edge after core_rst_n falls, and it
+  // discards every word written before it, so the input stream's ready flop is cleared straight
+  // from the pin. It releases while that clear is still up, with its data input at 0.
+  assign sin_ready_arst_n = fab_arst_n && (core_rst_n || scan_mode);
 
 endmodule
 

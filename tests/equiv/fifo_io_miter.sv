@@ -80,8 +80,10 @@ module fifo_io_miter
   );
 
   // Work tree, the array input taking the ungated word
+  // The ready flop's own reset is tied to the writer's, as in the output FIFO
   rda_async_fifo #(.WIDTH(32), .DEPTH(16)) u_new_fifo (
     .*,
+    .wr_ready_arst_n (wr_arst_n),
     .wr_ready (new_wr_ready),
     .wr_free  (new_wr_free),
     .rd_valid (new_rd_valid),
