@@ -1694,6 +1694,9 @@ module rda_tb;
     holds = '{80.0, 120.0, 100.0, 87.5, 112.0, 80.0, 95.3, 118.0};
     delays = '{20, 40, 27, 33, 24, 38, 31, 22};
 
+    // Stop the source of an earlier test before the reset clears the FIFO
+    source_enable = 1'b0;
+    rewind_source(0);
     reset_both();
     for (int i = 0; i < MAX_WORDS; i++) sin_words[i] = stream_word(i);
     sin_count = MAX_WORDS;
