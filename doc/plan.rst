@@ -1010,8 +1010,11 @@ specification, not from the RTL, and also tests the clusters where they stand.
      - ``sout_ready`` held low and gaps in ``sin_valid``, with no word lost or repeated.
    * - ``+test=overflow``
      - ADC-fed run with a stalled sink. Sets ``OVERFLOW`` and raises ``irq``.
-   * - ``+test=core_reset``
-     - Core reset alone in mid-traffic, and an access in the first cycle after it ends.
+   * - ``+test=core_reset+core_reset_stream``
+     - Core reset alone in mid-traffic, and an access in the first cycle after it ends. Then eight
+       core resets at different points between fabric edges while a FIFO load takes the input
+       stream into RAM unit 0: no word is taken while ``core_rst_n`` is low, the words in RAM unit 0
+       are the stream's in order, and a read sampled at G1 or G2 gets ERROR.
    * - ``+test=fab_reset``
      - Fabric reset alone in mid-traffic, and an access in the first cycle after it ends.
    * - ``+test=stop_restart+stop_rewrite``
