@@ -145,3 +145,6 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # restarting, over 25 minutes.
 export PRE_DETAIL_ROUTE_TCL = $(HOOK_DIR)/top_route_prep.tcl
 export ANTENNA_REPAIR_ITERATIONS = 3
+# Diodes only: with jumpers first (2,591 on 2,109 nets), the reroute after the diodes stopped with
+# GRT-0183 (heap underflow in the maze route of a fabric clock leaf) in tq-23.
+export ANTENNA_REPAIR_ARGS = -diode_only

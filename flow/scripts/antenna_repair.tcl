@@ -11,7 +11,11 @@ if {[info exists ::env(ANTENNA_REPAIR_ITERATIONS)]} {
 if {$iterations == 0} {
   puts "Antenna repair skipped: ANTENNA_REPAIR_ITERATIONS is 0"
 } else {
-  repair_antennas -iterations $iterations -ratio_margin 30
+  set repair_args {}
+  if {[info exists ::env(ANTENNA_REPAIR_ARGS)]} {
+    set repair_args $::env(ANTENNA_REPAIR_ARGS)
+  }
+  repair_antennas -iterations $iterations -ratio_margin 30 {*}$repair_args
   check_placement -verbose
 }
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
