@@ -25,20 +25,13 @@ set_case_analysis 1 [get_ports {scan_en scan_mode}]
 source [file join [file dirname [info script]] rda.budgets.sdc]
 
 # Fabric reset
-# scan_mode releases every fabric flop straight from fab_rst_n, which the tester holds high while
-# the chains shift, so the raw pin keeps a bound of one core period in place of a clocked budget.
-set_max_delay 12.5 -ignore_clock_latency -from [get_ports fab_rst_n]
-# Skip the pin's paths into data inputs
-# scan_en selects every flop's scan input in this mode and fab_rst_n stays high while the chains
-# shift, so those paths (through the bypassed clear into the FIFO flags, 2.963 ns over the bound
-# in tq-22) carry no transition that a flop takes. Its paths into reset pins keep the bound.
-set shift_data_pins {}
-foreach pin [all_registers -data_pins] {
-  if { ![regexp {/(RESET_B|SET_B)$} [get_full_name $pin]] } {
-    lappend shift_data_pins $pin
-  }
-}
-set_false_path -from [get_ports fab_rst_n] -to $shift_data_pins
+# scan_mode releases every fabric flop straight from fab_rst_n, so the raw pin keeps a bound of one
+# core period into the reset pins, in place of a clocked budget. Its paths into data inputs are left
+# untimed: scan_en selects every flop's scan input in this mode and the tester holds the pin high
+# while the chains shift, so they carry no transition that a flop takes (tq-22 missed the bound by
+# 2.963 ns on such a path into the FIFO's rd_nonempty_q, and tq-23 by 4.249 ns at the pin of an
+# antenna diode on one).
+set_max_delay 12.5 -ignore_clock_latency -from [get_ports fab_rst_n] -to [all_registers -async_pins]
 # Skip hold on the raw fabric reset, which has no fixed phase to either clock in this mode.
 set_false_path -hold -from [get_ports fab_rst_n]
 

@@ -97,13 +97,6 @@ from = ["u_ahb_bridge.core_rdata", "u_ahb_bridge.core_err"]
 to = ["u_ahb_bridge.ahb_hrdata", "u_ahb_bridge.fab_state", "u_ahb_bridge.ahb_hreadyout", "u_ahb_bridge.ahb_hresp"]
 reason = "the AHB-Lite side reads the answer only in its wait state with ack_synced high, from u_ack_sync. core_rdata and core_err load only in the core side's busy state, in which core_ack is low, so they are loaded no later than the edge that raises core_ack and are held until it falls"
 
-# Core reset synchronizers
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-modes = ["func"]
-reason = "core_rst_n clears the two-flop release synchronizer of the core domain and the capture flop of its clear synchronizer on fab_clk, which two more flops follow, and it is sampled as data by the two-flop synchronizer that gives core_srst"
-
 # Input stream ready at a core reset
 [[crossing]]
 scheme = "other"
@@ -111,6 +104,13 @@ from = ["core_rst_n"]
 to = ["u_in_fifo.wr_ready"]
 modes = ["func"]
 reason = "core_rst_n clears the flop behind sin_ready directly, so that the input stream takes no word while the core domain is in reset. Its release cannot upset the flop: the pin is held low for at least four fab_clk cycles, so the fabric side's clear from u_fab_clear_sync is high when it rises and for two more fab_clk edges, and holds the flop's data input at 0"
+
+# Core reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "core_rst_n clears the two-flop release synchronizer of the core domain and the capture flop of its clear synchronizer on fab_clk, which two more flops follow, and it is sampled as data by the two-flop synchronizer that gives core_srst"
 
 # Fabric reset synchronizers
 [[crossing]]
