@@ -524,9 +524,26 @@ and every bench run named here passes.
        itself (the registered ``rd_nonempty_q``, proved equal by fifo_io, mutant ``valid_hold``).
        The skew came from the south branch's trunk net, which the global route took round through
        the next channel; commit 13942fd balances the clock groups with global-route wires (DR-49).
-       In tq-22 the path misses by 1.227 ns from the core clear synchronizer, which reaches the
-       valid flag and from it the register bank through 3.7 ns of wire buffers.
-     - tq-21-pre and tq-22-pre (slack).
+       In tq-22 and tq-23 the path misses by 1.227 and 1.391 ns from the core clear
+       synchronizer, which lies among its loads in the RAM-unit band, so the path crosses the
+       cluster row to the valid flag, back to the register bank and again to the RAM units.
+     - tq-21-pre, tq-22-pre and tq-23-pre (slack).
+   * - DR-47
+     - In shift, ``fab_rst_n`` misses its 12.5 ns bound by 1.277 ns (tq-21, 43 endpoints), because
+       the flow's hold repair put about 3.0 ns of buffers and delay cells behind the pin, for the
+       flow constraints' zero minimum input delay, and the path then runs through the core clear
+       synchronizer's bypass into the FIFO's read pointer.
+     - moderate
+     - Fixed. The flow constraints hold ``scan_mode`` at 0, so the stem has no delay cells. The
+       exception for the fabric reset synchronizer's stages had lost its pins to scan replacement,
+       which rebuilds every flop after the constraints are read, and was kept as a false path from
+       ``fab_rst_n`` to everything, so the flow saw neither removal nor the bound. The exceptions
+       on register pins are now read after scan replacement, the flow gives ``fab_rst_n`` the
+       AHB-Lite budget from the mean clock arrival as func does (commit 6e92dd1), and the shift
+       constraints bound the pin into reset pins only, because ``scan_en`` selects every flop's
+       scan input in shift and the pin stays high while the chains shift. In tq-23 recovery and
+       removal are met at ss, tt and ff and shift meets setup and hold.
+     - tq-21-pre, tq-22-pre, tq-23-pre and tq-23-slack (slack).
    * - DR-47
      - In shift, ``fab_rst_n`` misses its 12.5 ns bound by 1.277 ns (tq-21, 43 endpoints), because
        the flow's hold repair put about 3.0 ns of buffers and delay cells behind the pin, for the

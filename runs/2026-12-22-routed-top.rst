@@ -1,6 +1,6 @@
-===========================================
+============================================
 Routed top, cluster route passes and the ECO
-===========================================
+============================================
 
 The machine was replaced again, so both levels were rebuilt from committed files: the cluster as
 cluster-r20 and the top as tq-6. Placement, trees and global routing ran on 4 threads, detailed

@@ -1,6 +1,6 @@
-==============================================
+================================================
 Top congestion: the control-SRAM gap and channel
-==============================================
+================================================
 
 tq-6 left 11,612 overflow after global routing and 11,861 violations after six detailed-route
 passes, both around and over the east control SRAM. This record covers the three top runs that

@@ -807,6 +807,39 @@ last whole sign-off run of each level, as ``signoff run --record`` writes them.
      - -
      - `clock-groups`_
 
+   * - cluster-r26
+     - cluster
+     - 3a0459d (files of 779bde5, route on 11 threads)
+     - detailed route, ten passes read when recorded (the counts of cluster-r21 and cluster-r25)
+     - -
+     - -
+     - -
+     - 0
+     - 58,803 ... 7,817, 5,924 router after eleven passes
+     - -
+     - `core-reset`_
+   * - tq-23
+     - top
+     - 6e92dd1 (flow of d79a3ee)
+     - routed, no GDS; sign-off runs tq-23-pre, tq-23-slack, tq-23-rest and tq-23-cross on cluster-r26's clock-tree views
+     - -1.391 func in sign-off; shift met (+1.880)
+     - -35.8 func in sign-off
+     - -0.050 at ff (u_adc/en); recovery and removal met
+     - 103 (20 iterations, before the repairs)
+     - 1,639 router; 1,645 markers, 321 net shorts, 713 antenna nets in sign-off
+     - -
+     - `core-reset`_
+   * - tq-24
+     - top
+     - 6e92dd1 (core clear synchronizer boxed beside the FIFO's read side, not committed)
+     - global route, stopped: the flow's repair met -5.48 ns at u_ramunit0/load_valid_q
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `core-reset`_
 .. _cluster-synthesis: 2026-12-21-cluster-synthesis.rst
 .. _cluster-placement: 2026-12-21-cluster-placement.rst
 .. _cluster-hop: 2026-12-21-cluster-hop.rst
@@ -830,3 +863,4 @@ last whole sign-off run of each level, as ``signoff run --record`` writes them.
 .. _port-buffers: 2026-12-24-port-buffers-antennas.rst
 .. _hub-inflation: 2026-12-24-load-select-hub-inflation.rst
 .. _clock-groups: 2026-12-24-fifo-valid-clock-groups.rst
+.. _core-reset: 2026-12-25-core-reset-stream.rst

@@ -1,0 +1,192 @@
+===============================================================
+Input stream at a core reset, and fab_rst_n in the flow (tq-23)
+===============================================================
+
+Runs of the session of 2026-12-25, on a new machine whose build folder started empty. Both levels
+were built again from the committed files. Place, tree and global route ran on 4 threads, the top's
+detailed route on 5 and the cluster's on 11.
+
+Words lost on sin at a core reset
+=================================
+
+The fabric side learned of ``core_rst_n`` only from its clear synchronizer, a capture flop and two
+``fab_clk`` stages, so its clear acted from G3, and the input FIFO's ready flop (the ``sin_ready``
+port) followed the clear one edge later. The port took a word at G1, G2 and G3, and the clear then
+reset the write pointer and discarded them. The new bench run ``core_reset_stream`` shows it on the
+RTL of commit 779bde5::
+
+    core_reset_stream: reset 0, core_rst_n low 0.1 ns after a fab_clk edge, words taken in reset: 36 at G1 37 at G2 38 at G3
+    BENCH FAIL core_reset_stream: 3 input words taken while core_rst_n was low, 0 of them in RAM unit 0
+
+The ready flop is now also cleared straight from ``core_rst_n`` (commit 6e92dd1), through
+``sin_ready_arst_n = fab_arst_n && (core_rst_n || scan_mode)`` of the reset control, so that it
+falls with the pin. It releases while the fabric side's clear still holds its data input at 0. The
+pin's path to the flop is bounded to 4 ns in func, and the crossing is declared in the sign-off
+configuration. The run takes eight core resets at 0.1 to 19.9 ns after a fabric edge, held 80 to
+120 ns, while a FIFO load takes the stream into RAM unit 0. On this RTL no word is taken while
+``core_rst_n`` is low, the first word after the release is taken at F5, every word taken after a
+release lands in order, and a read sampled at G1 or G2 gets ERROR, at 4 and at 3 MACs a cluster.
+It is run together with ``core_reset`` (``+test=core_reset+core_reset_stream``), because the bench
+takes at most twelve runs. In that order it first failed, because the earlier run's source was
+still enabled and offered a stale word (commit 045d940 stops it). ``make bench`` then passed on
+commit eb68b15: 16 of 16 runs, coverage 99.2% of lines and 97.8% of branches, mutants 27 of 30 and
+19 of 20 in control.
+
+Two limits of the repair are written in the interface. The words that the input FIFO holds when
+the core domain enters reset are cleared with it, as the architecture clears both sides of a FIFO
+on either reset (two or three words a reset in the run above, taken before the fall). An edge
+less than 4 ns after the fall can still take a word, which is then cleared at G3; zero-delay
+simulation cannot show that window.
+
+The output stream and the AHB-Lite port were looked at for the same window. From the RTL,
+``sout_valid`` shows only words that the core pushed before the reset, until the clear at G3; in
+the run above it stays low because nothing is pushed, so the run does not test it. An AHB-Lite
+transfer sampled at G1 or G2 waits for the clear and gets ERROR, which the run checks.
+
+fab_rst_n in the flow constraints
+=================================
+
+The flow constraints gave ``fab_rst_n`` an input delay of 0 from the ideal ``fab_clk`` edge, where
+func gives the AHB-Lite budget from the mean clock arrival (10 ns maximum, 0 minimum). They now
+match. Starting tq-23 showed a second cause: with the flow constraints of commit 9c6fce6 plus the
+stage exception, the written constraints of the floorplan held::
+
+    set_false_path -from [get_ports {fab_rst_n}]
+
+Scan replacement destroys and rebuilds every flop after the constraints are read, so an exception
+on a flop's pin loses its pins and is kept as one from its start point to everything. That is why
+tq-22 saw no path from ``fab_rst_n`` at all. The two exceptions on register pins (the fabric reset
+synchronizer's stages and the new 4 ns bound) are now in a file of their own, which func sources
+and the flow reads after scan replacement. On tq-23's tree database the flow's hook then read,
+without any delay cell::
+
+    u_ahb_bridge/ahb_hresp$_DFF_PN0_/RESET_B     removal  +0.22   recovery  +7.59
+    u_reset_ctrl/ahb_released$_DFF_PN0_/RESET_B  removal  +0.22   recovery  +7.59
+
+Shift bound of fab_rst_n
+========================
+
+tq-22 missed the shift mode's 12.5 ns bound on ``fab_rst_n`` by 2.963 ns, on a path through the
+bypassed clear into the FIFO's ``rd_nonempty_q`` data input. In shift ``scan_en`` selects every
+flop's scan input and the pin stays high while the chains shift, so its paths into data inputs
+carry no transition that a flop takes. Commit b3caf86 excepted the registers' data inputs; tq-23
+then missed the bound by 4.249 ns at the pin of an antenna diode, which the bound on every path
+from the pin also reaches. The shift constraints now bound the pin into the registers' reset pins
+only (commit f4b600f), and tq-23 meets shift setup at +1.880 ns (run tq-23-slack).
+
+Global route and antennas
+=========================
+
+The repair after global routing now lifts the flow constraints' constant on ``scan_mode`` for
+itself, so that the net into the clusters is buffered, and moves any new wire repeater that lies
+over a cluster into the nearer channel (commit 9e70dad). In tq-23 it found no repeater to move.
+The main global route ended at 103 overflow (met2 76), against tq-22's 709 after its repairs; the
+overflow after the repairs' incremental routes was not read.
+
+At the start of the detailed-route stage the antenna repair first put in 2,591 jumpers on 2,109
+nets and 2,337 diodes, and its reroute then stopped::
+
+    [ERROR GRT-0183] Net clknet_leaf_44_fab_clk: heap underflow during 3D maze routing.
+
+``-allow_congestion`` stopped the same way on the same saved global route. Diodes only took the
+2,441 nets to 94 in three rounds (17,117 diodes, 106 s on 4 threads), and the top now repairs so
+(commit d79a3ee). The diodes load long nets after the last slew repair, and the slew misses rose
+from 42 to 374.
+
+A second trial, tq-24, boxed the core clear synchronizer beside the FIFO's read side in the south
+band. It sat at 1,654 x 552 um against 2,920 x 1,320 um in tq-23, but the flow's repair after
+global routing met -5.479 ns at ``u_ramunit0/load_valid_q`` (TNS -642.6 ns over 241 endpoints,
+against -28.5 ns over 22 in tq-23), so the run was stopped and the change was not committed.
+
+The top's flow had to start again once from synthesis: the flow constraints were edited while its
+detailed route was pending, and the flow rebuilds the clock period file, and so synthesis, from
+them. The second pass repeated the first to the same global-route wire length and setup TNS.
+
+tq-23: routed top and its sign-off
+==================================
+
+tq-23 is the top of commit 6e92dd1 (RTL and flow constraints) with the flow of commit d79a3ee, on
+cluster-r26's clock-tree views. Detailed routing on 5 threads (1 h 21 min) left after each pass::
+
+    74,676  43,398  38,418  14,044  6,462  3,982  2,678  1,881  1,700  1,639     (tq-22: ... 1,311)
+
+Finishing wrote ``6_final.odb`` without a GDS, which needs the cluster's. Sign-off runs tq-23-pre
+(routing, antenna, slack, clocks, electrical), tq-23-slack (slack again with the shift constraints
+of the next commit), tq-23-rest (crossings, equiv, rtl, gatesim, structure, placement, macros, grid,
+sdc, constrained, exceptions, corners, parasitics, size, goals) and tq-23-cross (crossings and
+exceptions with the final configuration):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (sign-off)
+     - tq-22
+     - tq-23
+   * - Global-route overflow
+     - 709 (after the repairs)
+     - 103 (before the repairs)
+   * - Router markers, net shorts
+     - 1,294, 303
+     - 1,645, 321
+   * - Antenna nets
+     - 845
+     - 713
+   * - Setup at ss, func
+     - -1.227 ns (46 endpoints, TNS -14.89 ns)
+     - -1.391 ns (76 endpoints, TNS -35.8 ns)
+   * - Setup at ss, shift
+     - -2.963 ns (105 endpoints)
+     - -4.249 ns (283 endpoints) with the bound on every path but the registers' data inputs;
+       +1.880 ns with the bound on reset pins only (tq-23-slack)
+   * - Recovery and removal in func
+     - removal -0.411 ns at ss
+     - met at ss, tt and ff (removal +0.419, +0.180, +0.140 ns)
+   * - Hold
+     - met (+0.028 ns at ff)
+     - -0.050 ns at ff, one endpoint (``u_adc_capture/en_q`` into ``u_adc/en``)
+   * - Slew pins at ss
+     - 42 (worst 8.04 ns at ``u_cluster3/scan_mode``)
+     - 374 (worst 2.087 ns at ``place5451/A`` and its diode)
+   * - Capacitance pins at ss
+     - 0
+     - 0
+   * - Clock slew at tt
+     - 501 ps at 11 pins
+     - 522 ps at 14 pins (``u_seq/in_reserved[4]`` CLK)
+
+The worst func path starts at ``u_reset_ctrl/u_core_clear_sync`` in the RAM-unit band, goes through
+five wire buffers to the FIFO's valid gate (``u_in_fifo/_569_``, 10.42 ns), through eight more to
+the register bank's load logic in the south band (14.6 ns) and through eight to ``u_ramunit0``
+(19.0 ns). tq-23-rest passed twelve checks; crossings failed because the generic reset entry for
+``core_rst_n`` took the new crossing into ``u_in_fifo.wr_ready`` before its own entry, and
+exceptions on the shift constraints' first form (a false path without a reason right above it, and
+exceptions that matched no path). With the entries reordered and the shift constraints of the
+next commit, tq-23-cross passes crossings (17 of 17) and exceptions (3 of 3). goals has no throughput
+figure, because the run leaves out the bench.
+
+cluster-r26
+===========
+
+cluster-r26 is the cluster built from the files of commit 779bde5 (RTL of commit 3a0459d), with
+its detailed route on 11 threads. Its clock-tree database gave the views on which tq-23 was built
+and judged. The route repeats cluster-r21 and cluster-r25 pass for pass::
+
+    58,803  43,243  39,754  22,792  16,335  13,662  11,486  10,543  8,929  7,817  5,924  4,486
+
+Passes 0 to 8 took about 1 h 30 min, and each later pass 25 to 45 minutes on one or two busy
+threads. The route had not ended when this record was written.
+
+Not run
+=======
+
+* Deck DRC, LVS, power and IR drop on tq-23, because its GDS needs the cluster's.
+* The cluster's sign-off, flat timing, the budget check, the hand-off views and the release run,
+  because cluster-r26 had not finished.
+* The scan shift simulation of the top's chains on tq-23 (with cluster-r26's clock-tree database
+  for the clusters' chains) was started and its result is not part of this record.
+
+The project's own checks on tq-23 with cluster-r26's clock-tree database (``scripts/own_checks.sh``,
+report ``build/own_checks/tq23``) passed 39 and failed 4: every top check passed (floorplan,
+crossing bus, control-word stages and latency, channels, ADC keep-out and wires, top clocks), and
+the four failures are the cluster's port-register clock spread at ss and ff (350 and 97 registers
+more than 0.1 ns off the mean at ss, worst -0.448 ns), as on the pending list.

@@ -9,73 +9,42 @@ units with one 512x32 SRAM each (in-place accumulation), the capture logic of th
 two asynchronous stream FIFOs, an AHB-Lite configuration port and the two register stages of the fabric's
 136-bit crossing bus.
 
-![Routed top of run tq-10b: the ADC and the control SRAMs in the south band, the four clusters, the RAM-unit band, the four 512x32 SRAMs and the crossing-bus and fabric bands](runs/pictures/top_routed_tq10b.png)
+![Routed top of run tq-23: the ADC and the control SRAMs in the south band, the four clusters, the RAM-unit band, the four 512x32 SRAMs and the crossing-bus and fabric bands](runs/pictures/top_routed_tq23.png)
 
-The picture is the routed top of run tq-10b (3,996.4 x 1,998.2 um, `make picture-top`). Placement
+The picture is the routed top of run tq-23 (3,996.4 x 1,998.2 um, `make picture-top`). Placement
 pictures with the units told apart are in `runs/pictures/cluster_units_r20.png` and
 `runs/pictures/top_ram_band_tq10b.png`.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been made. Both levels have a routed GDS
-and a whole `signoff` run in both modes at ss, tt and ff, and every miss is on `signoff/pending`:
+The design is **not signed off**, and release 1.0 has not been made. Every miss is on
+`signoff/pending`. The build folders of earlier machines are gone, so both levels were built again
+from the committed files on this machine (record *Input stream at a core reset, and fab_rst_n in
+the flow (tq-23)*).
 
-- `rda_cluster`: run cluster-r20e (RTL of commit 3a0459d, flow of commit b72653b, constraints of commit
-  0a19bec), SIGNOFF OPEN with 21 items passed; open are routing, antenna, drc, lvs, slack, clocks and
-  electrical.
-- `rda`: run tq-10b-2 (RTL of commit de98d69, flow of commit 4e0acf7), SIGNOFF OPEN with 22 items passed;
-  open are routing, antenna, drc, lvs, slack, clocks, electrical and levels. Its slack under the
-  constraints of commit f04213a is in run top-sdc2.
-
-The databases of those runs were on an earlier machine and are gone, and both levels were built
-again from commit 6ea1782 and later (record *Rebuild on a new machine*). The rebuilt top, tq-14
-(commit 5abbd0c: the core clear synchronizer on the released fabric reset, and slew repair after
-the hold buffers), is routed and judged by every check but drc and lvs on the views of the
-rebuilt cluster's clock-tree database (runs tq-14-pre, tq-14-rest and tq-14-cross, crossings
-passing from commit aa10ecf). The newest top, tq-16 (commit 4d7cf85: the input FIFO's read side
-beside the register bank, the control-word distribution registers below their cluster pins and
-60 um crossing-bus boxes), is routed on the same views and judged by routing, antenna, slack,
-clocks and electrical (run tq-16-pre); it passes crossings, equiv, rtl, gatesim, structure,
-placement, macros, grid, sdc, constrained, exceptions, corners, parasitics and size (run
-tq-16-rest, where goals has no throughput figure because that run leaves out the bench; record
-*Bit-sliced track pins, the FIFO's read data and the control-word entry stage*). It ends the route at 1,108 violations (1,033 router markers, 227 net shorts), meets hold,
-recovery and removal everywhere and passes the own checks cw_stages and xbus_placement, but misses
-setup by 1.636 ns in func and 1.879 ns in shift on the input FIFO's read word, which crosses the die
-twice in one cycle. The next top, tq-19 (commit dca9d63: the FIFO's read word taken ungated from a
-kept read-address copy, proved equal at the ports; port buffers beside their pins; antenna repair
-before detailed routing), ended its route at 202 violations (205 router markers, 33 net shorts,
-784 antenna nets) and missed setup by 1.403 ns in func (the register bank's load select into
-every RAM unit) and 0.049 ns in shift (runs tq-19-pre and tq-19-rest; record *Port buffers beside
-their pins, the FIFO read word, and top antennas*). Its machine was replaced and its databases are
-gone. On a third machine, tq-21 (commit 6da92b8: the register bank's load select from a register
-and the FIFO's valid compare on registered binary pointers, both proved equal at their ports, and
-every port's buffer beside its pin) ended its route at 606 violations (619 router markers, 121 net
-shorts, 851 antenna nets), took the load select and the crossing-bus outputs off the failing lists,
-and missed setup by 1.282 ns in func (the FIFO load into the RAM units) and 1.277 ns in shift
-(`fab_rst_n`'s bound, behind the flow's hold cells), with hold met (runs tq-21-pre and tq-21-rest;
-record *Load select, FIFO valid, port buffers and hub inflation (tq-21)*). The newest top, tq-22
-(design files of commit 7d6ba91: the FIFO's registered valid and the sequencer's counter enables,
-both proved equal at their ports, `scan_mode` held in the flow constraints, the clock groups
-balanced again at global route and a slew margin of 50%), took the slew misses from 437 to 42 and
-the capacitance misses to none, and missed setup by 1.227 ns in func (the core clear into the FIFO
-load) and 2.963 ns in shift (`fab_rst_n`'s bound through the same clear), removal by 0.411 ns on
-two AHB-Lite response flops, and ended its route at 1,311 violations after a global route with
-709 overflow (runs tq-22-pre and tq-22-rest; record *FIFO valid, sequencer enables and clock groups
-(tq-22)*). No top GDS has been written on the rebuilt machines, because the merge needs the cluster's
-GDS, and no rebuilt cluster has finished a detailed route; power, ir, drc and lvs could not run on
-the rebuilt top for the same reason.
+- `rda`: tq-23 (RTL and flow constraints of commit 6e92dd1, flow of commit d79a3ee, on the views of
+  cluster-r26's clock-tree database) is routed and judged by every check but drc, lvs, power and
+  ir, which need a top GDS: runs tq-23-pre (routing, antenna, slack, clocks, electrical),
+  tq-23-slack (slack with the shift constraints of commit f4b600f), tq-23-rest and tq-23-cross
+  (crossings and exceptions with the sign-off configuration of commit f4b600f). Its route ended
+  at 1,639 violations after ten passes. In func it misses setup at ss by 1.391 ns (76 endpoints),
+  on the core clear into the FIFO load, and hold at ff by 0.050 ns at the ADC's `en` input. Recovery
+  and removal are met at ss, tt and ff, and shift meets setup and hold everywhere.
+- `rda_cluster`: cluster-r26 (the files of commit 779bde5) repeats the detailed route of cluster-r21 and
+  cluster-r25 pass for pass. The last whole sign-off of the cluster is cluster-r20e on an earlier
+  machine (RTL of commit 3a0459d, flow of commit b72653b), SIGNOFF OPEN with 21 items passed; open
+  were routing, antenna, drc, lvs, slack, clocks and electrical.
 
 What is closed: throughput, outlines and goals, layers, channels, the ADC keep-out and supply, IR
-drop on every rail, the constraints (sdc, constrained, exceptions), function, coverage, mutants,
-equivalence, crossings, gate simulation, power, the cluster's hold, the crossing bus's timing and
-placement, the control-word latency and stage lengths and the top's hold. What is open: routing
-convergence at both levels (and the DRC, LVS and antenna misses that follow from it), setup inside
-the cluster and on the bus hop, the top's setup on the FIFO load path and the shift bound of
-`fab_rst_n`, the removal of the `fab_rst_n` release (0.411 ns at ss in tq-22, `rda:slack` in
-`signoff/pending`), slew and capacitance, clock spread in the cluster and clock slew at both levels,
-and the hand-off release run. The release needs a `make signoff` from a clean checkout, which
-with the present routes takes longer than one session (cluster detailed route 3 h 21 min, top global
-and detailed route about 2 h), so it has not been run.
+drop on every rail (cluster-r20e, tq-10b-2), the constraints (sdc, constrained, exceptions),
+function, coverage, mutants, equivalence, crossings, gate simulation, power, the cluster's hold,
+the crossing bus's timing and placement, the control-word latency and stage lengths, the top's
+recovery and removal, and the top's shift timing. What is open: routing convergence at both levels
+(and the DRC, LVS and antenna misses that follow from it), setup inside the cluster and on the bus
+hop, the top's setup on the FIFO load path, one hold miss at the ADC input, slew at both levels,
+clock spread in the cluster and clock slew at both levels, and the hand-off release run, which
+needs a `make signoff` from a clean checkout and takes longer than one session (cluster detailed
+route about 4 h, top global and detailed route about 2 h).
 
 ## Targets and results
 
@@ -90,7 +59,7 @@ cluster-r20e and tq-10b-2 with the constraints of commit f04213a.
 | Modes and corners | func and shift at ss, tt and ff, 5% OCV | every run times all six | cluster-r20e, tq-10b-2 | met |
 | Port delays | AHB-Lite and streams 10 ns, crossing bus 8 ns, scan 10 ns (50 ns shift), `buf_4` drive, 20 fF | constrained so (sign-off sdc) | top-sdc2 | met |
 | Setup and hold, cluster | 0 at every corner | setup -1.390 ns (register file into a MAC accumulator, 328 endpoints), trk_out budget -0.462 ns; hold +0.023 ns at ff | cluster-r20e | open |
-| Setup and hold, top | 0 at every corner | tq-22: setup -1.227 ns in func (core clear through the FIFO valid into u_ramunit3/load_valid_q, 46 endpoints) and -2.963 ns in shift (fab_rst_n bound, 105 endpoints), removal -0.411 ns at ss (two AHB-Lite response flops), hold met (+0.028 ns at ff); tq-21: setup -1.282 ns in func (u_in_fifo rd_bin through the FIFO load into u_ramunit3/load_valid_q, 63 endpoints) and -1.277 ns in shift (fab_rst_n bound, 43 endpoints), hold met (+0.054 ns at ff); tq-19: setup -1.403 ns in func (u_regbank req_addr through the load select into the RAM units' load_data_q, 129 endpoints) and -0.049 ns in shift (fab_rst_n into u_seq/out_free_q), hold, recovery and removal met; tq-16: setup -1.636 ns in func (u_in_fifo read word into u_io/in_q, 96 endpoints) and -1.879 ns in shift (fab_rst_n bound on the same wires), hold, recovery and removal met in both modes; tq-15 -1.401 and -1.272 ns; tq-14 -1.692 ns (FIFO read handshake) and -2.794 ns, hold -0.188 ns in shift; tq-10b-2: setup -0.785 ns (u_ramunit0 address generator) | tq-22-pre, tq-21-pre, tq-19-pre, tq-16-pre, tq-15-pre, tq-14-pre; tq-10b-2, top-sdc2 | open |
+| Setup and hold, top | 0 at every corner | tq-23: setup -1.391 ns in func at ss (core clear through the FIFO valid and the register bank's load into u_ramunit0/load_valid_q, 76 endpoints, TNS -35.8 ns), hold -0.050 ns at ff (u_adc_capture/en_q into the ADC's en), recovery and removal met (removal +0.140 ns at ff), shift met (setup +1.880 ns, hold +0.042 ns); tq-22: setup -1.227 ns in func, removal -0.411 ns | tq-23-pre, tq-23-slack; tq-22-pre | open |
 | Flat timing | both clocks close flat | core_clk -1.390 ns over 993 endpoints (inside u_cluster1), u_cluster0 memory read -0.163 ns and forwarding -0.634 ns; fab_clk +2.964 ns; hold met in func and shift | flat, cluster-r20e with tq-10b-2 | open |
 | Bus hop | one core cycle across each channel | -0.135, -0.259 and -0.131 ns: launch 3.85 ns (4.2 planned), channel 0.03 ns (0.3), capture about 8.4 ns (6.8 planned); hold +0.704 ns or more at ff | flat | open |
 | Control word | four cycles to the farthest cluster; stage limits of the specification (read 1.1 mm, distribution 3.3 mm, entry 0.6 mm) | four cycles at every cluster; read 499.0 um, distribution 2,187.5 um, entry 19.3 um (tq-10b: entry 759.8 um); entry setup +1.546 ns flat on tq-10b | own checks on tq-16 (routed) and tq-10b | met on tq-16 |
@@ -102,11 +71,11 @@ cluster-r20e and tq-10b-2 with the constraints of commit f04213a.
 | IR drop | 2.5% per rail (cluster 1.0%, top 1.5%) | cluster VDD 0.010%, VSS 0.009%; top VDD 0.586%, VSS 0.586%, VDDA 0.035% | cluster-r20e, tq-10b-2 | met |
 | Power | at the workload | top 205.6 mW, cluster 18.6 mW | tq-10b-2, cluster-r20e | measured |
 | Cell counts | about 16,000 a cluster, 17,000 at the top (estimates) | cluster 27,649, top 22,576 at synthesis (limits 32,000 and 34,000) | sign-off size | met |
-| Routing | converged, zero violations | cluster 1,771 router markers after the ECO (1,849 violations), top 2,212 (2,401); tq-14 1,407 (1,514); tq-16 1,033 (1,108); tq-19 205 (202); tq-21 619 (606); tq-22 1,294 (1,311) | cluster-r20e, tq-10b-2, tq-14-pre, tq-16-pre, tq-19-pre, tq-21-pre, tq-22-pre | open |
-| DRC, LVS, antennas | clean | cluster 591 deck DRC, 74 LVS shorts, 83 antenna nets; top 1,160, 68, 2,351; tq-16 2,105 antenna nets; tq-19 784; tq-21 851, tq-22 845 (DRC and LVS not run) | cluster-r20e, tq-10b-2, tq-16-pre, tq-19-pre, tq-21-pre, tq-22-pre | open |
-| Clocks | port registers within 0.3 ns, clock slew 150 ps | cluster spread 0.563 ns, 106 pins at up to 298 ps at tt; top 12 pins at 468 ps; tq-16 spread 0.256 ns, 18 pins at 353 ps; tq-19 spread 0.661 ns (fab_clk), 11 pins at 499 ps (u_in_fifo storage); tq-21 16 pins at 266 ps; tq-22 11 pins at 501 ps (u_irq_sync), fabric spread 0.502 ns | cluster-r20e, tq-10b-2, tq-16-pre, tq-19-pre, tq-21-pre, tq-22-pre | open |
-| Slew and capacitance | Liberty limits | cluster 421 and 41 pins over; top 1,113 and 217; tq-16 309 and 11; tq-19 312 (crossing-bus outputs up to 3.301 ns) and 14; tq-21 437 (up to 2.38 ns) and 10; tq-22 42 (up to 8.04 ns on scan_mode into u_cluster3) and 0 | cluster-r20e, tq-10b-2, tq-16-pre, tq-19-pre, tq-21-pre, tq-22-pre | open |
-| Coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | top 99.0% and 97.6%, 27 of 30, 19 of 20; cluster 100%, 28 of 30, 19 of 20 | sign-off coverage and mutants | met |
+| Routing | converged, zero violations | tq-23: 1,645 router markers, 321 net shorts (1,639 violations after ten passes, global route 103 overflow before the repairs); tq-22 1,294 and 303; cluster 1,771 markers after the ECO (cluster-r20e) | tq-23-pre, tq-22-pre, cluster-r20e | open |
+| DRC, LVS, antennas | clean | tq-23: 713 antenna nets, DRC and LVS not run (no top GDS); tq-22 845; cluster 591 deck DRC, 74 LVS shorts, 83 antenna nets; top tq-10b-2 1,160, 68, 2,351 | tq-23-pre, tq-22-pre, cluster-r20e, tq-10b-2 | open |
+| Clocks | port registers within 0.3 ns (top fabric 0.6 ns), clock slew 150 ps | tq-23: 14 pins at up to 522 ps at tt (u_seq/in_reserved[4]), fabric port spread 0.579 ns; tq-22 11 pins at 501 ps; cluster spread 0.563 ns, 106 pins at up to 298 ps at tt | tq-23-pre, tq-22-pre, cluster-r20e | open |
+| Slew and capacitance | Liberty limits | tq-23: 374 slew pins at ss (worst 2.087 ns at an antenna diode's net), no capacitance pin; tq-22 42 and 0; cluster 421 and 41 | tq-23-pre, tq-22-pre, cluster-r20e | open |
+| Coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | top 99.2% and 97.8%, 27 of 30, 19 of 20 (`make bench` on commit eb68b15); cluster 100%, 28 of 30, 19 of 20 | sign-off coverage and mutants | met |
 | Per-cluster budgets | each budget held at every instance | 18 broken (`make budget-check`): setup where flat timing misses (hop, configuration, u_cluster0's memory ports) and the memory write's hold budget by up to 0.291 ns | flat | open |
 
 ## Known weaknesses
@@ -123,22 +92,25 @@ cluster-r20e and tq-10b-2 with the constraints of commit f04213a.
   moved the congestion into the gap beside it, and fences in the global placer diverge.
 - The routing ECO's hold cells on `mem_rdata1` cost `u_cluster0`'s memory read 0.2 ns flat, where
   the memory budget is already broken.
-- The core clear synchronizer's output reaches the FIFO's valid flag, and from it the register
-  bank through six wire buffers (3.7 ns), so the FIFO load misses by 1.227 ns in func and the
-  shift bound of `fab_rst_n` by 2.963 ns through the clear's bypass (tq-22).
-- In tq-22 the flow constraints' exception for the fabric reset synchronizer's stages came out with
-  an empty pin list and was written as a false path from `fab_rst_n` to everything, so the flow
-  repaired neither its removal (two AHB-Lite response flops miss by 0.411 ns at ss) nor its shift
-  bound. Commit 9c6fce6 takes the exception out and adds a hook that delays those reset pins after
-  the tree; it was tried on tq-22's tree database only (-3.30 to +0.26 ns in the flow
-  constraints), not in a whole run.
-- The slew repair puts wire repeaters on the straight line between a driver and its loads, and
-  legalization moves those over a cluster to the row's edges, so the net between them is routed
-  straight over the cluster: six register-bank nets over `u_cluster1` made 540 of tq-22's 709
-  global-route overflow, and its route ended at 1,311 violations against tq-21's 606. The larger
-  slew margin makes more of them.
-- The `scan_mode` net into the clusters is constant under the flow constraints, so the repair leaves
-  it unbuffered (8.04 ns of slew at `u_cluster3` in tq-22).
+- The core clear synchronizer sits among its loads in the RAM-unit band, so its path into the
+  FIFO's valid flag in the south band, from there to the register bank and on to the RAM units'
+  `load_valid_q` crosses the cluster row three times, about 7 ns of wire buffers (tq-23: -1.391 ns
+  in func). Boxing the synchronizer beside the FIFO's read side (tq-24) made the flow's repair meet
+  -5.48 ns at global route, and was taken out. Registering the valid flag from the synchronizer's
+  first stage would remove the path, but needs a change to the shared synchronizer while a cluster
+  run is pending, and was not made.
+- Since tq-23 the top's antenna repair places diodes only (17,117 in three rounds), because with
+  jumpers the reroute stopped with GRT-0183. The diodes load long nets, and the slew misses rose
+  from 42 (tq-22) to 374.
+- `sin_ready` falls with `core_rst_n` and not on a clock edge (interface, Resets). An edge less than
+  4 ns after the fall can still take a word, which the clear at G3 discards with the rest of the
+  input FIFO, and the words that the FIFO holds when the core domain enters reset are discarded as
+  well (two or three a reset in `+test=core_reset_stream`). Zero-delay simulation cannot show the
+  4 ns window.
+- The slew repair puts wire repeaters on the straight line between a driver and its loads. In tq-22
+  legalization moved those over a cluster to the row's edges (540 of 709 global-route overflow). The
+  repair after global routing now moves such repeaters into the channels; in tq-23 it found none to
+  move, and the global route ended at 103 overflow before the repairs.
 - The clock groups are balanced at global route in a session of their own, because the same
   incremental routes in the flow's session left its repair stopping with EST-0104, for a cause not
   found.
@@ -156,8 +128,8 @@ cluster-r20e and tq-10b-2 with the constraints of commit f04213a.
   database did not change). Widening the cluster's hub cells for global placement instead lowered
   the derated overflow after the tree by 18% but stopped the antenna repair's reroute
   (cluster-r24), and was taken out.
-- tq-14 to tq-21 were placed and routed on the cluster views of a clock-tree database (cluster-r21,
-  then cluster-r23), not on the routed cluster's, as `make signoff` would; their sign-off timing is
+- tq-14 to tq-23 were placed and routed on the cluster views of a clock-tree database (cluster-r21,
+  then cluster-r23, cluster-r25 and cluster-r26), not on the routed cluster's, as `make signoff` would; their sign-off timing is
   judged on the same views.
 - cluster-r21 did not repeat cluster-r20's detailed route on this machine: it ran 30 to 70% behind it
   from the eighth pass on, and the differing input was not found. Routed again from the same global
