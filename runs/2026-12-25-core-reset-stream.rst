@@ -176,17 +176,21 @@ and judged. The route repeats cluster-r21 and cluster-r25 pass for pass::
 Passes 0 to 8 took about 1 h 30 min, and each later pass 25 to 45 minutes on one or two busy
 threads. The route had not ended when this record was written.
 
-Not run
-=======
+Project checks on tq-23
+=======================
 
-* Deck DRC, LVS, power and IR drop on tq-23, because its GDS needs the cluster's.
-* The cluster's sign-off, flat timing, the budget check, the hand-off views and the release run,
-  because cluster-r26 had not finished.
-* The scan shift simulation of the top's chains on tq-23 (with cluster-r26's clock-tree database
-  for the clusters' chains) was started and its result is not part of this record.
+The scan shift simulation on tq-23's netlist, with cluster-r26's clock-tree database for the
+clusters' chains (``scripts/scan_shift.sh``), passed: 22 chains, 17,886 scan flops.
 
 The project's own checks on tq-23 with cluster-r26's clock-tree database (``scripts/own_checks.sh``,
 report ``build/own_checks/tq23``) passed 39 and failed 4: every top check passed (floorplan,
 crossing bus, control-word stages and latency, channels, ADC keep-out and wires, top clocks), and
 the four failures are the cluster's port-register clock spread at ss and ff (350 and 97 registers
 more than 0.1 ns off the mean at ss, worst -0.448 ns), as on the pending list.
+
+Not run
+=======
+
+* Deck DRC, LVS, power and IR drop on tq-23, because its GDS needs the cluster's.
+* The cluster's sign-off, flat timing, the budget check, the hand-off views and the release run,
+  because cluster-r26 had not finished.
