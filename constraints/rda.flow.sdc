@@ -36,9 +36,9 @@ set_input_delay {*}$fabric -min 0.0 [get_ports fab_rst_n]
 
 # Register pin exceptions
 # Scan replacement rebuilds every flop after this file is first read, and an exception whose pins
-# are gone turns into one from its start point to everything (tq-22 and the first start of tq-23
-# lost every path from fab_rst_n so). The functional constraints' exceptions on register pins are
-# therefore in their own file, which scan replacement reads once the flops are rebuilt.
+# are gone turns into one from its start point to everything. The functional constraints'
+# exceptions on register pins are therefore in their own file, which scan replacement reads once
+# the flops are rebuilt.
 
 # Reset synchronizer bypasses
 # scan_mode selects the reset synchronizers' bypasses and holds the ADC controls. Both sign-off modes

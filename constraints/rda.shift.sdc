@@ -28,9 +28,7 @@ source [file join [file dirname [info script]] rda.budgets.sdc]
 # scan_mode releases every fabric flop straight from fab_rst_n, so the raw pin keeps a bound of one
 # core period into the reset pins, in place of a clocked budget. Its paths into data inputs are left
 # untimed: scan_en selects every flop's scan input in this mode and the tester holds the pin high
-# while the chains shift, so they carry no transition that a flop takes (tq-22 missed the bound by
-# 2.963 ns on such a path into the FIFO's rd_nonempty_q, and tq-23 by 4.249 ns at the pin of an
-# antenna diode on one).
+# while the chains shift, so they carry no transition that a flop takes.
 set_max_delay 12.5 -ignore_clock_latency -from [get_ports fab_rst_n] -to [all_registers -async_pins]
 # Skip hold on the raw fabric reset, which has no fixed phase to either clock in this mode.
 set_false_path -hold -from [get_ports fab_rst_n]

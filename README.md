@@ -102,6 +102,9 @@ cluster-r20e and tq-10b-2 with the constraints of commit f04213a.
 - Since tq-23 the top's antenna repair places diodes only (17,117 in three rounds), because with
   jumpers the reroute stopped with GRT-0183. The diodes load long nets, and the slew misses rose
   from 42 (tq-22) to 374.
+- The hook that delays the reset pins `fab_rst_n` clears directly (`flow/scripts/top_reset_removal.tcl`)
+  stays in the flow after the tree. Under the flow constraints of commit 6e92dd1 it sizes to
+  sign-off's removal target, and it put no cell into tq-23.
 - `sin_ready` falls with `core_rst_n` and not on a clock edge (interface, Resets). An edge less than
   4 ns after the fall can still take a word, which the clear at G3 discards with the rest of the
   input FIFO, and the words that the FIFO holds when the core domain enters reset are discarded as
