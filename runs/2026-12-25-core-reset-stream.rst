@@ -164,6 +164,16 @@ exceptions that matched no path). With the entries reordered and the shift const
 next commit, tq-23-cross passes crossings (17 of 17) and exceptions (3 of 3). goals has no throughput
 figure, because the run leaves out the bench.
 
+Routing ECO on tq-23 (tq-23e)
+=============================
+
+The top's routing ECO (``ECO_REPAIR=1``, off in the committed flow) was run on a copy of tq-23's
+routed database with two router passes and a hold margin of 0.08 ns. Its extraction read the same
+hold miss as sign-off (-0.050 ns), and it put in 33 hold cells and routed 85 nets again, 37 of them
+for pins that straddle a router window. Hold rose to +0.055 ns in its own extraction, but the
+router's violations rose from 1,639 to 2,333 (3,126 and 2,397 after its passes), so the ECO was not
+taken and tq-23 stays the judged layout.
+
 cluster-r26
 ===========
 

@@ -829,6 +829,17 @@ last whole sign-off run of each level, as ``signoff run --record`` writes them.
      - 1,639 router; 1,645 markers, 321 net shorts, 713 antenna nets in sign-off
      - -
      - `core-reset`_
+   * - tq-23e
+     - top
+     - 6e92dd1 (tq-23 with the routing ECO, not adopted)
+     - routing ECO on a copy of tq-23's route: 33 hold cells, two router passes
+     - -
+     - -
+     - +0.055 in the ECO's extraction (tq-23: -0.050)
+     - -
+     - 2,333 router (tq-23: 1,639)
+     - -
+     - `core-reset`_
    * - tq-24
      - top
      - 6e92dd1 (core clear synchronizer boxed beside the FIFO's read side, not committed)
