@@ -171,8 +171,11 @@ The top's routing ECO (``ECO_REPAIR=1``, off in the committed flow) was run on a
 routed database with two router passes and a hold margin of 0.08 ns. Its extraction read the same
 hold miss as sign-off (-0.050 ns), and it put in 33 hold cells and routed 85 nets again, 37 of them
 for pins that straddle a router window. Hold rose to +0.055 ns in its own extraction, but the
-router's violations rose from 1,639 to 2,333 (3,126 and 2,397 after its passes), so the ECO was not
-taken and tq-23 stays the judged layout.
+router's violations rose from 1,639 to 2,333 (3,126 and 2,397 after its passes). A second copy
+(tq-23f) with a margin of 0.01 ns put in one cell, at ``u_adc/en``, and routed 39 nets again, 37 of
+them for straddling pins; hold rose to +0.041 ns and the violations to 2,178. The router's passes
+on the unconverged route add violations whatever the size of the change, so neither ECO was taken
+and tq-23 stays the judged layout.
 
 cluster-r26
 ===========

@@ -837,7 +837,7 @@ last whole sign-off run of each level, as ``signoff run --record`` writes them.
      - -
      - +0.055 in the ECO's extraction (tq-23: -0.050)
      - -
-     - 2,333 router (tq-23: 1,639)
+     - 2,333 router (tq-23: 1,639); with one hold cell (tq-23f) +0.041 ns and 2,178
      - -
      - `core-reset`_
    * - tq-24
