@@ -125,8 +125,9 @@ cluster-r20e and tq-10b-2 with the constraints of commit f04213a.
 - tq-21's route left more violations than tq-19's (606 against 202 after ten passes), most in the
   register bank's box in the south band, over ram_unit0 and at the north edge; the cause was not
   read.
-- The routing ECO is off at the top: on a copy of tq-21 its slew repair stopped with RSZ-0074, and
-  its route with DRT-1231 on a RESET_B pin that its straddle search does not list (tq-21e).
+- The routing ECO is off at the top. On copies of tq-23 it met the ADC's hold with one cell
+  (+0.041 ns) or 33 cells, but the router's passes on the unconverged route raised its violations
+  from 1,639 to 2,178 and 2,333 (tq-23e, tq-23f). On tq-21 its slew repair stopped with RSZ-0074.
 - The global placer of this OpenROAD ignores `set_placement_padding -instances` (the placed
   database did not change). Widening the cluster's hub cells for global placement instead lowered
   the derated overflow after the tree by 18% but stopped the antenna repair's reroute
