@@ -29,7 +29,7 @@ release lands in order, and a read sampled at G1 or G2 gets ERROR, at 4 and at 3
 It is run together with ``core_reset`` (``+test=core_reset+core_reset_stream``), because the bench
 takes at most twelve runs. In that order it first failed, because the earlier run's source was
 still enabled and offered a stale word (commit 045d940 stops it). ``make bench`` then passed on
-commit eb68b15: 16 of 16 runs, coverage 99.2% of lines and 97.8% of branches, mutants 27 of 30 and
+commit 045d940: 16 of 16 runs, coverage 99.2% of lines and 97.8% of branches, mutants 27 of 30 and
 19 of 20 in control.
 
 Two limits of the repair are written in the interface. The words that the input FIFO holds when

@@ -75,7 +75,7 @@ cluster-r20e and tq-10b-2 with the constraints of commit f04213a.
 | DRC, LVS, antennas | clean | tq-23: 713 antenna nets, DRC and LVS not run (no top GDS); tq-22 845; cluster 591 deck DRC, 74 LVS shorts, 83 antenna nets; top tq-10b-2 1,160, 68, 2,351 | tq-23-pre, tq-22-pre, cluster-r20e, tq-10b-2 | open |
 | Clocks | port registers within 0.3 ns (top fabric 0.6 ns), clock slew 150 ps | tq-23: 14 pins at up to 522 ps at tt (u_seq/in_reserved[4]), fabric port spread 0.579 ns; tq-22 11 pins at 501 ps; cluster spread 0.563 ns, 106 pins at up to 298 ps at tt | tq-23-pre, tq-22-pre, cluster-r20e | open |
 | Slew and capacitance | Liberty limits | tq-23: 374 slew pins at ss (worst 2.087 ns at an antenna diode's net), no capacitance pin; tq-22 42 and 0; cluster 421 and 41 | tq-23-pre, tq-22-pre, cluster-r20e | open |
-| Coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | top 99.2% and 97.8%, 27 of 30, 19 of 20 (`make bench` on commit eb68b15); cluster 100%, 28 of 30, 19 of 20 | sign-off coverage and mutants | met |
+| Coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | top 99.2% and 97.8%, 27 of 30, 19 of 20 (`make bench` on commit 045d940); cluster 100%, 28 of 30, 19 of 20 | sign-off coverage and mutants | met |
 | Per-cluster budgets | each budget held at every instance | 18 broken (`make budget-check`): setup where flat timing misses (hop, configuration, u_cluster0's memory ports) and the memory write's hold budget by up to 0.291 ns | flat | open |
 
 ## Known weaknesses
