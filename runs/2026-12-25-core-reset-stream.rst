@@ -182,12 +182,67 @@ cluster-r26
 
 cluster-r26 is the cluster built from the files of commit 779bde5 (RTL of commit 3a0459d), with
 its detailed route on 11 threads. Its clock-tree database gave the views on which tq-23 was built
-and judged. The route repeats cluster-r21 and cluster-r25 pass for pass::
+and judged. The route repeats cluster-r21 and cluster-r25 pass for pass and ended after fourteen
+passes (5 h 8 min)::
 
-    58,803  43,243  39,754  22,792  16,335  13,662  11,486  10,543  8,929  7,817  5,924  4,486
+    58,803  43,243  39,754  22,792  16,335  13,662  11,486  10,543  8,929  7,817  5,924  4,486  3,396  2,841
 
-Passes 0 to 8 took about 1 h 30 min, and each later pass 25 to 45 minutes on one or two busy
-threads. The route had not ended when this record was written.
+The routing ECO of the committed flow then took the route to 3,899, 2,968, 2,934 and 2,829 in its
+four passes; its run was stopped during fill, so it has no GDS. A copy of the detailed route was
+filled and finished without the ECO (variant noeco, ``ECO_REPAIR=0``), which gave the cluster's
+GDS. Its whole sign-off, run cluster-r26, ended SIGNOFF FAIL with 21 checks passed (bench, coverage,
+mutants, equiv, gatesim, crossings, power and the rest); open were routing, antenna, drc, lvs,
+slack, clocks and electrical, and the record check failed because the figures differ from those
+recorded for cluster-r20e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (sign-off)
+     - cluster-r20e (earlier machine, with the ECO)
+     - cluster-r26 (without the ECO)
+   * - Router violations at the end
+     - 1,849
+     - 2,841
+   * - Deck DRC
+     - 591
+     - 891 (m1.2 708, m2.2 111, m1.7 24, m1.1 22, ct.2 14, m3.2 10, m2.1 2)
+   * - LVS shorts
+     - 74
+     - 72
+   * - Antenna nets
+     - 83
+     - 102
+   * - Setup at ss, func
+     - -1.390 ns (328 endpoints)
+     - -2.833 ns (349 endpoints, ``cfg_addr`` into an ALU context's read word); ``trk_out`` budget -1.863 ns
+   * - Hold
+     - +0.023 ns at ff
+     - -0.488 ns at ss, -0.199 ns at ff (``scan_in[0]`` into a context register's scan input, 3 to 7 endpoints)
+   * - Slew and capacitance pins at ss
+     - 421 and 41
+     - 591 and 88
+   * - Port-register spread at ss, clock slew at tt
+     - 0.563 ns, 298 ps
+     - 0.940 ns, 306 ps
+   * - Power
+     - 18.6 mW
+     - 18.8 mW
+
+The routed cluster without the ECO is drawn in ``runs/pictures/cluster_routed_r26.png``
+(``make picture-cluster``), and the routed top in ``runs/pictures/top_routed_tq23.png``.
+
+GDS of tq-23
+============
+
+With the cluster's GDS, the top's finish merged tq-23's GDS (178.6 MB), and run tq-23-gds judged
+it with cluster-r26's GDS: macros (19 of 19), power and IR drop pass (VDD 0.52%, VSS 0.54%, VDDA
+0.03%). LVS is open with 41 shorts, between nets and with VDD and VSS at a tap, and 14 faults at
+the cluster instances' edges, where a top wire touches a cluster's inner met2. The deck's DRC is open with 1,230 violations (m1.2 841, m2.2 203,
+m3.2 64, m1.7 32, m1.1 28, via3.2 20, ct.2 17, via2.2 10, m2.7 7, via4.2 4, m5.2 2 and m2.1 2 in
+the cluster), most at the register bank and the input FIFO's read side in the south band, at the
+FIFO's storage and the AHB-Lite bridge near the north pins, and at the clusters' edges, where
+the detailed route did not converge (tq-10b: 1,160). Power at the workload is 126.1 mW.
 
 Project checks on tq-23
 =======================
@@ -204,6 +259,5 @@ more than 0.1 ns off the mean at ss, worst -0.448 ns), as on the pending list.
 Not run
 =======
 
-* Deck DRC, LVS, power and IR drop on tq-23, because its GDS needs the cluster's.
-* The cluster's sign-off, flat timing, the budget check, the hand-off views and the release run,
-  because cluster-r26 had not finished.
+* Flat timing, the budget check, the hand-off views and the release run.
+* The views of the routed cluster were not written, so tq-23 stays judged on the clock-tree views.

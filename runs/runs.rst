@@ -810,23 +810,23 @@ last whole sign-off run of each level, as ``signoff run --record`` writes them.
    * - cluster-r26
      - cluster
      - 3a0459d (files of 779bde5, route on 11 threads)
-     - detailed route, ten passes read when recorded (the counts of cluster-r21 and cluster-r25)
-     - -
-     - -
-     - -
+     - GDS after fourteen passes, finished without the routing ECO (variant noeco; the ECO's own run was stopped during fill), whole sign-off run (SIGNOFF FAIL on the record row, 21 passed)
+     - -2.833 in sign-off at ss (cfg_addr into an ALU context); trk_out budget -1.863
+     - -178.5 in sign-off
+     - -0.488 at ss, -0.199 at ff (scan_in[0])
      - 0
-     - 58,803 ... 7,817, 5,924 router after eleven passes
+     - 2,841 router; 891 deck DRC, 72 LVS shorts, 102 antenna nets in sign-off
      - -
      - `core-reset`_
    * - tq-23
      - top
      - 6e92dd1 (flow of d79a3ee)
-     - routed, no GDS; sign-off runs tq-23-pre, tq-23-slack, tq-23-rest and tq-23-cross on cluster-r26's clock-tree views
+     - GDS (with cluster-r26's GDS) and whole sign-off in runs tq-23-pre, tq-23-slack, tq-23-rest, tq-23-cross and tq-23-gds, on cluster-r26's clock-tree views
      - -1.391 func in sign-off; shift met (+1.880)
      - -35.8 func in sign-off
      - -0.050 at ff (u_adc/en); recovery and removal met
      - 103 (20 iterations, before the repairs)
-     - 1,639 router; 1,645 markers, 321 net shorts, 713 antenna nets in sign-off
+     - 1,639 router; 1,645 markers, 321 net shorts, 713 antenna nets, 1,230 deck DRC, 41 LVS shorts in sign-off
      - -
      - `core-reset`_
    * - tq-23e

@@ -23,28 +23,32 @@ from the committed files on this machine (record *Input stream at a core reset, 
 the flow (tq-23)*).
 
 - `rda`: tq-23 (RTL and flow constraints of commit 6e92dd1, flow of commit d79a3ee, on the views of
-  cluster-r26's clock-tree database) is routed and judged by every check but drc, lvs, power and
-  ir, which need a top GDS: runs tq-23-pre (routing, antenna, slack, clocks, electrical),
-  tq-23-slack (slack with the shift constraints of commit f4b600f), tq-23-rest and tq-23-cross
-  (crossings and exceptions with the sign-off configuration of commit f4b600f). Its route ended
-  at 1,639 violations after ten passes. In func it misses setup at ss by 1.391 ns (76 endpoints),
-  on the core clear into the FIFO load, and hold at ff by 0.050 ns at the ADC's `en` input. Recovery
-  and removal are met at ss, tt and ff, and shift meets setup and hold everywhere.
-- `rda_cluster`: cluster-r26 (the files of commit 779bde5) repeats the detailed route of cluster-r21 and
-  cluster-r25 pass for pass. The last whole sign-off of the cluster is cluster-r20e on an earlier
-  machine (RTL of commit 3a0459d, flow of commit b72653b), SIGNOFF OPEN with 21 items passed; open
-  were routing, antenna, drc, lvs, slack, clocks and electrical.
+  cluster-r26's clock-tree database) is routed, merged to GDS with cluster-r26's GDS and judged by
+  every check: runs tq-23-pre (routing, antenna, slack, clocks, electrical), tq-23-slack (slack with
+  the shift constraints of commit f4b600f), tq-23-rest, tq-23-cross (crossings and exceptions with
+  the sign-off configuration of commit f4b600f) and tq-23-gds (drc, lvs, power, ir, macros). Its
+  route ended at 1,639 violations after ten passes. In func it misses setup at ss by 1.391 ns (76
+  endpoints), on the core clear into the FIFO load, and hold at ff by 0.050 ns at the ADC's `en`
+  input. Recovery and removal are met at ss, tt and ff, and shift meets setup and hold everywhere.
+  Deck DRC (1,230) and LVS (41 shorts) are open where the route did not converge; power, IR drop
+  and macros pass.
+- `rda_cluster`: cluster-r26 (the files of commit 779bde5) repeats the detailed route of cluster-r21
+  and cluster-r25 pass for pass and ended at 2,841 violations after fourteen passes. Its GDS was
+  finished without the routing ECO, whose run was stopped during fill, and its whole sign-off (run
+  cluster-r26) ended SIGNOFF FAIL: 21 checks pass, routing, antenna, drc, lvs, slack, clocks and
+  electrical are open, and the record check fails because its figures differ from those recorded
+  for cluster-r20e (earlier machine, with the ECO).
 
 What is closed: throughput, outlines and goals, layers, channels, the ADC keep-out and supply, IR
-drop on every rail (cluster-r20e, tq-10b-2), the constraints (sdc, constrained, exceptions),
-function, coverage, mutants, equivalence, crossings, gate simulation, power, the cluster's hold,
-the crossing bus's timing and placement, the control-word latency and stage lengths, the top's
-recovery and removal, and the top's shift timing. What is open: routing convergence at both levels
-(and the DRC, LVS and antenna misses that follow from it), setup inside the cluster and on the bus
-hop, the top's setup on the FIFO load path, one hold miss at the ADC input, slew at both levels,
-clock spread in the cluster and clock slew at both levels, and the hand-off release run, which
-needs a `make signoff` from a clean checkout and takes longer than one session (cluster detailed
-route about 4 h, top global and detailed route about 2 h).
+drop on every rail (tq-23-gds, cluster-r26), the constraints (sdc, constrained, exceptions),
+function, coverage, mutants, equivalence, crossings, gate simulation, power, the crossing bus's
+timing and placement, the control-word latency and stage lengths, the top's recovery and removal,
+and the top's shift timing. What is open: routing convergence at both levels (and the DRC, LVS
+and antenna misses that follow from it), setup inside the cluster and on the bus hop, the top's
+setup on the FIFO load path, hold at the ADC input and, without the routing ECO, in the cluster,
+slew at both levels, clock spread in the cluster and clock slew at both levels, and the hand-off
+release run, which needs a `make signoff` from a clean checkout and takes longer than one session
+(cluster detailed route about 5 h, top global and detailed route about 2 h).
 
 ## Targets and results
 
@@ -58,7 +62,7 @@ cluster-r20e and tq-10b-2 with the constraints of commit f04213a.
 | Uncertainty | setup 0.4 ns (core), 0.6 ns (fabric), hold 0.05 ns | in both modes' constraints | top-sdc2 | met |
 | Modes and corners | func and shift at ss, tt and ff, 5% OCV | every run times all six | cluster-r20e, tq-10b-2 | met |
 | Port delays | AHB-Lite and streams 10 ns, crossing bus 8 ns, scan 10 ns (50 ns shift), `buf_4` drive, 20 fF | constrained so (sign-off sdc) | top-sdc2 | met |
-| Setup and hold, cluster | 0 at every corner | setup -1.390 ns (register file into a MAC accumulator, 328 endpoints), trk_out budget -0.462 ns; hold +0.023 ns at ff | cluster-r20e | open |
+| Setup and hold, cluster | 0 at every corner | cluster-r26 (without the routing ECO): setup -2.833 ns (cfg_addr into an ALU context's read word, 349 endpoints), trk_out budget -1.863 ns, hold -0.488 ns at ss and -0.199 ns at ff (scan_in[0]); cluster-r20e (with the ECO): setup -1.390 ns (register file into a MAC accumulator, 328 endpoints), trk_out budget -0.462 ns, hold +0.023 ns at ff | cluster-r26, cluster-r20e | open |
 | Setup and hold, top | 0 at every corner | tq-23: setup -1.391 ns in func at ss (core clear through the FIFO valid and the register bank's load into u_ramunit0/load_valid_q, 76 endpoints, TNS -35.8 ns), hold -0.050 ns at ff (u_adc_capture/en_q into the ADC's en), recovery and removal met (removal +0.140 ns at ff), shift met (setup +1.880 ns, hold +0.042 ns); tq-22: setup -1.227 ns in func, removal -0.411 ns | tq-23-pre, tq-23-slack; tq-22-pre | open |
 | Flat timing | both clocks close flat | core_clk -1.390 ns over 993 endpoints (inside u_cluster1), u_cluster0 memory read -0.163 ns and forwarding -0.634 ns; fab_clk +2.964 ns; hold met in func and shift | flat, cluster-r20e with tq-10b-2 | open |
 | Bus hop | one core cycle across each channel | -0.135, -0.259 and -0.131 ns: launch 3.85 ns (4.2 planned), channel 0.03 ns (0.3), capture about 8.4 ns (6.8 planned); hold +0.704 ns or more at ff | flat | open |
@@ -68,11 +72,11 @@ cluster-r20e and tq-10b-2 with the constraints of commit f04213a.
 | Cluster outline | at most 580,000 um2, width to height 1.45 to 1.55, 50% start, met1 to met4 | 921.6 x 617.4 um, 568,957 um2, 1.493; met1 to met4 | cluster-r20e (goals pass) | met |
 | Top outline | at most 8,140,000 um2, 1.98 to 2.02, met1 to met5, channels at most 30 um | 3,996.4 x 1,998.2 um, 7,985,447 um2, 2.000; channels 29.7 um | tq-10b-2 (goals pass in tq-13, the same outline), own checks | met |
 | ADC | 40 um keep-out, no top routing over it below met5, VDDA on its own met5 straps | own checks pass; views match the specification (`make adc-views-check`) | own checks on tq-10b | met |
-| IR drop | 2.5% per rail (cluster 1.0%, top 1.5%) | cluster VDD 0.010%, VSS 0.009%; top VDD 0.586%, VSS 0.586%, VDDA 0.035% | cluster-r20e, tq-10b-2 | met |
-| Power | at the workload | top 205.6 mW, cluster 18.6 mW | tq-10b-2, cluster-r20e | measured |
+| IR drop | 2.5% per rail (cluster 1.0%, top 1.5%) | top tq-23 VDD 0.52%, VSS 0.54%, VDDA 0.03%; cluster-r26 VDD and VSS 0.01% | tq-23-gds, cluster-r26 | met |
+| Power | at the workload | top 126.1 mW (tq-23), cluster 18.8 mW (cluster-r26); tq-10b-2 205.6 mW | tq-23-gds, cluster-r26, tq-10b-2 | measured |
 | Cell counts | about 16,000 a cluster, 17,000 at the top (estimates) | cluster 27,649, top 22,576 at synthesis (limits 32,000 and 34,000) | sign-off size | met |
 | Routing | converged, zero violations | tq-23: 1,645 router markers, 321 net shorts (1,639 violations after ten passes, global route 103 overflow before the repairs); tq-22 1,294 and 303; cluster 1,771 markers after the ECO (cluster-r20e) | tq-23-pre, tq-22-pre, cluster-r20e | open |
-| DRC, LVS, antennas | clean | tq-23: 713 antenna nets, DRC and LVS not run (no top GDS); tq-22 845; cluster 591 deck DRC, 74 LVS shorts, 83 antenna nets; top tq-10b-2 1,160, 68, 2,351 | tq-23-pre, tq-22-pre, cluster-r20e, tq-10b-2 | open |
+| DRC, LVS, antennas | clean | tq-23: 1,230 deck DRC, 41 LVS shorts and 14 faults at the cluster edges, 713 antenna nets; cluster-r26 891, 72, 102; tq-22 845 antenna nets; cluster-r20e 591, 74, 83; tq-10b-2 1,160, 68, 2,351 | tq-23-gds, tq-23-pre, cluster-r26, tq-22-pre, cluster-r20e, tq-10b-2 | open |
 | Clocks | port registers within 0.3 ns (top fabric 0.6 ns), clock slew 150 ps | tq-23: 14 pins at up to 522 ps at tt (u_seq/in_reserved[4]), fabric port spread 0.579 ns; tq-22 11 pins at 501 ps; cluster spread 0.563 ns, 106 pins at up to 298 ps at tt | tq-23-pre, tq-22-pre, cluster-r20e | open |
 | Slew and capacitance | Liberty limits | tq-23: 374 slew pins at ss (worst 2.087 ns at an antenna diode's net), no capacitance pin; tq-22 42 and 0; cluster 421 and 41 | tq-23-pre, tq-22-pre, cluster-r20e | open |
 | Coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | top 99.2% and 97.8%, 27 of 30, 19 of 20 (`make bench` on commit 045d940); cluster 100%, 28 of 30, 19 of 20 | sign-off coverage and mutants | met |
