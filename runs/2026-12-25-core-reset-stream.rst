@@ -244,6 +244,40 @@ the cluster), most at the register bank and the input FIFO's read side in the so
 FIFO's storage and the AHB-Lite bridge near the north pins, and at the clusters' edges, where
 the detailed route did not converge (tq-10b: 1,160). Power at the workload is 126.1 mW.
 
+Flat timing of cluster-r26 and tq-23
+====================================
+
+``make flat-timing-routed SIGNOFF_CLUSTER_OUT=build/so/cluster-r26 SIGNOFF_TOP_OUT=build/so/tq-23-pre``
+linked both levels with the extracted parasitics of those runs. Worst figures by group at ss in
+func:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Worst (ns)
+   * - Bus hop, cluster 0 to 1, 1 to 2, 2 to 3
+     - -1.725, -1.840, -1.732 (capture required 3.9 ns against the planned 6.8)
+   * - Control word into each cluster
+     - +0.635 (u_cluster0)
+   * - Memory read, clusters 0 to 3
+     - +0.031, +0.180, -0.503, -0.626
+   * - Memory write
+     - +1.818 or more
+   * - ADC capture and control
+     - setup +2.796 or more; hold -0.050 at ff at ``u_adc/en``
+   * - Crossing bus in, between the stages, out
+     - +8.478, +14.992, +4.030 (hold +0.393 or more)
+   * - ``core_clk`` setup, all endpoints
+     - -2.445 (1,114 endpoints, TNS -701.1)
+   * - ``core_clk`` hold
+     - -0.161 at ss, -0.091 at ff in func; -0.665 at ss in shift (the cluster without its ECO)
+
+The script's judge "fab_rst_n to core_clk bound" fails at every corner with no path found: since
+the core clear synchronizer takes the fabric reset from the fabric's release synchronizer, no
+path runs from the pin into ``core_clk`` registers, and the judge was not changed to time the
+synchronizer's register instead. Its failure stays listed.
+
 Project checks on tq-23
 =======================
 
@@ -259,5 +293,5 @@ more than 0.1 ns off the mean at ss, worst -0.448 ns), as on the pending list.
 Not run
 =======
 
-* Flat timing, the budget check, the hand-off views and the release run.
+* The budget check, the hand-off views and the release run.
 * The views of the routed cluster were not written, so tq-23 stays judged on the clock-tree views.

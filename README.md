@@ -53,7 +53,8 @@ release run, which needs a `make signoff` from a clean checkout and takes longer
 ## Targets and results
 
 Figures at ss, 1.60 V, 100 C unless named. "Flat" is `make flat-timing-routed` on the sign-off runs
-cluster-r20e and tq-10b-2 with the constraints of commit f04213a.
+named in the row (cluster-r26 with tq-23-pre, or cluster-r20e with tq-10b-2 under the constraints of
+commit f04213a).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -64,8 +65,8 @@ cluster-r20e and tq-10b-2 with the constraints of commit f04213a.
 | Port delays | AHB-Lite and streams 10 ns, crossing bus 8 ns, scan 10 ns (50 ns shift), `buf_4` drive, 20 fF | constrained so (sign-off sdc) | top-sdc2 | met |
 | Setup and hold, cluster | 0 at every corner | cluster-r26 (without the routing ECO): setup -2.833 ns (cfg_addr into an ALU context's read word, 349 endpoints), trk_out budget -1.863 ns, hold -0.488 ns at ss and -0.199 ns at ff (scan_in[0]); cluster-r20e (with the ECO): setup -1.390 ns (register file into a MAC accumulator, 328 endpoints), trk_out budget -0.462 ns, hold +0.023 ns at ff | cluster-r26, cluster-r20e | open |
 | Setup and hold, top | 0 at every corner | tq-23: setup -1.391 ns in func at ss (core clear through the FIFO valid and the register bank's load into u_ramunit0/load_valid_q, 76 endpoints, TNS -35.8 ns), hold -0.050 ns at ff (u_adc_capture/en_q into the ADC's en), recovery and removal met (removal +0.140 ns at ff), shift met (setup +1.880 ns, hold +0.042 ns); tq-22: setup -1.227 ns in func, removal -0.411 ns | tq-23-pre, tq-23-slack; tq-22-pre | open |
-| Flat timing | both clocks close flat | core_clk -1.390 ns over 993 endpoints (inside u_cluster1), u_cluster0 memory read -0.163 ns and forwarding -0.634 ns; fab_clk +2.964 ns; hold met in func and shift | flat, cluster-r20e with tq-10b-2 | open |
-| Bus hop | one core cycle across each channel | -0.135, -0.259 and -0.131 ns: launch 3.85 ns (4.2 planned), channel 0.03 ns (0.3), capture about 8.4 ns (6.8 planned); hold +0.704 ns or more at ff | flat | open |
+| Flat timing | both clocks close flat | cluster-r26 with tq-23: core_clk setup -2.445 ns over 1,114 endpoints (inside the clusters), memory reads of u_cluster2 and u_cluster3 -0.503 and -0.626 ns, core_clk hold -0.161 ns in func and -0.665 ns in shift at ss (cluster without its ECO); fab_clk and the crossing bus met; cluster-r20e with tq-10b-2: core_clk -1.390 ns | flat (cluster-r26, tq-23-pre); flat (cluster-r20e, tq-10b-2) | open |
+| Bus hop | one core cycle across each channel | cluster-r26 with tq-23: -1.725, -1.840 and -1.732 ns (capture required about 3.9 ns against 6.8 planned); cluster-r20e with tq-10b-2: -0.135, -0.259 and -0.131 ns | flat | open |
 | Control word | four cycles to the farthest cluster; stage limits of the specification (read 1.1 mm, distribution 3.3 mm, entry 0.6 mm) | four cycles at every cluster; read 499.0 um, distribution 2,187.5 um, entry 19.3 um (tq-10b: entry 759.8 um); entry setup +1.546 ns flat on tq-10b | own checks on tq-16 (routed) and tq-10b | met on tq-16 |
 | Crossing bus | exactly two fabric cycles, 8 ns port budgets | two cycles in every bench run; flat in +6.200 ns, between the stages +14.001 ns, out +3.507 ns; stages at most 79.6 and 80.8 um from their edges (limit 100 um; tq-10b 103.8 um) | bench, flat on tq-10b, own checks on tq-16 (routed) | met on tq-16 |
 | Throughput | 16 MACs per cycle or more | 16.0 | sign-off bench | met |
