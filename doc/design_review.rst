@@ -544,22 +544,6 @@ and every bench run named here passes.
        scan input in shift and the pin stays high while the chains shift. In tq-23 recovery and
        removal are met at ss, tt and ff and shift meets setup and hold.
      - tq-21-pre, tq-22-pre, tq-23-pre and tq-23-slack (slack).
-   * - DR-47
-     - In shift, ``fab_rst_n`` misses its 12.5 ns bound by 1.277 ns (tq-21, 43 endpoints), because
-       the flow's hold repair put about 3.0 ns of buffers and delay cells behind the pin, for the
-       flow constraints' zero minimum input delay, and the path then runs through the core clear
-       synchronizer's bypass into the FIFO's read pointer.
-     - moderate
-     - In work. Commit 2cfc1f3 holds ``scan_mode`` at 0 in the flow constraints, so the stem has no
-       delay cells in tq-22. The bound now misses by 2.963 ns through the clear's bypass, the FIFO's
-       valid flag and the register bank's pop into ``rd_nonempty_q``, and the two response flops
-       that ``fab_rst_n`` clears directly miss removal by 0.411 ns at ss. The cause is in the flow
-       constraints: the exception for the fabric reset synchronizer's stages came out with an
-       empty pin list and was written as a false path from the pin to everything, so the flow saw
-       neither the removal nor the bound. Commit 9c6fce6 takes it out and delays the directly
-       cleared reset pins after the tree (tried on tq-22's tree database: -3.30 to +0.26 ns in the
-       flow constraints); no whole run has it yet. tq-19 missed the bound by 0.049 ns.
-     - tq-21-pre and tq-22-pre (slack).
    * - DR-48
      - The sequencer merges the stream-room decision into five gates of next-state logic in front
        of its program counter, loop counters and reservation counters, so paths from the register

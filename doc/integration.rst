@@ -204,30 +204,10 @@ section Resets.
 ``scan_mode`` bypasses the reset synchronizers, so in ``shift`` both reset pins reach the flops
 directly. Hold both high while the chains shift.
 
-The timing of the ``fab_rst_n`` release was run on the tq-10b-2 database with the current
-constraints (run top-sdc). Recovery passes. Removal misses at two response flops,
-``u_reset_ctrl/ahb_released`` and ``u_ahb_bridge/ahb_hresp``:
-
-.. csv-table::
-   :header: "Corner", "Removal slack (ns)", "Endpoints missing", "Total (ns)"
-   :widths: 25 25 25 25
-
-   "ss", "-0.341", "2 of 1,162", "-0.677"
-   "tt", "-0.159", "2 of 1,162", "-0.317"
-   "ff", "-0.095", "2 of 1,162", "-0.190"
-
-On tq-10b-2's database, your ``fab_rst_n`` release must reach the pin at least 0.341 ns after the
-``fab_clk`` edge as the constraints count it (a minimum input delay of 0.341 ns in place of 0 ns).
-The rebuilt top, tq-14 (commit 5abbd0c), meets recovery and removal at every corner (run
-tq-14-pre), because its flow repaired removal with 3.39 ns of buffers on the pin. From that commit
-on, ``fab_rst_n`` reaches only the fabric release synchronizer and the AHB-Lite response flops: the
-core clear synchronizer takes the released fabric reset, so the core sides of both FIFOs and of the
-bridge leave their clear up to three ``core_clk`` edges after the fabric domain leaves reset, and the
-first output word can follow after E8 at the earliest (*Interface*, reset section). In shift the
-pin's 12.5 ns bound misses by 2.794 ns in tq-14, at the input FIFO's read handshake (see the
-listed misses).
-The flat run (see Flat timing) was made before the synchronizers were excluded, so it shows a removal miss of
--0.412 ns at ss at the fabric release synchronizer instead.
+In tq-23 the ``fab_rst_n`` release meets recovery and removal at ss, tt and ff, with the worst
+removal slack +0.140 ns at ff (run tq-23-pre). In ``shift`` the pin is bounded to 12.5 ns into the
+registers' reset pins, and shift meets setup (+1.880 ns) and hold (+0.042 ns) at every corner (run
+tq-23-slack).
 
 Scan
 ====
@@ -410,8 +390,9 @@ clusters or the three channels where a group has several, and any negative figur
 The ``core_clk`` miss at ss in ``func`` covers 990 endpoints (TNS -592.4 ns), and the worst lies
 inside ``u_cluster1``, from a register-file entry into a MAC accumulator, which is the cluster's own
 routed miss. The bus hop misses on the path from ``g_alu[2]``'s result into the next cluster's
-``g_mac[0]`` accumulator. The removal figures of this run are given under Resets. Every pin of the
-ADC is timed.
+``g_mac[0]`` accumulator. This run was made before the reset synchronizers were excluded from
+the removal check, so it shows a removal miss of -0.412 ns at ss at the fabric release
+synchronizer. Every pin of the ADC is timed.
 
 Hand-off views
 ==============
@@ -496,8 +477,7 @@ Placement and levels:
 
 These misses were found after the list was last written and are not yet in it:
 
-* The ``fab_rst_n`` removal miss of -0.341 ns at ss (run top-sdc, see Resets).
-* In the same run the crossing check finds no bound on the ``fab_clk`` to ``core_clk`` path into
+* In run top-sdc the crossing check finds no bound on the ``fab_clk`` to ``core_clk`` path into
   ``u_reset_ctrl/u_core_clear_sync/captured``, which the synchronizer exclusion removed.
 * The thirteen broken cluster budgets (see Per-cluster budgets).
 * The memory forward group of ``u_cluster0`` at -0.322 ns at ss, one of the flat ``core_clk``
