@@ -144,7 +144,11 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # left 34 of 1,767 nets. After the detailed route (tq-16 before fill) the reroute also kept
 # restarting, over 25 minutes.
 export PRE_DETAIL_ROUTE_TCL = $(HOOK_DIR)/top_route_prep.tcl
-export ANTENNA_REPAIR_ITERATIONS = 3
-# Diodes only: with jumpers first (2,591 on 2,109 nets), the reroute after the diodes stopped with
-# GRT-0183 (heap underflow in the maze route of a fabric clock leaf) in tq-23.
+# Five rounds of diodes, then two of jumpers for the nets that the diodes leave. Jumpers first and
+# diodes in the same session stop the diodes' reroute with GRT-0183 (heap underflow in the maze
+# route of a fabric clock leaf, tq-23). On tq-25's saved global route, diodes and then jumpers
+# (19,614 diodes, 87 jumpers) left 7 nets over the limit, five rounds of diodes alone 45, and
+# jumpers first (2,605) with diodes in a new session (9,644) left 46 (probes).
+export ANTENNA_REPAIR_ITERATIONS = 5
 export ANTENNA_REPAIR_ARGS = -diode_only
+export ANTENNA_JUMPER_ITERATIONS = 2

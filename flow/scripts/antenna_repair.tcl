@@ -18,4 +18,15 @@ if {$iterations == 0} {
   repair_antennas -iterations $iterations -ratio_margin 30 {*}$repair_args
   check_placement -verbose
 }
+
+# Jumpers for what the diodes leave, when asked
+# A jumper takes the gate's long wire up to a higher metal where more diodes would not bring the
+# ratio down. ANTENNA_JUMPER_ITERATIONS rounds go in after the repair above.
+set jumper_iterations 0
+if {[info exists ::env(ANTENNA_JUMPER_ITERATIONS)]} {
+  set jumper_iterations $::env(ANTENNA_JUMPER_ITERATIONS)
+}
+if {$jumper_iterations > 0} {
+  repair_antennas -iterations $jumper_iterations -ratio_margin 30 -jumper_only
+}
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

@@ -8,6 +8,8 @@
 #   the 1.8 V analog supply VDDA on met5 straps of its own from the south edge, VSS on met5
 #   obstruction of met1 to met4 over the whole outline, none on met5
 # Timing and the 12 mW on VDDA are not in this view.
+# Every input, the analog ones too, carries an antenna gate area of 0.06 um2, since the gates
+# behind the pins are not in this view; the top's antenna repair then protects the nets into them.
 
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
@@ -334,6 +336,7 @@ MACRO dual_adc12
   PIN ain0
     DIRECTION INPUT ;
     USE ANALOG ;
+    ANTENNAGATEAREA 0.06 LAYER met2 ;
     PORT
       LAYER met2 ;
         RECT 190.07 0 190.35 1.2 ;
@@ -342,6 +345,7 @@ MACRO dual_adc12
   PIN ain1
     DIRECTION INPUT ;
     USE ANALOG ;
+    ANTENNAGATEAREA 0.06 LAYER met2 ;
     PORT
       LAYER met2 ;
         RECT 229.63 0 229.91 1.2 ;
