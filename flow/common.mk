@@ -54,6 +54,8 @@ export DECAP_SUPPLY_VOLTS = 1.8
 
 # Routing ECO
 # The fill stage first reports the slack of the routed database, extracted in a session of its
-# own. With ECO_REPAIR = 1 it also puts a delay cell in front of each register input that misses
-# hold, routes the new nets and reports the slack again.
+# own. With ECO_ANTENNA_ROUNDS above 0 it then puts diodes on the nets that the detailed route left
+# over the antenna limit and routes them, a round at a time. With ECO_REPAIR = 1 it also puts a
+# delay cell in front of each register input that misses hold, routes the new nets and reports the
+# slack again.
 export PRE_FILLCELL_TCL = $(HOOK_DIR)/eco_repair.tcl

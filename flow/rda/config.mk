@@ -126,12 +126,13 @@ export CAP_MARGIN = 30
 
 # Detailed routing
 # The router stops after ten passes, so that the top reaches GDS with its remaining violations
-# counted, and antennas are repaired in the global route only. Six passes left 11,861 violations
-# (tq-6). From the global route of tq-10, ten passes took 1 h 30 min on 7 threads and left 2,401
-# (tq-10b). In the longer attempt each later pass took 28 to 50 minutes, the last tenth of it on
-# one thread, for 1,757, 1,497 and 1,043 after the eleventh to the thirteenth, and 1,278 of the
-# 1,757 lay in one 200 x 100 um square over ram_unit0, whose cells the placement hook piles
-# against its SRAM. Fifteen passes left no time for sign-off in one session.
+# counted, and antennas are repaired on the global route only (below), not by the stock repair after
+# the route, which would run all ten passes again. Six passes left 11,861 violations (tq-6). From
+# the global route of tq-10, ten passes took 1 h 30 min on 7 threads and left 2,401 (tq-10b). In the
+# longer attempt each later pass took 28 to 50 minutes, the last tenth of it on one thread, for
+# 1,757, 1,497 and 1,043 after the eleventh to the thirteenth, and 1,278 of the 1,757 lay in one 200
+# x 100 um square over ram_unit0, whose cells the placement hook piles against its SRAM. Fifteen
+# passes left no time for sign-off in one session.
 export DECAP_TARGET_FF = 20000
 export DETAILED_ROUTE_END_ITERATION = 9
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
@@ -152,3 +153,10 @@ export PRE_DETAIL_ROUTE_TCL = $(HOOK_DIR)/top_route_prep.tcl
 export ANTENNA_REPAIR_ITERATIONS = 5
 export ANTENNA_REPAIR_ARGS = -diode_only
 export ANTENNA_JUMPER_ITERATIONS = 2
+# The fill stage's ECO can put diodes on the nets that the detailed route leaves over the limit
+# (eco_repair.tcl, ECO_ANTENNA_ROUNDS), but it is off. On tq-25's route one round with five router
+# passes took the nets over the limit from 642 to 408 and the router's violations from 1,439 to
+# 10,881 (sign-off: 10,500 markers and 1,750 shorts in tq-25, against 1,461 and 310 in tq-25n
+# without it), since the diodes' legalization moved routed cells and the passes on the unconverged
+# route add violations.
+export ECO_ANTENNA_ROUNDS = 0

@@ -1,4 +1,4 @@
-# Timing ECO on the routed database
+# Antenna and timing ECO on the routed database
 
 if { ![design_is_routed] } {
   utl::error FLW 960 "The timing ECO needs a routed database."
@@ -26,36 +26,204 @@ proc eco_extract { odb_name label } {
   return [list $setup $hold]
 }
 
-set ::env(HOOK_DIR) [file dirname [info script]]
-set_propagated_clock [all_clocks]
-lassign [eco_extract 5_2_route.odb before] setup_before hold_before
-
-# Repair only when asked
-# Setup repair stopped in rebuffering on a small test block (RSZ-0074), so only hold is repaired.
-if { ![info exists ::env(ECO_REPAIR)] || !$::env(ECO_REPAIR) } {
-  puts "ECO: repair is off, database unchanged"
-  return
-}
-set hold_margin [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.02 }]
-set repair_design [expr { [info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN) }]
-set repair_setup [expr { [info exists ::env(ECO_REPAIR_SETUP)] && $::env(ECO_REPAIR_SETUP) && $setup_before < 0 }]
-if { $hold_before >= $hold_margin && !$repair_design && !$repair_setup } {
-  puts "ECO: no hold or setup violation, database unchanged"
-  return
-}
-
-# Record the placement ahead of the edits
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-array set ::eco_placed {}
-foreach inst [$block getInsts] {
-  set ::eco_placed([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+# Record the placement ahead of an edit, and find the cells that it added, moved or resized
+proc eco_record_placement {} {
+  array unset ::eco_placed
+  array set ::eco_placed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set ::eco_placed([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
 }
 proc eco_unchanged { inst } {
   set name [$inst getName]
   return [expr { [info exists ::eco_placed($name)] &&
     $::eco_placed($name) eq [list [$inst getLocation] [[$inst getMaster] getName]] }]
 }
+
+# Put every net on a new, resized or moved cell into ::changed_nets, which starts empty, and return
+# their count
+proc eco_changed_nets {} {
+  array unset ::changed_nets
+  array set ::changed_nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [eco_unchanged $inst] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        set ::changed_nets([$net getName]) $net
+      }
+    }
+  }
+  return [array size ::changed_nets]
+}
+
+# Drop the wires of the nets in ::changed_nets
+proc eco_drop_wires {} {
+  foreach name [array names ::changed_nets] {
+    set wire [$::changed_nets($name) getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+# Drop the wires of pins that straddle a first-pass window of the router
+# On a routed database the router's first pass, in windows of 7 by 7 gcells from the grid's
+# origin, stops with DRT-1231 where a pin and its old wire reach into a window that holds none of
+# the pin's access points. In cluster-r20 the met1 bar of a RESET_B pin (sdfrtp_1) reached 55 nm
+# past such an edge, its wire ended on the edge, and every access point lay on the other side.
+# The router takes a net without wires from its guides, which have no such fault.
+# The procedure adds each such pin's net to ::changed_nets and returns their count.
+proc eco_straddling_pins {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set grid [$block getGCellGrid]
+  set window_edges {}
+  foreach axis { X Y } {
+    set edges {}
+    set gcell 0
+    foreach position [$grid getGrid$axis] {
+      if { $gcell > 0 && $gcell % 7 == 0 } {
+        lappend edges $position
+      }
+      incr gcell
+    }
+    lappend window_edges $edges
+  }
+  set min_level [[[ord::get_db_tech] findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+  set straddling 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master getType] ne "CORE" } {
+      continue
+    }
+    lassign [$inst getLocation] x0 y0
+    set orient [$inst getOrient]
+    set flip_x [expr { $orient eq "MY" || $orient eq "R180" }]
+    set flip_y [expr { $orient eq "MX" || $orient eq "R180" }]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" } {
+        continue
+      }
+      if { [info exists ::changed_nets([$net getName])] } {
+        continue
+      }
+      set points [$iterm getPrefAccessPoints]
+      if { [llength $points] == 0 } {
+        continue
+      }
+
+      # Find the extent of the pin on the routing layers
+      set low { 1e12 1e12 }
+      set high { -1e12 -1e12 }
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+          set layer [$shape getTechLayer]
+          if { $layer eq "NULL" || [$layer getRoutingLevel] < $min_level } {
+            continue
+          }
+          set xs [expr { $flip_x ? [$master getWidth] - [$shape xMax] : [$shape xMin] }]
+          set ys [expr { $flip_y ? [$master getHeight] - [$shape yMax] : [$shape yMin] }]
+          set corner [list [expr { $x0 + $xs }] [expr { $y0 + $ys }]]
+          set far [list [expr { $x0 + $xs + [$shape getDX] }] [expr { $y0 + $ys + [$shape getDY] }]]
+          foreach axis { 0 1 } {
+            lset low $axis [expr { min([lindex $low $axis], [lindex $corner $axis]) }]
+            lset high $axis [expr { max([lindex $high $axis], [lindex $far $axis]) }]
+          }
+        }
+      }
+
+      # Compare it with the access points, which are stored relative to the cell's origin
+      foreach axis { 0 1 } origin [list $x0 $y0] {
+        foreach edge [lindex $window_edges $axis] {
+          if { $edge < [lindex $low $axis] || $edge > [lindex $high $axis] } {
+            continue
+          }
+          set before 0
+          set after 0
+          foreach point $points {
+            set position [expr { $origin + [lindex [$point getPoint] $axis] }]
+            incr before [expr { $position <= $edge }]
+            incr after [expr { $position >= $edge }]
+          }
+          if { $before == 0 || $after == 0 } {
+            puts "ECO: [$inst getName]/[[$iterm getMTerm] getName] straddles a router window at [expr { $edge / double($dbu) }] um"
+            set ::changed_nets([$net getName]) $net
+            incr straddling
+          }
+        }
+      }
+    }
+  }
+  return $straddling
+}
+
+set ::env(HOOK_DIR) [file dirname [info script]]
+set_propagated_clock [all_clocks]
+lassign [eco_extract 5_2_route.odb before] setup_before hold_before
+
+# The router's passes also work on any violation left from the main route, so their count is capped.
+set passes [expr { [info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 5 }]
+
+# Repair the antennas that the detailed route left, when asked
+# The earlier repairs judged the global route, and the detailed route's detours take some nets over
+# the limit again. Each round puts diodes on the nets that check_antennas finds on the routed wires,
+# with the flow's 30% margin, and routes them with the capped passes. The global router's reroute
+# after the diodes takes the flow's layer adjustments, five congestion iterations and leaves what
+# overflow remains to the detailed route: with the router's default iterations it ran for over 20
+# minutes on tq-25's routed database, and in 40 s so.
+set antenna_rounds [expr { [info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 0 }]
+if { $antenna_rounds > 0 } {
+  if { [info exists ::env(GRT_LAYER_ADJUSTMENTS)] } {
+    foreach { layer adjustment } $::env(GRT_LAYER_ADJUSTMENTS) {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+  }
+  grt::set_congestion_iterations 5
+}
+for { set round 1 } { $round <= $antenna_rounds } { incr round } {
+  set violations [check_antennas]
+  puts "ECO: antenna round $round, $violations nets over the limit"
+  if { $violations == 0 } {
+    break
+  }
+  eco_record_placement
+  repair_antennas -iterations 1 -ratio_margin 30 -diode_only -allow_congestion
+  global_connect
+  # The diodes' legalization moves routed cells, and the router's first pass then stopped with
+  # DRT-1231 on 16 reset pins of tq-25. So the nets on new and moved cells, and on straddling pins,
+  # lose their wires and are routed from their guides, as in the hold repair below.
+  set changed [eco_changed_nets]
+  set straddling [eco_straddling_pins]
+  eco_drop_wires
+  puts "ECO: antenna round $round, [array size ::changed_nets] nets to route again, $changed on new or moved cells"
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_antenna_drc_$round.rpt -droute_end_iter $passes -verbose 1
+}
+if { $antenna_rounds > 0 } {
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+}
+
+# Repair hold only when asked
+# Setup repair stopped in rebuffering on a small test block (RSZ-0074), so only hold is repaired.
+if { ![info exists ::env(ECO_REPAIR)] || !$::env(ECO_REPAIR) } {
+  puts "ECO: hold repair is off"
+  return
+}
+set hold_margin [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.02 }]
+set repair_design [expr { [info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN) }]
+set repair_setup [expr { [info exists ::env(ECO_REPAIR_SETUP)] && $::env(ECO_REPAIR_SETUP) && $setup_before < 0 }]
+if { $hold_before >= $hold_margin && !$repair_design && !$repair_setup } {
+  puts "ECO: no hold or setup violation, no cell added"
+  return
+}
+
+# Record the placement ahead of the edits
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+eco_record_placement
 
 # Route incrementally from here on
 # The new and resized cells' nets get guides and the other nets keep theirs. A cell swapped before
@@ -147,119 +315,15 @@ foreach inst $locked {
 check_placement -verbose
 
 # Drop the wires of every net on a new, resized or moved cell
-array set ::changed_nets {}
-foreach inst [$block getInsts] {
-  if { [eco_unchanged $inst] } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] } {
-      set ::changed_nets([$net getName]) $net
-    }
-  }
-}
-set changed [array size ::changed_nets]
+set changed [eco_changed_nets]
 
-# Drop the wires of pins that straddle a first-pass window of the router
-# On a routed database the router's first pass, in windows of 7 by 7 gcells from the grid's
-# origin, stops with DRT-1231 where a pin and its old wire reach into a window that holds none of
-# the pin's access points. In cluster-r20 the met1 bar of a RESET_B pin (sdfrtp_1) reached 55 nm
-# past such an edge, its wire ended on the edge, and every access point lay on the other side.
-# The router takes a net without wires from its guides, which have no such fault.
-set grid [$block getGCellGrid]
-set window_edges {}
-foreach axis { X Y } {
-  set edges {}
-  set gcell 0
-  foreach position [$grid getGrid$axis] {
-    if { $gcell > 0 && $gcell % 7 == 0 } {
-      lappend edges $position
-    }
-    incr gcell
-  }
-  lappend window_edges $edges
-}
-set min_level [[[ord::get_db_tech] findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
-set straddling 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { [$master getType] ne "CORE" } {
-    continue
-  }
-  lassign [$inst getLocation] x0 y0
-  set orient [$inst getOrient]
-  set flip_x [expr { $orient eq "MY" || $orient eq "R180" }]
-  set flip_y [expr { $orient eq "MX" || $orient eq "R180" }]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" } {
-      continue
-    }
-    if { [info exists ::changed_nets([$net getName])] } {
-      continue
-    }
-    set points [$iterm getPrefAccessPoints]
-    if { [llength $points] == 0 } {
-      continue
-    }
-
-    # Find the extent of the pin on the routing layers
-    set low { 1e12 1e12 }
-    set high { -1e12 -1e12 }
-    foreach mpin [[$iterm getMTerm] getMPins] {
-      foreach shape [$mpin getGeometry] {
-        set layer [$shape getTechLayer]
-        if { $layer eq "NULL" || [$layer getRoutingLevel] < $min_level } {
-          continue
-        }
-        set xs [expr { $flip_x ? [$master getWidth] - [$shape xMax] : [$shape xMin] }]
-        set ys [expr { $flip_y ? [$master getHeight] - [$shape yMax] : [$shape yMin] }]
-        set corner [list [expr { $x0 + $xs }] [expr { $y0 + $ys }]]
-        set far [list [expr { $x0 + $xs + [$shape getDX] }] [expr { $y0 + $ys + [$shape getDY] }]]
-        foreach axis { 0 1 } {
-          lset low $axis [expr { min([lindex $low $axis], [lindex $corner $axis]) }]
-          lset high $axis [expr { max([lindex $high $axis], [lindex $far $axis]) }]
-        }
-      }
-    }
-
-    # Compare it with the access points, which are stored relative to the cell's origin
-    foreach axis { 0 1 } origin [list $x0 $y0] {
-      foreach edge [lindex $window_edges $axis] {
-        if { $edge < [lindex $low $axis] || $edge > [lindex $high $axis] } {
-          continue
-        }
-        set before 0
-        set after 0
-        foreach point $points {
-          set position [expr { $origin + [lindex [$point getPoint] $axis] }]
-          incr before [expr { $position <= $edge }]
-          incr after [expr { $position >= $edge }]
-        }
-        if { $before == 0 || $after == 0 } {
-          puts "ECO: [$inst getName]/[[$iterm getMTerm] getName] straddles a router window at [expr { $edge / double($dbu) }] um"
-          set ::changed_nets([$net getName]) $net
-          incr straddling
-        }
-      }
-    }
-  }
-}
-
-foreach name [array names ::changed_nets] {
-  set wire [$::changed_nets($name) getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
+set straddling [eco_straddling_pins]
+eco_drop_wires
 puts "ECO: [array size ::changed_nets] nets to route again, $changed on changed cells and the rest for $straddling straddling pins"
 global_connect
 global_route -end_incremental -allow_congestion
 
 # Route the changed nets
-# The router's passes also work on any violation left from the main route, so their count is capped.
-set passes [expr { [info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 5 }]
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter $passes -verbose 1
 
 # Report the slack of the edited database
