@@ -373,12 +373,15 @@ and every bench run named here passes.
        unconverged. Sign-off finds 2,351 nets at the top and 83 in the cluster over the rule (for
        example 688.5 against 400 on met3).
      - serious
-     - In work. A repair after tq-16's detailed route (2,105 nets) could not legalize its 7,828
-       diodes (DPL-0036, probe on tq-16), because it ran on the database after fill. The top now
-       repairs three rounds at the start of its detailed-route stage, on the saved global route and
-       before the decoupling cells (commit dca9d63): tq-19 has 784 nets, against 2,105, and tq-21
-       851. The cluster's repair after detailed routing stays off.
-     - Antenna items of the sign-off runs tq-10b-2, cluster-r20b, tq-16-pre and tq-19-pre.
+     - In work. Every input of the top's views has an antenna gate area (commit 782b5df gave the
+       ADC's analog inputs theirs), and the top repairs at the start of its detailed-route stage, on
+       the saved global route: five rounds of diodes and then two of jumpers left 7 nets, but
+       tq-25n's detailed route took 642 over the rule again (tq-23, diodes only: 713). The fill
+       stage's antenna ECO on the routed wires took them to 408 and the router markers from 1,461
+       to 10,500 (tq-25), so it is off. The cluster's repair after detailed routing stays off
+       (cluster-r26: 102 nets).
+     - Antenna items of the sign-off runs tq-10b-2, cluster-r20b, tq-16-pre, tq-19-pre, tq-25n-pre
+       and tq-25-pre.
    * - DR-37
      - Slew and capacitance are not repaired on routed wires. The hold buffers put in after the tree
        get no further slew repair, and the routing ECO that would repair them is off (DR-41). The

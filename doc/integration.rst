@@ -446,8 +446,9 @@ Routing and layout:
   routes above.
 * ``rda_cluster:drc``, ``rda:drc``: 620 and 1,160 deck violations, in the same places.
 * ``rda_cluster:lvs``, ``rda:lvs``: 72 and 68 shorts, from the same routes.
-* ``rda_cluster:antenna``, ``rda:antenna``: 83 and 2,351 nets, because antenna repair is off while
-  the routes are unconverged.
+* ``rda_cluster:antenna``, ``rda:antenna``: 102 nets in the cluster (cluster-r26), whose repair
+  after detailed routing is off while its route is unconverged, and 642 at the top (tq-25n), which
+  the repair on the global route had taken to 7 and the detailed route took over the rule again.
 
 Timing:
 

@@ -851,6 +851,28 @@ last whole sign-off run of each level, as ``signoff run --record`` writes them.
      - -
      - -
      - `core-reset`_
+   * - tq-25n
+     - top
+     - 6e92dd1 (files of f96633d, flow of 782b5df: ADC analog inputs with a gate area, diodes then jumpers)
+     - routed, filled and finished without the cluster's GDS; sign-off run tq-25n-pre (routing, antenna, slack, clocks, electrical), on the views of a cluster clock-tree database of f96633d
+     - -1.263 func in sign-off; shift met (+1.952)
+     - -27.6 func in sign-off
+     - -0.036 at ff (u_adc/en); recovery and removal met
+     - 103 (20 iterations, before the repairs)
+     - 1,439 router; 1,461 markers, 310 net shorts, 642 antenna nets (7 after the repair on the global route), 864 slew pins in sign-off
+     - -
+     - `antenna-repair`_
+   * - tq-25
+     - top
+     - 6e92dd1 (tq-25n's route with one round of the antenna ECO, not adopted)
+     - antenna ECO in the fill stage: 1,819 diodes, five router passes; sign-off run tq-25-pre
+     - -1.404 func in sign-off
+     - -32.3 func in sign-off
+     - -0.041 at ff
+     - -
+     - 10,881 router; 10,500 markers, 1,750 net shorts, 408 antenna nets, 906 slew pins in sign-off
+     - -
+     - `antenna-repair`_
 .. _cluster-synthesis: 2026-12-21-cluster-synthesis.rst
 .. _cluster-placement: 2026-12-21-cluster-placement.rst
 .. _cluster-hop: 2026-12-21-cluster-hop.rst
@@ -875,3 +897,4 @@ last whole sign-off run of each level, as ``signoff run --record`` writes them.
 .. _hub-inflation: 2026-12-24-load-select-hub-inflation.rst
 .. _clock-groups: 2026-12-24-fifo-valid-clock-groups.rst
 .. _core-reset: 2026-12-25-core-reset-stream.rst
+.. _antenna-repair: 2026-12-26-antenna-repair.rst

@@ -9,9 +9,9 @@ units with one 512x32 SRAM each (in-place accumulation), the capture logic of th
 two asynchronous stream FIFOs, an AHB-Lite configuration port and the two register stages of the fabric's
 136-bit crossing bus.
 
-![Routed top of run tq-23: the ADC and the control SRAMs in the south band, the four clusters, the RAM-unit band, the four 512x32 SRAMs and the crossing-bus and fabric bands](runs/pictures/top_routed_tq23.png)
+![Routed top of run tq-25n: the ADC and the control SRAMs in the south band, the four clusters, the RAM-unit band, the four 512x32 SRAMs and the crossing-bus and fabric bands](runs/pictures/top_routed_tq25n.png)
 
-The picture is the routed top of run tq-23 (3,996.4 x 1,998.2 um, `make picture-top`). Placement
+The picture is the routed top of run tq-25n (3,996.4 x 1,998.2 um, `make picture-top`). Placement
 pictures with the units told apart are in `runs/pictures/cluster_units_r20.png` and
 `runs/pictures/top_ram_band_tq10b.png`.
 
@@ -19,19 +19,22 @@ pictures with the units told apart are in `runs/pictures/cluster_units_r20.png` 
 
 The design is **not signed off**, and release 1.0 has not been made. Every miss is on
 `signoff/pending`. The build folders of earlier machines are gone, so both levels were built again
-from the committed files on this machine (record *Input stream at a core reset, and fab_rst_n in
-the flow (tq-23)*).
+from the committed files on this machine (records *Input stream at a core reset, and fab_rst_n in
+the flow (tq-23)* and *Antenna gate areas and the top's antenna repair (tq-25n)*).
 
-- `rda`: tq-23 (RTL and flow constraints of commit 6e92dd1, flow of commit d79a3ee, on the views of
-  cluster-r26's clock-tree database) is routed, merged to GDS with cluster-r26's GDS and judged by
-  every check: runs tq-23-pre (routing, antenna, slack, clocks, electrical), tq-23-slack (slack with
-  the shift constraints of commit f4b600f), tq-23-rest, tq-23-cross (crossings and exceptions with
-  the sign-off configuration of commit f4b600f) and tq-23-gds (drc, lvs, power, ir, macros). Its
-  route ended at 1,639 violations after ten passes. In func it misses setup at ss by 1.391 ns (76
-  endpoints), on the core clear into the FIFO load, and hold at ff by 0.050 ns at the ADC's `en`
-  input. Recovery and removal are met at ss, tt and ff, and shift meets setup and hold everywhere.
-  Deck DRC (1,230) and LVS (41 shorts) are open where the route did not converge; power, IR drop
-  and macros pass.
+- `rda`: tq-25n (RTL and flow constraints of commit 6e92dd1, flow of commit 782b5df, on the views
+  of a cluster clock-tree database built from the files of commit f96633d) is routed and judged by
+  run tq-25n-pre (routing, antenna, slack, clocks, electrical). Every input of the top's views now
+  has an antenna gate area, and the antenna repair on the saved global route puts in diodes and
+  then jumpers; it left 7 nets over the limit there, and the detailed route (1,439 violations after
+  ten passes) took 642 over it again. In func the top misses setup at ss by 1.263 ns (74
+  endpoints), on the core clear into the FIFO load, and hold at ff by 0.036 ns at the ADC's `en`
+  input; shift, recovery and removal are met. tq-25n has no GDS with the cluster's layout on this
+  machine, so drc, lvs, power, ir and the rest of sign-off were not run on it; their figures are
+  those of tq-23 (flow of commit d79a3ee, diodes only), merged with cluster-r26's GDS and judged by
+  every check in runs tq-23-pre, tq-23-slack, tq-23-rest, tq-23-cross and tq-23-gds: deck DRC
+  (1,230) and LVS (41 shorts) open where the route did not converge, power, IR drop and macros
+  pass.
 - `rda_cluster`: cluster-r26 (the files of commit 779bde5) repeats the detailed route of cluster-r21
   and cluster-r25 pass for pass and ended at 2,841 violations after fourteen passes. Its GDS was
   finished without the routing ECO, whose run was stopped during fill, and its whole sign-off (run
@@ -64,7 +67,7 @@ commit f04213a).
 | Modes and corners | func and shift at ss, tt and ff, 5% OCV | every run times all six | cluster-r20e, tq-10b-2 | met |
 | Port delays | AHB-Lite and streams 10 ns, crossing bus 8 ns, scan 10 ns (50 ns shift), `buf_4` drive, 20 fF | constrained so (sign-off sdc) | top-sdc2 | met |
 | Setup and hold, cluster | 0 at every corner | cluster-r26 (without the routing ECO): setup -2.833 ns (cfg_addr into an ALU context's read word, 349 endpoints), trk_out budget -1.863 ns, hold -0.488 ns at ss and -0.199 ns at ff (scan_in[0]); cluster-r20e (with the ECO): setup -1.390 ns (register file into a MAC accumulator, 328 endpoints), trk_out budget -0.462 ns, hold +0.023 ns at ff | cluster-r26, cluster-r20e | open |
-| Setup and hold, top | 0 at every corner | tq-23: setup -1.391 ns in func at ss (core clear through the FIFO valid and the register bank's load into u_ramunit0/load_valid_q, 76 endpoints, TNS -35.8 ns), hold -0.050 ns at ff (u_adc_capture/en_q into the ADC's en), recovery and removal met (removal +0.140 ns at ff), shift met (setup +1.880 ns, hold +0.042 ns); tq-22: setup -1.227 ns in func, removal -0.411 ns | tq-23-pre, tq-23-slack; tq-22-pre | open |
+| Setup and hold, top | 0 at every corner | tq-25n: setup -1.263 ns in func at ss (core clear through the FIFO valid and the register bank's load into u_ramunit0/load_valid_q, 74 endpoints, TNS -27.6 ns), hold -0.036 ns at ff (u_adc_capture/en_q into the ADC's en), recovery and removal met (removal +0.149 ns at ff), shift met (setup +1.952 ns, hold +0.038 ns); tq-23: setup -1.391 ns, hold -0.050 ns | tq-25n-pre; tq-23-pre, tq-23-slack | open |
 | Flat timing | both clocks close flat | cluster-r26 with tq-23: core_clk setup -2.445 ns over 1,114 endpoints (inside the clusters), memory reads of u_cluster2 and u_cluster3 -0.503 and -0.626 ns, core_clk hold -0.161 ns in func and -0.665 ns in shift at ss (cluster without its ECO); fab_clk and the crossing bus met; cluster-r20e with tq-10b-2: core_clk -1.390 ns | flat (cluster-r26, tq-23-pre); flat (cluster-r20e, tq-10b-2) | open |
 | Bus hop | one core cycle across each channel | cluster-r26 with tq-23: -1.725, -1.840 and -1.732 ns (capture required about 3.9 ns against 6.8 planned); cluster-r20e with tq-10b-2: -0.135, -0.259 and -0.131 ns | flat | open |
 | Control word | four cycles to the farthest cluster; stage limits of the specification (read 1.1 mm, distribution 3.3 mm, entry 0.6 mm) | four cycles at every cluster; read 499.0 um, distribution 2,187.5 um, entry 19.3 um (tq-10b: entry 759.8 um); entry setup +1.546 ns flat on tq-10b | own checks on tq-16 (routed) and tq-10b | met on tq-16 |
@@ -76,10 +79,10 @@ commit f04213a).
 | IR drop | 2.5% per rail (cluster 1.0%, top 1.5%) | top tq-23 VDD 0.52%, VSS 0.54%, VDDA 0.03%; cluster-r26 VDD and VSS 0.01% | tq-23-gds, cluster-r26 | met |
 | Power | at the workload | top 126.1 mW (tq-23), cluster 18.8 mW (cluster-r26); tq-10b-2 205.6 mW | tq-23-gds, cluster-r26, tq-10b-2 | measured |
 | Cell counts | about 16,000 a cluster, 17,000 at the top (estimates) | cluster 27,649, top 22,576 at synthesis (limits 32,000 and 34,000) | sign-off size | met |
-| Routing | converged, zero violations | tq-23: 1,645 router markers, 321 net shorts (1,639 violations after ten passes, global route 103 overflow before the repairs); tq-22 1,294 and 303; cluster 1,771 markers after the ECO (cluster-r20e) | tq-23-pre, tq-22-pre, cluster-r20e | open |
-| DRC, LVS, antennas | clean | tq-23: 1,230 deck DRC, 41 LVS shorts and 14 faults at the cluster edges, 713 antenna nets; cluster-r26 891, 72, 102; tq-22 845 antenna nets; cluster-r20e 591, 74, 83; tq-10b-2 1,160, 68, 2,351 | tq-23-gds, tq-23-pre, cluster-r26, tq-22-pre, cluster-r20e, tq-10b-2 | open |
-| Clocks | port registers within 0.3 ns (top fabric 0.6 ns), clock slew 150 ps | tq-23: 14 pins at up to 522 ps at tt (u_seq/in_reserved[4]), fabric port spread 0.579 ns; tq-22 11 pins at 501 ps; cluster spread 0.563 ns, 106 pins at up to 298 ps at tt | tq-23-pre, tq-22-pre, cluster-r20e | open |
-| Slew and capacitance | Liberty limits | tq-23: 374 slew pins at ss (worst 2.087 ns at an antenna diode's net), no capacitance pin; tq-22 42 and 0; cluster 421 and 41 | tq-23-pre, tq-22-pre, cluster-r20e | open |
+| Routing | converged, zero violations | tq-25n: 1,461 router markers, 310 net shorts (1,439 violations after ten passes, global route 103 overflow before the repairs); tq-23 1,645 and 321; cluster 1,771 markers after the ECO (cluster-r20e) | tq-25n-pre, tq-23-pre, cluster-r20e | open |
+| DRC, LVS, antennas | clean | tq-25n: 642 antenna nets (7 left by the repair on the global route), drc and lvs not run; tq-23: 1,230 deck DRC, 41 LVS shorts and 14 faults at the cluster edges, 713 antenna nets; cluster-r26 891, 72, 102; cluster-r20e 591, 74, 83 | tq-25n-pre, tq-23-gds, tq-23-pre, cluster-r26, cluster-r20e | open |
+| Clocks | port registers within 0.3 ns (top fabric 0.6 ns), clock slew 150 ps | tq-25n: 14 pins at up to 545.6 ps at tt (u_seq/in_reserved[4]), fabric port spread 0.527 ns; tq-23 14 pins at 522 ps; cluster spread 0.563 ns, 106 pins at up to 298 ps at tt | tq-25n-pre, tq-23-pre, cluster-r20e | open |
+| Slew and capacitance | Liberty limits | tq-25n: 864 slew pins at ss and 170 at tt (worst 2.503 ns at an antenna diode's net), no capacitance pin; tq-23 374 and 0; cluster 421 and 41 | tq-25n-pre, tq-23-pre, cluster-r20e | open |
 | Coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | top 99.2% and 97.8%, 27 of 30, 19 of 20 (`make bench` on commit 045d940); cluster 100%, 28 of 30, 19 of 20 | sign-off coverage and mutants | met |
 | Per-cluster budgets | each budget held at every instance | 18 broken (`make budget-check`): setup where flat timing misses (hop, configuration, u_cluster0's memory ports) and the memory write's hold budget by up to 0.291 ns | flat | open |
 
@@ -104,9 +107,14 @@ commit f04213a).
   -5.48 ns at global route, and was taken out. Registering the valid flag from the synchronizer's
   first stage would remove the path, but needs a change to the shared synchronizer while a cluster
   run is pending, and was not made.
-- Since tq-23 the top's antenna repair places diodes only (17,117 in three rounds), because with
-  jumpers the reroute stopped with GRT-0183. The diodes load long nets, and the slew misses rose
-  from 42 (tq-22) to 374.
+- The top's antenna repair judges the saved global route: five rounds of diodes and two of jumpers
+  left 7 nets over the limit there (tq-25n), but the detailed route's wires took 642 over it again,
+  528 of their 673 failing layers on met3 with no diffusion joined below it. The fill stage's
+  antenna ECO on the routed wires took them to 408, but its router passes on the unconverged route
+  raised the markers from 1,461 to 10,500 (tq-25), so it is off. The 19,614 diodes load long nets
+  after the last slew repair: 864 slew pins at ss, against 374 with tq-23's 17,117. In the same
+  session, jumpers before the diodes stop the diodes' reroute with GRT-0183, and jumpers saved from
+  the global-route stage's session leave guides that the next session cannot load (GRT-0045).
 - The hook that delays the reset pins `fab_rst_n` clears directly (`flow/scripts/top_reset_removal.tcl`)
   stays in the flow after the tree. Under the flow constraints of commit 6e92dd1 it sizes to
   sign-off's removal target, and it put no cell into tq-23.
@@ -137,20 +145,22 @@ commit f04213a).
   database did not change). Widening the cluster's hub cells for global placement instead lowered
   the derated overflow after the tree by 18% but stopped the antenna repair's reroute
   (cluster-r24), and was taken out.
-- tq-14 to tq-23 were placed and routed on the cluster views of a clock-tree database (cluster-r21,
-  then cluster-r23, cluster-r25 and cluster-r26), not on the routed cluster's, as `make signoff` would; their sign-off timing is
-  judged on the same views.
+- tq-14 to tq-25n were placed and routed on the cluster views of a clock-tree database (cluster-r21,
+  then cluster-r23, cluster-r25, cluster-r26 and, for tq-25n, one built from the files of commit
+  f96633d), not on the routed cluster's, as `make signoff` would; their sign-off timing is judged on
+  the same views.
 - cluster-r21 did not repeat cluster-r20's detailed route on this machine: it ran 30 to 70% behind it
   from the eighth pass on, and the differing input was not found. Routed again from the same global
   route on 8 threads, it repeated its own counts pass for pass (58,803, 43,243, 39,754, ... 5,924
   after eleven passes, then stopped), so the route is repeatable at a fixed thread count. On a third
   machine cluster-r23 repeated the same counts for the six passes it was given.
-- Antenna repair is off after detailed routing in the cluster, and the ECO repairs hold only. At the
-  top it runs at the start of the detailed-route stage on the saved global route (tq-19: 2,105 nets
-  to 784). In the flow's global-route stage its incremental reroute churned for over 15 minutes
-  (GRT-0273) for a cause not found, while a fresh session on the saved global route finished it in
-  about two minutes. The failure of a repair after tq-16's detailed route (DPL-0036) came from
-  running it on the database after fill, not from the decoupling cells as first written.
+- Antenna repair is off after detailed routing in the cluster, and its ECO repairs hold only. At the
+  top it runs at the start of the detailed-route stage on the saved global route. In the flow's
+  global-route stage its incremental reroute churned for over 15 minutes (GRT-0273) for a cause not
+  found, while a fresh session on the saved global route finishes it in about two minutes. In the
+  fill stage's session, on the routed database, the reroute after the diodes churned for over 20
+  minutes in the router's default congestion iterations (tq-25), so the antenna ECO there limits
+  them to five.
 - The hand-off Liberty of the top gives `core_clk` a minimum clock tree path above its maximum at ss.
 - Mutants that survive: in the top's draw a lost reset of the register bank's stop flag, a lost
   reset of a cluster register file's entry load, a stuck address bit in a RAM unit's compare for its
