@@ -130,16 +130,23 @@ routed database:
   global router's maze route; it was stopped. With five congestion iterations, ``-allow_congestion``
   and the flow's layer adjustments it took 40 s (probes P1 and P2, with and without the
   adjustments).
-* It put in 1,819 diodes for the 873 violations that the repair found. Their legalization moved routed cells, and the router's first
-  pass stopped with DRT-1231 on 16 reset pins. The nets on new and moved cells and on straddling
-  pins now lose their wires before the router's passes, as in the hold repair: 910 nets.
+* It put in 1,819 diodes for the 873 violations that the repair found, and the router's first pass
+  then stopped with DRT-1231 on 16 reset pins. The nets on new or moved cells (873, the nets that
+  got diodes) and on straddling pins (37) now lose their wires before the router's passes, as in
+  the hold repair: 910 nets.
 * Five passes then left 48,062, 17,571, 15,753, 11,986 and 10,881 violations, against 1,439 before
   the round, and 408 nets over the antenna rule.
 
-Its sign-off (run tq-25-pre, variant base) read 408 antenna nets, 10,500 router markers and 1,750
-shorts, setup -1.404 ns and 906 slew pins at ss. The round is therefore off at the top
-(``ECO_ANTENNA_ROUNDS = 0``), and tq-25n (variant noeco: the same route, filled and finished
-without the round) is the judged layout.
+A probe that kept the wires of the diodes' nets and dropped only the 37 straddling pins' wires
+(variant eco2) gave the same counts pass for pass (48,062, 17,571, 15,753) and was stopped after
+three passes: the rise comes from the router's passes on the unconverged route, which start again
+from its first pass's schedule, not from the dropped wires.
+
+The sign-off of tq-25 (run tq-25-pre, made on variant base before its files were moved aside) read
+408 antenna nets, 10,500 router markers and 1,750 shorts, setup -1.404 ns and 906 slew pins at ss.
+The round is therefore off at the top (``ECO_ANTENNA_ROUNDS = 0``), and tq-25n (the same route,
+filled and finished without the round as variant noeco, then copied to variant base) is the judged
+layout.
 
 Not run
 =======

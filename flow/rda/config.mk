@@ -157,6 +157,6 @@ export ANTENNA_JUMPER_ITERATIONS = 2
 # (eco_repair.tcl, ECO_ANTENNA_ROUNDS), but it is off. On tq-25's route one round with five router
 # passes took the nets over the limit from 642 to 408 and the router's violations from 1,439 to
 # 10,881 (sign-off: 10,500 markers and 1,750 shorts in tq-25, against 1,461 and 310 in tq-25n
-# without it), since the diodes' legalization moved routed cells and the passes on the unconverged
-# route add violations.
+# without it), since the router's passes on the unconverged route start again from its first pass's
+# schedule (48,062 violations after the first).
 export ECO_ANTENNA_ROUNDS = 0

@@ -193,9 +193,9 @@ for { set round 1 } { $round <= $antenna_rounds } { incr round } {
   eco_record_placement
   repair_antennas -iterations 1 -ratio_margin 30 -diode_only -allow_congestion
   global_connect
-  # The diodes' legalization moves routed cells, and the router's first pass then stopped with
-  # DRT-1231 on 16 reset pins of tq-25. So the nets on new and moved cells, and on straddling pins,
-  # lose their wires and are routed from their guides, as in the hold repair below.
+  # After the diodes the router's first pass stopped with DRT-1231 on 16 reset pins of tq-25, so
+  # the nets on new or moved cells and on straddling pins lose their wires and are routed from
+  # their guides, as in the hold repair below.
   set changed [eco_changed_nets]
   set straddling [eco_straddling_pins]
   eco_drop_wires
