@@ -431,56 +431,60 @@ them again before you use them.
 Open items
 ==========
 
-Each open item stands in ``signoff/pending`` with its figure and cause. The lines below give each
-one in short, grouped by kind.
+Each open item stands in ``signoff/pending`` with its figure, its cause and the run that gave it.
+The lines below give each one in short, grouped by kind, with the figure and run that pending
+holds.
 
 Routing and layout:
 
 * ``cluster_routing``: the cluster's detailed route stops after fourteen passes at 1,893 violations
-  where tracks, taps and drive multiplexers meet (cluster-r20).
-* ``top_routing``: the top's route leaves 2,401 violations after ten passes, most in one square over
-  ``ram_unit0``, whose cells are piled against its SRAM (tq-10b).
-* ``routing_eco``: the hold ECO's detailed route stops with DRT-1231 on one pin, so the cluster is
-  finished without it.
-* ``rda_cluster:routing``, ``rda:routing``: 1,809 and 2,212 router markers, from the unconverged
-  routes above.
-* ``rda_cluster:drc``, ``rda:drc``: 620 and 1,160 deck violations, in the same places.
-* ``rda_cluster:lvs``, ``rda:lvs``: 72 and 68 shorts, from the same routes.
+  where tracks, operand taps and drive multiplexers meet (cluster-r20).
+* ``top_routing``: the top's detailed route leaves 1,514 violations after ten passes, mostly over
+  ``ram_unit0``, whose cells are piled against its SRAM (tq-14).
+* ``routing_eco``: the routing ECO repairs hold and setup but not slew or capacitance on the routed
+  database, and it is off at the top, because its single router pass on tq-14 left 2,661
+  violations against the 1,514 that it started from.
+* ``rda_cluster:routing``, ``rda:routing``: 2,841 violations after fourteen passes in the middle of
+  the cluster (cluster-r26), and 1,461 router markers with 310 shorts between nets at the top
+  (tq-25n).
+* ``rda_cluster:drc``, ``rda:drc``: 891 deck violations in the cluster's GDS (cluster-r26) and
+  1,230 in the top's (tq-23), where the detailed routes did not converge.
+* ``rda_cluster:lvs``, ``rda:lvs``: 72 shorts in the cluster (cluster-r26), and 41 shorts and 14
+  faults at the cluster instances' edges at the top (tq-23), from the same routes.
 * ``rda_cluster:antenna``, ``rda:antenna``: 102 nets in the cluster (cluster-r26), whose repair
   after detailed routing is off while its route is unconverged, and 642 at the top (tq-25n), which
   the repair on the global route had taken to 7 and the detailed route took over the rule again.
 
 Timing:
 
-* ``flat_timing``: the bus hop misses by up to 0.260 ns at ss, and ``core_clk`` by 1.390 ns inside
-  ``u_cluster1``.
-* ``rda_cluster:slack``: setup -1.571 ns at ss on ``cw_in`` and -0.837 ns on an output budget, and
-  hold -0.026 ns at ff, because the hold ECO did not run.
-* ``rda:slack``: setup -0.785 ns at ss in ``ram_unit0``'s address generator, whose wires detour
-  through the unconverged square.
-* ``cw_stages``: the control-word distribution stage runs 2,216 um to ``u_cluster3``, over the
-  plan's 1.3 mm, although flat timing gives that stage 6.614 ns of setup slack or more.
+* ``flat_timing``: with cluster-r26 and tq-23, the bus hop misses setup at ss by 1.725, 1.840 and
+  1.732 ns, ``core_clk`` by 2.445 ns over 1,114 endpoints inside the clusters, and the memory reads
+  of ``u_cluster2`` and ``u_cluster3`` by 0.503 and 0.626 ns; hold misses by up to 0.161 ns in func
+  and 0.665 ns in shift at ss inside the clusters, and by 0.050 ns at ff at the ADC's ``en``; the
+  judge of ``fab_rst_n``'s bound into ``core_clk`` finds no path.
+* ``budgets``: on the same flat run 18 budgets break, among them the configuration inputs by up to
+  1.427 ns and the memory write's hold budget of 0.0 ns by up to 0.291 ns at ss.
+* ``rda_cluster:slack``: setup misses at ss by 2.833 ns (``cfg_addr[2]`` into an ALU context's read
+  word) and the ``trk_out`` output budget by 1.863 ns, and hold by 0.488 ns at ss and 0.199 ns at
+  ff on ``scan_in[0]``, which the routing ECO would repair (cluster-r26).
+* ``rda:slack``: setup misses at ss by 1.263 ns from the core clear synchronizer's output through
+  the FIFO's valid flag into ``u_ramunit0/load_valid_q``, and hold by 0.036 ns at ff at the ADC's
+  ``en`` (tq-25n).
 
 Clocks and electrical:
 
-* ``top_clock_tree``: the 16,882 core registers spread 1.227 ns at ss, though the cluster pins agree
-  within 38 ps.
-* ``rda_cluster:clocks``, ``clock_cluster``: the cluster's port registers spread 0.564 ns at ss, and
-  106 clock pins exceed 150 ps of slew at tt.
-* ``rda:clocks``: 12 clock pins of the stream FIFO reach 468 ps of slew at tt.
-* ``rda_cluster:electrical``, ``rda:electrical``: 421 and 1,113 slew misses at ss, on wires
-  lengthened by the unconverged routes and without a slew repair after routing.
+* ``top_clock_tree``: the 16,882 core registers spread 1.227 ns at ss, though the cluster pins
+  agree within 38 ps (tq-10b with cluster-r20b).
+* ``rda_cluster:clocks``: the cluster's port registers spread 0.940 ns at ss, and 97 clock pins
+  reach up to 306 ps of slew at tt (cluster-r26).
+* ``clock_cluster``: the project's own check finds 347 track and 93 control and memory port
+  registers more than 0.1 ns from the mean arrival at ss (cluster-r20).
+* ``rda:clocks``: 14 clock pins reach up to 545.6 ps of slew at tt (tq-25n).
+* ``rda_cluster:electrical``, ``rda:electrical``: 591 slew and 88 capacitance pins at ss in the
+  cluster (cluster-r26), on wires lengthened by its unconverged route, and 864 slew pins at ss at
+  the top (tq-25n), on long nets that the antenna diodes load after the last slew repair.
 
-Placement and levels:
+Levels:
 
-* ``xbus_placement``: 2 of 136 crossing-bus bits have a stage up to 103.8 um from its edge.
-* ``rda:levels``: the cluster's own run is OPEN, so the top's levels item cannot pass.
-
-These misses were found after the list was last written and are not yet in it:
-
-* In run top-sdc the crossing check finds no bound on the ``fab_clk`` to ``core_clk`` path into
-  ``u_reset_ctrl/u_core_clear_sync/captured``, which the synchronizer exclusion removed.
-* The thirteen broken cluster budgets (see Per-cluster budgets).
-* The memory forward group of ``u_cluster0`` at -0.322 ns at ss, one of the flat ``core_clk``
-  misses (see Flat timing).
-* The inconsistent ``core_clk`` clock tree path of the top's ss Liberty (see Clocks).
+* ``rda:levels``: the cluster's own run is not signed off (cluster-r26: SIGNOFF FAIL), so the top's
+  levels item cannot pass.
